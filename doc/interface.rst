@@ -1,0 +1,177 @@
+Zvolen-HSR interface
+====================
+
+This is what ``hsr_top`` shows at its ports and registers.
+A testbench that drives the ports and reads the registers as written here, and checks the outcomes given here, verifies the unit.
+Where two requests can meet on one bucket, set, page bank, register or the output, the outcome is given, or the order is stated to be free.
+
+Ports
+-----
+
+All ports except the L1 bus are timed against the clock named in the table.
+Every transfer happens on a rising edge of its clock with valid and ready both high.
+
+================  =====  =====  =========  ==================================================
+port              dir    bits   clock      meaning
+================  =====  =====  =========  ==================================================
+clk               in     1                 core clock, 1,176 ps
+axi_clk           in     1                 ``clk`` divided by two, rising edges aligned
+rst_n             in     1      clk        core reset, synchronous, active low
+axi_rst_n         in     1      axi_clk    AXI4-Lite reset, synchronous, active low
+hit_valid         in     4      clk        lane i offers a record
+hit_ready         out    4      clk        lane i can take a record (from a flop)
+hit_key           in     128    clk        lane i's key in bits 32i+31 to 32i
+hit_hint          in     32     clk        lane i's hint in bits 8i+7 to 8i
+hit_tid           in     48     clk        lane i's thread ID in bits 12i+11 to 12i
+warp_valid        out    1      clk        a warp is offered
+warp_ready        in     1      clk        the scheduler takes the warp
+warp_key          out    32     clk        shader key of the warp
+warp_tid          out    384    clk        thread ID of lane j in bits 12j+11 to 12j
+warp_mask         out    32     clk        lane mask, ``(1 << count) - 1``
+l1_in_data        in     256    clk        L1 fill bus in, west edge
+l1_in_tag         in     31     clk
+l1_in_valid       in     1      clk
+l1_out_data       out    256    clk        L1 fill bus out, east edge
+l1_out_tag        out    31     clk
+l1_out_valid      out    1      clk
+s_axi_*           both          axi_clk    AXI4-Lite slave, 8-bit address, 32-bit data, with
+                                           ``wstrb`` and without ``prot``
+scan_en           in     1                 scan shift enable, 0 in functional mode
+scan_in           in     40                scan chain inputs
+scan_out          out    40                scan chain outputs
+================  =====  =====  =========  ==================================================
+
+Hit records
+-----------
+
+Each lane is an independent valid/ready channel.
+``hit_ready[i]`` is driven from a flop and never depends on ``hit_valid`` in the same cycle.
+A lane's records are taken in the order offered.
+The unit can take a record on every lane in every cycle, four records per cycle, as long as the keys spread across the four banks (see the hash below) and warps are taken.
+
+``hit_ready`` is low while CONTROL.ENABLE is clear, while a flush is in progress and while the core is in reset.
+
+The bank and set of a record are
+
+.. code-block:: none
+
+   v    = key ^ HASH_SEED
+   h    = v[7:0] ^ v[15:8] ^ v[23:16] ^ v[31:24] ^ hint
+   bank = h[1:0]          (one append per bank per cycle)
+   set  = h[7:2]          (DIR_WAYS buckets per set and bank, 4 in this design)
+
+Warps
+-----
+
+A bucket is the set of records with one key and hint, collected in one bank.
+It leaves as one warp:
+
+- full, when its 32nd record is appended;
+- on timeout, when CONTROL.TIMEOUT_EN is set and its age reaches TIMEOUT.LIMIT ticks, counted from its first record;
+- evicted, when a record of a new bucket finds all ways of its set in use (the bucket with the highest age leaves), or when fewer than 72 of the bank's 512 pages are free (buckets leave in set order);
+- on a flush.
+
+A warp carries the key of its bucket, its thread IDs in ``warp_tid`` from lane 0 in append order, and ``warp_mask`` with one bit for each lane in use.
+Lanes beyond the count are zero in ``warp_tid``.
+The hint is not sent, but every thread ID in a warp came from records with the same key and hint.
+
+Every accepted record's thread ID leaves in exactly one warp, with the key of its record, unless a core reset comes first.
+Append order follows these rules:
+
+- records of one lane keep their acceptance order;
+- records of different lanes that join one append (same key and hint, same cycle at S1, CONTROL.MERGE set) are in ascending lane order;
+- otherwise the order between lanes for one bucket follows the rotating lane priority and is free as far as the interface is concerned.
+
+A warp is offered on ``warp_valid`` and held, with its data unchanged, until ``warp_ready`` is high on a rising edge.
+At most one warp leaves per cycle.
+The order of warps from different banks is free; warps of one bank leave in the order their buckets were closed.
+Records beyond 32 in one append start a new bucket of the same key and hint.
+
+Latency: with no other traffic, the record that fills a bucket is offered on ``warp_valid`` 15 cycles after the edge that accepted it (banks nw and ne) or 16 (banks sw and se), so the handshake with ``warp_ready`` high is at most 18 cycles after acceptance.
+
+When bank pages or the walker's queue run short, the unit holds ``hit_ready`` low rather than lose a record.
+While ``warp_ready`` is low, records are still accepted until the buckets, pages and queues are full.
+
+L1 fill bus
+-----------
+
+``l1_out_*`` equals ``l1_in_*`` two ``clk`` edges earlier, every cycle, with no handshake.
+The two register stages have no reset and no enable and keep moving during either reset.
+
+Registers
+---------
+
+Byte addresses; address bits 1:0 are ignored.
+Bytes of a writable register are written where ``s_axi_wstrb`` is set.
+Writes to read-only registers are ignored with an OKAY response.
+An address not in the table answers SLVERR (``2'b10``), and a read there returns zero.
+
+=======  =============  ====  ========  ====================================================
+addr     name           acc   reset     fields
+=======  =============  ====  ========  ====================================================
+0x00     CONTROL        RW    0x7       0 ENABLE, 1 TIMEOUT_EN, 2 MERGE, 3 FLUSH, 4 CLEAR
+0x04     STATUS         RO    0x1       0 IDLE, 1 FLUSH_BUSY
+0x08     HASH_SEED      RW    0         31:0 seed
+0x0C     TIMEOUT        RW    0x440     7:0 LIMIT (ticks), 11:8 TICK (a tick every 2^TICK cycles)
+0x10     RECORDS        RO    0         records accepted
+0x14     APPENDS        RO    0         appends issued to the banks
+0x18     MERGES         RO    0         appends of more than one record
+0x1C     FULL_WARPS     RO    0         warps of 32
+0x20     TIMEOUT_WARPS  RO    0         warps sent on timeout
+0x24     EVICT_WARPS    RO    0         warps sent for a full set, the page low mark or a flush
+0x28     STALL_CYCLES   RO    0         cycles with a lane's ``hit_valid`` high and its ``hit_ready`` low
+=======  =============  ====  ========  ====================================================
+
+- CONTROL.FLUSH: writing 1 starts a flush unless one is running; it reads as STATUS.FLUSH_BUSY.
+- CONTROL.CLEAR: writing 1 sets every counter to zero; it reads as 0. An event in the same cycle is lost.
+- Unused bits read as zero.
+- Counters are 32 bits and wrap. A warp counts once, in the cycle its bucket closes.
+- STATUS.IDLE is 1 when no record and no warp is held anywhere in the unit.
+- HASH_SEED and TIMEOUT act on records and buckets from the next cycle. Change HASH_SEED only while STATUS.IDLE is 1, or one key can have buckets under two hashes (both are still delivered).
+- A bucket's age advances on every tick and stops at 255. With LIMIT 0, a bucket times out as soon as the scanner reaches it.
+
+Flush
+  Writing CONTROL.FLUSH = 1 stops the unit taking records (``hit_ready`` low), moves every accepted record into its bucket, sends every bucket as a warp and waits until the last warp has been taken on ``warp_ready``.
+  Then FLUSH_BUSY clears and ``hit_ready`` rises.
+  So every record accepted before the write's response leaves before FLUSH_BUSY reads 0.
+  A flush needs ``warp_ready``; while it is held low, FLUSH_BUSY stays 1.
+
+AXI4-Lite
+---------
+
+The slave takes one write and one read at a time.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` come from flops; AW and W can come in either order or together.
+The response follows when the register access is done in the core clock, a few ``axi_clk`` cycles later.
+A read and a write that reach the core in the same cycle are done write first, so such a read returns the written value.
+There is one outstanding transfer per direction; ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until taken.
+
+Resets
+------
+
+======================  ================================================================  ================
+reset                   effect                                                            minimum length
+======================  ================================================================  ================
+``rst_n`` alone         Core, buckets, counters and registers return to reset values.     4 ``clk`` cycles
+                        Records held and warps not yet taken are lost.
+                        ``hit_ready`` and ``warp_valid`` are low during it.
+                        The AXI slave takes no new transfer during it; one already
+                        handed to the core completes after it, against reset values.
+                        The L1 bus keeps moving.
+``axi_rst_n`` alone     AXI channel ready, valid and pending responses clear.             2 ``axi_clk``
+                        A write already seen by the core takes effect; its response is    cycles
+                        lost. Registers and traffic are unaffected. The slave takes a
+                        new transfer once the core side has finished the old one.
+both                    As power-up. Both minimum lengths apply.
+======================  ================================================================  ================
+
+After ``rst_n`` rises, ``hit_ready`` is high from the first or second cycle, and the first record offered is taken.
+After either reset ends, an AXI transfer offered in the first cycle is taken once the slave's ready rises and completes normally.
+No port takes a transfer while the logic behind it is in reset.
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one bit on each rising edge of its clock (``clk`` or ``axi_clk``).
+Chains 0 to 31 are the banks' (bank k on bits 8k+7 to 8k, k = 0 nw, 1 ne, 2 sw, 3 se); chains 32 to 39 are the spine's, chain 39 on ``axi_clk``.
+The chains invert, because the scan flop has only an inverted output.
+``scan_en`` is 0 in functional mode.

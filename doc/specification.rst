@@ -1,0 +1,336 @@
+Zvolen-HSR specification
+========================
+
+The hit shader reordering unit (HSR) sits in the ray-tracing core of each streaming multiprocessor.
+It takes up to four hit records per cycle from the intersection units, collects records that share a shader key and a coherence hint into buckets, and sends each full or timed-out bucket to the shader scheduler as a warp descriptor.
+It also carries the SM's L1 fill bus from its west edge to its east edge.
+
+The unit is built in ASAP7 for 850 MHz at the slow corner (1,176 ps at SS, 0.63 V, 100 C).
+It is four bucket-bank partitions (``hsr_bank``, hardened once and placed four times) around a spine (``hsr_spine``, flat in the top level ``hsr_top``).
+The ports and registers as seen from outside are given in the interface specification (Zvolen-HSR interface), which is the reference for verification.
+This document gives the pipeline, the rules inside the unit and the physical plan.
+
+Terms
+-----
+
+- A *record* is one hit: a 32-bit shader key, an 8-bit coherence hint and a 12-bit thread ID.
+- A *bucket* holds the records of one key and hint in one bank, in append order, up to 32.
+- An *append* is one bucket operation that adds one to four records to a bucket.
+- A *drain* is one bucket operation that sends a bucket out as a warp without adding records.
+- A *warp* is the descriptor that leaves the unit: the key, up to 32 thread IDs and a lane mask.
+- A *page* is one word of a page bank: four thread-ID slots and a 9-bit link.
+
+Spine ingress
+-------------
+
+The spine runs on ``clk``.
+
+S0, lane skid buffers
+  Each of the four lanes has a two-entry skid buffer.
+  ``hit_ready[i]`` is a flop.
+  It is high in a cycle only if the buffer can take a record in that cycle, CONTROL.ENABLE is set, no flush is in progress and the core is out of reset.
+  A record is accepted on a rising edge of ``clk`` with ``hit_valid[i]`` and ``hit_ready[i]`` high.
+
+S1, hash and group
+  The hash of a record is computed from its key and hint and the HASH_SEED register:
+
+  .. code-block:: none
+
+     v    = key ^ HASH_SEED
+     h    = v[7:0] ^ v[15:8] ^ v[23:16] ^ v[31:24] ^ hint
+     bank = h[1:0]          (0 nw, 1 ne, 2 sw, 3 se)
+     set  = h[7:2]
+
+  For each bank, S1 looks at the head record of every lane whose head hashes to that bank.
+  A winner lane is chosen by a rotating priority kept per bank: the first such lane at or after the bank's pointer, in the order 0, 1, 2, 3, 0.
+  With CONTROL.MERGE set, every head of that bank with the winner's key and hint joins the append, so an append carries one to four records, placed in ascending lane order.
+  With MERGE clear, the append carries the winner alone.
+  S1 issues the append only if the spine holds a credit for the bank.
+  On issue, the records in the append leave their skid buffers and the bank's pointer moves to the lane after the winner.
+  A lane only offers its oldest record, so it never overtakes its own older record.
+  Every bank can take one append in each cycle, so four appends can issue in one cycle.
+
+S2, bank request register
+  One request register per bank (``req_valid``, ``req_key``, ``req_hint``, ``req_set``, ``req_count``, ``req_tid``), placed next to that bank's request pins.
+  ``req_count`` is the number of records (1 to 4) and ``req_tid`` holds them in slots 0 to 3 (slot 0 in bits 11:0); unused slots are zero.
+
+Credit loop
+  The spine keeps a credit counter per bank, 4 after reset.
+  It falls by one when S1 issues to the bank and rises by one for every ``req_credit`` pulse from the bank.
+  A request loaded into S2 on edge *e* is written into the bank's input queue on *e*+1 and leaves the queue for P0 on *e*+2 at the earliest, when the bank drives ``req_credit`` from a flop.
+  The spine counts the credit on *e*+3 and can issue again on *e*+4.
+  The loop is four cycles long, so the four-entry queue carries one operation per cycle.
+
+Bank pipeline
+-------------
+
+Each bank has an input queue of four entries, a three-stage bucket pipeline P0, P1, P2, a directory of DIR_WAYS ways, a page store, a free-page pool, an age counter per bucket, a scanner and a walker.
+The bank performs one bucket operation per cycle.
+
+Directory
+  Each way is one ``fakeregfile_64x64`` macro, addressed by the set (64 sets).
+  An entry is 64 bits.
+
+  ==========  =====  =========================================
+  field       bits   meaning
+  ==========  =====  =========================================
+  key         63:32  shader key
+  hint        31:24  coherence hint
+  head        23:15  first page of the bucket
+  tail        14:6   last page of the bucket
+  count       5:0    records in the bucket, 1 to 31
+  ==========  =====  =========================================
+
+  The valid bit and the 8-bit age of each (set, way) are flops, cleared by reset.
+
+Page store
+  Eight page banks, each one ``fakeregfile_64x64`` macro, give 512 pages.
+  A page number is 9 bits: page bank in bits 8:6, index in bits 5:0.
+  A page holds thread-ID slots 0 to 3 in bits 11:0, 23:12, 35:24 and 47:36, and the link to the next page in bits 56:48.
+  Bits 63:57 are written as zero.
+  Writes use the bit mask, so the slots of a page are written in several appends without a read.
+
+P0, choose
+  P0 issues at most one operation per cycle.
+  A drain requested by the scanner goes first.
+  Otherwise the head of the input queue issues as an append, which pops the entry and sets the ``req_credit`` flop for one cycle.
+  P0 issues any operation only while the descriptors in the walker queue and the operations in P1 and P2 together number at most 7, so that every operation in flight finds room for its descriptor.
+  P0 issues an append only while the free-page count, less one for an append in P1, is at least 65.
+  The set of the operation addresses the read port of every directory way on the edge that moves the operation into P1.
+
+P1, look up and decide
+  The ways return the entries of the set.
+  A read in the same cycle as a write to the same word returns the old word, so two older operations can still be missing from what was read: the one in P2, which writes on the next edge, and the one that wrote on the edge of this read.
+  Where either of them has the same set, its entry replaces the one read for its way, the most recent first.
+  The valid bits and ages are read from the flops in P1's own cycle, so only the operation in P2 can be missing there: where it has the same set, its valid bit and age replace the flops' values for its way.
+  A way that the P2 operation allocates reads as age 0.
+
+  An append compares its key and hint with every valid way of the set.
+
+  - On a hit, the records are added to that way's bucket.
+  - On a miss with an invalid way, the lowest-numbered invalid way is allocated with count 0.
+  - On a miss in a full set, the way with the highest age leaves as a partial warp (the lowest-numbered way among equal ages) and is allocated for the new bucket. The eviction counter counts it.
+
+  With count *c* before the append and *n* records:
+
+  - The tail page has ``c mod 4`` slots in use when *c* is not a multiple of 4; otherwise it is full, or there is none when *c* is 0.
+  - A new page is needed when *c* is 0, when ``c mod 4`` is 0, or when ``(c mod 4) + n > 4``. At most one new page is ever needed.
+  - The records fill the free slots of the tail page first, then slots from 0 of the new page. When the tail page is linked to a new page, its link field is written in the same write.
+  - When ``c + n`` reaches 32, the first ``32 - c`` records complete the bucket, which leaves as a full warp. If records are left over, they start a new bucket of the same key and hint in the same way, in a new page, with age 0. If none are left, the way becomes invalid.
+
+  The new page comes from the prefetch register of a page bank other than the tail page's, choosing the bank with the most free pages and the lowest number among equals.
+  A new bucket with no tail takes the page bank with the most free pages.
+  The two page writes of an append (tail page and new page) are therefore always to two different page banks.
+
+  A drain carries its set, its way and its kind: timeout, low mark or flush.
+  It is checked against the valid bits and ages after the bypass and is dropped if the check fails:
+
+  - a timeout drain needs the way valid, CONTROL.TIMEOUT_EN set and the age at least TIMEOUT.LIMIT;
+  - a low-mark or flush drain needs the way valid.
+
+  The key is not compared: the scanner does not know it, and a way whose bucket was restarted by an older operation in flight has age 0 and fails the timeout check.
+  A drain that passes sends the bucket out as a partial warp and invalidates the way.
+
+P2, write
+  The P2 register holds the directory write (way, set, entry), the page writes, the valid and age updates and at most one walker descriptor (key, head page, count).
+  The directory and page macros' write pins are driven straight from the P2 register, and the write happens on the edge that ends P2.
+  The valid bits and ages change on that same edge.
+  One operation produces at most one descriptor: a full warp, an eviction or a drain.
+  Event pulses ``evt_full``, ``evt_timeout`` and ``evt_evict`` are driven from flops one cycle after P2.
+
+Free pages
+  The pool is a 512-bit vector with a prefetch register per page bank that holds one free page of that bank.
+  A page's bit is cleared when it enters a prefetch register.
+  A prefetch register reloads on the edge that takes its page, from the lowest free index of its bank.
+  A page freed into a bank whose prefetch register is empty goes straight into the register.
+  So the register holds a page whenever its bank has one, and no page is handed out twice.
+  A per-bank free count (0 to 64) and a total (0 to 512) count the free pages, those in prefetch registers included.
+  With 65 or more free pages, at least two page banks hold one, so a bank other than the tail page's always has a page for an append that P0 issued.
+
+Scanner, timeout, low mark and flush
+  The age counters advance together on ``cfg_tick``, a pulse from the spine every 2\ :sup:`TIMEOUT.TICK` cycles, and stop at 255.
+  A bucket's age is cleared when its way is allocated, so the timeout counts from the bucket's first record.
+  The scanner visits one set per cycle, in order 0 to 63, and wraps.
+  In the visited set it picks the lowest-numbered way that is valid and qualifies for a drain:
+
+  - flush, while ``cfg_flush`` is high;
+  - low mark, while the free-page count is below 72;
+  - timeout, while CONTROL.TIMEOUT_EN is set and the age is at least TIMEOUT.LIMIT.
+
+  The drain takes the kind of the first rule that holds in that order.
+  It asks P0 for the slot, and moves to the next set when the drain issues or when no way of the set qualifies.
+  Further ways of the same set are taken on the next pass.
+  The low mark forces buckets out in scan order even with timeouts disabled, so the bank can't deadlock on pages.
+
+Walker
+  The walker turns descriptors into warps.
+  Its queue holds eight descriptors.
+  When the walker is idle and its queue empty, a descriptor from P2 bypasses the queue and its head page is read on the edge that ends P2.
+  The walker reads one page per cycle, following the links, and takes ``ceil(count / 4)`` pages.
+  Each page's slots are written into the warp register (slots 4k to 4k+3 from the k-th page), and the page is freed in the same cycle.
+  Slots at or beyond the count are zero.
+  When the last page is written, the warp register shows ``wrp_valid`` with the key and the count.
+  A page read whose data can't yet be written (the warp register still holds a warp that is not taken) is held at the macro's output, which keeps its last read word until the next read, and is written on the first edge at which the register is empty or being taken.
+  So a full warp takes 8 reads, the next descriptor starts behind it, and a bank can send one warp every 8 cycles.
+
+Bank status
+  ``sts_idle`` is a flop that is high when the input queue, P0 to P2, the walker queue, the walker and the warp register are all empty and no way is valid.
+
+Spine egress
+------------
+
+Each bank's warp register drives ``wrp_valid``, ``wrp_key``, ``wrp_count`` and ``wrp_tid`` from flops.
+The spine takes each bank's warp into a receive register whose ``wrp_ready`` is a flop: high when the receive register is empty after the edge.
+The receive registers of the two south banks are the south pair register, placed bit by bit beside the south banks' warp pins at the channel.
+A 2-to-1 choice between them feeds one 448-bit bus up the north half of the spine.
+The output arbiter at the spine's north end takes, round robin, the two north receive registers and the south pair, and loads the output register, which drives ``warp_valid``, ``warp_key``, ``warp_tid`` and ``warp_mask``.
+The mask is ``(1 << count) - 1`` for counts below 32 and all ones at 32.
+The output register loads whenever it is empty or its warp is taken in that cycle.
+The round-robin order is nw, ne, south pair; inside the south pair the two banks alternate the same way.
+
+Latency
+  A record that fills a bucket with no contention, counted from the edge that accepts it:
+
+  ===============================================  =============
+  stage                                            edge
+  ===============================================  =============
+  S0 skid register                                 0
+  S2 bank request register                         1
+  bank input queue                                 2
+  P1 (directory read)                              3
+  P2 (update)                                      4
+  walker reads pages 1 to 8                        5 to 12
+  bank warp register                               13
+  south pair register (south banks only)           14
+  output register                                  15 (north 14)
+  handshake with ``warp_ready`` high               16 (north 15)
+  ===============================================  =============
+
+  The limit is 18 cycles.
+  The margin is spent if the descriptor waits in the walker queue or a register is added on the warp path.
+
+Registers and counters
+----------------------
+
+The registers are in the ``clk`` domain and are reset by ``rst_n``.
+The AXI4-Lite slave is in ``axi_clk`` and reset by ``axi_rst_n``.
+A write or read crosses between the two clocks by a four-phase level handshake: the AXI side raises a request with the address, data and strobes held in its flops; the core side performs the access once and raises an acknowledge from a flop; the AXI side drops the request and answers on the B or R channel; the core side then drops the acknowledge.
+``axi_clk`` is ``clk`` divided by two with rising edges aligned, so these paths are timed as ordinary paths between related clocks and need no synchronizer.
+The AXI side accepts a new transfer only while the acknowledge is low and the core is out of reset, as seen in a ``clk`` flop that reset clears.
+The register map is in the interface specification.
+
+Counters are 32 bits and wrap.
+They count records accepted, appends issued, appends of more than one record, full warps, timeout warps, evicted warps (full set, low mark and flush) and stall cycles (a cycle in which some lane has ``hit_valid`` high and ``hit_ready`` low).
+
+Flush
+  Writing CONTROL.FLUSH starts a flush and sets STATUS.FLUSH_BUSY.
+
+  1. ``hit_ready`` falls on every lane, so no record is accepted.
+  2. The records already accepted move on: S0 and S2 empty, and every credit returns, which shows that every bank's input queue is empty.
+  3. ``cfg_flush`` rises to every bank, and each bank's scanner drains every valid bucket.
+  4. When every bank reports ``sts_idle`` and the receive registers and the output register are empty, so the last warp has been taken, ``cfg_flush`` falls, FLUSH_BUSY clears and ``hit_ready`` rises again.
+
+  A record accepted before the write that starts the flush leaves in a warp before FLUSH_BUSY clears.
+
+Resets
+------
+
+Both resets are synchronous and active low.
+
+``rst_n`` alone
+  Resets the spine, the banks and the registers to their reset values.
+  Buckets, queued records and warps in flight are lost; the directory and page macros keep stale words, which the cleared valid bits and the full free-page vector make unreachable.
+  The spine registers ``rst_n`` once and uses that copy; each bank's ``rst_n`` comes from a second spine register and is registered again in the bank.
+  ``hit_ready`` and ``warp_valid`` are low while the core is in reset.
+  The AXI side accepts no transfer while the core is in reset; a transfer already handed to the core completes after the reset ends, against the reset values.
+  The L1 bus registers have no reset and keep moving.
+  Minimum length: 4 cycles of ``clk``, which covers the two register stages to the banks, the bank's own register and one ``axi_clk`` edge.
+
+``axi_rst_n`` alone
+  Resets the AXI channel logic: ready, valid and request flops fall, and a response not yet given is lost.
+  A write whose request the core has already sampled takes effect.
+  After the reset the slave waits for the core to drop its acknowledge before it accepts a transfer.
+  The core registers, buckets and traffic are not affected.
+  Minimum length: 2 cycles of ``axi_clk``.
+
+Both together
+  The unit starts as after power-up and reset. Both minimum lengths apply.
+
+Clocking
+--------
+
+- ``clk`` enters on the south edge at the spine and runs up the spine on M7 to the H-tree root at the die centre.
+  The H-tree runs on M6 along the channel between the north and south banks and on M7 over the banks to one tap per bank, the bank's ``clk`` pin on M5 at its clock-load centroid.
+  Branch buffers stand in the channel, and the taps sit at mirrored positions.
+- Taps match within 20 ps at SS and FF; insertion delay to any flop or macro clock pin is at most 595 ps; skew across the unit is at most 100 ps.
+- Spine registers hang off the root and are balanced to the banks' latency; ``axi_clk`` follows the same trunk and is balanced to ``clk`` at the registers that cross between them.
+- Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``hsr_clock_gate``, with the test enable on ``scan_en``.
+  Macro ``rclk`` and ``wclk`` take ``clk``; reads and writes are enabled by ``ren_in`` and ``wen_in``.
+
+Test
+----
+
+Full scan with SDFH flops, swapped in after the floorplan and stitched by location after global placement, one clock per chain.
+A bank has 8 chains.
+The top gives each bank chain and each spine chain its own ``scan_in`` and ``scan_out`` bit: bank *k* (0 nw, 1 ne, 2 sw, 3 se) on bits 8k+7 to 8k, the spine on bits 39 to 32, with the ``axi_clk`` flops on a chain of their own.
+Mode ``shift`` runs both clocks at 10 ns with ``scan_en`` as a timed input.
+
+Timing budgets
+--------------
+
+External budgets are delays in ps from the mean clock arrival at the unit's registers.
+
+========================  =========  ============  ==========
+interface                 clock      input         output
+========================  =========  ============  ==========
+hit records               clk        470           470
+warps                     clk        640           640
+L1 fill bus               clk        590           470
+AXI4-Lite                 axi_clk    1,060         1,060
+``rst_n``                 clk        590
+``axi_rst_n``             axi_clk    1,060
+scan (shift)              both       4,000         4,000
+========================  =========  ============  ==========
+
+Every bank port is registered on both sides, so each bank port gets half the period: 588 ps of external delay in and out, against ``clk``.
+The spine side of each boundary then has 588 ps less its register's clock-to-output and the wire, which the placement of S2 beside the request pins and of the receive registers beside the warp pins keeps short.
+
+Sizes and floorplan
+-------------------
+
+Area estimate before synthesis (to be replaced by the synthesized figures in the run records):
+
+=======  =============  ==========  ==============  ==========
+part     cells          cell area   macros          total
+=======  =============  ==========  ==============  ==========
+bank     24,000         3,200 um2   12 x 234 um2    6,000 um2
+spine    14,000         2,000 um2                   2,000 um2
+unit     110,000                    48              26,000 um2
+=======  =============  ==========  ==============  ==========
+
+At 52% utilization this gives about 50,000 um2, 182 x 274 um at 2:3.
+The spine is a 30 um column in the centre, the banks are 76 x 133.92 um (496 rows of 0.27 um) and the channel between north and south banks is 6.21 um (23 rows).
+Every dimension is snapped to the 0.27 um row and the 0.054 um site.
+The outline fixed at RTL freeze is computed from the scan-inserted cell area, since SDFHx1 is 0.073 um2 larger than DFFHQNx1.
+
+The spine's width is set by its vertical wiring.
+At the widest cut, just north of the channel, one 448-bit warp bus from the south pair, two request groups of 98 bits to the north banks and about 60 control wires cross, about 700 signals, against about 1,100 tracks on M5 and M7 in 30 um.
+
+Bank interior, in its own frame with the spine to the west:
+
+- the logic next to the spine edge: input queue, compare and bypass, update, warp register;
+- a column of the DIR_WAYS directory ways (R0, pins facing the spine-side logic), with four page banks back to back behind them (MY);
+- a second logic band for the prefetch registers, the free-page vector, the walker and the age counters;
+- the other four page banks flush with the outer edge (R0, pins facing that band).
+
+Every macro faces logic with its pin edge, and wires between the bands pass through the gaps between stacked macros.
+More than four directory ways need a second directory column.
+
+Layers: banks route on M1 to M5; the top routes on M1 to M7, with M6 and M7 crossing the banks; M8 and M9 carry power only.
+The L1 bus crosses on M6 at the height of its pins, clear of the H-tree's M6 in the channel.
+
+Power
+  The top grid is M8 and M9 straps over the whole die, stacked down to the banks' M5 power pins and the spine's M1 and M2 rails.
+  The supply is fed at the SM's bump sites, 40 um apart for each rail.
+  The static drop limit of 3% is shared as 2% at the top and 1% inside a bank.
+  Each macro counts as 1.5 mW at full activity, and each bank instance counts at the top with its own full power (its twelve macros, 18 mW, plus its cells and clock).
