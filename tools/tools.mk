@@ -1,0 +1,20 @@
+# THREADS
+# Every run is pinned to this many threads, so that a rerun gives the same result.
+THREADS := 4
+
+# SYNTHESIS
+SYNTH_CMD = env THREADS=$(THREADS) gatesyn tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+# the line of the synthesis log that gives the slack of its own estimate
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
+# LAYOUT
+PNR_CMD = env THREADS=$(THREADS) laypnr -exit
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# OPEN TOOLS
+# Pictures and the floorplan check read DEF in OpenROAD.
+VIEW_CMD = env THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
+VIEW_VERSION := $(shell openroad -version 2>/dev/null)
+
+TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(VIEW_VERSION)
