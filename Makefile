@@ -1,0 +1,94 @@
+include tools/tools.mk
+
+# DESIGN
+RTL_FILES ?= $(wildcard rtl/*.sv)
+DIR_WAYS ?= 4
+
+BANK := build/hsr_bank
+BANK_SETUP := flow/hsr_bank/setup.tcl flow/common/kit.tcl flow/common/stage.tcl flow/common/pins.tcl
+BANK_SDC := constraints/hsr_bank_func.sdc constraints/hsr_bank_shift.sdc
+
+.PHONY: all bank synth-bank floorplan-bank pdn-bank place-bank sdc-bank check-floorplan-bank \
+        check-floorplan-selftest picture-bank clean-bank FORCE
+.DELETE_ON_ERROR:
+
+all: bank
+
+bank: place-bank sdc-bank check-floorplan-bank picture-bank
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on
+# a change of content and never on a change of date alone.
+stamp = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
+        if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run a stage and keep its log; on failure show the end of the log
+run = $(1) > $(2) 2>&1 || { tail -30 $(2); false; }
+
+# BANK SYNTHESIS
+$(BANK)/synth.stamp: FORCE
+	@$(call stamp,$(RTL_FILES) tools/synth.tcl flow/common/kit.tcl constraints/hsr_bank_func.sdc,$(SYNTH_CMD) DIR_WAYS=$(DIR_WAYS) $(SYNTH_VERSION))
+
+$(BANK)/synth.v: $(BANK)/synth.stamp
+	$(call run,env SYNTH_TOP=hsr_bank SYNTH_OUT=$(BANK) SYNTH_PARAMETERS="DIR_WAYS=$(DIR_WAYS)" \
+	    SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/hsr_bank_func.sdc $(SYNTH_CMD),$(BANK)/synth.log)
+	@$(SYNTH_SUMMARY) $(BANK)/synth.log
+
+synth-bank: $(BANK)/synth.v
+
+# BANK LAYOUT
+# Each stage reads the database of the one before and writes its own, with a DEF
+# beside it for the open tools.
+$(BANK)/floorplan.stamp: $(BANK)/synth.v FORCE
+	@$(call stamp,$< $(BANK_SETUP) $(BANK_SDC) flow/hsr_bank/floorplan.tcl flow/common/scan.tcl flow/common/taps.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(BANK)/floorplan.odb: $(BANK)/floorplan.stamp
+	$(call run,$(PNR_CMD) flow/hsr_bank/floorplan.tcl,$(BANK)/floorplan.log)
+
+$(BANK)/pdn.stamp: $(BANK)/floorplan.odb FORCE
+	@$(call stamp,$< $(BANK_SETUP) flow/hsr_bank/pdn.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(BANK)/pdn.odb: $(BANK)/pdn.stamp
+	$(call run,$(PNR_CMD) flow/hsr_bank/pdn.tcl,$(BANK)/pdn.log)
+
+$(BANK)/place.stamp: $(BANK)/pdn.odb FORCE
+	@$(call stamp,$< $(BANK_SETUP) $(BANK_SDC) flow/hsr_bank/place.tcl flow/common/scan.tcl flow/common/report.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(BANK)/place.odb: $(BANK)/place.stamp
+	$(call run,$(PNR_CMD) flow/hsr_bank/place.tcl,$(BANK)/place.log)
+	@cat $(BANK)/place.timing.txt $(BANK)/place.cells.txt
+
+floorplan-bank: $(BANK)/floorplan.odb
+pdn-bank: $(BANK)/pdn.odb
+place-bank: $(BANK)/place.odb
+
+# BANK CHECKS
+# The constraints of both modes are read on the synthesized and on the stitched netlist.
+# A name that matches nothing, an unconstrained endpoint or a port without a delay fails.
+sdc-bank: $(BANK)/synth.v $(BANK)/place.odb
+	@for netlist in synth place; do for mode in func shift; do \
+	    log=$(BANK)/sdc_$${netlist}_$$mode.log; \
+	    env SDC_MODE=$$mode SDC_NETLIST=$(BANK)/$$netlist.v $(PNR_CMD) scripts/check_sdc.tcl > $$log 2>&1 \
+	        || { grep -A40 "^sdc" $$log; exit 1; }; \
+	    echo "$$netlist: `grep '^sdc' $$log`"; \
+	done; done
+
+check-floorplan-bank: $(BANK)/place.odb
+	env CHECK_LEVEL=hsr_bank CHECK_DEF=$(BANK)/place.def $(VIEW_CMD) scripts/check_floorplan.tcl
+
+# The check must fail on a layout with a flipped macro and a pin on the wrong edge.
+check-floorplan-selftest: $(BANK)/place.odb
+	$(VIEW_CMD) tests/cases/hsr_bank_bad_floorplan.tcl
+	! env CHECK_LEVEL=hsr_bank CHECK_DEF=$(BANK)/tests/bad_floorplan.def $(VIEW_CMD) scripts/check_floorplan.tcl \
+	    > $(BANK)/tests/bad_floorplan.log 2>&1
+	grep -q "FAIL macro orientation" $(BANK)/tests/bad_floorplan.log
+	grep -q "FAIL pin side" $(BANK)/tests/bad_floorplan.log
+	@echo "check-floorplan-selftest: the bad layout was refused"
+
+picture-bank: $(BANK)/place.odb
+	env PICTURE_DEF=$(BANK)/place.def PICTURE_PNG=$(BANK)/place.png $(VIEW_CMD) scripts/picture.tcl
+
+clean-bank:
+	rm -rf $(BANK)
+
+FORCE:

@@ -1,0 +1,51 @@
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/pins.tcl
+
+set design hsr_bank
+set build_dir build/$design
+set sdc_files [dict create func constraints/hsr_bank_func.sdc shift constraints/hsr_bank_shift.sdc]
+
+# FLOORPLAN
+# Outline on the 0.054 um site and 0.27 um row, with the core filling the die.
+set die_width 76.032
+set die_height 133.92
+set macro_halo_x 1.08                   ;# room for the pin escapes on M3
+set macro_halo_y 0.54
+set west_band_share 0.5                 ;# of the logic width, next to the spine edge
+set macros_per_column 4
+set tap_distance 25
+
+# PINS
+set pin_layer M4
+set clock_pin_layer M5
+set pin_pitch_tracks 4
+set pin_margin 1.08                     ;# from the die corners and between groups
+set clock_pin_tolerance 15             ;# the pin leaves a macro for the nearest channel
+set pin_groups {
+    requests {req_*}
+    control  {cfg_* evt_* sts_* rst_n scan_*}
+    warps    {wrp_*}
+}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M5
+set min_clock_layer M4
+
+# POWER GRID
+set supply_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# PLACEMENT
+set place_density 0.55
+set max_utilization 0.60                ;# cells and taps over the free core
+
+# SCAN
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out

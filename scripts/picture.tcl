@@ -1,0 +1,10 @@
+source flow/common/kit.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -resolution 0.05 $::env(PICTURE_PNG)
