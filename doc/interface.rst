@@ -123,7 +123,7 @@ addr     name           acc   reset     fields
 =======  =============  ====  ========  ====================================================
 
 - CONTROL.FLUSH: writing 1 starts a flush unless one is running; it reads as STATUS.FLUSH_BUSY.
-- CONTROL.CLEAR: writing 1 sets every counter to zero; it reads as 0. An event in the same cycle is lost.
+- CONTROL.CLEAR: writing 1 sets every counter to zero; it reads as 0. Events in the cycle before the clear takes effect are lost.
 - Unused bits read as zero.
 - Counters are 32 bits and wrap. A warp counts once, in the cycle its bucket closes.
 - STATUS.IDLE is 1 when no record and no warp is held anywhere in the unit.

@@ -41,6 +41,8 @@ S1, hash and group
      bank = h[1:0]          (0 nw, 1 ne, 2 sw, 3 se)
      set  = h[7:2]
 
+  The bytes of the key and the hint are XORed together as a record enters S0, and S1 adds the XOR of the four HASH_SEED bytes, so the result equals the formula with the seed in force at S1.
+
   For each bank, S1 looks at the head record of every lane whose head hashes to that bank.
   A winner lane is chosen by a rotating priority kept per bank: the first such lane at or after the bank's pointer, in the order 0, 1, 2, 3, 0.
   With CONTROL.MERGE set, every head of that bank with the winner's key and hint joins the append, so an append carries one to four records, placed in ascending lane order.
@@ -119,6 +121,8 @@ P1, look up and decide
   - When ``c + n`` reaches 32, the first ``32 - c`` records complete the bucket, which leaves as a full warp. If records are left over, they start a new bucket of the same key and hint in the same way, in a new page, with age 0. If none are left, the way becomes invalid.
 
   The new page comes from the prefetch register of a page bank other than the tail page's, choosing the bank with the most free pages and the lowest number among equals.
+  To keep this off P1's path, the pool ranks the best and the second-best page bank one cycle ahead, and P1 only picks one of the two.
+  If the append ahead has just emptied the second-best bank, P1 takes the lowest-numbered bank that holds a page other than the best; with 65 free pages one always exists.
   A new bucket with no tail takes the page bank with the most free pages.
   The two page writes of an append (tail page and new page) are therefore always to two different page banks.
 
@@ -158,7 +162,8 @@ Scanner, timeout, low mark and flush
   - timeout, while CONTROL.TIMEOUT_EN is set and the age is at least TIMEOUT.LIMIT.
 
   The drain takes the kind of the first rule that holds in that order.
-  It asks P0 for the slot, and moves to the next set when the drain issues or when no way of the set qualifies.
+  The scanner judges a set one cycle before P0 sees its drain request, and moves to the next set when the request is registered or when no way of the set qualifies.
+  A request whose way has changed in the meantime is dropped by the check in P1.
   Further ways of the same set are taken on the next pass.
   The low mark forces buckets out in scan order even with timeouts disabled, so the bank can't deadlock on pages.
 
@@ -174,18 +179,22 @@ Walker
   So a full warp takes 8 reads, the next descriptor starts behind it, and a bank can send one warp every 8 cycles.
 
 Bank status
-  ``sts_idle`` is a flop that is high when the input queue, P0 to P2, the walker queue, the walker and the warp register are all empty and no way is valid.
+  ``sts_idle`` is a flop that is high when the input queue, P0 to P2, the walker queue, the walker and the warp register are all empty, no drain request is pending and no way is valid.
 
 Spine egress
 ------------
 
 Each bank's warp register drives ``wrp_valid``, ``wrp_key``, ``wrp_count`` and ``wrp_tid`` from flops.
-The spine takes each bank's warp into a receive register whose ``wrp_ready`` is a flop: high when the receive register is empty after the edge.
+The spine takes each bank's warp into a receive register whose ``wrp_ready`` is a flop: high when the receive register is empty after the edge and no warp was taken on that edge.
+The bank registers ``wrp_ready`` like every other input, so it still shows a taken warp for one cycle, and the second condition keeps the spine from taking that warp twice.
+A bank can therefore hand over one warp every second cycle, four times what its walker produces.
 The receive registers of the two south banks are the south pair register, placed bit by bit beside the south banks' warp pins at the channel.
 A 2-to-1 choice between them feeds one 448-bit bus up the north half of the spine.
 The output arbiter at the spine's north end takes, round robin, the two north receive registers and the south pair, and loads the output register, which drives ``warp_valid``, ``warp_key``, ``warp_tid`` and ``warp_mask``.
 The mask is ``(1 << count) - 1`` for counts below 32 and all ones at 32.
 The output register loads whenever it is empty or its warp is taken in that cycle.
+A warp arriving from a north bank goes straight into the output register when the arbiter grants it and the register can load; the north receive register holds it only while the output can't take it.
+This keeps the north banks at edge 14 in the latency table.
 The round-robin order is nw, ne, south pair; inside the south pair the two banks alternate the same way.
 
 Latency
@@ -220,6 +229,8 @@ The AXI side accepts a new transfer only while the acknowledge is low and the co
 The register map is in the interface specification.
 
 Counters are 32 bits and wrap.
+Events are registered before they are counted, and each counter is two 16-bit halves whose carry reaches the upper half one cycle later; a read waits one cycle while a carry is pending, so it always returns a consistent value.
+Read data is copied into an ``axi_clk`` register before it drives ``s_axi_rdata``, since a ``clk`` flop would leave the output path only half an AXI cycle.
 They count records accepted, appends issued, appends of more than one record, full warps, timeout warps, evicted warps (full set, low mark and flush) and stall cycles (a cycle in which some lane has ``hit_valid`` high and ``hit_ready`` low).
 
 Flush
@@ -241,7 +252,7 @@ Both resets are synchronous and active low.
   Resets the spine, the banks and the registers to their reset values.
   Buckets, queued records and warps in flight are lost; the directory and page macros keep stale words, which the cleared valid bits and the full free-page vector make unreachable.
   The spine registers ``rst_n`` once and uses that copy; each bank's ``rst_n`` comes from a second spine register and is registered again in the bank.
-  ``hit_ready`` and ``warp_valid`` are low while the core is in reset.
+  ``hit_ready``, ``warp_valid`` and the AXI readies also fall on the raw ``rst_n``, one edge before the registered copy, so no port takes a transfer in the first cycle of a reset.
   The AXI side accepts no transfer while the core is in reset; a transfer already handed to the core completes after the reset ends, against the reset values.
   The L1 bus registers have no reset and keep moving.
   Minimum length: 4 cycles of ``clk``, which covers the two register stages to the banks, the bank's own register and one ``axi_clk`` edge.
