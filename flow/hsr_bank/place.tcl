@@ -29,6 +29,8 @@ puts "clock pin: [place_clock_pin clk [centroid $sinks]] for [llength $sinks] si
 # BUFFERS AND LEGALIZATION
 buffer_ports -buffer_cell $port_buffer
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 200
 detailed_placement
 check_placement
 
