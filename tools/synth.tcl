@@ -7,10 +7,13 @@ file mkdir $out_dir
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-foreach lib [kit_libs SS] { read_liberty $lib }
-foreach lib $macro_libs { read_liberty $lib }
+# A hardened block comes as its SS timing view and abstract, and stays a black box.
+set blocks [expr {[info exists ::env(SYNTH_BLOCKS)] ? $::env(SYNTH_BLOCKS) : {}}]
+set block_libs [expr {[info exists ::env(SYNTH_BLOCK_LIBS)] ? $::env(SYNTH_BLOCK_LIBS) : {}}]
+set block_lefs [expr {[info exists ::env(SYNTH_BLOCK_LEFS)] ? $::env(SYNTH_BLOCK_LEFS) : {}}]
+foreach lib [concat [kit_libs SS] $macro_libs $block_libs] { read_liberty $lib }
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lef [concat $cell_lefs $macro_lefs $block_lefs] { read_lef $lef }
 
 # Scan flops and clock gates are placed by the flow, never by synthesis.
 set_dont_use [concat $flops_without_twin {SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}]
@@ -24,9 +27,10 @@ set_design_rules -same_polarity
 
 # DESIGN
 set_flatten_separator /
-set parameters {}
-foreach word $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $word }
-read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
+set rtl_options {}
+foreach word $::env(SYNTH_PARAMETERS) { lappend rtl_options -parameter $word }
+foreach block $blocks { lappend rtl_options -blackbox $block }
+read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The RTL instantiates its clock gates, so they stay as written.
