@@ -8,11 +8,17 @@ BANK := build/hsr_bank
 BANK_SETUP := flow/hsr_bank/setup.tcl flow/common/kit.tcl flow/common/stage.tcl flow/common/pins.tcl
 BANK_SDC := constraints/hsr_bank_func.sdc constraints/hsr_bank_shift.sdc
 
+TOP := build/hsr_top
+TOP_SETUP := flow/hsr_top/setup.tcl flow/common/kit.tcl flow/common/stage.tcl
+TOP_SDC := constraints/hsr_top_func.sdc constraints/hsr_top_shift.sdc
+
 .PHONY: all bank synth-bank floorplan-bank pdn-bank place-bank sdc-bank check-floorplan-bank \
-        check-floorplan-selftest picture-bank clean-bank FORCE
+        check-floorplan-selftest picture-bank clean-bank \
+        top bank-views synth-top floorplan-top pdn-top place-top sdc-top check-floorplan-top \
+        picture-top clean-top FORCE
 .DELETE_ON_ERROR:
 
-all: bank
+all: bank top
 
 bank: place-bank sdc-bank check-floorplan-bank picture-bank
 
@@ -68,7 +74,7 @@ place-bank: $(BANK)/place.odb
 sdc-bank: $(BANK)/synth.v $(BANK)/place.odb
 	@for netlist in synth place; do for mode in func shift; do \
 	    log=$(BANK)/sdc_$${netlist}_$$mode.log; \
-	    env SDC_MODE=$$mode SDC_NETLIST=$(BANK)/$$netlist.v $(PNR_CMD) scripts/check_sdc.tcl > $$log 2>&1 \
+	    env SDC_LEVEL=hsr_bank SDC_MODE=$$mode SDC_NETLIST=$(BANK)/$$netlist.v $(PNR_CMD) scripts/check_sdc.tcl > $$log 2>&1 \
 	        || { grep -A40 "^sdc" $$log; exit 1; }; \
 	    echo "$$netlist: `grep '^sdc' $$log`"; \
 	done; done
@@ -76,19 +82,101 @@ sdc-bank: $(BANK)/synth.v $(BANK)/place.odb
 check-floorplan-bank: $(BANK)/place.odb
 	env CHECK_LEVEL=hsr_bank CHECK_DEF=$(BANK)/place.def $(VIEW_CMD) scripts/check_floorplan.tcl
 
-# The check must fail on a layout with a flipped macro and a pin on the wrong edge.
-check-floorplan-selftest: $(BANK)/place.odb
+# The check must fail on a layout with a flipped macro and a pin on the wrong edge, at
+# each level, and at the top also on a signal pin above the signal layers.
+check-floorplan-selftest: $(BANK)/place.odb $(TOP)/place.odb
 	$(VIEW_CMD) tests/cases/hsr_bank_bad_floorplan.tcl
 	! env CHECK_LEVEL=hsr_bank CHECK_DEF=$(BANK)/tests/bad_floorplan.def $(VIEW_CMD) scripts/check_floorplan.tcl \
 	    > $(BANK)/tests/bad_floorplan.log 2>&1
 	grep -q "FAIL macro orientation" $(BANK)/tests/bad_floorplan.log
 	grep -q "FAIL pin side" $(BANK)/tests/bad_floorplan.log
-	@echo "check-floorplan-selftest: the bad layout was refused"
+	$(VIEW_CMD) tests/cases/hsr_top_bad_floorplan.tcl
+	! env CHECK_LEVEL=hsr_top CHECK_DEF=$(TOP)/tests/bad_floorplan.def $(VIEW_CMD) scripts/check_floorplan.tcl \
+	    > $(TOP)/tests/bad_floorplan.log 2>&1
+	grep -q "FAIL macro orientation" $(TOP)/tests/bad_floorplan.log
+	grep -q "FAIL pin side" $(TOP)/tests/bad_floorplan.log
+	grep -q "FAIL layers used" $(TOP)/tests/bad_floorplan.log
+	@echo "check-floorplan-selftest: the bad layouts were refused"
 
 picture-bank: $(BANK)/place.odb
-	env PICTURE_DEF=$(BANK)/place.def PICTURE_PNG=$(BANK)/place.png $(VIEW_CMD) scripts/picture.tcl
+	env PICTURE_LEVEL=hsr_bank PICTURE_DEF=$(BANK)/place.def PICTURE_PNG=$(BANK)/place.png $(VIEW_CMD) scripts/picture.tcl
 
 clean-bank:
 	rm -rf $(BANK)
+
+# BANK VIEWS
+# The top reads the placed bank as an abstract and a timing view for each corner. The
+# views are written one corner per session.
+BANK_VIEWS := $(TOP)/bank
+VIEW_CORNERS := SS TT FF
+BANK_VIEW_FILES := $(BANK_VIEWS)/hsr_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BANK_VIEWS)/hsr_bank_$(corner).lib)
+
+$(BANK_VIEWS)/views.stamp: $(BANK)/place.odb FORCE
+	@$(call stamp,$< $(BANK_SETUP) constraints/hsr_bank_func.sdc flow/hsr_bank/views.tcl,$(PNR_CMD) $(PNR_VERSION) $(VIEW_CORNERS))
+
+$(BANK_VIEW_FILES) &: $(BANK_VIEWS)/views.stamp
+	@for corner in $(VIEW_CORNERS); do \
+	    $(call run,env VIEW_CORNER=$$corner VIEW_DIR=$(BANK_VIEWS) $(PNR_CMD) flow/hsr_bank/views.tcl,$(BANK_VIEWS)/views_$$corner.log) \
+	        || exit 1; \
+	done
+
+bank-views: $(BANK_VIEW_FILES)
+
+# TOP SYNTHESIS
+# The banks stay black boxes, timed by their SS view.
+$(TOP)/synth.stamp: $(BANK_VIEW_FILES) FORCE
+	@$(call stamp,$(RTL_FILES) tools/synth.tcl flow/common/kit.tcl constraints/hsr_top_func.sdc $(BANK_VIEW_FILES),$(SYNTH_CMD) $(SYNTH_VERSION))
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call run,env SYNTH_TOP=hsr_top SYNTH_OUT=$(TOP) SYNTH_PARAMETERS= SYNTH_RTL="$(RTL_FILES)" \
+	    SYNTH_SDC=constraints/hsr_top_func.sdc SYNTH_BLOCKS=hsr_bank SYNTH_BLOCK_LIBS=$(BANK_VIEWS)/hsr_bank_SS.lib \
+	    SYNTH_BLOCK_LEFS=$(BANK_VIEWS)/hsr_bank.lef $(SYNTH_CMD),$(TOP)/synth.log)
+	@$(SYNTH_SUMMARY) $(TOP)/synth.log
+
+synth-top: $(TOP)/synth.v
+
+# TOP LAYOUT
+$(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
+	@$(call stamp,$< $(TOP_SETUP) $(TOP_SDC) $(BANK_VIEW_FILES) flow/hsr_top/floorplan.tcl flow/common/scan.tcl flow/common/taps.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call run,$(PNR_CMD) flow/hsr_top/floorplan.tcl,$(TOP)/floorplan.log)
+
+$(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
+	@$(call stamp,$< $(TOP_SETUP) flow/hsr_top/pdn.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
+	$(call run,$(PNR_CMD) flow/hsr_top/pdn.tcl,$(TOP)/pdn.log)
+
+$(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
+	@$(call stamp,$< $(TOP_SETUP) $(TOP_SDC) $(BANK_VIEW_FILES) flow/hsr_top/place.tcl flow/common/scan.tcl flow/common/report.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call run,$(PNR_CMD) flow/hsr_top/place.tcl,$(TOP)/place.log)
+	@cat $(TOP)/place.timing.txt $(TOP)/place.paths.txt $(TOP)/place.cells.txt
+
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top: $(TOP)/pdn.odb
+place-top: $(TOP)/place.odb
+
+# TOP CHECKS
+top: place-top sdc-top check-floorplan-top picture-top
+
+sdc-top: $(TOP)/synth.v $(TOP)/place.odb
+	@for netlist in synth place; do for mode in func shift; do \
+	    log=$(TOP)/sdc_$${netlist}_$$mode.log; \
+	    env SDC_LEVEL=hsr_top SDC_MODE=$$mode SDC_NETLIST=$(TOP)/$$netlist.v $(PNR_CMD) scripts/check_sdc.tcl > $$log 2>&1 \
+	        || { grep -A40 "^sdc" $$log; exit 1; }; \
+	    echo "$$netlist: `grep '^sdc' $$log`"; \
+	done; done
+
+check-floorplan-top: $(TOP)/place.odb
+	env CHECK_LEVEL=hsr_top CHECK_DEF=$(TOP)/place.def $(VIEW_CMD) scripts/check_floorplan.tcl
+
+picture-top: $(TOP)/place.odb
+	env PICTURE_LEVEL=hsr_top PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/place.png $(VIEW_CMD) scripts/picture.tcl
+
+clean-top:
+	rm -rf $(TOP)
 
 FORCE:

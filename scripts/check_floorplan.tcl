@@ -96,6 +96,29 @@ proc chain_loads {net} {
     return $found
 }
 
+# The instance pins and ports that a net reaches, through repeaters.
+proc terminal_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend found [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater [$inst getMaster]]} {
+                lappend pending [[output_of $inst] getNet]
+            } else {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+
 if {[catch {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -108,6 +131,12 @@ if {[catch {
     set site [[lindex [$block getRows] 0] getSite]
 
     # OUTLINE
+    # A level built from blocks plans its die from the block's abstract.
+    if {[info exists block_master]} {
+        set block_cell [[ord::get_db] findMaster $block_master]
+        set die_width [expr {2 * [um [$block_cell getWidth]] + $spine_sites * [um [$site getWidth]]}]
+        set die_height [expr {2 * [um [$block_cell getHeight]] + $channel_rows * [um [$site getHeight]]}]
+    }
     set width [lindex $die 2]
     set height [lindex $die 3]
     set site_steps [expr {$width / [um [$site getWidth]]}]
@@ -117,10 +146,13 @@ if {[catch {
     verdict [expr {abs($site_steps - round($site_steps)) < 1e-6 && abs($row_steps - round($row_steps)) < 1e-6}] \
         "outline grid" [format "%.2f sites by %.2f rows" $site_steps $row_steps]
     verdict [expr {$core eq $die}] core "core [join $core { }], die [join $die { }]"
+    if {[info exists aspect_ratio]} {
+        set ratio [expr {$width / $height}]
+        verdict [expr {abs($ratio / $aspect_ratio - 1) <= $aspect_tolerance}] "aspect ratio" \
+            [format "width over height %.4f, planned %.4f within %.0f%%" $ratio $aspect_ratio [expr {100 * $aspect_tolerance}]]
+    }
 
     # MACROS
-    set ways [macro_instances *u_dir/*]
-    set pages [macro_instances *u_pages/*]
     set macros {}
     set cell_area 0.0
     foreach inst [$block getInsts] {
@@ -131,8 +163,21 @@ if {[catch {
             set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         }
     }
-    verdict [expr {[llength $ways] >= 2 && [llength $ways] <= 8 && [llength $pages] == 8 && [llength $macros] == [llength $ways] + 8}] \
-        "macro count" "[llength $ways] directory ways, [llength $pages] page banks, [llength $macros] macros"
+    if {$level eq "hsr_bank"} {
+        set ways [macro_instances *u_dir/*]
+        set pages [macro_instances *u_pages/*]
+        verdict [expr {[llength $ways] >= 2 && [llength $ways] <= 8 && [llength $pages] == 8 && [llength $macros] == [llength $ways] + 8}] \
+            "macro count" "[llength $ways] directory ways, [llength $pages] page banks, [llength $macros] macros"
+    } else {
+        set banks [dict create]
+        foreach inst $macros {
+            if {[[$inst getMaster] getName] eq $block_master && [regexp {_([ns][we])$} [$inst getName] -> corner]} {
+                dict set banks $corner $inst
+            }
+        }
+        verdict [expr {[lsort [dict keys $banks]] eq {ne nw se sw} && [llength $macros] == 4}] "macro count" \
+            "banks at [join [lsort [dict keys $banks]] {, }], [llength $macros] macros"
+    }
 
     set boxes [dict create]
     set macro_area 0.0
@@ -158,20 +203,61 @@ if {[catch {
     verdict [expr {![llength $bad_status] && ![llength $outside] && ![llength $overlapping]}] "macro placement" \
         "[llength $bad_status] not fixed, [llength $outside] outside the die, [llength $overlapping] overlapping"
 
-    set wrong {}
-    set flipped 0
-    foreach inst $ways {
-        if {[$inst getOrient] ne "R0"} { lappend wrong "[$inst getName] [$inst getOrient]" }
-    }
-    foreach inst $pages {
-        switch [$inst getOrient] {
-            MY { incr flipped }
-            R0 {}
-            default { lappend wrong "[$inst getName] [$inst getOrient]" }
+    if {$level eq "hsr_bank"} {
+        set wrong {}
+        set flipped 0
+        foreach inst $ways {
+            if {[$inst getOrient] ne "R0"} { lappend wrong "[$inst getName] [$inst getOrient]" }
         }
+        foreach inst $pages {
+            switch [$inst getOrient] {
+                MY { incr flipped }
+                R0 {}
+                default { lappend wrong "[$inst getName] [$inst getOrient]" }
+            }
+        }
+        verdict [expr {![llength $wrong] && $flipped == 4}] "macro orientation" \
+            "directory ways R0, $flipped of 8 page banks MY[expr {[llength $wrong] ? ", wrong: [join $wrong {, }]" : ""}]"
+    } else {
+        # The west pair mirrors the east pair about the spine, and each bank sits flush
+        # with its die corner on the site and row grid.
+        set wrong {}
+        set off_corner {}
+        set off_grid {}
+        dict for {corner inst} $banks {
+            set expected [expr {[string index $corner 1] eq "w" ? "MY" : "R0"}]
+            if {[$inst getOrient] ne $expected} { lappend wrong "[$inst getName] [$inst getOrient]" }
+            lassign [dict get $boxes $inst] x0 y0 x1 y1
+            set flush_x [expr {[string index $corner 1] eq "w" ? abs($x0) : abs($x1 - $width)}]
+            set flush_y [expr {[string index $corner 0] eq "s" ? abs($y0) : abs($y1 - $height)}]
+            if {$flush_x > 1e-6 || $flush_y > 1e-6} { lappend off_corner [$inst getName] }
+            set columns [expr {$x0 / [um [$site getWidth]]}]
+            set lines [expr {$y0 / [um [$site getHeight]]}]
+            if {abs($columns - round($columns)) > 1e-6 || abs($lines - round($lines)) > 1e-6} { lappend off_grid [$inst getName] }
+        }
+        verdict [expr {![llength $wrong]}] "macro orientation" \
+            [expr {[llength $wrong] ? "wrong: [join $wrong {, }]" : "west pair MY, east pair R0"}]
+        verdict [expr {![llength $off_corner] && ![llength $off_grid]}] "macro grid" \
+            "[llength $off_corner] banks off their corner, [llength $off_grid] off the site and row grid"
+
+        # SPINE AND CHANNEL
+        set spine_left [tcl::mathfunc::max [lindex [dict get $boxes [dict get $banks nw]] 2] [lindex [dict get $boxes [dict get $banks sw]] 2]]
+        set spine_right [tcl::mathfunc::min [lindex [dict get $boxes [dict get $banks ne]] 0] [lindex [dict get $boxes [dict get $banks se]] 0]]
+        set channel_bottom [tcl::mathfunc::max [lindex [dict get $boxes [dict get $banks sw]] 3] [lindex [dict get $boxes [dict get $banks se]] 3]]
+        set channel_top [tcl::mathfunc::min [lindex [dict get $boxes [dict get $banks nw]] 1] [lindex [dict get $boxes [dict get $banks ne]] 1]]
+        set spine_width [expr {$spine_right - $spine_left}]
+        set channel_height [expr {$channel_top - $channel_bottom}]
+        verdict [expr {abs($spine_width - $spine_sites * [um [$site getWidth]]) < 1e-6}] "spine column" \
+            [format "%.3f um between the bank pairs, planned %d sites" $spine_width $spine_sites]
+        verdict [expr {$channel_height <= $max_channel && abs($channel_height - $channel_rows * [um [$site getHeight]]) < 1e-6}] \
+            channel [format "%.3f um between north and south banks, planned %d rows, limit %.1f" $channel_height $channel_rows $max_channel]
+        set stray 0
+        foreach row [$block getRows] {
+            lassign [box_um [$row getBBox]] x0 y0 x1 y1
+            if {!($x0 >= $spine_left - 1e-6 && $x1 <= $spine_right + 1e-6) && !($y0 >= $channel_bottom - 1e-6 && $y1 <= $channel_top + 1e-6)} { incr stray }
+        }
+        verdict [expr {$stray == 0}] rows "$stray of [llength [$block getRows]] rows outside the spine column and the channel"
     }
-    verdict [expr {![llength $wrong] && $flipped == 4}] "macro orientation" \
-        "directory ways R0, $flipped of 8 page banks MY[expr {[llength $wrong] ? ", wrong: [join $wrong {, }]" : ""}]"
 
     # Every pin edge must face rows of logic, with no macro and no die edge in front of it.
     set rows [lmap row [$block getRows] { box_um [$row getBBox] }]
@@ -217,6 +303,55 @@ if {[catch {
     set utilization [expr {$cell_area / $free_area}]
     verdict [expr {$utilization <= $max_utilization}] utilization \
         [format "%.1f%% of the core outside the macros, limit %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+    if {$level ne "hsr_bank"} {
+        set part_area [dict create spine 0.0 channel 0.0]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+            set part [expr {$y0 >= $channel_bottom - 1e-6 && $y1 <= $channel_top + 1e-6 && ($x1 <= $spine_left || $x0 >= $spine_right) ? "channel" : "spine"}]
+            dict set part_area $part [expr {[dict get $part_area $part] + ($x1 - $x0) * ($y1 - $y0)}]
+        }
+        set spine_use [expr {[dict get $part_area spine] / ($spine_width * $height)}]
+        set channel_use [expr {[dict get $part_area channel] / (($width - $spine_width) * $channel_height)}]
+        verdict [expr {$spine_use <= $max_utilization && $channel_use <= $max_utilization}] "utilization by part" \
+            [format "spine column %.1f%%, channel beside it %.1f%%" [expr {100 * $spine_use}] [expr {100 * $channel_use}]]
+
+        # REGIONS
+        # Every band holds its cells, within the utilization limit of its own rows.
+        set strays {}
+        set empty {}
+        set densest ""
+        set densest_use 0.0
+        foreach group [$block getGroups] {
+            set region [$group getRegion]
+            if {$region eq "NULL"} continue
+            lassign [box_um [lindex [$region getBoundaries] 0]] rx0 ry0 rx1 ry1
+            set members [$group getInsts]
+            if {![llength $members]} { lappend empty [$group getName] }
+            set used 0.0
+            foreach inst $members {
+                lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+                if {$x0 < $rx0 - 1e-6 || $y0 < $ry0 - 1e-6 || $x1 > $rx1 + 1e-6 || $y1 > $ry1 + 1e-6} { lappend strays [$inst getName] }
+                set used [expr {$used + ($x1 - $x0) * ($y1 - $y0)}]
+            }
+            set row_area 0.0
+            foreach row $rows {
+                lassign $row x0 y0 x1 y1
+                set dx [expr {min($x1, $rx1) - max($x0, $rx0)}]
+                set dy [expr {min($y1, $ry1) - max($y0, $ry0)}]
+                if {$dx > 0 && $dy > 0} { set row_area [expr {$row_area + $dx * $dy}] }
+            }
+            set use [expr {$row_area > 0 ? $used / $row_area : 1.0}]
+            if {$densest eq "" || $use > $densest_use} {
+                set densest [$group getName]
+                set densest_use $use
+            }
+        }
+        verdict [expr {[llength [$block getGroups]] && ![llength $strays] && ![llength $empty] && $densest_use <= $max_utilization}] regions \
+            [format "%d bands, %d empty, %d cells outside their band, densest %s at %.1f%%" [llength [$block getGroups]] \
+                [llength $empty] [llength $strays] $densest [expr {100 * $densest_use}]]
+    }
 
     # TAPS
     set taps [dict create]
@@ -244,58 +379,143 @@ if {[catch {
         [format "%d of %d rows without a tap, farthest point %.1f um from a tap, limit %.0f" $untapped [llength $rows] $worst $tap_reach]
 
     # PINS
-    set clock_port clk
-    set misplaced {}
-    set spans [dict create]
+    if {$level eq "hsr_bank"} {
+        set clock_port clk
+        set misplaced {}
+        set spans [dict create]
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[$bterm getSigType] in {POWER GROUND} || $name eq $clock_port} continue
+            set pins [$bterm getBPins]
+            if {![llength $pins]} { lappend misplaced "$name unplaced"; continue }
+            set box [lindex [[lindex $pins 0] getBoxes] 0]
+            lassign [box_um $box] x0 y0 x1 y1
+            set layer [[$box getTechLayer] getName]
+            if {$layer ne $pin_layer || $x0 > 1e-6} { lappend misplaced "$name on $layer at [format %.2f $x0]" }
+            dict for {group patterns} $pin_groups {
+                foreach pattern $patterns {
+                    if {[string match $pattern $name]} { dict lappend spans $group [expr {($y0 + $y1) / 2}]; break }
+                }
+            }
+        }
+        verdict [expr {![llength $misplaced]}] "pin side" \
+            [expr {[llength $misplaced] ? "off the west edge or off $pin_layer: [join [lrange $misplaced 0 5] {, }]" : "every signal pin on the west edge on $pin_layer"}]
+
+        set order [dict keys $pin_groups]
+        set ordered 1
+        set ranges {}
+        foreach group $order {
+            set ys [lsort -real [dict get $spans $group]]
+            lappend ranges [format "%s %.1f-%.1f" $group [lindex $ys 0] [lindex $ys end]]
+        }
+        for {set k 1} {$k < [llength $order]} {incr k} {
+            set below [lsort -real [dict get $spans [lindex $order $k-1]]]
+            set above [lsort -real [dict get $spans [lindex $order $k]]]
+            if {[lindex $below end] >= [lindex $above 0]} { set ordered 0 }
+        }
+        verdict $ordered "pin groups" [join $ranges ", "]
+
+        set sinks {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                foreach pin {rclk wclk} { lappend sinks [pin_center [$inst findITerm $pin]] }
+            } elseif {[$master findMTerm SI] ne "NULL"} {
+                lappend sinks [pin_center [$inst findITerm CLK]]
+            }
+        }
+        lassign [centroid $sinks] cx cy
+        set clock_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+        lassign [box_um $clock_box] x0 y0 x1 y1
+        set distance [expr {hypot(($x0 + $x1) / 2 - $cx, ($y0 + $y1) / 2 - $cy)}]
+        set clock_layer [[$clock_box getTechLayer] getName]
+        verdict [expr {$clock_layer eq $clock_pin_layer && $distance <= $clock_pin_tolerance}] "clock pin" \
+            [format "%s at %.2f %.2f on %s, %.1f um from the load centroid %.2f %.2f" $clock_port \
+                [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $clock_layer $distance $cx $cy]
+    } else {
+        # Each interface has its edge, layers and stretch. Most ports leave the south edge
+        # of the spine on the vertical layers, the clocks on the trunk's layer. Warps leave
+        # the north edge (over the north banks on one layer only), and the L1 bus crosses
+        # the north banks.
+        set edges [dict create]
+        foreach pattern [concat $clock_ports $south_pin_order] { dict set edges $pattern south }
+        foreach pattern $north_pins { dict set edges $pattern north }
+        foreach pattern $west_pins { dict set edges $pattern west }
+        foreach pattern $east_pins { dict set edges $pattern east }
+        set misplaced {}
+        set heights [dict create]
+        set counts [dict create south 0 north 0 west 0 east 0]
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            set edge ""
+            dict for {pattern side} $edges {
+                if {[string match $pattern $name]} { set edge $side; break }
+            }
+            set pins [$bterm getBPins]
+            if {$edge eq "" || ![llength $pins]} { lappend misplaced "$name without [expr {$edge eq "" ? "an interface" : "a pin"}]"; continue }
+            set box [lindex [[lindex $pins 0] getBoxes] 0]
+            lassign [box_um $box] x0 y0 x1 y1
+            set layer [[$box getTechLayer] getName]
+            set in_spine [expr {$x0 >= $spine_left - 1e-6 && $x1 <= $spine_right + 1e-6}]
+            switch $edge {
+                south {
+                    set layers [expr {$name in $clock_ports ? [list $clock_pin_layer] : $vertical_pin_layers}]
+                    set ok [expr {$y0 < 1e-6 && $in_spine && $layer in $layers}]
+                }
+                north {
+                    set ok [expr {$y1 > $height - 1e-6 && $layer in $vertical_pin_layers && ($in_spine || $layer eq $spread_pin_layer)}]
+                }
+                west - east {
+                    set on_edge [expr {$edge eq "west" ? $x0 < 1e-6 : $x1 > $width - 1e-6}]
+                    set ok [expr {$on_edge && $layer eq $l1_pin_layer && $y0 >= $channel_top && $y1 <= $height}]
+                    dict set heights $name [expr {($y0 + $y1) / 2}]
+                }
+            }
+            dict incr counts $edge
+            if {!$ok} { lappend misplaced [format "%s on %s at %.2f %.2f" $name $layer $x0 $y0] }
+        }
+        verdict [expr {![llength $misplaced]}] "pin side" \
+            [expr {[llength $misplaced] ? "[llength $misplaced] off their edge or layer: [join [lrange $misplaced 0 5] {, }]" : \
+                [format "south %d, north %d, west %d, east %d, each on its edge and layers" {*}[dict values $counts]]}]
+
+        set west_prefix [string trimright [lindex $west_pins 0] *]
+        set east_prefix [string trimright [lindex $east_pins 0] *]
+        set uneven {}
+        dict for {name y} $heights {
+            if {![string match $west_prefix* $name]} continue
+            set twin [string map [list $west_prefix $east_prefix] $name]
+            if {![dict exists $heights $twin] || abs([dict get $heights $twin] - $y) > 1e-6} { lappend uneven $name }
+        }
+        verdict [expr {![llength $uneven] && [dict get $counts west] == [dict get $counts east]}] "L1 heights" \
+            "[dict get $counts west] bits in, [dict get $counts east] out, [llength $uneven] at another height than their twin"
+    }
+
+    # A signal pin must not touch a supply shape of its own layer.
+    set pin_boxes [dict create]
     foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        if {[$bterm getSigType] in {POWER GROUND} || $name eq $clock_port} continue
-        set pins [$bterm getBPins]
-        if {![llength $pins]} { lappend misplaced "$name unplaced"; continue }
-        set box [lindex [[lindex $pins 0] getBoxes] 0]
-        lassign [box_um $box] x0 y0 x1 y1
-        set layer [[$box getTechLayer] getName]
-        if {$layer ne $pin_layer || $x0 > 1e-6} { lappend misplaced "$name on $layer at [format %.2f $x0]" }
-        dict for {group patterns} $pin_groups {
-            foreach pattern $patterns {
-                if {[string match $pattern $name]} { dict lappend spans $group [expr {($y0 + $y1) / 2}]; break }
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                dict lappend pin_boxes [[$box getTechLayer] getName] [list [$bterm getName] [box_um $box]]
             }
         }
     }
-    verdict [expr {![llength $misplaced]}] "pin side" \
-        [expr {[llength $misplaced] ? "off the west edge or off $pin_layer: [join [lrange $misplaced 0 5] {, }]" : "every signal pin on the west edge on $pin_layer"}]
-
-    set order [dict keys $pin_groups]
-    set ordered 1
-    set ranges {}
-    foreach group $order {
-        set ys [lsort -real [dict get $spans $group]]
-        lappend ranges [format "%s %.1f-%.1f" $group [lindex $ys 0] [lindex $ys end]]
-    }
-    for {set k 1} {$k < [llength $order]} {incr k} {
-        set below [lsort -real [dict get $spans [lindex $order $k-1]]]
-        set above [lsort -real [dict get $spans [lindex $order $k]]]
-        if {[lindex $below end] >= [lindex $above 0]} { set ordered 0 }
-    }
-    verdict $ordered "pin groups" [join $ranges ", "]
-
-    set sinks {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            foreach pin {rclk wclk} { lappend sinks [pin_center [$inst findITerm $pin]] }
-        } elseif {[$master findMTerm SI] ne "NULL"} {
-            lappend sinks [pin_center [$inst findITerm CLK]]
+    set shorted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || ![dict exists $pin_boxes [[$wire getTechLayer] getName]]} continue
+                set shape [box_um $wire]
+                foreach entry [dict get $pin_boxes [[$wire getTechLayer] getName]] {
+                    if {[overlaps [lindex $entry 1] $shape]} { lappend shorted [lindex $entry 0] }
+                }
+            }
         }
     }
-    lassign [centroid $sinks] cx cy
-    set clock_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
-    lassign [box_um $clock_box] x0 y0 x1 y1
-    set distance [expr {hypot(($x0 + $x1) / 2 - $cx, ($y0 + $y1) / 2 - $cy)}]
-    set clock_layer [[$clock_box getTechLayer] getName]
-    verdict [expr {$clock_layer eq $clock_pin_layer && $distance <= $clock_pin_tolerance}] "clock pin" \
-        [format "%s at %.2f %.2f on %s, %.1f um from the load centroid %.2f %.2f" $clock_port \
-            [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $clock_layer $distance $cx $cy]
+    verdict [expr {![llength $shorted]}] "pins off supplies" \
+        [expr {[llength $shorted] ? "on a supply shape: [join [lrange [lsort -unique $shorted] 0 5] {, }]" : "no signal pin on a supply shape"}]
 
     set supply_layers {}
     foreach bterm [$block getBTerms] {
@@ -315,10 +535,15 @@ if {[catch {
         if {[dict exists $scan_twins [$master getName]]} { incr plain }
         if {[$master findMTerm SI] ne "NULL"} { dict set scan_flops $inst 0 }
     }
+    # A level may start its own chains at a higher port bit, and one clock may have a
+    # chain of its own, the last.
+    set first [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]
     set chain_faults {}
     set lengths {}
+    set by_clock [dict create]
     for {set k 0} {$k < $scan_chain_count} {incr k} {
-        set net [[$block findBTerm "$scan_in_port\[$k\]"] getNet]
+        set bit [expr {$first + $k}]
+        set net [[$block findBTerm "$scan_in_port\[$bit\]"] getNet]
         set length 0
         set clocks {}
         set end ""
@@ -333,10 +558,14 @@ if {[catch {
             lappend clocks [source_port [[$target findITerm CLK] getNet]]
             set net [[$target findITerm QN] getNet]
         }
-        if {$end ne "$scan_out_port\[$k\]"} { lappend chain_faults "chain $k ends at $end" }
+        if {$end ne "$scan_out_port\[$bit\]"} { lappend chain_faults "chain $bit ends at $end" }
         set clocks [lsort -unique $clocks]
-        if {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} { lappend chain_faults "chain $k has clocks {$clocks}" }
+        if {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} { lappend chain_faults "chain $bit has clocks {$clocks}" }
+        if {[info exists scan_axi_clock] && ($clocks eq [list $scan_axi_clock]) != ($k == $scan_chain_count - 1)} {
+            lappend chain_faults "chain $bit has clocks {$clocks}, and only the last is on $scan_axi_clock"
+        }
         lappend lengths $length
+        dict lappend by_clock [lindex $clocks 0] $length
     }
     set missed 0
     set no_enable 0
@@ -346,10 +575,34 @@ if {[catch {
     }
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
-    verdict [expr {![llength $chain_faults] && $missed == 0 && $plain == 0 && $no_enable == 0 && $longest - $shortest <= 0.1 * $longest}] \
+    set balanced 1
+    dict for {clock group} $by_clock {
+        set group_longest [tcl::mathfunc::max {*}$group]
+        if {$group_longest - [tcl::mathfunc::min {*}$group] > 0.1 * $group_longest} { set balanced 0 }
+    }
+    verdict [expr {![llength $chain_faults] && $missed == 0 && $plain == 0 && $no_enable == 0 && $balanced}] \
         "scan chains" [format "%d chains of %d to %d flops, %d flops off every chain, %d plain flops, %d without %s%s" \
             $scan_chain_count $shortest $longest $missed $plain $no_enable $scan_enable_port \
             [expr {[llength $chain_faults] ? "; [join $chain_faults {; }]" : ""}]]
+
+    # The chains of each bank pass through the top, bank k on port bits 8k to 8k+7.
+    if {[info exists bank_chain_order]} {
+        set broken {}
+        set chains_per_bank [expr {$first / [llength $bank_chain_order]}]
+        for {set k 0} {$k < [llength $bank_chain_order]} {incr k} {
+            set bank [lindex $bank_chain_order $k]
+            for {set j 0} {$j < $chains_per_bank} {incr j} {
+                set bit [expr {$k * $chains_per_bank + $j}]
+                set inputs [terminal_loads [[$block findBTerm "$scan_in_port\[$bit\]"] getNet]]
+                set outputs [terminal_loads [[[$block findInst $bank] findITerm "$scan_out_port\[$j\]"] getNet]]
+                if {$inputs ne [list "$bank/$scan_in_port\[$j\]"] || $outputs ne [list "$scan_out_port\[$bit\]"]} {
+                    lappend broken $bit
+                }
+            }
+        }
+        verdict [expr {![llength $broken]}] "bank chains" \
+            [expr {[llength $broken] ? "broken at port bits [join $broken {, }]" : "$first port bits, each to its own bank chain and back"}]
+    }
 
     # ROUTING LAYERS
     set limits [open signoff/$level.limits.toml]
@@ -359,9 +612,12 @@ if {[catch {
     regexp {\ntop_supply_layer\s*=\s*"(\w+)"} $text -> top_supply_layer
     verdict [expr {$max_routing_layer eq $top_layer && $supply_layer eq $top_supply_layer}] "layer settings" \
         "signals up to $max_routing_layer and supplies on $supply_layer, limits $top_layer and $top_supply_layer"
+    # Signals stay at or under the top layer, and supplies at or under the top supply layer.
     set ceiling [[$tech findLayer $top_layer] getRoutingLevel]
+    set supply_ceiling [[$tech findLayer $top_supply_layer] getRoutingLevel]
     set high {}
     foreach net [$block getNets] {
+        set limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_ceiling : $ceiling}]
         foreach swire [$net getSWires] {
             foreach wire [$swire getWires] {
                 set layer [$wire getTechLayer]
@@ -370,19 +626,20 @@ if {[catch {
                     if {$via eq "NULL"} { set via [$wire getTechVia] }
                     set layer [$via getTopLayer]
                 }
-                if {$layer ne "NULL" && [$layer getRoutingLevel] > $ceiling} { lappend high [$layer getName] }
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} { lappend high "[$net getName] on [$layer getName]" }
             }
         }
     }
     foreach bterm [$block getBTerms] {
+        set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_ceiling : $ceiling}]
         foreach pin [$bterm getBPins] {
             foreach box [$pin getBoxes] {
-                if {[[$box getTechLayer] getRoutingLevel] > $ceiling} { lappend high [[$box getTechLayer] getName] }
+                if {[[$box getTechLayer] getRoutingLevel] > $limit} { lappend high "[$bterm getName] on [[$box getTechLayer] getName]" }
             }
         }
     }
     verdict [expr {![llength $high]}] "layers used" \
-        [expr {[llength $high] ? "shapes above $top_layer on [join [lsort -unique $high] {, }]" : "no shape above $top_layer"}]
+        [expr {[llength $high] ? "too high: [join [lrange [lsort -unique $high] 0 5] {, }]" : "no signal above $top_layer, no supply above $top_supply_layer"}]
 } message]} {
     puts "FAIL the check could not run: $message"
     exit 2

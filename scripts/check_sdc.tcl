@@ -1,4 +1,4 @@
-source flow/hsr_bank/setup.tcl
+source flow/$::env(SDC_LEVEL)/setup.tcl
 
 set mode $::env(SDC_MODE)
 stage_open $::env(SDC_NETLIST)

@@ -1,4 +1,4 @@
-source flow/common/kit.tcl
+source flow/$::env(PICTURE_LEVEL)/setup.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }

@@ -52,17 +52,20 @@ proc scan_order {flops chain_count} {
     return $chains
 }
 
-proc scan_stitch {chain_count in_port out_port} {
+# A level can stitch a part of its flops onto chains from the port bit first on.
+proc scan_stitch {chain_count in_port out_port {first 0} {flops {}}} {
     set block [ord::get_db_block]
-    set chains [scan_order [scan_flops] $chain_count]
+    if {![llength $flops]} { set flops [scan_flops] }
+    set chains [scan_order $flops $chain_count]
     set lengths {}
     for {set k 0} {$k < $chain_count} {incr k} {
-        set previous [scan_port_net $block "$in_port\[$k\]"]
+        set bit [expr {$first + $k}]
+        set previous [scan_port_net $block "$in_port\[$bit\]"]
         foreach inst [lindex $chains $k] {
             [$inst findITerm SI] connect $previous
             set previous [scan_output_net $block $inst]
         }
-        scan_drive_port $block "$out_port\[$k\]" $previous
+        scan_drive_port $block "$out_port\[$bit\]" $previous
         lappend lengths [llength [lindex $chains $k]]
     }
     return $lengths

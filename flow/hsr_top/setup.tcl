@@ -1,0 +1,85 @@
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+
+set design hsr_top
+set build_dir build/$design
+set sdc_files [dict create func constraints/hsr_top_func.sdc shift constraints/hsr_top_shift.sdc]
+
+# BANK
+# The hardened bank is read like a macro, as its abstract and its SS timing view.
+set block_master hsr_bank
+set block_dir $build_dir/bank
+lappend macro_lefs $block_dir/$block_master.lef
+lappend macro_libs $block_dir/${block_master}_SS.lib
+
+# FLOORPLAN
+# The die is two banks and the spine wide, and two banks and the channel high. The
+# bank's outline comes from its abstract.
+set spine_sites 556                     ;# 30.024 um
+set channel_rows 23                     ;# 6.21 um
+set max_channel 10.0
+set macro_halo_x 1.08                   ;# room for the pin escapes on M4
+set macro_halo_y 0.27                   ;# keeps the channel's rails off the banks' own
+set tap_distance 25
+set aspect_ratio [expr {2.0 / 3.0}]
+set aspect_tolerance 0.01
+
+# SPINE REGIONS
+# Registers are held in bands of the spine by function, and the logic follows them.
+# Each request register joins the band beside the bank that it drives.
+set region_patterns {
+    south          {u_spine/u_ingress/g_lane* u_spine/u_axi/* u_spine/u_regs/* u_spine/u_reset/*}
+    south_pair     {u_spine/u_egress/u_south_pair/*}
+    l1             {u_spine/u_l1/*}
+    north_end      {u_spine/u_egress/u_receive_n* u_spine/u_egress/warp_* u_spine/u_egress/first*
+                    u_spine/u_egress/u_gate/*}
+}
+set request_registers {u_spine/u_ingress/req_*}
+set vote_fanout 24                      ;# nets with more pins give no vote
+set south_band 70.2                     ;# 260 rows, for S0, S1, AXI and registers at half density
+
+# PINS
+set pin_spacing_tracks 2
+set south_pin_order {hit_* rst_n axi_rst_n s_axi_* scan_*}
+set clock_ports {clk axi_clk}
+set north_pins {warp_*}
+set west_pins {l1_in_*}
+set east_pins {l1_out_*}
+set vertical_pin_layers {M5 M7}
+set spread_pin_layer M7                 ;# over the north banks, which stop at M5
+set clock_pin_layer M7
+set l1_pin_layer M6
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set block_top_layer M5
+
+# POWER GRID
+# Straps as {width spacing pitch offset} in um. M6 joins the banks' M5 pins, and the
+# spine's rails reach M6 through M5.
+set supply_layer M9
+set straps {
+    M5 {0.12 0.072 10.8 2.7}
+    M6 {0.288 0.096 10.8 5.4}
+    M7 {0.544 0.544 21.6 4.32}
+    M8 {1.6 1.6 20.0 5.0}
+    M9 {1.6 1.6 20.0 5.0}
+}
+set strap_clearance 0.1                 ;# between a pin and a strap of its layer
+
+# PLACEMENT
+set place_density 0.5
+set edge_reach 2.0                      ;# of a band, for port buffers at the spine's edge
+set max_utilization 0.60                ;# cells and taps over the rows
+
+# SCAN
+set scan_chain_count 8
+set scan_first_chain 32
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_core_clock clk
+set scan_axi_clock axi_clk              ;# its flops make the last chain alone
+set bank_chain_order {u_bank_nw u_bank_ne u_bank_sw u_bank_se}
