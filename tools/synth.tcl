@@ -37,7 +37,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set gates [get_cells -hierarchical -filter "ref_name == $clock_gate_master"]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/synth_cells.rpt
 write_netlist $out_dir/synth.v

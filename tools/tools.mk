@@ -12,9 +12,14 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 PNR_CMD = env THREADS=$(THREADS) laypnr -exit
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 
+# EQUIVALENCE
+EQUIV_CMD = env THREADS=$(THREADS) tclsh tools/eqcheck.tcl
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV_SUMMARY = grep -h "^equivalence:"
+
 # OPEN TOOLS
 # Pictures and the floorplan check read DEF in OpenROAD.
 VIEW_CMD = env THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
 VIEW_VERSION := $(shell openroad -version 2>/dev/null)
 
-TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(VIEW_VERSION)
+TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION) $(VIEW_VERSION)
