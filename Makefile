@@ -13,7 +13,7 @@ TOP_SETUP := flow/hsr_top/setup.tcl flow/common/kit.tcl flow/common/stage.tcl
 TOP_SDC := constraints/hsr_top_func.sdc constraints/hsr_top_shift.sdc
 
 .PHONY: all bank synth-bank floorplan-bank pdn-bank place-bank sdc-bank check-floorplan-bank \
-        check-floorplan-selftest picture-bank clean-bank \
+        check-floorplan-selftest picture-bank eqcheck-bank eqcheck-bank-selftest clean-bank \
         top bank-views synth-top floorplan-top pdn-top place-top sdc-top check-floorplan-top \
         picture-top clean-top FORCE
 .DELETE_ON_ERROR:
@@ -100,6 +100,21 @@ check-floorplan-selftest: $(BANK)/place.odb $(TOP)/place.odb
 
 picture-bank: $(BANK)/place.odb
 	env PICTURE_LEVEL=hsr_bank PICTURE_DEF=$(BANK)/place.def PICTURE_PNG=$(BANK)/place.png $(VIEW_CMD) scripts/picture.tcl
+
+# BANK EQUIVALENCE
+# The placed netlist is proved against the RTL with scan_en held low and the scan
+# outputs left out, because the chains are stitched after synthesis. The self-test
+# turns one inverter of a copy into a buffer and passes only if the proof fails.
+BANK_EQUIV = EQUIV_DESIGN=designs/hsr_bank.json EQUIV_PARAMETERS="DIR_WAYS=$(DIR_WAYS)" \
+    EQUIV_NETLIST=$(BANK)/place.v EQUIV_STAGES=$(BANK)/stages EQUIV_HOLD="scan_en=0" EQUIV_DROP=scan_out
+
+eqcheck-bank: $(BANK)/place.odb
+	$(call run,env $(BANK_EQUIV) EQUIV_DIR=$(BANK)/equiv $(EQUIV_CMD),$(BANK)/equiv.log)
+	@$(EQUIV_SUMMARY) $(BANK)/equiv.log
+
+eqcheck-bank-selftest: $(BANK)/place.odb
+	$(call run,env $(BANK_EQUIV) EQUIV_DIR=$(BANK)/equiv_fault EQUIV_FAULT=1 $(EQUIV_CMD),$(BANK)/equiv_fault.log)
+	@$(EQUIV_SUMMARY) $(BANK)/equiv_fault.log
 
 clean-bank:
 	rm -rf $(BANK)
