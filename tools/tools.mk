@@ -17,9 +17,17 @@ EQUIV_CMD = env THREADS=$(THREADS) tclsh tools/eqcheck.tcl
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV_SUMMARY = grep -h "^equivalence:"
 
+# SIMULATION
+# Runs are four-state and start from X. A netlist runs on the kit's cell models
+# with their specify blocks off.
+SIM_CMD = poppy sim --threads $(THREADS) --build-threads $(THREADS) --seed 1
+SIM_RTL = $(SIM_CMD) --top $(1) $(2)
+SIM_GATES = $(SIM_CMD) -nospecify --top $(1) $(2)
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
 # OPEN TOOLS
 # Pictures and the floorplan check read DEF in OpenROAD.
 VIEW_CMD = env THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
 VIEW_VERSION := $(shell openroad -version 2>/dev/null)
 
-TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION) $(VIEW_VERSION)
+TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION) $(SIM_VERSION) $(VIEW_VERSION)
