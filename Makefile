@@ -194,4 +194,75 @@ picture-top: $(TOP)/place.odb
 clean-top:
 	rm -rf $(TOP)
 
+# SIMULATION CHECKS
+# The kit's cell models are read where they lie.
+SIM_DIR := build/checks
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
+MACRO_MODELS := rtl/macros/fakeregfile_64x64.sv
+CLOCK_GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: reset-xcheck reset-xcheck-selftest scan-shift-bank scan-shift-top scan-shift-selftest
+
+# RESET X CHECK
+# The RTL starts from X, and both resets are held low for exactly their minimum
+# lengths. No control output may be unknown from the first reset edge on, nor in the
+# idle cycles after the reset.
+XCHECK := $(SIM_DIR)/reset_xcheck
+xcheck_run = $(call SIM_RTL,reset_xcheck_tb,$(1) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) tests/reset_xcheck_tb.sv)
+
+reset-xcheck:
+	@mkdir -p $(XCHECK)
+	$(call run,$(call xcheck_run,$(RTL_FILES)),$(XCHECK)/run.log)
+	@grep "^reset-xcheck: PASS" $(XCHECK)/run.log
+
+# A copy of the RTL in which warp_valid has lost its reset must fail the check.
+reset-xcheck-selftest:
+	rm -rf $(XCHECK)/selftest && mkdir -p $(XCHECK)/selftest
+	cp -r rtl $(XCHECK)/selftest/
+	patch -s -p1 -d $(XCHECK)/selftest < tests/cases/warp_valid_lost_reset.patch
+	! $(call xcheck_run,$(addprefix $(XCHECK)/selftest/,$(RTL_FILES))) > $(XCHECK)/selftest/run.log 2>&1
+	grep "^reset-xcheck: FAIL warp_valid" $(XCHECK)/selftest/run.log
+	@echo "reset-xcheck-selftest: the lost reset was caught"
+
+# SCAN SHIFT
+# Each chain of a placed netlist is traced from its scan_out bit back to its scan_in
+# bit, and every scan flop must lie on exactly one chain. The netlist is then shifted
+# from X with scan_en high. Each output must stay unknown for exactly the chain's
+# length and then follow the chain's own input, or its complement where the chain
+# inverts. At the top the banks are stubs, because their chains are shifted in the
+# bank netlist.
+SCAN_MODELS = $(CELL_MODELS) $(MACRO_MODELS)
+scan_trace = python3 tests/scan_chains.py --models $(SCAN_MODELS) --netlist $(1) --out $(2) $(3)
+scan_shift = $(call SIM_GATES,scan_shift_tb,$(SCAN_MODELS) $(1)/netlist.v $(1)/scan_shift_dut.sv \
+    tests/scan_shift_tb.sv +chains=$(2))
+
+scan-shift-bank: $(BANK)/place.odb
+	$(call scan_trace,$(BANK)/place.v,$(SIM_DIR)/scan_bank)
+	$(call run,$(call scan_shift,$(SIM_DIR)/scan_bank,$(SIM_DIR)/scan_bank/chains.txt),$(SIM_DIR)/scan_bank/shift.log)
+	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_bank/shift.log
+	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_bank/shift.log
+
+scan-shift-top: $(TOP)/place.odb
+	$(call scan_trace,$(TOP)/place.v,$(SIM_DIR)/scan_top,--block $(BANK)/place.v)
+	$(call run,$(call scan_shift,$(SIM_DIR)/scan_top,$(SIM_DIR)/scan_top/chains.txt),$(SIM_DIR)/scan_top/shift.log)
+	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_top/shift.log
+	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_top/shift.log
+
+# A copy of the bank netlist has one SI of chain 3 moved onto its flop's D net. The
+# trace must refuse the copy, and the shift of the copy against the good netlist's
+# chains must fail on chain 3 alone.
+SCAN_TEST := $(SIM_DIR)/scan_selftest
+
+scan-shift-selftest: $(BANK)/place.odb
+	rm -rf $(SCAN_TEST) && mkdir -p $(SCAN_TEST)
+	python3 tests/cases/scan_break_si.py $(BANK)/place.v $(SCAN_TEST)/broken.v --chain 3 --models $(SCAN_MODELS)
+	$(call scan_trace,$(BANK)/place.v,$(SCAN_TEST)/good,--no-copy) > $(SCAN_TEST)/good.log
+	! $(call scan_trace,$(SCAN_TEST)/broken.v,$(SCAN_TEST)/broken) > $(SCAN_TEST)/trace.log 2>&1
+	grep "^scan-chains: FAIL chain 3:" $(SCAN_TEST)/trace.log
+	! $(call scan_shift,$(SCAN_TEST)/broken,$(SCAN_TEST)/good/chains.txt) > $(SCAN_TEST)/shift.log 2>&1
+	grep "^scan-shift: FAIL chain 3 " $(SCAN_TEST)/shift.log
+	test `grep -c "^scan-shift: FAIL chain" $(SCAN_TEST)/shift.log` -eq 1
+	@echo "scan-shift-selftest: the broken chain was refused by the trace and by the shift"
+
 FORCE:
