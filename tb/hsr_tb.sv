@@ -1,0 +1,2279 @@
+`timescale 1ns/1ps
+
+module hsr_tb;
+  import hsr_ref_pkg::*;
+
+  // CLOCKS AND RESETS
+  real          period_ns = 1.176;
+  logic         clk = 1'b0;
+  logic         axi_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         axi_rst_n = 1'b0;
+
+  // HIT RECORDS
+  logic [3:0]   hit_valid = 4'h0;
+  logic [3:0]   hit_ready;
+  logic [127:0] hit_key = '0;
+  logic [31:0]  hit_hint = '0;
+  logic [47:0]  hit_tid = '0;
+
+  // WARPS
+  logic         warp_valid;
+  logic         warp_ready = 1'b0;
+  logic [31:0]  warp_key;
+  logic [383:0] warp_tid;
+  logic [31:0]  warp_mask;
+
+  // L1 FILL BUS
+  logic [255:0] l1_in_data = '0;
+  logic [30:0]  l1_in_tag = '0;
+  logic         l1_in_valid = 1'b0;
+  logic [255:0] l1_out_data;
+  logic [30:0]  l1_out_tag;
+  logic         l1_out_valid;
+
+  // AXI4-LITE
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [7:0]   s_axi_awaddr = 8'h0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = 32'h0;
+  logic [3:0]   s_axi_wstrb = 4'h0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [7:0]   s_axi_araddr = 8'h0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+
+  // TEST
+  logic         scan_en = 1'b0;
+  logic [39:0]  scan_in = '0;
+  logic [39:0]  scan_out;
+
+  hsr_top dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .hit_valid     (hit_valid),
+    .hit_ready     (hit_ready),
+    .hit_key       (hit_key),
+    .hit_hint      (hit_hint),
+    .hit_tid       (hit_tid),
+    .warp_valid    (warp_valid),
+    .warp_ready    (warp_ready),
+    .warp_key      (warp_key),
+    .warp_tid      (warp_tid),
+    .warp_mask     (warp_mask),
+    .l1_in_data    (l1_in_data),
+    .l1_in_tag     (l1_in_tag),
+    .l1_in_valid   (l1_in_valid),
+    .l1_out_data   (l1_out_data),
+    .l1_out_tag    (l1_out_tag),
+    .l1_out_valid  (l1_out_valid),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH TYPES
+  typedef struct {
+    bit [31:0] key;
+    bit [7:0]  hint;
+  } stream_t;
+
+  typedef struct {
+    bit [31:0] key;
+    bit [7:0]  hint;
+    int        group;
+    int        group_size;
+  } offer_t;
+
+  typedef int int_queue_t [$];
+
+  typedef struct {
+    bit [7:0]  addr;
+    bit [31:0] data;
+    bit [3:0]  strb;
+    int        aw_delay;
+    int        w_delay;
+    int        response_delay;
+  } axi_request_t;
+
+  // BENCH STATE
+  hsr_ref_model model;
+  string        test_name = "workload";
+  int           seed = 1;
+  longint       cycle = 0;
+  longint       cycle_limit = 60000;
+  longint       accepted_total = 0;
+  bit           armed = 1'b0;
+
+  // lane drivers
+  offer_t       lane_queue [LANES][$];
+  bit           lane_busy [LANES];
+  bit           lane_taken [LANES];
+  longint       lane_accept_cycle [LANES];
+  int           free_tids [$];
+  int           next_group = 1;
+
+  // warp side and L1 bus
+  int           warp_ready_mode = 1;
+  int           warp_ready_percent = 100;
+
+  // random traffic
+  bit           traffic_on = 1'b0;
+  int           traffic_percent = 80;
+  stream_t      traffic_streams [$];
+
+  // register mirror
+  bit [31:0]    mirror_control = CONTROL_RESET;
+  bit [31:0]    mirror_seed = 32'h0;
+  bit [31:0]    mirror_timeout = TIMEOUT_RESET;
+  bit           flush_hold = 1'b0;
+  bit           expect_ready_low = 1'b0;
+
+  // reset tracking
+  int           core_low = 0;
+  int           core_high = 0;
+  int           core_last_low = 0;
+  int           axi_low = 0;
+  int           axi_high = 0;
+  int           axi_last_low = 0;
+  bit [2:0]     rst_history = 3'b0;
+
+  // AXI4-Lite tracking
+  int           aw_count = 0;
+  int           w_count = 0;
+  int           b_count = 0;
+  int           ar_count = 0;
+  int           r_count = 0;
+  int           axi_generation = 0;
+  bit           aw_open = 1'b0;
+  bit           w_open = 1'b0;
+  bit           ar_open = 1'b0;
+  bit           b_hold = 1'b0;
+  bit           r_hold = 1'b0;
+  bit [1:0]     b_resp_seen = 2'b0;
+  bit [1:0]     r_resp_seen = 2'b0;
+  bit [1:0]     b_hold_resp = 2'b0;
+  bit [1:0]     r_hold_resp = 2'b0;
+  bit [31:0]    r_data_seen = 32'h0;
+  bit [31:0]    r_hold_data = 32'h0;
+  longint       aw_cycle = 0;
+  longint       w_cycle = 0;
+  longint       ar_cycle = 0;
+
+  // register agents
+  axi_request_t write_requests [$];
+  axi_request_t read_requests [$];
+  int           writes_queued = 0;
+  int           writes_done = 0;
+  int           reads_queued = 0;
+  int           reads_done = 0;
+  bit [1:0]     agent_write_resp = 2'b0;
+  bit           agent_write_done = 1'b0;
+  bit [31:0]    agent_read_data = 32'h0;
+  bit [1:0]     agent_read_resp = 2'b0;
+  bit           agent_read_done = 1'b0;
+
+  // composite steps
+  int           service_kinds [$];
+  string        service_wheres [$];
+  int           service_limits [$];
+  int           services_queued = 0;
+  int           services_done = 0;
+  counters_t    service_counters;
+
+  // stability between edges
+  bit           snapshot_valid = 1'b0;
+  logic [3:0]   snapshot_hit_ready = 4'h0;
+  logic         snapshot_warp_valid = 1'b0;
+  logic [2:0]   snapshot_axi_ready = 3'h0;
+
+  // warp held without warp_ready
+  bit           warp_hold = 1'b0;
+  logic [31:0]  hold_key = 32'h0;
+  logic [383:0] hold_tid = '0;
+  logic [31:0]  hold_mask = 32'h0;
+
+  // L1 history
+  int           l1_samples = 0;
+  logic [287:0] l1_history [2];
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      axi_clk = ~axi_clk;
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // END OF RUN
+  function automatic void end_bench(string reason);
+    if (reason != "")
+      bench_error(reason);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL test=%s seed=%0d: %0d errors, first: %s", test_name, seed, error_count, first_error);
+      $error("hsr_tb: %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  // EDGE MONITOR
+  always @(posedge clk)
+    sample_edge();
+
+  function automatic void sample_edge();
+    cycle++;
+    now_cycle = cycle;
+    model.cycle = cycle;
+    rst_history = {rst_history[1:0], rst_n};
+    if (!rst_n) begin
+      core_low++;
+      core_high = 0;
+    end
+    else begin
+      if (core_low > 0)
+        core_last_low = core_low;
+      core_low = 0;
+      core_high++;
+    end
+
+    check_stability();
+    if (axi_clk)
+      sample_axi();
+    sample_warp();
+    sample_hits();
+    check_l1();
+    model.end_cycle();
+
+    // The spine registers rst_n once, so the core is cleared on the second low edge.
+    if (core_low == 2)
+      core_reset_seen();
+    while (model.freed.size() > 0)
+      free_tids.push_back(model.freed.pop_front());
+
+    if (flush_hold && model.pre_flush_count > 0 && hit_ready != 4'h0)
+      bench_error($sformatf("hit_ready %b during a flush with %0d records still held", hit_ready, model.pre_flush_count));
+    if (cycle >= cycle_limit)
+      end_bench($sformatf("watchdog: no verdict after %0d cycles", cycle));
+    if (error_count >= 12)
+      end_bench("");
+  endfunction
+
+  function automatic void check_stability();
+    if (armed && $isunknown({hit_ready, warp_valid, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+      bench_error("a port handshake signal is unknown after reset");
+    if (snapshot_valid) begin
+      if (hit_ready !== snapshot_hit_ready)
+        bench_error($sformatf("hit_ready changed from %b to %b between clock edges", snapshot_hit_ready, hit_ready));
+      if (warp_valid !== snapshot_warp_valid)
+        bench_error("warp_valid changed between clock edges");
+      if ({s_axi_awready, s_axi_wready, s_axi_arready} !== snapshot_axi_ready)
+        bench_error("an AXI4-Lite ready changed between clock edges");
+    end
+    snapshot_valid = 1'b0;
+  endfunction
+
+  function automatic void sample_hits();
+    bit in_reset;
+    in_reset = (core_low >= 2) || (core_high == 1 && core_last_low >= 2);
+    if (in_reset && hit_ready !== 4'h0)
+      bench_error($sformatf("hit_ready %b while the core is in reset", hit_ready));
+    if (core_high == 3 && core_last_low >= 4 && hit_ready !== 4'hF)
+      bench_error($sformatf("hit_ready %b in the second cycle after rst_n rose", hit_ready));
+    if (expect_ready_low && hit_ready !== 4'h0)
+      bench_error($sformatf("hit_ready %b while CONTROL.ENABLE is clear", hit_ready));
+
+    for (int i = 0; i < LANES; i++)
+      if (hit_valid[i] && hit_ready[i]) begin
+        model.accept(i, hit_key[32 * i +: 32], hit_hint[8 * i +: 8], hit_tid[12 * i +: 12]);
+        lane_taken[i] = 1'b1;
+        lane_accept_cycle[i] = cycle;
+        accepted_total++;
+      end
+
+    if ((hit_valid & ~hit_ready) != 4'h0) begin
+      if (rst_n && core_high >= 2)
+        model.stall(1'b1);
+      else if (rst_n && core_high == 1)
+        model.stall(1'b0);
+    end
+  endfunction
+
+  function automatic void sample_warp();
+    bit in_reset;
+    in_reset = (core_low >= 2) || ((core_high == 1 || core_high == 2) && core_last_low >= 2);
+    if (in_reset && warp_valid !== 1'b0)
+      bench_error("warp_valid high while the core is in reset");
+    if (warp_hold && rst_history[1] && rst_history[2])
+      if (warp_valid !== 1'b1 || warp_key !== hold_key || warp_tid !== hold_tid || warp_mask !== hold_mask)
+        bench_error("warp withdrawn or changed before warp_ready");
+    warp_hold = 1'b0;
+    if (warp_valid === 1'b1 && warp_ready)
+      model.warp(warp_key, warp_tid, warp_mask);
+    else if (warp_valid === 1'b1 && rst_n) begin
+      warp_hold = 1'b1;
+      hold_key = warp_key;
+      hold_tid = warp_tid;
+      hold_mask = warp_mask;
+    end
+  endfunction
+
+  function automatic void check_l1();
+    logic [287:0] bus_in;
+    bus_in = {l1_in_valid, l1_in_tag, l1_in_data};
+    if (l1_samples >= 2 && {l1_out_valid, l1_out_tag, l1_out_data} !== l1_history[1])
+      bench_error("l1_out differs from l1_in two clk edges earlier");
+    l1_history[1] = l1_history[0];
+    l1_history[0] = bus_in;
+    l1_samples++;
+  endfunction
+
+  function automatic void sample_axi();
+    bit channel_reset;
+    bit core_reset;
+    if (!axi_rst_n) begin
+      if (axi_low == 0) begin
+        axi_generation++;
+        aw_open = 1'b0;
+        w_open = 1'b0;
+        ar_open = 1'b0;
+      end
+      axi_low++;
+      axi_high = 0;
+    end
+    else begin
+      if (axi_low > 0)
+        axi_last_low = axi_low;
+      axi_low = 0;
+      axi_high++;
+    end
+
+    // no transfer while the logic behind the port is in reset
+    channel_reset = (axi_low >= 3) || (axi_high == 1 && axi_last_low >= 2);
+    if (channel_reset && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+      bench_error("AXI4-Lite ready or response valid high during axi_rst_n");
+    core_reset = (core_low >= 3) || ((core_high == 1 || core_high == 2) && core_last_low >= 2);
+    if (core_reset && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
+      bench_error("AXI4-Lite slave ready while the core is in reset");
+    if (axi_low > 0) begin
+      b_hold = 1'b0;
+      r_hold = 1'b0;
+      return;
+    end
+
+    // write channels
+    if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+      if (aw_open)
+        bench_error("a second write address was taken before the write response");
+      aw_open = 1'b1;
+      aw_count++;
+      aw_cycle = cycle;
+    end
+    if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+      if (w_open)
+        bench_error("a second write data beat was taken before the write response");
+      w_open = 1'b1;
+      w_count++;
+      w_cycle = cycle;
+    end
+    if (b_hold && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_hold_resp))
+      bench_error("write response withdrawn or changed before bready");
+    b_hold = 1'b0;
+    if (s_axi_bvalid === 1'b1) begin
+      if (!(aw_open && w_open))
+        bench_error("write response with no write pending");
+      if (s_axi_bready) begin
+        b_count++;
+        b_resp_seen = s_axi_bresp;
+        aw_open = 1'b0;
+        w_open = 1'b0;
+      end
+      else begin
+        b_hold = 1'b1;
+        b_hold_resp = s_axi_bresp;
+      end
+    end
+
+    // read channels
+    if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+      if (ar_open)
+        bench_error("a second read address was taken before the read response");
+      ar_open = 1'b1;
+      ar_count++;
+      ar_cycle = cycle;
+    end
+    if (r_hold && (s_axi_rvalid !== 1'b1 || s_axi_rresp !== r_hold_resp || s_axi_rdata !== r_hold_data))
+      bench_error("read response withdrawn or changed before rready");
+    r_hold = 1'b0;
+    if (s_axi_rvalid === 1'b1) begin
+      if (!ar_open)
+        bench_error("read response with no read pending");
+      if (s_axi_rready) begin
+        r_count++;
+        r_resp_seen = s_axi_rresp;
+        r_data_seen = s_axi_rdata;
+        ar_open = 1'b0;
+      end
+      else begin
+        r_hold = 1'b1;
+        r_hold_resp = s_axi_rresp;
+        r_hold_data = s_axi_rdata;
+      end
+    end
+  endfunction
+
+  function automatic void core_reset_seen();
+    model.core_reset();
+    mirror_control = CONTROL_RESET;
+    mirror_seed = 32'h0;
+    mirror_timeout = TIMEOUT_RESET;
+    flush_hold = 1'b0;
+    expect_ready_low = 1'b0;
+    warp_hold = 1'b0;
+  endfunction
+
+  // INPUT DRIVERS
+  task automatic drive_inputs();
+    forever begin
+      @(negedge clk);
+      snapshot_hit_ready = hit_ready;
+      snapshot_warp_valid = warp_valid;
+      snapshot_axi_ready = {s_axi_awready, s_axi_wready, s_axi_arready};
+      snapshot_valid = armed;
+      drive_lanes();
+      case (warp_ready_mode)
+        0:       warp_ready = 1'b0;
+        1:       warp_ready = 1'b1;
+        default: warp_ready = ($urandom_range(99) < warp_ready_percent);
+      endcase
+      l1_in_valid = $urandom_range(1);
+      if (l1_in_valid) begin
+        for (int k = 0; k < 8; k++)
+          l1_in_data[32 * k +: 32] = $urandom;
+        l1_in_tag = $urandom;
+      end
+    end
+  endtask
+
+  // Grouped records go out on all their lanes in one cycle, and only when every one of those lanes is ready.
+  function automatic void drive_lanes();
+    bit [3:0] offer;
+    offer = 4'h0;
+    for (int i = 0; i < LANES; i++)
+      if (lane_taken[i]) begin
+        lane_taken[i] = 1'b0;
+        lane_busy[i] = 1'b0;
+      end
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_busy[i] || lane_queue[i].size() == 0)
+        continue;
+      if (lane_queue[i][0].group == 0)
+        offer[i] = 1'b1;
+      else begin
+        int  members;
+        bit  all_ready;
+        members = 0;
+        all_ready = 1'b1;
+        for (int j = 0; j < LANES; j++)
+          if (!lane_busy[j] && lane_queue[j].size() > 0 && lane_queue[j][0].group == lane_queue[i][0].group) begin
+            members++;
+            if (hit_ready[j] !== 1'b1)
+              all_ready = 1'b0;
+          end
+        offer[i] = (members == lane_queue[i][0].group_size) && all_ready;
+      end
+    end
+    if (free_tids.size() < LANES)
+      offer = 4'h0;
+    for (int i = 0; i < LANES; i++) begin
+      if (offer[i]) begin
+        offer_t o;
+        int     tid;
+        o = lane_queue[i].pop_front();
+        tid = free_tids.pop_front();
+        hit_key[32 * i +: 32] = o.key;
+        hit_hint[8 * i +: 8] = o.hint;
+        hit_tid[12 * i +: 12] = tid;
+        lane_busy[i] = 1'b1;
+      end
+      hit_valid[i] = lane_busy[i];
+    end
+  endfunction
+
+  task automatic drive_traffic();
+    forever begin
+      @(negedge clk);
+      if (traffic_on && traffic_streams.size() > 0)
+        for (int i = 0; i < LANES; i++)
+          if (lane_queue[i].size() < 2 && $urandom_range(99) < traffic_percent) begin
+            int pick;
+            pick = $urandom_range(traffic_streams.size() - 1);
+            if ($urandom_range(1) == 1)
+              pick = pick % 8;
+            send(i, traffic_streams[pick]);
+          end
+    end
+  endtask
+
+  // STIMULUS HELPERS
+  function automatic stream_t new_stream(int bank, int set);
+    stream_t s;
+    s.key = $urandom;
+    s.hint = hint_for(s.key, bank, set, mirror_seed);
+    return s;
+  endfunction
+
+  function automatic stream_t random_stream();
+    stream_t s;
+    s.key = $urandom;
+    s.hint = $urandom;
+    return s;
+  endfunction
+
+  function automatic void send(int lane, stream_t s);
+    offer_t o;
+    o.key = s.key;
+    o.hint = s.hint;
+    o.group = 0;
+    o.group_size = 1;
+    lane_queue[lane].push_back(o);
+  endfunction
+
+  function automatic void send_group(bit [3:0] lanes, stream_t s);
+    offer_t o;
+    o.key = s.key;
+    o.hint = s.hint;
+    o.group = next_group;
+    o.group_size = $countones(lanes);
+    next_group++;
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i])
+        lane_queue[i].push_back(o);
+  endfunction
+
+  function automatic void send_many(int lane, stream_t s, int count);
+    for (int n = 0; n < count; n++)
+      send(lane, s);
+  endfunction
+
+  function automatic bit lanes_pending();
+    for (int i = 0; i < LANES; i++)
+      if (lane_queue[i].size() > 0 || lane_busy[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_lanes_idle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (lanes_pending() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (lanes_pending())
+      bench_error($sformatf("records still waiting on the hit lanes after %0d cycles", limit));
+  endtask
+
+  // Lets every accepted record pass the grouping stage before the next phase of a directed case.
+  task automatic settle(int gap = 12);
+    wait_lanes_idle();
+    wait_cycles(gap);
+    model.sync();
+  endtask
+
+  task automatic wait_drained(int limit, string where);
+    int waited;
+    waited = 0;
+    while (model.live_count > 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model.live_count > 0)
+      bench_error($sformatf("%s: %0d records still held after %0d cycles", where, model.live_count, limit));
+  endtask
+
+  task automatic wait_warps(int count, int limit, string where);
+    int waited;
+    waited = 0;
+    while (model.warp_log.size() < count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model.warp_log.size() < count)
+      bench_error($sformatf("%s: expected warp did not leave within %0d cycles", where, limit));
+  endtask
+
+  function automatic int_queue_t warp_counts(stream_t s, int from);
+    int_queue_t counts;
+    for (int i = from; i < model.warp_log.size(); i++)
+      if (model.warp_log[i].key == s.key && model.warp_log[i].hint == s.hint)
+        counts.push_back(model.warp_log[i].count);
+    return counts;
+  endfunction
+
+  function automatic string counts_text(int_queue_t counts);
+    string text;
+    text = "";
+    foreach (counts[i])
+      text = {text, $sformatf(" %0d", counts[i])};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  function automatic void expect_counts(stream_t s, int from, int_queue_t expected, string where);
+    int_queue_t counts;
+    counts = warp_counts(s, from);
+    if (counts != expected)
+      bench_error($sformatf("%s: key %08h left in warps of%s records, expected%s", where, s.key, counts_text(counts), counts_text(expected)));
+  endfunction
+
+  // AXI4-LITE MASTER
+  task automatic send_aw(input bit [7:0] addr, input int delay, input int generation);
+    int count_before;
+    repeat (delay) @(posedge axi_clk);
+    @(negedge clk);
+    if (generation != axi_generation)
+      return;
+    count_before = aw_count;
+    s_axi_awaddr = addr;
+    s_axi_awvalid = 1'b1;
+    while (aw_count == count_before && generation == axi_generation)
+      @(negedge clk);
+    s_axi_awvalid = 1'b0;
+  endtask
+
+  task automatic send_w(input bit [31:0] data, input bit [3:0] strb, input int delay, input int generation);
+    int count_before;
+    repeat (delay) @(posedge axi_clk);
+    @(negedge clk);
+    if (generation != axi_generation)
+      return;
+    count_before = w_count;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_wvalid = 1'b1;
+    while (w_count == count_before && generation == axi_generation)
+      @(negedge clk);
+    s_axi_wvalid = 1'b0;
+  endtask
+
+  task automatic axi_write(input bit [7:0] addr, input bit [31:0] data, input bit [3:0] strb,
+                           output bit [1:0] resp, output bit done,
+                           input int aw_delay = 0, input int w_delay = 0, input int b_delay = 0);
+    int generation;
+    int count_before;
+    generation = axi_generation;
+    done = 1'b0;
+    resp = 2'b11;
+    fork
+      send_aw(addr, aw_delay, generation);
+      send_w(data, strb, w_delay, generation);
+    join
+    count_before = b_count;
+    if (b_delay > 0) begin
+      while (s_axi_bvalid !== 1'b1 && generation == axi_generation)
+        @(negedge clk);
+      repeat (b_delay) @(negedge clk);
+    end
+    s_axi_bready = 1'b1;
+    while (b_count == count_before && generation == axi_generation)
+      @(negedge clk);
+    s_axi_bready = 1'b0;
+    if (generation == axi_generation) begin
+      done = 1'b1;
+      resp = b_resp_seen;
+    end
+  endtask
+
+  task automatic axi_read(input bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp,
+                          output bit done, input int r_delay = 0);
+    int generation;
+    int before_ar;
+    int before_r;
+    generation = axi_generation;
+    done = 1'b0;
+    data = 32'h0;
+    resp = 2'b11;
+    @(negedge clk);
+    if (generation == axi_generation) begin
+      before_ar = ar_count;
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+      while (ar_count == before_ar && generation == axi_generation)
+        @(negedge clk);
+      s_axi_arvalid = 1'b0;
+    end
+    before_r = r_count;
+    if (r_delay > 0) begin
+      while (s_axi_rvalid !== 1'b1 && generation == axi_generation)
+        @(negedge clk);
+      repeat (r_delay) @(negedge clk);
+    end
+    s_axi_rready = 1'b1;
+    while (r_count == before_r && generation == axi_generation)
+      @(negedge clk);
+    s_axi_rready = 1'b0;
+    if (generation == axi_generation) begin
+      done = 1'b1;
+      data = r_data_seen;
+      resp = r_resp_seen;
+    end
+  endtask
+
+  // REGISTERS
+  function automatic bit [31:0] strobe_merge(bit [31:0] old, bit [31:0] data, bit [3:0] strb);
+    bit [31:0] merged;
+    merged = old;
+    for (int k = 0; k < 4; k++)
+      if (strb[k])
+        merged[8 * k +: 8] = data[8 * k +: 8];
+    return merged;
+  endfunction
+
+  function automatic bit reg_mapped(bit [7:0] addr);
+    return addr[7:2] <= 6'd10;
+  endfunction
+
+  // Model settings that a write can loosen take effect before the write, and the rest after its response.
+  function automatic void before_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb);
+    bit [31:0] next;
+    case (addr[7:2])
+      6'd0: begin
+        next = strobe_merge(mirror_control, data, strb) & 32'h7;
+        if (strb[0] && data[3])
+          model.flush_begin();
+        if (next[2] != mirror_control[2])
+          model.set_merge(next[2]);
+        model.relax_timeout(next[1], mirror_timeout);
+        if (next[0])
+          expect_ready_low = 1'b0;
+      end
+      6'd3: begin
+        next = strobe_merge(mirror_timeout, data, strb) & 32'hFFF;
+        model.relax_timeout(mirror_control[1], next);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void after_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb);
+    case (addr[7:2])
+      6'd0: begin
+        mirror_control = strobe_merge(mirror_control, data, strb) & 32'h7;
+        model.set_merge(mirror_control[2]);
+        model.set_timeout(mirror_control[1], mirror_timeout);
+        if (strb[0] && data[3]) begin
+          model.flush_mark();
+          flush_hold = 1'b1;
+        end
+        if (strb[0] && data[4])
+          model.clear_counters();
+      end
+      6'd2: begin
+        mirror_seed = strobe_merge(mirror_seed, data, strb);
+        model.hash_seed = mirror_seed;
+      end
+      6'd3: begin
+        mirror_timeout = strobe_merge(mirror_timeout, data, strb) & 32'hFFF;
+        model.set_timeout(mirror_control[1], mirror_timeout);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Register accesses go through one agent per direction and composite steps through a third, which
+  // keeps one copy of the AXI code however many places use it.
+  task automatic write_agent();
+    forever begin
+      @(negedge clk);
+      if (write_requests.size() > 0) begin
+        axi_request_t request;
+        request = write_requests[0];
+        before_write(request.addr, request.data, request.strb);
+        axi_write(request.addr, request.data, request.strb, agent_write_resp, agent_write_done, request.aw_delay, request.w_delay, request.response_delay);
+        if (!agent_write_done)
+          bench_error($sformatf("write to %02h lost without an AXI reset", request.addr));
+        else begin
+          if (agent_write_resp !== (reg_mapped(request.addr) ? RESP_OKAY : RESP_SLVERR))
+            bench_error($sformatf("write to %02h answered %b", request.addr, agent_write_resp));
+          after_write(request.addr, request.data, request.strb);
+          if (request.addr[7:2] == 6'd0 && !mirror_control[0])
+            expect_ready_low = 1'b1;
+        end
+        void'(write_requests.pop_front());
+        writes_done++;
+      end
+    end
+  endtask
+
+  task automatic read_agent();
+    forever begin
+      @(negedge clk);
+      if (read_requests.size() > 0) begin
+        axi_request_t request;
+        request = read_requests[0];
+        axi_read(request.addr, agent_read_data, agent_read_resp, agent_read_done, request.response_delay);
+        if (!agent_read_done)
+          bench_error($sformatf("read of %02h lost without an AXI reset", request.addr));
+        else if (reg_mapped(request.addr) && agent_read_resp !== RESP_OKAY)
+          bench_error($sformatf("read of %02h answered %b", request.addr, agent_read_resp));
+        else if (!reg_mapped(request.addr) && (agent_read_resp !== RESP_SLVERR || agent_read_data !== 32'h0))
+          bench_error($sformatf("read of unmapped %02h answered %b with %08h, expected SLVERR and zero", request.addr, agent_read_resp, agent_read_data));
+        if (agent_read_done && model.flush_active && flush_hold)
+          if ((request.addr[7:2] == 6'd1 && !agent_read_data[1]) || (request.addr[7:2] == 6'd0 && !agent_read_data[3])) begin
+            model.flush_end();
+            flush_hold = 1'b0;
+          end
+        void'(read_requests.pop_front());
+        reads_done++;
+      end
+    end
+  endtask
+
+  task automatic reg_write(input bit [7:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hF,
+                           input int aw_delay = 0, input int w_delay = 0, input int b_delay = 0);
+    axi_request_t request;
+    int           ticket;
+    request.addr = addr;
+    request.data = data;
+    request.strb = strb;
+    request.aw_delay = aw_delay;
+    request.w_delay = w_delay;
+    request.response_delay = b_delay;
+    write_requests.push_back(request);
+    writes_queued++;
+    ticket = writes_queued;
+    while (writes_done < ticket)
+      @(negedge clk);
+  endtask
+
+  task automatic reg_read(input bit [7:0] addr, output bit [31:0] data, input int r_delay = 0);
+    axi_request_t request;
+    int           ticket;
+    request.addr = addr;
+    request.data = 32'h0;
+    request.strb = 4'h0;
+    request.aw_delay = 0;
+    request.w_delay = 0;
+    request.response_delay = r_delay;
+    read_requests.push_back(request);
+    reads_queued++;
+    ticket = reads_queued;
+    while (reads_done < ticket)
+      @(negedge clk);
+    data = agent_read_data;
+  endtask
+
+  task automatic reg_expect(input bit [7:0] addr, input bit [31:0] expected, input string where);
+    bit [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected)
+      bench_error($sformatf("%s: register %02h reads %08h, expected %08h", where, addr, value, expected));
+  endtask
+
+  task automatic set_control(input bit enable, input bit timeout_enable, input bit merge);
+    reg_write(REG_CONTROL, {29'h0, merge, timeout_enable, enable});
+  endtask
+
+  task automatic set_timeout(input int tick, input int limit);
+    reg_write(REG_TIMEOUT, {20'h0, tick[3:0], limit[7:0]});
+  endtask
+
+  task automatic clear_counters();
+    reg_write(REG_CONTROL, mirror_control | CONTROL_CLEAR);
+  endtask
+
+  // COMPOSITE STEPS
+  task automatic counters_body(output counters_t c);
+    bit [31:0] value [7];
+    for (int k = 0; k < 7; k++)
+      reg_read(REG_RECORDS + 8'(4 * k), value[k]);
+    c.records = value[0];
+    c.appends = value[1];
+    c.merges = value[2];
+    c.full_warps = value[3];
+    c.timeout_warps = value[4];
+    c.evict_warps = value[5];
+    c.stall_cycles = value[6];
+  endtask
+
+  task automatic flush_body(input string where, input int poll_limit);
+    bit [31:0] status;
+    int        polls;
+    reg_write(REG_CONTROL, mirror_control | CONTROL_FLUSH);
+    polls = 0;
+    status = STATUS_FLUSH_BUSY;
+    while (status[1] && polls < poll_limit) begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end
+    if (status[1])
+      bench_error($sformatf("%s: FLUSH_BUSY still set after %0d reads", where, polls));
+  endtask
+
+  // Flushes with warps taken and checks that every record left once and that the counters agree.
+  task automatic drain_body(input string where);
+    counters_t c;
+    traffic_on = 1'b0;
+    warp_ready_mode = 1;
+    wait_lanes_idle();
+    flush_body(where, 600);
+    if (model.live_count != 0)
+      bench_error($sformatf("%s: %0d accepted records never left", where, model.live_count));
+    counters_body(c);
+    model.check_counters(c, where);
+    reg_expect(REG_STATUS, STATUS_IDLE, where);
+    model.sync();
+  endtask
+
+  task automatic service_agent();
+    forever begin
+      @(negedge clk);
+      if (service_kinds.size() > 0) begin
+        case (service_kinds[0])
+          0: flush_body(service_wheres[0], service_limits[0]);
+          1: drain_body(service_wheres[0]);
+          2: counters_body(service_counters);
+          default: begin
+            counters_body(service_counters);
+            model.check_counters(service_counters, service_wheres[0]);
+          end
+        endcase
+        void'(service_kinds.pop_front());
+        void'(service_wheres.pop_front());
+        void'(service_limits.pop_front());
+        services_done++;
+      end
+    end
+  endtask
+
+  task automatic service(input int kind, input string where, input int limit);
+    int ticket;
+    service_kinds.push_back(kind);
+    service_wheres.push_back(where);
+    service_limits.push_back(limit);
+    services_queued++;
+    ticket = services_queued;
+    while (services_done < ticket)
+      @(negedge clk);
+  endtask
+
+  task automatic flush_unit(input string where, input int poll_limit = 600);
+    service(0, where, poll_limit);
+  endtask
+
+  task automatic drain_and_check(input string where);
+    service(1, where, 0);
+  endtask
+
+  task automatic read_counters(output counters_t c);
+    service(2, "", 0);
+    c = service_counters;
+  endtask
+
+  task automatic check_counters(input string where);
+    service(3, where, 0);
+  endtask
+
+  // POWER-UP
+  // The design's own assertions start once the first reset has reached every
+  // register, since before it their state and their reset copies are unknown.
+  task automatic power_up();
+    $assertoff;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    $asserton;
+    armed = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // WORKLOAD
+  // Lane i feeds bank i with eight keys in different sets, so each bank sees one append per cycle.
+  task automatic test_workload();
+    stream_t streams [LANES][8];
+    int      warmup;
+    int      window;
+    longint  start_count;
+    real     rate;
+    cycle_limit = 20000;
+    reg_write(REG_HASH_SEED, $urandom);
+    settle(4);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      int sets [$];
+      for (int s = 0; s < SETS; s++)
+        sets.push_back(s);
+      sets.shuffle();
+      for (int k = 0; k < 8; k++)
+        streams[lane][k] = new_stream(lane, sets[k]);
+    end
+
+    warmup = 600;
+    window = 3000;
+    for (int n = 0; n < warmup + window + 200; n++)
+      for (int lane = 0; lane < LANES; lane++)
+        send(lane, streams[lane][$urandom_range(7)]);
+
+    wait_cycles(warmup);
+    start_count = accepted_total;
+    wait_cycles(window);
+    rate = real'(accepted_total - start_count) / real'(window);
+    $display("FIGURE sustained_records_per_cycle %0.3f", rate);
+    if (rate < 4.0)
+      bench_error($sformatf("sustained rate %0.3f records per cycle, 4.0 required", rate));
+    wait_lanes_idle();
+    drain_and_check("workload");
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int       expected [BANKS];
+    int       worst;
+    int       latency;
+    int       mark;
+    stream_t  s;
+    string    names [BANKS];
+    cycle_limit = 8000;
+    expected = '{15, 15, 16, 16};
+    names = '{"nw", "ne", "sw", "se"};
+    worst = 0;
+
+    for (int pass = 0; pass < 2; pass++)
+      for (int b = 0; b < BANKS; b++) begin
+        s = new_stream(b, $urandom_range(SETS - 1));
+        if (pass == 0)
+          send_many(0, s, 31);
+        else
+          send_many(b, s, 28);
+        settle(30);
+        mark = model.warp_log.size();
+        if (pass == 0)
+          send(0, s);
+        else
+          send_group(4'hF, s);
+        wait_lanes_idle();
+        wait_warps(mark + 1, 100, "latency");
+        if (model.warp_log.size() <= mark)
+          continue;
+        latency = int'(model.warp_log[mark].cycle - lane_accept_cycle[pass == 0 ? 0 : 3]);
+        $display("latency bank %s %s: %0d cycles", names[b], pass == 0 ? "single" : "merged", latency);
+        if (model.warp_log[mark].count != WARP_SIZE)
+          bench_error($sformatf("bank %s: the filling record left in a warp of %0d", names[b], model.warp_log[mark].count));
+        if (latency != expected[b])
+          bench_error($sformatf("bank %s: warp handshake %0d cycles after the filling record, the interface gives %0d", names[b], latency, expected[b]));
+        if (latency > worst)
+          worst = latency;
+        settle(4);
+      end
+
+    $display("FIGURE fill_to_warp_cycles %0d", worst);
+    if (worst > 18)
+      bench_error($sformatf("fill to warp %0d cycles, limit 18", worst));
+    drain_and_check("latency");
+  endtask
+
+  // MERGES
+  task automatic merge_case(input int bank, input int start, input bit [3:0] lanes, input int groups, input string where);
+    stream_t s;
+    s = new_stream(bank, $urandom_range(SETS - 1));
+    if (start > 0) begin
+      send_many($clog2(lanes & -lanes), s, start);
+      settle();
+    end
+    for (int g = 0; g < groups; g++)
+      send_group(lanes, s);
+    settle();
+    if (!model.exact[bank])
+      bench_error($sformatf("%s: grouped records were not taken in one cycle", where));
+  endtask
+
+  task automatic test_merge();
+    stream_t s;
+    stream_t t;
+    cycle_limit = 20000;
+
+    // merges across pages and past 32
+    merge_case(0, 1, 4'hF, 8, "merge 1+32");
+    merge_case(1, 2, 4'hF, 8, "merge 2+32");
+    merge_case(2, 3, 4'hF, 8, "merge 3+32");
+    merge_case(3, 0, 4'hF, 8, "merge 0+32");
+    merge_case(0, 1, 4'h5, 16, "merge 1+2x16");
+    merge_case(1, 2, 4'hE, 10, "merge 2+3x10");
+    merge_case(2, 0, 4'hB, 11, "merge 0+3x11");
+    merge_case(3, 31, 4'hF, 2, "merge 31+4x2");
+    merge_case(0, 30, 4'h6, 3, "merge 30+2x3");
+    merge_case(1, 29, 4'hF, 12, "merge 29+4x12");
+    drain_and_check("merges in lane order");
+
+    // merges with a new hash seed
+    reg_write(REG_HASH_SEED, $urandom);
+    settle(4);
+    merge_case(2, 5, 4'hF, 9, "merge with seed");
+    merge_case(3, 7, 4'h3, 20, "merge with seed 2");
+    drain_and_check("merges with a hash seed");
+
+    // MERGE clear
+    set_control(1'b1, 1'b1, 1'b0);
+    settle(4);
+    s = new_stream(1, 9);
+    for (int g = 0; g < 20; g++)
+      send_group(4'hF, s);
+    settle();
+    drain_and_check("MERGE clear");
+    set_control(1'b1, 1'b1, 1'b1);
+    settle(4);
+
+    // same key with another hint, and four keys on one bank
+    s = new_stream(0, 12);
+    t.key = s.key;
+    t.hint = hint_for(s.key, 0, 13, mirror_seed);
+    for (int g = 0; g < 40; g++) begin
+      send(0, s);
+      send(1, t);
+      send(2, s);
+      send(3, t);
+    end
+    settle();
+    for (int g = 0; g < 60; g++)
+      for (int lane = 0; lane < LANES; lane++)
+        send(lane, new_stream(2, (lane * 7 + g) % SETS));
+    wait_lanes_idle();
+    drain_and_check("merge");
+  endtask
+
+  // EVICTION
+  task automatic evict_equal_ages();
+    stream_t w [4];
+    stream_t m [2];
+    int      mark;
+    bit [31:0] value;
+    set_timeout(15, 255);
+    set_control(1'b1, 1'b0, 1'b1);
+    settle(4);
+    clear_counters();
+    mark = model.warp_log.size();
+    for (int i = 0; i < 4; i++) begin
+      w[i] = new_stream(3, 17);
+      send(0, w[i]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      m[i] = new_stream(3, 17);
+      send(0, m[i]);
+    end
+    wait_lanes_idle();
+    wait_cycles(60);
+    if (model.warp_log.size() != mark + 2)
+      bench_error($sformatf("equal ages: %0d warps left, expected 2", model.warp_log.size() - mark));
+    else if (model.warp_log[mark].key != w[0].key || model.warp_log[mark + 1].key != m[0].key)
+      bench_error("equal ages: the lowest-numbered way did not leave");
+    reg_read(REG_EVICT_WARPS, value);
+    if (value != 2)
+      bench_error($sformatf("equal ages: EVICT_WARPS %0d, expected 2", value));
+    drain_and_check("equal ages");
+  endtask
+
+  task automatic evict_consecutive_misses();
+    stream_t   w [4];
+    stream_t   m [5];
+    int        mark;
+    int        seen [$];
+    bit [31:0] value;
+    set_timeout(0, 255);
+    set_control(1'b1, 1'b0, 1'b1);
+    settle(4);
+    clear_counters();
+    mark = model.warp_log.size();
+    for (int i = 0; i < 4; i++) begin
+      w[i] = new_stream(1, 5);
+      send_many(0, w[i], 2);
+      wait_lanes_idle();
+      wait_cycles(10);
+    end
+    for (int i = 0; i < 5; i++) begin
+      m[i] = new_stream(1, 5);
+      send(0, m[i]);
+    end
+    wait_lanes_idle();
+    wait_cycles(80);
+    if (model.warp_log.size() != mark + 5)
+      bench_error($sformatf("consecutive misses: %0d warps left, expected 5", model.warp_log.size() - mark));
+    else begin
+      bit [31:0] order [5];
+      order = '{w[0].key, w[1].key, w[2].key, w[3].key, m[0].key};
+      for (int i = 0; i < 5; i++)
+        if (model.warp_log[mark + i].bank != 1 || model.warp_log[mark + i].key != order[i])
+          bench_error($sformatf("consecutive misses: eviction %0d took key %08h, expected the oldest %08h", i, model.warp_log[mark + i].key, order[i]));
+    end
+    reg_read(REG_EVICT_WARPS, value);
+    if (value != 5)
+      bench_error($sformatf("consecutive misses: EVICT_WARPS %0d, expected 5", value));
+    reg_read(REG_TIMEOUT_WARPS, value);
+    if (value != 0)
+      bench_error($sformatf("consecutive misses: TIMEOUT_WARPS %0d, expected 0", value));
+    drain_and_check("consecutive misses");
+  endtask
+
+  // Four banks race a timeout against the miss that evicts the same way, one cycle apart per bank.
+  task automatic evict_timeout_race();
+    stream_t   x [BANKS];
+    stream_t   y [BANKS];
+    longint    start;
+    int        mark;
+    int        timeouts;
+    int        rounds;
+    bit [31:0] last_timeout;
+    bit [31:0] last_evict;
+    bit [31:0] value_timeout;
+    bit [31:0] value_evict;
+    set_timeout(0, 140);
+    set_control(1'b1, 1'b1, 1'b1);
+    settle(4);
+    clear_counters();
+    last_timeout = 0;
+    last_evict = 0;
+    timeouts = 0;
+    rounds = 25;
+    for (int r = 0; r < rounds; r++) begin
+      mark = model.warp_log.size();
+      start = cycle;
+      for (int b = 0; b < BANKS; b++) begin
+        x[b] = new_stream(b, 9);
+        send_many(b, x[b], 2);
+      end
+      while (cycle < start + 120)
+        @(negedge clk);
+      for (int k = 0; k < 3; k++)
+        for (int b = 0; b < BANKS; b++)
+          send(b, new_stream(b, 9));
+      for (int b = 0; b < BANKS; b++)
+        y[b] = new_stream(b, 9);
+      for (int d = 0; d < 4; d++) begin
+        while (cycle < start + 125 + 4 * r + d)
+          @(negedge clk);
+        send_many(d, y[d], 8);
+      end
+      wait_lanes_idle();
+      wait_cycles(6);
+      flush_unit("timeout race");
+      reg_read(REG_TIMEOUT_WARPS, value_timeout);
+      reg_read(REG_EVICT_WARPS, value_evict);
+      if ((value_timeout - last_timeout) + (value_evict - last_evict) != 20)
+        bench_error($sformatf("timeout race round %0d: %0d timeout and %0d evicted warps, expected 20 together", r, value_timeout - last_timeout, value_evict - last_evict));
+      timeouts += value_timeout - last_timeout;
+      last_timeout = value_timeout;
+      last_evict = value_evict;
+      for (int b = 0; b < BANKS; b++) begin
+        int_queue_t two;
+        int_queue_t eight;
+        two = '{2};
+        eight = '{8};
+        expect_counts(x[b], mark, two, $sformatf("timeout race round %0d bank %0d old bucket", r, b));
+        expect_counts(y[b], mark, eight, $sformatf("timeout race round %0d bank %0d new bucket", r, b));
+      end
+      settle(4);
+    end
+    $display("timeout race: %0d of %0d old buckets timed out", timeouts, rounds * BANKS);
+    if (timeouts == 0 || timeouts == rounds * BANKS)
+      bench_error("timeout race: the sweep did not cross the timeout");
+    drain_and_check("timeout race");
+  endtask
+
+  // A merged append completes a bucket and restarts it while the old bucket's timeout falls due.
+  task automatic evict_restart_race();
+    stream_t   z [2];
+    int        banks [2];
+    bit [3:0]  pairs [2];
+    longint    start;
+    int        mark;
+    int        rounds;
+    int        timeouts;
+    int        fills;
+    bit [31:0] last [3];
+    bit [31:0] now [3];
+    banks = '{0, 3};
+    pairs = '{4'h3, 4'hC};
+    set_timeout(0, 40);
+    set_control(1'b1, 1'b1, 1'b1);
+    settle(4);
+    clear_counters();
+    last = '{0, 0, 0};
+    timeouts = 0;
+    fills = 0;
+    rounds = 40;
+    for (int r = 0; r < rounds; r++) begin
+      mark = model.warp_log.size();
+      start = cycle;
+      for (int k = 0; k < 2; k++) begin
+        z[k] = new_stream(banks[k], 20);
+        send_many(2 * k, z[k], 31);
+      end
+      wait_lanes_idle();
+      wait_cycles(3);
+      model.sync();
+      for (int k = 0; k < 2; k++) begin
+        while (cycle < start + 34 + 2 * r + k)
+          @(negedge clk);
+        for (int g = 0; g < 4; g++)
+          send_group(pairs[k], z[k]);
+      end
+      wait_lanes_idle();
+      wait_cycles(4);
+      flush_unit("restart race");
+      reg_read(REG_FULL_WARPS, now[0]);
+      reg_read(REG_TIMEOUT_WARPS, now[1]);
+      reg_read(REG_EVICT_WARPS, now[2]);
+      if ((now[0] - last[0]) + (now[1] - last[1]) != 2 || now[2] - last[2] != 2)
+        bench_error($sformatf("restart race round %0d: %0d full, %0d timeout and %0d evicted warps, expected 2, 0 to 2 and 2", r, now[0] - last[0], now[1] - last[1], now[2] - last[2]));
+      timeouts += now[1] - last[1];
+      fills += now[0] - last[0];
+      last = now;
+      for (int k = 0; k < 2; k++) begin
+        int_queue_t counts;
+        int_queue_t filled;
+        int_queue_t timed_out;
+        filled = '{32, 7};
+        timed_out = '{31, 8};
+        counts = warp_counts(z[k], mark);
+        if (counts != filled && counts != timed_out)
+          bench_error($sformatf("restart race round %0d bank %0d: warps of%s records, expected 32 7 or 31 8", r, banks[k], counts_text(counts)));
+      end
+      settle(4);
+    end
+    $display("restart race: %0d buckets filled and %0d timed out first", fills, timeouts);
+    if (timeouts == 0 || fills == 0)
+      bench_error("restart race: the sweep did not cross the timeout");
+    drain_and_check("restart race");
+  endtask
+
+  task automatic test_evict();
+    cycle_limit = 60000;
+    evict_equal_ages();
+    evict_consecutive_misses();
+    evict_timeout_race();
+    evict_restart_race();
+    set_timeout(4, 64);
+    set_control(1'b1, 1'b1, 1'b1);
+  endtask
+
+  // PAGES
+  task automatic test_pages();
+    stream_t   d;
+    stream_t   a;
+    stream_t   fresh [$];
+    stream_t   many [$];
+    int        mark;
+    bit [31:0] value;
+    cycle_limit = 40000;
+
+    // One page bank gains a page over all others, then two new buckets take it back to back.
+    d = new_stream(0, 1);
+    a = new_stream(0, 2);
+    send(0, d);
+    settle();
+    send_many(0, a, 25);
+    settle();
+    mark = model.warp_log.size();
+    send_many(0, d, 31);
+    settle();
+    wait_warps(mark + 1, 100, "page pair");
+    wait_cycles(20);
+    for (int i = 0; i < 5; i++)
+      fresh.push_back(new_stream(0, 3 + i));
+    foreach (fresh[i])
+      send(0, fresh[i]);
+    for (int n = 0; n < 4; n++)
+      foreach (fresh[i])
+        send(0, fresh[i]);
+    settle();
+    drain_and_check("page pairs");
+
+    // back-to-back new pages for buckets whose tails sit in different page banks
+    for (int i = 0; i < 16; i++)
+      many.push_back(new_stream(1, 10 + i));
+    foreach (many[i])
+      send_group(4'hF, many[i]);
+    settle();
+    foreach (many[i])
+      send(2, many[i]);
+    settle();
+    foreach (many[i])
+      send_group(4'hF, many[i]);
+    settle();
+    drain_and_check("back-to-back pages");
+
+    // page pressure with timeouts disabled
+    set_control(1'b1, 1'b0, 1'b1);
+    clear_counters();
+    settle(4);
+    many.delete();
+    for (int i = 0; i < 100; i++)
+      many.push_back(new_stream(1, i % SETS));
+    mark = model.warp_log.size();
+    for (int r = 0; r < 7; r++)
+      foreach (many[i])
+        send_group(4'hF, many[i]);
+    wait_lanes_idle(12000);
+    if (model.partial_seen == 0)
+      bench_error("page pressure: no bucket left at the low mark");
+    reg_read(REG_TIMEOUT_WARPS, value);
+    if (value != 0)
+      bench_error($sformatf("page pressure: TIMEOUT_WARPS %0d with timeouts disabled", value));
+    drain_and_check("page pressure");
+    set_control(1'b1, 1'b1, 1'b1);
+  endtask
+
+  // BACK-PRESSURE
+  task automatic fill_in_a_row(input int bank, input string where);
+    stream_t   s [$];
+    for (int i = 0; i < 8; i++)
+      s.push_back(new_stream(bank, 8 * i + 3));
+    for (int g = 0; g < 7; g++)
+      foreach (s[i])
+        send_group(4'hF, s[i]);
+    settle();
+    foreach (s[i])
+      send_group(4'hF, s[i]);
+    settle();
+    if (!model.exact[bank])
+      bench_error($sformatf("%s: grouped records were not taken in one cycle", where));
+  endtask
+
+  task automatic test_backpressure();
+    int     low_cycles;
+    longint taken;
+    cycle_limit = 30000;
+
+    // eight buckets fill in consecutive cycles with warps taken
+    fill_in_a_row(2, "fills in a row");
+    wait_drained(200, "fills in a row");
+    drain_and_check("fills in a row");
+
+    // the same with warp_ready low, then every lane keeps sending
+    warp_ready_mode = 0;
+    fill_in_a_row(3, "fills in a row, warp_ready low");
+    traffic_streams.delete();
+    for (int i = 0; i < 16; i++)
+      traffic_streams.push_back(new_stream(i % BANKS, 2 * i + 1));
+    traffic_percent = 100;
+    traffic_on = 1'b1;
+    low_cycles = 0;
+    taken = accepted_total;
+    for (int n = 0; n < 600; n++) begin
+      @(negedge clk);
+      if (hit_ready == 4'h0)
+        low_cycles++;
+      else
+        low_cycles = 0;
+    end
+    if (low_cycles < 50)
+      bench_error($sformatf("warp_ready low for 600 cycles: hit_ready not held low (low for the last %0d)", low_cycles));
+    if (accepted_total - taken < 256)
+      bench_error($sformatf("warp_ready low: only %0d records taken before hit_ready fell", accepted_total - taken));
+    traffic_on = 1'b0;
+    warp_ready_mode = 1;
+    wait_lanes_idle();
+    drain_and_check("warp_ready low");
+
+    // random warp_ready under full traffic
+    warp_ready_mode = 2;
+    warp_ready_percent = 40;
+    traffic_streams.delete();
+    for (int i = 0; i < 24; i++)
+      traffic_streams.push_back(new_stream(i % BANKS, (5 * i) % SETS));
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+    warp_ready_percent = 90;
+    wait_cycles(1000);
+    traffic_on = 1'b0;
+    drain_and_check("random warp_ready");
+  endtask
+
+  // TIMEOUTS AND FLUSH
+  task automatic timeout_window(input int tick, input int limit, input int streams, input string where);
+    stream_t s [$];
+    int      mark;
+    int      low;
+    int      high;
+    set_timeout(tick, limit);
+    set_control(1'b1, 1'b1, 1'b1);
+    settle(4);
+    mark = model.warp_log.size();
+    for (int i = 0; i < streams; i++) begin
+      s.push_back(new_stream(i % BANKS, 4 * i + 1));
+      send_many(i % BANKS, s[i], 1 + i % 5);
+    end
+    wait_lanes_idle();
+    wait_warps(mark + streams, limit * (1 << tick) + 400, where);
+    low = (limit == 0) ? 0 : (limit - 1) * (1 << tick);
+    high = limit * (1 << tick) + 64 + 48;
+    for (int i = mark; i < model.warp_log.size(); i++) begin
+      longint age;
+      age = model.warp_log[i].cycle - model.warp_log[i].first_accept;
+      if (age <= low || age > high)
+        bench_error($sformatf("%s: bucket left %0d cycles after its first record, expected %0d to %0d", where, age, low + 1, high));
+    end
+    drain_and_check(where);
+  endtask
+
+  task automatic test_flush();
+    stream_t   s [$];
+    int        mark;
+    int        low_run;
+    bit [31:0] value;
+    cycle_limit = 40000;
+
+    // timeouts
+    timeout_window(2, 20, 12, "timeout 20 ticks of 4");
+    timeout_window(0, 0, 8, "timeout limit 0");
+    timeout_window(5, 3, 8, "timeout 3 ticks of 32");
+
+    // ages stop at 255
+    set_timeout(0, 200);
+    set_control(1'b1, 1'b0, 1'b1);
+    settle(4);
+    clear_counters();
+    mark = model.warp_log.size();
+    for (int i = 0; i < 8; i++) begin
+      s.push_back(new_stream(i % BANKS, 3 * i + 2));
+      send_many(i % BANKS, s[i], 3);
+    end
+    wait_lanes_idle();
+    wait_cycles(300);
+    if (model.warp_log.size() != mark)
+      bench_error("timeouts disabled: a bucket left");
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b0)
+      bench_error("STATUS.IDLE set while buckets are held");
+    set_control(1'b1, 1'b1, 1'b1);
+    wait_warps(mark + 8, 64 + 48, "ages stop at 255");
+    reg_read(REG_TIMEOUT_WARPS, value);
+    if (value != 8)
+      bench_error($sformatf("ages stop at 255: TIMEOUT_WARPS %0d, expected 8", value));
+    drain_and_check("ages stop at 255");
+    set_timeout(4, 64);
+
+    // flush with records queued behind warp_ready low
+    traffic_streams.delete();
+    for (int i = 0; i < 20; i++)
+      traffic_streams.push_back(new_stream(i % BANKS, (3 * i + 7) % SETS));
+    warp_ready_mode = 0;
+    traffic_percent = 100;
+    traffic_on = 1'b1;
+    low_run = 0;
+    for (int n = 0; n < 800 && low_run < 20; n++) begin
+      @(negedge clk);
+      low_run = (hit_ready == 4'h0) ? low_run + 1 : 0;
+    end
+    reg_write(REG_CONTROL, mirror_control | CONTROL_FLUSH);
+    reg_read(REG_STATUS, value);
+    if (value[1] !== 1'b1)
+      bench_error("flush with warp_ready low: FLUSH_BUSY clear");
+    reg_read(REG_CONTROL, value);
+    if (value !== (mirror_control | CONTROL_FLUSH))
+      bench_error($sformatf("flush with warp_ready low: CONTROL reads %08h", value));
+    wait_cycles(100);
+    reg_write(REG_CONTROL, mirror_control | CONTROL_FLUSH);
+    reg_read(REG_STATUS, value);
+    if (value[1] !== 1'b1)
+      bench_error("flush with warp_ready low: FLUSH_BUSY cleared before the warps were taken");
+    warp_ready_mode = 1;
+    value = STATUS_FLUSH_BUSY;
+    for (int polls = 0; polls < 600 && value[1]; polls++)
+      reg_read(REG_STATUS, value);
+    if (value[1])
+      bench_error("flush with warp_ready low: FLUSH_BUSY never cleared");
+    wait_cycles(200);
+    if (accepted_total == 0 || hit_ready == 4'h0)
+      bench_error("hit_ready did not rise after the flush");
+    traffic_on = 1'b0;
+    drain_and_check("flush behind back-pressure");
+
+    // ENABLE clear holds hit_ready low, also through a flush
+    set_control(1'b0, 1'b1, 1'b1);
+    s.delete();
+    for (int i = 0; i < 4; i++) begin
+      s.push_back(new_stream(i, 40 + i));
+      send_many(i, s[i], 3);
+    end
+    wait_cycles(60);
+    flush_unit("ENABLE clear");
+    wait_cycles(10);
+    set_control(1'b1, 1'b1, 1'b1);
+    wait_lanes_idle(100);
+
+    // flush with nothing held
+    drain_and_check("flush when idle");
+    flush_unit("second flush when idle", 8);
+  endtask
+
+  // RANDOM TRAFFIC WITH REGISTER ACCESS
+  // The first eight streams take half the records, so they fill buckets.
+  task automatic random_streams();
+    stream_t s;
+    traffic_streams.delete();
+    for (int i = 0; i < 16; i++)
+      traffic_streams.push_back(new_stream(i % BANKS, $urandom_range(SETS - 1)));
+    for (int i = 0; i < 8; i++)
+      traffic_streams.push_back(new_stream(2, 33));
+    s = random_stream();
+    for (int i = 0; i < 8; i++) begin
+      s.hint = $urandom;
+      traffic_streams.push_back(s);
+    end
+    for (int i = 0; i < 16; i++)
+      traffic_streams.push_back(random_stream());
+  endtask
+
+  task automatic random_counter_read(input bit [7:0] addr, inout bit [31:0] last [11]);
+    longint    low;
+    longint    high;
+    bit [31:0] value;
+    low = 0;
+    high = 64'hFFFF_FFFF;
+    case (addr)
+      REG_RECORDS: low = model.records;
+      REG_STALL_CYCLES: low = model.stall_low;
+      REG_FULL_WARPS: low = model.full_seen;
+      default: ;
+    endcase
+    reg_read(addr, value);
+    case (addr)
+      REG_RECORDS: high = model.records;
+      REG_APPENDS: high = model.records;
+      REG_MERGES: high = model.records / 2;
+      REG_STALL_CYCLES: high = model.stall_high;
+      default: ;
+    endcase
+    if (value < low || value > high)
+      bench_error($sformatf("counter %02h reads %0d during traffic, expected %0d to %0d", addr, value, low, high));
+    if (value < last[addr[5:2]])
+      bench_error($sformatf("counter %02h fell from %0d to %0d", addr, last[addr[5:2]], value));
+    last[addr[5:2]] = value;
+  endtask
+
+  task automatic test_random();
+    bit [31:0] last [11];
+    bit [31:0] value;
+    longint    phase_end;
+    cycle_limit = 40000;
+    foreach (last[i])
+      last[i] = 0;
+    reg_write(REG_HASH_SEED, $urandom);
+    settle(4);
+    random_streams();
+
+    for (int phase = 0; phase < 4; phase++) begin
+      case (phase)
+        0: begin traffic_percent = 50; warp_ready_mode = 1; end
+        1: begin traffic_percent = 100; warp_ready_mode = 2; warp_ready_percent = 70; end
+        2: begin traffic_percent = 80; warp_ready_mode = 2; warp_ready_percent = 25; end
+        default: begin traffic_percent = 100; warp_ready_mode = 2; warp_ready_percent = 95; end
+      endcase
+      traffic_on = 1'b1;
+      phase_end = cycle + 1800;
+      while (cycle < phase_end) begin
+        case ($urandom_range(11))
+          0, 1, 2: random_counter_read(REG_RECORDS + 4 * $urandom_range(6), last);
+          3: begin
+            reg_read(REG_STATUS, value);
+            if (value[31:2] != 0 || value[1])
+              bench_error($sformatf("STATUS %08h with no flush", value));
+          end
+          4: set_timeout($urandom_range(6), $urandom_range(16, 255));
+          5: set_control(1'b1, $urandom_range(1), mirror_control[2]);
+          6: set_control(1'b1, mirror_control[1], $urandom_range(1));
+          7: begin
+            reg_expect(REG_HASH_SEED, mirror_seed, "random");
+            reg_expect(REG_TIMEOUT, mirror_timeout, "random");
+            reg_expect(REG_CONTROL, mirror_control, "random");
+          end
+          8: begin
+            bit [7:0] addr;
+            addr = {6'($urandom_range(11, 63)), 2'b00};
+            reg_read(addr, value);
+            reg_write(addr, $urandom);
+          end
+          9: if (phase == 3) flush_unit("random flush");
+          default: begin
+            warp_ready_mode = (phase == 0) ? 1 : 2;
+            wait_cycles($urandom_range(20, 120));
+          end
+        endcase
+      end
+
+      // new hash seed while idle
+      if (phase == 1) begin
+        traffic_on = 1'b0;
+        warp_ready_mode = 1;
+        wait_lanes_idle();
+        flush_unit("random reseed");
+        reg_expect(REG_STATUS, STATUS_IDLE, "random reseed");
+        reg_write(REG_HASH_SEED, $urandom);
+        model.sync();
+        random_streams();
+      end
+    end
+    traffic_on = 1'b0;
+    set_control(1'b1, 1'b1, 1'b1);
+    drain_and_check("random");
+  endtask
+
+  // AXI4-LITE
+  task automatic test_axi();
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [1:0]  resp;
+    bit        done;
+    bit [31:0] data;
+    stream_t   s;
+    counters_t c;
+    int        together;
+    cycle_limit = 60000;
+
+    // reset values and the unmapped range
+    for (int a = 0; a < 64; a++) begin
+      case (a)
+        0: expected = CONTROL_RESET;
+        1: expected = STATUS_RESET;
+        3: expected = TIMEOUT_RESET;
+        default: expected = 32'h0;
+      endcase
+      reg_read(a * 4, value);
+      if (value !== expected)
+        bench_error($sformatf("register %02h reads %08h after reset, expected %08h", a * 4, value, expected));
+    end
+    for (int a = 0; a < 16; a++) begin
+      reg_read({6'($urandom_range(63)), a[1:0]}, value);
+    end
+
+    // strobes on HASH_SEED and TIMEOUT, byte addresses
+    reg_write(REG_HASH_SEED, 32'hFFFF_FFFF);
+    for (int strb = 0; strb < 16; strb++) begin
+      data = $urandom;
+      reg_write(REG_HASH_SEED | strb[1:0], data, strb[3:0]);
+      reg_expect(REG_HASH_SEED | ($urandom_range(3)), mirror_seed, "HASH_SEED strobes");
+    end
+    for (int strb = 0; strb < 16; strb++) begin
+      data = $urandom;
+      reg_write(REG_TIMEOUT, data, strb[3:0]);
+      reg_expect(REG_TIMEOUT, mirror_timeout, "TIMEOUT strobes");
+    end
+    set_timeout(4, 64);
+    reg_write(REG_HASH_SEED, 32'h0);
+
+    // CONTROL fields
+    reg_write(REG_CONTROL, 32'hFFFF_FFE7);
+    reg_expect(REG_CONTROL, 32'h7, "CONTROL unused bits");
+    reg_write(REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL clear");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF, 4'hE);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL upper strobes");
+    reg_write(REG_CONTROL, 32'h7);
+
+    // flush needs strobe 0, and FLUSH reads as FLUSH_BUSY
+    set_control(1'b1, 1'b0, 1'b1);
+    s = new_stream(2, 21);
+    send_many(2, s, 5);
+    settle();
+    warp_ready_mode = 0;
+    reg_write(REG_CONTROL, 32'h0000_0F0F, 4'h2);
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h0, "flush without strobe 0");
+    reg_write(REG_CONTROL, mirror_control | CONTROL_FLUSH);
+    reg_expect(REG_STATUS, STATUS_FLUSH_BUSY, "flush with warp_ready low");
+    reg_expect(REG_CONTROL, mirror_control | CONTROL_FLUSH, "flush with warp_ready low");
+    warp_ready_mode = 1;
+    flush_unit("flush after release");
+    set_control(1'b1, 1'b1, 1'b1);
+
+    // read-only and unmapped writes
+    read_counters(c);
+    for (int a = 1; a < 64; a++)
+      if (a != 2 && a != 3)
+        reg_write(a * 4, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'h7, "after read-only writes");
+    reg_expect(REG_HASH_SEED, 32'h0, "after read-only writes");
+    reg_expect(REG_TIMEOUT, 32'h440, "after read-only writes");
+    check_counters("after read-only writes");
+
+    // channel order
+    for (int k = 0; k < 6; k++) begin
+      data = $urandom;
+      reg_write(REG_HASH_SEED, data, 4'hF, k % 3 == 1 ? k : 0, k % 3 == 2 ? k : 0, k);
+      reg_expect(REG_HASH_SEED, data, "AW and W order");
+      reg_read(REG_HASH_SEED, value, k + 1);
+      if (value !== data)
+        bench_error("read with rready held low returned a wrong value");
+    end
+
+    // one transfer per direction
+    data = $urandom;
+    fork
+      reg_write(REG_HASH_SEED, data, 4'hF, 0, 0, 12);
+      begin
+        int first_aw;
+        int first_w;
+        int first_b;
+        first_aw = aw_count;
+        first_w = w_count;
+        while (aw_count == first_aw || w_count == first_w)
+          @(negedge clk);
+        @(negedge clk);
+        s_axi_awaddr = REG_TIMEOUT;
+        s_axi_awvalid = 1'b1;
+        s_axi_wdata = 32'h0000_0480;
+        s_axi_wstrb = 4'hF;
+        s_axi_wvalid = 1'b1;
+        while (aw_count == first_aw + 1 || w_count == first_w + 1) begin
+          @(negedge clk);
+          if (aw_count != first_aw + 1)
+            s_axi_awvalid = 1'b0;
+          if (w_count != first_w + 1)
+            s_axi_wvalid = 1'b0;
+        end
+        first_b = b_count;
+        s_axi_bready = 1'b1;
+        while (b_count == first_b)
+          @(negedge clk);
+        s_axi_bready = 1'b0;
+        after_write(REG_TIMEOUT, 32'h0000_0480, 4'hF);
+      end
+    join
+    reg_expect(REG_HASH_SEED, data, "one write at a time");
+    reg_expect(REG_TIMEOUT, 32'h0000_0480, "one write at a time");
+    fork
+      begin
+        reg_read(REG_HASH_SEED, value, 12);
+        if (value !== data)
+          bench_error("one read at a time: the first read returned a wrong value");
+      end
+      begin
+        int first_ar;
+        int first_r;
+        first_ar = ar_count;
+        while (ar_count == first_ar)
+          @(negedge clk);
+        @(negedge clk);
+        s_axi_araddr = REG_TIMEOUT;
+        s_axi_arvalid = 1'b1;
+        while (ar_count == first_ar + 1)
+          @(negedge clk);
+        s_axi_arvalid = 1'b0;
+        first_r = r_count;
+        s_axi_rready = 1'b1;
+        while (r_count == first_r)
+          @(negedge clk);
+        s_axi_rready = 1'b0;
+        if (r_data_seen !== 32'h0000_0480)
+          bench_error("one read at a time: the second read returned a wrong value");
+      end
+    join
+
+    // a read and a write together
+    together = 0;
+    for (int k = 0; k < 4; k++) begin
+      bit [1:0]  write_answer;
+      bit        write_finished;
+      bit        read_finished;
+      data = $urandom;
+      before_write(REG_HASH_SEED, data, 4'hF);
+      fork
+        axi_write(REG_HASH_SEED, data, 4'hF, write_answer, write_finished);
+        axi_read(REG_HASH_SEED, value, resp, read_finished);
+      join
+      after_write(REG_HASH_SEED, data, 4'hF);
+      if (!write_finished || !read_finished || write_answer !== RESP_OKAY || resp !== RESP_OKAY)
+        bench_error("read and write together: a transfer did not complete with OKAY");
+      if (ar_cycle == aw_cycle && ar_cycle == w_cycle) begin
+        together++;
+        if (value !== data)
+          bench_error($sformatf("read and write together: read %08h, expected the written %08h", value, data));
+      end
+    end
+    $display("read and write taken on the same edge %0d of 4 times", together);
+    reg_write(REG_HASH_SEED, 32'h0);
+    settle(4);
+
+    // counters by event
+    clear_counters();
+    check_counters("after CLEAR");
+    s = new_stream(0, 4);
+    send_many(0, s, 40);
+    settle();
+    s = new_stream(1, 5);
+    send_group(4'hF, s);
+    send_group(4'hF, s);
+    settle();
+    set_control(1'b0, 1'b1, 1'b1);
+    send_many(3, new_stream(3, 6), 2);
+    wait_cycles(30);
+    set_control(1'b1, 1'b1, 1'b1);
+    settle();
+    set_timeout(0, 10);
+    wait_cycles(200);
+    read_counters(c);
+    model.check_counters(c, "counters by event");
+    if (c.records != 50 || c.appends != 44 || c.merges != 2 || c.full_warps != 1 || c.timeout_warps != 3 || c.evict_warps != 0)
+      bench_error($sformatf("counters by event: %0d %0d %0d %0d %0d %0d, expected 50 44 2 1 3 0",
+                            c.records, c.appends, c.merges, c.full_warps, c.timeout_warps, c.evict_warps));
+    set_timeout(4, 64);
+    clear_counters();
+    reg_expect(REG_CONTROL, 32'h7, "CLEAR reads 0");
+    check_counters("after the second CLEAR");
+    counter_halves();
+  endtask
+
+  // Counters are read while their low half carries into the high half.
+  task automatic counter_halves();
+    stream_t   streams [LANES][4];
+    bit [31:0] last [11];
+    foreach (last[i])
+      last[i] = 0;
+    settle(4);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 4; k++)
+        streams[lane][k] = new_stream(lane, 16 * k + lane);
+    for (int n = 0; n < 16700; n++)
+      for (int lane = 0; lane < LANES; lane++)
+        send(lane, streams[lane][$urandom_range(3)]);
+    while (model.records < 65536 - 600)
+      @(negedge clk);
+    while (model.records < 65536 + 600) begin
+      random_counter_read(REG_RECORDS, last);
+      random_counter_read(REG_APPENDS, last);
+    end
+    drain_and_check("records past 2^16");
+  endtask
+
+  // RESETS
+
+  task automatic test_reset_core();
+    int        lengths [6];
+    bit [31:0] value;
+    bit [31:0] written;
+    bit [1:0]  resp;
+    bit        done;
+    cycle_limit = 30000;
+    lengths = '{4, 4, 5, 8, 16, 30};
+    random_streams();
+    warp_ready_mode = 2;
+    warp_ready_percent = 85;
+
+    for (int n = 0; n < 6; n++) begin
+      traffic_percent = 80;
+      traffic_on = 1'b1;
+      wait_cycles($urandom_range(200, 500));
+      written = {20'h0, 4'($urandom_range(3, 6)), 8'($urandom_range(100, 255))};
+      model.relax_timeout(1'b1, written);
+      fork
+        begin
+          bit [1:0] write_answer;
+          bit       write_finished;
+          axi_write(REG_TIMEOUT, written, 4'hF, write_answer, write_finished);
+          if (!write_finished || write_answer !== RESP_OKAY)
+            bench_error("write across a core reset did not complete");
+        end
+        begin
+          wait_cycles($urandom_range(0, 6));
+          rst_n = 1'b0;
+          if (lengths[n] > 8)
+            fork
+              begin
+                wait_cycles(lengths[n]);
+                rst_n = 1'b1;
+              end
+              begin
+                wait_cycles(4);
+                axi_read(REG_CONTROL, value, resp, done);
+                if (!done || resp !== RESP_OKAY || value !== CONTROL_RESET)
+                  bench_error($sformatf("read offered during a core reset: %08h %b", value, resp));
+              end
+            join
+          else begin
+            wait_cycles(lengths[n]);
+            rst_n = 1'b1;
+            axi_read(REG_HASH_SEED, value, resp, done);
+            if (!done || resp !== RESP_OKAY || value !== 32'h0)
+              bench_error($sformatf("read in the first cycle after a core reset: %08h %b", value, resp));
+          end
+        end
+      join
+      model.relax_timeout(1'b1, written);
+      reg_read(REG_TIMEOUT, value);
+      if (value !== TIMEOUT_RESET && value !== written)
+        bench_error($sformatf("TIMEOUT %08h after a write across a core reset, expected %08h or %08h", value, TIMEOUT_RESET, written));
+      mirror_timeout = value;
+      model.set_timeout(mirror_control[1], value);
+      reg_expect(REG_CONTROL, CONTROL_RESET, "after a core reset");
+    end
+    traffic_on = 1'b0;
+    drain_and_check("core resets");
+  endtask
+
+  // Offers a write, then holds axi_rst_n low for two axi_clk cycles from offset clk cycles after the handshake.
+  task automatic axi_reset_during_write(input int offset, input bit aw, input bit w, inout bit [31:0] current, inout bit landed);
+    bit [31:0] written;
+    bit [31:0] value;
+    int        b_before;
+    int        aw_before;
+    int        w_before;
+    bit        answered;
+    written = {20'h0, 4'($urandom_range(3, 6)), 8'($urandom_range(100, 255))};
+    b_before = b_count;
+    aw_before = aw_count;
+    w_before = w_count;
+    @(posedge axi_clk);
+    @(negedge clk);
+    s_axi_awaddr = REG_TIMEOUT;
+    s_axi_awvalid = aw;
+    s_axi_wdata = written;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = w;
+    s_axi_bready = 1'b1;
+    while (s_axi_awvalid || s_axi_wvalid) begin
+      @(negedge clk);
+      if (aw_count != aw_before)
+        s_axi_awvalid = 1'b0;
+      if (w_count != w_before)
+        s_axi_wvalid = 1'b0;
+      if (aw != w && (aw_count != aw_before || w_count != w_before))
+        break;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    wait_cycles(offset);
+    answered = (b_count != b_before);
+    axi_rst_n = 1'b0;
+    wait_cycles(4);
+    axi_rst_n = 1'b1;
+    s_axi_bready = 1'b0;
+    reg_read(REG_TIMEOUT, value);
+    if (!(aw && w) && value !== current)
+      bench_error($sformatf("AXI reset: a write with only %s taken changed TIMEOUT to %08h", aw ? "AW" : "W", value));
+    else if (answered && value !== written)
+      bench_error($sformatf("AXI reset %0d cycles after a write: answered write lost, TIMEOUT %08h", offset, value));
+    else if (value !== current && value !== written)
+      bench_error($sformatf("AXI reset %0d cycles after a write: TIMEOUT %08h, expected %08h or %08h", offset, value, current, written));
+    else if (aw && w && landed && value !== written)
+      bench_error($sformatf("AXI reset %0d cycles after a write: the write was lost at a later offset than one that landed", offset));
+    if (aw && w && value === written && !landed)
+      $display("AXI reset during a write: the write lands from offset %0d", offset);
+    if (aw && w && value === written)
+      landed = 1'b1;
+    current = value;
+    mirror_timeout = value;
+    model.set_timeout(mirror_control[1], value);
+  endtask
+
+  task automatic test_reset_axi();
+    bit [31:0] current;
+    bit [31:0] value;
+    bit        landed;
+    bit [1:0]  resp;
+    bit        done;
+    int        r_before;
+    cycle_limit = 30000;
+
+    // a write in every cycle of its crossing
+    current = mirror_timeout;
+    landed = 1'b0;
+    for (int offset = 0; offset < 20; offset++)
+      axi_reset_during_write(offset, 1'b1, 1'b1, current, landed);
+    if (!landed)
+      bench_error("AXI reset: no write landed even after its response");
+    axi_reset_during_write(6, 1'b1, 1'b0, current, landed);
+    axi_reset_during_write(6, 1'b0, 1'b1, current, landed);
+
+    // a read in every cycle of its crossing
+    reg_write(REG_HASH_SEED, 32'h1234_5678);
+    for (int offset = 0; offset < 10; offset++) begin
+      r_before = r_count;
+      @(posedge axi_clk);
+      @(negedge clk);
+      s_axi_araddr = REG_HASH_SEED;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+      repeat (1 + offset) @(posedge axi_clk);
+      @(negedge clk);
+      s_axi_arvalid = 1'b0;
+      axi_rst_n = 1'b0;
+      repeat (2) @(posedge axi_clk);
+      @(negedge clk);
+      axi_rst_n = 1'b1;
+      s_axi_rready = 1'b0;
+      if (r_count != r_before && r_data_seen !== 32'h1234_5678)
+        bench_error($sformatf("read before an AXI reset returned %08h", r_data_seen));
+      axi_read(REG_HASH_SEED, value, resp, done);
+      if (!done || resp !== RESP_OKAY || value !== 32'h1234_5678)
+        bench_error($sformatf("read in the first cycle after an AXI reset: %08h %b", value, resp));
+    end
+    reg_write(REG_HASH_SEED, 32'h0);
+    settle(4);
+
+    // AXI resets in mid-traffic
+    random_streams();
+    warp_ready_mode = 2;
+    warp_ready_percent = 80;
+    traffic_percent = 90;
+    traffic_on = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      bit [31:0] written;
+      int        length;
+      written = {20'h0, 4'($urandom_range(3, 6)), 8'($urandom_range(100, 255))};
+      length = (n < 4) ? 2 : $urandom_range(3, 6);
+      model.relax_timeout(mirror_control[1], written);
+      fork
+        begin
+          bit [1:0] write_answer;
+          bit       write_finished;
+          axi_write(REG_TIMEOUT, written, 4'hF, write_answer, write_finished);
+        end
+        begin
+          wait_cycles($urandom_range(0, 12));
+          @(posedge axi_clk);
+          @(negedge clk);
+          axi_rst_n = 1'b0;
+          repeat (length) @(posedge axi_clk);
+          @(negedge clk);
+          axi_rst_n = 1'b1;
+        end
+      join
+      reg_read(REG_TIMEOUT, value);
+      if (value !== mirror_timeout && value !== written)
+        bench_error($sformatf("TIMEOUT %08h after an AXI reset, expected %08h or %08h", value, mirror_timeout, written));
+      mirror_timeout = value;
+      model.set_timeout(mirror_control[1], value);
+      reg_expect(REG_CONTROL, mirror_control, "after an AXI reset");
+      reg_expect(REG_HASH_SEED, mirror_seed, "after an AXI reset");
+      wait_cycles($urandom_range(100, 300));
+    end
+    traffic_on = 1'b0;
+    drain_and_check("AXI resets");
+  endtask
+
+  task automatic test_reset_both();
+    bit [31:0] value;
+    bit [1:0]  resp;
+    bit        done;
+    cycle_limit = 30000;
+    random_streams();
+    warp_ready_mode = 2;
+    warp_ready_percent = 80;
+
+    for (int n = 0; n < 5; n++) begin
+      set_timeout(5, 200);
+      set_control(1'b1, n % 2, 1'b0);
+      traffic_percent = 70;
+      traffic_on = (n != 2);
+      wait_cycles($urandom_range(150, 400));
+      traffic_on = 1'b0;
+
+      // both resets at their minimum lengths
+      @(posedge axi_clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      if (n == 4) begin
+        wait_cycles(2);
+        axi_rst_n = 1'b1;
+        wait_cycles(2);
+        axi_rst_n = 1'b0;
+      end
+      wait_cycles(4);
+      rst_n = 1'b1;
+      if (n == 4)
+        wait_cycles(4);
+      axi_rst_n = 1'b1;
+      send(0, new_stream(0, 1));
+      axi_read(REG_STATUS, value, resp, done);
+      if (!done || resp !== RESP_OKAY || value[1] !== 1'b0)
+        bench_error($sformatf("STATUS read in the first cycle after both resets: %08h %b", value, resp));
+      wait_lanes_idle(100);
+      reg_expect(REG_CONTROL, CONTROL_RESET, "after both resets");
+      reg_expect(REG_HASH_SEED, 32'h0, "after both resets");
+      reg_expect(REG_TIMEOUT, TIMEOUT_RESET, "after both resets");
+      check_counters("after both resets");
+    end
+    drain_and_check("both resets");
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    for (int t = 0; t < TIDS; t++)
+      free_tids.push_back(t);
+    free_tids.shuffle();
+    l1_history[0] = '0;
+    l1_history[1] = '0;
+    fork
+      drive_inputs();
+      drive_traffic();
+      write_agent();
+      read_agent();
+      service_agent();
+    join_none
+
+    power_up();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "merge":        test_merge();
+      "evict":        test_evict();
+      "pages":        test_pages();
+      "backpressure": test_backpressure();
+      "flush":        test_flush();
+      "random":       test_random();
+      "axi":          test_axi();
+      "reset_core":   test_reset_core();
+      "reset_axi":    test_reset_axi();
+      "reset_both":   test_reset_both();
+      default:        end_bench($sformatf("unknown test %s", test_name));
+    endcase
+    drain_and_check("end of run");
+    $display("records %0d, warps %0d (partial %0d, checked exactly %0d, full ones in closing order %0d), cycles %0d",
+             model.records_total, model.warps_total, model.warps_partial, model.warps_exact, model.warps_in_order, cycle);
+    end_bench("");
+  end
+
+endmodule
