@@ -87,7 +87,7 @@ At most one warp leaves per cycle.
 The order of warps from different banks is free; warps of one bank leave in the order their buckets were closed.
 Records beyond 32 in one append start a new bucket of the same key and hint.
 
-Latency: with no other traffic, the record that fills a bucket is offered on ``warp_valid`` 15 cycles after the edge that accepted it (banks nw and ne) or 16 (banks sw and se), so the handshake with ``warp_ready`` high is at most 18 cycles after acceptance.
+Latency: with no other traffic and ``warp_ready`` high, the warp of the record that fills a bucket is taken on the 15th edge after the edge that accepted that record (banks nw and ne) or on the 16th (banks sw and se), within the limit of 18.
 
 When bank pages or the walker's queue run short, the unit holds ``hit_ready`` low rather than lose a record.
 While ``warp_ready`` is low, records are still accepted until the buckets, pages and queues are full.

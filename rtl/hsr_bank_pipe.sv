@@ -420,9 +420,9 @@ module hsr_bank_pipe #(
   end
 
   // CHECKS
-  a_one_hit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !append || ((hit & (hit - DIR_WAYS'(1))) == '0));
-  a_pages_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pages_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(tail_write && take) || (hit_entry.tail[8:6] != new_page[8:6]));
 
 endmodule

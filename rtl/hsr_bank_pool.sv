@@ -147,13 +147,13 @@ module hsr_bank_pool (
     assign count[b] = count_q;
 
     // CHECKS
-    a_prefetch_not_free: assert property (@(posedge clk) disable iff (!rst_n)
+    a_prefetch_not_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !prefetch_valid_q || !vector_q[prefetch_index_q]);
-    a_take_from_register: assert property (@(posedge clk) disable iff (!rst_n)
+    a_take_from_register: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !take_bank[b] || prefetch_valid_q);
-    a_reload_fresh_page: assert property (@(posedge clk) disable iff (!rst_n)
+    a_reload_fresh_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(take_bank[b] && have) || (lowest_index != prefetch_index_q));
-    a_free_once: assert property (@(posedge clk) disable iff (!rst_n)
+    a_free_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !free_bank[b] || !(vector_q[free_index] || (prefetch_valid_q && (prefetch_index_q == free_index))));
   end
 
@@ -204,7 +204,7 @@ module hsr_bank_pool (
   end
 
   // CHECKS
-  a_frees_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_frees_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(&free_valid) || (free_page[0][8:6] != free_page[1][8:6]));
 
 endmodule

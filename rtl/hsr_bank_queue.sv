@@ -102,7 +102,7 @@ module hsr_bank_queue (
   assign read_tid = entry[read_slot].tid;
 
   // CHECKS
-  a_no_load_when_full: assert property (@(posedge clk) disable iff (!rst_n) !req_valid || load_open);
-  a_no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+  a_no_load_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !req_valid || load_open);
+  a_no_pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid);
 
 endmodule

@@ -261,7 +261,7 @@ module hsr_bank_walker (
   assign idle = !pend_q && !from_queue && !wrp_valid;
 
   // CHECKS
-  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n) !push || (queued_q != 4'd8));
-  a_held_apart: assert property (@(posedge clk) disable iff (!rst_n) !hold_q || (hold_page_q[8:6] != pend_page_q[8:6]));
+  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || (queued_q != 4'd8));
+  a_held_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !hold_q || (hold_page_q[8:6] != pend_page_q[8:6]));
 
 endmodule

@@ -212,8 +212,8 @@ module hsr_ingress (
 
   // CHECKS
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
-    issue_credit : assert property (@(posedge clk) disable iff (!rst_n) !(issue[bank] && credit[bank] == 3'd0));
-    credit_limit : assert property (@(posedge clk) disable iff (!rst_n) credit[bank] <= 3'd4);
+    issue_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue[bank] && credit[bank] == 3'd0));
+    credit_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit[bank] <= 3'd4);
   end
 
 endmodule

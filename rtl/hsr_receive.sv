@@ -83,6 +83,6 @@ module hsr_receive #(
   end
 
   // CHECKS
-  no_overwrite : assert property (@(posedge clk) disable iff (!rst_n) !(arrive && held && !taken));
+  no_overwrite : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arrive && held && !taken));
 
 endmodule

@@ -258,6 +258,6 @@ module hsr_regs (
   end
 
   // CHECKS
-  seed_match : assert property (@(posedge clk) disable iff (!rst_n) seed_fold == (hash_seed[7:0] ^ hash_seed[15:8] ^ hash_seed[23:16] ^ hash_seed[31:24]));
+  seed_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) seed_fold == (hash_seed[7:0] ^ hash_seed[15:8] ^ hash_seed[23:16] ^ hash_seed[31:24]));
 
 endmodule

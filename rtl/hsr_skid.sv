@@ -61,6 +61,6 @@ module hsr_skid #(
   end
 
   // CHECKS
-  full_push : assert property (@(posedge clk) disable iff (!rst_n) !(push && (&filled)));
+  full_push : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && (&filled)));
 
 endmodule
