@@ -38,7 +38,7 @@ Each finding below is fixed in the specification, and the last column names the 
      - With "the next page bank after the tail's", one page bank runs empty while 200 pages are free; the bucket that needs it blocks the in-order queue and the bank stops for good with timeouts disabled.
      - serious
      - New page from any page bank other than the tail's, the one with the most free pages; appends issue only with at least 65 free pages after claims; a low mark of 72 forces buckets out.
-     - Bench ``pages`` (timeouts disabled, one page bank filled first, every thread ID accounted for).
+     - Bench ``pages`` (timeouts disabled, pages drawn down to the low mark, low-mark warps and every thread ID accounted for). With the most-free rule no pattern at the ports can empty one page bank first, so the run tests the rule's outcome rather than the original case.
    * - DR-6
      - About 1,100 wires cross a 26 um spine just south of the die centre, against about 710 usable tracks.
      - serious
@@ -73,7 +73,7 @@ Each finding below is fixed in the specification, and the last column names the 
      - A flush defined as one pass over the buckets misses a record still in a bank's input queue behind back-pressure; one defined as "until empty" never ends while hits arrive.
      - serious
      - Flush stops acceptance, empties S0, S2 and the bank queues (all credits back), drains every bucket, and clears FLUSH_BUSY after the last warp is taken; then hits are accepted again.
-     - Bench ``timeout_flush`` (flush with records queued behind warp back-pressure).
+     - Bench ``flush`` (flush with records queued behind warp back-pressure).
    * - R-13
      - At the top the SRAMs are inside the bank abstracts, so counting every macro at 1.5 mW would load the top grid with 6 mW of banks instead of about 72 mW plus logic.
      - serious

@@ -7,4 +7,6 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution 0.05 $::env(PICTURE_PNG)
+# um per pixel; the pictures in the documents are coarser
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.05}]
+save_image -resolution $resolution $::env(PICTURE_PNG)

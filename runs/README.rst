@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of a level's flow, at SS with 5% derates (10% on the register-file macro) and 35 ps setup uncertainty.
+Slack before the clock tree is with ideal clocks.
+A record of each run that decided something is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - DIR_WAYS trial
+     - 626cb2f
+     - hsr_bank
+     - synthesis
+     - estimate only
+     -
+     -
+     -
+     -
+     - 3,087 um2 (W=4)
+     - 001-directory-ways
+   * - bank place 1
+     - 626cb2f
+     - hsr_bank
+     - global placement
+     - -87.0 ps
+     - -10,887 ps
+     - +18.2 ps
+     - not routed
+     - not routed
+     - 3,750.9 um2
+     - 002-bank-placement
+   * - bank place 2
+     - 0f9f0e8
+     - hsr_bank
+     - global placement
+     - +61.5 ps
+     - 0
+     - +18.2 ps
+     - not routed
+     - not routed
+     - 3,754.3 um2
+     - 002-bank-placement
+   * - top place 1
+     - 6cc78cb
+     - hsr_top
+     - global placement
+     - +57.6 ps
+     - 0
+     - +16.7 ps
+     - not routed
+     - not routed
+     - 2,771.8 um2 (spine)
+     - 004-top-placement

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# A sign-off run passes here on PASS or PARTIAL, and on OPEN only where every miss is listed.
+signoff_step() {
+    local log=$1
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return 1
+    tail -1 "$log" | grep -E -q "^SIGNOFF (PASS|PARTIAL|OPEN)"
+}
+
+mkdir -p build/ci
+step lock signoff_step build/ci/lock.log lock
+step top-function signoff_step build/ci/top-function.log run signoff/hsr_top.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci-top-function -j 8
+step bank-function signoff_step build/ci/bank-function.log run signoff/hsr_bank.toml \
+    --only lock,design,bench --out build/signoff/ci-bank-function -j 8
+step bank-placement make place-bank sdc-bank check-floorplan-bank
+step floorplan-check-refuses-bad-layout make check-floorplan-selftest
+step bank-equivalence make eqcheck-bank
+step equivalence-refuses-bad-netlist make eqcheck-bank-selftest
+step reset-x-check make reset-xcheck
+step reset-x-check-refuses-lost-reset make reset-xcheck-selftest
+step scan-shift-bank make scan-shift-bank
+step scan-shift-refuses-broken-chain make scan-shift-selftest
+step bank-early signoff_step build/ci/bank-early.log run signoff/hsr_bank.toml \
+    --early build/hsr_bank/place.def --out build/signoff/ci-bank-early -j 8
+step top-placement make place-top sdc-top check-floorplan-top
+step scan-shift-top make scan-shift-top
+step top-early signoff_step build/ci/top-early.log run signoff/hsr_top.toml \
+    --early build/hsr_top/place.def --out build/signoff/ci-top-early -j 8
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
