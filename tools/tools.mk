@@ -30,4 +30,8 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 VIEW_CMD = env THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
 VIEW_VERSION := $(shell openroad -version 2>/dev/null)
 
+# The GDS merge and the congestion picture run in KLayout.
+KLAYOUT_CMD = klayout -zz -r
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+
 TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION) $(SIM_VERSION) $(VIEW_VERSION)
