@@ -76,7 +76,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/hsr_ref_model.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "hsr_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -1394,13 +1394,84 @@ module hsr_tb;
   endtask
 
   // PAGES
+  // Buckets of 28 records in every set overrun the pages, so the low mark drains them in set order
+  // while new buckets take the freed pages.
+  task automatic page_pressure(input int bank, input int rounds, input string where);
+    stream_t   many [$];
+    int        mark;
+    int        partial;
+    bit [31:0] value;
+    set_control(1'b1, 1'b0, 1'b1);
+    clear_counters();
+    settle(4);
+    for (int i = 0; i < 100; i++)
+      many.push_back(new_stream(bank, i % SETS));
+    mark = model.warp_log.size();
+    for (int r = 0; r < rounds; r++)
+      foreach (many[i])
+        send_group(4'hF, many[i]);
+    wait_lanes_idle(12000);
+    if (model.partial_seen == 0)
+      bench_error($sformatf("%s: no bucket left at the low mark", where));
+    partial = 0;
+    for (int i = mark; i < model.warp_log.size(); i++)
+      if (model.warp_log[i].bank == bank && model.warp_log[i].count < WARP_SIZE)
+        partial++;
+    if (partial == 0)
+      bench_error($sformatf("%s: no bucket of the bank left at the low mark", where));
+    reg_read(REG_TIMEOUT_WARPS, value);
+    if (value != 0)
+      bench_error($sformatf("%s: TIMEOUT_WARPS %0d with timeouts disabled", where, value));
+    drain_and_check(where);
+    set_control(1'b1, 1'b1, 1'b1);
+  endtask
+
+  // Merged appends of four records to 128 buckets of the bank with warp_ready low, until hit_ready
+  // stays low. Records not yet offered are dropped from the lanes.
+  task automatic fill_until_stall(input int bank, input string where, output longint taken);
+    stream_t many [$];
+    longint  start;
+    int      low_run;
+    for (int i = 0; i < 128; i++)
+      many.push_back(new_stream(bank, i % SETS));
+    warp_ready_mode = 0;
+    start = accepted_total;
+    for (int r = 0; r < 5; r++)
+      foreach (many[i])
+        send_group(4'hF, many[i]);
+    low_run = 0;
+    for (int n = 0; n < 4000 && low_run < 60; n++) begin
+      @(negedge clk);
+      low_run = (hit_ready == 4'h0) ? low_run + 1 : 0;
+    end
+    if (low_run < 60)
+      bench_error($sformatf("%s: hit_ready never held low with warp_ready low", where));
+    taken = accepted_total - start;
+    for (int i = 0; i < LANES; i++)
+      lane_queue[i].delete();
+  endtask
+
+  // The fill starts with every page free, so each page bank hands out its pages from the lowest index
+  // up. Appends stop only below the low mark, and each page then holds four records.
+  task automatic page_fill(input int bank, input string where);
+    longint taken;
+    set_control(1'b1, 1'b0, 1'b1);
+    settle(4);
+    fill_until_stall(bank, where, taken);
+    if (taken < 4 * (PAGES - LOW_MARK))
+      bench_error($sformatf("%s: hit_ready fell after %0d records, the pages hold %0d", where, taken, 4 * (PAGES - LOW_MARK)));
+    warp_ready_mode = 1;
+    wait_lanes_idle();
+    drain_and_check(where);
+    set_control(1'b1, 1'b1, 1'b1);
+  endtask
+
   task automatic test_pages();
     stream_t   d;
     stream_t   a;
     stream_t   fresh [$];
     stream_t   many [$];
     int        mark;
-    bit [31:0] value;
     cycle_limit = 40000;
 
     // One page bank gains a page over all others, then two new buckets take it back to back.
@@ -1439,25 +1510,14 @@ module hsr_tb;
     settle();
     drain_and_check("back-to-back pages");
 
-    // page pressure with timeouts disabled
-    set_control(1'b1, 1'b0, 1'b1);
-    clear_counters();
-    settle(4);
-    many.delete();
-    for (int i = 0; i < 100; i++)
-      many.push_back(new_stream(1, i % SETS));
-    mark = model.warp_log.size();
-    for (int r = 0; r < 7; r++)
-      foreach (many[i])
-        send_group(4'hF, many[i]);
-    wait_lanes_idle(12000);
-    if (model.partial_seen == 0)
-      bench_error("page pressure: no bucket left at the low mark");
-    reg_read(REG_TIMEOUT_WARPS, value);
-    if (value != 0)
-      bench_error($sformatf("page pressure: TIMEOUT_WARPS %0d with timeouts disabled", value));
-    drain_and_check("page pressure");
-    set_control(1'b1, 1'b1, 1'b1);
+    // page pressure with timeouts disabled, in every bank
+    for (int b = 0; b < BANKS; b++)
+      page_pressure(b, 12, $sformatf("page pressure bank %0d", b));
+
+    // fills from a full pool with warp_ready low, in every bank
+    for (int n = 0; n < 2; n++)
+      for (int b = 0; b < BANKS; b++)
+        page_fill(b, $sformatf("page fill %0d bank %0d", n, b));
   endtask
 
   // BACK-PRESSURE
@@ -1553,6 +1613,78 @@ module hsr_tb;
     drain_and_check(where);
   endtask
 
+  // Each partial warp since mark is a timeout, taken no sooner than LIMIT ticks after its first record
+  // and no later than LIMIT ticks plus one scanner pass for each way and the walk. A record held in
+  // the bank's queue while drains go first can miss its bucket and open a new one, so there can be
+  // more timeouts than buckets started.
+  task automatic timeout_ages(input int mark, input int tick, input int limit, input int buckets, input string where);
+    int        low;
+    int        high;
+    int        timeouts;
+    bit [31:0] value;
+    high = limit * (1 << tick) + WAYS * SETS + 48;
+    wait_drained(high, where);
+    low = (limit == 0) ? 0 : (limit - 1) * (1 << tick);
+    timeouts = 0;
+    for (int i = mark; i < model.warp_log.size(); i++) begin
+      longint age;
+      if (model.warp_log[i].count == WARP_SIZE)
+        continue;
+      timeouts++;
+      age = model.warp_log[i].cycle - model.warp_log[i].first_accept;
+      if (age <= low || age > high)
+        bench_error($sformatf("%s: bank %0d bucket left %0d cycles after its first record, expected %0d to %0d", where, model.warp_log[i].bank, age, low + 1, high));
+    end
+    if (timeouts < buckets)
+      bench_error($sformatf("%s: %0d buckets timed out, %0d were started", where, timeouts, buckets));
+    reg_read(REG_TIMEOUT_WARPS, value);
+    if (value != timeouts)
+      bench_error($sformatf("%s: TIMEOUT_WARPS %0d, %0d buckets timed out", where, value, timeouts));
+    reg_read(REG_EVICT_WARPS, value);
+    if (value != 0)
+      bench_error($sformatf("%s: EVICT_WARPS %0d with no set over its ways", where, value));
+  endtask
+
+  // Every way of every set in every bank holds a bucket. The sets start a few cycles apart, so the
+  // warps that fall due in one scanner pass stay within what the output can take, and LIMIT is long
+  // enough that the four buckets of a set are open together.
+  task automatic timeout_every_set(input int tick, input int limit, input string where);
+    int mark;
+    set_timeout(tick, limit);
+    set_control(1'b1, 1'b1, 1'b1);
+    settle(4);
+    clear_counters();
+    mark = model.warp_log.size();
+    for (int set = 0; set < SETS; set++) begin
+      for (int b = 0; b < BANKS; b++)
+        for (int w = 0; w < WAYS; w++)
+          send_many(b, new_stream(b, set), 1 + (set + b + w) % 3);
+      wait_cycles(5 * WAYS);
+    end
+    wait_lanes_idle();
+    timeout_ages(mark, tick, limit, BANKS * SETS * WAYS, where);
+    drain_and_check(where);
+  endtask
+
+  // A held bucket in every set sees another bucket of the set open and fill twice while its own age
+  // is below LIMIT, which times it out early if a way update of the set counts as a tick.
+  task automatic timeout_beside_fills(input int tick, input int limit, input string where);
+    int mark;
+    set_timeout(tick, limit);
+    set_control(1'b1, 1'b1, 1'b1);
+    settle(4);
+    clear_counters();
+    mark = model.warp_log.size();
+    for (int set = 0; set < SETS; set++)
+      for (int b = 0; b < BANKS; b++) begin
+        send_many(b, new_stream(b, set), 1 + (set + b) % 3);
+        send_many(b, new_stream(b, set), 2 * WARP_SIZE);
+      end
+    wait_lanes_idle();
+    timeout_ages(mark, tick, limit, BANKS * SETS, where);
+    drain_and_check(where);
+  endtask
+
   task automatic test_flush();
     stream_t   s [$];
     int        mark;
@@ -1564,6 +1696,8 @@ module hsr_tb;
     timeout_window(2, 20, 12, "timeout 20 ticks of 4");
     timeout_window(0, 0, 8, "timeout limit 0");
     timeout_window(5, 3, 8, "timeout 3 ticks of 32");
+    timeout_every_set(1, 20, "timeout in every way");
+    timeout_beside_fills(6, 2, "timeout beside full buckets");
 
     // ages stop at 255
     set_timeout(0, 200);
@@ -2046,6 +2180,25 @@ module hsr_tb;
     end
     traffic_on = 1'b0;
     drain_and_check("core resets");
+
+    // core resets with a bank's pages nearly all in use, then every bank's pages in use again
+    for (int n = 0; n < 2; n++)
+      for (int b = 0; b < BANKS; b++) begin
+        longint taken;
+        string  where;
+        where = $sformatf("core reset %0d in a page fill of bank %0d", n, b);
+        set_control(1'b1, 1'b0, 1'b1);
+        settle(4);
+        fill_until_stall(b, where, taken);
+        rst_n = 1'b0;
+        wait_cycles(lengths[(n + b) % 6]);
+        rst_n = 1'b1;
+        warp_ready_mode = 1;
+        wait_lanes_idle();
+        drain_and_check(where);
+      end
+    for (int b = 0; b < BANKS; b++)
+      page_fill(b, $sformatf("page fill of bank %0d after core resets", b));
   endtask
 
   // Offers a write, then holds axi_rst_n low for two axi_clk cycles from offset clk cycles after the handshake.
