@@ -319,10 +319,21 @@ spine    14,000         2,000 um2                   2,000 um2
 unit     110,000                    48              26,000 um2
 =======  =============  ==========  ==============  ==========
 
-At 52% utilization this gives about 50,000 um2, 182 x 274 um at 2:3.
-The spine is a 30 um column in the centre, the banks are 76 x 133.92 um (496 rows of 0.27 um) and the channel between north and south banks is 6.21 um (23 rows).
-Every dimension is snapped to the 0.27 um row and the 0.054 um site.
+At 52% utilization the estimate gave about 50,000 um2, 182 x 274 um at 2:3, and the first floorplan used banks of 76.032 x 133.92 um.
 The outline fixed at RTL freeze is computed from the scan-inserted cell area, since SDFHx1 is 0.073 um2 larger than DFFHQNx1.
+The four scan-inserted banks and the spine hold 16,224.6 um2 of cells and 11,236.0 um2 of macros, 27,460.6 um2 in all, which at 52% needs 52,809 um2.
+
+=====================  ==========================  ===================
+part                   size                        grid
+=====================  ==========================  ===================
+die                    187.596 x 281.61 um         3,474 sites, 1,043 rows
+bank                   78.786 x 137.7 um           1,459 sites, 510 rows
+spine column           30.024 um wide              556 sites
+channel                6.21 um high                23 rows
+=====================  ==========================  ===================
+
+The die is 52,829 um2, width over height 0.6662, and starts at 51.98% utilization.
+Every dimension is snapped to the 0.27 um row and the 0.054 um site.
 
 The spine's width is set by its vertical wiring.
 At the widest cut, just north of the channel, one 448-bit warp bus from the south pair, two request groups of 98 bits to the north banks and about 60 control wires cross, about 700 signals, against about 1,100 tracks on M5 and M7 in 30 um.

@@ -23,6 +23,16 @@ proc grow {box dx dy} {
     list [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]
 }
 
+# Whether a track of the layer runs within low to high along x or y, in um.
+proc track_within {layer axis low high} {
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set first [um [lindex $tracks 0]]
+    set pitch [expr {[um [lindex $tracks 1]] - $first}]
+    set next [expr {$first + ceil(($low - $first) / $pitch - 1e-6) * $pitch}]
+    expr {$next <= $high + 1e-6}
+}
+
 # Cells with one input and one output pass a chain, a clock or an enable through.
 proc is_repeater {master} {
     set inputs 0
@@ -218,6 +228,29 @@ if {[catch {
         }
         verdict [expr {![llength $wrong] && $flipped == 4}] "macro orientation" \
             "directory ways R0, $flipped of 8 page banks MY[expr {[llength $wrong] ? ", wrong: [join $wrong {, }]" : ""}]"
+
+        # Each signal pin of a macro is centred on a track of its own layer and lies under
+        # a track of the layer above, or the router finds no way into it.
+        set off_track {}
+        foreach inst $macros {
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+                set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+                set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+                lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
+                set own [expr {[$layer getDirection] eq "HORIZONTAL" ? [list y $y0 $y1] : [list x $x0 $x1]}]
+                set cross [expr {[$layer getDirection] eq "HORIZONTAL" ? [list x $x0 $x1] : [list y $y0 $y1]}]
+                lassign $own axis low high
+                set middle [expr {($low + $high) / 2}]
+                if {![track_within $layer $axis [expr {$middle - 0.0005}] [expr {$middle + 0.0005}]] || \
+                    ![track_within $above {*}$cross]} {
+                    lappend off_track "[$inst getName]/[$mterm getName]"
+                }
+            }
+        }
+        verdict [expr {![llength $off_track]}] "macro pins on tracks" \
+            [expr {[llength $off_track] ? "[llength $off_track] off: [join [lrange $off_track 0 3] {, }]" : "every signal pin of the [llength $macros] macros"}]
     } else {
         # The west pair mirrors the east pair about the spine, and each bank sits flush
         # with its die corner on the site and row grid.

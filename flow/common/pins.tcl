@@ -47,9 +47,11 @@ proc place_clock_pin {port point} {
     set pair [expr {2 * $strap_width + $strap_spacing}]
     set gap [expr {round(($x - $strap_offset - ($strap_pitch + $pair) / 2) / $strap_pitch)}]
     set x [expr {$strap_offset + $gap * $strap_pitch + ($strap_pitch + $pair) / 2}]
+    # The tracks of the layer need not start at its offset in the LEF.
     set layer [[ord::get_db_tech] findLayer $clock_pin_layer]
-    set pitch [expr {double([$layer getPitchX]) / $dbu}]
-    set offset [expr {double([$layer getOffsetX]) / $dbu}]
+    set tracks [[$block findTrackGrid $layer] getGridX]
+    set pitch [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
+    set offset [expr {double([lindex $tracks 0]) / $dbu}]
     set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
     set y [expr {round($y / $pitch) * $pitch}]
     place_pin -pin_name $port -layer $clock_pin_layer -location [list $x $y]

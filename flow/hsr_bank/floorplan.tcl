@@ -1,4 +1,5 @@
 source flow/hsr_bank/setup.tcl
+source flow/hsr_bank/bands.tcl
 source flow/common/scan.tcl
 source flow/common/taps.tcl
 
@@ -11,40 +12,101 @@ initialize_floorplan -die_area $outline -core_area $outline -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# MACROS
-# The directory ways sit in front of the spine-side band with their pins facing west.
-# Four page banks stand back to back behind them (MY), facing the second band, and the
-# other four face that band from the east edge. Stacked macros leave equal channels
-# between them for the wires that cross from band to band.
+# SCAN FLOPS
+# Swapped before the bands are split, since a swap makes new instances.
+puts "scan swap: [scan_swap $scan_twins $scan_enable_port] flops"
+
+# BANDS
+# The directory ways face the spine-side band, the page banks face the second band,
+# and every port is on the spine edge.
 set ways [macro_instances *u_dir/*]
 set pages [macro_instances *u_pages/*]
 set way_count [llength $ways]
 if {$way_count < 2 || $way_count > 8 || [llength $pages] != 8} {
     error "expected 2 to 8 directory ways and 8 page banks, found $way_count and [llength $pages]"
 }
+set macro_sides [dict create]
+foreach inst $ways { dict set macro_sides $inst 0 }
+foreach inst $pages { dict set macro_sides $inst 1 }
+set sides [split_bands $band_patterns $macro_sides $band_fanout {*}$band_share_range]
+
+# Placement adds a buffer at every port, beside the spine edge.
+set port_buffer_area [expr {[llength [$block getBTerms]] * [master_area [[ord::get_db] findMaster $port_buffer]]}]
+set band_area [list $port_buffer_area 0.0]
+dict for {inst side} $sides {
+    lset band_area $side [expr {[lindex $band_area $side] + [cell_area $inst]}]
+}
+puts [format "bands: %.1f um2 on the spine side with the port buffers, %.1f um2 in the second band" {*}$band_area]
+
+# PIN GRID
+# The register file's pins are stubs on M4 at its west edge. The router reaches them
+# only on an M4 track and under an M5 track, so each macro origin is moved until the
+# pins lie on both. Rounding is floor or nearest.
 set master [[lindex $ways 0] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
+set pin_box [lindex [[lindex [[$master findMTerm rdata_out\[0\]] getMPins] 0] getGeometry] 0]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set pin_layer_macro [$pin_box getTechLayer]
+set above_layer [$tech findRoutingLayer [expr {[$pin_layer_macro getRoutingLevel] + 1}]]
 
+proc track_pattern {layer axis} {
+    global block dbu
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    list [expr {[lindex $tracks 0] / double($dbu)}] [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
+}
+lassign [track_pattern $pin_layer_macro y] track_y0 track_y_pitch
+lassign [track_pattern $above_layer x] track_x0 track_x_pitch
+
+proc onto_tracks {origin pin offset pitch rounding} {
+    set steps [expr {($origin + $pin - $offset) / $pitch}]
+    set steps [expr {$rounding eq "floor" ? floor($steps + 1e-6) : round($steps)}]
+    expr {round(($offset + $steps * $pitch - $pin) * $::dbu) / double($::dbu)}
+}
+
+proc macro_x {x} {
+    global pin_x track_x0 track_x_pitch
+    onto_tracks $x $pin_x $track_x0 $track_x_pitch floor
+}
+
+# Whether a track of the layer above crosses the pins of a macro at x.
+proc pins_under_track {x orientation} {
+    global macro_width pin_box dbu track_x0 track_x_pitch
+    set low [expr {[$pin_box xMin] / double($dbu)}]
+    set high [expr {[$pin_box xMax] / double($dbu)}]
+    if {$orientation eq "MY"} { lassign [list [expr {$macro_width - $high}] [expr {$macro_width - $low}]] low high }
+    set first [expr {ceil(($x + $low - $track_x0) / $track_x_pitch - 1e-6)}]
+    expr {$track_x0 + $first * $track_x_pitch <= $x + $high + 1e-6}
+}
+
+# MACROS
+# The directory ways sit in front of the spine-side band with their pins facing west.
+# Four page banks stand back to back behind them (MY), facing the second band, and the
+# other four face that band from the east edge. The spine-side band is as wide as its
+# cells need at its planned density, past the halo, and the second band takes the rest.
+# Stacked macros reach the die's north and south edges and leave equal channels between
+# them, the widest that the outline allows.
 set way_columns [expr {($way_count + $macros_per_column - 1) / $macros_per_column}]
-set logic_width [expr {$die_width - ($way_columns + 2) * $macro_width}]
-set west_strip [expr {$logic_width * $west_band_share / $way_columns}]
-set slot_pitch [expr {($die_height - $macro_height) / ($macros_per_column - 1)}]
+set west_strip [expr {$macro_halo_x + [lindex $band_area 0] / ($spine_band_density * $die_height)}]
 
+set top_slot [onto_tracks [expr {$die_height - $macro_height}] $pin_y $track_y0 $track_y_pitch floor]
+set slot_pitch [expr {$top_slot / ($macros_per_column - 1)}]
 proc slot_y {slot} {
-    global slot_pitch row_height die_height macro_height macros_per_column
-    if {$slot == $macros_per_column - 1} { return [expr {$die_height - $macro_height}] }
-    return [snap [expr {$slot * $slot_pitch}] $row_height]
+    global slot_pitch pin_y track_y0 track_y_pitch
+    onto_tracks [expr {$slot * $slot_pitch}] $pin_y $track_y0 $track_y_pitch nearest
 }
 
 set placements {}
 for {set column 0} {$column < $way_columns} {incr column} {
-    set x [snap [expr {($column + 1) * $west_strip + $column * $macro_width}] $site_width]
+    set x [macro_x [expr {($column + 1) * $west_strip + $column * $macro_width}]]
     set members [lrange $ways [expr {$column * $macros_per_column}] [expr {($column + 1) * $macros_per_column - 1}]]
     set count [llength $members]
     for {set k 0} {$k < $count} {incr k} {
@@ -52,8 +114,12 @@ for {set column 0} {$column < $way_columns} {incr column} {
         lappend placements [list [lindex $members $k] $x [slot_y $slot] R0]
     }
 }
+# The page banks abut the ways, since a gap narrower than the spacing rule between their
+# obstructions is a violation. Their pins then lie off the middle of an M5 track, but
+# still under it.
 set back_x [expr {$x + $macro_width}]
-set east_x [expr {$die_width - $macro_width}]
+if {![pins_under_track $back_x MY]} { error "no M5 track over the pins of the page banks at x $back_x um" }
+set east_x [macro_x [expr {$die_width - $macro_width}]]
 for {set k 0} {$k < 4} {incr k} {
     lappend placements [list [lindex $pages $k] $back_x [slot_y $k] MY]
     lappend placements [list [lindex $pages [expr {$k + 4}]] $east_x [slot_y $k] R0]
@@ -63,18 +129,36 @@ foreach placement $placements {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
+set slots [lmap slot [lsort -real -unique [lmap placement $placements { lindex $placement 2 }]] { format %.3f $slot }]
+set channels [lmap low [lrange $slots 0 end-1] high [lrange $slots 1 end] { format %.3f [expr {$high - $low - $macro_height}] }]
+puts "macros: column at [format %.3f [lindex $placements 0 1]] to [format %.3f [expr {$back_x + $macro_width}]] um,\
+    east at [format %.3f $east_x] um, rows of macros at $slots um, channels $channels um"
 
-# Soft blockages keep the channels between the stacked middle columns for wires.
-set channel_left [expr {[lindex [lindex $placements 0] 1] - $macro_halo_x}]
-set channel_right [expr {$back_x + $macro_width + $macro_halo_x}]
-for {set slot 0} {$slot < $macros_per_column - 1} {incr slot} {
-    set bottom [expr {[slot_y $slot] + $macro_height}]
-    set top [slot_y [expr {$slot + 1}]]
-    set blockage [odb::dbBlockage_create $block \
-        [expr {round($channel_left * $dbu)}] [expr {round($bottom * $dbu)}] \
-        [expr {round($channel_right * $dbu)}] [expr {round($top * $dbu)}]]
-    $blockage setSoft
+# CHANNELS
+# The middle column keeps no rows, so the channels between its macros are left to the
+# wires that cross from band to band, with no cells, rails or strap vias on their
+# tracks.
+set column_left [expr {floor(([lindex $placements 0 1] - $macro_halo_x) / $site_width + 1e-6) * $site_width}]
+set column_right [expr {ceil(($back_x + $macro_width + $macro_halo_x) / $site_width - 1e-6) * $site_width}]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    if {$x1 <= $column_left || $x0 >= $column_right} continue
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    foreach {from to suffix} [list $x0 [expr {min($x1, $column_left)}] west [expr {max($x0, $column_right)}] $x1 east] {
+        set count [expr {round(($to - $from) / $site_width)}]
+        if {$count <= 0} continue
+        odb::dbRow_create $block ${name}_$suffix $site [expr {round($from * $dbu)}] $y $orientation HORIZONTAL \
+            $count [$site getWidth]
+    }
+    incr cut
 }
+puts "channels: $cut rows cut at [format %.3f $column_left] to [format %.3f $column_right] um"
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -82,33 +166,46 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 set untapped [rows_without_tap $tap_master]
 if {[llength $untapped]} { error "rows without a tap: $untapped" }
 
+# BAND REGIONS
+# Each band spans the rows between its macro halos over the full height, and holds
+# every cell of its side through global placement.
+set east_edge [expr {floor(($east_x - $macro_halo_x) / $site_width + 1e-6) * $site_width}]
+set band_boxes [list [list 0 $column_left] [list $column_right $east_edge]]
+set groups {}
+foreach band [dict keys $band_patterns] span $band_boxes {
+    lassign $span x0 x1
+    set region [odb::dbRegion_create $block $band]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] 0 [expr {round($x1 * $dbu)}] [expr {round($die_height * $dbu)}]
+    lappend groups [odb::dbGroup_create $region $band]
+}
+set members {0 0}
+dict for {inst side} $sides {
+    [lindex $groups $side] addInst $inst
+    lset members $side [expr {[lindex $members $side] + 1}]
+}
+foreach band [dict keys $band_patterns] span $band_boxes count $members area $band_area {
+    puts [format "region %s: %d instances, %.1f um2 at x %.3f to %.3f um, %.1f%% of its rows" $band $count $area {*}$span \
+        [expr {100 * $area / (([lindex $span 1] - [lindex $span 0]) * $die_height)}]]
+}
+
 # CLOCK PIN
 # The clock enters on M5 at the centroid of its loads, which is where the H-tree taps
-# the bank. Before placement the flops are taken as spread evenly over the free core;
-# placement moves the pin to the real centroid.
-set flop_count 0
-foreach inst [$block getInsts] {
-    if {[dict exists $scan_twins [[$inst getMaster] getName]]} { incr flop_count }
-}
-set free_area [expr {$die_width * $die_height}]
-set free_x [expr {$free_area * $die_width / 2}]
-set free_y [expr {$free_area * $die_height / 2}]
+# the bank. Before placement each flop is taken at the middle of its band; placement
+# moves the pin to the real centroid.
 set sinks {}
 foreach placement $placements {
-    set bbox [[lindex $placement 0] getBBox]
-    set area [expr {$macro_width * $macro_height}]
-    set free_area [expr {$free_area - $area}]
-    set free_x [expr {$free_x - $area * ([$bbox xMin] + [$bbox xMax]) / 2.0 / $dbu}]
-    set free_y [expr {$free_y - $area * ([$bbox yMin] + [$bbox yMax]) / 2.0 / $dbu}]
     foreach pin {rclk wclk} { lappend sinks [pin_center [[lindex $placement 0] findITerm $pin]] }
 }
-lappend sinks {*}[lrepeat $flop_count [list [expr {$free_x / $free_area}] [expr {$free_y / $free_area}]]]
+set middles [lmap span $band_boxes { list [expr {([lindex $span 0] + [lindex $span 1]) / 2}] [expr {$die_height / 2}] }]
+dict for {inst side} $sides {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL"} { lappend sinks [lindex $middles $side] }
+}
 place_clock_pin clk [centroid $sinks]
 
 # SIGNAL PINS
 # Requests enter low on the spine edge and warps leave high, with control and scan
 # between them. Each group gets its own stretch of the edge at a fixed pin pitch.
-set track_pitch [expr {double([[[ord::get_db_tech] findLayer $pin_layer] getPitch]) / $dbu}]
+set track_pitch [expr {double([[$tech findLayer $pin_layer] getPitch]) / $dbu}]
 set pin_pitch [expr {$pin_pitch_tracks * $track_pitch}]
 set group_pins {}
 dict for {group patterns} $pin_groups {
@@ -138,8 +235,5 @@ dict for {group range} $regions {
 }
 place_pins -hor_layers $pin_layer -ver_layers $clock_pin_layer \
     -min_distance $pin_pitch_tracks -min_distance_in_tracks
-
-# SCAN FLOPS
-puts "scan swap: [scan_swap $scan_twins $scan_enable_port] flops"
 
 stage_save floorplan

@@ -1,4 +1,5 @@
 source flow/hsr_bank/setup.tcl
+source flow/hsr_bank/bands.tcl
 source flow/common/scan.tcl
 source flow/common/report.tcl
 
@@ -8,13 +9,24 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $layout_dont_use
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# The timing passes leave the netlist alone, since a new cell would join no band and
+# be pushed out of both.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# The bands have placed every cell. They are taken off, so that the buffers and trees
+# still to come go beside the cells that they serve and the legalizer holds all near.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
 
 # SCAN STITCH
 puts "scan chains: [scan_stitch $scan_chain_count $scan_in_port $scan_out_port] flops"
 
 # CLOCK PIN
-set block [ord::get_db_block]
 set sinks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -28,6 +40,9 @@ puts "clock pin: [place_clock_pin clk [centroid $sinks]] for [llength $sinks] si
 
 # BUFFERS AND LEGALIZATION
 buffer_ports -buffer_cell $port_buffer
+# The functional constraints hold scan_en constant, so buffer_ports passes it by.
+insert_buffer -net $scan_enable_port -buffer_cell $port_buffer -buffer_name ${scan_enable_port}_buffer \
+    -net_name ${scan_enable_port}_buffered
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_passes 200
@@ -41,3 +56,4 @@ write_verilog $build_dir/place.v
 estimate_parasitics -placement
 report_stage_timing $build_dir/place
 report_stage_cells $build_dir/place
+report_crossings $build_dir/place

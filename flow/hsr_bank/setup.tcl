@@ -7,14 +7,31 @@ set build_dir build/$design
 set sdc_files [dict create func constraints/hsr_bank_func.sdc shift constraints/hsr_bank_shift.sdc]
 
 # FLOORPLAN
-# Outline on the 0.054 um site and 0.27 um row, with the core filling the die.
-set die_width 76.032
-set die_height 133.92
+# Outline fixed at RTL freeze from the scan-inserted area, on the 0.054 um site and
+# 0.27 um row, with the core filling the die.
+set die_width 78.786
+set die_height 137.7
 set macro_halo_x 1.08                   ;# room for the pin escapes on M3
 set macro_halo_y 0.54
-set west_band_share 0.5                 ;# of the logic width, next to the spine edge
 set macros_per_column 4
 set tap_distance 25
+
+# BANDS
+# Registers and clock gates join a band by name, the first pattern that matches. The
+# warp register and its handshake stay beside the warp pins, the rest of the walker
+# beside the page banks.
+set band_patterns {
+    spine_side {u_queue/* u_pipe/* u_walker/wrp_* u_walker/g_group*.slots_q* u_walker/g_group*.u_gate/*
+                u_walker/u_head_gate/* u_walker/ready_q* u_walker/offer_q*
+                bank_rst_n* timeout_en_q* timeout_limit_q* tick_q* flush_q* sts_idle*}
+    second      {u_ages/* u_pool/* u_walker/*}
+}
+set band_fanout 64                      ;# wider nets are buffered and cross once anyway
+set band_share_range {0.1 0.5}          ;# of the cell area on the spine side
+# The spine-side band also carries the wires of the west pins and of the crossings on
+# their way to the channels, so its cells are planned sparser than the second band's,
+# which comes out near 54%. At equal density the detailed route there did not close.
+set spine_band_density 0.42
 
 # PINS
 set pin_layer M4

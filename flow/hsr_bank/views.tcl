@@ -9,7 +9,11 @@ file mkdir $view_dir
 # clock-to-output and hides hold misses at the top.
 set_thread_count $::env(THREADS)
 foreach lib [concat [kit_libs $corner] $macro_libs] { read_liberty $lib }
-read_db $build_dir/place.odb
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}]
+read_db $build_dir/$stage.odb
+
+# Past the clock tree the port delays count from the registers' mean arrival.
+set ::clock_tree_built [expr {$stage ne "place"}]
 
 # CONSTRAINTS
 # The driving cell of the clock port would count into every arc of the model, so the
@@ -23,7 +27,12 @@ puts -nonewline $output [join $lines \n]
 close $output
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+# The routed bank is timed on the wires that the route stage extracted.
+if {$stage eq "final"} {
+    read_spef $build_dir/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib

@@ -1,0 +1,100 @@
+source flow/hsr_bank/setup.tcl
+source flow/hsr_bank/bands.tcl
+source flow/hsr_bank/timing.tcl
+source flow/common/report.tcl
+
+# CORNERS
+set_thread_count $::env(THREADS)
+define_corners slow fast
+foreach lib [concat [kit_libs SS] $macro_libs] { read_liberty -corner slow $lib }
+foreach lib [concat [kit_libs FF] $macro_libs] { read_liberty -corner fast $lib }
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+stage_constraints func
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $layout_dont_use
+set_wire_rc -clock -layer M5
+
+proc report_count {file pattern} {
+    if {![file exists $file]} { return 0 }
+    set input [open $file]
+    set count [llength [regexp -all -inline -line $pattern [read $input]]]
+    close $input
+    return $count
+}
+
+proc write_line {file line} {
+    puts $line
+    set output [open $file w]
+    puts $output $line
+    close $output
+}
+
+# GLOBAL ROUTE
+# A route that ends with overflow stops here, and the congestion report shows where.
+file delete -force $build_dir/route.congestion.rpt $build_dir/route.drc.rpt
+report_crossings $build_dir/route
+global_route -congestion_report_file $build_dir/route.congestion.rpt
+set overflow [report_count $build_dir/route.congestion.rpt {^violation type}]
+
+# REPAIR ON GLOBAL ROUTES
+# The same margins as after the tree. Moved and new cells are routed again.
+set hold_margin 10
+estimate_parasitics -global_routing
+report_corner_slack $build_dir/global_route.corners.txt
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 200
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$vt_first]
+repair_hold $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_slack $build_dir/global_route_repair.corners.txt
+
+# Detailed routing starts only from a clean global route that nearly meets setup. The
+# router rarely gains more than the allowance, and hold is checked on extracted wires.
+set setup_allowance 20
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$overflow} { error "global route: $overflow gcell edges over capacity, see $build_dir/route.congestion.rpt" }
+if {$setup_wns < -$setup_allowance} { error "global route: setup WNS $setup_wns ps, more than $setup_allowance ps short" }
+
+# ANTENNAS
+set antennas_global [check_antennas -report_file $build_dir/global_route.antenna.rpt]
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/route.drc.rpt
+set violations [report_count $build_dir/route.drc.rpt {^violation type}]
+set antennas [check_antennas -report_file $build_dir/route.antenna.rpt]
+
+# Cells and utilization are counted before the fillers.
+report_stage_cells $build_dir/final
+report_hold_cells $build_dir/final.hold.txt
+
+# FILL
+# Plain fillers close every row, in each threshold, since a gap takes a filler of
+# its neighbours' implant. Decap cells would add metal next to finished wires.
+set fill_cells [concat {*}[lmap vt $vt_list { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]
+filler_placement $fill_cells
+global_connect
+check_placement
+
+stage_save final
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+write_line $build_dir/route.summary.txt \
+    "route: overflow on $overflow gcell edges, $violations router violations, antennas $antennas_global after global and $antennas after detailed route"
+
+# TIMING AT SS AND FF
+# Extraction comes after the database is saved, since it drops the router's patches.
+# The timer takes the extracted wires from the SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_clock_sinks $build_dir/final.clock.txt
+report_corner_slack $build_dir/final.corners.txt
+report_stage_timing $build_dir/final
+report_clock_skew > $build_dir/final.skew.rpt
+
+# The DEF stays for a look, but a route with violations left fails the stage.
+if {$violations} { error "$violations router violations are left, see $build_dir/route.drc.rpt" }
