@@ -1,0 +1,464 @@
+source flow/hsr_top/setup.tcl
+source flow/common/pins.tcl
+source flow/common/report.tcl
+source flow/hsr_top/clocks.tcl
+
+# CORNERS
+# Repair sees the slow and the fast corner together, each with the bank's view of
+# that corner. The register file has its typical view only, which serves in both.
+set_thread_count $::env(THREADS)
+define_corners slow fast
+set kit_macro_libs [lsearch -all -inline -not -glob $macro_libs $block_dir/*]
+foreach {corner kit} {slow SS fast FF} {
+    foreach lib [concat [kit_libs $kit] $kit_macro_libs $block_dir/${block_master}_$kit.lib] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $build_dir/place.odb
+stage_constraints func
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $layout_dont_use
+
+# The platform prices clock wires at 51 ohm/um, which matches no layer of the kit.
+# The spine's tree is routed on M4 to M7 and is priced as M5, the slowest of them.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set bank_master [[ord::get_db] findMaster $block_master]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set spine_left $bank_width
+set spine_right [expr {$die_width - $bank_width}]
+set channel_bottom $bank_height
+set channel_top [expr {$die_height - $bank_height}]
+set centre_x [expr {$die_width / 2}]
+set centre_y [expr {$die_height / 2}]
+
+# TRACKS
+# The north banks stand a bank and the channel up, which is no whole number of M4
+# pitches, so their pins would lie between the tracks that suit the south banks. M4
+# gets a pattern of its own north of the channel, in step with the north banks.
+set bank_pin_layer [[ord::get_db_tech] findLayer M4]
+set grid [$block findTrackGrid $bank_pin_layer]
+set across [$grid getGridX]
+set along [$grid getGridY]
+set step [expr {[lindex $along 1] - [lindex $along 0]}]
+set offset [lindex $along 0]
+set north [expr {round($channel_top * $dbu) + $offset}]
+odb::dbTrackGrid_destroy $grid
+set grid [odb::dbTrackGrid_create $block $bank_pin_layer]
+$grid addGridPatternX [lindex $across 0] [llength $across] [expr {[lindex $across 1] - [lindex $across 0]}]
+$grid addGridPatternY $offset [expr {($north - $step - $offset) / $step + 1}] $step
+$grid addGridPatternY $north [expr {([$die yMax] - $north) / $step + 1}] $step
+
+# BANDS
+# The spine's bands are regions that the legalizer holds their members to and keeps
+# other cells out of. A new cell joins the band that it stands in, or the band whose
+# edge it stands beside, and a cell outside every band goes free.
+proc join_bands {} {
+    global block edge_reach
+    set regions [dict create]
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        dict set regions [lindex [$region getGroups] 0] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set reach [expr {round($edge_reach * [$block getDbUnitsPerMicron])}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        set target "NULL"
+        dict for {group box} $regions {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 - $reach && $x < $x1 + $reach && $y >= $y0 && $y < $y1} { set target $group; break }
+        }
+        set current [$inst getGroup]
+        if {$current eq $target} continue
+        if {$current ne "NULL"} { $current removeInst $inst }
+        if {$target ne "NULL"} { $target addInst $inst }
+        incr moved
+    }
+    return $moved
+}
+
+# CELLS BY HAND
+# A cell goes to the free sites nearest the point in the row under it, clear of taps
+# and of the cells placed by hand before it, and stays there. Given every placed cell
+# as an obstacle, it goes to a gap that needs no legalizing.
+proc row_at {x y} {
+    global block dbu
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y * $dbu >= [$box yMin] && $y * $dbu < [$box yMax] && $x * $dbu >= [$box xMin] && $x * $dbu < [$box xMax]} {
+            return $row
+        }
+    }
+    error "no row at $x $y"
+}
+
+proc place_by_hand {name master_name x y {obstacles {FIRM LOCKED FIXED}}} {
+    global block dbu
+    set master [[ord::get_db] findMaster $master_name]
+    set row [row_at $x $y]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set y0 [$box yMin]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] eq $name || [[$inst getMaster] isBlock]} continue
+        if {$obstacles eq "all" ? ![$inst isPlaced] : [$inst getPlacementStatus] ni $obstacles} continue
+        set other [$inst getBBox]
+        if {[$other yMax] <= $y0 || [$other yMin] >= $y0 + $height} continue
+        lappend fixed [list [$other xMin] [$other xMax]]
+    }
+    set start [expr {[$box xMin] + round(($x * $dbu - $width / 2.0 - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step < 2000} {incr step} {
+        foreach x0 [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+            if {$x0 < [$box xMin] || $x0 + $width > [$box xMax]} continue
+            set clear 1
+            foreach span $fixed {
+                if {$x0 < [lindex $span 1] && $x0 + $width > [lindex $span 0]} { set clear 0; break }
+            }
+            if {!$clear} continue
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [odb::dbInst_create $block $master $name] }
+            $inst setPlacementStatus PLACED
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x0 $y0
+            $inst setPlacementStatus FIRM
+            return $inst
+        }
+    }
+    error "no room for $name near $x $y"
+}
+
+proc new_net {name} {
+    global block
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+    $net setSigType CLOCK
+    return $net
+}
+
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc loads_of {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+# L1 PORT BUFFERS
+# The L1 pins stand over the north banks, which have no rows, so each input gets its
+# buffer at the spine's edge at the height of its pin, and the wire over the bank
+# stays plain. A buffer is no logic, so the bus is still registered exactly twice
+# from pin to pin. The outputs already leave through the inverter that restores the
+# second register's polarity.
+set l1_count 0
+foreach bterm [$block getBTerms] {
+    if {![string match l1_in_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set loads [loads_of $net]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name [string map {[ _ ] {}} [$bterm getName]]_buf
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
+    $inst setLocation [expr {round($spine_left * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    move_loads $loads $output
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    incr l1_count
+}
+puts "l1: $l1_count input buffers at the spine's west edge"
+
+# H-TREE
+# Each clock rises on M7 from its pin on the south edge to a root buffer in the
+# channel at the die centre, with a buffer at the pin and repeaters between. Both
+# trunks have the same cells at the same heights, so that the two clocks see the same
+# delay up the spine.
+set clock_cell BUFx16f_ASAP7_75t_$vt_first
+set trunk_spacing 70.0
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set root_y [expr {$centre_y - $row_height}]
+
+proc port_x {name} {
+    global block dbu
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}
+}
+
+proc build_trunk {port} {
+    global block clock_cell trunk_spacing centre_y root_y
+    set net [[$block findBTerm $port] getNet]
+    set sinks [loads_of $net]
+    set x [port_x $port]
+    set nets [list $net]
+    set count [expr {int(ceil($centre_y / $trunk_spacing))}]
+    for {set k 0} {$k <= $count} {incr k} {
+        set name [expr {$k < $count ? "${port}_trunk_$k" : "${port}_root"}]
+        set y [expr {$k < $count ? $k * $trunk_spacing : $root_y}]
+        set cell [place_by_hand $name $clock_cell $x $y]
+        [$cell findITerm A] connect [lindex $nets end]
+        set output [new_net $name]
+        [$cell findITerm Y] connect $output
+        lappend nets $output
+    }
+    foreach iterm $sinks { $iterm disconnect }
+    return [list [lrange $nets 0 end-1] [lindex $nets end] $sinks]
+}
+
+lassign [build_trunk clk] clk_trunk clk_root clk_sinks
+lassign [build_trunk axi_clk] axi_trunk axi_root axi_sinks
+
+# The H-tree's own root stands at the die centre and drives both arms on M6 along
+# the channel. At each end two branch buffers stand side by side, one for the bank
+# north of the channel and one for the bank south of it, and each drives M7 straight
+# over its bank to the bank's clock pin. The west banks are mirrored, so their pins
+# and branch points lie at the mirrored x.
+set htree [place_by_hand clk_htree $clock_cell $centre_x $centre_y]
+[$htree findITerm A] connect $clk_root
+set arms [new_net clk_htree]
+[$htree findITerm Y] connect $arms
+set tap_nets {}
+foreach iterm $clk_sinks {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set bank [string map {\\ {}} [$inst getName]]
+    lassign [pin_center $iterm] tap_x tap_y
+    set branch [place_by_hand ${bank}_clk_branch $clock_cell $tap_x $centre_y]
+    [$branch findITerm A] connect $arms
+    set tap [new_net ${bank}_clk_tap]
+    [$branch findITerm Y] connect $tap
+    $iterm connect $tap
+    lappend tap_nets $tap
+    puts [format "tap: %s clock pin at %.3f %.3f um" $bank $tap_x $tap_y]
+}
+
+# SPINE ROOTS
+# The spine's registers hang off a root of their own beside the H-tree's. The same
+# stands on the axi_clk trunk.
+set spine_y [expr {$centre_y + $row_height}]
+foreach {clock root sinks} [list clk $clk_root $clk_sinks axi_clk $axi_root $axi_sinks] {
+    set cell [place_by_hand ${clock}_spine $clock_cell [port_x $clock] $spine_y]
+    [$cell findITerm A] connect $root
+    set net [new_net ${clock}_spine]
+    [$cell findITerm Y] connect $net
+    foreach iterm $sinks {
+        if {![[[$iterm getInst] getMaster] isBlock]} { $iterm connect $net }
+    }
+}
+
+# The H-tree keeps its cells, and its wires their layers: M7 up the spine and over
+# the banks, M6 along the channel.
+set vertical_nets [concat $clk_trunk $axi_trunk $tap_nets]
+set_net_routing -layers M7 [lmap net $vertical_nets { $net getName }]
+set_net_routing -layers M6 [$arms getName]
+foreach net [concat $vertical_nets $arms] { $net setDoNotTouch 1 }
+set htree_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [regexp {_(trunk_\d+|root|htree|branch)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend htree_cells $inst
+    }
+}
+puts "htree: [llength $htree_cells] cells, [llength $tap_nets] taps"
+puts "bands: [join_bands] cells joined the band that they stand in"
+detailed_placement
+
+# SPINE TREES
+# The builder works only on the nets that it is given, so the H-tree stays as built.
+# The gated nets get their trees first. Built in the same call, the roots' tree took
+# the clock gates for registers and clocked the 2,245 gated registers 160 ps late.
+set clock_buffers [lmap size {4 8 12f 16f} { string cat BUFx$size _ASAP7_75t_$vt_first }]
+set clock_max_skew 25
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_master} { lappend gated_nets [[[$inst findITerm GCLK] getNet] getName] }
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew $clock_max_skew
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets {clk_spine axi_clk_spine} -buf_list $clock_buffers -max_skew $clock_max_skew
+report_cts -out_file $build_dir/cts.tree.rpt
+set_propagated_clock [all_clocks]
+
+# SLEW
+# Design repair runs here on placement estimates, with a margin on the slew limit. The
+# scan outputs of the north receive registers also feed the south pair's choice 70 um
+# away, and routed they came out up to 11% over the limit.
+set slew_margin 20
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+
+# GLOBAL ROUTES
+# Placement estimates price every clock wire alike, while the H-tree runs on M6 and
+# M7 and the spine's trees mostly below them. On global routes the spine's registers
+# came 26 ps later and the banks' registers 14 ps earlier than estimated, which cost
+# 18 ps of hold at FF. The clocks are therefore balanced, and the design repaired, on global
+# routes, and every edit is routed again as it is made.
+global_route
+estimate_parasitics -global_routing
+
+# BALANCE
+# The spine's registers must reach the mean arrival of the banks' registers, so that
+# no path across a bank's edge sees skew. Whichever side comes early gets delay cells
+# at the centre, one at a time, until the means lie within half a cell's delay. The
+# trees below the two roots keep their own delay, so only the roots' arrivals are
+# timed again. axi_clk is then brought to the core registers that its flops exchange
+# data with.
+set delay_cell BUFx4_ASAP7_75t_$vt_first
+set trim_cells [lmap size {2 3 4 5 6f 8 12f 16f} { string cat BUFx$size _ASAP7_75t_$vt_first }]
+set max_delay_cells 60
+
+proc delay_before {pin name} {
+    global delay_cell
+    set inst [[get_pins $pin] instance]
+    set location [[sta::sta_to_db_inst $inst] getLocation]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    global_route -start_incremental
+    set cell [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name $name -net_name $name \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]]
+    settle $cell
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    return $cell
+}
+
+# A delay cell takes a gap of its own at once, so that its wires are routed where
+# they will stay. Legalized later among the others, the cells of the axi_clk chain
+# moved apart and came 28 ps later than measured.
+proc settle {cell} {
+    global dbu
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set x [expr {($x + [[$inst getMaster] getWidth] / 2.0) / $dbu}]
+    place_by_hand [$inst getName] [[$inst getMaster] getName] $x [expr {$y / double($dbu)}] all
+}
+
+proc resize {cell master} {
+    global_route -start_incremental
+    replace_cell $cell $master
+    settle $cell
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+# The gap is the late side's mean less the early side's, and each side is given by
+# its root pin and the time from there to its registers. Cells go in while the gap
+# is over half a cell's delay, some 30 ps at SS, and the last one is then sized to
+# the buffer that leaves the smallest gap either way.
+proc close_gap {early late name} {
+    global max_delay_cells trim_cells
+    lassign $early early_pin early_offset
+    lassign $late late_pin late_offset
+    set gap_of { expr {[arrival $late_pin slow] + $late_offset - [arrival $early_pin slow] - $early_offset} }
+    set count 0
+    set last ""
+    set step ""
+    while {[set gap [eval $gap_of]] > 0 && ($step eq "" || $gap > $step / 2)} {
+        if {$count == $max_delay_cells} { error "$name: $count delay cells leave $gap ps" }
+        set last [delay_before $early_pin ${name}_delay]
+        set step [expr {$gap - [eval $gap_of]}]
+        incr count
+    }
+    if {$last eq ""} { return [list 0 $gap] }
+    set best [list [expr {abs($gap)}] [get_property $last ref_name]]
+    foreach master $trim_cells {
+        resize $last $master
+        set gap [eval $gap_of]
+        if {abs($gap) < [lindex $best 0]} { set best [list [expr {abs($gap)}] $master] }
+    }
+    resize $last [lindex $best 1]
+    return [list $count [eval $gap_of]]
+}
+
+set spine_pins [register_pins clk]
+set spine_side [list clk_spine/A [expr {[mean_arrival $spine_pins slow] - [arrival clk_spine/A slow]}]]
+set bank_side [list clk_htree/A [expr {[bank_mean slow] - [arrival clk_htree/A slow]}]]
+set gap [expr {[bank_mean slow] - [mean_arrival $spine_pins slow]}]
+if {$gap > 0} {
+    lassign [close_gap $spine_side $bank_side clk_spine] count gap
+    puts [format "balance: %d delay cells ahead of the spine's root leave a gap of %+.1f ps" $count $gap]
+} else {
+    lassign [close_gap $bank_side $spine_side clk_htree] count gap
+    puts [format "balance: %d delay cells ahead of the H-tree's root leave a gap of %+.1f ps" $count $gap]
+}
+
+set crossing_pins [register_pins clk u_spine/u_regs/*]
+set axi_pins [register_pins axi_clk]
+set core_side [list clk_spine/A [expr {[mean_arrival $crossing_pins slow] - [arrival clk_spine/A slow]}]]
+set axi_side [list axi_clk_spine/A [expr {[mean_arrival $axi_pins slow] - [arrival axi_clk_spine/A slow]}]]
+lassign [close_gap $axi_side $core_side axi_clk_spine] count gap
+puts [format "balance: %d delay cells ahead of the axi_clk root leave a gap of %+.1f ps to the core registers" $count $gap]
+
+foreach inst [$block getInsts] {
+    if {![regexp {_delay\d*$} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach pin {A Y} { [[$inst findITerm $pin] getNet] setDoNotTouch 1 }
+}
+
+# PORT BUDGETS
+# The port delays count from the registers' mean arrival once the tree stands, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_sdc [dict get $sdc_files func]
+estimate_parasitics -global_routing
+report_clock_tree $build_dir/cts.tree.txt
+report_corner_slack $build_dir/cts.tree_slack.txt
+
+# REPAIR
+# Design repair is not run again. On global routes it added 21,000 buffers to nets
+# that broke no limit. Setup is repaired on global routes. Hold is
+# repaired on placement estimates, with a margin for what routing and the routed
+# bank's view take off it, and is then timed on global routes again: on global routes
+# the repair put nine buffers on each failing end (3,027 for 329 ends at no margin),
+# on placement estimates one.
+set hold_margin 15
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -max_passes 200
+
+# scan_en is held low in the functional constraints, so no repair here sees its paths
+# to the scan enables, which shift mode times against a budget of 4 ns. Two delay
+# cells behind its port buffer, some 40 ps at FF, cover the 3.8 ps of hold that
+# sign-off found missing there.
+set scan_enable_cells 2
+set port_cell [[lindex [loads_of [[$block findBTerm $scan_enable_port] getNet]] 0] getInst]
+for {set k 0} {$k < $scan_enable_cells} {incr k} {
+    set net [get_nets [string map {\\ {}} [[[$port_cell findITerm Y] getNet] getName]]]
+    insert_buffer -buffer_cell $delay_cell -net $net -buffer_name ${scan_enable_port}_delay -net_name ${scan_enable_port}_delay
+}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+puts "bands: [join_bands] cells joined the band that they stand in"
+detailed_placement
+global_route -end_incremental
+
+# The few ends that still miss on global routes are mended there.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin 0 -hold_missed_only
+detailed_placement
+global_route -end_incremental
+report_hold_cells $build_dir/cts.hold.txt
+check_placement
+
+stage_save cts
+write_verilog $build_dir/cts.v
+
+# TIMING AT SS AND FF
+estimate_parasitics -global_routing
+report_clock_tree $build_dir/cts.clock.txt
+report_corner_slack $build_dir/cts.corners.txt
+report_stage_timing $build_dir/cts
+report_stage_cells $build_dir/cts
