@@ -5,7 +5,8 @@ RTL_FILES ?= $(wildcard rtl/*.sv)
 DIR_WAYS ?= 4
 
 BANK := build/hsr_bank
-BANK_SETUP := flow/hsr_bank/setup.tcl flow/common/kit.tcl flow/common/stage.tcl flow/common/pins.tcl
+BANK_SETUP := flow/hsr_bank/setup.tcl flow/hsr_bank/bands.tcl flow/hsr_bank/timing.tcl flow/common/kit.tcl \
+    flow/common/stage.tcl flow/common/pins.tcl
 BANK_SDC := constraints/hsr_bank_func.sdc constraints/hsr_bank_shift.sdc
 
 TOP := build/hsr_top
@@ -68,6 +69,50 @@ floorplan-bank: $(BANK)/floorplan.odb
 pdn-bank: $(BANK)/pdn.odb
 place-bank: $(BANK)/place.odb
 
+# BANK CLOCK TREE AND ROUTING
+.PHONY: cts-bank route-bank gds-bank congestion-bank bank-views-routed
+
+$(BANK)/cts.stamp: $(BANK)/place.odb FORCE
+	@$(call stamp,$< $(BANK_SETUP) $(BANK_SDC) flow/hsr_bank/cts.tcl flow/common/report.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(BANK)/cts.odb: $(BANK)/cts.stamp
+	$(call run,$(PNR_CMD) flow/hsr_bank/cts.tcl,$(BANK)/cts.log)
+	@cat $(BANK)/cts.clock.txt $(BANK)/cts.hold.txt $(BANK)/cts.corners.txt $(BANK)/cts.cells.txt
+
+$(BANK)/route.stamp: $(BANK)/cts.odb FORCE
+	@$(call stamp,$< $(BANK_SETUP) $(BANK_SDC) flow/hsr_bank/route.tcl flow/common/report.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(BANK)/final.odb: $(BANK)/route.stamp
+	$(call run,$(PNR_CMD) flow/hsr_bank/route.tcl,$(BANK)/route.log)
+	@cat $(BANK)/route.summary.txt $(BANK)/final.corners.txt $(BANK)/final.cells.txt
+
+# The kit's cells are streamed from the flow's GDS. The register file has no layout
+# and stays an empty cell, which sign-off takes as a black box by its LEF.
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_VTS := R L SL
+BANK_STREAM = STREAM_DESIGN=hsr_bank STREAM_DEF=$(BANK)/final.def STREAM_OUT=$(BANK)/final.gds \
+    STREAM_TECHNOLOGY=$(KIT_DIR)/KLayout/asap7.lyt STREAM_ALLOW_EMPTY=fakeregfile_ \
+    STREAM_LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_64x64.lef" \
+    STREAM_CELLS="$(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
+
+$(BANK)/gds.stamp: $(BANK)/final.odb FORCE
+	@$(call stamp,$(BANK)/final.def scripts/merge_gds.py,$(BANK_STREAM) $(KLAYOUT_VERSION))
+
+$(BANK)/final.gds: $(BANK)/gds.stamp
+	$(call run,env $(BANK_STREAM) $(KLAYOUT_CMD) scripts/merge_gds.py,$(BANK)/gds.log)
+	@grep -h "^pins:\|^labels:\|^note:" $(BANK)/gds.log
+
+# The picture is drawn from the global router's report, which a route that stops on
+# overflow also leaves.
+congestion-bank:
+	env CONGESTION_DESIGN=hsr_bank CONGESTION_DEF=$(BANK)/cts.def CONGESTION_REPORT=$(BANK)/route.congestion.rpt \
+	    CONGESTION_LEFS=$(KIT_DIR)/lef/fakeregfile_64x64.lef CONGESTION_PNG=$(BANK)/route.congestion.png \
+	    $(KLAYOUT_CMD) scripts/congestion.py
+
+cts-bank: $(BANK)/cts.odb
+route-bank: $(BANK)/final.odb
+gds-bank: $(BANK)/final.gds
+
 # BANK CHECKS
 # The constraints of both modes are read on the synthesized and on the stitched netlist.
 # A name that matches nothing, an unconstrained endpoint or a port without a delay fails.
@@ -120,20 +165,72 @@ clean-bank:
 	rm -rf $(BANK)
 
 # BANK VIEWS
-# The top reads the placed bank as an abstract and a timing view for each corner. The
-# views are written one corner per session.
+# The bank is read as an abstract and a timing view for each corner. The views are
+# written one corner per session, from the placed bank here and from the routed bank
+# below.
 BANK_VIEWS := $(TOP)/bank
 VIEW_CORNERS := SS TT FF
 BANK_VIEW_FILES := $(BANK_VIEWS)/hsr_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BANK_VIEWS)/hsr_bank_$(corner).lib)
+BANK_PLACED_VIEWS := $(BANK_VIEWS)/placed
+BANK_PLACED_VIEW_FILES := $(BANK_PLACED_VIEWS)/hsr_bank.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(BANK_PLACED_VIEWS)/hsr_bank_$(corner).lib)
 
-$(BANK_VIEWS)/views.stamp: $(BANK)/place.odb FORCE
+$(BANK_PLACED_VIEWS)/views.stamp: $(BANK)/place.odb FORCE
 	@$(call stamp,$< $(BANK_SETUP) constraints/hsr_bank_func.sdc flow/hsr_bank/views.tcl,$(PNR_CMD) $(PNR_VERSION) $(VIEW_CORNERS))
 
-$(BANK_VIEW_FILES) &: $(BANK_VIEWS)/views.stamp
+$(BANK_PLACED_VIEW_FILES) &: $(BANK_PLACED_VIEWS)/views.stamp
 	@for corner in $(VIEW_CORNERS); do \
-	    $(call run,env VIEW_CORNER=$$corner VIEW_DIR=$(BANK_VIEWS) $(PNR_CMD) flow/hsr_bank/views.tcl,$(BANK_VIEWS)/views_$$corner.log) \
+	    $(call run,env VIEW_CORNER=$$corner VIEW_DIR=$(BANK_PLACED_VIEWS) $(PNR_CMD) flow/hsr_bank/views.tcl,$(BANK_PLACED_VIEWS)/views_$$corner.log) \
 	        || exit 1; \
 	done
+
+# The same views from the routed bank, with the built tree and extracted wires, for
+# the top to take over once the bank is routed.
+BANK_ROUTED_VIEWS := $(BANK)/views
+BANK_ROUTED_VIEW_FILES := $(BANK_ROUTED_VIEWS)/hsr_bank.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(BANK_ROUTED_VIEWS)/hsr_bank_$(corner).lib)
+
+$(BANK_ROUTED_VIEWS)/views.stamp: $(BANK)/final.odb FORCE
+	@$(call stamp,$< $(BANK_SETUP) constraints/hsr_bank_func.sdc flow/hsr_bank/views.tcl,$(PNR_CMD) $(PNR_VERSION) $(VIEW_CORNERS))
+
+$(BANK_ROUTED_VIEW_FILES) &: $(BANK_ROUTED_VIEWS)/views.stamp
+	@for corner in $(VIEW_CORNERS); do \
+	    $(call run,env VIEW_CORNER=$$corner VIEW_STAGE=final VIEW_DIR=$(BANK_ROUTED_VIEWS) $(PNR_CMD) flow/hsr_bank/views.tcl,$(BANK_ROUTED_VIEWS)/views_$$corner.log) \
+	        || exit 1; \
+	done
+
+bank-views-routed: $(BANK_ROUTED_VIEW_FILES)
+
+# Views of the bank with its clock tree built, for the top's clock tree ahead of the
+# bank's routing. The placed bank's view gives no latency and a clock pin of 870 fF,
+# which no H-tree tap can drive.
+BANK_CTS_VIEWS := $(BANK_VIEWS)/cts
+BANK_CTS_VIEW_FILES := $(BANK_CTS_VIEWS)/hsr_bank.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(BANK_CTS_VIEWS)/hsr_bank_$(corner).lib)
+
+$(BANK_CTS_VIEWS)/views.stamp: $(BANK)/cts.odb FORCE
+	@$(call stamp,$< $(BANK_SETUP) constraints/hsr_bank_func.sdc flow/hsr_bank/views.tcl,$(PNR_CMD) $(PNR_VERSION) $(VIEW_CORNERS))
+
+$(BANK_CTS_VIEW_FILES) &: $(BANK_CTS_VIEWS)/views.stamp
+	@for corner in $(VIEW_CORNERS); do \
+	    $(call run,env VIEW_CORNER=$$corner VIEW_STAGE=cts VIEW_DIR=$(BANK_CTS_VIEWS) $(PNR_CMD) flow/hsr_bank/views.tcl,$(BANK_CTS_VIEWS)/views_$$corner.log) \
+	        || exit 1; \
+	done
+
+# The top takes the routed bank's views once they exist, and the placed bank's until
+# then; BANK_VIEW_SOURCE = placed, cts or routed chooses. Its copy of the abstract
+# opens a window in the obstruction around each pin inside the outline, the clock
+# pin, which the top's router can't reach otherwise.
+BANK_VIEW_SOURCE ?= $(if $(wildcard $(BANK_ROUTED_VIEWS)/views.stamp),routed,placed)
+BANK_SOURCE_FILES = $(or $(if $(filter routed,$(BANK_VIEW_SOURCE)),$(BANK_ROUTED_VIEW_FILES)), \
+    $(if $(filter cts,$(BANK_VIEW_SOURCE)),$(BANK_CTS_VIEW_FILES)),$(BANK_PLACED_VIEW_FILES))
+
+$(BANK_VIEWS)/views.stamp: $(BANK_SOURCE_FILES) FORCE
+	@$(call stamp,$(BANK_SOURCE_FILES) scripts/pin_windows.py,$(BANK_VIEW_SOURCE))
+
+$(BANK_VIEW_FILES) &: $(BANK_VIEWS)/views.stamp
+	python3 scripts/pin_windows.py $(filter %.lef,$(BANK_SOURCE_FILES)) $(BANK_VIEWS)/hsr_bank.lef
+	cp $(filter %.lib,$(BANK_SOURCE_FILES)) $(BANK_VIEWS)/
 
 bank-views: $(BANK_VIEW_FILES)
 
@@ -173,6 +270,54 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 floorplan-top: $(TOP)/floorplan.odb
 pdn-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb
+
+# TOP CLOCK TREE AND ROUTING
+# The clock stage builds the H-tree and the spine's trees, balances them to the banks'
+# views and repairs timing; the route stage stops at global routing unless that is
+# clean and nearly meets setup.
+.PHONY: cts-top route-top gds-top congestion-top
+TOP_BACK_END := $(TOP_SETUP) $(TOP_SDC) $(BANK_VIEW_FILES) flow/hsr_top/clocks.tcl flow/common/pins.tcl \
+    flow/common/report.tcl
+
+$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
+	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/cts.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call run,$(PNR_CMD) flow/hsr_top/cts.tcl,$(TOP)/cts.log)
+	@cat $(TOP)/cts.clock.txt $(TOP)/cts.hold.txt $(TOP)/cts.corners.txt $(TOP)/cts.cells.txt
+
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/route.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(TOP)/final.odb: $(TOP)/route.stamp
+	$(call run,$(PNR_CMD) flow/hsr_top/route.tcl,$(TOP)/route.log)
+	@cat $(TOP)/route.cut.txt $(TOP)/route.summary.txt $(TOP)/final.clock.txt $(TOP)/final.corners.txt \
+	    $(TOP)/final.hold.txt $(TOP)/final.cells.txt
+
+# The picture is drawn from the global router's report, which a route that stops on
+# overflow also leaves, over the frames of the banks.
+congestion-top:
+	env CONGESTION_DESIGN=hsr_top CONGESTION_DEF=$(TOP)/cts.def CONGESTION_REPORT=$(TOP)/route.congestion.rpt \
+	    CONGESTION_LEFS=$(BANK_VIEWS)/hsr_bank.lef CONGESTION_PNG=$(TOP)/route.congestion.png \
+	    $(KLAYOUT_CMD) scripts/congestion.py
+
+# The four banks are streamed from the bank's own GDS, which holds their cells; the
+# kit's cells and the vias that both levels use are drawn once.
+TOP_STREAM = STREAM_DESIGN=hsr_top STREAM_DEF=$(TOP)/final.def STREAM_OUT=$(TOP)/final.gds \
+    STREAM_TECHNOLOGY=$(KIT_DIR)/KLayout/asap7.lyt STREAM_ALLOW_EMPTY=fakeregfile_ \
+    STREAM_LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BANK_VIEWS)/hsr_bank.lef" \
+    STREAM_BLOCKS=$(BANK)/final.gds STREAM_CELLS="$(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
+
+$(TOP)/gds.stamp: $(TOP)/final.odb $(BANK)/final.gds FORCE
+	@$(call stamp,$(TOP)/final.def $(BANK)/final.gds $(BANK_VIEWS)/hsr_bank.lef scripts/merge_top_gds.py,$(TOP_STREAM) $(KLAYOUT_VERSION))
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	$(call run,env $(TOP_STREAM) $(KLAYOUT_CMD) scripts/merge_top_gds.py,$(TOP)/gds.log)
+	@grep -h "^cells:\|^pins:\|^labels:\|^note:" $(TOP)/gds.log
+
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 
 # TOP CHECKS
 top: place-top sdc-top check-floorplan-top picture-top
@@ -264,5 +409,99 @@ scan-shift-selftest: $(BANK)/place.odb
 	grep "^scan-shift: FAIL chain 3 " $(SCAN_TEST)/shift.log
 	test `grep -c "^scan-shift: FAIL chain" $(SCAN_TEST)/shift.log` -eq 1
 	@echo "scan-shift-selftest: the broken chain was refused by the trace and by the shift"
+
+# LAYOUT MEASUREMENTS
+# The hold buffers, thresholds and utilization of a level's own cells, and its clock at
+# SS and FF, with parasitics from the placement unless a SPEF is named. Each level is
+# measured on its routed layout once that exists and on its MEASURE_STAGE until then.
+# The top's clock is measured flat, each bank instance replaced by the bank's own
+# layout, with the H-tree taps at the banks' clock pins.
+.PHONY: measure-bank measure-top measure-selftest
+MEASURE := build/meas
+MEASURE_CORNERS := SS FF
+BANK_MEASURE_STAGE ?= cts
+BANK_MEASURE_DEF ?= $(if $(wildcard $(BANK)/final.def),$(BANK)/final.def,$(BANK)/$(BANK_MEASURE_STAGE).def)
+BANK_MEASURE_SPEF ?=
+TOP_MEASURE_STAGE ?= cts
+TOP_MEASURE_DEF ?= $(if $(wildcard $(TOP)/final.def),$(TOP)/final.def,$(TOP)/$(TOP_MEASURE_STAGE).def)
+TOP_MEASURE_BLOCKS ?= $(foreach bank,nw ne sw se,u_bank_$(bank)=$(BANK_MEASURE_DEF))
+TOP_TAPS ?= u_bank_nw/clk u_bank_ne/clk u_bank_sw/clk u_bank_se/clk
+
+# Each run keeps its log and shows its figures. A run that prints none fails.
+measure_run = { $(1) > $(2) 2>&1 && grep -h "^measure" $(2); } || { grep -h "^measure" $(2) || tail -30 $(2); false; }
+
+# level, DEF, settings of the clock runs; every run goes ahead after a failure
+measure_level = status=0; \
+	$(call measure_run,env MEASURE_LEVEL=$(1) MEASURE_DEF=$(2) $(VIEW_CMD) scripts/measure_cells.tcl,$(MEASURE)/$(1)_cells.log) \
+	    || status=1; \
+	for corner in $(MEASURE_CORNERS); do \
+	    $(call measure_run,env MEASURE_LEVEL=$(1) MEASURE_CORNER=$$corner MEASURE_DEF=$(2) $(3) \
+	        $(VIEW_CMD) scripts/measure_clock.tcl,$(MEASURE)/$(1)_clock_$$corner.log) || status=1; \
+	done; \
+	exit $$status
+
+measure-bank:
+	@mkdir -p $(MEASURE)
+	@$(call measure_level,hsr_bank,$(BANK_MEASURE_DEF),MEASURE_SPEF="$(BANK_MEASURE_SPEF)")
+
+measure-top:
+	@mkdir -p $(MEASURE)
+	@$(call measure_level,hsr_top,$(TOP_MEASURE_DEF),MEASURE_BLOCKS="$(TOP_MEASURE_BLOCKS)" MEASURE_TAPS="$(TOP_TAPS)")
+
+# A copy of the bank with hold buffers in front of its flops, 15% of its cell area,
+# must fail the cell measurement, and a copy with 40 buffers ahead of one flop's clock
+# pin must fail the skew at SS.
+MEASURE_TEST := $(MEASURE)/tests
+
+measure-selftest:
+	@mkdir -p $(MEASURE_TEST)
+	$(call run,env MEASURE_DEF=$(BANK_MEASURE_DEF) CASE_DEF=$(MEASURE_TEST)/extra_hold.def $(VIEW_CMD) \
+	    tests/cases/hsr_bank_extra_hold.tcl,$(MEASURE_TEST)/extra_hold_case.log)
+	! env MEASURE_LEVEL=hsr_bank MEASURE_DEF=$(MEASURE_TEST)/extra_hold.def $(VIEW_CMD) scripts/measure_cells.tcl \
+	    > $(MEASURE_TEST)/extra_hold.log 2>&1
+	grep "^measure: hold_area_pct .* FAIL$$" $(MEASURE_TEST)/extra_hold.log
+	$(call run,env MEASURE_DEF=$(BANK_MEASURE_DEF) CASE_DEF=$(MEASURE_TEST)/late_clock.def $(VIEW_CMD) \
+	    tests/cases/hsr_bank_late_clock.tcl,$(MEASURE_TEST)/late_clock_case.log)
+	! env MEASURE_LEVEL=hsr_bank MEASURE_CORNER=SS MEASURE_DEF=$(MEASURE_TEST)/late_clock.def $(VIEW_CMD) \
+	    scripts/measure_clock.tcl > $(MEASURE_TEST)/late_clock.log 2>&1
+	grep "^measure: clk_skew_SS_ps .* FAIL$$" $(MEASURE_TEST)/late_clock.log
+	@echo "measure-selftest: the extra hold buffers and the late clock pin were refused"
+
+# FLAT TIMING
+# Both levels' routed netlists, each bank instance with the bank's own extracted
+# wires, at SS and FF in both modes.
+.PHONY: flat-timing
+FLAT := build/flat
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+
+flat-timing: $(TOP)/final.odb $(BANK)/final.odb
+	@mkdir -p $(FLAT)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_BANK_NETLIST=$(BANK)/final.v \
+	        FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_BANK_SPEF=$(BANK)/final.spef FLAT_OUT=$(FLAT)/$${mode}_$$corner \
+	        $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^flat:" $(FLAT)/$${mode}_$$corner.log || { tail -20 $(FLAT)/$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
+
+# SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command at each level, the
+# bank first, and the project's own checks.
+.PHONY: signoff
+signoff: gds-bank gds-top
+	@status=0; \
+	signoff run signoff/hsr_bank.toml || status=1; \
+	signoff run signoff/hsr_top.toml || status=1; \
+	$(MAKE) -k flat-timing measure-bank measure-top reset-xcheck scan-shift-bank scan-shift-top || status=1; \
+	exit $$status
+
+# LANDING CHECK
+# The checks that every landing must pass, from a clean checkout: the sign-off's lock,
+# design, bench and mutation checks, both levels through placement with their
+# constraint and floorplan checks, the bank's equivalence proof, the self-tests, and
+# the sign-off's early run on each placed level.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
 
 FORCE:

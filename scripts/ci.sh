@@ -27,7 +27,7 @@ signoff_step() {
     signoff "$@" 2>&1 | tee "$log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
-    tail -1 "$log" | grep -E -q "^SIGNOFF (PASS|PARTIAL|OPEN)"
+    tail -1 "$log" | grep -E -q "^(SIGNOFF (PASS|PARTIAL|OPEN)|LOCK PASS)"
 }
 
 mkdir -p build/ci
@@ -44,6 +44,9 @@ step reset-x-check make reset-xcheck
 step reset-x-check-refuses-lost-reset make reset-xcheck-selftest
 step scan-shift-bank make scan-shift-bank
 step scan-shift-refuses-broken-chain make scan-shift-selftest
+step bank-clock-tree make cts-bank
+step bank-measurements make measure-bank
+step measurement-refuses-bad-layout make measure-selftest
 step bank-early signoff_step build/ci/bank-early.log run signoff/hsr_bank.toml \
     --early build/hsr_bank/place.def --out build/signoff/ci-bank-early -j 8
 step top-placement make place-top sdc-top check-floorplan-top

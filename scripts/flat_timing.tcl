@@ -1,0 +1,57 @@
+source flow/common/kit.tcl
+
+# INPUTS
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set bank_netlist $::env(FLAT_BANK_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set bank_spef $::env(FLAT_BANK_SPEF)
+set sdc constraints/hsr_top_$mode.sdc
+set banks {u_bank_nw u_bank_ne u_bank_sw u_bank_se}
+foreach file [list $top_netlist $bank_netlist $top_spef $bank_spef $sdc] {
+    if {![file exists $file]} { error "flat timing: missing $file" }
+}
+set_thread_count $::env(THREADS)
+
+# DESIGN
+# Both levels are read as netlists, so the bank is timed through its own cells and
+# wires rather than through its timing view.
+foreach lib [concat [kit_libs $corner] $macro_libs] { read_liberty $lib }
+read_verilog $bank_netlist
+read_verilog $top_netlist
+link_design hsr_top
+
+# PARASITICS
+read_spef $top_spef
+foreach bank $banks { read_spef -path $bank $bank_spef }
+
+# CONSTRAINTS
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# RESULTS
+# A missing annotation is a failure, since an unannotated net is timed as ideal.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "flat timing: no parasitic annotation report"
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold [sta::worst_slack_cmd min]
+set hold [sta::time_sta_ui $hold]
+set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(FLAT_OUT).setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(FLAT_OUT).hold.rpt
+
+set verdict PASS
+if {$setup < 0 || $hold < 0 || $unannotated > 0} { set verdict FAIL }
+set line [format "flat: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d nets without parasitics %s" \
+    $mode $corner $setup $setup_total $hold $hold_total $unannotated $verdict]
+puts $line
+set file [open $::env(FLAT_OUT).txt w]
+puts $file $line
+close $file
+if {$verdict ne "PASS"} { exit 1 }
