@@ -138,8 +138,11 @@ proc place_by_hand {name master_name x y {obstacles {FIRM LOCKED FIXED}}} {
     error "no room for $name near $x $y"
 }
 
-proc new_net {name} {
+# A net takes its driver's name with _out, since a netlist can't give a cell and a
+# wire one name.
+proc new_net {driver} {
     global block
+    set name ${driver}_out
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
     $net setSigType CLOCK
@@ -238,7 +241,7 @@ foreach iterm $clk_sinks {
     lassign [pin_center $iterm] tap_x tap_y
     set branch [place_by_hand ${bank}_clk_branch $clock_cell $tap_x $centre_y]
     [$branch findITerm A] connect $arms
-    set tap [new_net ${bank}_clk_tap]
+    set tap [new_net ${bank}_clk_branch]
     [$branch findITerm Y] connect $tap
     $iterm connect $tap
     lappend tap_nets $tap
@@ -289,7 +292,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew $clock_max_skew
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets {clk_spine axi_clk_spine} -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -clk_nets {clk_spine_out axi_clk_spine_out} -buf_list $clock_buffers -max_skew $clock_max_skew
 report_cts -out_file $build_dir/cts.tree.rpt
 set_propagated_clock [all_clocks]
 
