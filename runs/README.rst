@@ -63,3 +63,36 @@ A record of each run that decided something is beside this file.
      - not routed
      - 2,771.8 um2 (spine)
      - 004-top-placement
+   * - bank route 1
+     - 0f9f0e8
+     - hsr_bank
+     - global route (stopped)
+     - +53.5 ps (tree)
+     - 0
+     - +10.0 ps (FF)
+     - 317 tracks
+     - not started
+     - 4,011.7 um2
+     - 003-bank-route
+   * - bank route 2
+     - 2e9ab47
+     - hsr_bank
+     - routed, filled, GDS
+     - +56.3 ps
+     - 0
+     - +11.8 ps (FF)
+     - 0
+     - 0
+     - 3,979.2 um2
+     - 007-bank-route
+   * - top route 1
+     - 2e9ab47
+     - hsr_top
+     - routed, filled, GDS
+     - +1.2 ps (+8.5 sign-off)
+     - 0
+     - +15.0 ps (FF)
+     - 0
+     - 0
+     - 3,231.4 um2 (spine)
+     - 005-top-route

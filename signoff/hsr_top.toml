@@ -89,3 +89,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# The supply comes from the SM's bump sites, 40 um apart for each rail, staggered
+# between the rails, each on an M9 strap of its net.
+[power]
+sources.VDD = [["M9", 8.2, 20.0], ["M9", 48.2, 20.0], ["M9", 88.2, 20.0], ["M9", 128.2, 20.0], ["M9", 168.2, 20.0], ["M9", 8.2, 60.0], ["M9", 48.2, 60.0], ["M9", 88.2, 60.0], ["M9", 128.2, 60.0], ["M9", 168.2, 60.0], ["M9", 8.2, 100.0], ["M9", 48.2, 100.0], ["M9", 88.2, 100.0], ["M9", 128.2, 100.0], ["M9", 168.2, 100.0], ["M9", 8.2, 140.0], ["M9", 48.2, 140.0], ["M9", 88.2, 140.0], ["M9", 128.2, 140.0], ["M9", 168.2, 140.0], ["M9", 8.2, 180.0], ["M9", 48.2, 180.0], ["M9", 88.2, 180.0], ["M9", 128.2, 180.0], ["M9", 168.2, 180.0], ["M9", 8.2, 220.0], ["M9", 48.2, 220.0], ["M9", 88.2, 220.0], ["M9", 128.2, 220.0], ["M9", 168.2, 220.0], ["M9", 8.2, 260.0], ["M9", 48.2, 260.0], ["M9", 88.2, 260.0], ["M9", 128.2, 260.0], ["M9", 168.2, 260.0]]
+sources.VSS = [["M9", 25.0, 40.0], ["M9", 65.0, 40.0], ["M9", 105.0, 40.0], ["M9", 145.0, 40.0], ["M9", 185.0, 40.0], ["M9", 25.0, 80.0], ["M9", 65.0, 80.0], ["M9", 105.0, 80.0], ["M9", 145.0, 80.0], ["M9", 185.0, 80.0], ["M9", 25.0, 120.0], ["M9", 65.0, 120.0], ["M9", 105.0, 120.0], ["M9", 145.0, 120.0], ["M9", 185.0, 120.0], ["M9", 25.0, 160.0], ["M9", 65.0, 160.0], ["M9", 105.0, 160.0], ["M9", 145.0, 160.0], ["M9", 185.0, 160.0], ["M9", 25.0, 200.0], ["M9", 65.0, 200.0], ["M9", 105.0, 200.0], ["M9", 145.0, 200.0], ["M9", 185.0, 200.0], ["M9", 25.0, 240.0], ["M9", 65.0, 240.0], ["M9", 105.0, 240.0], ["M9", 145.0, 240.0], ["M9", 185.0, 240.0]]
