@@ -484,6 +484,18 @@ flat-timing: $(TOP)/final.odb $(BANK)/final.odb
 	    grep -h "^flat:" $(FLAT)/$${mode}_$$corner.log || { tail -20 $(FLAT)/$${mode}_$$corner.log; status=1; }; \
 	done; done; exit $$status
 
+# A bank SPEF cut to its first half of nets must fail the check on the nets it leaves
+# without parasitics.
+.PHONY: flat-timing-selftest
+flat-timing-selftest: $(TOP)/final.odb $(BANK)/final.odb
+	@mkdir -p $(FLAT)/selftest
+	head -n $$(( $$(wc -l < $(BANK)/final.spef) / 2 )) $(BANK)/final.spef > $(FLAT)/selftest/cut.spef
+	! env FLAT_MODE=func FLAT_CORNER=FF FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_BANK_NETLIST=$(BANK)/final.v \
+	    FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_BANK_SPEF=$(FLAT)/selftest/cut.spef FLAT_OUT=$(FLAT)/selftest/cut \
+	    $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT)/selftest/cut.log 2>&1
+	grep -E "^flat: .* [1-9][0-9]* nets without parasitics FAIL$$" $(FLAT)/selftest/cut.log
+	@echo "flat-timing-selftest: the cut parasitics were refused"
+
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command at each level, the
 # bank first, and the project's own checks.

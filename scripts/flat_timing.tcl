@@ -27,16 +27,31 @@ read_spef $top_spef
 foreach bank $banks { read_spef -path $bank $bank_spef }
 
 # CONSTRAINTS
+# The trees are built, so the port budgets count from the mean clock arrival.
+set ::clock_tree_built 1
 read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 # RESULTS
 # A missing annotation is a failure, since an unannotated net is timed as ideal.
+# Only a driver whose net has a load counts: unused macro outputs have no wire.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
     error "flat timing: no parasitic annotation report"
+}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        incr unannotated
+    }
+}
+if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    incr unannotated $partial
+} else {
+    error "flat timing: no count of partially annotated drivers"
 }
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
