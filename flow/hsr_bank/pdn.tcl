@@ -11,13 +11,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CHANNEL BRIDGES
 # The middle column has no rows, which would leave its macros and the two bands on
-# grids of their own. A row laid in the middle of each channel for the rails alone, and
-# taken off once the grid stands, joins them with one pair of rails a channel and their
-# strap vias, and leaves the other tracks of the channel to signals.
+# grids of their own. For the grid stage each channel gets one row across the whole
+# die in the middle of the channel, in place of the band rows at that height, and the
+# band rows come back once the grid stands. The rails then join both bands and the
+# column's straps with one pair of rails a channel, and the other tracks of the channel
+# stay free for signals. The band rows are taken out because pdngen drops the M1 to M2
+# via arrays where the followpins of two rows abut end to end, which would leave the
+# cells on those rails fed along bare M1 from the far band.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [middle_column] column_left column_right
-set middle [expr {round(($column_left + $column_right) / 2 * $dbu)}]
 set stack {}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -28,29 +31,66 @@ foreach inst [$block getInsts] {
 set stack [lsort -integer -index 0 $stack]
 set site [[lindex [$block getRows] 0] getSite]
 set bridges {}
+set band_rows {}
 foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
     set y [expr {([lindex $lower 1] + [lindex $upper 0]) / 2 / [$site getHeight] * [$site getHeight]}]
-    set west {}
-    set east {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] != $y} continue
-        if {[$box xMax] <= $middle} { lappend west $row } elseif {[$box xMin] >= $middle} { lappend east $row }
+    set rows [lmap row [$block getRows] { expr {[[$row getBBox] yMin] == $y ? $row : [continue]} }]
+    if {[llength $rows] < 2} { error "no rows on both sides of the channel at [expr {$y / double($dbu)}] um" }
+    set from [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] xMin }]]
+    set to [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] xMax }]]
+    set orientation [[lindex $rows 0] getOrient]
+    foreach row $rows {
+        lappend band_rows [list [$row getName] [[$row getBBox] xMin] $y [$row getOrient] [$row getSiteCount]]
+        odb::dbRow_destroy $row
     }
-    if {![llength $west] || ![llength $east]} { error "no rows beside the channel at [expr {$y / double($dbu)}] um" }
-    set from [tcl::mathfunc::max {*}[lmap row $west { [$row getBBox] xMax }]]
-    set to [tcl::mathfunc::min {*}[lmap row $east { [$row getBBox] xMin }]]
-    lappend bridges [odb::dbRow_create $block BRIDGE_[llength $bridges] $site $from $y [[lindex $west 0] getOrient] \
+    lappend bridges [odb::dbRow_create $block BRIDGE_[llength $bridges] $site $from $y $orientation \
         HORIZONTAL [expr {($to - $from) / [$site getWidth]}] [$site getWidth]]
 }
 
 # CORE GRID
 # The straps on M5 are the supply pins; the top level stacks down onto them.
+#
+# The workload draws 115 mA at 0.7 V. The logic takes 8.1 mA of it over about
+# 8,000 um2, or 1 uA/um2, so each rail carries 0.27 uA per um. M1 and M2 in parallel
+# at 18 nm (1.268 and 0.832 ohm/sq) give 28 ohm/um, and a rail fed every 5.4 um drops
+# 28 ohm/um x 0.27 uA/um x (2.7 um)^2 / 2 = 28 uV between straps. Its via stack to M5
+# (V2 with three cuts, V3 and V4 with two, at 17.2, 17.2 and 11.8 ohm a cut) is 20 ohm
+# and carries 1.5 uA. The logic's drop is therefore set by local hot spots and by rails
+# left without vias, not by the strap pitch. The pitch stays at 5.4 um, where a pair
+# takes 8 of the 112 M5 tracks.
+#
+# Each register file draws 8.9 mA (74.5 mW over twelve macros), about 0.5 mA on each of
+# its M4 pin stripes. Sign-off draws a macro's current at its centre. From there a stripe
+# (0.487 ohm/sq at 96 nm, 5.1 ohm/um) drops 2.5 mV per um to the nearest strap, and
+# the two V4 cuts where a 0.12 um strap crosses the stripe drop 2.9 mV. The regular
+# straps lie up to 2.7 um from a centre (5.1 mV of drop at a page bank), so every
+# column of macros gets an extra strap pair straddling its centre line. Together with
+# the regular straps beside it, that leaves about 2 mV. A wider strap gains nothing
+# here, since pdngen joins it to a 96 nm pin with two bar cuts, no more than now.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer $supply_layer -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset $strap_offset
+
+# MACRO CENTRE STRAPS
+# The offset is the centre of the pair's first strap, put on an M5 track.
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $supply_layer]]
+lassign [$track_grid getGridX] track_first track_next
+set track_first [expr {$track_first / double($dbu)}]
+set track_pitch [expr {$track_next / double($dbu) - $track_first}]
+set centres {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+foreach centre [lsort -real -unique $centres] {
+    set first [expr {$centre - ($strap_width + $strap_spacing) / 2}]
+    set first [expr {$track_first + round(($first - $track_first) / $track_pitch) * $track_pitch}]
+    add_pdn_stripe -grid core -layer $supply_layer -width $strap_width -spacing $strap_spacing \
+        -pitch $strap_pitch -offset $first -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $supply_layer]
 
@@ -64,6 +104,10 @@ add_pdn_connect -grid macros -layers [list M4 $supply_layer]
 # straps become pins, since the top level joins the bank from above.
 pdngen -dont_add_pins
 foreach row $bridges { odb::dbRow_destroy $row }
+foreach row $band_rows {
+    lassign $row name x y orientation count
+    odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $count [$site getWidth]
+}
 puts "bridges: [llength $bridges] rows of rails across the middle column"
 set strap_layer [[ord::get_db_tech] findLayer $supply_layer]
 foreach net_name {VDD VSS} {
