@@ -191,9 +191,13 @@ detailed_route -output_drc $build_dir/route.drc.rpt
 # FF: with 10 ps here, it left 0.005 ps.
 # Routed, 80 scan outputs of the north receive registers, which also feed the south
 # pair's choice 70 um away, came out over the slew limit that they met on estimates.
+# Sign-off's extraction also read 3 ps less setup than this stage's on the path from
+# scan_in to a bank's chain input, so setup repair aims for a margin too.
 set rcx_rules $platform_dir/rcx_patterns.rules
 set routed_hold_margin 15
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $rcx_rules] \
+set routed_setup_margin 10
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $rcx_rules] \
     -route_args [list -output_drc $build_dir/route.drc.rpt]
 set violations [count_lines $build_dir/route.drc.rpt {^violation type}]
 set antennas [check_antennas -report_file $build_dir/route.antenna.rpt]
