@@ -509,7 +509,7 @@ signoff: gds-bank gds-top
 
 # LANDING CHECK
 # The checks that every landing must pass, from a clean checkout: the sign-off's lock,
-# design, bench and mutation checks, both levels through placement with their
+# design, bench, coverage and mutation checks, both levels through placement with their
 # constraint and floorplan checks, the bank's equivalence proof, the self-tests, and
 # the sign-off's early run on each placed level.
 .PHONY: ci

@@ -103,3 +103,27 @@ Open
 - After extraction the spine's tree comes 17 to 29 ps faster than on global routes, while the taps do not move, so the spine's registers end 28.6 ps (SS) and 16.9 ps (FF) ahead of the banks' mean. This is the margin that setup at SS has lost (+1.2 ps by our extraction, +8.5 ps at sign-off); a balance on extracted wires would take it back.
 - Flat timing across both levels and the clock measurement's flat mode are not run. drc, lvs, ir and power were not run on this GDS.
 - The window in the abstract belongs in the bank's view writer.
+
+Second run: names and setup margin
+----------------------------------
+
+The whole sign-off of the first run could not read its netlist: the trunk, root, H-tree and spine root cells had the names of their own output nets, which a Verilog netlist can't hold.
+Each such net now takes its driver's name with ``_out``.
+The sign-off's slack check then found one path 1.6 ps short at SS, from ``scan_in[26]`` to ``u_bank_se/scan_in[2]``, which our extraction had put 3 ps higher, so the routed setup repair aims for 10 ps.
+The second run (commit a414f20) also takes the bank of commit 353fc04 with its new grid.
+
+=================================  ===============  ===============
+figure                             first run        second run
+=================================  ===============  ===============
+setup WNS, SS, own extraction      +1.2 ps          +97.9 ps
+hold WNS, FF, own extraction       +15.0 ps         +14.9 ps
+taps matched, SS / FF              1.0 / 1.0 ps     0.4 / 0.2 ps
+insertion, greatest, SS            521.0 ps         515.3 ps
+skew across the unit, SS           70.8 ps          50.7 ps
+hold buffers                       6.2%             6.5%
+flat timing, func SS setup         -24.9 ps         +54.2 ps
+flat timing, func FF hold          +8.5 ps          +10.6 ps
+=================================  ===============  ===============
+
+The flat figures come from ``make flat-timing``, both levels' routed netlists with each bank instance's own SPEF.
+The project's flat clock measurement on the second run (``make measure-top``, placement-style estimates on the flat DEF) gives insertion up to 579.3 ps at SS and 343.1 ps at FF, skew 61.1 and 52.5 ps, and tap spread 4.6 and 4.3 ps, all within their limits.

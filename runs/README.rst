@@ -96,3 +96,25 @@ A record of each run that decided something is beside this file.
      - 0
      - 3,231.4 um2 (spine)
      - 005-top-route
+   * - bank route 3 (grid)
+     - 353fc04
+     - hsr_bank
+     - routed, GDS, whole sign-off
+     - +65.3 ps (sign-off)
+     - 0
+     - +10.2 ps (FF, sign-off)
+     - 0
+     - 0
+     - 3,984.7 um2
+     - 008-bank-ir
+   * - top route 2
+     - a414f20
+     - hsr_top
+     - routed, GDS, whole sign-off
+     - +97.9 ps
+     - 0
+     - +14.9 ps (FF)
+     - 0
+     - 0
+     - 3,144.2 um2 (spine)
+     - 005-top-route
