@@ -1177,6 +1177,57 @@ module hsr_tb;
         send(lane, new_stream(2, (lane * 7 + g) % SETS));
     wait_lanes_idle();
     drain_and_check("merge");
+    merge_reseed_open();
+  endtask
+
+  // A new HASH_SEED while buckets are open sends the same key to the same set with another hint, and
+  // the two buckets must stay apart.
+  task automatic merge_reseed_open();
+    stream_t   old_streams [$];
+    stream_t   new_streams [$];
+    int        sets [$];
+    bit [31:0] next_seed;
+    int        mark;
+    int_queue_t three;
+    int_queue_t two;
+    three = '{3};
+    two = '{2};
+    set_control(1'b1, 1'b0, 1'b1);
+    settle(4);
+    mark = model.warp_log.size();
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 4; k++) begin
+        int set;
+        set = (16 * k + 5 * b + $urandom_range(3)) % SETS;
+        for (int w = 0; w < WAYS; w++) begin
+          sets.push_back(set);
+          old_streams.push_back(new_stream(b, set));
+          send_many(b, old_streams[$], 3);
+        end
+      end
+    settle();
+
+    // The byte XOR of the seed must change, or the hint would stay the same.
+    do
+      next_seed = $urandom;
+    while (bucket_hash(32'h0, 8'h0, next_seed) == bucket_hash(32'h0, 8'h0, mirror_seed));
+    reg_write(REG_HASH_SEED, next_seed);
+    settle(4);
+    foreach (old_streams[i]) begin
+      stream_t s;
+      s.key = old_streams[i].key;
+      s.hint = hint_for(s.key, i / (4 * WAYS), sets[i], mirror_seed);
+      new_streams.push_back(s);
+      send_many(i / (4 * WAYS), s, 2);
+    end
+    settle();
+    drain_and_check("reseed with open buckets");
+    foreach (old_streams[i]) begin
+      expect_counts(old_streams[i], mark, three, "reseed with open buckets, old hint");
+      expect_counts(new_streams[i], mark, two, "reseed with open buckets, new hint");
+    end
+    set_control(1'b1, 1'b1, 1'b1);
+    settle(4);
   endtask
 
   // EVICTION
@@ -1383,12 +1434,63 @@ module hsr_tb;
     drain_and_check("restart race");
   endtask
 
+  // Sixteen sets of every bank fill their four ways in one tick interval, so the way 0 buckets fall
+  // due together and the scanner drains them one set after another. A miss reaches set j at offset
+  // 3j from a start that moves with each pass, so in some set it evicts way 0 just as the drain for
+  // that way reaches P1. The step of three cycles keeps the offsets apart whether a drain holds the
+  // scanner for one cycle or two. The new bucket must stay until its own LIMIT ticks have passed.
+  task automatic evict_drain_race(input int tick, input int limit, input int passes, input string where);
+    stream_t   miss [BANKS][16];
+    longint    start;
+    longint    low;
+    longint    age;
+    int        mark;
+    int        base;
+    int_queue_t one;
+    one = '{1};
+    set_timeout(tick, limit);
+    set_control(1'b1, 1'b1, 1'b1);
+    settle(4);
+    low = longint'(limit - 1) << tick;
+    for (int pass = 0; pass < passes; pass++) begin
+      mark = model.warp_log.size();
+      base = 16 * (pass % 4);
+      start = cycle;
+      for (int j = 0; j < 16; j++)
+        for (int b = 0; b < BANKS; b++)
+          for (int w = 0; w < WAYS; w++)
+            send(b, new_stream(b, base + j));
+      for (int j = 0; j < 16; j++) begin
+        while (cycle < start + low + 16 * pass + 3 * j)
+          @(negedge clk);
+        for (int b = 0; b < BANKS; b++) begin
+          miss[b][j] = new_stream(b, base + j);
+          send(b, miss[b][j]);
+        end
+      end
+      wait_lanes_idle();
+      wait_drained(4 * (limit << tick) + WAYS * SETS, where);
+      for (int b = 0; b < BANKS; b++)
+        for (int j = 0; j < 16; j++) begin
+          expect_counts(miss[b][j], mark, one, $sformatf("%s pass %0d bank %0d set %0d", where, pass, b, base + j));
+          for (int i = mark; i < model.warp_log.size(); i++)
+            if (model.warp_log[i].key == miss[b][j].key && model.warp_log[i].hint == miss[b][j].hint) begin
+              age = model.warp_log[i].cycle - model.warp_log[i].first_accept;
+              if (age <= low)
+                bench_error($sformatf("%s pass %0d bank %0d set %0d: the new bucket left %0d cycles after its first record, LIMIT is %0d cycles", where, pass, b, base + j, age, low + 1));
+            end
+        end
+    end
+    drain_and_check(where);
+  endtask
+
   task automatic test_evict();
     cycle_limit = 60000;
     evict_equal_ages();
     evict_consecutive_misses();
     evict_timeout_race();
     evict_restart_race();
+    evict_drain_race(7, 2, 16, "drain race");
     set_timeout(4, 64);
     set_control(1'b1, 1'b1, 1'b1);
   endtask
@@ -1422,6 +1524,31 @@ module hsr_tb;
     reg_read(REG_TIMEOUT_WARPS, value);
     if (value != 0)
       bench_error($sformatf("%s: TIMEOUT_WARPS %0d with timeouts disabled", where, value));
+    drain_and_check(where);
+    set_control(1'b1, 1'b1, 1'b1);
+  endtask
+
+  // Every append of four records takes a new page. The buckets sit in the four ways of a quarter of
+  // the sets, so the low mark drains leave most cycles to appends, and warp_ready is taken rarely,
+  // so pages come back slowly. The free count then falls to where P0 holds appends back, which
+  // draws the pages of every page bank deep, and they are handed out again many times over.
+  task automatic page_churn(input int bank, input int rounds, input int percent, input string where);
+    stream_t many [$];
+    int      offset;
+    set_control(1'b1, 1'b0, 1'b1);
+    settle(4);
+    offset = $urandom_range(3);
+    for (int i = 0; i < WAYS * SETS / 4; i++)
+      many.push_back(new_stream(bank, 4 * (i % (SETS / 4)) + offset));
+    warp_ready_mode = 2;
+    warp_ready_percent = percent;
+    for (int r = 0; r < rounds; r++)
+      foreach (many[i])
+        send_group(4'hF, many[i]);
+    wait_lanes_idle(40000);
+    if (model.partial_seen == 0)
+      bench_error($sformatf("%s: no bucket left at the low mark", where));
+    warp_ready_mode = 1;
     drain_and_check(where);
     set_control(1'b1, 1'b1, 1'b1);
   endtask
@@ -1472,7 +1599,7 @@ module hsr_tb;
     stream_t   fresh [$];
     stream_t   many [$];
     int        mark;
-    cycle_limit = 40000;
+    cycle_limit = 60000;
 
     // One page bank gains a page over all others, then two new buckets take it back to back.
     d = new_stream(0, 1);
@@ -1513,6 +1640,10 @@ module hsr_tb;
     // page pressure with timeouts disabled, in every bank
     for (int b = 0; b < BANKS; b++)
       page_pressure(b, 12, $sformatf("page pressure bank %0d", b));
+
+    // page churn with warp_ready at random, in every bank
+    for (int b = 0; b < BANKS; b++)
+      page_churn(b, 24, 10, $sformatf("page churn bank %0d", b));
 
     // fills from a full pool with warp_ready low, in every bank
     for (int n = 0; n < 2; n++)
@@ -1698,6 +1829,8 @@ module hsr_tb;
     timeout_window(5, 3, 8, "timeout 3 ticks of 32");
     timeout_every_set(1, 20, "timeout in every way");
     timeout_beside_fills(6, 2, "timeout beside full buckets");
+    timeout_every_set(0, 130, "timeout 130 ticks in every way");
+    timeout_every_set(1, 200, "timeout 200 ticks of 2 in every way");
 
     // ages stop at 255
     set_timeout(0, 200);
