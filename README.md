@@ -25,25 +25,25 @@ Clock figures are the project's own measurement (`make measure-bank measure-top`
 | skew across the unit | 100 ps | 61.1 ps SS, 52.5 ps FF | same |
 | hold buffers | 10% of cell area | bank 2.1%, top level 6.7% | `make measure-bank measure-top`, 353fc04 and a414f20 |
 | SLVT share | 25% of cells | bank 2.3%, top level 1.8% | same |
-| starting utilization | 52% | 51.98% of the die at RTL freeze | runs/006 |
+| starting utilization | 52% | 51.98% of the die at RTL freeze | run record "RTL freeze: the outline from the scan-inserted area" |
 | bank setup and hold, sign-off | 0 | +65.3 ps SS setup, +10.2 ps FF hold | bank sign-off, 353fc04 |
 | top setup and hold, sign-off (bank by its views) | 0 | +106.5 ps setup, +9.6 ps hold | top sign-off, a414f20 |
 | flat timing, both levels extracted | 0 | func SS setup +54.2 ps, func FF hold +10.6 ps, shift met | `make flat-timing`, a414f20 |
 | hit-record, warp, L1 and AXI4-Lite budgets | 470, 640, 590 / 470, 1,060 ps | constrained and met at sign-off | constraints/ |
 | static IR drop, bank | 1% | 0.35% VDD, 0.31% VSS | bank sign-off, 353fc04 |
 | static IR drop, top | 2% | 23.9% VDD, 22.9% VSS (open) | top sign-off, a414f20 |
-| DIR_WAYS | 2 to 8, nearest 24,000 bank cells | 4 (22,524 cells) | runs/001 |
+| DIR_WAYS | 2 to 8, nearest 24,000 bank cells | 4 (22,524 cells) | run record "Directory ways from the first synthesis" |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface specification and design review table (`doc/`).
-- RTL of both levels, frozen with the outline computed from the scan-inserted area (runs/006); the reference model and the self-checking bench, whose twelve runs pass in both simulators; coverage above 90% of lines and branches; the top's mutation bars (27 of 30, 17 of 20).
+- RTL of both levels, frozen with the outline computed from the scan-inserted area (run record "RTL freeze: the outline from the scan-inserted area"); the reference model and the self-checking bench, whose twelve runs pass in both simulators; coverage above 90% of lines and branches; the top's mutation bars (27 of 30, 17 of 20).
 - Both levels synthesized, scan-inserted and stitched, placed, clock-tree built (H-tree at the top), routed with no violation, filled and streamed to GDS; DRC and LVS pass at both levels, and every other sign-off check passes but those below.
 - The project's own checks, each seen to fail on a bad input: floorplan and scan targets, equivalence of the placed bank netlist, the reset X check, the scan shift through every chain, the cell and clock measurements, and flat timing.
 
 Open:
-- Static IR drop at the top: 23.9% on VDD with each bank counted at its own run's 80.16 mW, most of it in the register files' Liberty power plus the 1.5 mW that the locked limits add to each macro (the specification counts 1.5 mW a macro). The straps over the banks and the banks' M5 supply pins need a design of their own (runs/009).
+- Static IR drop at the top: 23.9% on VDD with each bank counted at its own run's 80.16 mW, most of it in the register files' Liberty power plus the 1.5 mW that the locked limits add to each macro (the specification counts 1.5 mW a macro). The straps over the banks and the banks' M5 supply pins need a design of their own (run record "Top supply grid: M5 at half pitch, wide M8 and M9 pairs").
 - The bank's own mutation bar: 25 of 30 over its modules, 26 needed.
 - The top's `levels` check, which waits for a passing bank run.
 - Hold at FF is thin at both levels (about 10 ps).
