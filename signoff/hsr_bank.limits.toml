@@ -1,16 +1,16 @@
 kind = "block"
 kit = "asap7"
+# A ceiling at twice the planned 24,000 cells, since synthesis settings alone move the count by half.
 cells = 48000
 
+# The unit's 3% per rail is shared between the levels, since their drops add: the bank keeps
+# 0.5% from its M5 supply pins to its cells, and the top 2.5% from the bumps to those pins.
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
-
-[power]
-macro_mw = { fakeregfile_64x64 = 1.5 }
 
 [[timing.clock]]
 name = "clk"
@@ -23,3 +23,12 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# The register file is counted at its Liberty power alone, which at the workload is above
+# the 1.5 mW a macro that the specification counts, so no power is added to it.
+
+# The outline fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+min = 10848
+max = 10850

@@ -1,9 +1,12 @@
 kind = "block"
 kit = "asap7"
+# A ceiling at twice the planned 14,000 cells of the spine, since synthesis settings alone move the count by half.
 cells = 28000
 
+# The unit's 3% per rail is shared between the levels, since their drops add: the top keeps
+# 2.5% from the bumps to the banks' M5 supply pins, and each bank 0.5% inside.
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -79,3 +82,9 @@ min = 4.0
 [[goal]]
 figure = "bench_fill_to_warp_cycles"
 max = 18
+
+# The outline fixed at RTL freeze: 187.596 x 281.61 um at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 52828
+max = 52830
