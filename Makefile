@@ -6,11 +6,11 @@ DIR_WAYS ?= 4
 
 BANK := build/hsr_bank
 BANK_SETUP := flow/hsr_bank/setup.tcl flow/hsr_bank/bands.tcl flow/hsr_bank/timing.tcl flow/common/kit.tcl \
-    flow/common/stage.tcl flow/common/pins.tcl
+    flow/common/stage.tcl flow/common/pins.tcl flow/common/supply.tcl
 BANK_SDC := constraints/hsr_bank_func.sdc constraints/hsr_bank_shift.sdc
 
 TOP := build/hsr_top
-TOP_SETUP := flow/hsr_top/setup.tcl flow/common/kit.tcl flow/common/stage.tcl
+TOP_SETUP := flow/hsr_top/setup.tcl flow/common/kit.tcl flow/common/stage.tcl flow/common/supply.tcl
 TOP_SDC := constraints/hsr_top_func.sdc constraints/hsr_top_shift.sdc
 
 .PHONY: all bank synth-bank floorplan-bank pdn-bank place-bank sdc-bank check-floorplan-bank \

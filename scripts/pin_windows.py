@@ -5,7 +5,8 @@ import sys
 # whole outline, and so also the pins that lie inside it rather than on its edge. The
 # top's router then finds no way onto such a pin. Each inner pin gets a window in the
 # obstruction of its layer, as wide as the pin plus the clearance that the router
-# needs for the via onto it from above.
+# needs for the via onto it from above. Supply pins need none, since the top's grid
+# lands on them from above with its own vias.
 CLEARANCE = 0.1
 
 source, target = sys.argv[1:3]
@@ -21,6 +22,8 @@ def inner(box):
 
 pins = []
 for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", text, re.M | re.S):
+    if re.search(r"USE (POWER|GROUND) ;", body):
+        continue
     for layer, rects in re.findall(r"LAYER (\S+) ;\s*((?:RECT[^;]*;\s*)+)", body):
         for rect in re.findall(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", rects):
             box = tuple(map(float, rect))

@@ -48,25 +48,27 @@ foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
 }
 
 # CORE GRID
-# The straps on M5 are the supply pins; the top level stacks down onto them.
+# The straps on M5 carry the supply pins, where the top level's M6 rows land on them.
 #
-# The workload draws 115 mA at 0.7 V. The logic takes 8.1 mA of it over about
+# The workload draws 89 mA at 0.7 V (62.2 mW). The logic takes 8 mA of it over about
 # 8,000 um2, or 1 uA/um2, so each rail carries 0.27 uA per um. M1 and M2 in parallel
 # at 18 nm (1.268 and 0.832 ohm/sq) give 28 ohm/um, and a rail fed every 5.4 um drops
 # 28 ohm/um x 0.27 uA/um x (2.7 um)^2 / 2 = 28 uV between straps. Its via stack to M5
 # (V2 with three cuts, V3 and V4 with two, at 17.2, 17.2 and 11.8 ohm a cut) is 20 ohm
 # and carries 1.5 uA. The logic's drop is therefore set by local hot spots and by rails
 # left without vias, not by the strap pitch. The pitch stays at 5.4 um, where a pair
-# takes 8 of the 112 M5 tracks.
+# takes 8 of the 112 M5 tracks. Along a 0.12 um strap (3.9 ohm/um) a 5.4 um column
+# of logic draws 5.4 uA per um, and between landing rows 5.33 um apart that drops
+# 3.9 ohm/um x 5.4 uA/um x (5.33 um)^2 / 8 = 75 uV.
 #
-# Each register file draws 8.9 mA (74.5 mW over twelve macros), about 0.5 mA on each of
+# Each register file draws 6.7 mA (4.7 mW at the workload), about 0.35 mA on each of
 # its M4 pin stripes. Sign-off draws a macro's current at its centre. From there a stripe
-# (0.487 ohm/sq at 96 nm, 5.1 ohm/um) drops 2.5 mV per um to the nearest strap, and
-# the two V4 cuts where a 0.12 um strap crosses the stripe drop 2.9 mV. The regular
-# straps lie up to 2.7 um from a centre (5.1 mV of drop at a page bank), so every
-# column of macros gets an extra strap pair straddling its centre line. Together with
-# the regular straps beside it, that leaves about 2 mV. A wider strap gains nothing
-# here, since pdngen joins it to a 96 nm pin with two bar cuts, no more than now.
+# (0.487 ohm/sq at 96 nm, 5.1 ohm/um) drops 1.8 mV per um to the nearest strap, and
+# the two V4 cuts where a 0.12 um strap crosses the stripe drop 2.1 mV. The regular
+# straps lie up to 2.7 um from a centre, so every column of macros gets an extra strap
+# pair straddling its centre line. Together with the regular straps beside it, that
+# leaves about 2 mV. A wider strap gains nothing here, since pdngen joins it to a 96 nm
+# pin with two bar cuts, no more than now.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -101,7 +103,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
 add_pdn_connect -grid macros -layers [list M4 $supply_layer]
 
 # The rails reach the die edge, where pdngen would make pins of them as well. Only the
-# straps become pins, since the top level joins the bank from above.
+# straps carry pins, since the top level joins the bank from above.
 pdngen -dont_add_pins
 foreach row $bridges { odb::dbRow_destroy $row }
 foreach row $band_rows {
@@ -109,22 +111,58 @@ foreach row $band_rows {
     odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $count [$site getWidth]
 }
 puts "bridges: [llength $bridges] rows of rails across the middle column"
+
+# The straps reach over the rails on the die edge by half a rail. As pins they were
+# allowed there, but as plain wires the router counts them outside the die, so they
+# end at the edge.
 set strap_layer [[ord::get_db_tech] findLayer $supply_layer]
+set bank_top [[$block getDieArea] yMax]
+set trimmed 0
 foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $strap_layer} continue
+            if {[$wire yMin] >= 0 && [$wire yMax] <= $bank_top} continue
+            set box [list [$wire xMin] [expr {max([$wire yMin], 0)}] [$wire xMax] [expr {min([$wire yMax], $bank_top)}]]
+            set shape [$wire getWireShapeType]
+            odb::dbSBox_destroy $wire
+            odb::dbSBox_create $swire $strap_layer {*}$box $shape
+            incr trimmed
+        }
+    }
+}
+puts "supply straps: $trimmed ends trimmed to the die"
+
+# SUPPLY PINS
+# A pin is the piece of a strap under one of the top's landing rows, so that the
+# bank's own drop is judged from where the top really feeds it, and the top spreads
+# the bank's current over every crossing rather than the straps' full length.
+set half_row [expr {round($landing_width / 2 * $dbu)}]
+foreach net_name {VSS VDD} first [list $landing_offset [expr {$landing_offset + $landing_width + $landing_spacing}]] {
     set net [$block findNet $net_name]
     set bterm [$block findBTerm $net_name]
     if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
     $bterm setSpecial
+    set rows {}
+    for {set y [expr {round($first * $dbu)}]} {$y + $half_row <= $bank_top} {incr y [expr {round($landing_pitch * $dbu)}]} {
+        lappend rows $y
+    }
+    set count 0
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire isVia] || [$wire getTechLayer] ne $strap_layer} continue
-            set pin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $pin $strap_layer [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
-            $pin setPlacementStatus FIRM
+            if {[$wire isVia] || [$wire getTechLayer] ne $strap_layer || [$wire getDY] < [$wire getDX]} continue
+            foreach y $rows {
+                if {$y - $half_row < [$wire yMin] || $y + $half_row > [$wire yMax]} continue
+                set pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $pin $strap_layer [$wire xMin] [expr {$y - $half_row}] [$wire xMax] [expr {$y + $half_row}]
+                $pin setPlacementStatus FIRM
+                incr count
+            }
         }
     }
+    puts "supply pins: $net_name has $count on [llength $rows] landing rows"
 }
 
 check_power_grid -net VDD

@@ -1,9 +1,10 @@
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/pins.tcl
+source flow/common/supply.tcl
 
 set design hsr_bank
-set build_dir build/$design
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set sdc_files [dict create func constraints/hsr_bank_func.sdc shift constraints/hsr_bank_shift.sdc]
 
 # FLOORPLAN

@@ -433,12 +433,12 @@ repair_timing -setup -setup_margin 0 -max_passes 200
 
 # scan_en is held low in the functional constraints, so no repair here sees its paths
 # to the scan enables, which shift mode times against a budget of 4 ns. Two delay
-# cells behind its port buffer, some 40 ps at FF, cover the 3.8 ps of hold that
-# sign-off found missing there.
+# cells, some 40 ps at FF, cover the 3.8 ps of hold that sign-off found missing there.
+# They go on the port's own net, ahead of the port buffer, since design repair has
+# split the net behind that buffer into branches that would otherwise miss them.
 set scan_enable_cells 2
-set port_cell [[lindex [loads_of [[$block findBTerm $scan_enable_port] getNet]] 0] getInst]
 for {set k 0} {$k < $scan_enable_cells} {incr k} {
-    set net [get_nets [string map {\\ {}} [[[$port_cell findITerm Y] getNet] getName]]]
+    set net [get_nets [string map {\\ {}} [[[$block findBTerm $scan_enable_port] getNet] getName]]]
     insert_buffer -buffer_cell $delay_cell -net $net -buffer_name ${scan_enable_port}_delay -net_name ${scan_enable_port}_delay
 }
 estimate_parasitics -placement

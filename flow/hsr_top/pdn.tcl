@@ -32,7 +32,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRID
-# The banks bring their supplies out as straps on M5, which the M6 straps cross.
+# The banks bring their supplies out as pins on their M5 straps, one under each
+# crossing of an M6 landing row of the same net.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $block_master \
     -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid banks -layers [list $block_top_layer M6]

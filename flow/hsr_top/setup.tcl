@@ -1,8 +1,9 @@
 source flow/common/kit.tcl
 source flow/common/stage.tcl
+source flow/common/supply.tcl
 
 set design hsr_top
-set build_dir build/$design
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set sdc_files [dict create func constraints/hsr_top_func.sdc shift constraints/hsr_top_shift.sdc]
 
 # BANK
@@ -57,16 +58,17 @@ set min_clock_layer M4
 set block_top_layer M5
 
 # POWER GRID
-# Straps as {width spacing pitch offset} in um. M6 joins the banks' M5 pins, and the
-# spine's rails reach M6 through M5.
+# Straps as {width spacing pitch offset} in um, the ground strap of a pair at the
+# offset. M6 lands on the banks' M5 pins in the rows that both levels share, and the
+# spine's rails reach M6 through M5. The sizes are derived in the specification's
+# floorplan section.
 set supply_layer M9
-set straps {
-    M5 {0.12 0.072 10.8 2.7}
-    M6 {0.288 0.096 10.8 5.4}
-    M7 {0.544 0.544 21.6 4.32}
-    M8 {1.6 1.6 20.0 5.0}
-    M9 {1.6 1.6 20.0 5.0}
-}
+set straps [dict create \
+    M5 {0.216 0.072 5.4 2.7} \
+    M6 [list $landing_width $landing_spacing $landing_pitch $landing_offset] \
+    M7 {0.544 0.544 10.8 4.32} \
+    M8 {2.0 2.0 8.0 2.0} \
+    M9 {2.0 2.0 8.0 3.0}]
 set strap_clearance 0.1                 ;# between a pin and a strap of its layer
 
 # PLACEMENT
