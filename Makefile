@@ -128,13 +128,15 @@ check-floorplan-bank: $(BANK)/place.odb
 	env CHECK_LEVEL=hsr_bank CHECK_DEF=$(BANK)/place.def $(VIEW_CMD) scripts/check_floorplan.tcl
 
 # The check must fail on a layout with a flipped macro and a pin on the wrong edge, at
-# each level, and at the top also on a signal pin above the signal layers.
+# each level, on a bank rail without its cuts, and at the top also on a signal pin
+# above the signal layers.
 check-floorplan-selftest: $(BANK)/place.odb $(TOP)/place.odb
 	$(VIEW_CMD) tests/cases/hsr_bank_bad_floorplan.tcl
 	! env CHECK_LEVEL=hsr_bank CHECK_DEF=$(BANK)/tests/bad_floorplan.def $(VIEW_CMD) scripts/check_floorplan.tcl \
 	    > $(BANK)/tests/bad_floorplan.log 2>&1
 	grep -q "FAIL macro orientation" $(BANK)/tests/bad_floorplan.log
 	grep -q "FAIL pin side" $(BANK)/tests/bad_floorplan.log
+	grep -q "FAIL rail vias" $(BANK)/tests/bad_floorplan.log
 	$(VIEW_CMD) tests/cases/hsr_top_bad_floorplan.tcl
 	! env CHECK_LEVEL=hsr_top CHECK_DEF=$(TOP)/tests/bad_floorplan.def $(VIEW_CMD) scripts/check_floorplan.tcl \
 	    > $(TOP)/tests/bad_floorplan.log 2>&1

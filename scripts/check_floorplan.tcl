@@ -637,6 +637,46 @@ if {[catch {
             [expr {[llength $broken] ? "broken at port bits [join $broken {, }]" : "$first port bits, each to its own bank chain and back"}]
     }
 
+    # RAIL VIAS
+    # Every M1 followpin needs its cuts to M2, and every M2 followpin its cuts up to the
+    # straps. A rail without them is fed along bare M1 from its far end, which
+    # check_power_grid still counts as connected.
+    set bare {}
+    set rail_count 0
+    foreach net_name {VDD VSS} {
+        set cuts [dict create]
+        set rails {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} {
+                    set via [$wire getBlockVia]
+                    if {$via eq "NULL"} { set via [$wire getTechVia] }
+                    set bottom [[$via getBottomLayer] getName]
+                    set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+                    dict lappend cuts "$bottom $y" [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                } elseif {[$wire getWireShapeType] eq "FOLLOWPIN" && [[$wire getTechLayer] getName] in {M1 M2}} {
+                    lappend rails $wire
+                }
+            }
+        }
+        foreach wire $rails {
+            incr rail_count
+            set key "[[$wire getTechLayer] getName] [expr {([$wire yMin] + [$wire yMax]) / 2}]"
+            set found 0
+            if {[dict exists $cuts $key]} {
+                foreach x [dict get $cuts $key] {
+                    if {$x >= [$wire xMin] && $x <= [$wire xMax]} { set found 1; break }
+                }
+            }
+            if {!$found} {
+                lappend bare [format "%s %s at y %.3f, x %.3f to %.3f" $net_name [[$wire getTechLayer] getName] \
+                    [um [expr {([$wire yMin] + [$wire yMax]) / 2}]] [um [$wire xMin]] [um [$wire xMax]]]
+            }
+        }
+    }
+    verdict [expr {$rail_count > 0 && ![llength $bare]}] "rail vias" \
+        [expr {[llength $bare] ? "[llength $bare] of $rail_count rails without cuts: [join [lrange $bare 0 3] {; }]" : "$rail_count M1 and M2 rails, each with its cuts"}]
+
     # ROUTING LAYERS
     set limits [open signoff/$level.limits.toml]
     set text [read $limits]

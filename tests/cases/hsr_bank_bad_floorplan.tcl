@@ -20,5 +20,30 @@ set x [expr {[[$block getDieArea] xMax] / 2}]
 set y [[$block getDieArea] yMax]
 odb::dbBox_create $pin [[ord::get_db_tech] findLayer M5] [expr {$x - 12}] [expr {$y - 84}] [expr {$x + 12}] $y
 
+# One VDD rail on M2 lost its cuts up to the straps
+set net [$block findNet VDD]
+foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getWireShapeType] eq "FOLLOWPIN" && [[$wire getTechLayer] getName] eq "M2"} {
+            set rail $wire
+            break
+        }
+    }
+    if {[info exists rail]} break
+}
+set rail_y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+        if {![$wire isVia]} continue
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} { set via [$wire getTechVia] }
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        if {[[$via getBottomLayer] getName] eq "M2" && ([$wire yMin] + [$wire yMax]) / 2 == $rail_y
+            && $x >= [$rail xMin] && $x <= [$rail xMax]} {
+            odb::dbSBox_destroy $wire
+        }
+    }
+}
+
 file mkdir $build_dir/tests
 write_def $build_dir/tests/bad_floorplan.def
