@@ -78,9 +78,14 @@ Each finding below is fixed in the specification, and the last column names the 
      - At the top the SRAMs are inside the bank abstracts, so counting every macro at 1.5 mW would load the top grid with 6 mW of banks instead of about 72 mW plus logic.
      - serious
      - Each bank instance counts at the top with its own full power, which is how the sign-off counts a hardened block by default.
-     - The top's static IR drop run (not run yet).
+     - The top's static IR drop in the sign-off ``ir`` group, with each bank at its own run's power.
    * - R-14
      - An append completes a 32-record bucket and restarts the way with leftover records; a timeout drain issued a cycle later for the old bucket finds the same key by bypass and sends the new two-record bucket at once.
      - serious
      - A timeout drain needs the bypassed valid bit and an age at least the limit; drains compare no key.
      - Bench ``evict`` (restart under a pending timeout: no timeout warp, counters).
+   * - R-15
+     - The top's analysis draws a bank's current at the points of its pins nearest its centre; with full-height M5 straps as pins all 89 mA of a bank enters on its centre line, and the top drops 23.9% against 2.5%.
+     - serious
+     - A bank's supply pins are the pieces of its straps under the top's M6 landing rows, which both levels take from one setting, so the load spreads over 468 crossings a rail; the bank is judged from the same pins.
+     - The ``ir`` group at both levels, and the floorplan check's rail rule.

@@ -351,8 +351,43 @@ More than four directory ways need a second directory column.
 Layers: banks route on M1 to M5; the top routes on M1 to M7, with M6 and M7 crossing the banks; M8 and M9 carry power only.
 The L1 bus crosses on M6 at the height of its pins, clear of the H-tree's M6 in the channel.
 
-Power
-  The top grid is M8 and M9 straps over the whole die, stacked down to the banks' M5 power pins and the spine's M1 and M2 rails.
-  The supply is fed at the SM's bump sites, 40 um apart for each rail.
-  The static drop limit of 3% is shared as 2% at the top and 1% inside a bank.
-  Each macro counts as 1.5 mW at full activity, and each bank instance counts at the top with its own full power (its twelve macros, 18 mW, plus its cells and clock).
+Supply grid
+-----------
+
+The unit is fed at the SM's bump sites, one every 40 um both ways for each rail, with the rails staggered.
+Each site is a 16 um pad that joins the M9 straps of its net under it.
+The static drop limit of 3% a rail is shared as 2.5% from the bumps to the banks' M5 supply pins and 0.5% from those pins to a bank's cells.
+Each bank instance counts at the top with its own run's power, and the register files at their Liberty power, which at the workload is 4.7 mW a macro, above the 1.5 mW a macro that the requirements count.
+A bank then draws 62.2 mW (89 mA at 0.7 V), 56.5 mW of it in its twelve register files, and the unit about 256 mW, or 4.8 W/mm2.
+
+=====  ======================================  ====================================
+layer  straps (width, spacing, pitch)          where
+=====  ======================================  ====================================
+M1-M2  18 nm rails on every row                every row, joined by V1 arrays
+M5     0.12, 0.072, 5.4 um, and one pair over  bank; these carry the bank's pins
+       each macro column
+M5     0.216, 0.072, 5.4 um                    spine and channel
+M6     0.288, 0.096, 5.33 um                   whole die; the landing rows
+M7     0.544, 0.544, 10.8 um                   whole die
+M8     2.0, 2.0, 8 um                          whole die
+M9     2.0, 2.0, 8 um                          whole die; the supply pins
+=====  ======================================  ====================================
+
+We chose the structure from where the current enters each level:
+
+- The top's sign-off draws a hardened block's current at the point of each of its pin shapes nearest the block's centre.
+  With the bank's full-height straps as pins, the whole 89 mA of a bank entered on its centre line, about 6 mA a strap, and a 0.12 um M5 strap (3.9 ohm/um) drops 23 mV a micrometre at that current; the top read 23.9%.
+- A bank's supply pins are therefore the pieces of its M5 straps under the top's M6 rows, one 0.288 um pin a crossing, 468 a rail.
+  The top then spreads a bank's load over every crossing, about 0.2 mA each, and the crossing's two V5 cuts (11.8 ohm each) drop about 1 mV.
+  The bank's own check is fed at the same pins, so it judges the bank from the points where the top really feeds it.
+- The north banks stand 143.91 um above the south banks, which is 27 pitches of 5.33 um, so one regular M6 grid lands on all four.
+  The rows keep 0.4 um off the band of the bank's clock pin, and the first row of either net stands at most 2.6 um from a bank edge.
+- A bump's current spreads out through M9 and M8.
+  At 2.0 um on an 8 um pitch each net has a quarter of each layer, about 1.6 ohm/sq in the strap's direction (0.401 ohm/sq over 0.25).
+  A bump over a bank carries about 13 mA (89 mA over about seven sites of its rail), and out to half the bump pitch the spreading drop is about 13 mA x 1.6 ohm/sq / (2 pi) x ln(20 um / 8 um) = 3 mV.
+  2.0 um is the widest strap that M8 allows, and M9 keeps the same width so that both nets of a pair fit in 4 um.
+- M7 at 10.8 um takes each M6 row's current to the M8 straps, 20% of M7's tracks; M6 at 5.33 um takes 14% of M6's tracks.
+  The L1 bus on M6 and the warp return on M7 keep the rest.
+- In the spine, M5 at half the bank's pitch and twice its width brings the port buffers' rows within 3.8 um of a strap.
+
+The sign-off figures of each level are kept in the run records.
