@@ -61,6 +61,37 @@ set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(FLAT_OUT).setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(FLAT_OUT).hold.rpt
 
+# SPINE AND BANK BOUNDARY
+# The worst path into and out of each bank, through its functional data pins, for
+# hold and setup. The scan chains are timed in the shift mode's run.
+set boundary_lines {}
+set boundary_report [open $::env(FLAT_OUT).boundary.rpt w]
+foreach bank $banks {
+    set inputs [get_pins -quiet $bank/* -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -regexp [lmap pin $inputs { get_full_name $pin }] {/(clk|rst_n|scan_.*)$}]
+    set outputs [lmap pin [get_pins -quiet $bank/* -filter "direction == output"] { get_full_name $pin }]
+    set outputs [lsearch -all -inline -not -regexp $outputs {/scan_.*$}]
+    foreach direction {into out_of} pins [list $inputs $outputs] {
+        if {![llength $pins]} { error "flat timing: no data pins on $bank" }
+        set figures {}
+        foreach check {min max} {
+            sta::redirect_string_begin
+            report_checks -path_delay $check -through [get_pins $pins] -digits 1
+            set text [sta::redirect_string_end]
+            puts $boundary_report $text
+            if {![regexp {(-?[\d.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+                error "flat timing: no $check path $direction $bank"
+            }
+            regexp {Startpoint: (\S+)} $text -> from
+            regexp {Endpoint: (\S+)} $text -> to
+            lappend figures [format "%s %.1f ps (%s to %s)" [expr {$check eq "min" ? "hold" : "setup"}] $slack $from $to]
+        }
+        lappend boundary_lines "boundary: $mode $corner $direction $bank: [join $figures {, }]"
+    }
+}
+close $boundary_report
+puts [join $boundary_lines "\n"]
+
 set verdict PASS
 if {$setup < 0 || $hold < 0 || $unannotated > 0} { set verdict FAIL }
 set line [format "flat: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d nets without parasitics %s" \
@@ -68,5 +99,6 @@ set line [format "flat: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TN
 puts $line
 set file [open $::env(FLAT_OUT).txt w]
 puts $file $line
+puts $file [join $boundary_lines "\n"]
 close $file
 if {$verdict ne "PASS"} { exit 1 }
