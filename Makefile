@@ -82,9 +82,37 @@ $(BANK)/cts.odb: $(BANK)/cts.stamp
 $(BANK)/route.stamp: $(BANK)/cts.odb FORCE
 	@$(call stamp,$< $(BANK_SETUP) $(BANK_SDC) flow/hsr_bank/route.tcl flow/common/report.tcl,$(PNR_CMD) $(PNR_VERSION))
 
-$(BANK)/final.odb: $(BANK)/route.stamp
+$(BANK)/route.odb: $(BANK)/route.stamp
 	$(call run,$(PNR_CMD) flow/hsr_bank/route.tcl,$(BANK)/route.log)
-	@cat $(BANK)/route.summary.txt $(BANK)/final.corners.txt $(BANK)/final.cells.txt
+	@cat $(BANK)/route.summary.txt
+
+# The ECO stage times the routed bank in both modes at both corners and repairs what
+# falls under its margins. Its database is the final one.
+$(BANK)/eco.stamp: $(BANK)/route.odb FORCE
+	@$(call stamp,$< $(BANK_SETUP) $(BANK_SDC) flow/hsr_bank/eco.tcl flow/common/report.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(BANK)/final.odb: $(BANK)/eco.stamp
+	$(call run,$(PNR_CMD) flow/hsr_bank/eco.tcl,$(BANK)/eco.log)
+	@cat $(BANK)/eco.summary.txt $(BANK)/final.corners.txt $(BANK)/final.cells.txt
+
+# A copy of the routed bank with setup 40 ps short at SS and 20 hold buffers taken out
+# must be repaired, and a copy whose five latest paths are also set dont_touch must
+# fail the stage.
+.PHONY: eco-selftest
+ECO_TEST ?= $(BANK)/tests/eco
+eco_case = env CASE_ODB=$(BANK)/route.odb CASE_OUT=$(ECO_TEST)/$(1)/route.odb CASE_SETUP_WNS=-40 \
+    CASE_HOLD_BUFFERS=20 CASE_FROZEN_PATHS=$(2) $(PNR_CMD) tests/cases/hsr_bank_lost_slack.tcl
+
+eco-selftest: $(BANK)/route.odb
+	@mkdir -p $(ECO_TEST)
+	$(call run,$(call eco_case,repairable,0),$(ECO_TEST)/repairable_case.log)
+	$(call run,env BUILD_DIR=$(ECO_TEST)/repairable $(PNR_CMD) flow/hsr_bank/eco.tcl,$(ECO_TEST)/repairable_eco.log)
+	grep "^eco before: .* under the margins: " $(ECO_TEST)/repairable/eco.summary.txt
+	grep "^eco after: .* nothing under the margins$$" $(ECO_TEST)/repairable/eco.summary.txt
+	$(call run,$(call eco_case,frozen,5),$(ECO_TEST)/frozen_case.log)
+	! env BUILD_DIR=$(ECO_TEST)/frozen $(PNR_CMD) flow/hsr_bank/eco.tcl > $(ECO_TEST)/frozen_eco.log 2>&1
+	grep "timing is still broken after the repair" $(ECO_TEST)/frozen_eco.log
+	@echo "eco-selftest: the repairable copy was repaired and the frozen one failed"
 
 # The kit's cells are streamed from the flow's GDS. The register file has no layout
 # and stays an empty cell, which sign-off takes as a black box by its LEF.
@@ -276,7 +304,8 @@ place-top: $(TOP)/place.odb
 # TOP CLOCK TREE AND ROUTING
 # The clock stage builds the H-tree and the spine's trees, balances them to the banks'
 # views and repairs timing; the route stage stops at global routing unless that is
-# clean and nearly meets setup.
+# clean and nearly meets setup. The ECO stage then judges the routed top as the
+# bank's does.
 .PHONY: cts-top route-top gds-top congestion-top
 TOP_BACK_END := $(TOP_SETUP) $(TOP_SDC) $(BANK_VIEW_FILES) flow/hsr_top/clocks.tcl flow/common/pins.tcl \
     flow/common/report.tcl
@@ -291,10 +320,17 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/route.tcl,$(PNR_CMD) $(PNR_VERSION))
 
-$(TOP)/final.odb: $(TOP)/route.stamp
+$(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run,$(PNR_CMD) flow/hsr_top/route.tcl,$(TOP)/route.log)
-	@cat $(TOP)/route.cut.txt $(TOP)/route.summary.txt $(TOP)/final.clock.txt $(TOP)/final.corners.txt \
-	    $(TOP)/final.hold.txt $(TOP)/final.cells.txt
+	@cat $(TOP)/route.cut.txt $(TOP)/route.summary.txt
+
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/eco.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(TOP)/final.odb: $(TOP)/eco.stamp
+	$(call run,$(PNR_CMD) flow/hsr_top/eco.tcl,$(TOP)/eco.log)
+	@cat $(TOP)/eco.summary.txt $(TOP)/final.clock.txt $(TOP)/final.corners.txt $(TOP)/final.hold.txt \
+	    $(TOP)/final.cells.txt
 
 # The picture is drawn from the global router's report, which a route that stops on
 # overflow also leaves, over the frames of the banks.

@@ -67,10 +67,6 @@ detailed_route -output_drc $build_dir/route.drc.rpt
 set violations [report_count $build_dir/route.drc.rpt {^violation type}]
 set antennas [check_antennas -report_file $build_dir/route.antenna.rpt]
 
-# Cells and utilization are counted before the fillers.
-report_stage_cells $build_dir/final
-report_hold_cells $build_dir/final.hold.txt
-
 # FILL
 # Plain fillers close every row, in each threshold, since a gap takes a filler of
 # its neighbours' implant. Decap cells would add metal next to finished wires.
@@ -79,22 +75,10 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-stage_save final
-write_verilog -remove_cells $fill_cells $build_dir/final.v
+stage_save route
 
 write_line $build_dir/route.summary.txt \
     "route: overflow on $overflow gcell edges, $violations router violations, antennas $antennas_global after global and $antennas after detailed route"
-
-# TIMING AT SS AND FF
-# Extraction comes after the database is saved, since it drops the router's patches.
-# The timer takes the extracted wires from the SPEF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-report_clock_sinks $build_dir/final.clock.txt
-report_corner_slack $build_dir/final.corners.txt
-report_stage_timing $build_dir/final
-report_clock_skew > $build_dir/final.skew.rpt
 
 # The DEF stays for a look, but a route with violations left fails the stage.
 if {$violations} { error "$violations router violations are left, see $build_dir/route.drc.rpt" }

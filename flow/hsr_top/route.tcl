@@ -202,9 +202,6 @@ repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hol
 set violations [count_lines $build_dir/route.drc.rpt {^violation type}]
 set antennas [check_antennas -report_file $build_dir/route.antenna.rpt]
 
-report_stage_cells $build_dir/final
-report_hold_cells $build_dir/final.hold.txt
-
 # FILL
 # Plain fillers close every row, each threshold voltage with its own so that the
 # implant layers close. Decap cells would add metal next to finished wires.
@@ -212,19 +209,7 @@ filler_placement [concat {*}[lmap vt $vt_list { list FILLERxp5_ASAP7_75t_$vt FIL
 global_connect
 check_placement
 
-stage_save final
-write_verilog $build_dir/final.v
+stage_save route
 
 write_lines $build_dir/route.summary.txt [list \
     "route: overflow on $overflow gcell edges, $violations router violations, antennas $antennas_global after global and $antennas after detailed route"]
-
-# TIMING AT SS AND FF
-# Extraction comes after the database is saved, since it drops the router's patches.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-report_clock_tree $build_dir/final.clock.txt
-report_corner_slack $build_dir/final.corners.txt
-report_stage_timing $build_dir/final
-report_check_types -max_slew -max_capacitance -violators > $build_dir/final.limits.rpt
-write_lines $build_dir/final.limits.txt [list [format "limits: %d slew and %d capacitance violations" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]]
