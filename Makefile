@@ -555,3 +555,4 @@ ci:
 	bash scripts/ci.sh
 
 FORCE:
+include handoff.mk
