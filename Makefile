@@ -14,7 +14,7 @@ TOP_SETUP := flow/hsr_top/setup.tcl flow/common/kit.tcl flow/common/stage.tcl fl
 TOP_SDC := constraints/hsr_top_func.sdc constraints/hsr_top_shift.sdc
 
 .PHONY: all bank synth-bank floorplan-bank pdn-bank place-bank sdc-bank check-floorplan-bank \
-        check-floorplan-selftest picture-bank eqcheck-bank eqcheck-bank-selftest clean-bank \
+        check-floorplan-selftest picture-bank equivalence-bank equivalence-bank-selftest clean-bank \
         top bank-views synth-top floorplan-top pdn-top place-top sdc-top check-floorplan-top \
         picture-top clean-top FORCE
 .DELETE_ON_ERROR:
@@ -183,11 +183,11 @@ picture-bank: $(BANK)/place.odb
 BANK_EQUIV = EQUIV_DESIGN=designs/hsr_bank.json EQUIV_PARAMETERS="DIR_WAYS=$(DIR_WAYS)" \
     EQUIV_NETLIST=$(BANK)/place.v EQUIV_STAGES=$(BANK)/stages EQUIV_HOLD="scan_en=0" EQUIV_DROP=scan_out
 
-eqcheck-bank: $(BANK)/place.odb
+equivalence-bank: $(BANK)/place.odb
 	$(call run,env $(BANK_EQUIV) EQUIV_DIR=$(BANK)/equiv $(EQUIV_CMD),$(BANK)/equiv.log)
 	@$(EQUIV_SUMMARY) $(BANK)/equiv.log
 
-eqcheck-bank-selftest: $(BANK)/place.odb
+equivalence-bank-selftest: $(BANK)/place.odb
 	$(call run,env $(BANK_EQUIV) EQUIV_DIR=$(BANK)/equiv_fault EQUIV_FAULT=1 $(EQUIV_CMD),$(BANK)/equiv_fault.log)
 	@$(EQUIV_SUMMARY) $(BANK)/equiv_fault.log
 
@@ -308,7 +308,7 @@ place-top: $(TOP)/place.odb
 # bank's does.
 .PHONY: cts-top route-top gds-top congestion-top
 TOP_BACK_END := $(TOP_SETUP) $(TOP_SDC) $(BANK_VIEW_FILES) flow/hsr_top/clocks.tcl flow/common/pins.tcl \
-    flow/common/report.tcl
+    flow/common/report.tcl tools/layout_hooks.tcl
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/cts.tcl,$(PNR_CMD) $(PNR_VERSION))

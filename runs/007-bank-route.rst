@@ -127,7 +127,7 @@ Repair on global routes then brought the hold cells to 1,320, from 1.0% to 2.1% 
 
 From the netlist, ``make route-bank`` took 1 min 30 s (placement 15 s, tree 10 s, route 62 s) with 1.4 GB at most.
 The GDS merge took 9 s (587 pin shapes drawn as metal, the register file a black box), the routed views 9 s for the three corners, and the sign-off groups 4 min 46 s at ``-j 4``.
-``make check-floorplan-bank``, ``check-floorplan-selftest`` (run with the top's placed layout as it stood), ``sdc-bank`` and ``eqcheck-bank`` pass.
+``make check-floorplan-bank``, ``check-floorplan-selftest`` (run with the top's placed layout as it stood), ``sdc-bank`` and ``equivalence-bank`` pass.
 
 Open
 ----

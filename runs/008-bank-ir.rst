@@ -90,7 +90,7 @@ The groups ir, power, grid, routing and slack pass:
    figures: wire_length_um=2.8131e+05 power_mw=80.164 period_ns=1.176 setup_slack_ns=0.065337 hold_slack_ns=0.010212
 
 From the floorplan, ``make route-bank`` took 1 min 8 s, the GDS merge 7 s (593 pin shapes drawn as metal), and the five sign-off groups 6 min 1 s at ``-j 4``.
-``make check-floorplan-bank``, ``check-floorplan-selftest``, ``sdc-bank`` and ``eqcheck-bank`` pass, and ``bank-views-routed`` wrote the LEF and the three corners' views from the new layout.
+``make check-floorplan-bank``, ``check-floorplan-selftest``, ``sdc-bank`` and ``equivalence-bank`` pass, and ``bank-views-routed`` wrote the LEF and the three corners' views from the new layout.
 
 Open
 ----

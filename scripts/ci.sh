@@ -38,8 +38,8 @@ step bank-function signoff_step build/ci/bank-function.log run signoff/hsr_bank.
     --only lock,design,bench --out build/signoff/ci-bank-function -j 8
 step bank-placement make place-bank sdc-bank check-floorplan-bank
 step floorplan-check-refuses-bad-layout make check-floorplan-selftest
-step bank-equivalence make eqcheck-bank
-step equivalence-refuses-bad-netlist make eqcheck-bank-selftest
+step bank-equivalence make equivalence-bank
+step equivalence-refuses-bad-netlist make equivalence-bank-selftest
 step reset-x-check make reset-xcheck
 step reset-x-check-refuses-lost-reset make reset-xcheck-selftest
 step scan-shift-bank make scan-shift-bank

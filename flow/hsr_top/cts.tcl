@@ -2,6 +2,7 @@ source flow/hsr_top/setup.tcl
 source flow/common/pins.tcl
 source flow/common/report.tcl
 source flow/hsr_top/clocks.tcl
+source tools/layout_hooks.tcl
 
 # CORNERS
 # Repair sees the slow and the fast corner together, each with the bank's view of
@@ -265,8 +266,8 @@ foreach {clock root sinks} [list clk $clk_root $clk_sinks axi_clk $axi_root $axi
 # The H-tree keeps its cells, and its wires their layers: M7 up the spine and over
 # the banks, M6 along the channel.
 set vertical_nets [concat $clk_trunk $axi_trunk $tap_nets]
-set_net_routing -layers M7 [lmap net $vertical_nets { $net getName }]
-set_net_routing -layers M6 [$arms getName]
+hold_to_layers M7 [lmap net $vertical_nets { $net getName }]
+hold_to_layers M6 [$arms getName]
 foreach net [concat $vertical_nets $arms] { $net setDoNotTouch 1 }
 set htree_cells {}
 foreach inst [$block getInsts] {

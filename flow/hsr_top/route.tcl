@@ -1,6 +1,7 @@
 source flow/hsr_top/setup.tcl
 source flow/common/report.tcl
 source flow/hsr_top/clocks.tcl
+source tools/layout_hooks.tcl
 
 # CORNERS
 set_thread_count $::env(THREADS)
@@ -196,9 +197,7 @@ detailed_route -output_drc $build_dir/route.drc.rpt
 set rcx_rules $platform_dir/rcx_patterns.rules
 set routed_hold_margin 15
 set routed_setup_margin 10
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -route_args [list -output_drc $build_dir/route.drc.rpt]
+repair_on_routes $routed_setup_margin $routed_hold_margin $rcx_rules $build_dir/route.drc.rpt
 set violations [count_lines $build_dir/route.drc.rpt {^violation type}]
 set antennas [check_antennas -report_file $build_dir/route.antenna.rpt]
 

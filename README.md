@@ -58,7 +58,7 @@ Open:
 | `make signoff` | every level to GDS, the sign-off command at the bank and then the top, and the project's own checks |
 | `make route-bank gds-bank`, `make route-top gds-top` | one level to GDS |
 | `make flat-timing` | both levels' routed netlists and parasitics timed flat at SS and FF in both modes |
-| `make eqcheck-bank`, `make reset-xcheck`, `make scan-shift-bank`, `make measure-bank` | the project's own checks |
+| `make equivalence-bank`, `make reset-xcheck`, `make scan-shift-bank`, `make measure-bank` | the project's own checks |
 
 The test command is `make ci`.
 It needs the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD, KLayout, Python 3 and the team's synthesis, layout, simulation and equivalence tools; `tools/README.rst` names them with their versions and the step each runs.
