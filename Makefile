@@ -542,7 +542,8 @@ signoff: gds-bank gds-top
 	@status=0; \
 	signoff run signoff/hsr_bank.toml || status=1; \
 	signoff run signoff/hsr_top.toml || status=1; \
-	$(MAKE) -k flat-timing measure-bank measure-top reset-xcheck scan-shift-bank scan-shift-top || status=1; \
+	$(MAKE) -k flat-timing flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
+	    scan-shift-bank scan-shift-top eco-selftest handoff handoff-selftest || status=1; \
 	exit $$status
 
 # LANDING CHECK

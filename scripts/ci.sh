@@ -35,7 +35,7 @@ step lock signoff_step build/ci/lock.log lock
 step top-function signoff_step build/ci/top-function.log run signoff/hsr_top.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-function -j 8
 step bank-function signoff_step build/ci/bank-function.log run signoff/hsr_bank.toml \
-    --only lock,design,bench --out build/signoff/ci-bank-function -j 8
+    --only lock,design,bench,mutants --out build/signoff/ci-bank-function -j 8
 step bank-placement make place-bank sdc-bank check-floorplan-bank
 step floorplan-check-refuses-bad-layout make check-floorplan-selftest
 step bank-equivalence make equivalence-bank
