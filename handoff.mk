@@ -20,13 +20,11 @@ HANDOFF_COPIES := \
     hsr_top/hsr_bank.v=$(BANK)/final.v=$(call final_log,hsr_bank) \
     hsr_top/hsr_top.spef=$(TOP)/final.spef=$(call final_log,hsr_top) \
     hsr_top/hsr_bank.spef=$(BANK)/final.spef=$(call final_log,hsr_bank) \
-    $(foreach mode,func shift,hsr_top/hsr_top_$(mode).sdc=constraints/hsr_top_$(mode).sdc=committed) \
     hsr_bank/hsr_bank.lef=$(BANK_VIEWS)/hsr_bank.lef=$(call bank_view_log,SS) \
     $(foreach corner,$(VIEW_CORNERS),hsr_bank/hsr_bank_$(corner).lib=$(BANK_VIEWS)/hsr_bank_$(corner).lib=$(call bank_view_log,$(corner))) \
     hsr_bank/hsr_bank.gds=$(BANK)/final.gds=$(BANK)/gds.log \
     hsr_bank/hsr_bank.v=$(BANK)/final.v=$(call final_log,hsr_bank) \
-    hsr_bank/hsr_bank.spef=$(BANK)/final.spef=$(call final_log,hsr_bank) \
-    $(foreach mode,func shift,hsr_bank/hsr_bank_$(mode).sdc=constraints/hsr_bank_$(mode).sdc=committed)
+    hsr_bank/hsr_bank.spef=$(BANK)/final.spef=$(call final_log,hsr_bank)
 
 define handoff_copy
 $(HANDOFF)/$(call handoff_field,$(1),1): $(call handoff_field,$(1),2)
@@ -65,7 +63,21 @@ $(HANDOFF_MODELS) &: $(HANDOFF_WORK)/models.stamp
 	        $(PNR_CMD) flow/hsr_top/handoff.tcl,$(HANDOFF_WORK)/hsr_top_model_$$corner.log) || exit 1; \
 	done
 
+# CONSTRAINTS
+# Each mode's SDC is written out again at SS and at FF on the routed design, as plain
+# SDC, since the project's files take the port budgets from a procedure of the sign-off.
+HANDOFF_SDC_CORNERS := SS FF
+HANDOFF_SDCS := $(foreach level,hsr_top hsr_bank,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+handoff_sdc_source = build/$(1)/final.odb+constraints/$(1)_$(2).sdc
+
+$(HANDOFF)/%.sdc: flow/common/handoff_sdc.tcl $(TOP)/final.odb $(BANK)/final.odb $(BANK_VIEW_FILES)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(eval handoff_parts := $(subst _, ,$(notdir $*)))
+	$(call run,env HANDOFF_LEVEL=$(word 1,$(handoff_parts))_$(word 2,$(handoff_parts)) HANDOFF_MODE=$(word 3,$(handoff_parts)) \
+	    HANDOFF_CORNER=$(word 4,$(handoff_parts)) HANDOFF_OUT=$@ $(PNR_CMD) flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/$(notdir $*)_sdc.log)
+
 HANDOFF_GENERATED := \
+    $(foreach level,hsr_top hsr_bank,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(level)/$(level)_$(mode)_$(corner).sdc=$(call handoff_sdc_source,$(level),$(mode))=$(HANDOFF_WORK)/$(level)_$(mode)_$(corner)_sdc.log))) \
     hsr_top/hsr_top.lef=$(TOP)/final.odb=$(HANDOFF_WORK)/hsr_top_abstract.log \
     $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_top_$(corner).lib=$(TOP)/final.odb+$(TOP)/final.spef+$(BANK_VIEWS)/hsr_bank_$(corner).lib+$(HANDOFF_SDC)=$(HANDOFF_WORK)/hsr_top_model_$(corner).log)
 HANDOFF_VIEWS := $(foreach entry,$(HANDOFF_GENERATED) $(HANDOFF_COPIES),$(HANDOFF)/$(call handoff_field,$(entry),1))
