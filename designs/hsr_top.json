@@ -63,9 +63,9 @@
       "+test=latency +seed=2",
       "+test=merge +seed=3",
       "+test=evict +seed=4",
-      "+test=pages +seed=5",
+      "+test=pages +seed=5 +then=page_draws",
       "+test=backpressure +seed=6",
-      "+test=flush +seed=7",
+      "+test=flush +seed=7 +then=scan_timing",
       "+test=random +seed=8",
       "+test=axi +seed=9",
       "+test=reset_core +seed=10",

@@ -82,6 +82,8 @@ Append order follows these rules:
 - records of different lanes that join one append (same key and hint, same cycle at S1, CONTROL.MERGE set) are in ascending lane order;
 - otherwise the order between lanes for one bucket follows the rotating lane priority and is free as far as the interface is concerned.
 
+The edge on which a timed-out bucket leaves is fixed by the scanner's pace after a core reset, as the specification gives it for a bucket alone in its bank.
+
 A warp is offered on ``warp_valid`` and held, with its data unchanged, until ``warp_ready`` is high on a rising edge.
 At most one warp leaves per cycle.
 The order of warps from different banks is free; warps of one bank leave in the order their buckets were closed.

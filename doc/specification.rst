@@ -123,6 +123,8 @@ P1, look up and decide
   The new page comes from the prefetch register of a page bank other than the tail page's, choosing the bank with the most free pages and the lowest number among equals.
   To keep this off P1's path, the pool ranks the best and the second-best page bank one cycle ahead, and P1 only picks one of the two.
   If the append ahead has just emptied the second-best bank, P1 takes the lowest-numbered bank that holds a page other than the best; with 65 free pages one always exists.
+  The ranking that P1 uses is made from the free counts of the cycle before, which include every take up to two cycles back but not the take of the append just ahead.
+  Two new buckets on consecutive edges therefore take their pages from the same page bank.
   A new bucket with no tail takes the page bank with the most free pages.
   The two page writes of an append (tail page and new page) are therefore always to two different page banks.
 
@@ -165,6 +167,15 @@ Scanner, timeout, low mark and flush
   The scanner judges a set one cycle before P0 sees its drain request, and moves to the next set when the request is registered or when no way of the set qualifies.
   A request whose way has changed in the meantime is dropped by the check in P1.
   Further ways of the same set are taken on the next pass.
+  The scanner leaves reset on set 0.
+  A bank's reset copy is three registers from the ``rst_n`` pin, so after a core reset every scanner judges set 0 in the cycle that starts on the third edge with ``rst_n`` high, and set *s* in the cycle that starts *s* edges later.
+  From then on it keeps a pace of one set per cycle, and the four scanners stay on the same set, unless a drain request has to wait for room in P0.
+  A visit judges the valid bits and ages that the set holds in the cycle of the visit.
+  A way's age is 0 in the cycle after the edge that ends P2 of the append that allocates it, which with no contention is the fifth edge after the record was taken, and it grows on every later edge that ends a tick cycle.
+  With TIMEOUT.TICK at 0 every cycle is a tick cycle.
+  A bucket whose age reaches TIMEOUT.LIMIT on the edge that ends a visit of its set therefore waits a whole pass of 64 cycles.
+  A drain judged in cycle *c* reaches P1 on edge *c* + 2 and P2 on edge *c* + 3.
+  With the walker idle, a bucket of *p* pages is in the warp register on edge *c* + 4 + *p*, and with nothing else on the warp path its warp is taken on edge *c* + 6 + *p* from a north bank or *c* + 7 + *p* from a south bank.
   The low mark forces buckets out in scan order even with timeouts disabled, so the bank can't deadlock on pages.
 
 Walker

@@ -160,6 +160,7 @@ module hsr_tb;
   int           core_low = 0;
   int           core_high = 0;
   int           core_last_low = 0;
+  longint       core_rise = 0;
   int           axi_low = 0;
   int           axi_high = 0;
   int           axi_last_low = 0;
@@ -267,6 +268,8 @@ module hsr_tb;
         core_last_low = core_low;
       core_low = 0;
       core_high++;
+      if (core_high == 1)
+        core_rise = cycle;
     end
 
     check_stability();
@@ -587,6 +590,28 @@ module hsr_tb;
     for (int n = 0; n < count; n++)
       send(lane, s);
   endfunction
+
+  // Offers on the negative edge before the given edge, so the record is taken on that edge while the
+  // lane is idle and hit_ready is high. The wait ends a quarter period after a rising edge to stay
+  // clear of the lane driver, which runs on the negative edge.
+  task automatic wait_before_edge(longint target);
+    if (cycle > target - 1 || (cycle == target - 1 && clk !== 1'b1))
+      bench_error($sformatf("bench: an offer planned for edge %0d came too late", target));
+    while (cycle < target - 1) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  task automatic send_on_edge(int lane, stream_t s, longint target);
+    wait_before_edge(target);
+    send(lane, s);
+  endtask
+
+  task automatic send_group_on_edge(bit [3:0] lanes, stream_t s, longint target);
+    wait_before_edge(target);
+    send_group(lanes, s);
+  endtask
 
   function automatic bit lanes_pending();
     for (int i = 0; i < LANES; i++)
@@ -1651,6 +1676,118 @@ module hsr_tb;
         page_fill(b, $sformatf("page fill %0d bank %0d", n, b));
   endtask
 
+  // PAGE BANK DRAWS
+  // Page bank with the most free pages, the lowest number among equals, other than skip.
+  function automatic int best_page_bank(int free_pages [8], int skip);
+    int best;
+    best = -1;
+    for (int b = 0; b < 8; b++)
+      if (b != skip && (best < 0 || free_pages[b] > free_pages[best]))
+        best = b;
+    return best;
+  endfunction
+
+  // From a full pool, 440 merged appends of four records, three or more cycles apart, draw every
+  // page bank of one bank down to 9 free pages. The 63 buckets take the appends in turn, so no tail
+  // sits in the page bank ranked first and every new page comes from that bank. While the scanner
+  // passes sets 32 to 63, which hold no bucket, six new buckets take page banks 0 to 5 down to 8,
+  // which leaves 66 free pages with banks 6 and 7 at 9. Two new buckets on consecutive edges then
+  // both see bank 6 ranked first, so the second takes the page that its register reloaded from
+  // the last free pages of that bank, and the new buckets that follow draw it once more. The low
+  // mark drains everything after that.
+  //
+  // A warm-up first sends two full warps back to back, so the walker holds the first page of the
+  // second while the first is still offered, and that page is one of the later pages of its bank.
+  // One-page buckets around them keep the page number high and are then flushed, one set in three,
+  // so that no drain waits for room and the scanners keep their phase.
+  task automatic test_page_draws();
+    stream_t held [63];
+    int      tail [63];
+    int      free_pages [8];
+    stream_t fresh [8];
+    stream_t filler [$];
+    stream_t pair [2];
+    longint  window;
+    int      bank;
+    int      pair_bank;
+    int      mark;
+    cycle_limit = cycle + 20000;
+    traffic_on = 1'b0;
+    warp_ready_mode = 1;
+    bank = 1;
+
+    // core reset, so the pool is full and the scanner starts from set 0
+    rst_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    set_control(1'b1, 1'b0, 1'b1);
+    settle(4);
+
+    // warm-up
+    for (int j = 0; j < 20; j++)
+      for (int w = 0; w < WAYS; w++) begin
+        filler.push_back(new_stream(bank, 3 * j));
+        send_group(4'hF, filler[$]);
+      end
+    settle();
+    foreach (pair[k]) begin
+      pair[k] = new_stream(bank, 3 * k + 1);
+      for (int n = 0; n < 7; n++)
+        send_group(4'hF, pair[k]);
+    end
+    settle();
+    mark = model.warp_log.size();
+    foreach (pair[k])
+      send_group(4'hF, pair[k]);
+    wait_warps(mark + 2, 100, "page draws warm-up");
+    drain_and_check("page draws warm-up");
+
+    foreach (free_pages[b])
+      free_pages[b] = PAGES / 8;
+    foreach (held[i]) begin
+      held[i] = new_stream(bank, i % (SETS / 2));
+      tail[i] = -1;
+    end
+
+    // every page bank down to 9, with the pool at the low mark
+    for (int k = 0; k < 440; k++) begin
+      int i;
+      int best;
+      i = k % 63;
+      best = best_page_bank(free_pages, -1);
+      if (tail[i] == best)
+        bench_error($sformatf("page draws: append %0d has its tail in the page bank ranked first", k));
+      free_pages[best]--;
+      tail[i] = best;
+      send_group(4'hF, held[i]);
+      wait_lanes_idle();
+      wait_cycles(2);
+    end
+    foreach (free_pages[b])
+      if (free_pages[b] != 9)
+        bench_error($sformatf("page draws: the plan leaves page bank %0d with %0d free pages, not 9", b, free_pages[b]));
+
+    // the last draws, over the empty sets
+    window = scan_visit(SETS / 2, cycle + 8);
+    for (int n = 0; n < 8; n++) begin
+      fresh[n] = new_stream(bank, n);
+      if (n < 7)
+        pair_bank = best_page_bank(free_pages, -1);
+      free_pages[pair_bank]--;
+      send_group_on_edge(4'hF, fresh[n], (n < 6) ? window + 3 * n : window + 12 + n);
+    end
+    if (pair_bank != 6 || free_pages[pair_bank] != 7)
+      bench_error($sformatf("page draws: the last pair comes from page bank %0d, which keeps %0d free pages", pair_bank, free_pages[pair_bank]));
+
+    // new buckets in the empty sets, so that bank 6 is drawn again while the pair is still held
+    for (int j = 0; j < WAYS * SETS / 2; j++)
+      send(j % LANES, new_stream(bank, SETS / 2 + j % (SETS / 2)));
+    wait_lanes_idle();
+    wait_cycles(40);
+    drain_and_check("page draws");
+  endtask
+
   // BACK-PRESSURE
   task automatic fill_in_a_row(input int bank, input string where);
     stream_t   s [$];
@@ -1909,6 +2046,121 @@ module hsr_tb;
     // flush with nothing held
     drain_and_check("flush when idle");
     flush_unit("second flush when idle", 8);
+  endtask
+
+  // SCANNER TIMING
+  typedef struct {
+    stream_t s;
+    int      lane;
+    int      bank;
+    int      set;
+    longint  target;
+  } planned_t;
+
+  // First cycle from the given one in which the scanners judge the set, counted from the last core
+  // reset. It holds while no drain has waited for room in P0.
+  function automatic longint scan_visit(int set, longint from);
+    longint offset;
+    offset = (from - core_rise - 2 - longint'(set)) % 64;
+    if (offset < 0)
+      offset += 64;
+    return (offset == 0) ? from : from + 64 - offset;
+  endfunction
+
+  // Handshake edge of the timeout warp of a lone bucket of one page, with a tick in every cycle.
+  function automatic longint timeout_edge(int bank, int set, longint accept, int limit);
+    return scan_visit(set, accept + 5 + longint'(limit)) + 7 + ((bank >= 2) ? 1 : 0);
+  endfunction
+
+  task automatic send_plan(ref planned_t plan [$]);
+    longint first;
+    longint last;
+    first = plan[0].target;
+    last = plan[0].target;
+    foreach (plan[i]) begin
+      if (plan[i].target < first)
+        first = plan[i].target;
+      if (plan[i].target > last)
+        last = plan[i].target;
+    end
+    for (longint e = first; e <= last; e++)
+      foreach (plan[i])
+        if (plan[i].target == e)
+          send_on_edge(plan[i].lane, plan[i].s, e);
+  endtask
+
+  // Lone buckets of one record in every set of every bank, each allocated so that it reaches LIMIT
+  // either in the cycle of a scanner visit or one cycle after it, when it must wait a whole pass.
+  // Within a pass the banks' sets are two cycles apart, so no two warps meet at the output. A bank's
+  // appends and drains reach P0 eight cycles apart in a fixed phase, and LIMIT 18 keeps that phase
+  // off zero, since a drain would hold the append back by a cycle.
+  task automatic test_scan_timing();
+    planned_t plan [$];
+    int       limit;
+    int       late_seen;
+    int       mark;
+    cycle_limit = cycle + 20000;
+    traffic_on = 1'b0;
+    warp_ready_mode = 1;
+    limit = 18;
+
+    // core reset, so the scanners start together from set 0
+    rst_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    set_timeout(0, limit);
+    set_control(1'b1, 1'b1, 1'b1);
+    settle(4);
+
+    late_seen = 0;
+    for (int late = 0; late < 2; late++)
+      for (int pass = 0; pass < 8; pass++) begin
+        longint base;
+        mark = model.warp_log.size();
+        plan.delete();
+        base = cycle + 16;
+        for (int b = 0; b < BANKS; b++)
+          for (int j = 0; j < 8; j++) begin
+            planned_t p;
+            p.lane = b;
+            p.bank = b;
+            p.set = 8 * j + (2 * b + pass) % 8;
+            p.s = new_stream(b, p.set);
+            p.target = scan_visit(p.set, base + 5 + limit) - 5 - limit + late;
+            plan.push_back(p);
+          end
+        send_plan(plan);
+        wait_warps(mark + plan.size(), 2 * SETS + limit + 40, "scan timing");
+
+        foreach (plan[i]) begin
+          int     found;
+          longint accept;
+          longint taken;
+          found = 0;
+          for (int k = mark; k < model.warp_log.size(); k++)
+            if (model.warp_log[k].key == plan[i].s.key && model.warp_log[k].hint == plan[i].s.hint) begin
+              found++;
+              accept = model.warp_log[k].first_accept;
+              taken = model.warp_log[k].cycle;
+            end
+          if (found != 1) begin
+            bench_error($sformatf("scan timing: bank %0d set %0d left in %0d warps, expected 1", plan[i].bank, plan[i].set, found));
+            continue;
+          end
+          if (accept != plan[i].target)
+            bench_error($sformatf("scan timing: bank %0d set %0d record taken on edge %0d, planned for %0d", plan[i].bank, plan[i].set, accept, plan[i].target));
+          if (taken != timeout_edge(plan[i].bank, plan[i].set, accept, limit))
+            bench_error($sformatf("scan timing: bank %0d set %0d timed out on edge %0d, %0d after its record, expected %0d",
+                                  plan[i].bank, plan[i].set, taken, taken - accept, timeout_edge(plan[i].bank, plan[i].set, accept, limit) - accept));
+          if (scan_visit(plan[i].set, accept + 4 + limit) == accept + 4 + limit)
+            late_seen++;
+        end
+      end
+    if (late_seen != BANKS * SETS)
+      bench_error($sformatf("scan timing: %0d buckets reached LIMIT one cycle after a visit, expected %0d", late_seen, BANKS * SETS));
+    drain_and_check("scan timing");
+    set_timeout(4, 64);
   endtask
 
   // RANDOM TRAFFIC WITH REGISTER ACCESS
@@ -2522,7 +2774,30 @@ module hsr_tb;
   endtask
 
   // MAIN
+  task automatic run_test(input string name);
+    case (name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "merge":        test_merge();
+      "evict":        test_evict();
+      "pages":        test_pages();
+      "page_draws":   test_page_draws();
+      "backpressure": test_backpressure();
+      "flush":        test_flush();
+      "scan_timing":  test_scan_timing();
+      "random":       test_random();
+      "axi":          test_axi();
+      "reset_core":   test_reset_core();
+      "reset_axi":    test_reset_axi();
+      "reset_both":   test_reset_both();
+      default:        end_bench($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A run can name a second test with +then=NAME. The sign-off takes twelve runs at most, so the
+  // directed cases that start from their own core reset follow a related test in its run.
   initial begin
+    string then_name;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2541,21 +2816,11 @@ module hsr_tb;
     join_none
 
     power_up();
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "merge":        test_merge();
-      "evict":        test_evict();
-      "pages":        test_pages();
-      "backpressure": test_backpressure();
-      "flush":        test_flush();
-      "random":       test_random();
-      "axi":          test_axi();
-      "reset_core":   test_reset_core();
-      "reset_axi":    test_reset_axi();
-      "reset_both":   test_reset_both();
-      default:        end_bench($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      drain_and_check(test_name);
+      run_test(then_name);
+    end
     drain_and_check("end of run");
     $display("records %0d, warps %0d (partial %0d, checked exactly %0d, full ones in closing order %0d), cycles %0d",
              model.records_total, model.warps_total, model.warps_partial, model.warps_exact, model.warps_in_order, cycle);
