@@ -43,7 +43,9 @@ report_corner_slack $build_dir/cts.tree_slack.txt
 # Hold is repaired last, with a margin for what routing and the top's flat timing
 # take off it. The delay cells, which the rule on fractional sizes bars, are freed
 # for hold alone, since they pad a path in less area than buffers and cost less setup.
-set hold_margin 10
+# With 10 ps the bank signed off at +10.9 ps and timed flat inside the top about
+# 4 ps less, on scan hops from QN straight to the next SI, so the margin is 16 ps.
+set hold_margin 16
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 200
 set before [cell_areas]
