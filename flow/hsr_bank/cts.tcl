@@ -43,9 +43,10 @@ report_corner_slack $build_dir/cts.tree_slack.txt
 # Hold is repaired last, with a margin for what routing and the top's flat timing
 # take off it. The delay cells, which the rule on fractional sizes bars, are freed
 # for hold alone, since they pad a path in less area than buffers and cost less setup.
-# With 10 ps the bank signed off at +10.9 ps and timed flat inside the top about
-# 4 ps less, on scan hops from QN straight to the next SI, so the margin is 16 ps.
-set hold_margin 16
+# A margin of 16 ps left the bank at +13.3 ps, but its views moved the top's clock
+# stage enough that the top's routed repair could no longer keep its hold margin, so
+# the margin stays at 10 ps.
+set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 200
 set before [cell_areas]

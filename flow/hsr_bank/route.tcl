@@ -39,7 +39,7 @@ set overflow [report_count $build_dir/route.congestion.rpt {^violation type}]
 
 # REPAIR ON GLOBAL ROUTES
 # The same margins as after the tree. Moved and new cells are routed again.
-set hold_margin 16
+set hold_margin 10
 estimate_parasitics -global_routing
 report_corner_slack $build_dir/global_route.corners.txt
 repair_design

@@ -189,15 +189,15 @@ detailed_route -output_drc $build_dir/route.drc.rpt
 # on M6, and they stand at the late end of the spine's tree. Hold and the slew limit
 # are mended on extracted wires, and each round is routed and extracted again. The
 # hold margin covers the 11 ps less that sign-off's extraction finds on scan hops at
-# FF: with 10 ps here, it left 0.005 ps. With 15 ps, flat timing read only +8.4 ps at
-# FF on the L1 bus inputs, whose first registers stand at the late end of the tree,
-# so the margin is 20 ps.
+# FF: with 10 ps here, it left 0.005 ps. At 20 ps its first round put in 1,127 hold
+# buffers, lost 35 ps of setup and was taken back, after which the rounds gave up on
+# hold and left 1 ps, so the margin stays at 15 ps.
 # Routed, 80 scan outputs of the north receive registers, which also feed the south
 # pair's choice 70 um away, came out over the slew limit that they met on estimates.
 # Sign-off's extraction also read 3 ps less setup than this stage's on the path from
 # scan_in to a bank's chain input, so setup repair aims for a margin too.
 set rcx_rules $platform_dir/rcx_patterns.rules
-set routed_hold_margin 20
+set routed_hold_margin 15
 set routed_setup_margin 10
 repair_on_routes $routed_setup_margin $routed_hold_margin $rcx_rules $build_dir/route.drc.rpt
 set violations [count_lines $build_dir/route.drc.rpt {^violation type}]
