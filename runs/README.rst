@@ -118,3 +118,58 @@ A record of each run that decided something is beside this file.
      - 0
      - 3,144.2 um2 (spine)
      - 005-top-route
+   * - bank route 4 (landing pins)
+     - add9b67
+     - hsr_bank
+     - routed, ECO, GDS
+     - +44.3 ps
+     - 0
+     - +10.9 ps (FF)
+     - 0
+     - 0
+     - 3,990.9 um2
+     - 010-supply-grid
+   * - top route 3 (grid)
+     - add9b67
+     - hsr_top
+     - routed, ECO, GDS
+     - +21.9 ps
+     - 0
+     - +15.0 ps (FF)
+     - 0
+     - 0
+     - 3,268.4 um2 (spine)
+     - 010-supply-grid
+   * - bank route 5 (hold 16 ps)
+     - 3c5f29f
+     - hsr_bank
+     - routed, ECO, GDS
+     - +47.5 ps
+     - 0
+     - +13.3 ps (FF)
+     - 0
+     - 0
+     - 3,993.2 um2
+     - 011-hold-margins
+   * - top route 4 (hold 20 ps)
+     - 3c5f29f
+     - hsr_top
+     - routed, ECO, GDS
+     - +21.5 ps
+     - 0
+     - +5.1 ps (after ECO)
+     - 0
+     - 0
+     - 3,196.9 um2 (spine)
+     - 011-hold-margins
+   * - top route 5 (hold 15 ps)
+     - 3c5f29f, top margin at 15 ps in the tree
+     - hsr_top
+     - routed, ECO, GDS
+     - +10.8 ps
+     - 0
+     - +4.7 ps (after ECO)
+     - 0
+     - 0
+     - 3,210.7 um2 (spine)
+     - 011-hold-margins

@@ -1,18 +1,18 @@
 name,figure,value
 hsr_bank,bench_fill_to_warp_cycles,16
 hsr_bank,bench_sustained_records_per_cycle,4
-hsr_bank,cell_area_um2,3917.62
+hsr_bank,cell_area_um2,3923.81
 hsr_bank,core_area_um2,10848.8
 hsr_bank,die_area_um2,10848.8
 hsr_bank,excepted_endpoints,0
 hsr_bank,exceptions,1
-hsr_bank,hold_slack_ns,0.010212
+hsr_bank,hold_slack_ns,0.010225
 hsr_bank,period_ns,1.176
-hsr_bank,power_mw,80.1644
-hsr_bank,setup_slack_ns,0.065337
+hsr_bank,power_mw,62.1594
+hsr_bank,setup_slack_ns,0.060607
 hsr_bank,synth_cells,22512
 hsr_bank,timed_endpoints,26997
-hsr_bank,wire_length_um,281308
+hsr_bank,wire_length_um,280743
 hsr_top,bench_fill_to_warp_cycles,16
 hsr_top,bench_sustained_records_per_cycle,4
 hsr_top,cell_area_um2,3066.12
