@@ -536,9 +536,13 @@ flat-timing-selftest: $(TOP)/final.odb $(BANK)/final.odb
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command at each level, the
-# bank first, and the project's own checks.
+# bank first, and the project's own checks. The top is made in a second call, once the
+# routed bank's views exist, since the choice of the bank's views is made when make
+# reads this file.
 .PHONY: signoff
-signoff: gds-bank gds-top
+signoff:
+	$(MAKE) gds-bank bank-views-routed
+	$(MAKE) gds-top
 	@status=0; \
 	signoff run signoff/hsr_bank.toml || status=1; \
 	signoff run signoff/hsr_top.toml || status=1; \

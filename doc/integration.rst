@@ -34,7 +34,7 @@ Pins
 ----
 
 Every signal pin is on a die edge.
-The table was written by ``scripts/pin_table.py`` from the routed top DEF that ``make handoff`` read at f8e5dd1, and the same target writes it again into ``build/handoff/work/hsr_top_pins.rst``.
+The table was written by ``scripts/pin_table.py`` from the routed top DEF that ``make handoff`` read at a44f51f, and the same target writes it again into ``build/handoff/work/hsr_top_pins.rst``.
 A row is one interface on one edge and layer.
 From and to give the extent of the pin centres along the edge (x on the south and north edges, y on the west and east edges).
 The pitch is the most common step between neighbouring pins of the row, and the closest is the smallest.
@@ -278,8 +278,7 @@ The TT views and the layout views do not depend on it.
 Figures that follow the layout
 ------------------------------
 
-Each row names where its figure comes from, and each will be taken again from the final runs.
-Most come from the targets and results of the repository's front page (Zvolen-HSR, Targets and results).
+Each row names the run that gave its figure, all on the layouts of commit a44f51f.
 
 .. list-table::
    :header-rows: 1
@@ -288,41 +287,40 @@ Most come from the targets and results of the repository's front page (Zvolen-HS
      - value
      - from
    * - insertion delay, any flop or macro clock pin
-     - 579.3 ps SS, 343.1 ps FF (limit 595 ps)
-     - Zvolen-HSR, Targets and results: ``make measure-top`` at a414f20
+     - 579.2 ps SS, 343.1 ps FF (limit 595 ps)
+     - ``make measure-top``
    * - skew across the unit
-     - 61.1 ps SS, 52.5 ps FF (limit 100 ps)
-     - Zvolen-HSR, Targets and results: ``make measure-top`` at a414f20
+     - 59.0 ps SS, 65.9 ps FF (limit 100 ps)
+     - ``make measure-top``
    * - H-tree taps matched within
      - 4.6 ps SS, 4.3 ps FF (limit 20 ps)
-     - Zvolen-HSR, Targets and results: ``make measure-top`` at a414f20
+     - ``make measure-top``
    * - top setup and hold, banks by their views
-     - +106.5 ps setup, +9.6 ps hold
-     - Zvolen-HSR, Targets and results: top sign-off at a414f20
+     - +30.3 ps setup at SS, +3.8 ps hold at SS, +5.8 ps at FF
+     - top sign-off (SIGNOFF PASS)
    * - bank setup and hold
-     - +65.3 ps setup at SS, +10.2 ps hold at FF
-     - Zvolen-HSR, Targets and results: bank sign-off at 353fc04
+     - +60.6 ps setup at SS, +10.2 ps hold at FF
+     - bank sign-off (SIGNOFF PASS)
    * - flat timing, both levels extracted
-     - func +54.2 ps setup at SS, +10.6 ps hold at FF, shift met
-     - Zvolen-HSR, Targets and results: ``make flat-timing`` at a414f20
-   * - static IR drop, bank (estimate)
-     - 0.35% VDD (2.45 mV), 0.31% VSS (2.15 mV)
-     - run record "Bank supply grid: via arrays on the channel rails, straps over the macro centres", bank sign-off at 353fc04
-   * - static IR drop, top (estimate)
-     - 23.9% VDD (167 mV), 22.9% VSS (160 mV), open
-     - run record "Top supply grid: M5 at half pitch, wide M8 and M9 pairs", Decision: top sign-off at a414f20
+     - func +21.9 ps setup at SS, +2.9 ps hold at SS, +8.4 ps at FF, shift met
+     - ``make flat-timing``
+   * - static IR drop, bank, from its M5 pins (estimate)
+     - 0.367% VDD (2.57 mV), 0.334% VSS (2.34 mV), limit 0.5%
+     - bank sign-off
+   * - static IR drop, top, from the bumps to the banks' pins (estimate)
+     - 0.705% VDD (4.93 mV), 0.853% VSS (5.97 mV), limit 2.5%
+     - top sign-off, each bank at its own run's power
    * - power at the workload (estimate)
-     - 80.16 mW each bank, 74.5 mW of it in the twelve register files
-     - run record "Bank supply grid: via arrays on the channel rails, straps over the macro centres", bank sign-off at 353fc04
+     - 62.16 mW each bank, 56.5 mW of it in the twelve register files; 255.6 mW the unit
+     - bank and top sign-off
    * - scan chain lengths
      - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 586 and 587 (32 to 38), 91 (39)
-     - the scan chain trace of ``make handoff`` at f8e5dd1, on the routed netlists that it read
+     - the scan chain trace of ``make handoff`` at a44f51f, on the routed netlists that it read
 
 Open items
 ----------
 
-- The unit is not signed off. At a414f20 the top failed its static IR drop and the check that waits for a passing bank, and the bank's own mutation bar was open (25 of 30 caught, 26 needed).
-- The figures above are those of the layouts at a414f20 (top) and 353fc04 (bank). The top's drop there was set by the banks' current, fed down through M6 and M7 to the banks' M5 supply pins, and the supply grid of both levels has changed since. The pin table and the supply pins of both abstracts are those of the layouts that ``make handoff`` read.
-- The delivered constraints source the sign-off's Tcl procedures for the mean clock arrival (``at_mean_arrival``), which chip integration does not have. The chip needs either those procedures or a copy of the constraints with the reference pins written out.
+- Hold at the top is thin on the L1 bus inputs (+3.8 ps at SS at sign-off, +2.9 ps in flat timing). The first L1 registers are clocked about 67 ps after the mean arrival that the input budget counts from, so the SM should not deliver the L1 bus earlier than its budget's minimum of 0 ps.
+- The delivered constraints are written out as plain SDC at SS and FF, since the repository's own files take the port budgets from a procedure of the sign-off.
 - The unit's timing models are of the functional mode only. Timing the shift mode at the chip needs the shift constraints on the netlists and parasitics.
-- Hold at FF is about 10 ps at both levels, and flat timing has read hold inside a bank some 4 to 6 ps worse than the bank alone.
+- Three of the bank's mutants survive, each needing one page bank far fuller than the others; the mutation bars are met.
