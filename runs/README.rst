@@ -173,3 +173,47 @@ A record of each run that decided something is beside this file.
      - 0
      - 3,210.7 um2 (spine)
      - 011-hold-margins
+   * - bank whole sign-off
+     - a44f51f
+     - hsr_bank
+     - routed, ECO, GDS, SIGNOFF PASS
+     - +60.6 ps (sign-off)
+     - 0
+     - +10.2 ps (FF, sign-off)
+     - 0
+     - 0
+     - 3,923.8 um2
+     - signoff-hsr_bank.txt
+   * - top whole sign-off
+     - a44f51f
+     - hsr_top
+     - routed, ECO, GDS, SIGNOFF PASS
+     - +30.3 ps (sign-off)
+     - 0
+     - +3.8 ps (SS, sign-off)
+     - 0
+     - 0
+     - 3,190.3 um2 (spine)
+     - signoff-hsr_top.txt
+   * - make signoff, clean checkout 1
+     - c105b70
+     - both
+     - bank to GDS; top stopped at global route
+     - -512.1 ps (top, global route)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top built on the placed bank's views; fixed in 4a52315
+   * - make signoff, clean checkout 2
+     - 4a52315
+     - both
+     - started, not finished in the session
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
