@@ -209,7 +209,7 @@ A record of each run that decided something is beside this file.
    * - make signoff, clean checkout 2
      - 4a52315
      - both
-     - started, not finished in the session
+     - SIGNOFF PASS at both levels; flat-timing-selftest failed, later own checks unread
      - -
      - -
      - -

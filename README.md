@@ -8,7 +8,7 @@ It is built in ASAP7 for 850 MHz at the slow corner: four mirrored bucket-bank p
 
 The picture is the routed top level of commit a44f51f; the M8 and M9 supply straps cover the die, drawn by `scripts/picture.tcl`; the banks show as their abstracts.
 
-**Status: not signed off.** Both levels give SIGNOFF PASS in their whole sign-off runs on the layouts of commit a44f51f (bank first, then the top with the `levels` check on that bank), and the project's own checks pass there. The closing `make signoff` from a clean checkout has not completed: its first run stopped at the top's global route, because the top was built on the placed bank's views (fixed in 4a52315), and its second run did not finish in this session. Release 1.0 is therefore not made.
+**Status: not signed off.** Both levels give SIGNOFF PASS in their whole sign-off runs on the layouts of commit a44f51f (bank first, then the top with the `levels` check on that bank), and the project's own checks pass there. The closing `make signoff` from a clean checkout has not completed: its first run stopped at the top's global route, because the top was built on the placed bank's views (fixed in 4a52315), and its second run, on 4a52315, gave SIGNOFF PASS at the bank (29 checks) and at the top (30 checks, `record` included), but the project's own `flat-timing-selftest` failed there and the remaining own checks were not seen to finish. Release 1.0 is therefore not made.
 
 ## Targets and results
 
