@@ -522,12 +522,14 @@ flat-timing: $(TOP)/final.odb $(BANK)/final.odb
 	    grep -h "^flat:" $(FLAT)/$${mode}_$$corner.log || { tail -20 $(FLAT)/$${mode}_$$corner.log; status=1; }; \
 	done; done; exit $$status
 
-# A bank SPEF cut to its first half of nets must fail the check on the nets it leaves
-# without parasitics.
+# A bank SPEF cut after the first net that ends past its middle line must fail the
+# check on the nets it leaves without parasitics. The cut ends on a net's *END, since
+# a file cut inside a net is refused by the reader before any net is counted.
 .PHONY: flat-timing-selftest
 flat-timing-selftest: $(TOP)/final.odb $(BANK)/final.odb
 	@mkdir -p $(FLAT)/selftest
-	head -n $$(( $$(wc -l < $(BANK)/final.spef) / 2 )) $(BANK)/final.spef > $(FLAT)/selftest/cut.spef
+	awk -v half=$$(( $$(wc -l < $(BANK)/final.spef) / 2 )) '{ print } NR > half && /^\*END/ { exit }' \
+	    $(BANK)/final.spef > $(FLAT)/selftest/cut.spef
 	! env FLAT_MODE=func FLAT_CORNER=FF FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_BANK_NETLIST=$(BANK)/final.v \
 	    FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_BANK_SPEF=$(FLAT)/selftest/cut.spef FLAT_OUT=$(FLAT)/selftest/cut \
 	    $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT)/selftest/cut.log 2>&1
