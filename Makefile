@@ -507,20 +507,41 @@ measure-selftest:
 
 # FLAT TIMING
 # Both levels' routed netlists, each bank instance with the bank's own extracted
-# wires, at SS and FF in both modes.
-.PHONY: flat-timing
+# wires, at SS and FF in both modes. flat_run takes the output folder and the top's
+# and the bank's SPEF, in which CORNER stands for the corner.
+.PHONY: flat-timing flat-timing-signoff
 FLAT := build/flat
+FLAT_SIGNOFF := build/flat-signoff
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 
+define flat_run
+@mkdir -p $(1)
+@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+    env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_BANK_NETLIST=$(BANK)/final.v \
+        FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(2)) FLAT_BANK_SPEF=$(subst CORNER,$$corner,$(3)) \
+        FLAT_OUT=$(1)/$${mode}_$$corner \
+        $(PNR_CMD) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || status=1; \
+    grep -h "^flat:" $(1)/$${mode}_$$corner.log || { tail -20 $(1)/$${mode}_$$corner.log; status=1; }; \
+done; done; exit $$status
+endef
+
+# On the flow's extraction, which the route stage writes.
 flat-timing: $(TOP)/final.odb $(BANK)/final.odb
-	@mkdir -p $(FLAT)
-	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	    env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_BANK_NETLIST=$(BANK)/final.v \
-	        FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_BANK_SPEF=$(BANK)/final.spef FLAT_OUT=$(FLAT)/$${mode}_$$corner \
-	        $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -h "^flat:" $(FLAT)/$${mode}_$$corner.log || { tail -20 $(FLAT)/$${mode}_$$corner.log; status=1; }; \
-	done; done; exit $$status
+	$(call flat_run,$(FLAT),$(TOP)/final.spef,$(BANK)/final.spef)
+
+# On the sign-off's own extraction of each level at each corner, as its whole runs of
+# both levels wrote it; without those runs the SPEF files are missing and this fails.
+flat-timing-signoff: $(TOP)/final.odb $(BANK)/final.odb
+	$(call flat_run,$(FLAT_SIGNOFF),build/signoff/hsr_top/parasitics/CORNER.spef,build/signoff/hsr_bank/parasitics/CORNER.spef)
+
+# The short excerpts of both flat runs that runs/ keeps.
+.PHONY: flat-excerpts
+flat-excerpts:
+	python3 scripts/flat_excerpt.py $(FLAT) "make flat-timing, the flow's extraction" \
+	    $$(git rev-parse --short HEAD) $(FLAT)/excerpt.txt
+	python3 scripts/flat_excerpt.py $(FLAT_SIGNOFF) "make flat-timing-signoff, the sign-off's extraction at each corner" \
+	    $$(git rev-parse --short HEAD) $(FLAT_SIGNOFF)/excerpt.txt
 
 # A bank SPEF cut after the first net that ends past its middle line must fail the
 # check on the nets it leaves without parasitics. The cut ends on a net's *END, since
@@ -548,7 +569,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/hsr_bank.toml || status=1; \
 	signoff run signoff/hsr_top.toml || status=1; \
-	$(MAKE) -k flat-timing flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
+	$(MAKE) -k flat-timing flat-timing-signoff flat-excerpts flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
 	    scan-shift-bank scan-shift-top eco-selftest handoff handoff-selftest || status=1; \
 	exit $$status
 
