@@ -385,7 +385,8 @@ CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.sv
 CLOCK_GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: reset-xcheck reset-xcheck-selftest scan-shift-bank scan-shift-top scan-shift-selftest
+.PHONY: reset-xcheck reset-xcheck-selftest scan-shift-bank scan-shift-top scan-shift-selftest \
+    scan-shift-bank-routed scan-shift-top-routed
 
 # RESET X CHECK
 # The RTL starts from X, and both resets are held low for exactly their minimum
@@ -431,6 +432,20 @@ scan-shift-top: $(TOP)/place.odb
 	$(call run,$(call scan_shift,$(SIM_DIR)/scan_top,$(SIM_DIR)/scan_top/chains.txt),$(SIM_DIR)/scan_top/shift.log)
 	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_top/shift.log
 	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_top/shift.log
+
+# The same shift on the routed netlists of both levels, with the clock tree, the hold
+# buffers and the ECO stage's cells in the chains' paths.
+scan-shift-bank-routed: $(BANK)/final.odb
+	$(call scan_trace,$(BANK)/final.v,$(SIM_DIR)/scan_bank_routed)
+	$(call run,$(call scan_shift,$(SIM_DIR)/scan_bank_routed,$(SIM_DIR)/scan_bank_routed/chains.txt),$(SIM_DIR)/scan_bank_routed/shift.log)
+	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_bank_routed/shift.log
+	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_bank_routed/shift.log
+
+scan-shift-top-routed: $(TOP)/final.odb
+	$(call scan_trace,$(TOP)/final.v,$(SIM_DIR)/scan_top_routed,--block $(BANK)/final.v)
+	$(call run,$(call scan_shift,$(SIM_DIR)/scan_top_routed,$(SIM_DIR)/scan_top_routed/chains.txt),$(SIM_DIR)/scan_top_routed/shift.log)
+	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_top_routed/shift.log
+	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_top_routed/shift.log
 
 # A copy of the bank netlist has one SI of chain 3 moved onto its flop's D net. The
 # trace must refuse the copy, and the shift of the copy against the good netlist's
@@ -570,8 +585,18 @@ signoff:
 	signoff run signoff/hsr_bank.toml || status=1; \
 	signoff run signoff/hsr_top.toml || status=1; \
 	$(MAKE) -k flat-timing flat-timing-signoff flat-excerpts flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
-	    scan-shift-bank scan-shift-top eco-selftest handoff handoff-selftest || status=1; \
+	    scan-shift-bank scan-shift-top scan-shift-bank-routed scan-shift-top-routed eco-selftest handoff handoff-selftest \
+	    || status=1; \
 	exit $$status
+
+# RELEASE
+# The sign-off's release bars at each level, the bank first, on the layouts that make
+# signoff built; an open item fails them. Each run replaces that level's report of the
+# plain run.
+.PHONY: release
+release:
+	signoff run --release signoff/hsr_bank.toml
+	signoff run --release signoff/hsr_top.toml
 
 # LANDING CHECK
 # The checks that every landing must pass, from a clean checkout: the sign-off's lock,
