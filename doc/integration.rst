@@ -34,7 +34,7 @@ Pins
 ----
 
 Every signal pin is on a die edge.
-The table was written by ``scripts/pin_table.py`` from the routed top DEF that ``make handoff`` read at a44f51f, and the same target writes it again into ``build/handoff/work/hsr_top_pins.rst``.
+The table was written by ``scripts/pin_table.py`` from the routed top DEF that ``make handoff`` read at a44f51f (the closing run of release 1.0 wrote the same table), and the same target writes it again into ``build/handoff/work/hsr_top_pins.rst``.
 A row is one interface on one edge and layer.
 From and to give the extent of the pin centres along the edge (x on the south and north edges, y on the west and east edges).
 The pitch is the most common step between neighbouring pins of the row, and the closest is the smallest.
@@ -278,7 +278,7 @@ The TT views and the layout views do not depend on it.
 Figures that follow the layout
 ------------------------------
 
-Each row names the run that gave its figure, all on the layouts of commit a44f51f.
+Each row names the run that gave its figure, all in the closing ``make signoff`` of release 1.0, on a clean checkout of commit e88025e; its netlists and parasitics are those of the layouts of a44f51f, which gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +304,9 @@ Each row names the run that gave its figure, all on the layouts of commit a44f51
    * - flat timing, both levels extracted
      - func +21.9 ps setup at SS, +2.9 ps hold at SS, +8.4 ps at FF, shift met
      - ``make flat-timing``
+   * - flat timing on the sign-off's own extraction of both levels
+     - func +29.7 ps setup at SS, +1.8 ps hold at SS, +10.2 ps at FF, shift met
+     - ``make flat-timing-signoff``
    * - static IR drop, bank, from its M5 pins (estimate)
      - 0.367% VDD (2.57 mV), 0.334% VSS (2.34 mV), limit 0.5%
      - bank sign-off
@@ -315,12 +318,12 @@ Each row names the run that gave its figure, all on the layouts of commit a44f51
      - bank and top sign-off
    * - scan chain lengths
      - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 586 and 587 (32 to 38), 91 (39)
-     - the scan chain trace of ``make handoff`` at a44f51f, on the routed netlists that it read
+     - the scan chain trace of ``make handoff``, on the routed netlists that it read; every chain also shifts in simulation on the placed and the routed netlists (``make scan-shift-bank-routed scan-shift-top-routed``)
 
 Open items
 ----------
 
-- Hold at the top is thin on the L1 bus inputs (+3.8 ps at SS at sign-off, +2.9 ps in flat timing). The first L1 registers are clocked about 67 ps after the mean arrival that the input budget counts from, so the SM should not deliver the L1 bus earlier than its budget's minimum of 0 ps.
+- Hold at the top is thin on the L1 bus inputs (+3.8 ps at SS at sign-off, +2.9 ps in flat timing on the flow's extraction and +1.8 ps on the sign-off's). The first L1 registers are clocked about 67 ps after the mean arrival that the input budget counts from, so the SM should not deliver the L1 bus earlier than its budget's minimum of 0 ps.
 - The delivered constraints are written out as plain SDC at SS and FF, since the repository's own files take the port budgets from a procedure of the sign-off.
 - The unit's timing models are of the functional mode only. Timing the shift mode at the chip needs the shift constraints on the netlists and parasitics.
 - Three of the bank's mutants survive, each needing one page bank far fuller than the others; the mutation bars are met.

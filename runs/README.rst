@@ -209,11 +209,33 @@ A record of each run that decided something is beside this file.
    * - make signoff, clean checkout 2
      - 4a52315
      - both
-     - SIGNOFF PASS at both levels; flat-timing-selftest failed, later own checks unread
+     - SIGNOFF PASS at both levels; flat-timing-selftest failed (its SPEF cut inside a net), fixed in 2cf31ed
      - -
      - -
      - -
      - -
      - -
      - -
-     - -
+     - 012-closing-signoff
+   * - make signoff, clean checkout 3
+     - 295afb8
+     - both
+     - SIGNOFF PASS at both levels, every own check passed (34 min 9 s)
+     - +60.6 ps bank, +30.3 ps top
+     - 0
+     - +10.2 ps bank, +3.8 ps top
+     - 0
+     - 0
+     - 3,923.8 um2 bank, 3,190.3 um2 (spine)
+     - 012-closing-signoff
+   * - make signoff and make release, clean checkout 4 (release 1.0)
+     - e88025e
+     - both
+     - SIGNOFF PASS at both levels in both runs, every own check passed (29 min 22 s and 19 min 18 s)
+     - +60.6 ps bank, +30.3 ps top
+     - 0
+     - +10.2 ps bank, +3.8 ps top
+     - 0
+     - 0
+     - 3,923.8 um2 bank, 3,190.3 um2 (spine)
+     - 012-closing-signoff, flat-timing.txt, flat-timing-signoff.txt
