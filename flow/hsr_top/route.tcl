@@ -197,6 +197,17 @@ detailed_route -output_drc $build_dir/route.drc.rpt
 # Sign-off's extraction also read 3 ps less setup than this stage's on the path from
 # scan_in to a bank's chain input, so setup repair aims for a margin too.
 set rcx_rules $platform_dir/rcx_patterns.rules
+# The port budgets count from a register that the constraints choose, when they are
+# read, at the mean clock arrival of the timing then at hand. Read before any wire
+# was extracted, that register's arrival stood 15 ps above the mean of the extracted
+# tree at SS and 13 ps at FF, so every input's hold read that much better here than
+# at sign-off. The constraints are read again on the extracted wires, ahead of the
+# repair.
+extract_parasitics -ext_model_file $rcx_rules
+set routed_spef $build_dir/route_detailed.spef
+write_spef $routed_spef
+read_spef $routed_spef
+stage_constraints func
 set routed_hold_margin 15
 set routed_setup_margin 10
 repair_on_routes $routed_setup_margin $routed_hold_margin $rcx_rules $build_dir/route.drc.rpt
