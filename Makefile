@@ -550,6 +550,21 @@ flat-timing: $(TOP)/final.odb $(BANK)/final.odb
 flat-timing-signoff: $(TOP)/final.odb $(BANK)/final.odb
 	$(call flat_run,$(FLAT_SIGNOFF),build/signoff/hsr_top/parasitics/CORNER.spef,build/signoff/hsr_bank/parasitics/CORNER.spef)
 
+# PORT REFERENCE PROBE
+# Where the top's input budgets start, and the hold of the first L1 register of bit
+# 54, with the constraints read before or after the routed top's wires and with one
+# corner loaded or both (run record "Port budgets read before the wires").
+.PHONY: port-reference
+PROBE := build/checks/port_reference
+port-reference: $(TOP)/final.odb
+	@mkdir -p $(PROBE)
+	@for order in sdc_first spef_first; do for corners in SS FF both; do \
+	    env PROBE_ORDER=$$order PROBE_CORNERS=$$corners PROBE_ENDPOINT='u_spine/u_l1/stage1[54]$$_DFF_P_/D' \
+	        $(PNR_CMD) scripts/port_reference.tcl > $(PROBE)/$${order}_$$corners.log 2>&1 \
+	        || { tail -20 $(PROBE)/$${order}_$$corners.log; exit 1; }; \
+	    grep "^port reference:" $(PROBE)/$${order}_$$corners.log || exit 1; \
+	done; done
+
 # The short excerpts of both flat runs that runs/ keeps.
 .PHONY: flat-excerpts
 flat-excerpts:
