@@ -34,7 +34,7 @@ Pins
 ----
 
 Every signal pin is on a die edge.
-The table was written by ``scripts/pin_table.py`` from the routed top DEF that ``make handoff`` read at a44f51f (the closing run of release 1.0 wrote the same table), and the same target writes it again into ``build/handoff/work/hsr_top_pins.rst``.
+The table was written by ``scripts/pin_table.py`` from the routed top DEF that ``make handoff`` read at a44f51f (the closing runs of releases 1.0 and 1.1 wrote the same table), and the same target writes it again into ``build/handoff/work/hsr_top_pins.rst``.
 A row is one interface on one edge and layer.
 From and to give the extent of the pin centres along the edge (x on the south and north edges, y on the west and east edges).
 The pitch is the most common step between neighbouring pins of the row, and the closest is the smallest.
@@ -278,7 +278,7 @@ The TT views and the layout views do not depend on it.
 Figures that follow the layout
 ------------------------------
 
-Each row names the run that gave its figure, all in the closing ``make signoff`` of release 1.0, on a clean checkout of commit e88025e; its netlists and parasitics are those of the layouts of a44f51f, which gave the same figures.
+Each row names the run that gave its figure, all in the closing ``make signoff`` of release 1.1, on a clean checkout of commit bbe4e29.
 
 .. list-table::
    :header-rows: 1
@@ -296,25 +296,25 @@ Each row names the run that gave its figure, all in the closing ``make signoff``
      - 4.6 ps SS, 4.3 ps FF (limit 20 ps)
      - ``make measure-top``
    * - top setup and hold, banks by their views
-     - +30.3 ps setup at SS, +3.8 ps hold at SS, +5.8 ps at FF
+     - +21.5 ps setup at SS, +24.4 ps hold at SS, +11.2 ps at FF
      - top sign-off (SIGNOFF PASS)
    * - bank setup and hold
      - +60.6 ps setup at SS, +10.2 ps hold at FF
      - bank sign-off (SIGNOFF PASS)
    * - flat timing, both levels extracted
-     - func +21.9 ps setup at SS, +2.9 ps hold at SS, +8.4 ps at FF, shift met
+     - func +14.6 ps setup at SS, +24.8 ps hold at SS, +10.9 ps at FF, shift met
      - ``make flat-timing``
    * - flat timing on the sign-off's own extraction of both levels
-     - func +29.7 ps setup at SS, +1.8 ps hold at SS, +10.2 ps at FF, shift met
+     - func +20.8 ps setup at SS, +22.7 ps hold at SS, +10.2 ps at FF, shift met
      - ``make flat-timing-signoff``
    * - static IR drop, bank, from its M5 pins (estimate)
      - 0.367% VDD (2.57 mV), 0.334% VSS (2.34 mV), limit 0.5%
      - bank sign-off
    * - static IR drop, top, from the bumps to the banks' pins (estimate)
-     - 0.705% VDD (4.93 mV), 0.853% VSS (5.97 mV), limit 2.5%
+     - 0.704% VDD (4.93 mV), 0.852% VSS (5.96 mV), limit 2.5%
      - top sign-off, each bank at its own run's power
    * - power at the workload (estimate)
-     - 62.16 mW each bank, 56.5 mW of it in the twelve register files; 255.6 mW the unit
+     - 62.16 mW each bank, 56.5 mW of it in the twelve register files; 255.7 mW the unit
      - bank and top sign-off
    * - scan chain lengths
      - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 586 and 587 (32 to 38), 91 (39)
@@ -323,7 +323,7 @@ Each row names the run that gave its figure, all in the closing ``make signoff``
 Open items
 ----------
 
-- Hold at the top is thin on the L1 bus inputs (+3.8 ps at SS at sign-off, +2.9 ps in flat timing on the flow's extraction and +1.8 ps on the sign-off's). The first L1 registers are clocked about 67 ps after the mean arrival that the input budget counts from, so the SM should not deliver the L1 bus earlier than its budget's minimum of 0 ps.
+- The smallest hold at the top is +11.2 ps at FF at sign-off, on a register path into the AXI4-Lite slave, and +10.2 ps at FF in flat timing on the sign-off's extraction. The L1 fill bus inputs hold by +24.4 ps at SS; the SM should still not deliver any input earlier than its budget's minimum of 0 ps.
 - The delivered constraints are written out as plain SDC at SS and FF, since the repository's own files take the port budgets from a procedure of the sign-off.
 - The unit's timing models are of the functional mode only. Timing the shift mode at the chip needs the shift constraints on the netlists and parasitics.
 - Three of the bank's mutants survive, each needing one page bank far fuller than the others; the mutation bars are met.

@@ -11,7 +11,7 @@ On a clean clone of commit e88025e, with ``build/`` empty and at four threads a 
 
 Both levels gave SIGNOFF PASS in both runs, and the release runs' reports say ``release: true``.
 The netlists, the SPEF of both levels and the timing views are byte for byte those that the whole runs on a44f51f read, and every figure equals that run's (setup +60.6 ps at the bank and +30.3 ps at the top at SS, hold +10.2 ps and +3.8 ps, the worst rail's IR drop 0.367% at the bank and 0.853% at the top).
-The flat runs' summaries and worst paths are in ``flat-timing.txt`` (the flow's extraction) and ``flat-timing-signoff.txt`` (the sign-off's own extraction at each corner) beside this file, both written by ``make flat-excerpts`` in this run.
+The flat runs' summaries and worst paths are in ``flat-timing.txt`` (the flow's extraction) and ``flat-timing-signoff.txt`` (the sign-off's own extraction at each corner) beside this file, both written by ``make flat-excerpts`` in this run and since replaced by those of release 1.1 (run record "Closing sign-off and release 1.1"); the figures of this run are in the excerpts below.
 
 Two earlier clean runs did not complete: the first built the top on the placed bank's views (fixed in 4a52315), and the second, on 4a52315, passed both sign-offs but failed ``flat-timing-selftest``, whose SPEF cut inside a net was refused by the reader before any net was counted (fixed in 2cf31ed).
 A third, on 295afb8, passed everything; e88025e added the scan shift on the routed netlists and the ``release`` target, so the closing run was made again on it.

@@ -238,4 +238,37 @@ A record of each run that decided something is beside this file.
      - 0
      - 0
      - 3,923.8 um2 bank, 3,190.3 um2 (spine)
-     - 012-closing-signoff, flat-timing.txt, flat-timing-signoff.txt
+     - 012-closing-signoff, flat-timing.txt, flat-timing-signoff.txt (both since rewritten by release 1.1)
+   * - port reference probe, release 1.0 top
+     - 0153406 (script), layouts of e88025e
+     - hsr_top
+     - routed, timing only
+     - -
+     - -
+     - -0.3 ps SS (one corner), +15.1 ps SS (two corners, constraints first) on the first L1 register of bit 54
+     - -
+     - -
+     - -
+     - 013-port-reference
+   * - top rebuilt, constraints read again on the wires
+     - ba3f673
+     - hsr_top
+     - GDS; sign-off timing groups only
+     - +21.5 ps
+     - 0
+     - +24.4 ps SS, +11.2 ps FF
+     - 0
+     - 0
+     - 3,195.3 um2 (spine)
+     - 013-port-reference
+   * - make signoff and make release, clean checkout 5 (release 1.1)
+     - bbe4e29
+     - both
+     - SIGNOFF PASS at both levels in both runs, every own check passed (36 min 46 s and 21 min 3 s)
+     - +60.6 ps bank, +21.5 ps top
+     - 0
+     - +10.2 ps bank, +11.2 ps top
+     - 0
+     - 0
+     - 3,923.8 um2 bank, 3,195.3 um2 (spine)
+     - 014-closing-signoff-1.1, flat-timing.txt, flat-timing-signoff.txt

@@ -15,15 +15,15 @@ hsr_bank,timed_endpoints,26997
 hsr_bank,wire_length_um,280743
 hsr_top,bench_fill_to_warp_cycles,16
 hsr_top,bench_sustained_records_per_cycle,4
-hsr_top,cell_area_um2,3190.31
+hsr_top,cell_area_um2,3195.27
 hsr_top,core_area_um2,52828.9
 hsr_top,die_area_um2,52828.9
 hsr_top,excepted_endpoints,0
 hsr_top,exceptions,1
-hsr_top,hold_slack_ns,0.003809
+hsr_top,hold_slack_ns,0.011152
 hsr_top,period_ns,1.176
-hsr_top,power_mw,255.646
-hsr_top,setup_slack_ns,0.030313
+hsr_top,power_mw,255.699
+hsr_top,setup_slack_ns,0.021539
 hsr_top,synth_cells,12403
 hsr_top,timed_endpoints,23588
-hsr_top,wire_length_um,357713
+hsr_top,wire_length_um,357714

@@ -6,34 +6,34 @@ It is built in ASAP7 for 850 MHz at the slow corner: four mirrored bucket-bank p
 
 ![The routed top level: four banks, the spine column, the channel with the H-tree and the L1 bus on M6](doc/pictures/hsr_top_final.png)
 
-The picture is the routed top level of commit a44f51f, whose layouts the release run rebuilt with the same netlists and parasitics; the M8 and M9 supply straps cover the die, drawn by `scripts/picture.tcl`; the banks show as their abstracts.
+The picture is the routed top level of release 1.1 (commit bbe4e29); the M8 and M9 supply straps cover the die, drawn by `scripts/picture.tcl`; the banks show as their abstracts.
 
-**Status: signed off, release 1.0.** One `make signoff` from a clean checkout of commit e88025e, with `build/` empty, gave SIGNOFF PASS at `hsr_bank` (29 checks) and at `hsr_top` (30 checks, `levels` on that bank run), and every own check of the project passed, in 29 min 22 s; `make release` then gave SIGNOFF PASS under the release bars at both levels (run record "Closing sign-off and release 1.0", release note in `doc/release-1.0.rst`). The open items below stay listed; none of them fails a check.
+**Status: signed off, release 1.1.** One `make signoff` from a clean checkout of commit bbe4e29, with `build/` empty, gave SIGNOFF PASS at `hsr_bank` (29 checks) and at `hsr_top` (30 checks, `levels` on that bank run), and every own check of the project passed, in 36 min 46 s; `make release` then gave SIGNOFF PASS under the release bars at both levels (run record "Closing sign-off and release 1.1", release note in `doc/release-1.1.rst`). Release 1.1 replaces release 1.0 (706c9c0, built from e88025e), whose top held by only +3.8 ps at sign-off; the cause and the fix are in the run record "Port budgets read before the wires". The open items below stay listed; none of them fails a check.
 
 ## Targets and results
 
 Timing figures are at SS (0.63 V, 100 C) and FF with 5% derates and 35 ps setup, 8 ps hold uncertainty.
 The register-file macro has a typical view only, so every figure that times it, and the power and IR drop that rest on its Liberty power, are estimates.
-Sign-off figures are from the runs named in the last column, all on the layouts that one `make signoff` built from a clean checkout of e88025e; clock figures are the project's own measurement (`make measure-bank measure-top`) on the routed layouts.
+Sign-off figures are from the runs named in the last column, all on the layouts that one `make signoff` built from a clean checkout of bbe4e29; clock figures are the project's own measurement (`make measure-bank measure-top`) on the routed layouts.
 
 | item | limit | measured | from |
 |---|---|---|---|
-| sustained records per cycle | at least 4.0 | 4.000 | bench `workload`, both sign-offs of `make signoff` on e88025e |
+| sustained records per cycle | at least 4.0 | 4.000 | bench `workload`, both sign-offs of `make signoff` on bbe4e29 |
 | record filling a bucket to warp out, no contention | 18 cycles | 16 (15 north, 16 south) | bench `latency`, same runs |
-| H-tree taps matched, SS and FF | 20 ps | 4.6 ps SS, 4.3 ps FF | `make measure-top` in `make signoff`, e88025e |
+| H-tree taps matched, SS and FF | 20 ps | 4.6 ps SS, 4.3 ps FF | `make measure-top` in `make signoff`, bbe4e29 |
 | insertion delay, any flop or macro clock pin | 595 ps | 579.2 ps SS, 343.1 ps FF | same |
 | skew across the unit | 100 ps | 59.0 ps SS, 65.9 ps FF | same |
-| hold buffers | 10% of cell area | bank 2.1%, top level 5.6% | `make measure-bank measure-top` in `make signoff`, e88025e |
-| SLVT share | 25% of cells | bank 1.4%, top level 1.8% | same |
+| hold buffers | 10% of cell area | bank 2.1%, top level 6.4% | `make measure-bank measure-top` in `make signoff`, bbe4e29 |
+| SLVT share | 25% of cells | bank 1.4%, top level 1.9% | same |
 | starting utilization | 52% | 51.98% of the die at RTL freeze | run record "RTL freeze: the outline from the scan-inserted area" |
-| bank setup and hold, sign-off | 0 | +60.6 ps SS setup, +10.2 ps FF hold | bank sign-off in `make signoff` and `make release`, e88025e |
-| top setup and hold, sign-off (bank by its views) | 0 | +30.3 ps SS setup, +3.8 ps SS and +5.8 ps FF hold | top sign-off in `make signoff` and `make release`, e88025e |
-| flat timing, both levels extracted | 0 | func SS setup +21.9 ps, hold +2.9 ps SS and +8.4 ps FF, shift met | `make flat-timing` in `make signoff`, e88025e |
-| flat timing on the sign-off's own extraction | 0 | func SS setup +29.7 ps, hold +1.8 ps SS and +10.2 ps FF, shift met | `make flat-timing-signoff` in `make signoff`, e88025e |
+| bank setup and hold, sign-off | 0 | +60.6 ps SS setup, +10.2 ps FF hold | bank sign-off in `make signoff` and `make release`, bbe4e29 |
+| top setup and hold, sign-off (bank by its views) | 0 | +21.5 ps SS setup, +24.4 ps SS and +11.2 ps FF hold | top sign-off in `make signoff` and `make release`, bbe4e29 |
+| flat timing, both levels extracted | 0 | func SS setup +14.6 ps, hold +24.8 ps SS and +10.9 ps FF, shift met | `make flat-timing` in `make signoff`, bbe4e29 |
+| flat timing on the sign-off's own extraction | 0 | func SS setup +20.8 ps, hold +22.7 ps SS and +10.2 ps FF, shift met | `make flat-timing-signoff` in `make signoff`, bbe4e29 |
 | hit-record, warp, L1 and AXI4-Lite budgets | 470, 640, 590 / 470, 1,060 ps | constrained and met at sign-off | constraints/ |
-| static IR drop, bank (from its M5 pins) | 0.5% | 0.367% VDD, 0.334% VSS at 62.16 mW | bank sign-off in `make signoff` and `make release`, e88025e |
-| static IR drop, top (from the bumps to the banks' pins) | 2.5% | 0.705% VDD, 0.853% VSS, each bank at its own 62.16 mW | top sign-off in `make signoff` and `make release`, e88025e |
-| bank mutation bars, all and control | 85% and 70% | 27 of 30 (90%), 19 of 20 (95%) | bank sign-off in `make signoff` and `make release`, e88025e |
+| static IR drop, bank (from its M5 pins) | 0.5% | 0.367% VDD, 0.334% VSS at 62.16 mW | bank sign-off in `make signoff` and `make release`, bbe4e29 |
+| static IR drop, top (from the bumps to the banks' pins) | 2.5% | 0.704% VDD, 0.852% VSS, each bank at its own 62.16 mW | top sign-off in `make signoff` and `make release`, bbe4e29 |
+| bank mutation bars, all and control | 85% and 70% | 27 of 30 (90%), 19 of 20 (95%) | bank sign-off in `make signoff` and `make release`, bbe4e29 |
 | DIR_WAYS | 2 to 8, nearest 24,000 bank cells | 4 (22,502 cells) | run record "Directory ways from the first synthesis" |
 
 ## What is closed and what is open
@@ -45,10 +45,11 @@ Closed:
 - Both levels synthesized, scan-inserted and stitched, placed, clock-tree built (H-tree at the top), routed with no violation, judged by an ECO stage, filled and streamed to GDS.
 - The project's own checks, each seen to fail on a bad input: floorplan and scan targets (with every M1 and M2 rail's cuts), equivalence of the placed bank netlist, the reset X check, the scan shift through every chain, the cell and clock measurements, flat timing, the ECO stage and the hand-off views.
 - `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels, with a manifest.
-- The closing `make signoff` from a clean checkout of e88025e (SIGNOFF PASS at both levels, every own check passed, scan shift on the placed and the routed netlists), and `make release` with SIGNOFF PASS under the release bars at both levels: release 1.0 (`doc/release-1.0.rst`).
+- The closing `make signoff` from a clean checkout of bbe4e29 (SIGNOFF PASS at both levels, every own check passed, scan shift on the placed and the routed netlists), and `make release` with SIGNOFF PASS under the release bars at both levels: release 1.1 (`doc/release-1.1.rst`); release 1.0 before it (`doc/release-1.0.rst`).
+- The thin hold of release 1.0 at the top's L1 fill bus inputs (+3.8 ps): the flow's two-corner stages had read the constraints before the wires, so the port budgets counted from a register 15 ps late; read again on the extracted wires, the top holds by +24.4 ps at SS and +11.2 ps at FF (run record "Port budgets read before the wires", `make port-reference`).
 
 Open:
-- Hold at the top is thin on the L1 bus inputs: +3.8 ps at SS and +5.8 ps at FF at sign-off, +2.9 ps at SS in flat timing on the flow's extraction and +1.8 ps on the sign-off's. The first L1 registers are clocked about 67 ps after the mean arrival that the input budget counts from, and sign-off's extraction reads about 11 ps less hold than the flow's on their M6 wires. Wider repair margins were tried and taken back (run record "Hold margins after the grid change").
+- The bank's route and ECO stages still read their constraints before the wires; its port paths are not its thin ones (its worst hold, +10.2 ps at FF, is on internal scan hops), so it was left as it was. The smallest hold at the top is +11.2 ps at FF, on a register path into the AXI4-Lite slave.
 - Three bank mutants survive (page-bank ranking, one free-vector bit, one ranking mask bit); each needs one page bank far fuller than the other seven, which the ranking rules keep out of reach at the ports, by a counting argument rather than a proof.
 - The locked limits plan the bank at 48,000 cells and the top level at 28,000, twice the specification's 24,000 and 14,000; the size check passes either way.
 - Current density in the grid is not judged, since the kit states no limit.
@@ -64,6 +65,7 @@ Open:
 | `make release` | after `make signoff`: the sign-off command under its release bars, the bank and then the top |
 | `make flat-timing` | both levels' routed netlists and parasitics timed flat at SS and FF in both modes |
 | `make flat-timing-signoff` | the same on the sign-off's own extraction, after its whole runs |
+| `make port-reference` | where the top's input budgets start, read before or after the wires, with one corner or both |
 | `make handoff` | the views that chip integration receives, into `build/handoff/` |
 | `make equivalence-bank`, `make reset-xcheck`, `make scan-shift-bank`, `make scan-shift-bank-routed`, `make measure-bank` | the project's own checks |
 
