@@ -121,7 +121,7 @@ addr     name           acc   reset     fields
 0x1C     FULL_WARPS     RO    0         warps of 32
 0x20     TIMEOUT_WARPS  RO    0         warps sent on timeout
 0x24     EVICT_WARPS    RO    0         warps sent for a full set, the page low mark or a flush
-0x28     STALL_CYCLES   RO    0         cycles with a lane's ``hit_valid`` high and its ``hit_ready`` low
+0x28     STALL_CYCLES   RO    0         cycles in which a lane is held off by a full input buffer
 =======  =============  ====  ========  ====================================================
 
 - CONTROL.FLUSH: writing 1 starts a flush unless one is running; it reads as STATUS.FLUSH_BUSY.
@@ -131,6 +131,33 @@ addr     name           acc   reset     fields
 - STATUS.IDLE is 1 when no record and no warp is held anywhere in the unit.
 - HASH_SEED and TIMEOUT act on records and buckets from the next cycle. Change HASH_SEED only while STATUS.IDLE is 1, or one key can have buckets under two hashes (both are still delivered).
 - A bucket's age advances on every tick and stops at 255. With LIMIT 0, a bucket times out as soon as the scanner reaches it.
+
+Stall cycles
+  STALL_CYCLES counts back-pressure from the unit.
+  A cycle counts when, during it, CONTROL.ENABLE is 1, STATUS.FLUSH_BUSY is 0 and at least one lane has ``hit_valid`` high while its two-entry input buffer is full.
+  Such a lane has ``hit_ready`` low, whatever filled the buffer (buckets, pages, queues or ``warp_ready`` held low).
+  A cycle counts once, however many lanes are held off in it.
+  ``hit_ready`` low for any other reason is not counted: while ENABLE is clear, while a flush runs, and after a reset until the buffers have filled again.
+
+  The counted condition is judged per ``clk`` cycle, with the values that the registers hold during that cycle.
+  A CONTROL write takes effect on one ``clk`` edge, and ``hit_ready`` on a lane whose buffer is not full shows that edge when the write clears ENABLE or starts a flush.
+
+  ====================================  ============================================================================
+  event                                 cycles counted
+  ====================================  ============================================================================
+  ENABLE cleared                        the cycle that ends on the write's edge still counts; none from the next one
+  ENABLE set again                      from the first cycle after the write's edge, if a full lane still has
+                                        ``hit_valid`` high
+  flush                                 the cycle that ends on the write's edge still counts; the first cycle with
+                                        FLUSH_BUSY 1 and every cycle to the last with FLUSH_BUSY 1 do not
+  a stall that a flush interrupts       counted up to the write's edge, and not after it
+  ``rst_n``                             no cycle during the reset, nor the first cycle after it; every buffer is
+                                        empty after a reset, so a lane counts only once it has taken two records
+  CLEAR in the same cycle as a stall    the stall in the cycle that ends on the clear's edge counts, so
+                                        STALL_CYCLES then reads 1; a stall in the cycle before it is lost
+  ====================================  ============================================================================
+
+  Release 1.1 and earlier counted every cycle with a lane's ``hit_valid`` high and its ``hit_ready`` low.
 
 Flush
   Writing CONTROL.FLUSH = 1 stops the unit taking records (``hit_ready`` low), moves every accepted record into its bucket, sends every bucket as a warp and waits until the last warp has been taken on ``warp_ready``.

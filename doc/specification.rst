@@ -242,7 +242,8 @@ The register map is in the interface specification.
 Counters are 32 bits and wrap.
 Events are registered before they are counted, and each counter is two 16-bit halves whose carry reaches the upper half one cycle later; a read waits one cycle while a carry is pending, so it always returns a consistent value.
 Read data is copied into an ``axi_clk`` register before it drives ``s_axi_rdata``, since a ``clk`` flop would leave the output path only half an AXI cycle.
-They count records accepted, appends issued, appends of more than one record, full warps, timeout warps, evicted warps (full set, low mark and flush) and stall cycles (a cycle in which some lane has ``hit_valid`` high and ``hit_ready`` low).
+They count records accepted, appends issued, appends of more than one record, full warps, timeout warps, evicted warps (full set, low mark and flush) and stall cycles (a cycle in which CONTROL.ENABLE is set, no flush runs and some lane has ``hit_valid`` high while its skid buffer is full).
+The stall condition is registered with the other events, so a stall in cycle *c* reaches STALL_CYCLES two edges later, and the interface specification gives the cycles around ENABLE, a flush, a reset and CLEAR.
 
 Flush
   Writing CONTROL.FLUSH starts a flush and sets STATUS.FLUSH_BUSY.
