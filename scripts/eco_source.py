@@ -3,9 +3,9 @@
 
 usage: eco_source.py DESIGN_JSON OUT_DIR PATCH...
 
-The copy of rtl/ and tb/ goes to OUT_DIR/src, each patch is applied there with
-patch -p1, and OUT_DIR/design.json is the given description with the RTL, bench
-and model paths moved into the copy.
+The copy of rtl/, tb/ and designs/ goes to OUT_DIR/src, each patch is applied there
+with patch -p1, and OUT_DIR/design.json is the patched copy of the given description
+with the RTL, bench and model paths moved into the copy.
 """
 import json
 import os
@@ -21,7 +21,7 @@ def main():
     source = os.path.join(out_dir, "src")
     shutil.rmtree(source, ignore_errors=True)
     os.makedirs(source)
-    for folder in ("rtl", "tb"):
+    for folder in ("rtl", "tb", "designs"):
         shutil.copytree(folder, os.path.join(source, folder))
     for patch in patches:
         with open(patch) as text:
@@ -31,7 +31,7 @@ def main():
         if result.returncode or "offset" in result.stdout or "fuzz" in result.stdout:
             sys.exit(f"eco_source: {patch} does not apply cleanly\n{result.stderr}")
 
-    with open(design_file) as text:
+    with open(os.path.join(source, design_file)) as text:
         design = json.load(text)
     moved = lambda path: os.path.join(source, path)
     design["files"] = [moved(path) for path in design["files"]]
