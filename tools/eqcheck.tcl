@@ -31,9 +31,13 @@ set clocks [lmap clock [dict get $design clocks] { dict get $clock port }]
 set dropped_outputs $::env(EQUIV_DROP)
 set threads $::env(THREADS)
 set fault [expr {[info exists ::env(EQUIV_FAULT)] && $::env(EQUIV_FAULT)}]
+set expect_difference [expr {[info exists ::env(EQUIV_EXPECT)] && $::env(EQUIV_EXPECT) eq "different"}]
+# Hardened blocks stand as boxes, compared at their pins, by their timing views.
+set block_libs [expr {[info exists ::env(EQUIV_BLOCK_LIBS)] ? $::env(EQUIV_BLOCK_LIBS) : {}}]
+set resets [expr {[info exists ::env(EQUIV_RESET)] ? $::env(EQUIV_RESET) : {}}]
 
 set libs {}
-foreach lib [concat [kit_libs SS] $macro_libs] { lappend libs [exec realpath $lib] }
+foreach lib [concat [kit_libs SS] $macro_libs $block_libs] { lappend libs [exec realpath $lib] }
 
 # WORKING FOLDER
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so
@@ -86,6 +90,15 @@ file copy $::env(EQUIV_STAGES) $work/in/stages
 # The proof takes seconds with the hints and about a minute without them. The budget
 # only ends a run that would hang.
 set constants [join [lmap word $::env(EQUIV_HOLD) { string map {= {: }} $word }] {, }]
+# A top with two clocks finds no relation between its registers unless the proof
+# starts from its resets, and it needs the glitch rule off, so glitches on clocks
+# and resets are not looked for there (the sign-off judges the crossings).
+set reset_lines {}
+if {[llength $resets]} {
+    set reset_map [join [lmap word $resets { string map {= {: }} $word }] {, }]
+    set reset_lines [list "reset: {$reset_map}" {reset_cycles: 8}]
+}
+if {[llength $clocks] > 1} { lappend reset_lines {control_rule: off} }
 write_text $work/job.yaml [join [list \
     {input_paths:} \
     {  - ['in/ref.v', 'in/ref.v.boxes']} \
@@ -94,6 +107,7 @@ write_text $work/job.yaml [join [list \
     "verilog_design2_top: '$top'" \
     "liberty_files: [quoted $libs]" \
     {mode: replace} \
+    {*}$reset_lines \
     {golden_x: free} \
     {coarse_cells: true} \
     "clock: [quoted $clocks]" \
@@ -119,9 +133,9 @@ set report [json::json2dict [read_text report.json]]
 puts "equivalence: [dict get $report verdict], exit $status,\
     [format %.1f [dict get $report resources wall_s]] s on $threads threads"
 
-if {$fault} {
-    if {$status != 1} { fail "the faulty netlist was not refused (exit $status)" }
-    puts "equivalence: the faulty netlist was refused"
+if {$fault || $expect_difference} {
+    if {$status != 1} { fail "the netlist was not refused (exit $status)" }
+    puts "equivalence: the [expr {$fault ? "faulty" : "older"}] netlist was refused"
 } elseif {$status != 0 || [dict get $report verdict] ne "EQUIVALENT"} {
     fail "[dict get $report why] (exit $status)"
 } else {
