@@ -377,6 +377,72 @@ picture-top: $(TOP)/place.odb
 clean-top:
 	rm -rf $(TOP)
 
+# ECO 1
+# Release 1.2 changes the STALL_CYCLES rule by a functional ECO on the routed top of
+# release 1.1, which make still builds above. The RTL and bench change is a patch
+# applied to a copy, the patched RTL is synthesized for the sign-off's equivalence, and
+# a script edits the routed database. The bank is not touched.
+.PHONY: eco1 eco1-source synth-eco1 gds-eco1 equivalence-eco1 equivalence-eco1-selftest
+ECO1 := build/hsr_top-eco1
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
+ECO1_RTL = $(addprefix $(ECO1)/src/,$(RTL_FILES))
+
+$(ECO1)/source.stamp: FORCE
+	@$(call stamp,$(ECO1_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv) designs/hsr_top.json scripts/eco_source.py,)
+
+$(ECO1)/design.json: $(ECO1)/source.stamp
+	python3 scripts/eco_source.py designs/hsr_top.json $(ECO1) $(ECO1_PATCHES)
+
+$(ECO1)/synth.stamp: $(ECO1)/design.json $(BANK_VIEW_FILES) FORCE
+	@$(call stamp,$(ECO1)/design.json $(ECO1_RTL) tools/synth.tcl flow/common/kit.tcl constraints/hsr_top_func.sdc $(BANK_VIEW_FILES),$(SYNTH_CMD) $(SYNTH_VERSION))
+
+$(ECO1)/synth.v: $(ECO1)/synth.stamp
+	$(call run,env SYNTH_TOP=hsr_top SYNTH_OUT=$(ECO1) SYNTH_PARAMETERS= SYNTH_RTL="$(ECO1_RTL)" \
+	    SYNTH_SDC=constraints/hsr_top_func.sdc SYNTH_BLOCKS=hsr_bank SYNTH_BLOCK_LIBS=$(BANK_VIEWS)/hsr_bank_SS.lib \
+	    SYNTH_BLOCK_LEFS=$(BANK_VIEWS)/hsr_bank.lef $(SYNTH_CMD),$(ECO1)/synth.log)
+	@$(SYNTH_SUMMARY) $(ECO1)/synth.log
+
+# The ECO's folder keeps a copy of the bank's views, so that the scripts that read a
+# top's folder serve it as they serve the release's.
+$(ECO1)/eco.stamp: $(TOP)/final.odb FORCE
+	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/eco1.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(ECO1)/final.odb: $(ECO1)/eco.stamp
+	@mkdir -p $(ECO1)/bank
+	cp $(BANK_VIEW_FILES) $(ECO1)/bank/
+	$(call run,env ECO_DIR=$(ECO1) $(PNR_CMD) flow/hsr_top/eco1.tcl,$(ECO1)/eco.log)
+	@cat $(ECO1)/eco1.summary.txt $(ECO1)/final.clock.txt $(ECO1)/final.corners.txt $(ECO1)/final.hold.txt \
+	    $(ECO1)/final.cells.txt
+
+ECO1_STREAM = $(subst $(TOP)/final.,$(ECO1)/final.,$(TOP_STREAM))
+
+$(ECO1)/gds.stamp: $(ECO1)/final.odb $(BANK)/final.gds FORCE
+	@$(call stamp,$(ECO1)/final.def $(BANK)/final.gds $(BANK_VIEWS)/hsr_bank.lef scripts/merge_top_gds.py,$(ECO1_STREAM) $(KLAYOUT_VERSION))
+
+$(ECO1)/final.gds: $(ECO1)/gds.stamp
+	$(call run,env $(ECO1_STREAM) $(KLAYOUT_CMD) scripts/merge_top_gds.py,$(ECO1)/gds.log)
+	@grep -h "^cells:\|^pins:\|^labels:\|^note:" $(ECO1)/gds.log
+
+# The ECO's netlist is proved against the patched RTL, the banks as boxes compared at
+# their pins. The release's netlist, which counts stalls the old way, must be refused.
+ECO1_EQUIV = EQUIV_DESIGN=$(ECO1)/design.json EQUIV_PARAMETERS= EQUIV_STAGES=$(ECO1)/stages \
+    EQUIV_HOLD="scan_en=0" EQUIV_DROP=scan_out EQUIV_BLOCK_LIBS=$(BANK_VIEWS)/hsr_bank_SS.lib \
+    EQUIV_RESET="rst_n=0 axi_rst_n=0"
+
+equivalence-eco1: $(ECO1)/final.odb $(ECO1)/synth.v
+	$(call run,env $(ECO1_EQUIV) EQUIV_NETLIST=$(ECO1)/final.v EQUIV_DIR=$(ECO1)/equiv $(EQUIV_CMD),$(ECO1)/equiv.log)
+	@$(EQUIV_SUMMARY) $(ECO1)/equiv.log
+
+equivalence-eco1-selftest: $(ECO1)/synth.v $(TOP)/final.odb
+	$(call run,env $(ECO1_EQUIV) EQUIV_NETLIST=$(TOP)/final.v EQUIV_EXPECT=different EQUIV_DIR=$(ECO1)/equiv_release \
+	    $(EQUIV_CMD),$(ECO1)/equiv_release.log)
+	@$(EQUIV_SUMMARY) $(ECO1)/equiv_release.log
+
+eco1-source: $(ECO1)/design.json
+synth-eco1: $(ECO1)/synth.v
+gds-eco1: $(ECO1)/final.gds
+eco1: $(ECO1)/synth.v $(ECO1)/final.gds
+
 # SIMULATION CHECKS
 # The kit's cell models are read where they lie.
 SIM_DIR := build/checks
@@ -522,8 +588,9 @@ measure-selftest:
 
 # FLAT TIMING
 # Both levels' routed netlists, each bank instance with the bank's own extracted
-# wires, at SS and FF in both modes. flat_run takes the output folder and the top's
-# and the bank's SPEF, in which CORNER stands for the corner.
+# wires, at SS and FF in both modes. flat_run takes the output folder, the top's and
+# the bank's SPEF, in which CORNER stands for the corner, and the top's netlist if it
+# is not the release's.
 .PHONY: flat-timing flat-timing-signoff
 FLAT := build/flat
 FLAT_SIGNOFF := build/flat-signoff
@@ -533,7 +600,7 @@ FLAT_MODES := func shift
 define flat_run
 @mkdir -p $(1)
 @status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-    env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_BANK_NETLIST=$(BANK)/final.v \
+    env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(or $(4),$(TOP)/final.v) FLAT_BANK_NETLIST=$(BANK)/final.v \
         FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(2)) FLAT_BANK_SPEF=$(subst CORNER,$$corner,$(3)) \
         FLAT_OUT=$(1)/$${mode}_$$corner \
         $(PNR_CMD) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || status=1; \
@@ -549,6 +616,55 @@ flat-timing: $(TOP)/final.odb $(BANK)/final.odb
 # both levels wrote it; without those runs the SPEF files are missing and this fails.
 flat-timing-signoff: $(TOP)/final.odb $(BANK)/final.odb
 	$(call flat_run,$(FLAT_SIGNOFF),build/signoff/hsr_top/parasitics/CORNER.spef,build/signoff/hsr_bank/parasitics/CORNER.spef)
+
+# ECO 1 CHECKS
+# The project's own checks on the ECO's top: flat timing on both extractions, the cell
+# and clock measurements, the scan shift through every chain and the reset X check,
+# this one on the routed netlists of both levels with the kit's cell models.
+.PHONY: flat-timing-eco1 flat-timing-signoff-eco1 measure-eco1 scan-shift-eco1-routed reset-xcheck-eco1 \
+    reset-xcheck-eco1-selftest eco1-checks
+flat-timing-eco1: $(ECO1)/final.odb $(BANK)/final.odb
+	$(call flat_run,$(FLAT)/eco1,$(ECO1)/final.spef,$(BANK)/final.spef,$(ECO1)/final.v)
+
+flat-timing-signoff-eco1: $(ECO1)/final.odb $(BANK)/final.odb
+	$(call flat_run,$(FLAT_SIGNOFF)/eco1,build/signoff/hsr_top-eco1/parasitics/CORNER.spef,build/signoff/hsr_bank/parasitics/CORNER.spef,$(ECO1)/final.v)
+
+measure-eco1: $(ECO1)/final.odb
+	@$(MAKE) --no-print-directory measure-top MEASURE=$(MEASURE)/eco1 TOP_MEASURE_DEF=$(ECO1)/final.def
+
+scan-shift-eco1-routed: $(ECO1)/final.odb
+	$(call scan_trace,$(ECO1)/final.v,$(SIM_DIR)/scan_eco1_routed,--block $(BANK)/final.v)
+	$(call run,$(call scan_shift,$(SIM_DIR)/scan_eco1_routed,$(SIM_DIR)/scan_eco1_routed/chains.txt),$(SIM_DIR)/scan_eco1_routed/shift.log)
+	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_eco1_routed/shift.log
+	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_eco1_routed/shift.log
+
+# The kit's models cover its R cells, and the L and SL cells have the same functions,
+# so the copies of the netlists name them as R cells.
+XCHECK_ECO1 := $(XCHECK)/eco1
+xcheck_netlist = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+xcheck_gates = $(call SIM_GATES,reset_xcheck_tb,$(SCAN_MODELS) $(1) tests/reset_xcheck_tb.sv)
+
+reset-xcheck-eco1: $(ECO1)/final.odb $(BANK)/final.odb
+	@mkdir -p $(XCHECK_ECO1)
+	$(call xcheck_netlist,$(ECO1)/final.v,$(XCHECK_ECO1)/hsr_top.v)
+	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ECO1)/hsr_bank.v)
+	$(call run,$(call xcheck_gates,$(XCHECK_ECO1)/hsr_top.v $(XCHECK_ECO1)/hsr_bank.v),$(XCHECK_ECO1)/run.log)
+	@grep "^reset-xcheck: PASS" $(XCHECK_ECO1)/run.log
+
+# A copy of the ECO's netlist whose core reset register takes X at its D pin must fail.
+reset-xcheck-eco1-selftest: $(ECO1)/final.odb $(BANK)/final.odb
+	@mkdir -p $(XCHECK_ECO1)/selftest
+	$(call xcheck_netlist,$(ECO1)/final.v,$(XCHECK_ECO1)/selftest/good.v)
+	awk '/u_spine\/u_reset\/core_rst_n\$$/ { cut = 1 } cut && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'bx)"); cut = 0; hits++ } \
+	    { print } END { exit hits != 1 }' $(XCHECK_ECO1)/selftest/good.v > $(XCHECK_ECO1)/selftest/hsr_top.v
+	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ECO1)/selftest/hsr_bank.v)
+	! $(call xcheck_gates,$(XCHECK_ECO1)/selftest/hsr_top.v $(XCHECK_ECO1)/selftest/hsr_bank.v) \
+	    > $(XCHECK_ECO1)/selftest/run.log 2>&1
+	grep "^reset-xcheck: FAIL" $(XCHECK_ECO1)/selftest/run.log
+	@echo "reset-xcheck-eco1-selftest: the damaged netlist was caught"
+
+eco1-checks: flat-timing-eco1 flat-timing-signoff-eco1 measure-eco1 scan-shift-eco1-routed reset-xcheck-eco1 \
+    equivalence-eco1 equivalence-eco1-selftest
 
 # PORT REFERENCE PROBE
 # Where the top's input budgets start, and the hold of the first L1 register of bit
