@@ -1,0 +1,26 @@
+# PICTURES
+# The document pictures are drawn from the routed top at 0.25 um a pixel, the
+# scripts' default, which gives about 825 x 1200 pixels with the margin around the die.
+.PHONY: picture-top-floorplan picture-top-supply picture-eco
+PICTURE_TOP_BUILD ?= $(TOP)
+
+picture-top-floorplan: $(PICTURE_TOP_BUILD)/final.odb
+	env PICTURE_LEVEL=hsr_top BUILD_DIR=$(PICTURE_TOP_BUILD) PICTURE_VIEW=floorplan PICTURE_DEF=$(PICTURE_TOP_BUILD)/final.def \
+	    PICTURE_PNG=doc/pictures/hsr_top_floorplan.png $(VIEW_CMD) scripts/picture_floorplan.tcl
+
+picture-top-supply: $(PICTURE_TOP_BUILD)/final.odb
+	env PICTURE_LEVEL=hsr_top BUILD_DIR=$(PICTURE_TOP_BUILD) PICTURE_VIEW=supply PICTURE_DEF=$(PICTURE_TOP_BUILD)/final.def \
+	    PICTURE_PNG=doc/pictures/hsr_top_supply.png $(VIEW_CMD) scripts/picture_floorplan.tcl
+
+# An ECO's cells and nets are named in PICTURE_INSTANCES and PICTURE_NETS, space
+# separated and as the DEF writes them, and PICTURE_AREA (x0 y0 x1 y1 in um) can
+# replace the window around them. The names are passed unexpanded, because a flop's
+# name holds a $ that make would take for a variable. The bank's views are read from
+# the DEF's own folder, as the ECO's folder keeps a copy.
+PICTURE_ECO_DEF ?= $(TOP)/final.def
+PICTURE_ECO_PNG ?= $(PICTURE_ECO_DEF:.def=.eco.png)
+
+picture-eco:
+	env PICTURE_LEVEL=hsr_top BUILD_DIR=$(patsubst %/,%,$(dir $(PICTURE_ECO_DEF))) PICTURE_DEF=$(PICTURE_ECO_DEF) \
+	    PICTURE_PNG=$(PICTURE_ECO_PNG) PICTURE_INSTANCES='$(value PICTURE_INSTANCES)' \
+	    PICTURE_NETS='$(value PICTURE_NETS)' $(VIEW_CMD) scripts/picture_eco.tcl
