@@ -7,24 +7,49 @@ HANDOFF_TOP := $(HANDOFF)/hsr_top
 HANDOFF_BANK := $(HANDOFF)/hsr_bank
 HANDOFF_WORK := $(HANDOFF)/work
 
+# SOURCES
+# The top's views come from HANDOFF_TOP_BUILD, which an ECO release points at its own
+# folder, and the delivered parasitics from the sign-off runs of HANDOFF_SIGNOFF_TOP and
+# of the bank. The ECO's folder holds a copy of the bank's views, which its flow read.
+HANDOFF_TOP_BUILD ?= $(TOP)
+HANDOFF_SIGNOFF_TOP ?= hsr_top
+HANDOFF_FLAT ?= $(FLAT)
+HANDOFF_FLAT_SIGNOFF ?= $(FLAT_SIGNOFF)
+HANDOFF_TOP_BANK := $(HANDOFF_TOP_BUILD)/bank
+HANDOFF_TOP_BANK_VIEWS := $(HANDOFF_TOP_BANK)/hsr_bank.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP_BANK)/hsr_bank_$(corner).lib)
+handoff_build = $(if $(filter hsr_top,$(1)),$(HANDOFF_TOP_BUILD),$(BANK))
+
 # view, source, log of the run that wrote the source
 handoff_field = $(word $(2),$(subst =, ,$(1)))
 bank_view_log = $(dir $(firstword $(BANK_SOURCE_FILES)))views_$(1).log
-# A level's final database, netlist and SPEF come from its ECO stage where that has
-# run, else from its route stage. The manifest takes the first log that exists.
-final_log = build/$(1)/eco.log,build/$(1)/route.log
+# A level's final database and netlist come from its ECO stage where that has run,
+# else from its route stage. The manifest takes the first log that exists.
+final_log = $(1)/eco.log,$(1)/route.log
+
+# SIGN-OFF PARASITICS
+# The sign-off's whole run of a level extracts it and writes a SPEF for each corner.
+# These files are not made here, so a missing one stops the handoff.
+signoff_parasitics = build/signoff/$(1)/parasitics
+signoff_spef = $(call signoff_parasitics,$(1))/$(2).spef
+signoff_spef_log = $(call signoff_parasitics,$(1))/$(2).log,$(call signoff_parasitics,$(1))/SS.log
+HANDOFF_TOP_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call signoff_spef,$(HANDOFF_SIGNOFF_TOP),$(corner)))
+HANDOFF_BANK_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call signoff_spef,hsr_bank,$(corner)))
+
+$(sort $(HANDOFF_TOP_SPEFS) $(HANDOFF_BANK_SPEFS)):
+	@echo "handoff: no $@; the sign-off's whole run of signoff/$(word 3,$(subst /, ,$@)).toml writes its parasitics there"
+	@false
 
 HANDOFF_COPIES := \
-    hsr_top/hsr_top.gds=$(TOP)/final.gds=$(TOP)/gds.log \
-    hsr_top/hsr_top.v=$(TOP)/final.v=$(call final_log,hsr_top) \
-    hsr_top/hsr_bank.v=$(BANK)/final.v=$(call final_log,hsr_bank) \
-    hsr_top/hsr_top.spef=$(TOP)/final.spef=$(call final_log,hsr_top) \
-    hsr_top/hsr_bank.spef=$(BANK)/final.spef=$(call final_log,hsr_bank) \
+    hsr_top/hsr_top.gds=$(HANDOFF_TOP_BUILD)/final.gds=$(HANDOFF_TOP_BUILD)/gds.log \
+    hsr_top/hsr_top.v=$(HANDOFF_TOP_BUILD)/final.v=$(call final_log,$(HANDOFF_TOP_BUILD)) \
+    hsr_top/hsr_bank.v=$(BANK)/final.v=$(call final_log,$(BANK)) \
+    $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_top_$(corner).spef=$(call signoff_spef,$(HANDOFF_SIGNOFF_TOP),$(corner))=$(call signoff_spef_log,$(HANDOFF_SIGNOFF_TOP),$(corner))) \
+    $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_bank_$(corner).spef=$(call signoff_spef,hsr_bank,$(corner))=$(call signoff_spef_log,hsr_bank,$(corner))) \
     hsr_bank/hsr_bank.lef=$(BANK_VIEWS)/hsr_bank.lef=$(call bank_view_log,SS) \
     $(foreach corner,$(VIEW_CORNERS),hsr_bank/hsr_bank_$(corner).lib=$(BANK_VIEWS)/hsr_bank_$(corner).lib=$(call bank_view_log,$(corner))) \
     hsr_bank/hsr_bank.gds=$(BANK)/final.gds=$(BANK)/gds.log \
-    hsr_bank/hsr_bank.v=$(BANK)/final.v=$(call final_log,hsr_bank) \
-    hsr_bank/hsr_bank.spef=$(BANK)/final.spef=$(call final_log,hsr_bank)
+    hsr_bank/hsr_bank.v=$(BANK)/final.v=$(call final_log,$(BANK)) \
+    $(foreach corner,$(VIEW_CORNERS),hsr_bank/hsr_bank_$(corner).spef=$(call signoff_spef,hsr_bank,$(corner))=$(call signoff_spef_log,hsr_bank,$(corner)))
 
 define handoff_copy
 $(HANDOFF)/$(call handoff_field,$(1),1): $(call handoff_field,$(1),2)
@@ -34,17 +59,19 @@ endef
 $(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(entry))))
 
 # TOP ABSTRACT
-$(HANDOFF_WORK)/abstract.stamp: $(TOP)/final.odb FORCE
+$(HANDOFF_WORK)/abstract.stamp: $(HANDOFF_TOP_BUILD)/final.odb FORCE
 	@$(call stamp,$< $(TOP_SETUP) flow/common/handoff_abstract.tcl,$(PNR_CMD) $(PNR_VERSION))
 
 $(HANDOFF_TOP)/hsr_top.lef: $(HANDOFF_WORK)/abstract.stamp
 	@mkdir -p $(@D)
-	$(call run,env HANDOFF_LEVEL=hsr_top HANDOFF_LEF=$@ $(PNR_CMD) flow/common/handoff_abstract.tcl,$(HANDOFF_WORK)/hsr_top_abstract.log)
+	$(call run,env BUILD_DIR=$(HANDOFF_TOP_BUILD) HANDOFF_LEVEL=hsr_top HANDOFF_LEF=$@ $(PNR_CMD) \
+	    flow/common/handoff_abstract.tcl,$(HANDOFF_WORK)/hsr_top_abstract.log)
 	@grep -h "^abstract:" $(HANDOFF_WORK)/hsr_top_abstract.log
 
 # TOP TIMING MODELS
 # The driving cell of the clock port would count into every arc, so the models are
-# written from the functional constraints without it.
+# written from the functional constraints without it. Each corner is timed on the
+# sign-off's extraction of that corner, the wires on which the top was signed off.
 HANDOFF_SDC := $(HANDOFF_WORK)/hsr_top_model.sdc
 HANDOFF_MODELS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP)/hsr_top_$(corner).lib)
 
@@ -52,15 +79,56 @@ $(HANDOFF_SDC): constraints/hsr_top_func.sdc
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(HANDOFF_WORK)/models.stamp: $(TOP)/final.odb $(HANDOFF_SDC) $(BANK_VIEW_FILES) FORCE
-	@$(call stamp,$(TOP)/final.odb $(TOP)/final.spef $(HANDOFF_SDC) $(BANK_VIEW_FILES) $(TOP_SETUP) \
-	    flow/hsr_top/handoff.tcl,$(PNR_CMD) $(PNR_VERSION) $(VIEW_CORNERS))
+$(HANDOFF_WORK)/models.stamp: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_SPEFS) $(HANDOFF_SDC) $(HANDOFF_TOP_BANK_VIEWS) FORCE
+	@$(call stamp,$(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_SPEFS) $(HANDOFF_SDC) $(HANDOFF_TOP_BANK_VIEWS) \
+	    $(TOP_SETUP) flow/hsr_top/handoff.tcl,$(PNR_CMD) $(PNR_VERSION) $(VIEW_CORNERS))
 
 $(HANDOFF_MODELS) &: $(HANDOFF_WORK)/models.stamp
 	@mkdir -p $(HANDOFF_TOP)
 	@for corner in $(VIEW_CORNERS); do \
-	    $(call run,env HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_TOP) \
+	    $(call run,env BUILD_DIR=$(HANDOFF_TOP_BUILD) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_SDC) \
+	        HANDOFF_SPEF=$(call signoff_parasitics,$(HANDOFF_SIGNOFF_TOP))/$$corner.spef HANDOFF_DIR=$(HANDOFF_TOP) \
 	        $(PNR_CMD) flow/hsr_top/handoff.tcl,$(HANDOFF_WORK)/hsr_top_model_$$corner.log) || exit 1; \
+	done
+
+# SHIFT-MODE TIMING MODELS
+# Each level's shift constraints without the driving cell, one corner per session. The
+# bank is timed on the flow's extraction, as its functional views are, and the top on
+# the sign-off's. The top's models take the bank's shift models of their corner.
+HANDOFF_SHIFT_SDCS := $(HANDOFF_WORK)/hsr_top_shift_model.sdc $(HANDOFF_WORK)/hsr_bank_shift_model.sdc
+HANDOFF_BANK_SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_BANK)/hsr_bank_shift_$(corner).lib)
+HANDOFF_TOP_SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP)/hsr_top_shift_$(corner).lib)
+handoff_shift_model = env BUILD_DIR=$(call handoff_build,$(1)) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$corner \
+    HANDOFF_SDC=$(HANDOFF_WORK)/$(1)_shift_model.sdc HANDOFF_SPEF=$(2) HANDOFF_OUT=$(3)/$(1)_shift_$$corner.lib $(4) \
+    $(PNR_CMD) flow/common/handoff_shift_model.tcl
+
+$(HANDOFF_SHIFT_SDCS): $(HANDOFF_WORK)/%_shift_model.sdc: constraints/%_shift.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(HANDOFF_WORK)/hsr_bank_shift.stamp: $(BANK)/final.odb $(HANDOFF_WORK)/hsr_bank_shift_model.sdc FORCE
+	@$(call stamp,$(BANK)/final.odb $(BANK)/final.spef $(HANDOFF_WORK)/hsr_bank_shift_model.sdc $(BANK_SETUP) \
+	    flow/common/handoff_shift_model.tcl,$(PNR_CMD) $(PNR_VERSION) $(VIEW_CORNERS))
+
+$(HANDOFF_BANK_SHIFT_MODELS) &: $(HANDOFF_WORK)/hsr_bank_shift.stamp
+	@mkdir -p $(HANDOFF_BANK)
+	@for corner in $(VIEW_CORNERS); do \
+	    log=$(HANDOFF_WORK)/hsr_bank_shift_model_$$corner.log; \
+	    $(call run,$(call handoff_shift_model,hsr_bank,$(BANK)/final.spef,$(HANDOFF_BANK)),$$log) || exit 1; \
+	done
+
+$(HANDOFF_WORK)/hsr_top_shift.stamp: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_SPEFS) \
+        $(HANDOFF_WORK)/hsr_top_shift_model.sdc $(HANDOFF_BANK_SHIFT_MODELS) FORCE
+	@$(call stamp,$(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_SPEFS) $(HANDOFF_WORK)/hsr_top_shift_model.sdc \
+	    $(HANDOFF_BANK_SHIFT_MODELS) $(TOP_SETUP) flow/common/handoff_shift_model.tcl,$(PNR_CMD) $(PNR_VERSION) $(VIEW_CORNERS))
+
+$(HANDOFF_TOP_SHIFT_MODELS) &: $(HANDOFF_WORK)/hsr_top_shift.stamp
+	@mkdir -p $(HANDOFF_TOP)
+	@for corner in $(VIEW_CORNERS); do \
+	    log=$(HANDOFF_WORK)/hsr_top_shift_model_$$corner.log; \
+	    spef=$(call signoff_parasitics,$(HANDOFF_SIGNOFF_TOP))/$$corner.spef; \
+	    bank=$(HANDOFF_BANK)/hsr_bank_shift_$$corner.lib; \
+	    $(call run,$(call handoff_shift_model,hsr_top,$$spef,$(HANDOFF_TOP),HANDOFF_BLOCK_LIB=$$bank),$$log) || exit 1; \
 	done
 
 # CONSTRAINTS
@@ -68,47 +136,63 @@ $(HANDOFF_MODELS) &: $(HANDOFF_WORK)/models.stamp
 # SDC, since the project's files take the port budgets from a procedure of the sign-off.
 HANDOFF_SDC_CORNERS := SS FF
 HANDOFF_SDCS := $(foreach level,hsr_top hsr_bank,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
-handoff_sdc_source = build/$(1)/final.odb+constraints/$(1)_$(2).sdc
+handoff_sdc_source = $(call handoff_build,$(1))/final.odb+constraints/$(1)_$(2).sdc
 
-$(HANDOFF)/%.sdc: flow/common/handoff_sdc.tcl $(TOP)/final.odb $(BANK)/final.odb $(BANK_VIEW_FILES)
+$(HANDOFF_SDCS): $(HANDOFF)/%.sdc: flow/common/handoff_sdc.tcl $(HANDOFF_TOP_BUILD)/final.odb $(BANK)/final.odb $(HANDOFF_TOP_BANK_VIEWS)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(eval handoff_parts := $(subst _, ,$(notdir $*)))
-	$(call run,env HANDOFF_LEVEL=$(word 1,$(handoff_parts))_$(word 2,$(handoff_parts)) HANDOFF_MODE=$(word 3,$(handoff_parts)) \
-	    HANDOFF_CORNER=$(word 4,$(handoff_parts)) HANDOFF_OUT=$@ $(PNR_CMD) flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/$(notdir $*)_sdc.log)
+	$(eval handoff_level := $(word 1,$(handoff_parts))_$(word 2,$(handoff_parts)))
+	$(call run,env BUILD_DIR=$(call handoff_build,$(handoff_level)) HANDOFF_LEVEL=$(handoff_level) \
+	    HANDOFF_MODE=$(word 3,$(handoff_parts)) HANDOFF_CORNER=$(word 4,$(handoff_parts)) HANDOFF_OUT=$@ \
+	    HANDOFF_SPEF=$(call signoff_parasitics,$(if $(filter hsr_top,$(handoff_level)),$(HANDOFF_SIGNOFF_TOP),hsr_bank))/$(word 4,$(handoff_parts)).spef \
+	    $(PNR_CMD) flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/$(notdir $*)_sdc.log)
 
 HANDOFF_GENERATED := \
     $(foreach level,hsr_top hsr_bank,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(level)/$(level)_$(mode)_$(corner).sdc=$(call handoff_sdc_source,$(level),$(mode))=$(HANDOFF_WORK)/$(level)_$(mode)_$(corner)_sdc.log))) \
-    hsr_top/hsr_top.lef=$(TOP)/final.odb=$(HANDOFF_WORK)/hsr_top_abstract.log \
-    $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_top_$(corner).lib=$(TOP)/final.odb+$(TOP)/final.spef+$(BANK_VIEWS)/hsr_bank_$(corner).lib+$(HANDOFF_SDC)=$(HANDOFF_WORK)/hsr_top_model_$(corner).log)
+    hsr_top/hsr_top.lef=$(HANDOFF_TOP_BUILD)/final.odb=$(HANDOFF_WORK)/hsr_top_abstract.log \
+    $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_top_$(corner).lib=$(HANDOFF_TOP_BUILD)/final.odb+$(call signoff_spef,$(HANDOFF_SIGNOFF_TOP),$(corner))+$(HANDOFF_TOP_BANK)/hsr_bank_$(corner).lib+$(HANDOFF_SDC)=$(HANDOFF_WORK)/hsr_top_model_$(corner).log) \
+    $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_top_shift_$(corner).lib=$(HANDOFF_TOP_BUILD)/final.odb+$(call signoff_spef,$(HANDOFF_SIGNOFF_TOP),$(corner))+$(HANDOFF_BANK)/hsr_bank_shift_$(corner).lib+$(HANDOFF_WORK)/hsr_top_shift_model.sdc=$(HANDOFF_WORK)/hsr_top_shift_model_$(corner).log) \
+    $(foreach corner,$(VIEW_CORNERS),hsr_bank/hsr_bank_shift_$(corner).lib=$(BANK)/final.odb+$(BANK)/final.spef+$(HANDOFF_WORK)/hsr_bank_shift_model.sdc=$(HANDOFF_WORK)/hsr_bank_shift_model_$(corner).log)
 HANDOFF_VIEWS := $(foreach entry,$(HANDOFF_GENERATED) $(HANDOFF_COPIES),$(HANDOFF)/$(call handoff_field,$(entry),1))
 
 # CHECKS
-# Each level's abstract is read back against its routed database, and its models at
-# the three corners are read back and timed through one arc from the clock.
-handoff_check_lef = env HANDOFF_LEVEL=$(1) HANDOFF_LEF=$(2) $(PNR_CMD) flow/common/handoff_check_lef.tcl
+# Each level's abstract is read back against its routed database, and its models of
+# each mode at the three corners are read back and timed through one arc from the
+# clock. The shift models must also hold a setup check on scan_en.
+handoff_check_lef = env BUILD_DIR=$(call handoff_build,$(1)) HANDOFF_LEVEL=$(1) HANDOFF_LEF=$(2) \
+    $(PNR_CMD) flow/common/handoff_check_lef.tcl
 handoff_check_lib = env HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(2) HANDOFF_WORK=$(3) HANDOFF_ARC_FROM=clk \
-    HANDOFF_ARC_TO=$(4) $(PNR_CMD) flow/common/handoff_check_lib.tcl
+    HANDOFF_ARC_TO=$(4) $(5) $(PNR_CMD) flow/common/handoff_check_lib.tcl
+handoff_check_shift = $(call handoff_check_lib,$(1),$(2),$(3),'scan_out[0]',HANDOFF_MODEL=$(1)_shift HANDOFF_CHECKED_INPUT=scan_en)
 HANDOFF_CHECKS := flow/common/handoff_check_lef.tcl flow/common/handoff_check_lib.tcl
 
-$(HANDOFF_WORK)/hsr_top_check.txt: $(HANDOFF_TOP)/hsr_top.lef $(HANDOFF_MODELS) $(TOP)/final.odb $(HANDOFF_CHECKS)
+$(HANDOFF_WORK)/hsr_top_check.txt: $(HANDOFF_TOP)/hsr_top.lef $(HANDOFF_MODELS) $(HANDOFF_TOP_SHIFT_MODELS) \
+        $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_CHECKS)
 	$(call run,$(call handoff_check_lef,hsr_top,$<),$(HANDOFF_WORK)/hsr_top_check_lef.log)
 	$(call run,$(call handoff_check_lib,hsr_top,$(HANDOFF_TOP),$(HANDOFF_WORK),warp_valid),$(HANDOFF_WORK)/hsr_top_check_lib.log)
-	@grep -h "^handoff-check:" $(HANDOFF_WORK)/hsr_top_check_lef.log $(HANDOFF_WORK)/hsr_top_check_lib.log | tee $@
+	$(call run,$(call handoff_check_shift,hsr_top,$(HANDOFF_TOP),$(HANDOFF_WORK)),$(HANDOFF_WORK)/hsr_top_check_shift.log)
+	@grep -h "^handoff-check:" $(foreach check,lef lib shift,$(HANDOFF_WORK)/hsr_top_check_$(check).log) | tee $@
 
 HANDOFF_BANK_VIEWS := $(HANDOFF_BANK)/hsr_bank.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_BANK)/hsr_bank_$(corner).lib)
 
-$(HANDOFF_WORK)/hsr_bank_check.txt: $(HANDOFF_BANK_VIEWS) $(BANK)/final.odb $(HANDOFF_CHECKS)
+$(HANDOFF_WORK)/hsr_bank_check.txt: $(HANDOFF_BANK_VIEWS) $(HANDOFF_BANK_SHIFT_MODELS) $(BANK)/final.odb $(HANDOFF_CHECKS)
 	@mkdir -p $(@D)
 	$(call run,$(call handoff_check_lef,hsr_bank,$<),$(HANDOFF_WORK)/hsr_bank_check_lef.log)
 	$(call run,$(call handoff_check_lib,hsr_bank,$(HANDOFF_BANK),$(HANDOFF_WORK),wrp_valid),$(HANDOFF_WORK)/hsr_bank_check_lib.log)
-	@grep -h "^handoff-check:" $(HANDOFF_WORK)/hsr_bank_check_lef.log $(HANDOFF_WORK)/hsr_bank_check_lib.log | tee $@
+	$(call run,$(call handoff_check_shift,hsr_bank,$(HANDOFF_BANK),$(HANDOFF_WORK)),$(HANDOFF_WORK)/hsr_bank_check_shift.log)
+	@grep -h "^handoff-check:" $(foreach check,lef lib shift,$(HANDOFF_WORK)/hsr_bank_check_$(check).log) | tee $@
+
+# The top's models were written with the bank's views of the top's own folder, which
+# must be the very files delivered as the bank's views.
+handoff_same_bank = for view in $(notdir $(BANK_VIEW_FILES)); do \
+    cmp -s $(1)/$$view $(2)/$$view || { echo "handoff: $(1)/$$view differs from $(2)/$$view"; exit 1; }; done
 
 # TABLES FOR THE INTEGRATION NOTES
 # The top's pins by edge and layer, the bank's port budgets, and the scan chains of
 # both routed netlists.
-$(HANDOFF_WORK)/hsr_top_pins.rst: $(TOP)/final.odb scripts/pin_table.py
+$(HANDOFF_WORK)/hsr_top_pins.rst: $(HANDOFF_TOP_BUILD)/final.odb scripts/pin_table.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_table.py $(TOP)/final.def > $@
+	python3 scripts/pin_table.py $(HANDOFF_TOP_BUILD)/final.def > $@
 
 $(HANDOFF_WORK)/hsr_bank_budgets.rst: $(BANK)/final.odb $(BANK_SDC) signoff/hsr_bank.toml scripts/port_groups.py \
         scripts/pin_table.py
@@ -116,30 +200,44 @@ $(HANDOFF_WORK)/hsr_bank_budgets.rst: $(BANK)/final.odb $(BANK_SDC) signoff/hsr_
 	python3 scripts/port_groups.py --sdc constraints/hsr_bank_func.sdc --shift-sdc constraints/hsr_bank_shift.sdc \
 	    --signoff signoff/hsr_bank.toml --def $(BANK)/final.def > $@
 
-$(HANDOFF_WORK)/scan_chains.txt: $(TOP)/final.odb $(BANK)/final.odb tests/scan_chains.py
+$(HANDOFF_WORK)/scan_chains.txt: $(HANDOFF_TOP_BUILD)/final.odb $(BANK)/final.odb tests/scan_chains.py
 	@mkdir -p $(@D)
 	{ $(call scan_trace,$(BANK)/final.v,$(HANDOFF_WORK)/scan_bank,--no-copy) && \
-	  $(call scan_trace,$(TOP)/final.v,$(HANDOFF_WORK)/scan_top,--block $(BANK)/final.v --no-copy); } > $@
+	  $(call scan_trace,$(HANDOFF_TOP_BUILD)/final.v,$(HANDOFF_WORK)/scan_top,--block $(BANK)/final.v --no-copy); } > $@
 
 HANDOFF_TABLES := $(HANDOFF_WORK)/hsr_top_pins.rst $(HANDOFF_WORK)/hsr_bank_budgets.rst $(HANDOFF_WORK)/scan_chains.txt
 
 # MANIFEST
 # The manifest is written again on every call, since the commit and the state of the
-# tree count too, but its file changes only with its content.
+# tree count too, but its file changes only with its content. It gives the sign-off
+# runs whose parasitics are delivered, each of which must have read the layout as it
+# is now, and the flat timing on both extractions. A file of an earlier handoff that
+# is no view now is removed, so that the folders hold the views alone.
+handoff_manifest = python3 scripts/handoff_manifest.py --root $(HANDOFF) --signoff signoff/$(HANDOFF_SIGNOFF_TOP).toml \
+    --macro hsr_bank --flat $(HANDOFF_FLAT) --flat-signoff $(HANDOFF_FLAT_SIGNOFF) --extraction $(1)=$(HANDOFF_TOP_BUILD)/final.def \
+    --extraction build/signoff/hsr_bank=$(BANK)/final.def $(foreach entry,$(HANDOFF_GENERATED) $(HANDOFF_COPIES),--view $(entry))
+
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/hsr_top_check.txt $(HANDOFF_WORK)/hsr_bank_check.txt \
         scripts/handoff_manifest.py FORCE
 	@test "$(BANK_VIEW_SOURCE)" = routed || { echo "handoff: the top reads the $(BANK_VIEW_SOURCE) bank's views"; false; }
-	@python3 scripts/handoff_manifest.py --out $@ --root $(HANDOFF) --signoff signoff/hsr_top.toml --macro hsr_bank \
-	    $(foreach entry,$(HANDOFF_GENERATED) $(HANDOFF_COPIES),--view $(entry))
+	@$(call handoff_same_bank,$(HANDOFF_TOP_BANK),$(BANK_VIEWS))
+	@for file in $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF_TOP)/* $(HANDOFF_BANK)/*)); do \
+	    echo "handoff: $$file is no view of this handoff, removed"; rm -f $$file; \
+	done
+	@$(call handoff_manifest,build/signoff/$(HANDOFF_SIGNOFF_TOP)) --out $@
 
 handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF_TABLES)
 
 # SELF-TEST
 # A copy of the top's abstract with an obstruction on M8 and without the warp_valid
-# pin, and a set of models whose FF file is the SS model renamed, must each fail.
+# pin, a set of models whose FF file is the SS model renamed, and a set of bank shift
+# models that are the functional ones renamed must each fail. So must a bank view of
+# the top's folder that differs from the delivered one, and a sign-off report whose
+# hash of the top's DEF is not that of the DEF.
 HANDOFF_TEST := $(HANDOFF_WORK)/selftest
 
-handoff-selftest: $(HANDOFF_TOP)/hsr_top.lef $(HANDOFF_MODELS) $(TOP)/final.odb $(HANDOFF_CHECKS)
+handoff-selftest: $(HANDOFF_TOP)/hsr_top.lef $(HANDOFF_MODELS) $(HANDOFF_BANK_VIEWS) $(BANK_VIEW_FILES) \
+        $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_CHECKS)
 	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
 	sed -e '/^  PIN warp_valid$$/,/^  END warp_valid$$/d' \
 	    -e '/^  OBS$$/a\    LAYER M8 ;\n     RECT  0 0 10 10 ;' $(HANDOFF_TOP)/hsr_top.lef > $(HANDOFF_TEST)/bad.lef
@@ -150,4 +248,22 @@ handoff-selftest: $(HANDOFF_TOP)/hsr_top.lef $(HANDOFF_MODELS) $(TOP)/final.odb 
 	sed 's/^library (hsr_top_SS)/library (hsr_top_FF)/' $(HANDOFF_TOP)/hsr_top_SS.lib > $(HANDOFF_TEST)/hsr_top_FF.lib
 	! $(call handoff_check_lib,hsr_top,$(HANDOFF_TEST),$(HANDOFF_TEST),warp_valid) > $(HANDOFF_TEST)/lib.log 2>&1
 	grep "^handoff-check: FAIL arc clk -> warp_valid .* out of order$$" $(HANDOFF_TEST)/lib.log
-	@echo "handoff-selftest: the damaged abstract and the mixed models were refused"
+	cp $(HANDOFF_BANK)/hsr_bank.lef $(HANDOFF_TEST)/
+	for corner in $(VIEW_CORNERS); do \
+	    sed "s/^library (hsr_bank_$$corner)/library (hsr_bank_shift_$$corner)/" $(HANDOFF_BANK)/hsr_bank_$$corner.lib \
+	        > $(HANDOFF_TEST)/hsr_bank_shift_$$corner.lib; \
+	done
+	! $(call handoff_check_shift,hsr_bank,$(HANDOFF_TEST),$(HANDOFF_TEST)) > $(HANDOFF_TEST)/shift.log 2>&1
+	grep "^handoff-check: FAIL no setup check on scan_en from clk$$" $(HANDOFF_TEST)/shift.log
+	mkdir -p $(HANDOFF_TEST)/bank && cp $(BANK_VIEW_FILES) $(HANDOFF_TEST)/bank/
+	cp $(BANK_VIEWS)/hsr_bank_TT.lib $(HANDOFF_TEST)/bank/hsr_bank_SS.lib
+	! ( $(call handoff_same_bank,$(HANDOFF_TEST)/bank,$(BANK_VIEWS)) ) > $(HANDOFF_TEST)/bank.log 2>&1
+	grep "^handoff: $(HANDOFF_TEST)/bank/hsr_bank_SS.lib differs from $(BANK_VIEWS)/hsr_bank_SS.lib$$" $(HANDOFF_TEST)/bank.log
+	mkdir -p $(HANDOFF_TEST)/signoff
+	sed 's|"$(HANDOFF_TOP_BUILD)/final.def": "[0-9a-f]*"|"$(HANDOFF_TOP_BUILD)/final.def": "0"|' \
+	    build/signoff/$(HANDOFF_SIGNOFF_TOP)/report.json > $(HANDOFF_TEST)/signoff/report.json
+	! $(call handoff_manifest,$(HANDOFF_TEST)/signoff) --out $(HANDOFF_TEST)/MANIFEST.txt > $(HANDOFF_TEST)/manifest.log 2>&1
+	grep "^error: $(HANDOFF_TOP_BUILD)/final.def changed since the sign-off run in $(HANDOFF_TEST)/signoff, " \
+	    $(HANDOFF_TEST)/manifest.log
+	@echo "handoff-selftest: the damaged abstract, the mixed models, the functional shift models, the other bank view" \
+	    "and the stale sign-off report were refused"

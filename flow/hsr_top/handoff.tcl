@@ -15,11 +15,13 @@ read_db $build_dir/final.odb
 
 # CONSTRAINTS AND WIRES
 # Port delays count from the registers' mean arrival on the built tree. The SDC is the
-# functional one without its driving cell, which would count into every arc.
+# functional one without its driving cell, which would count into every arc. The wires
+# are those named by HANDOFF_SPEF, the sign-off's extraction at this corner, and the
+# route stage's own where it is not set.
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
 source $platform_dir/setRC.tcl
-read_spef $build_dir/final.spef
+read_spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$build_dir/final.spef"}]
+read_sdc $::env(HANDOFF_SDC)
 
 # MODEL
 write_timing_model -library_name ${design}_$corner $::env(HANDOFF_DIR)/${design}_$corner.lib
