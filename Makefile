@@ -704,30 +704,35 @@ flat-timing-selftest: $(TOP)/final.odb $(BANK)/final.odb
 	@echo "flat-timing-selftest: the cut parasitics were refused"
 
 # SIGN-OFF
-# Every level from the committed files to GDS, the sign-off command at each level, the
-# bank first, and the project's own checks. The top is made in a second call, once the
-# routed bank's views exist, since the choice of the bank's views is made when make
-# reads this file.
+# Every level from the committed files to GDS, ECO 1 included, the sign-off command at
+# each level and at the ECO, the bank first, and the project's own checks. The top is
+# made in a second call, once the routed bank's views exist, since the choice of the
+# bank's views is made when make reads this file. The hand-off views come from the
+# ECO's top.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-bank bank-views-routed
 	$(MAKE) gds-top
+	$(MAKE) eco1
 	@status=0; \
 	signoff run signoff/hsr_bank.toml || status=1; \
 	signoff run signoff/hsr_top.toml || status=1; \
+	signoff run signoff/hsr_top-eco1.toml || status=1; \
 	$(MAKE) -k flat-timing flat-timing-signoff flat-excerpts flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
-	    scan-shift-bank scan-shift-top scan-shift-bank-routed scan-shift-top-routed eco-selftest handoff handoff-selftest \
+	    scan-shift-bank scan-shift-top scan-shift-bank-routed scan-shift-top-routed eco-selftest \
+	    eco1-checks reset-xcheck-eco1-selftest handoff handoff-selftest \
 	    || status=1; \
 	exit $$status
 
 # RELEASE
-# The sign-off's release bars at each level, the bank first, on the layouts that make
-# signoff built; an open item fails them. Each run replaces that level's report of the
-# plain run.
+# The sign-off's release bars at each level and at the ECO, the bank first, on the
+# layouts that make signoff built; an open item fails them. Each run replaces that
+# configuration's report of the plain run.
 .PHONY: release
 release:
 	signoff run --release signoff/hsr_bank.toml
 	signoff run --release signoff/hsr_top.toml
+	signoff run --release signoff/hsr_top-eco1.toml
 
 # LANDING CHECK
 # The checks that every landing must pass, from a clean checkout: the sign-off's lock,
@@ -739,4 +744,21 @@ ci:
 	bash scripts/ci.sh
 
 FORCE:
+
+# The top's hand-off views, its delivered parasitics and the flat timing in the
+# manifest are those of ECO 1.
+HANDOFF_TOP_BUILD := $(ECO1)
+HANDOFF_SIGNOFF_TOP := hsr_top-eco1
+HANDOFF_FLAT := $(FLAT)/eco1
+HANDOFF_FLAT_SIGNOFF := $(FLAT_SIGNOFF)/eco1
 include handoff.mk
+
+# The document pictures show the ECO's top, and the ECO's own picture its new cells
+# and the nets routed again, as the stage listed them.
+PICTURE_TOP_BUILD := $(ECO1)
+include pictures.mk
+
+.PHONY: picture-eco1
+picture-eco1: $(ECO1)/final.odb
+	$(MAKE) --no-print-directory picture-eco PICTURE_ECO_DEF=$(ECO1)/final.def PICTURE_ECO_PNG=doc/pictures/hsr_top_eco1.png PICTURE_AREA="84 0 104 16" \
+	    PICTURE_INSTANCES="$$(tr '\n' ' ' < $(ECO1)/eco1.cells.txt)" PICTURE_NETS="$$(tr '\n' ' ' < $(ECO1)/eco1.nets.txt)"
