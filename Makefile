@@ -688,6 +688,10 @@ flat-excerpts:
 	    $$(git rev-parse --short HEAD) $(FLAT)/excerpt.txt
 	python3 scripts/flat_excerpt.py $(FLAT_SIGNOFF) "make flat-timing-signoff, the sign-off's extraction at each corner" \
 	    $$(git rev-parse --short HEAD) $(FLAT_SIGNOFF)/excerpt.txt
+	python3 scripts/flat_excerpt.py $(FLAT)/eco1 "make flat-timing-eco1, the ECO's top on the flow's extraction" \
+	    $$(git rev-parse --short HEAD) $(FLAT)/eco1/excerpt.txt
+	python3 scripts/flat_excerpt.py $(FLAT_SIGNOFF)/eco1 "make flat-timing-signoff-eco1, the ECO's top on the sign-off's extraction" \
+	    $$(git rev-parse --short HEAD) $(FLAT_SIGNOFF)/eco1/excerpt.txt
 
 # A bank SPEF cut after the first net that ends past its middle line must fail the
 # check on the nets it leaves without parasitics. The cut ends on a net's *END, since
@@ -718,9 +722,9 @@ signoff:
 	signoff run signoff/hsr_bank.toml || status=1; \
 	signoff run signoff/hsr_top.toml || status=1; \
 	signoff run signoff/hsr_top-eco1.toml || status=1; \
-	$(MAKE) -k flat-timing flat-timing-signoff flat-excerpts flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
+	$(MAKE) -k flat-timing flat-timing-signoff flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
 	    scan-shift-bank scan-shift-top scan-shift-bank-routed scan-shift-top-routed eco-selftest \
-	    eco1-checks reset-xcheck-eco1-selftest handoff handoff-selftest \
+	    eco1-checks reset-xcheck-eco1-selftest flat-excerpts handoff handoff-selftest \
 	    || status=1; \
 	exit $$status
 

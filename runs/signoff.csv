@@ -27,3 +27,17 @@ hsr_top,setup_slack_ns,0.021539
 hsr_top,synth_cells,12403
 hsr_top,timed_endpoints,23588
 hsr_top,wire_length_um,357714
+hsr_top-eco1,bench_fill_to_warp_cycles,16
+hsr_top-eco1,bench_sustained_records_per_cycle,4
+hsr_top-eco1,cell_area_um2,3195.63
+hsr_top-eco1,core_area_um2,52828.9
+hsr_top-eco1,die_area_um2,52828.9
+hsr_top-eco1,excepted_endpoints,0
+hsr_top-eco1,exceptions,1
+hsr_top-eco1,hold_slack_ns,0.011129
+hsr_top-eco1,period_ns,1.176
+hsr_top-eco1,power_mw,255.713
+hsr_top-eco1,setup_slack_ns,0.021524
+hsr_top-eco1,synth_cells,12340
+hsr_top-eco1,timed_endpoints,23588
+hsr_top-eco1,wire_length_um,358231
