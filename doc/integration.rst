@@ -34,7 +34,7 @@ Pins
 ----
 
 Every signal pin is on a die edge.
-The table was written by ``scripts/pin_table.py`` from the routed top DEF that ``make handoff`` read at a44f51f (the closing runs of releases 1.0 and 1.1 wrote the same table), and the same target writes it again into ``build/handoff/work/hsr_top_pins.rst``.
+The table was written by ``scripts/pin_table.py`` from the routed top DEF that ``make handoff`` read at a44f51f (the closing runs of releases 1.0, 1.1 and 1.2 wrote the same table, since ECO 1 kept every pin), and the same target writes it again into ``build/handoff/work/hsr_top_pins.rst``.
 A row is one interface on one edge and layer.
 From and to give the extent of the pin centres along the edge (x on the south and north edges, y on the west and east edges).
 The pitch is the most common step between neighbouring pins of the row, and the closest is the smallest.
@@ -242,12 +242,15 @@ The views of the bank are the very files that the top's sign-off read.
    * - timing models
      - ``hsr_top/hsr_top_SS.lib``, ``hsr_top_TT.lib``, ``hsr_top_FF.lib``
      - functional mode, SS and FF estimates
+   * - shift-mode timing models
+     - ``hsr_top/hsr_top_shift_SS.lib``, ``_TT``, ``_FF``
+     - scan shift, SS and FF estimates
    * - netlists
      - ``hsr_top/hsr_top.v``, ``hsr_top/hsr_bank.v``
      - the routed netlists of both levels
    * - parasitics
-     - ``hsr_top/hsr_top.spef``, ``hsr_top/hsr_bank.spef``
-     - one extraction of each level, for every corner
+     - ``hsr_top/hsr_top_SS.spef``, ``_TT``, ``_FF``, ``hsr_top/hsr_bank_SS.spef``, ``_TT``, ``_FF``
+     - the sign-off's own extraction of each level, one file a corner
    * - constraints
      - ``hsr_top/hsr_top_func.sdc``, ``hsr_top_shift.sdc``
      - both modes of the top
@@ -257,28 +260,74 @@ The views of the bank are the very files that the top's sign-off read.
    * - bank timing models
      - ``hsr_bank/hsr_bank_SS.lib``, ``hsr_bank_TT.lib``, ``hsr_bank_FF.lib``
      - functional mode, SS and FF estimates
+   * - bank shift-mode timing models
+     - ``hsr_bank/hsr_bank_shift_SS.lib``, ``_TT``, ``_FF``
+     - scan shift, SS and FF estimates
    * - bank layout, netlist and parasitics
-     - ``hsr_bank/hsr_bank.gds``, ``hsr_bank.v``, ``hsr_bank.spef``
+     - ``hsr_bank/hsr_bank.gds``, ``hsr_bank.v``, ``hsr_bank_SS.spef``, ``_TT``, ``_FF``
      - the routed bank, the same netlist and SPEF as in ``hsr_top/``
    * - bank constraints
      - ``hsr_bank/hsr_bank_func.sdc``, ``hsr_bank_shift.sdc``
      - both modes of the bank
 
-The unit's timing models were each written in a session with only that corner's libraries loaded, on the top's extracted wires, from the functional constraints without their driving cell.
-The banks inside them are timed by the bank's own models, which hold the bank's extracted wires.
-The kit has one extraction rule set, so each level was extracted once and its SPEF serves SS, TT and FF.
+The top's views come from the routed top of ECO 1 (release 1.2), the bank's from the routed bank, which ECO 1 did not touch.
+The unit's timing models were each written in a session with only that corner's libraries loaded, on the sign-off's extraction of the top, from the mode's constraints without their driving cell.
+The banks inside them are timed by the bank's own models of the same mode, which hold the bank's extracted wires.
+
+Parasitics
+~~~~~~~~~~
+
+Each level is delivered with the sign-off's own extraction, the one on which its timing was signed off.
+The sign-off extracts a level with the kit's one rule set and writes a file for each corner, so the three files of a level hold the same extraction.
+The flow's own extraction, on which the route and ECO stages time, is not delivered.
+It reads the flat design a little differently, as flat timing of both routed netlists on each extraction shows (``make flat-timing-eco1`` and ``make flat-timing-signoff-eco1`` in the closing ``make signoff`` of release 1.2):
+
+=====  ======  =====  ===========  ===============  ==========
+mode   corner  check  flow (ps)    sign-off (ps)    flow less
+                                                    sign-off
+=====  ======  =====  ===========  ===============  ==========
+func   SS      setup  +14.6        +20.8            -6.2
+func   SS      hold   +24.7        +22.8            +1.9
+func   FF      setup  +272.1       +267.4           +4.7
+func   FF      hold   +10.9        +10.2            +0.7
+shift  SS      setup  +3,254.5     +3,291.6         -37.1
+shift  SS      hold   +24.7        +22.8            +1.9
+shift  FF      setup  +4,644.7     +4,658.1         -13.4
+shift  FF      hold   +10.9        +10.2            +0.7
+=====  ======  =====  ===========  ===============  ==========
+
+On the flow's extraction setup reads worse and hold better at SS, so timing the chip on it would overstate the hold margin at the unit's boundary.
+TT is not timed flat.
+The manifest of ``make handoff`` gives the same table for the layouts that it delivers.
+
+Scan timing
+~~~~~~~~~~~
+
+The functional constraints hold ``scan_en`` at 0, so the functional models carry no check on ``scan_en`` and do not time the chains.
+To time the scan ports, the SM loads the shift models of each corner in place of the functional ones, with both clocks at the 10 ns shift period and the shift budgets of the port table.
+The shift models hold a setup and hold check on ``scan_en`` and on each ``scan_in`` bit, and a clock-to-output arc to each ``scan_out`` bit.
+The functional ports keep their arcs in the shift models, so the same run also times them at the shift rate.
+
+===========================  ================================  ================================
+model                        ``clk`` to ``scan_out[0]`` (ps)   setup on ``scan_en`` (ps)
+                             SS / TT / FF                      SS / TT / FF
+===========================  ================================  ================================
+``hsr_top_shift_*.lib``      938.2 / 655.1 / 494.9             2,104.3 / 1,383.9 / 997.1
+``hsr_bank_shift_*.lib``     458.2 / 312.2 / 230.0             1,171.5 / 772.0 / 555.6
+===========================  ================================  ================================
 
 The register file in the banks has a typical Liberty view only, which stands in at every corner with twice the cells' derate.
 Every timing view at SS and FF, and every power and IR drop figure of either level, rests on it and is an estimate.
 The TT views and the layout views do not depend on it.
 
 ``make handoff`` reads each abstract back against its routed database and each set of models back at all three corners, and times one arc from ``clk`` through an instance of the unit.
-``make handoff-selftest`` shows that the check refuses an abstract with an obstruction on M8 and a pin left out, and a set of models whose FF file holds the SS model.
+``make handoff`` reads the shift models back too, and requires a clock-to-output delay that falls from SS to TT to FF and a setup check on ``scan_en`` at every corner.
+``make handoff-selftest`` shows that the checks refuse an abstract with an obstruction on M8 and a pin left out, a set of models whose FF file holds the SS model, functional models under the shift models' names, a differing copy of the bank's views and a sign-off report of another layout.
 
 Figures that follow the layout
 ------------------------------
 
-Each row names the run that gave its figure, all in the closing ``make signoff`` of release 1.1, on a clean checkout of commit bbe4e29.
+Each row names the run that gave its figure, all in the closing ``make signoff`` of release 1.2, on a clean checkout of commit 25b40c5; the top's rows are of the ECO's top.
 
 .. list-table::
    :header-rows: 1
@@ -288,42 +337,49 @@ Each row names the run that gave its figure, all in the closing ``make signoff``
      - from
    * - insertion delay, any flop or macro clock pin
      - 579.2 ps SS, 343.1 ps FF (limit 595 ps)
-     - ``make measure-top``
+     - ``make measure-eco1``
    * - skew across the unit
      - 59.0 ps SS, 65.9 ps FF (limit 100 ps)
-     - ``make measure-top``
+     - ``make measure-eco1``
    * - H-tree taps matched within
      - 4.6 ps SS, 4.3 ps FF (limit 20 ps)
-     - ``make measure-top``
+     - ``make measure-eco1``
    * - top setup and hold, banks by their views
-     - +21.5 ps setup at SS, +24.4 ps hold at SS, +11.2 ps at FF
-     - top sign-off (SIGNOFF PASS)
+     - +21.5 ps setup at SS, +24.4 ps hold at SS, +11.1 ps at FF
+     - ECO sign-off (SIGNOFF PASS)
    * - bank setup and hold
      - +60.6 ps setup at SS, +10.2 ps hold at FF
      - bank sign-off (SIGNOFF PASS)
    * - flat timing, both levels extracted
-     - func +14.6 ps setup at SS, +24.8 ps hold at SS, +10.9 ps at FF, shift met
-     - ``make flat-timing``
+     - func +14.6 ps setup at SS, +24.7 ps hold at SS, +10.9 ps at FF, shift met
+     - ``make flat-timing-eco1``
    * - flat timing on the sign-off's own extraction of both levels
-     - func +20.8 ps setup at SS, +22.7 ps hold at SS, +10.2 ps at FF, shift met
-     - ``make flat-timing-signoff``
+     - func +20.8 ps setup at SS, +22.8 ps hold at SS, +10.2 ps at FF, shift met
+     - ``make flat-timing-signoff-eco1``
    * - static IR drop, bank, from its M5 pins (estimate)
      - 0.367% VDD (2.57 mV), 0.334% VSS (2.34 mV), limit 0.5%
      - bank sign-off
    * - static IR drop, top, from the bumps to the banks' pins (estimate)
-     - 0.704% VDD (4.93 mV), 0.852% VSS (5.96 mV), limit 2.5%
-     - top sign-off, each bank at its own run's power
+     - 0.705% VDD (4.93 mV), 0.852% VSS (5.97 mV), limit 2.5%
+     - ECO sign-off, each bank at its own run's power
    * - power at the workload (estimate)
      - 62.16 mW each bank, 56.5 mW of it in the twelve register files; 255.7 mW the unit
-     - bank and top sign-off
+     - bank and ECO sign-off
    * - scan chain lengths
      - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 586 and 587 (32 to 38), 91 (39)
-     - the scan chain trace of ``make handoff``, on the routed netlists that it read; every chain also shifts in simulation on the placed and the routed netlists (``make scan-shift-bank-routed scan-shift-top-routed``)
+     - the scan chain trace of ``make handoff``, on the routed netlists that it read; every chain also shifts in simulation on the placed and the routed netlists (``make scan-shift-bank-routed scan-shift-eco1-routed``)
+
+Changes in release 1.2
+----------------------
+
+STALL_CYCLES counts back-pressure only: a cycle in which a lane has ``hit_valid`` high and ``hit_ready`` low because its input buffer is full, with CONTROL.ENABLE set and no flush running (interface specification, section "Registers", paragraph "Stall cycles").
+Release 1.1 also counted the cycles in which the unit holds ``hit_ready`` low on purpose, while ENABLE is clear, during a flush and after a reset.
+The ports, the pins, the register map, every other counter, the pipeline and the latency are as in release 1.1.
+The change is a functional ECO of five gates on the routed top of release 1.1; the bank and its views are those of release 1.1.
 
 Open items
 ----------
 
-- The smallest hold at the top is +11.2 ps at FF at sign-off, on a register path into the AXI4-Lite slave, and +10.2 ps at FF in flat timing on the sign-off's extraction. The L1 fill bus inputs hold by +24.4 ps at SS; the SM should still not deliver any input earlier than its budget's minimum of 0 ps.
+- The smallest hold at the top is +11.1 ps at FF at sign-off, on a register path into the AXI4-Lite slave, and +10.2 ps at FF in flat timing on the sign-off's extraction. The L1 fill bus inputs hold by +24.4 ps at SS; the SM should still not deliver any input earlier than its budget's minimum of 0 ps.
 - The delivered constraints are written out as plain SDC at SS and FF, since the repository's own files take the port budgets from a procedure of the sign-off.
-- The unit's timing models are of the functional mode only. Timing the shift mode at the chip needs the shift constraints on the netlists and parasitics.
 - Three of the bank's mutants survive, each needing one page bank far fuller than the others; the mutation bars are met.

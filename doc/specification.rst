@@ -385,6 +385,11 @@ M8     2.0, 2.0, 8 um                          whole die
 M9     2.0, 2.0, 8 um                          whole die; the supply pins
 =====  ======================================  ====================================
 
+.. image:: pictures/hsr_top_supply.png
+   :alt: The supply straps of the routed top on M5 to M9 with the vias between them, over the outlines of the four banks
+
+The picture shows the supply nets of the routed top alone (``make picture-top-supply``): the M8 and M9 straps over the whole die, the M7 straps, the M6 landing rows across the banks and the M5 straps of the spine.
+
 We chose the structure from where the current enters each level:
 
 - The top's sign-off draws a hardened block's current at the point of each of its pin shapes nearest the block's centre.

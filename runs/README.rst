@@ -272,3 +272,25 @@ A record of each run that decided something is beside this file.
      - 0
      - 3,923.8 um2 bank, 3,195.3 um2 (spine)
      - 014-closing-signoff-1.1, flat-timing.txt, flat-timing-signoff.txt
+   * - ECO 1 on release 1.1's routed top, the ECO's sign-off with its record
+     - 463949c, 25b40c5
+     - hsr_top-eco1
+     - GDS; SIGNOFF PASS at the ECO configuration (30 checks), frozen figures at their goals
+     - +21.5 ps
+     - 0
+     - +24.4 ps SS, +11.1 ps FF
+     - 0
+     - 0
+     - 3,195.6 um2 (spine)
+     - 015-eco1-stall-cycles
+   * - make signoff and make release, clean checkout 6 (release 1.2)
+     - 25b40c5
+     - bank, top and ECO
+     - SIGNOFF PASS at all three configurations in both runs, every own check passed (47 min 20 s and 30 min 53 s)
+     - +60.6 ps bank, +21.5 ps ECO top
+     - 0
+     - +10.2 ps bank, +11.1 ps ECO top
+     - 0
+     - 0
+     - 3,923.8 um2 bank, 3,195.6 um2 (spine)
+     - 016-closing-signoff-1.2, flat-timing-eco1.txt, flat-timing-signoff-eco1.txt
