@@ -64,7 +64,7 @@
       "+test=merge +seed=3",
       "+test=evict +seed=4",
       "+test=pages +seed=5 +then=page_draws",
-      "+test=backpressure +seed=6",
+      "+test=backpressure +seed=6 +then=stall_edges",
       "+test=flush +seed=7 +then=scan_timing",
       "+test=random +seed=8",
       "+test=axi +seed=9",

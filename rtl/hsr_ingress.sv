@@ -9,6 +9,7 @@ module hsr_ingress (
 
   input  logic [3:0]       hit_valid,
   output logic [3:0]       hit_ready,
+  output logic [3:0]       hit_full,     // lane skid buffer full
   input  logic [127:0]     hit_key,
   input  logic [31:0]      hit_hint,
   input  logic [47:0]      hit_tid,
@@ -56,7 +57,8 @@ module hsr_ingress (
       .in_data   ({hit_key[32*lane+:32], hit_hint[8*lane+:8], hit_tid[12*lane+:12], hit_fold[lane]}),
       .out_valid (head_valid[lane]),
       .out_data  ({head_key[lane], head_hint[lane], head_tid[lane], head_fold[lane]}),
-      .out_pop   (pop[lane])
+      .out_pop   (pop[lane]),
+      .full      (hit_full[lane])
     );
   end
 

@@ -19,6 +19,7 @@ module hsr_regs (
 
   input  logic [3:0]      hit_valid,
   input  logic [3:0]      hit_ready,
+  input  logic [3:0]      hit_full,
   input  logic [3:0]      req_valid,
   input  logic [3:0][2:0] req_count,
   input  logic [3:0]      evt_full,
@@ -190,6 +191,7 @@ module hsr_regs (
 
   // EVENT COUNTS
   // Each cycle's events are counted into a register first, so the adders start from local flops.
+  // A stall is a lane held off by its full skid buffer while ENABLE is set and no flush runs.
   logic [6:0][2:0] increment;   // records, appends, merges, full, timeout, evict, stall
   logic [3:0]      merged;
 
@@ -209,7 +211,7 @@ module hsr_regs (
       increment[3] <= ones(evt_full);
       increment[4] <= ones(evt_timeout);
       increment[5] <= ones(evt_evict);
-      increment[6] <= 3'(|(hit_valid & ~hit_ready));
+      increment[6] <= 3'(enable & ~flush_busy & (|(hit_valid & ~hit_ready & hit_full)));
     end
   end
 

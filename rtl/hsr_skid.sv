@@ -10,7 +10,8 @@ module hsr_skid #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             out_pop
+  input  logic             out_pop,
+  output logic             full        // both entries hold records
 );
 
   // The entries stay in place and two pointers move, so the late pop
@@ -27,6 +28,7 @@ module hsr_skid #(
   assign pop       = out_pop & out_valid;
   assign out_valid = |filled;
   assign out_data  = entry[read_pointer];
+  assign full      = &filled;
 
   // OCCUPANCY
   always_comb begin

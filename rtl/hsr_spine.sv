@@ -83,6 +83,7 @@ module hsr_spine (
   logic [7:0]  seed_fold;
   logic        merge;
   logic        ingress_idle;
+  logic [3:0]  hit_full;
   logic        egress_empty;
   logic        wr_req;
   logic [5:0]  wr_addr;
@@ -113,6 +114,7 @@ module hsr_spine (
     .merge      (merge),
     .hit_valid  (hit_valid),
     .hit_ready  (hit_ready),
+    .hit_full   (hit_full),
     .hit_key    (hit_key),
     .hit_hint   (hit_hint),
     .hit_tid    (hit_tid),
@@ -206,6 +208,7 @@ module hsr_spine (
     .merge             (merge),
     .hit_valid         (hit_valid),
     .hit_ready         (hit_ready),
+    .hit_full          (hit_full),
     .req_valid         (req_valid),
     .req_count         (req_count),
     .evt_full          (evt_full),

@@ -24,8 +24,18 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
-# The register file is counted at its Liberty power alone, which at the workload is above
-# the 1.5 mW a macro that the specification counts, so no power is added to it.
+# With gated clocks a register file draws its Liberty power only on enabled edges, so the
+# supply grid also counts each at the 1.5 mW a macro that the specification gives for full
+# activity, added to its Liberty power at the workload.
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+
+# Power at the workload as Liberty gives it, without the 1.5 mW a macro added above:
+# at most 30 mW, against 62.16 mW with free-running register file clocks.
+[[goal]]
+figure = "liberty_power_mw"
+value = "internal_power_mw + switching_power_mw + leakage_power_mw"
+max = 30
 
 # The outline fixed at RTL freeze.
 [[goal]]

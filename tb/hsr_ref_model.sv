@@ -37,6 +37,21 @@ package hsr_ref_pkg;
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
+  // STALL CYCLE VERDICTS
+  localparam int STALL_NO    = 0;
+  localparam int STALL_YES   = 1;
+  localparam int STALL_MAYBE = 2;
+
+  localparam int FLUSH_NONE    = 0;
+  localparam int FLUSH_RUNNING = 1;
+  localparam int FLUSH_MAYBE   = 2;
+
+  // what the hit lanes can show of a CONTROL write's edge
+  localparam int EDGE_HIDDEN       = 0;
+  localparam int EDGE_ENABLE_CLEAR = 1;
+  localparam int EDGE_FLUSH        = 2;
+  localparam int EDGE_ENABLE_SET   = 3;
+
   // ERROR LOG
   int     error_count = 0;
   string  first_error = "";
@@ -153,6 +168,23 @@ package hsr_ref_pkg;
     bit        timeout_reason;
     bit        evict_reason;
 
+    // STALL MODEL
+    int        lane_fill [LANES];     // most records the lane's skid buffer can hold this cycle
+    bit        stall_enable;
+    int        stall_flush;
+    bit        window_open;
+    bit        window_settled;
+    int        window_kind;
+    bit        window_enable;
+    bit        window_flush;
+    bit        window_clear;
+    bit        window_first;
+    bit        window_all_low;
+    int        window_last_old;
+    int        window_old [$];
+    int        window_early [$];
+    int        window_late [$];
+
     // OBSERVED WARPS
     warp_entry_t warp_log [$];
     int          freed [$];
@@ -206,12 +238,12 @@ package hsr_ref_pkg;
       set_timeout(1'b1, TIMEOUT_RESET);
       flush_active = 1'b0;
       clear_counters();
+      reset_stalls();
     endfunction
 
+    // STALL_CYCLES follows a CLEAR through the write's window, so it is left out here.
     function void clear_counters();
       records = 0;
-      stall_low = 0;
-      stall_high = 0;
       appends_known = 0;
       merges_known = 0;
       loose_records = 0;
@@ -297,6 +329,7 @@ package hsr_ref_pkg;
       if (pre_flush_count != 0)
         bench_error($sformatf("FLUSH_BUSY read 0 with %0d records accepted before the flush still held", pre_flush_count));
       flush_active = 1'b0;
+      stall_flush = FLUSH_NONE;
     endfunction
 
     // BANK EXACTNESS
@@ -358,10 +391,212 @@ package hsr_ref_pkg;
       cycle_tids.push_back(tid);
     endfunction
 
-    function void stall(bit certain);
-      stall_high++;
-      if (certain)
+    // STALL CYCLES
+
+    function void reset_stalls();
+      foreach (lane_fill[i])
+        lane_fill[i] = 0;
+      stall_low = 0;
+      stall_high = 0;
+      stall_enable = 1'b1;
+      stall_flush = FLUSH_NONE;
+      // A write still in flight lands against the reset values, and no lane can place its edge then.
+      if (window_open && !window_settled) begin
+        window_kind = EDGE_HIDDEN;
+        window_first = 1'b0;
+        window_last_old = -1;
+        window_old.delete();
+        window_early.delete();
+        window_late.delete();
+      end
+    endfunction
+
+    function int stall_verdict(bit held, bit enable, int flush);
+      if (!held || !enable || flush == FLUSH_RUNNING)
+        return STALL_NO;
+      return (flush == FLUSH_MAYBE) ? STALL_MAYBE : STALL_YES;
+    endfunction
+
+    function void stall_count(int verdict);
+      if (verdict == STALL_YES)
         stall_low++;
+      if (verdict != STALL_NO)
+        stall_high++;
+    endfunction
+
+    // A CONTROL write takes effect on one edge between its request and its response. The cycles of
+    // that window wait until a lane with room shows the edge on hit_ready; otherwise the response
+    // settles them over every edge still possible.
+    function void control_write(bit enable, bit flush, bit clear);
+      if (enable == stall_enable && !flush && !clear)
+        return;
+      if (window_open && !window_settled)
+        bench_error("bench: a CONTROL write began while the last one was still open");
+      window_open = 1'b1;
+      window_settled = 1'b0;
+      window_enable = enable;
+      window_flush = flush;
+      window_clear = clear;
+      window_first = 1'b1;
+      window_all_low = 1'b0;
+      window_last_old = -1;
+      window_old.delete();
+      window_early.delete();
+      window_late.delete();
+      if (stall_enable && !enable && stall_flush == FLUSH_NONE)
+        window_kind = EDGE_ENABLE_CLEAR;
+      else if (stall_enable && flush && stall_flush == FLUSH_NONE)
+        window_kind = EDGE_FLUSH;
+      else if (!stall_enable && enable && !flush)
+        window_kind = EDGE_ENABLE_SET;
+      else
+        window_kind = EDGE_HIDDEN;
+    endfunction
+
+    function void control_done();
+      if (window_open && !window_settled)
+        settle_window(1'b0);
+      window_open = 1'b0;
+    endfunction
+
+    // Takes the fewest and the most stall cycles over the edges left: the cycles up to the edge keep
+    // the old setting and the later ones the new. A CLEAR keeps only the cycle that ends on its edge.
+    function void settle_window(bit shown);
+      longint fewest;
+      longint most;
+      fewest = 64'h7FFF_FFFF_FFFF_FFFF;
+      most = 0;
+      for (int last = window_last_old; last < window_old.size(); last++) begin
+        longint low;
+        longint high;
+        int     verdict;
+        low = 0;
+        high = 0;
+        foreach (window_old[c]) begin
+          if (c > last)
+            verdict = shown ? window_early[c] : window_late[c];
+          else if (window_clear && c < last)
+            verdict = STALL_NO;
+          else
+            verdict = window_old[c];
+          if (verdict == STALL_YES)
+            low++;
+          if (verdict != STALL_NO)
+            high++;
+        end
+        if (low < fewest)
+          fewest = low;
+        if (high > most)
+          most = high;
+      end
+      if (window_clear) begin
+        stall_low = 0;
+        stall_high = 0;
+      end
+      stall_low += fewest;
+      stall_high += most;
+      stall_enable = window_enable;
+      if (window_flush)
+        stall_flush = shown ? FLUSH_RUNNING : FLUSH_MAYBE;
+      window_settled = 1'b1;
+    endfunction
+
+    // One clk cycle at the hit ports, judged on the edge that ends it. The fill bound is zero after a
+    // reset, one in a cycle with hit_ready high, and rises by one for each record taken. While ENABLE
+    // is set, no flush runs and the core is out of reset, hit_ready low on a lane that can be full
+    // means that it is full. Settled is false until hit_ready no longer follows the reset.
+    function void hit_cycle(bit in_reset, bit settled, bit [3:0] valid, bit [3:0] ready);
+      bit held;
+      bit any_ready;
+      bit room_low;
+      bit must_old;
+      bit must_new;
+
+      if (in_reset) begin
+        foreach (lane_fill[i])
+          lane_fill[i] = 0;
+        if (window_open && !window_settled) begin
+          window_old.push_back(STALL_NO);
+          window_early.push_back(STALL_NO);
+          window_late.push_back(STALL_NO);
+        end
+        return;
+      end
+
+      held = 1'b0;
+      room_low = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        if (ready[i] && lane_fill[i] > 1)
+          lane_fill[i] = 1;
+        if (valid[i] && !ready[i] && lane_fill[i] == 2)
+          held = 1'b1;
+        if (settled && !ready[i] && lane_fill[i] < 2)
+          room_low = 1'b1;
+      end
+      any_ready = settled && ready != 4'h0;
+      if (any_ready)
+        stall_flush = FLUSH_NONE;
+
+      if (window_open && !window_settled) begin
+        case (window_kind)
+          EDGE_ENABLE_CLEAR: begin
+            must_old = any_ready;
+            must_new = room_low;
+          end
+          // After a cycle with every lane low the flush may already be over, so a high lane proves nothing.
+          EDGE_FLUSH: begin
+            must_old = any_ready && !window_all_low;
+            must_new = room_low;
+          end
+          EDGE_ENABLE_SET: begin
+            must_old = room_low && stall_flush == FLUSH_NONE;
+            must_new = any_ready;
+          end
+          default: begin
+            must_old = 1'b0;
+            must_new = 1'b0;
+          end
+        endcase
+        if (window_first)
+          must_old = 1'b1;
+        window_first = 1'b0;
+        if (settled && ready == 4'h0)
+          window_all_low = 1'b1;
+
+        if (must_new) begin
+          if (must_old)
+            bench_error($sformatf("hit_ready %b fits no single edge of the CONTROL write in flight", ready));
+          else
+            settle_window(1'b1);
+          stall_count(stall_verdict(held, stall_enable, stall_flush));
+        end
+        else begin
+          window_old.push_back(stall_verdict(held, stall_enable, stall_flush));
+          window_early.push_back(stall_verdict(held, window_enable, window_flush ? FLUSH_RUNNING : stall_flush));
+          window_late.push_back(stall_verdict(held, window_enable, window_flush ? FLUSH_MAYBE : stall_flush));
+          if (must_old)
+            window_last_old = window_old.size() - 1;
+        end
+      end
+      else
+        stall_count(stall_verdict(held, stall_enable, stall_flush));
+
+      for (int i = 0; i < LANES; i++)
+        if (valid[i] && ready[i] && lane_fill[i] < 2)
+          lane_fill[i]++;
+    endfunction
+
+    // Range that STALL_CYCLES can read while a write's window is still open.
+    function void stall_range(output longint low, output longint high);
+      low = stall_low;
+      high = stall_high;
+      if (window_open && !window_settled) begin
+        if (window_clear)
+          low = 0;
+        foreach (window_old[c])
+          if (window_old[c] != STALL_NO || window_late[c] != STALL_NO)
+            high++;
+      end
     endfunction
 
     function void end_cycle();
@@ -671,6 +906,8 @@ package hsr_ref_pkg;
       longint appends_low;
       longint appends_high;
       longint merges_high;
+      longint stalls_low;
+      longint stalls_high;
       if (c.records != records[31:0])
         bench_error($sformatf("%s: RECORDS %0d, expected %0d", where, c.records, records));
       appends_low = appends_known + (loose_records + 3) / 4;
@@ -690,8 +927,9 @@ package hsr_ref_pkg;
         bench_error($sformatf("%s: TIMEOUT_WARPS %0d with no bucket old enough to time out", where, c.timeout_warps));
       if (!evict_reason && c.evict_warps != 0)
         bench_error($sformatf("%s: EVICT_WARPS %0d with no full set, low mark or flush", where, c.evict_warps));
-      if (c.stall_cycles < stall_low || c.stall_cycles > stall_high)
-        bench_error($sformatf("%s: STALL_CYCLES %0d, expected %0d to %0d", where, c.stall_cycles, stall_low, stall_high));
+      stall_range(stalls_low, stalls_high);
+      if (c.stall_cycles < stalls_low || c.stall_cycles > stalls_high)
+        bench_error($sformatf("%s: STALL_CYCLES %0d, expected %0d to %0d", where, c.stall_cycles, stalls_low, stalls_high));
     endfunction
 
   endclass

@@ -225,6 +225,15 @@ module hsr_tb;
   int           l1_samples = 0;
   logic [287:0] l1_history [2];
 
+  // hit_ready edges for the stall cases
+  logic [3:0]   ready_before = 4'h0;
+  longint       ready_rose [LANES];
+  longint       ready_fell [LANES];
+  int           taken_since_reset [LANES];
+  bit           stall_watch = 1'b0;
+  bit           stall_tally_on = 1'b0;
+  longint       stall_tally [$];
+
   // CLOCKS
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -325,12 +334,33 @@ module hsr_tb;
         lane_accept_cycle[i] = cycle;
         accepted_total++;
       end
+    model.hit_cycle(!rst_n || core_high < 2, core_high >= 3, hit_valid, hit_ready);
+    watch_lanes();
+  endfunction
 
-    if ((hit_valid & ~hit_ready) != 4'h0) begin
-      if (rst_n && core_high >= 2)
-        model.stall(1'b1);
-      else if (rst_n && core_high == 1)
-        model.stall(1'b0);
+  // An edge is named by the cycle that ends on it. The tally holds each cycle in which a lane that
+  // has taken two records since the last core reset offers one against a low hit_ready.
+  function automatic void watch_lanes();
+    if (stall_tally_on && rst_n)
+      for (int i = 0; i < LANES; i++)
+        if (hit_valid[i] && hit_ready[i] === 1'b0 && taken_since_reset[i] >= 2) begin
+          stall_tally.push_back(cycle);
+          break;
+        end
+    for (int i = 0; i < LANES; i++) begin
+      if (!rst_n)
+        taken_since_reset[i] = 0;
+      else if (hit_valid[i] && hit_ready[i])
+        taken_since_reset[i]++;
+      if (ready_before[i] === 1'b1 && hit_ready[i] === 1'b0)
+        ready_fell[i] = cycle - 1;
+      if (ready_before[i] === 1'b0 && hit_ready[i] === 1'b1)
+        ready_rose[i] = cycle - 1;
+    end
+    ready_before = hit_ready;
+    if (stall_watch && rst_n && (hit_valid[0] !== 1'b1 || hit_ready[0] !== 1'b0)) begin
+      bench_error($sformatf("stall edges: lane 0 no longer held off (hit_valid %b, hit_ready %b)", hit_valid, hit_ready));
+      stall_watch = 1'b0;
     end
   endfunction
 
@@ -800,6 +830,8 @@ module hsr_tb;
     case (addr[7:2])
       6'd0: begin
         next = strobe_merge(mirror_control, data, strb) & 32'h7;
+        if (strb[0])
+          model.control_write(next[0], data[3], data[4]);
         if (strb[0] && data[3])
           model.flush_begin();
         if (next[2] != mirror_control[2])
@@ -828,6 +860,8 @@ module hsr_tb;
         end
         if (strb[0] && data[4])
           model.clear_counters();
+        if (strb[0])
+          model.control_done();
       end
       6'd2: begin
         mirror_seed = strobe_merge(mirror_seed, data, strb);
@@ -1854,6 +1888,150 @@ module hsr_tb;
     drain_and_check("random warp_ready");
   endtask
 
+  // STALL CYCLES
+  // Lanes 0 to 2 send merged appends to bank 3 with warp_ready low until their buffers stay full, and
+  // lane 0 then offers one more record against its full buffer. Lane 3 stays idle with room, so its
+  // hit_ready shows the edge of every CONTROL write that clears ENABLE, sets it or starts a flush.
+  task automatic hold_stall(input string where);
+    stream_t s;
+    int      low_run;
+    warp_ready_mode = 0;
+    s = new_stream(3, 9);
+    for (int n = 0; n < 400; n++)
+      send_group(4'h7, s);
+    low_run = 0;
+    for (int n = 0; n < 2000 && low_run < 30; n++) begin
+      @(negedge clk);
+      low_run = (hit_ready[2:0] == 3'b000) ? low_run + 1 : 0;
+    end
+    if (low_run < 30)
+      bench_error($sformatf("%s: lanes 0 to 2 were not held off with warp_ready low", where));
+    for (int i = 0; i < 3; i++)
+      lane_queue[i].delete();
+    send(0, new_stream(3, 10));
+    wait_cycles(2);
+    if (hit_valid[0] !== 1'b1 || hit_ready[0] !== 1'b0 || hit_ready[3] !== 1'b1)
+      bench_error($sformatf("%s: hit_valid %b and hit_ready %b, expected lane 0 held off and lane 3 ready", where, hit_valid, hit_ready));
+  endtask
+
+  // Writes CONTROL and gives the edge on which lane 3's hit_ready rose or fell for it.
+  task automatic control_edge(input bit [31:0] value, input bit rise, input string where, output longint write_edge);
+    longint start;
+    start = cycle;
+    reg_write(REG_CONTROL, value);
+    write_edge = rise ? ready_rose[3] : ready_fell[3];
+    if (write_edge < start)
+      bench_error($sformatf("%s: lane 3 hit_ready did not %s after the write", where, rise ? "rise" : "fall"));
+  endtask
+
+  task automatic expect_stalls(input longint expected, input string where);
+    bit [31:0] value;
+    reg_read(REG_STALL_CYCLES, value);
+    if (value != expected)
+      bench_error($sformatf("%s: STALL_CYCLES %0d, expected %0d", where, value, expected));
+    if (model.stall_low != expected || model.stall_high != expected)
+      bench_error($sformatf("%s: the model gives %0d to %0d stall cycles, expected exactly %0d", where, model.stall_low, model.stall_high, expected));
+  endtask
+
+  // Each case reads STALL_CYCLES while nothing can count, with ENABLE clear, in a flush or after the
+  // lanes have gone idle, so the figure is exact.
+  task automatic test_stall_edges();
+    longint    expected;
+    longint    set_edge;
+    longint    clear_edge;
+    longint    flush_edge;
+    longint    enabled [2];
+    int        counted;
+    bit [31:0] value;
+    cycle_limit = cycle + 20000;
+    traffic_on = 1'b0;
+    warp_ready_mode = 1;
+
+    // core reset, so that every counter starts from zero
+    rst_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    settle(4);
+
+    // CLEAR with ENABLE clear leaves only the cycle that ends on its edge
+    hold_stall("stall edges");
+    stall_watch = 1'b1;
+    wait_cycles(20);
+    control_edge(CONTROL_CLEAR | 32'h6, 1'b0, "CLEAR in a stall", clear_edge);
+    expected = 1;
+    expect_stalls(expected, "CLEAR in a stall");
+    wait_cycles(30);
+    expect_stalls(expected, "ENABLE clear in a stall");
+
+    // ENABLE set again counts from the next cycle, and cleared again up to its edge
+    control_edge(32'h7, 1'b1, "ENABLE set in a stall", set_edge);
+    wait_cycles(25);
+    control_edge(32'h6, 1'b0, "ENABLE cleared in a stall", clear_edge);
+    enabled[0] = clear_edge - set_edge;
+    expected += enabled[0];
+    wait_cycles(10);
+    expect_stalls(expected, "ENABLE set and cleared in a stall");
+
+    // a flush that interrupts the stall, and its end with lane 0 still offering
+    control_edge(32'h7, 1'b1, "ENABLE set before a flush", set_edge);
+    wait_cycles(25);
+    control_edge(32'h7 | CONTROL_FLUSH, 1'b0, "flush in a stall", flush_edge);
+    enabled[1] = flush_edge - set_edge;
+    expected += enabled[1];
+    wait_cycles(30);
+    reg_read(REG_STATUS, value);
+    if (value[1] !== 1'b1)
+      bench_error("flush in a stall: FLUSH_BUSY clear with warp_ready low");
+    expect_stalls(expected, "flush in a stall");
+    stall_watch = 1'b0;
+    warp_ready_mode = 1;
+    value = STATUS_FLUSH_BUSY;
+    for (int polls = 0; polls < 600 && value[1]; polls++)
+      reg_read(REG_STATUS, value);
+    if (value[1])
+      bench_error("flush in a stall: FLUSH_BUSY never cleared");
+    wait_lanes_idle(100);
+    expect_stalls(expected, "end of a flush");
+
+    // core reset in a stall, with every lane offering through it and in the first cycles after it
+    hold_stall("stall across a core reset");
+    wait_cycles(10);
+    rst_n = 1'b0;
+    send(1, new_stream(1, 11));
+    send(2, new_stream(2, 12));
+    send(3, new_stream(0, 13));
+    wait_cycles(4);
+    rst_n = 1'b1;
+    warp_ready_mode = 1;
+    wait_lanes_idle(100);
+    wait_cycles(10);
+    expect_stalls(0, "after a core reset");
+
+    // lanes 0 and 1 share bank 2 after the reset, and each is held off while the other goes first
+    stall_tally.delete();
+    stall_tally_on = 1'b1;
+    for (int n = 0; n < 32; n++) begin
+      send(0, new_stream(2, n));
+      send(1, new_stream(2, 32 + n));
+    end
+    wait_cycles(30);
+    control_edge(32'h6, 1'b0, "ENABLE cleared in a shared bank", clear_edge);
+    stall_tally_on = 1'b0;
+    counted = 0;
+    foreach (stall_tally[i])
+      if (stall_tally[i] <= clear_edge)
+        counted++;
+    if (counted == 0)
+      bench_error("shared bank: no lane was held off");
+    expect_stalls(counted, "shared bank");
+    $display("stall edges: %0d cycles counted up to ENABLE cleared and %0d up to the flush, %0d in all; %0d in the shared bank",
+             enabled[0], enabled[1], expected, counted);
+    set_control(1'b1, 1'b1, 1'b1);
+    wait_lanes_idle(200);
+    drain_and_check("stall edges");
+  endtask
+
   // TIMEOUTS AND FLUSH
   task automatic timeout_window(input int tick, input int limit, input int streams, input string where);
     stream_t s [$];
@@ -2783,6 +2961,7 @@ module hsr_tb;
       "pages":        test_pages();
       "page_draws":   test_page_draws();
       "backpressure": test_backpressure();
+      "stall_edges":  test_stall_edges();
       "flush":        test_flush();
       "scan_timing":  test_scan_timing();
       "random":       test_random();
