@@ -377,72 +377,6 @@ picture-top: $(TOP)/place.odb
 clean-top:
 	rm -rf $(TOP)
 
-# ECO 1
-# Release 1.2 changes the STALL_CYCLES rule by a functional ECO on the routed top of
-# release 1.1, which make still builds above. The RTL and bench change is a patch
-# applied to a copy, the patched RTL is synthesized for the sign-off's equivalence, and
-# a script edits the routed database. The bank is not touched.
-.PHONY: eco1 eco1-source synth-eco1 gds-eco1 equivalence-eco1 equivalence-eco1-selftest
-ECO1 := build/hsr_top-eco1
-ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
-ECO1_RTL = $(addprefix $(ECO1)/src/,$(RTL_FILES))
-
-$(ECO1)/source.stamp: FORCE
-	@$(call stamp,$(ECO1_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv) designs/hsr_top.json scripts/eco_source.py,)
-
-$(ECO1)/design.json: $(ECO1)/source.stamp
-	python3 scripts/eco_source.py designs/hsr_top.json $(ECO1) $(ECO1_PATCHES)
-
-$(ECO1)/synth.stamp: $(ECO1)/design.json $(BANK_VIEW_FILES) FORCE
-	@$(call stamp,$(ECO1)/design.json $(ECO1_RTL) tools/synth.tcl flow/common/kit.tcl constraints/hsr_top_func.sdc $(BANK_VIEW_FILES),$(SYNTH_CMD) $(SYNTH_VERSION))
-
-$(ECO1)/synth.v: $(ECO1)/synth.stamp
-	$(call run,env SYNTH_TOP=hsr_top SYNTH_OUT=$(ECO1) SYNTH_PARAMETERS= SYNTH_RTL="$(ECO1_RTL)" \
-	    SYNTH_SDC=constraints/hsr_top_func.sdc SYNTH_BLOCKS=hsr_bank SYNTH_BLOCK_LIBS=$(BANK_VIEWS)/hsr_bank_SS.lib \
-	    SYNTH_BLOCK_LEFS=$(BANK_VIEWS)/hsr_bank.lef $(SYNTH_CMD),$(ECO1)/synth.log)
-	@$(SYNTH_SUMMARY) $(ECO1)/synth.log
-
-# The ECO's folder keeps a copy of the bank's views, so that the scripts that read a
-# top's folder serve it as they serve the release's.
-$(ECO1)/eco.stamp: $(TOP)/final.odb FORCE
-	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/eco1.tcl,$(PNR_CMD) $(PNR_VERSION))
-
-$(ECO1)/final.odb: $(ECO1)/eco.stamp
-	@mkdir -p $(ECO1)/bank
-	cp $(BANK_VIEW_FILES) $(ECO1)/bank/
-	$(call run,env ECO_DIR=$(ECO1) $(PNR_CMD) flow/hsr_top/eco1.tcl,$(ECO1)/eco.log)
-	@cat $(ECO1)/eco1.summary.txt $(ECO1)/final.clock.txt $(ECO1)/final.corners.txt $(ECO1)/final.hold.txt \
-	    $(ECO1)/final.cells.txt
-
-ECO1_STREAM = $(subst $(TOP)/final.,$(ECO1)/final.,$(TOP_STREAM))
-
-$(ECO1)/gds.stamp: $(ECO1)/final.odb $(BANK)/final.gds FORCE
-	@$(call stamp,$(ECO1)/final.def $(BANK)/final.gds $(BANK_VIEWS)/hsr_bank.lef scripts/merge_top_gds.py,$(ECO1_STREAM) $(KLAYOUT_VERSION))
-
-$(ECO1)/final.gds: $(ECO1)/gds.stamp
-	$(call run,env $(ECO1_STREAM) $(KLAYOUT_CMD) scripts/merge_top_gds.py,$(ECO1)/gds.log)
-	@grep -h "^cells:\|^pins:\|^labels:\|^note:" $(ECO1)/gds.log
-
-# The ECO's netlist is proved against the patched RTL, the banks as boxes compared at
-# their pins. The release's netlist, which counts stalls the old way, must be refused.
-ECO1_EQUIV = EQUIV_DESIGN=$(ECO1)/design.json EQUIV_PARAMETERS= EQUIV_STAGES=$(ECO1)/stages \
-    EQUIV_HOLD="scan_en=0" EQUIV_DROP=scan_out EQUIV_BLOCK_LIBS=$(BANK_VIEWS)/hsr_bank_SS.lib \
-    EQUIV_RESET="rst_n=0 axi_rst_n=0"
-
-equivalence-eco1: $(ECO1)/final.odb $(ECO1)/synth.v
-	$(call run,env $(ECO1_EQUIV) EQUIV_NETLIST=$(ECO1)/final.v EQUIV_DIR=$(ECO1)/equiv $(EQUIV_CMD),$(ECO1)/equiv.log)
-	@$(EQUIV_SUMMARY) $(ECO1)/equiv.log
-
-equivalence-eco1-selftest: $(ECO1)/synth.v $(TOP)/final.odb
-	$(call run,env $(ECO1_EQUIV) EQUIV_NETLIST=$(TOP)/final.v EQUIV_EXPECT=different EQUIV_DIR=$(ECO1)/equiv_release \
-	    $(EQUIV_CMD),$(ECO1)/equiv_release.log)
-	@$(EQUIV_SUMMARY) $(ECO1)/equiv_release.log
-
-eco1-source: $(ECO1)/design.json
-synth-eco1: $(ECO1)/synth.v
-gds-eco1: $(ECO1)/final.gds
-eco1: $(ECO1)/synth.v $(ECO1)/final.gds
-
 # SIMULATION CHECKS
 # The kit's cell models are read where they lie.
 SIM_DIR := build/checks
@@ -617,54 +551,34 @@ flat-timing: $(TOP)/final.odb $(BANK)/final.odb
 flat-timing-signoff: $(TOP)/final.odb $(BANK)/final.odb
 	$(call flat_run,$(FLAT_SIGNOFF),build/signoff/hsr_top/parasitics/CORNER.spef,build/signoff/hsr_bank/parasitics/CORNER.spef)
 
-# ECO 1 CHECKS
-# The project's own checks on the ECO's top: flat timing on both extractions, the cell
-# and clock measurements, the scan shift through every chain and the reset X check,
-# this one on the routed netlists of both levels with the kit's cell models.
-.PHONY: flat-timing-eco1 flat-timing-signoff-eco1 measure-eco1 scan-shift-eco1-routed reset-xcheck-eco1 \
-    reset-xcheck-eco1-selftest eco1-checks
-flat-timing-eco1: $(ECO1)/final.odb $(BANK)/final.odb
-	$(call flat_run,$(FLAT)/eco1,$(ECO1)/final.spef,$(BANK)/final.spef,$(ECO1)/final.v)
-
-flat-timing-signoff-eco1: $(ECO1)/final.odb $(BANK)/final.odb
-	$(call flat_run,$(FLAT_SIGNOFF)/eco1,build/signoff/hsr_top-eco1/parasitics/CORNER.spef,build/signoff/hsr_bank/parasitics/CORNER.spef,$(ECO1)/final.v)
-
-measure-eco1: $(ECO1)/final.odb
-	@$(MAKE) --no-print-directory measure-top MEASURE=$(MEASURE)/eco1 TOP_MEASURE_DEF=$(ECO1)/final.def
-
-scan-shift-eco1-routed: $(ECO1)/final.odb
-	$(call scan_trace,$(ECO1)/final.v,$(SIM_DIR)/scan_eco1_routed,--block $(BANK)/final.v)
-	$(call run,$(call scan_shift,$(SIM_DIR)/scan_eco1_routed,$(SIM_DIR)/scan_eco1_routed/chains.txt),$(SIM_DIR)/scan_eco1_routed/shift.log)
-	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_eco1_routed/shift.log
-	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_eco1_routed/shift.log
-
-# The kit's models cover its R cells, and the L and SL cells have the same functions,
-# so the copies of the netlists name them as R cells.
-XCHECK_ECO1 := $(XCHECK)/eco1
+# RESET X CHECK ON THE ROUTED NETLISTS
+# The same reset on the routed netlists of both levels with the kit's cell models, the
+# clock tree, the clock gates' latches and the repair cells in place. The kit's models
+# cover its R cells, and the L and SL cells have the same functions, so the copies of
+# the netlists name them as R cells.
+.PHONY: reset-xcheck-routed reset-xcheck-routed-selftest
+XCHECK_ROUTED := $(XCHECK)/routed
 xcheck_netlist = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
 xcheck_gates = $(call SIM_GATES,reset_xcheck_tb,$(SCAN_MODELS) $(1) tests/reset_xcheck_tb.sv)
 
-reset-xcheck-eco1: $(ECO1)/final.odb $(BANK)/final.odb
-	@mkdir -p $(XCHECK_ECO1)
-	$(call xcheck_netlist,$(ECO1)/final.v,$(XCHECK_ECO1)/hsr_top.v)
-	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ECO1)/hsr_bank.v)
-	$(call run,$(call xcheck_gates,$(XCHECK_ECO1)/hsr_top.v $(XCHECK_ECO1)/hsr_bank.v),$(XCHECK_ECO1)/run.log)
-	@grep "^reset-xcheck: PASS" $(XCHECK_ECO1)/run.log
+reset-xcheck-routed: $(TOP)/final.odb $(BANK)/final.odb
+	@mkdir -p $(XCHECK_ROUTED)
+	$(call xcheck_netlist,$(TOP)/final.v,$(XCHECK_ROUTED)/hsr_top.v)
+	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ROUTED)/hsr_bank.v)
+	$(call run,$(call xcheck_gates,$(XCHECK_ROUTED)/hsr_top.v $(XCHECK_ROUTED)/hsr_bank.v),$(XCHECK_ROUTED)/run.log)
+	@grep "^reset-xcheck: PASS" $(XCHECK_ROUTED)/run.log
 
-# A copy of the ECO's netlist whose core reset register takes X at its D pin must fail.
-reset-xcheck-eco1-selftest: $(ECO1)/final.odb $(BANK)/final.odb
-	@mkdir -p $(XCHECK_ECO1)/selftest
-	$(call xcheck_netlist,$(ECO1)/final.v,$(XCHECK_ECO1)/selftest/good.v)
+# A copy of the routed top whose core reset register takes X at its D pin must fail.
+reset-xcheck-routed-selftest: $(TOP)/final.odb $(BANK)/final.odb
+	@mkdir -p $(XCHECK_ROUTED)/selftest
+	$(call xcheck_netlist,$(TOP)/final.v,$(XCHECK_ROUTED)/selftest/good.v)
 	awk '/u_spine\/u_reset\/core_rst_n\$$/ { cut = 1 } cut && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'bx)"); cut = 0; hits++ } \
-	    { print } END { exit hits != 1 }' $(XCHECK_ECO1)/selftest/good.v > $(XCHECK_ECO1)/selftest/hsr_top.v
-	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ECO1)/selftest/hsr_bank.v)
-	! $(call xcheck_gates,$(XCHECK_ECO1)/selftest/hsr_top.v $(XCHECK_ECO1)/selftest/hsr_bank.v) \
-	    > $(XCHECK_ECO1)/selftest/run.log 2>&1
-	grep "^reset-xcheck: FAIL" $(XCHECK_ECO1)/selftest/run.log
-	@echo "reset-xcheck-eco1-selftest: the damaged netlist was caught"
-
-eco1-checks: flat-timing-eco1 flat-timing-signoff-eco1 measure-eco1 scan-shift-eco1-routed reset-xcheck-eco1 \
-    equivalence-eco1 equivalence-eco1-selftest
+	    { print } END { exit hits != 1 }' $(XCHECK_ROUTED)/selftest/good.v > $(XCHECK_ROUTED)/selftest/hsr_top.v
+	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ROUTED)/selftest/hsr_bank.v)
+	! $(call xcheck_gates,$(XCHECK_ROUTED)/selftest/hsr_top.v $(XCHECK_ROUTED)/selftest/hsr_bank.v) \
+	    > $(XCHECK_ROUTED)/selftest/run.log 2>&1
+	grep "^reset-xcheck: FAIL" $(XCHECK_ROUTED)/selftest/run.log
+	@echo "reset-xcheck-routed-selftest: the damaged netlist was caught"
 
 # PORT REFERENCE PROBE
 # Where the top's input budgets start, and the hold of the first L1 register of bit
@@ -688,10 +602,6 @@ flat-excerpts:
 	    $$(git rev-parse --short HEAD) $(FLAT)/excerpt.txt
 	python3 scripts/flat_excerpt.py $(FLAT_SIGNOFF) "make flat-timing-signoff, the sign-off's extraction at each corner" \
 	    $$(git rev-parse --short HEAD) $(FLAT_SIGNOFF)/excerpt.txt
-	python3 scripts/flat_excerpt.py $(FLAT)/eco1 "make flat-timing-eco1, the ECO's top on the flow's extraction" \
-	    $$(git rev-parse --short HEAD) $(FLAT)/eco1/excerpt.txt
-	python3 scripts/flat_excerpt.py $(FLAT_SIGNOFF)/eco1 "make flat-timing-signoff-eco1, the ECO's top on the sign-off's extraction" \
-	    $$(git rev-parse --short HEAD) $(FLAT_SIGNOFF)/eco1/excerpt.txt
 
 # A bank SPEF cut after the first net that ends past its middle line must fail the
 # check on the nets it leaves without parasitics. The cut ends on a net's *END, since
@@ -708,35 +618,32 @@ flat-timing-selftest: $(TOP)/final.odb $(BANK)/final.odb
 	@echo "flat-timing-selftest: the cut parasitics were refused"
 
 # SIGN-OFF
-# Every level from the committed files to GDS, ECO 1 included, the sign-off command at
-# each level and at the ECO, the bank first, and the project's own checks. The top is
-# made in a second call, once the routed bank's views exist, since the choice of the
-# bank's views is made when make reads this file. The hand-off views come from the
-# ECO's top.
+# Every level from the committed files to GDS, the sign-off command at each level, the
+# bank first, and the project's own checks. The top is made in a second call, once the
+# routed bank's views exist, since the choice of the bank's views is made when make
+# reads this file.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-bank bank-views-routed
 	$(MAKE) gds-top
-	$(MAKE) eco1
 	@status=0; \
 	signoff run signoff/hsr_bank.toml || status=1; \
 	signoff run signoff/hsr_top.toml || status=1; \
-	signoff run signoff/hsr_top-eco1.toml || status=1; \
 	$(MAKE) -k flat-timing flat-timing-signoff flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
-	    scan-shift-bank scan-shift-top scan-shift-bank-routed scan-shift-top-routed eco-selftest \
-	    eco1-checks reset-xcheck-eco1-selftest flat-excerpts handoff handoff-selftest \
+	    reset-xcheck-selftest reset-xcheck-routed reset-xcheck-routed-selftest scan-shift-bank scan-shift-top \
+	    scan-shift-bank-routed scan-shift-top-routed eco-selftest equivalence-bank equivalence-bank-selftest \
+	    flat-excerpts handoff handoff-selftest \
 	    || status=1; \
 	exit $$status
 
 # RELEASE
-# The sign-off's release bars at each level and at the ECO, the bank first, on the
-# layouts that make signoff built; an open item fails them. Each run replaces that
-# configuration's report of the plain run.
+# The sign-off's release bars at each level, the bank first, on the layouts that make
+# signoff built; an open item fails them. Each run replaces that level's report of the
+# plain run.
 .PHONY: release
 release:
 	signoff run --release signoff/hsr_bank.toml
 	signoff run --release signoff/hsr_top.toml
-	signoff run --release signoff/hsr_top-eco1.toml
 
 # LANDING CHECK
 # The checks that every landing must pass, from a clean checkout: the sign-off's lock,
@@ -749,20 +656,5 @@ ci:
 
 FORCE:
 
-# The top's hand-off views, its delivered parasitics and the flat timing in the
-# manifest are those of ECO 1.
-HANDOFF_TOP_BUILD := $(ECO1)
-HANDOFF_SIGNOFF_TOP := hsr_top-eco1
-HANDOFF_FLAT := $(FLAT)/eco1
-HANDOFF_FLAT_SIGNOFF := $(FLAT_SIGNOFF)/eco1
 include handoff.mk
-
-# The document pictures show the ECO's top, and the ECO's own picture its new cells
-# and the nets routed again, as the stage listed them.
-PICTURE_TOP_BUILD := $(ECO1)
 include pictures.mk
-
-.PHONY: picture-eco1
-picture-eco1: $(ECO1)/final.odb
-	$(MAKE) --no-print-directory picture-eco PICTURE_ECO_DEF=$(ECO1)/final.def PICTURE_ECO_PNG=doc/pictures/hsr_top_eco1.png PICTURE_AREA="84 0 104 16" \
-	    PICTURE_INSTANCES="$$(tr '\n' ' ' < $(ECO1)/eco1.cells.txt)" PICTURE_NETS="$$(tr '\n' ' ' < $(ECO1)/eco1.nets.txt)"
