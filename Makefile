@@ -383,7 +383,7 @@ SIM_DIR := build/checks
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.sv
-CLOCK_GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.sv
+CLOCK_GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICGx8DC_ASAP7_75t_R.sv
 
 .PHONY: reset-xcheck reset-xcheck-selftest scan-shift-bank scan-shift-top scan-shift-selftest \
     scan-shift-bank-routed scan-shift-top-routed

@@ -147,6 +147,7 @@ module hsr_bank #(
     .DIR_WAYS (DIR_WAYS)
   ) u_dir (
     .clk         (clk),
+    .scan_en     (scan_en),
     .read_en     (dir_read_en),
     .read_set    (dir_read_set),
     .read_entry  (dir_read_entry),
@@ -194,6 +195,7 @@ module hsr_bank #(
 
   hsr_bank_pages u_pages (
     .clk         (clk),
+    .scan_en     (scan_en),
     .read_en     (page_read_en),
     .read_index  (page_read_index),
     .read_word   (page_read_word),

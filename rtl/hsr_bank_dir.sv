@@ -3,6 +3,7 @@ module hsr_bank_dir #(
   parameter int DIR_WAYS = 4
 ) (
   input  logic                      clk,
+  input  logic                      scan_en,
 
   // READ, ALL WAYS
   input  logic                      read_en,
@@ -17,14 +18,15 @@ module hsr_bank_dir #(
 
   for (genvar w = 0; w < DIR_WAYS; w++) begin : g_way
     hsr_sram_64x64 u_sram (
-      .clk   (clk),
-      .ren   (read_en),
-      .raddr (read_set),
-      .rdata (read_entry[w]),
-      .wen   (write_en[w]),
-      .waddr (write_set),
-      .wdata (write_entry),
-      .wmask ({64{1'b1}})
+      .clk     (clk),
+      .test_en (scan_en),
+      .ren     (read_en),
+      .raddr   (read_set),
+      .rdata   (read_entry[w]),
+      .wen     (write_en[w]),
+      .waddr   (write_set),
+      .wdata   (write_entry),
+      .wmask   ({64{1'b1}})
     );
   end
 

@@ -1,6 +1,7 @@
 // Page store of eight page banks, one SRAM each, with per-bank write address and slot mask.
 module hsr_bank_pages (
   input  logic             clk,
+  input  logic             scan_en,
 
   // WALKER READ
   input  logic [7:0]       read_en,
@@ -26,14 +27,15 @@ module hsr_bank_pages (
                    {12{write_mask[b][0]}}};
 
     hsr_sram_64x64 u_sram (
-      .clk   (clk),
-      .ren   (read_en[b]),
-      .raddr (read_index),
-      .rdata (read_word[b]),
-      .wen   (write_en[b]),
-      .waddr (write_index[b]),
-      .wdata ({7'd0, write_word}),
-      .wmask (mask)
+      .clk     (clk),
+      .test_en (scan_en),
+      .ren     (read_en[b]),
+      .raddr   (read_index),
+      .rdata   (read_word[b]),
+      .wen     (write_en[b]),
+      .waddr   (write_index[b]),
+      .wdata   ({7'd0, write_word}),
+      .wmask   (mask)
     );
   end
 

@@ -1,0 +1,20 @@
+// Behavioral model of the kit's strong clock gate, which drives the register files'
+// clock pins, for simulation.
+module ICGx8DC_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
