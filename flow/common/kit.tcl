@@ -37,6 +37,7 @@ set tap_reach 30                        ;# largest distance from a tap at sign-o
 set tie_high [list TIEHIx1_ASAP7_75t_$vt_first H]
 set tie_low [list TIELOx1_ASAP7_75t_$vt_first L]
 set clock_gate_master ICGx1_ASAP7_75t_$vt_first
+set macro_gate_master ICGx8DC_ASAP7_75t_$vt_first   ;# register file clock pins alone
 set port_driver BUFx4_ASAP7_75t_$vt_first
 set port_buffer BUFx2_ASAP7_75t_$vt_first
 

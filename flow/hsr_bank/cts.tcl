@@ -18,6 +18,15 @@ set_dont_use $layout_dont_use
 # tree is routed on M4 and M5, so it is priced as M5.
 set_wire_rc -clock -layer M5
 
+# MACRO CLOCK GATES
+# Left to itself, the builder puts a root buffer behind each macro gate and balances
+# the flops to that longer branch. On this placement their mean arrival then came out
+# at 305 ps at SS, against 257 ps below. So each register file clock pin is hung on the
+# clock net for the build, where it gets a leaf buffer of its own, and its gate then
+# takes that buffer's place beside the macro. The gate is slower than the buffer, by
+# about 15 ps at SS, so the macro pins arrive that much after the flops' mean.
+set macro_gates [lift_macro_gates]
+
 # CLOCK TREE
 # One tree from the clk pin reaches the flops, the clock gates and both clock pins of
 # every register file, so the macros are balanced with the flops. The gated branches
@@ -27,6 +36,7 @@ set clock_buffers [lmap size {4 8 12f 16f} { string cat BUFx$size _ASAP7_75t_$vt
 set clock_max_skew 25
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew
+place_macro_gates $macro_gates
 report_cts -out_file $build_dir/cts.tree.rpt
 
 # PORT BUDGETS
@@ -75,6 +85,7 @@ stage_save cts
 # TIMING AT SS AND FF
 estimate_parasitics -placement
 report_clock_sinks $build_dir/cts.clock.txt
+report_macro_gates $build_dir/cts.gates.txt
 report_corner_slack $build_dir/cts.corners.txt
 report_stage_timing $build_dir/cts
 report_stage_cells $build_dir/cts

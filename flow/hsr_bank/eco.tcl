@@ -251,6 +251,7 @@ remove_fillers
 report_stage_cells $build_dir/final
 report_hold_cells $build_dir/final.hold.txt
 report_clock_sinks $build_dir/final.clock.txt
+report_macro_gates $build_dir/final.gates.txt
 report_corner_slack $build_dir/final.corners.txt
 report_stage_timing $build_dir/final
 report_clock_skew > $build_dir/final.skew.rpt
