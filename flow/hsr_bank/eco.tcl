@@ -44,10 +44,15 @@ proc violation_count {file} {
 
 # EXTRACTION
 set rcx_rules $platform_dir/rcx_patterns.rules
+# The port budgets count from a register that the constraints choose, when they are
+# read, at the mean clock arrival of the timing then at hand, so they are read again
+# on each extraction, as at the top.
 proc extract {name} {
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $::build_dir/$name.spef
     read_spef $::build_dir/$name.spef
+    read_sdc -mode func [dict get $::sdc_files func]
+    read_sdc -mode shift [dict get $::sdc_files shift]
 }
 
 # JUDGEMENT

@@ -39,7 +39,11 @@ set overflow [report_count $build_dir/route.congestion.rpt {^violation type}]
 
 # REPAIR ON GLOBAL ROUTES
 # The same margins as after the tree. Moved and new cells are routed again.
+# The constraints are read again on the routed wires' estimate, since the port budgets
+# count from the registers' mean arrival on the wires at hand.
 set hold_margin 10
+estimate_parasitics -global_routing
+stage_constraints func
 estimate_parasitics -global_routing
 report_corner_slack $build_dir/global_route.corners.txt
 repair_design

@@ -25,12 +25,15 @@ set view_sdc $view_dir/${design}_views.sdc
 set output [open $view_sdc w]
 puts -nonewline $output [join $lines \n]
 close $output
-read_sdc $view_sdc
 source $platform_dir/setRC.tcl
-# The routed bank is timed on the wires that the route stage extracted.
+# The routed bank is timed on the wires that the route stage extracted. The constraints
+# are read after them, since the port budgets count from the registers' mean arrival
+# on the wires at hand.
 if {$stage eq "final"} {
     read_spef $build_dir/final.spef
+    read_sdc $view_sdc
 } else {
+    read_sdc $view_sdc
     estimate_parasitics -placement
 }
 
