@@ -34,8 +34,10 @@ read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The RTL instantiates its clock gates, so they stay as written.
-set gates [get_cells -hierarchical -filter "ref_name == $clock_gate_master"]
-if {[llength $gates]} { set_dont_touch $gates }
+foreach master [list $clock_gate_master $macro_gate_master] {
+    set gates [get_cells -hierarchical -filter "ref_name == $master"]
+    if {[llength $gates]} { set_dont_touch $gates }
+}
 
 # The inner stages guide the equivalence check and leave the netlist as it is.
 synthesize -stages $out_dir/stages
