@@ -385,41 +385,61 @@ CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.sv
 CLOCK_GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICGx8DC_ASAP7_75t_R.sv
 
+# The clock gates' latches are watched through binds, into the gate models in the RTL
+# and into every gate cell of the kit in a netlist.
+GATE_WATCH := tests/gate_latch_watch.sv
+RTL_GATE_BINDS := tests/gate_latch_rtl.sv
+KIT_GATE_BINDS := tests/gate_latch_kit.sv
+
 .PHONY: reset-xcheck reset-xcheck-selftest scan-shift-bank scan-shift-top scan-shift-selftest \
     scan-shift-bank-routed scan-shift-top-routed
 
 # RESET X CHECK
 # The RTL starts from X, and both resets are held low for exactly their minimum
 # lengths. No control output may be unknown from the first reset edge on, nor in the
-# idle cycles after the reset.
+# idle cycles after the reset. Every clock gate's latch must be known in each high
+# phase of clk from the end of the reset on, and a run that watches no latch fails.
 XCHECK := $(SIM_DIR)/reset_xcheck
-xcheck_run = $(call SIM_RTL,reset_xcheck_tb,$(1) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) tests/reset_xcheck_tb.sv)
+xcheck_run = $(call SIM_RTL,reset_xcheck_tb,$(1) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(GATE_WATCH) $(RTL_GATE_BINDS) \
+    tests/reset_xcheck_tb.sv)
 
 reset-xcheck:
 	@mkdir -p $(XCHECK)
 	$(call run,$(call xcheck_run,$(RTL_FILES)),$(XCHECK)/run.log)
 	@grep "^reset-xcheck: PASS" $(XCHECK)/run.log
 
-# A copy of the RTL in which warp_valid has lost its reset must fail the check.
+# A copy of the RTL in which warp_valid has lost its reset must fail the check, and
+# so must a copy whose register files' write clock gates take an unknown enable, and a
+# run without the binds, which watches no latch.
 reset-xcheck-selftest:
-	rm -rf $(XCHECK)/selftest && mkdir -p $(XCHECK)/selftest
+	rm -rf $(XCHECK)/selftest && mkdir -p $(XCHECK)/selftest/gate
 	cp -r rtl $(XCHECK)/selftest/
 	patch -s -p1 -d $(XCHECK)/selftest < tests/cases/warp_valid_lost_reset.patch
 	! $(call xcheck_run,$(addprefix $(XCHECK)/selftest/,$(RTL_FILES))) > $(XCHECK)/selftest/run.log 2>&1
 	grep "^reset-xcheck: FAIL warp_valid" $(XCHECK)/selftest/run.log
-	@echo "reset-xcheck-selftest: the lost reset was caught"
+	cp -r rtl $(XCHECK)/selftest/gate/
+	patch -s -p1 -d $(XCHECK)/selftest/gate < tests/cases/macro_gate_enable_x.patch
+	! $(call xcheck_run,$(addprefix $(XCHECK)/selftest/gate/,$(RTL_FILES))) \
+	    > $(XCHECK)/selftest/gate.log 2>&1
+	grep "^reset-xcheck: FAIL clock gate latch u_bank_[a-z]*\.u_[a-z]*\.g_[a-z]*\[[0-9]*\]\.u_sram\.u_wgate\.u_cell is x" \
+	    $(XCHECK)/selftest/gate.log
+	! $(call SIM_RTL,reset_xcheck_tb,$(RTL_FILES) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(GATE_WATCH) tests/reset_xcheck_tb.sv) \
+	    > $(XCHECK)/selftest/no_gates.log 2>&1
+	grep "^reset-xcheck: FAIL no clock gate latch is watched" $(XCHECK)/selftest/no_gates.log
+	@echo "reset-xcheck-selftest: the lost reset, the unknown gate enables and the run without gates were caught"
 
 # SCAN SHIFT
 # Each chain of a placed netlist is traced from its scan_out bit back to its scan_in
 # bit, and every scan flop must lie on exactly one chain. The netlist is then shifted
 # from X with scan_en high. Each output must stay unknown for exactly the chain's
 # length and then follow the chain's own input, or its complement where the chain
-# inverts. At the top the banks are stubs, because their chains are shifted in the
-# bank netlist.
+# inverts. The latch of every clock gate that the trace lists must be known in the
+# high phase of each shift, since scan_en opens every gate. At the top the banks are
+# stubs, because their chains and gates are shifted in the bank netlist.
 SCAN_MODELS = $(CELL_MODELS) $(MACRO_MODELS)
 scan_trace = python3 tests/scan_chains.py --models $(SCAN_MODELS) --netlist $(1) --out $(2) $(3)
 scan_shift = $(call SIM_GATES,scan_shift_tb,$(SCAN_MODELS) $(1)/netlist.v $(1)/scan_shift_dut.sv \
-    tests/scan_shift_tb.sv +chains=$(2))
+    $(GATE_WATCH) $(KIT_GATE_BINDS) tests/scan_shift_tb.sv +chains=$(2) +gates=$(1)/gates.txt)
 
 scan-shift-bank: $(BANK)/place.odb
 	$(call scan_trace,$(BANK)/place.v,$(SIM_DIR)/scan_bank)
@@ -449,7 +469,9 @@ scan-shift-top-routed: $(TOP)/final.odb
 
 # A copy of the bank netlist has one SI of chain 3 moved onto its flop's D net. The
 # trace must refuse the copy, and the shift of the copy against the good netlist's
-# chains must fail on chain 3 alone.
+# chains must fail on chain 3 alone. Another copy has one register file gate's ENA and
+# SE tied to X, whose shift must fail on that gate alone, and a shift without the
+# binds watches no latch and must fail.
 SCAN_TEST := $(SIM_DIR)/scan_selftest
 
 scan-shift-selftest: $(BANK)/place.odb
@@ -461,7 +483,16 @@ scan-shift-selftest: $(BANK)/place.odb
 	! $(call scan_shift,$(SCAN_TEST)/broken,$(SCAN_TEST)/good/chains.txt) > $(SCAN_TEST)/shift.log 2>&1
 	grep "^scan-shift: FAIL chain 3 " $(SCAN_TEST)/shift.log
 	test `grep -c "^scan-shift: FAIL chain" $(SCAN_TEST)/shift.log` -eq 1
-	@echo "scan-shift-selftest: the broken chain was refused by the trace and by the shift"
+	python3 tests/cases/clock_gate_enable_x.py $(BANK)/place.v $(SCAN_TEST)/gate_x.v
+	$(call scan_trace,$(SCAN_TEST)/gate_x.v,$(SCAN_TEST)/gate_x) > $(SCAN_TEST)/gate_x_trace.log
+	! $(call scan_shift,$(SCAN_TEST)/gate_x,$(SCAN_TEST)/gate_x/chains.txt) > $(SCAN_TEST)/gate_x.log 2>&1
+	grep "^scan-shift: FAIL clock gate latch u_dir/g_way\[0\]\.u_sram/u_rgate/u_cell is x at shift 0$$" $(SCAN_TEST)/gate_x.log
+	test `grep -c "^scan-shift: FAIL chain\|^scan-shift: FAIL clock gate latch " $(SCAN_TEST)/gate_x.log` -eq 1
+	! $(call SIM_GATES,scan_shift_tb,$(SCAN_MODELS) $(SCAN_TEST)/gate_x/netlist.v $(SCAN_TEST)/gate_x/scan_shift_dut.sv \
+	    $(GATE_WATCH) tests/scan_shift_tb.sv +chains=$(SCAN_TEST)/gate_x/chains.txt +gates=$(SCAN_TEST)/gate_x/gates.txt) \
+	    > $(SCAN_TEST)/no_gates.log 2>&1
+	grep "^scan-shift: FAIL no clock gate latch is watched" $(SCAN_TEST)/no_gates.log
+	@echo "scan-shift-selftest: the broken chain was refused by the trace and by the shift, the unknown gate and the shift without gates by the shift"
 
 # LAYOUT MEASUREMENTS
 # The hold buffers, thresholds and utilization of a level's own cells, and its clock at
@@ -555,30 +586,51 @@ flat-timing-signoff: $(TOP)/final.odb $(BANK)/final.odb
 # The same reset on the routed netlists of both levels with the kit's cell models, the
 # clock tree, the clock gates' latches and the repair cells in place. The kit's models
 # cover its R cells, and the L and SL cells have the same functions, so the copies of
-# the netlists name them as R cells.
+# the netlists name them as R cells. The watched latches must be exactly those of the
+# gates that the netlists list, at the top and in each bank.
 .PHONY: reset-xcheck-routed reset-xcheck-routed-selftest
 XCHECK_ROUTED := $(XCHECK)/routed
 xcheck_netlist = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
-xcheck_gates = $(call SIM_GATES,reset_xcheck_tb,$(SCAN_MODELS) $(1) tests/reset_xcheck_tb.sv)
+xcheck_gate_list = python3 tests/clock_gates.py --netlist $(1) --out $(2)
+xcheck_gates = $(call SIM_GATES,reset_xcheck_tb,$(SCAN_MODELS) $(1) $(GATE_WATCH) $(KIT_GATE_BINDS) \
+    tests/reset_xcheck_tb.sv +gates=$(2))
 
 reset-xcheck-routed: $(TOP)/final.odb $(BANK)/final.odb
 	@mkdir -p $(XCHECK_ROUTED)
 	$(call xcheck_netlist,$(TOP)/final.v,$(XCHECK_ROUTED)/hsr_top.v)
 	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ROUTED)/hsr_bank.v)
-	$(call run,$(call xcheck_gates,$(XCHECK_ROUTED)/hsr_top.v $(XCHECK_ROUTED)/hsr_bank.v),$(XCHECK_ROUTED)/run.log)
+	$(call xcheck_gate_list,$(XCHECK_ROUTED)/hsr_top.v $(XCHECK_ROUTED)/hsr_bank.v,$(XCHECK_ROUTED)/gates.txt)
+	$(call run,$(call xcheck_gates,$(XCHECK_ROUTED)/hsr_top.v $(XCHECK_ROUTED)/hsr_bank.v,$(XCHECK_ROUTED)/gates.txt),$(XCHECK_ROUTED)/run.log)
 	@grep "^reset-xcheck: PASS" $(XCHECK_ROUTED)/run.log
 
-# A copy of the routed top whose core reset register takes X at its D pin must fail.
+# A copy of the routed top whose core reset register takes X at its D pin must fail,
+# and so must a copy of the routed bank with one register file gate's ENA and SE tied
+# to X, on that gate in each of the four banks.
 reset-xcheck-routed-selftest: $(TOP)/final.odb $(BANK)/final.odb
 	@mkdir -p $(XCHECK_ROUTED)/selftest
 	$(call xcheck_netlist,$(TOP)/final.v,$(XCHECK_ROUTED)/selftest/good.v)
 	awk '/u_spine\/u_reset\/core_rst_n\$$/ { cut = 1 } cut && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'bx)"); cut = 0; hits++ } \
 	    { print } END { exit hits != 1 }' $(XCHECK_ROUTED)/selftest/good.v > $(XCHECK_ROUTED)/selftest/hsr_top.v
 	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ROUTED)/selftest/hsr_bank.v)
-	! $(call xcheck_gates,$(XCHECK_ROUTED)/selftest/hsr_top.v $(XCHECK_ROUTED)/selftest/hsr_bank.v) \
+	$(call xcheck_gate_list,$(XCHECK_ROUTED)/selftest/good.v $(XCHECK_ROUTED)/selftest/hsr_bank.v,$(XCHECK_ROUTED)/selftest/gates.txt)
+	! $(call xcheck_gates,$(XCHECK_ROUTED)/selftest/hsr_top.v $(XCHECK_ROUTED)/selftest/hsr_bank.v,$(XCHECK_ROUTED)/selftest/gates.txt) \
 	    > $(XCHECK_ROUTED)/selftest/run.log 2>&1
 	grep "^reset-xcheck: FAIL" $(XCHECK_ROUTED)/selftest/run.log
-	@echo "reset-xcheck-routed-selftest: the damaged netlist was caught"
+	python3 tests/cases/clock_gate_enable_x.py $(XCHECK_ROUTED)/selftest/hsr_bank.v $(XCHECK_ROUTED)/selftest/gate_x.v
+	! $(call xcheck_gates,$(XCHECK_ROUTED)/selftest/good.v $(XCHECK_ROUTED)/selftest/gate_x.v,$(XCHECK_ROUTED)/selftest/gates.txt) \
+	    > $(XCHECK_ROUTED)/selftest/gate_x.log 2>&1
+	test `grep -c "^reset-xcheck: FAIL clock gate latch u_bank_[a-z]*\.u_dir/g_way\[0\]\.u_sram/u_rgate/u_cell is x" \
+	    $(XCHECK_ROUTED)/selftest/gate_x.log` -eq 4
+	@echo "reset-xcheck-routed-selftest: the damaged netlist and the unknown gate enable were caught"
+
+# REGISTER FILE PORT DUTIES
+# Each register file port's enable duty at the workload, from the activity that the
+# bank's sign-off run annotated for its power, and the clock pin power that it predicts.
+.PHONY: port-duties
+port-duties:
+	@mkdir -p $(SIM_DIR)
+	python3 scripts/port_duties.py build/signoff/hsr_bank/activity/activity.tcl \
+	    $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib 850 $(SIM_DIR)/port_duties.txt
 
 # PORT REFERENCE PROBE
 # Where the top's input budgets start, and the hold of the first L1 register of bit
@@ -630,9 +682,9 @@ signoff:
 	signoff run signoff/hsr_bank.toml || status=1; \
 	signoff run signoff/hsr_top.toml || status=1; \
 	$(MAKE) -k flat-timing flat-timing-signoff flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
-	    reset-xcheck-selftest reset-xcheck-routed reset-xcheck-routed-selftest scan-shift-bank scan-shift-top \
+	    reset-xcheck-selftest reset-xcheck-routed reset-xcheck-routed-selftest scan-shift-bank scan-shift-top scan-shift-selftest \
 	    scan-shift-bank-routed scan-shift-top-routed eco-selftest equivalence-bank equivalence-bank-selftest \
-	    flat-excerpts handoff handoff-selftest \
+	    port-duties flat-excerpts handoff handoff-selftest \
 	    || status=1; \
 	exit $$status
 

@@ -111,6 +111,28 @@ module reset_xcheck_tb;
     end
   end
 
+  // CLOCK GATE LATCHES
+  // A gate's latch is open while clk is low, and only the value it holds through the
+  // high phase reaches GCLK. Every latch is sampled in the middle of each high phase,
+  // from the first one after rst_n rose, which follows one whole low phase with the
+  // reset released. A netlist run names its gates in +gates=FILE.
+  string gate_list = "";
+  int    gate_problems = 0;
+
+  initial begin
+    gate_latches::label = "reset-xcheck";
+    gate_latches::dut_scope = "reset_xcheck_tb.dut.";
+    gate_latches::moment_name = "clk edge";
+    void'($value$plusargs("gates=%s", gate_list));
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      #(period_ns / 4.0);
+      gate_latches::take_sample(edge_count);
+    end
+  end
+
   // START STATE
   // Every watched output must be unknown before the first edge, or the run did not
   // start from X and proves nothing.
@@ -146,12 +168,14 @@ module reset_xcheck_tb;
     @(negedge clk);
     #(period_ns / 4.0);
 
-    if (failures == 0) begin
-      $display("reset-xcheck: PASS, %0d control outputs known from the first reset edge through %0d idle cycles",
-               $size(watched), IDLE_CYCLES);
+    gate_problems = gate_latches::verdict(gate_list);
+    if (failures == 0 && gate_problems == 0) begin
+      $write("reset-xcheck: PASS, %0d control outputs known from the first reset edge through %0d idle cycles",
+             $size(watched), IDLE_CYCLES);
+      $display(", %0d clock gate latches known after reset", gate_latches::watched());
     end else begin
-      $display("reset-xcheck: FAIL, %0d failed samples", failures);
-      $error("reset-xcheck: control outputs unknown after reset");
+      $display("reset-xcheck: FAIL, %0d failed samples, %0d clock gate problems", failures, gate_problems);
+      $error("reset-xcheck: control outputs or clock gate latches unknown after reset");
     end
     $finish;
   end

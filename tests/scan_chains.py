@@ -324,8 +324,13 @@ def main():
             problems.append(f"scan-chains: FAIL chain {chain['bit']} has clocks {sorted(str(root) for root in roots)}")
         chain["clock"] = sorted(str(root) for root in roots)[0]
 
+    # CLOCK GATES
+    # The shift must find every gate of this level open. Those inside the blocks are
+    # left to the blocks' own shift.
+    gates = [name for cell, name, pins in module.instances if cell.startswith("ICG")]
+
     # REPORT
-    print(f"scan-chains: {module.name}, {len(scan_flops)} scan flops")
+    print(f"scan-chains: {module.name}, {len(scan_flops)} scan flops, {len(gates)} clock gates")
     blocks = {}
     for chain in chains:
         if "block" in chain:
@@ -344,6 +349,8 @@ def main():
     with open(os.path.join(arguments.out, "chains.txt"), "w") as writer:
         for chain in shifted:
             writer.write(f"{chain['bit']} {len(chain['flops'])} {chain['parity']} {chain['clock']}\n")
+    with open(os.path.join(arguments.out, "gates.txt"), "w") as writer:
+        writer.writelines(f"{name}\n" for name in gates)
     if not arguments.no_copy:
         write_netlist_copy(arguments.netlist, os.path.join(arguments.out, "netlist.v"))
         write_wrapper(os.path.join(arguments.out, "scan_shift_dut.sv"), module, block_modules,

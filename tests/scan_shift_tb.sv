@@ -72,6 +72,22 @@ module scan_shift_tb;
     return state[0];
   endfunction
 
+  // CLOCK GATE LATCHES
+  // With scan_en high every gate's latch takes ENA | SE = 1 in the first low phase, so
+  // every latch must be known in the high phase of each shift, where it is sampled.
+  // +gates=FILE names the gates of this level.
+  string gate_list;
+  int    gate_problems = 0;
+
+  initial begin
+    gate_latches::label = "scan-shift";
+    gate_latches::dut_scope = "scan_shift_tb.dut.u_dut.";
+    gate_latches::moment_name = "shift";
+    if (!$value$plusargs("gates=%s", gate_list)) begin
+      $fatal(1, "scan-shift: FAIL no +gates=FILE");
+    end
+  end
+
   // SHIFT AND COMPARE
   // Both clocks run at 10 ns with aligned rising edges, as in the shift constraints.
   // Inputs change and outputs are sampled in the middle of the low phase. Sample m
@@ -117,7 +133,9 @@ module scan_shift_tb;
       #(period_ns / 4.0);
       clk     = 1'b1;
       axi_clk = 1'b1;
-      #(period_ns / 2.0);
+      #(period_ns / 4.0);
+      gate_latches::take_sample(sample);
+      #(period_ns / 4.0);
       clk     = 1'b0;
       axi_clk = 1'b0;
       #(period_ns / 4.0);
@@ -131,11 +149,13 @@ module scan_shift_tb;
       failures += errors[chain];
     end
 
-    if (failures == 0) begin
-      $display("scan-shift: PASS, %0d chains, %0d shifts", chain_count, shifts);
+    gate_problems = gate_latches::verdict(gate_list);
+    if (failures == 0 && gate_problems == 0) begin
+      $display("scan-shift: PASS, %0d chains, %0d shifts, %0d clock gate latches known from the first shift",
+               chain_count, shifts, gate_latches::watched());
     end else begin
-      $display("scan-shift: FAIL, %0d bad samples", failures);
-      $error("scan-shift: chains do not shift");
+      $display("scan-shift: FAIL, %0d bad samples, %0d clock gate problems", failures, gate_problems);
+      $error("scan-shift: chains do not shift or clock gates are not open");
     end
     $finish;
   end
