@@ -89,3 +89,80 @@ Each finding below is fixed in the specification, and the last column names the 
      - serious
      - A bank's supply pins are the pieces of its straps under the top's M6 landing rows, which both levels take from one setting, so the load spreads over 468 crossings a rail; the bank is judged from the same pins.
      - The ``ir`` group at both levels, and the floorplan check's rail rule.
+
+Release 2.0 review
+------------------
+
+The register file clock gating of release 2.0 was reviewed by one reviewer who had no part in the change.
+The reviewer read the requirements and the changed specification alone and worked the cases from the kit's Liberty tables and LEF.
+Figures are for RVT cells at SS (0.63 V, 100 C) with 40 ps at a gate's clock pin unless stated.
+The register file has a typical view only, so every figure that rests on it is an estimate.
+Each finding was then closed as its last paragraph below says, and the specification was brought up to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-16
+     - **Gate slew judged at TT.** The specification gives the macro gate 50 ps of delay and 33 ps of slew at TT, but 50 ps is its SS delay (34.6 ps at TT), and the 60 ps clock-slew limit binds at SS. At SS, ICGx8DC_ASAP7_75t_R into the 27 fF pin and wire gives 49.7 ps of delay and 53.2 ps of slew. The slew grows by 1.74 ps a femtofarad and reaches 60 ps at 31 fF. At the specification's own 0.17 fF/um (119 fF less 100 fF of pins over 110 um) that leaves about 23 um of route beyond the 27 fF estimate.
+     - moderate
+     - Quote the SS figures. Use ICGx8DC_ASAP7_75t_L, which gives 37.5 ps of delay and 43.7 ps of slew at SS into 27 fF and reaches 60 ps only at 38 fF. Otherwise bound each gate's output net at 30 fF. No weaker gate meets the limit at SS (ICGx6p67DC gives 62.5 ps).
+     - Sign-off's clock slew check at SS and FF, and the gate report of the bank's clock and ECO stages (slew at each of the 24 macro pins).
+   * - R-17
+     - **Insertion with a gate in the macro branch.** The gate's clock pin is 5.56 fF against 2.18 fF for the BUFx16f it replaces, so the driver above it slows down too. With a BUFx16f above driving four gates and 20 fF of wire, the branch grows from 47.4 + 45.3 = 92.7 ps to 53.5 + 51.3 = 104.8 ps, which uses 12.1 ps of the 15.8 ps left. With eight gates and 30 fF it grows by 17.9 ps and misses 595 ps, and the driver's slew rises from 54.5 ps to 81.3 ps against 60 ps. The gate is also in the netlist before the tree is built. If the tree balances the gate's clock pin with the flops instead of the macro pin, the macro pins land one gate delay late, at 579.2 + 49.7 = 629 ps.
+     - serious
+     - Use the LVT gate of R-16, which changes the branch by -0.5 ps with four gates and +2.8 ps with eight. Let one driver carry at most four gates, which holds its slew at 50 ps. Give the tree the gate's SS delay as the offset of the gate's clock pin so that it balances the macro pins, and state the branch's insertion budget in the specification.
+     - The bank's and the top's clock measurement (``make measure-bank measure-top``, insertion and skew per branch kind), the gate report of the bank's stages, and sign-off timing at SS and FF in both modes.
+   * - R-18
+     - **Activity of the gated pins in the power analysis.** The 21.5 mW holds only if the analysis sees each gated pin toggle at its port's duty, and the specification does not say where that activity comes from. If the nets behind the gates take the clock's own activity, the usual treatment of a clock network that no activity file annotates, the 24 pins count as free-running at 24 x 2.29 = 54.9 mW. The bank then reads 54.9 + 1.55 + 5.7 = 62.1 mW of Liberty power against the 30 mW goal, and 80.1 mW in total, 114 mA against the 89 mA that the grid was sized for.
+     - moderate
+     - Take the activity of the 24 gated nets from the workload run and give it in the power run's record. The expected edge pairs a cycle are 1.0 for a directory way's rclk, 0.25 for its wclk, 0.15 for a page bank's wclk and 0.03 for its rclk, about 14.8 mW of register file clock power a bank. A run that reports the free-running 54.9 mW has not seen the gates and fails.
+     - The bank's sign-off power and its goal ``liberty_power_mw``, and the port duties from the workload's activity (``make port-duties``).
+   * - R-19
+     - **Power table totals.** The note on link writes adds 0.5 mW that the totals leave out. With 1.22 page writes an append the page write row is 2.79 mW, the bank's Liberty power 22.0 mW and its total 40.0 mW (57 mA), and the unit's figures 95 mW and 167 mW. The logic and clock tree line cites 5.6 mW, but release 1.2's bank of 62.16 mW less 24 free-running pins (54.88 mW) and register file leakage (1.55 mW) leaves 5.73 mW. That remainder also holds the register files' 0.013 pJ for every input transition, which the gates do not change.
+     - minor
+     - Put the 1.22 writes in the row and correct the totals. Describe the line as the rest of release 1.2's bank. The goal is still met, 22.0 mW against 30 mW.
+     - The bank's sign-off power and goals, against the specification's table in "Supply grid".
+   * - R-20
+     - **Enable timing given as a rule, and hold called tighter.** At SS the gate's enable setup is 115 to 125 ps (enable slew 20 to 40 ps, clock slew 40 to 80 ps) at a clock pin about 50 ps ahead of the flops. An enable from an SDFHx1 (96 ps to its output) therefore has 1,176 - 35 - 50 - 125 - 96 = 870 ps for logic and wire, and a walker read enable decoded from the link in a page bank's read data (218 ps) has 748 ps. That is 125 ps tighter than the macro's own 50 ps check on ren_in, as the specification says. Hold goes the other way. The gate's hold is -37 to -49 ps at SS and -22 to -34 ps at FF at a pin 50 ps and 25 ps early, which gives about 90 ps of slack at FF from a flop (48 ps to its output). The macro's own 50 ps hold on ren_in, wen_in and the address and data pins still binds.
+     - minor
+     - Replace the low-phase rule by the setup figure and the two budgets. State that the gate's hold is looser than the macro's, so the hold repair at the macro pins is unchanged.
+     - Sign-off timing at SS and FF in both modes (clock-gating checks), and the gate report of the bank's stages.
+   * - R-21
+     - **Read enables built from read data after reset.** The walker picks the page bank of its next read from the link field of the word it has just read. No reset clears a register file's output, which is unknown after power-up until the bank's first read, and the link field of a bucket's last page is never written, so it can stay unknown later too. An enable decoded from that field before a reset-cleared flop qualifies it is unknown after reset, and the gate latch then passes the unknown into rclk and the held read data. The four-state check of the requirements looks at control outputs only, where this shows late or not at all.
+     - minor
+     - Form every gate enable as the AND of a reset-cleared flop (the walker's busy state, P0's issue, the P2 write valid) with the rest, with that flop at the last gate. Add the 24 enables and gate outputs of each bank to the nets that the reset X check requires known after reset, with scan_en held low in that run.
+     - The reset X check at RTL and on the routed netlists, which requires every clock gate latch known from the first edge after reset (``make reset-xcheck reset-xcheck-routed``).
+   * - R-22
+     - **No simulation model named for the new gate.** The netlist runs need a model of the chosen ICGx8DC cell, and the specification names only the wrapper. Without one the netlists do not elaborate. A model that resolves an unknown enable pessimistically would put unknowns on every register file clock during scan shift, where SE alone must open the gate.
+     - minor
+     - Add a model with the kit's function, CLK ANDed with a latch of ENA or SE that is transparent while CLK is low, so that an unknown ENA with SE high gives an open gate. The RTL wrapper ``hsr_macro_clock_gate`` uses the same function.
+     - The sign-off's bench and netlist runs, and the scan shift on the placed and routed netlists, which requires every gate latch known from the first shift.
+
+The following were checked and found sound.
+The ICGx1 figures match the tables (196 ps and 385 ps at SS into 27 fF, 237 ps of slew at TT), so the flop gate can't drive a macro pin, and four rclk pins of 25 fF each already exceed the 92.16 fF that every gating cell from ICGx2 up allows (ICGx1 allows 46.08 fF).
+The energy of 1.345 pJ an edge gives 2 x 1.345 pJ x 850 MHz = 2.29 mW a port, the leakage is 128.9 uW a register file, the duties of 4.0, 1.0, 1.0 and 0.25 follow from one bucket operation a cycle, and the per-macro figures of 3.0 mW and 0.5 mW, the 39.5 mW (56 mA), 165 mW and 3.1 W/mm2 follow from them.
+Even with every port busy in every cycle (four directory reads, one directory write, two page writes and one page read) a bank draws 8 x 2.29 + 1.55 + 5.7 = 25.5 mW, under the 30 mW goal.
+Each register file counts on the grid at its Liberty power plus 1.5 mW, 4.5 mW for a directory way and 2.0 mW for a page bank, never below the requirements' figure and never above the 4.70 mW of release 1.2's free-running macro, so the unchanged grid's drops fall with the current.
+The gate samples its enable on the edge at which the macro sampled ren_in and wen_in, so reads and writes happen in the same cycles as before.
+Only the walker reads a page bank, it issues no read while it holds a word at a macro output, and consecutive pages of a bucket lie in different page banks, so a held word stays at the output until it is used.
+A read and a write to one directory word on one edge are covered by the P1 bypass whichever word the macro returns, so the skew between the two gates of one macro does not matter, and no page is read and written on one edge, because the walker reads only buckets that have left the directory and a restart or an eviction writes only a new page.
+The kit's gate latch is transparent while CLK is low, so it resolves in the first low phase with known ENA and SE, and with the bank's flops reset from the fourth edge of a minimum reset the gates are known three edges before the bank leaves reset.
+The gate's hold has about 175 ps of slack at SS and 90 ps at FF, and in shift mode the 10 ns period leaves scan_en, at 4,000 ps and against a setup of about 120 ps at SE, about 5.8 ns less its buffer tree, with scan_en opening every gate as it opens the flops' gates.
+The change in the branch between corners (+12.1 ps at SS and +3.9 ps at FF with four gates a driver) moves the macro pins by about 8 ps against the flops, well inside the 100 ps skew limit, and the taps are unchanged because the bank's clock pin load is unchanged.
+The 24 gates a bank, 0.700 um2 each, add 67 um2 of cells to the unit against the RTL-freeze outline, which raises its starting utilization from 51.98% to 52.11%.
+
+The findings were closed so:
+
+- R-16. The specification now gives the SS figures. The RVT gate was kept, since each gate stands beside its macro pin.
+- R-17. Each gate takes the place and the input net of the leaf buffer that the tree gives its macro pin, so it drives one pin and loads the net that fed one buffer, and the branch gains a gate delay less a buffer delay rather than a level.
+- R-18. The sign-off's power takes the activity of every net from the workload run, and the gated pins' duties are recorded from it.
+- R-19. The table in "Supply grid" now carries 1.22 page writes an append and the corrected totals.
+- R-20. The specification gives the setup figure and says that the gate's hold is looser than the macro's.
+- R-21. The enables are known from the first edge after reset in the four-state run, and the check now requires every gate latch known.
+- R-22. The project's RTL runs use a model of the gate with the kit's function, and the netlist runs use the kit's own model, whose latch takes ENA or SE.

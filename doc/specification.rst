@@ -287,8 +287,35 @@ Clocking
   Branch buffers stand in the channel, and the taps sit at mirrored positions.
 - Taps match within 20 ps at SS and FF; insertion delay to any flop or macro clock pin is at most 595 ps; skew across the unit is at most 100 ps.
 - Spine registers hang off the root and are balanced to the banks' latency; ``axi_clk`` follows the same trunk and is balanced to ``clk`` at the registers that cross between them.
-- Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``hsr_clock_gate``, with the test enable on ``scan_en``.
-  Macro ``rclk`` and ``wclk`` take ``clk``; reads and writes are enabled by ``ren_in`` and ``wen_in``.
+- The flops' clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``hsr_clock_gate``, with the test enable on ``scan_en``.
+- Both clock pins of every register file are gated, as below.
+
+Register file clocks
+  The macro's Liberty charges 1.345 pJ on every rising and falling edge of ``rclk`` and of ``wclk``, whatever ``ren_in`` and ``wen_in`` say.
+  A clock pin that toggles in every cycle therefore costs 2 x 1.345 pJ x 850 MHz = 2.29 mW, used or not.
+  ``hsr_sram_64x64`` drives ``rclk`` from ``clk`` through a clock gate enabled by ``ren``, and ``wclk`` through one enabled by ``wen``, so each pin toggles only in the cycles that use its port.
+  A bank has 24 macro gates, one for each port of its twelve register files (four directory ways and eight page banks).
+  The macro holds ``rdata_out`` until the next enabled read and writes only with ``wen_in`` high, so the gates leave the function unchanged.
+
+  - The macro gates are ``ICGx8DC_ASAP7_75t_R`` behind the wrapper ``hsr_macro_clock_gate``, with SE on ``scan_en`` like every other gate.
+    The flop gates' cell can't drive a macro clock pin.
+    Into one pin and its wire (about 27 fF) ICGx1 gives about 196 ps of delay and 385 ps of slew at SS, and 237 ps of slew at TT, beyond the macro's 227 ps maximum transition and the sign-off's 60 ps limit on clock slew.
+    ICGx8DC gives about 50 ps of delay and 53 ps of slew at SS into the same pin, inside the 60 ps limit up to about 31 fF, so each gate stands beside its macro's pin.
+    The layout can't resize a gating cell, so the strong cell is chosen in the RTL, and the layout allows it for this use alone.
+  - The four directory ways share ``read_en``, but each way has its own read gate.
+    Their ``rclk`` pins span 110 um, about 119 fF with the wire, against the 92 fF that any gating cell of the kit allows.
+    One gate for all four would need a buffer level behind it, and its net would add about 20 ps of skew.
+  - ``ren`` and ``wen`` must come from registers, or from logic that settles in the low phase of ``clk`` before the gate's rising edge.
+    The directory and page write enables come from the P2 register.
+    The directory read enable (P0's issue) and the walker's page read enables are logic of the cycle before the read.
+    Both enables must be known after reset, so that the four-state check and the gate latches start clean.
+  - Each macro gate is placed beside its macro as the last stage of that macro's branch of the bank's clock tree.
+    It takes the place of the leaf buffer that drove the pin in release 1.2 (a BUFx12f in its routed bank) and must not add a level, because release 1.2's tree left 15.8 ps of the 595 ps insertion limit.
+    The tree balances the flops to the gated pins, and the insertion, skew and tap limits above hold unchanged.
+  - The enables meet the gate's clock-gating setup and hold checks at SS and FF in both modes.
+    The checks are at the gate's clock pin, which the edge reaches earlier than the macro's pin by the gate's delay.
+    The setup check, about 120 ps at SS, is tighter than the macro's own 50 ps check on ``ren_in`` and ``wen_in``, and the gate's hold is looser than the macro's, so the hold repair at the macro pins is unchanged.
+  - In shift mode ``scan_en`` opens every gate, so every register file clock pin toggles on each shift edge, as the flops' clocks do.
 
 Test
 ----
@@ -369,8 +396,43 @@ Supply grid
 The unit is fed at the SM's bump sites, one every 40 um both ways for each rail, with the rails staggered.
 Each site is a 16 um pad that joins the M9 straps of its net under it.
 The static drop limit of 3% a rail is shared as 2.5% from the bumps to the banks' M5 supply pins and 0.5% from those pins to a bank's cells.
-Each bank instance counts at the top with its own run's power, and the register files at their Liberty power, which at the workload is 4.7 mW a macro, above the 1.5 mW a macro that the requirements count.
-A bank then draws 62.2 mW (89 mA at 0.7 V), 56.5 mW of it in its twelve register files, and the unit about 256 mW, or 4.8 W/mm2.
+Each bank instance counts at the top with its own run's total power.
+With gated clocks a register file no longer draws its full-activity power at the workload, and its Liberty power there follows its port duties, about 3.0 mW for a directory way and 0.5 mW for a page bank.
+For the supply grid each register file is therefore counted at its Liberty power at the workload plus the 1.5 mW a macro at full activity that the requirements count (the sign-off's ``power.macro_mw``), so that no macro counts at less than the requirements' figure.
+
+We derive the expected power at the workload from the port duties.
+A port enabled in every cycle costs 2.29 mW (see Clocking), and the workload gives each bank one bucket operation a cycle, since its four records a cycle spread over the four banks.
+A row's duty is its enabled port cycles per cycle, summed over the bank's ports of that kind.
+
+=========================  ======  ===============================================  =======
+item                       duty    assumption                                       mW
+=========================  ======  ===============================================  =======
+directory reads            4.0     every operation reads all four ways              9.15
+directory writes           1.0     every operation writes one way                   2.29
+page writes                1.22    one page an append, and the tail page's link     2.79
+                                   when an append opens a page (39 writes for a
+                                   bucket of 32 records)
+page reads                 0.25    8 page reads for each warp of 32 records         0.57
+register file leakage              12 x 0.129 mW                                    1.55
+logic and clock tree               the rest of release 1.2's bank, 62.16 mW less    5.7
+                                   54.88 mW of free-running pins and the leakage
+bank, Liberty power                                                                 22.0
+supply grid addition               12 x 1.5 mW                                      18.0
+bank, total power                                                                   40.0
+=========================  ======  ===============================================  =======
+
+The top level outside the banks draws about 7.1 mW as in release 1.2 (255.7 mW less four banks of 62.16 mW), and the unit's figures below include it.
+
+The two figures are kept apart:
+
+- *Liberty power* is the sum of internal, switching and leakage power (the run's ``liberty_power_mw``).
+  The bank's goal is at most 30 mW at the workload, and the expected figure is about 22.0 mW a bank and about 95 mW for the unit.
+- *Total power* is the Liberty power plus the 1.5 mW a register file, about 18 mW a bank.
+  The supply grid and the top's count of each bank use it, about 40.0 mW a bank (57 mA at 0.7 V) and about 167 mW for the unit, or 3.1 W/mm2.
+
+Both are estimates, because the register file has a typical Liberty view only.
+
+The grid's straps are these:
 
 =====  ======================================  ====================================
 layer  straps (width, spacing, pitch)          where
@@ -390,6 +452,8 @@ M9     2.0, 2.0, 8 um                          whole die; the supply pins
 
 The picture shows the supply nets of the routed top alone (``make picture-top-supply``): the M8 and M9 straps over the whole die, the M7 straps, the M6 landing rows across the banks and the M5 straps of the spine.
 
+The grid was sized for release 1.2's 89 mA a bank, with free-running register file clocks, and the currents below are that load.
+The grid is kept as it was, and every drop below scales down with the gated bank's 57 mA.
 We chose the structure from where the current enters each level:
 
 - The top's sign-off draws a hardened block's current at the point of each of its pin shapes nearest the block's centre.
