@@ -24,3 +24,11 @@ picture-eco:
 	env PICTURE_LEVEL=hsr_top BUILD_DIR=$(patsubst %/,%,$(dir $(PICTURE_ECO_DEF))) PICTURE_DEF=$(PICTURE_ECO_DEF) \
 	    PICTURE_PNG=$(PICTURE_ECO_PNG) PICTURE_INSTANCES='$(value PICTURE_INSTANCES)' \
 	    PICTURE_NETS='$(value PICTURE_NETS)' $(VIEW_CMD) scripts/picture_eco.tcl
+
+# The routed bank with its 24 register file clock gates highlighted beside their macros.
+.PHONY: picture-bank-gates
+picture-bank-gates: $(BANK)/final.odb
+	env PICTURE_LEVEL=hsr_bank BUILD_DIR=$(BANK) PICTURE_DEF=$(BANK)/final.def PICTURE_PNG=doc/pictures/hsr_bank_gates.png \
+	    PICTURE_AREA="0 0 78.786 137.7" \
+	    PICTURE_INSTANCES="$$(awk '$$1 == "-" && $$3 ~ /^ICGx8DC_/ { print $$2 }' $(BANK)/final.def | tr '\n' ' ')" \
+	    $(VIEW_CMD) scripts/picture_eco.tcl

@@ -41,7 +41,7 @@ step floorplan-check-refuses-bad-layout make check-floorplan-selftest
 step bank-equivalence make equivalence-bank
 step equivalence-refuses-bad-netlist make equivalence-bank-selftest
 step reset-x-check make reset-xcheck
-step reset-x-check-refuses-lost-reset make reset-xcheck-selftest
+step reset-x-check-refuses-bad-rtl make reset-xcheck-selftest
 step scan-shift-bank make scan-shift-bank
 step scan-shift-refuses-broken-chain make scan-shift-selftest
 step bank-clock-tree make cts-bank
