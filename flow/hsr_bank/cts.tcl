@@ -23,8 +23,8 @@ set_wire_rc -clock -layer M5
 # the flops to that longer branch. On this placement their mean arrival then came out
 # at 305 ps at SS, against 257 ps below. So each register file clock pin is hung on the
 # clock net for the build, where it gets a leaf buffer of its own, and its gate then
-# takes that buffer's place beside the macro. The gate is slower than the buffer, by
-# about 15 ps at SS, so the macro pins arrive that much after the flops' mean.
+# takes that buffer's place beside the macro. The gate's delay, 43 to 47 ps at SS, is
+# about that of the buffer it replaces (39 to 50 ps in release 1.2's routed bank).
 set macro_gates [lift_macro_gates]
 
 # CLOCK TREE
