@@ -623,6 +623,27 @@ reset-xcheck-routed-selftest: $(TOP)/final.odb $(BANK)/final.odb
 	    $(XCHECK_ROUTED)/selftest/gate_x.log` -eq 4
 	@echo "reset-xcheck-routed-selftest: the damaged netlist and the unknown gate enable were caught"
 
+# MACRO CLOCK CHECK
+# The bench's latency run with a checker bound to every register file, which fails on
+# a clock edge in a cycle whose port enable is low. A copy of the RTL whose write gates
+# are held open must fail it.
+.PHONY: macro-clock-check macro-clock-check-selftest
+MACRO_CLOCK := $(SIM_DIR)/macro_clock
+macro_clock_run = $(call SIM_RTL,hsr_tb,$(addprefix $(1)/,$(shell cat tb/hsr_tb.f)) +test=latency +seed=2)
+
+macro-clock-check:
+	@mkdir -p $(MACRO_CLOCK)
+	$(call run,$(call macro_clock_run,.),$(MACRO_CLOCK)/run.log)
+	@grep "^BENCH PASS" $(MACRO_CLOCK)/run.log
+
+macro-clock-check-selftest:
+	rm -rf $(MACRO_CLOCK)/selftest && mkdir -p $(MACRO_CLOCK)/selftest
+	cp -r rtl tb $(MACRO_CLOCK)/selftest/
+	patch -s -p1 -d $(MACRO_CLOCK)/selftest < tests/cases/macro_gate_open.patch
+	! $(call macro_clock_run,$(MACRO_CLOCK)/selftest) > $(MACRO_CLOCK)/selftest/run.log 2>&1
+	grep "macro clock: .*: wclk rose with wen_in low" $(MACRO_CLOCK)/selftest/run.log
+	@echo "macro-clock-check-selftest: the open write gate was caught"
+
 # REGISTER FILE PORT DUTIES
 # Each register file port's enable duty at the workload, from the activity that the
 # bank's sign-off run annotated for its power, and the clock pin power that it predicts.
@@ -684,7 +705,7 @@ signoff:
 	$(MAKE) -k flat-timing flat-timing-signoff flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
 	    reset-xcheck-selftest reset-xcheck-routed reset-xcheck-routed-selftest scan-shift-bank scan-shift-top scan-shift-selftest \
 	    scan-shift-bank-routed scan-shift-top-routed eco-selftest equivalence-bank equivalence-bank-selftest \
-	    port-duties flat-excerpts handoff handoff-selftest \
+	    macro-clock-check macro-clock-check-selftest port-duties flat-excerpts handoff handoff-selftest \
 	    || status=1; \
 	exit $$status
 

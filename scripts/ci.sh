@@ -40,6 +40,8 @@ step bank-placement make place-bank sdc-bank check-floorplan-bank
 step floorplan-check-refuses-bad-layout make check-floorplan-selftest
 step bank-equivalence make equivalence-bank
 step equivalence-refuses-bad-netlist make equivalence-bank-selftest
+step macro-clock-check make macro-clock-check
+step macro-clock-check-refuses-open-gate make macro-clock-check-selftest
 step reset-x-check make reset-xcheck
 step reset-x-check-refuses-bad-rtl make reset-xcheck-selftest
 step scan-shift-bank make scan-shift-bank

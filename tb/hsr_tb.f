@@ -20,5 +20,8 @@ rtl/hsr_bank_walker.sv
 rtl/hsr_bank_pipe.sv
 rtl/hsr_bank.sv
 rtl/hsr_top.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/ICGx8DC_ASAP7_75t_R.sv
+tb/hsr_macro_clock_check.sv
 tb/hsr_ref_model.sv
 tb/hsr_tb.sv
