@@ -294,3 +294,25 @@ A record of each run that decided something is beside this file.
      - 0
      - 3,923.8 um2 bank, 3,195.6 um2 (spine)
      - 016-closing-signoff-1.2, flat-timing-eco1.txt, flat-timing-signoff-eco1.txt
+   * - register file clock gates, both levels again from the RTL, record of the main figures
+     - e68ed17, 137ae34
+     - both
+     - GDS; SIGNOFF PASS at both levels with ``--record`` on the dev build
+     - +60.2 ps bank, +4.8 ps top
+     - 0
+     - +8.8 ps bank, +9.2 ps top
+     - 0
+     - 0
+     - 3,932.4 um2 bank, 3,242.3 um2 (spine)
+     - 017-register-file-clock-gating, signoff-hsr_bank-2.0.txt, signoff-hsr_top-2.0.txt
+   * - make signoff and make release, clean checkout 7 (release 2.0)
+     - 56b93d0
+     - both
+     - SIGNOFF PASS at both levels in both runs, every own check passed (38 min 12 s and 22 min 25 s)
+     - +60.2 ps bank, +4.8 ps top
+     - 0
+     - +8.8 ps bank, +9.2 ps top
+     - 0
+     - 0
+     - 3,932.4 um2 bank, 3,242.3 um2 (spine)
+     - 018-closing-signoff-2.0, flat-timing-2.0.txt, flat-timing-signoff-2.0.txt
