@@ -34,7 +34,7 @@ Pins
 ----
 
 Every signal pin is on a die edge.
-The table was written by ``scripts/pin_table.py`` from the routed top DEF that ``make handoff`` read at a44f51f (the closing runs of releases 1.0, 1.1 and 1.2 wrote the same table, since ECO 1 kept every pin), and the same target writes it again into ``build/handoff/work/hsr_top_pins.rst``.
+The table was written by ``scripts/pin_table.py`` from the routed top DEF that ``make handoff`` read at a44f51f (the closing runs of releases 1.0 to 2.0 wrote the same table), and the same target writes it again into ``build/handoff/work/hsr_top_pins.rst``.
 A row is one interface on one edge and layer.
 From and to give the extent of the pin centres along the edge (x on the south and north edges, y on the west and east edges).
 The pitch is the most common step between neighbouring pins of the row, and the closest is the smallest.
@@ -88,7 +88,29 @@ Here i runs from 0 to 4 on both rails, and j from 0 to 6 for VDD and from 0 to 5
 The unit's static drop limit of 3% of the supply on each rail is shared between the levels, since their drops add.
 The sign-off limits give 2.5% to the top, from the bumps to the banks' M5 supply pins, and 0.5% to each bank, from those pins to its cells.
 The drop and power figures of both levels are in the table of figures below.
-They are estimates, because the register files are counted at their typical Liberty power.
+They are estimates, because the register file has a typical Liberty view only.
+
+Power
+~~~~~
+
+The register files' clocks are gated (see Register file clock gates), so their power follows their port duties, and we give two figures:
+
+- *Liberty power* is the sum of internal, switching and leakage power as the Liberty views give it.
+  The bank's goal is at most 30 mW at the workload.
+- *Total power* adds 1.5 mW for each register file, the requirements' count of a macro at full activity, about 18 mW a bank.
+  The supply grid's drop is computed with it, and the top counts each bank at it.
+
+The expected figures at the workload are these, derived from the port duties in the specification (Zvolen-HSR specification, Supply grid):
+
+========  =============  ============
+level     Liberty power  total power
+========  =============  ============
+bank      22.0 mW        40.0 mW
+unit      95 mW          167 mW
+========  =============  ============
+
+They are expected values. The closing runs of release 2.0 gave 20.73 mW and 38.73 mW a bank and 161.85 mW of total power for the unit (see Figures that follow the layout).
+The SM's supply planning can take the total power, and its energy estimate the Liberty power.
 
 Clocks
 ------
@@ -112,6 +134,33 @@ Any skew between the two clock pins comes out of that allowance, together with t
 
 The insertion delay and skew figures are in the table of figures below.
 The timing models carry the clock-tree delays from each clock pin to the registers, so the SM's timing with the models needs no latency of its own for the unit.
+
+Register file clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank gates both clock pins of its twelve register files, four directory ways and eight page banks, so a port of a register file sees ``clk`` only in the cycles that use it.
+The bank's netlist holds 24 ``ICGx8DC_ASAP7_75t_R`` gates for this, 96 in the unit, each inside the wrapper of its register file:
+
+===============================================  ==========================  ===================================
+gate instance in ``hsr_bank``                    drives                      enabled by
+===============================================  ==========================  ===================================
+``u_dir/g_way[N].u_sram/u_rgate/u_cell``         ``rclk`` of way N           the directory read, shared by the
+                                                                             four ways
+``u_dir/g_way[N].u_sram/u_wgate/u_cell``         ``wclk`` of way N           the write of way N
+``u_pages/g_bank[N].u_sram/u_rgate/u_cell``      ``rclk`` of page bank N     the walker's read of page bank N
+``u_pages/g_bank[N].u_sram/u_wgate/u_cell``      ``wclk`` of page bank N     the write of page bank N
+===============================================  ==========================  ===================================
+
+N runs from 0 to 3 for the ways and from 0 to 7 for the page banks, and the register file beside each pair of gates is ``u_macro`` in the same ``u_sram``.
+In the netlist these are escaped names, such as ``\u_dir/g_way[0].u_sram/u_rgate/u_cell``.
+Every other clock gate of the unit is ``ICGx1_ASAP7_75t_R``, and the layout allows ICGx8DC for the macro gates alone.
+A simulation of the delivered netlists needs a model of ICGx8DC as well as of ICGx1.
+
+- Each gate stands beside its macro as the last stage of that macro's branch of the bank's clock tree, in place of the leaf buffer that drove the pin in release 1.2.
+  The tree balances the flops to the gated pins, so the insertion and skew limits are those of every other clock pin.
+- The SE pin of every gate is on ``scan_en``, so in shift mode all gates are open and every register file is clocked on each shift edge.
+- The enables meet the gates' clock-gating setup and hold checks at SS and FF in both modes.
+  These checks stay inside the bank, so the timing models show the SM no new port, arc or check.
 
 Resets
 ------
@@ -212,6 +261,7 @@ chains        flops of                         clock
 ============  ===============================  =========
 
 ``scan_en`` high shifts every chain by one bit on each rising edge of its clock.
+It also holds every clock gate open, so every chain shifts whatever the functional enables hold.
 In shift mode both clocks run at 10 ns (100 MHz) with their rising edges aligned, and ``scan_en``, ``scan_in`` and ``scan_out`` are timed with the 4,000 ps budget of the port table.
 Shift and functional operation are the only modes timed, so ``scan_en`` must be 0 throughout functional operation and must change only while the clocks run at the shift rate.
 The functional ports keep their own budgets in shift mode.
@@ -270,7 +320,8 @@ The views of the bank are the very files that the top's sign-off read.
      - ``hsr_bank/hsr_bank_func.sdc``, ``hsr_bank_shift.sdc``
      - both modes of the bank
 
-The top's views come from the routed top of ECO 1 (release 1.2), the bank's from the routed bank, which ECO 1 did not touch.
+The views of both levels come from their own routed databases, since ECO 1's rule now stands in the RTL and the top has no ECO stage.
+The views delivered with release 1.2 came from the routed top of ECO 1.
 The unit's timing models were each written in a session with only that corner's libraries loaded, on the sign-off's extraction of the top, from the mode's constraints without their driving cell.
 The banks inside them are timed by the bank's own models of the same mode, which hold the bank's extracted wires.
 
@@ -280,23 +331,23 @@ Parasitics
 Each level is delivered with the sign-off's own extraction, the one on which its timing was signed off.
 The sign-off extracts a level with the kit's one rule set and writes a file for each corner, so the three files of a level hold the same extraction.
 The flow's own extraction, on which the route and ECO stages time, is not delivered.
-It reads the flat design a little differently, as flat timing of both routed netlists on each extraction shows (``make flat-timing-eco1`` and ``make flat-timing-signoff-eco1`` in the closing ``make signoff`` of release 1.2):
+It reads the flat design a little differently, as flat timing of both routed netlists on each extraction shows (``make flat-timing`` and ``make flat-timing-signoff`` in the closing ``make signoff`` of release 2.0):
 
 =====  ======  =====  ===========  ===============  ==========
 mode   corner  check  flow (ps)    sign-off (ps)    flow less
                                                     sign-off
 =====  ======  =====  ===========  ===============  ==========
-func   SS      setup  +14.6        +20.8            -6.2
-func   SS      hold   +24.7        +22.8            +1.9
-func   FF      setup  +272.1       +267.4           +4.7
-func   FF      hold   +10.9        +10.2            +0.7
-shift  SS      setup  +3,254.5     +3,291.6         -37.1
-shift  SS      hold   +24.7        +22.8            +1.9
-shift  FF      setup  +4,644.7     +4,658.1         -13.4
-shift  FF      hold   +10.9        +10.2            +0.7
+func   SS      setup  +10.3        +4.4             +5.9
+func   SS      hold   +8.6         +6.9             +1.7
+func   FF      setup  +227.8       +223.7           +4.1
+func   FF      hold   +9.5         +7.7             +1.8
+shift  SS      setup  +2,922.0     +2,977.5         -55.5
+shift  SS      hold   +8.6         +6.9             +1.7
+shift  FF      setup  +4,502.6     +4,523.1         -20.5
+shift  FF      hold   +9.5         +7.7             +1.8
 =====  ======  =====  ===========  ===============  ==========
 
-On the flow's extraction setup reads worse and hold better at SS, so timing the chip on it would overstate the hold margin at the unit's boundary.
+On the flow's extraction both setup and hold read better in functional mode, by up to 5.9 ps, so timing the chip on it would overstate the margins at the unit's boundary.
 TT is not timed flat.
 The manifest of ``make handoff`` gives the same table for the layouts that it delivers.
 
@@ -307,13 +358,14 @@ The functional constraints hold ``scan_en`` at 0, so the functional models carry
 To time the scan ports, the SM loads the shift models of each corner in place of the functional ones, with both clocks at the 10 ns shift period and the shift budgets of the port table.
 The shift models hold a setup and hold check on ``scan_en`` and on each ``scan_in`` bit, and a clock-to-output arc to each ``scan_out`` bit.
 The functional ports keep their arcs in the shift models, so the same run also times them at the shift rate.
+Release 2.0's shift models give these figures:
 
 ===========================  ================================  ================================
 model                        ``clk`` to ``scan_out[0]`` (ps)   setup on ``scan_en`` (ps)
                              SS / TT / FF                      SS / TT / FF
 ===========================  ================================  ================================
-``hsr_top_shift_*.lib``      938.2 / 655.1 / 494.9             2,104.3 / 1,383.9 / 997.1
-``hsr_bank_shift_*.lib``     458.2 / 312.2 / 230.0             1,171.5 / 772.0 / 555.6
+``hsr_top_shift_*.lib``      900.3 / 631.9 / 480.3             2,443.3 / 1,599.4 / 1,142.7
+``hsr_bank_shift_*.lib``     436.6 / 300.7 / 224.4             1,543.2 / 1,007.1 / 714.9
 ===========================  ================================  ================================
 
 The register file in the banks has a typical Liberty view only, which stands in at every corner with twice the cells' derate.
@@ -327,7 +379,7 @@ The TT views and the layout views do not depend on it.
 Figures that follow the layout
 ------------------------------
 
-Each row names the run that gave its figure, all in the closing ``make signoff`` of release 1.2, on a clean checkout of commit 25b40c5; the top's rows are of the ECO's top.
+Each row names the run that gave its figure, all in the closing ``make signoff`` of release 2.0, on a clean checkout of commit 56b93d0.
 
 .. list-table::
    :header-rows: 1
@@ -336,38 +388,49 @@ Each row names the run that gave its figure, all in the closing ``make signoff``
      - value
      - from
    * - insertion delay, any flop or macro clock pin
-     - 579.2 ps SS, 343.1 ps FF (limit 595 ps)
-     - ``make measure-eco1``
+     - 573.9 ps SS, 336.2 ps FF (limit 595 ps)
+     - ``make measure-top``
    * - skew across the unit
-     - 59.0 ps SS, 65.9 ps FF (limit 100 ps)
-     - ``make measure-eco1``
+     - 67.6 ps SS, 59.8 ps FF (limit 100 ps)
+     - ``make measure-top``
    * - H-tree taps matched within
-     - 4.6 ps SS, 4.3 ps FF (limit 20 ps)
-     - ``make measure-eco1``
+     - 3.6 ps SS, 3.4 ps FF (limit 20 ps)
+     - ``make measure-top``
    * - top setup and hold, banks by their views
-     - +21.5 ps setup at SS, +24.4 ps hold at SS, +11.1 ps at FF
-     - ECO sign-off (SIGNOFF PASS)
+     - +4.8 ps setup at SS, +20.2 ps hold at SS, +9.2 ps at FF
+     - top sign-off (SIGNOFF PASS)
    * - bank setup and hold
-     - +60.6 ps setup at SS, +10.2 ps hold at FF
+     - +60.2 ps setup at SS, +8.8 ps hold at FF
      - bank sign-off (SIGNOFF PASS)
+   * - register file gates, inside the bank
+     - enable setup at least +84.3 ps at SS, hold at least +73.1 ps at FF, slew at the macro pins at most 40.3 ps at SS
+     - the bank's ECO stage and sign-off
    * - flat timing, both levels extracted
-     - func +14.6 ps setup at SS, +24.7 ps hold at SS, +10.9 ps at FF, shift met
-     - ``make flat-timing-eco1``
+     - func +10.3 ps setup at SS, +8.6 ps hold at SS, +9.5 ps at FF, shift met
+     - ``make flat-timing``
    * - flat timing on the sign-off's own extraction of both levels
-     - func +20.8 ps setup at SS, +22.8 ps hold at SS, +10.2 ps at FF, shift met
-     - ``make flat-timing-signoff-eco1``
+     - func +4.4 ps setup at SS, +6.9 ps hold at SS, +7.7 ps at FF, shift met
+     - ``make flat-timing-signoff``
    * - static IR drop, bank, from its M5 pins (estimate)
-     - 0.367% VDD (2.57 mV), 0.334% VSS (2.34 mV), limit 0.5%
+     - 0.399% VDD (2.79 mV), 0.376% VSS (2.63 mV), limit 0.5%
      - bank sign-off
    * - static IR drop, top, from the bumps to the banks' pins (estimate)
-     - 0.705% VDD (4.93 mV), 0.852% VSS (5.97 mV), limit 2.5%
-     - ECO sign-off, each bank at its own run's power
+     - 0.676% VDD (4.73 mV), 0.745% VSS (5.21 mV), limit 2.5%
+     - top sign-off, each bank at its own run's total power
    * - power at the workload (estimate)
-     - 62.16 mW each bank, 56.5 mW of it in the twelve register files; 255.7 mW the unit
-     - bank and ECO sign-off
+     - each bank 20.73 mW Liberty power (15.43 mW of it in the twelve register files) and 38.73 mW total; the unit 161.85 mW total, about 89.9 mW Liberty
+     - bank and top sign-off
    * - scan chain lengths
      - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 586 and 587 (32 to 38), 91 (39)
-     - the scan chain trace of ``make handoff``, on the routed netlists that it read; every chain also shifts in simulation on the placed and the routed netlists (``make scan-shift-bank-routed scan-shift-eco1-routed``)
+     - the scan chain trace of ``make handoff``, on the routed netlists that it read; every chain also shifts in simulation on the placed and the routed netlists (``make scan-shift-bank-routed scan-shift-top-routed``)
+
+Changes in release 2.0
+----------------------
+
+The register files' clocks are gated, 24 ``ICGx8DC_ASAP7_75t_R`` gates a bank (see Register file clock gates), to cut the clock pin energy that release 1.2's free-running macro clocks spent on idle edges.
+The function, the ports, the pins, the register map and the latency are as in release 1.2.
+ECO 1's STALL_CYCLES rule now stands in the RTL, so the top is built without an ECO stage.
+The bank is implemented again from RTL with release 1.2's outline, pins, macro places and supply grid, and the top again on the new bank's views with the same floorplan, grid and H-tree.
 
 Changes in release 1.2
 ----------------------
@@ -380,6 +443,6 @@ The change is a functional ECO of five gates on the routed top of release 1.1; t
 Open items
 ----------
 
-- The smallest hold at the top is +11.1 ps at FF at sign-off, on a register path into the AXI4-Lite slave, and +10.2 ps at FF in flat timing on the sign-off's extraction. The L1 fill bus inputs hold by +24.4 ps at SS; the SM should still not deliver any input earlier than its budget's minimum of 0 ps.
+- The thinnest margins at the boundary are on inputs: in flat timing on the sign-off's extraction, ``warp_ready`` into the south pair's ``favour_se`` register has +4.4 ps of setup at SS, and ``l1_in_data[51]`` into the first L1 register +6.9 ps of hold at SS. The SM should deliver no input later than its budget nor earlier than its minimum of 0 ps.
 - The delivered constraints are written out as plain SDC at SS and FF, since the repository's own files take the port budgets from a procedure of the sign-off.
 - Three of the bank's mutants survive, each needing one page bank far fuller than the others; the mutation bars are met.
