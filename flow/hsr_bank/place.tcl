@@ -1,6 +1,7 @@
 source flow/hsr_bank/setup.tcl
 source flow/hsr_bank/bands.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/report.tcl
 
 stage_open $build_dir/pdn.odb
@@ -16,6 +17,13 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 # The bands have placed every cell. They are taken off, so that the buffers and trees
 # still to come go beside the cells that they serve and the legalizer holds all near.
 set block [ord::get_db_block]
+set band_boxes [dict create]
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    dict set band_boxes [$region getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        ord::dbu_to_microns $value
+    }]
+}
 foreach group [$block getGroups] {
     set region [$group getRegion]
     foreach inst [$group getInsts] { $group removeInst $inst }
@@ -37,6 +45,19 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock pin: [place_clock_pin clk [centroid $sinks]] for [llength $sinks] sinks"
+
+# SPARE GROUPS
+# Each band gets a grid of groups 25 um apart over the bank's height. The middle macro
+# column's channels have no rows and carry the wires between the bands, so they get
+# none. The groups come after the stitch and the clock pin, so that neither sees them.
+set spare_pitch 25
+set points {}
+foreach band {spine_side second} {
+    set grid [spare_grid [dict get $band_boxes $band] $spare_pitch $spare_pitch 0 \
+        [expr {[llength $points] ? [lindex $points end 1] + 1 : 0}]]
+    lappend points {*}$grid
+}
+puts "spares: [place_spare_groups $points] cells in [llength $points] groups"
 
 # BUFFERS AND LEGALIZATION
 buffer_ports -buffer_cell $port_buffer

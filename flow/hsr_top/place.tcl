@@ -1,5 +1,6 @@
 source flow/hsr_top/setup.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/report.tcl
 
 stage_open $build_dir/pdn.odb
@@ -62,6 +63,28 @@ set core_chains [expr {$scan_chain_count - 1}]
 set core_lengths [scan_stitch $core_chains $scan_in_port $scan_out_port $scan_first_chain $core_flops]
 set axi_lengths [scan_stitch 1 $scan_in_port $scan_out_port [expr {$scan_first_chain + $core_chains}] $axi_flops]
 puts "scan chains: $core_lengths on $scan_core_clock, $axi_lengths on $scan_axi_clock"
+
+# SPARE GROUPS
+# Two columns of groups run up the spine, 25 um apart along it, one beside each bank
+# pair's edge, and a row of groups 25 um apart lies along the channel between the
+# bank pairs. The channel's row stands three rows above the centre, clear of the rows
+# where the clock tree's roots and branches are placed by hand. The groups come after
+# the stitch, which leaves them out.
+set bank_master [[ord::get_db] findMaster $block_master]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set spare_pitch 25
+set spare_column_pitch 15
+set spine_grid [spare_grid [list $bank_width 0 [expr {$die_width - $bank_width}] $die_height] \
+    $spare_column_pitch $spare_pitch]
+set channel_y [expr {$die_height / 2 + 3 * $row_height}]
+set channel_grid [spare_grid [list 0 $channel_y $die_width $channel_y] $spare_pitch $spare_pitch \
+    [expr {[lindex $spine_grid end 0] + 1}] 0]
+puts "spares: [place_spare_groups [concat $spine_grid $channel_grid]] cells in\
+    [llength $spine_grid] groups along the spine and [llength $channel_grid] along the channel"
 
 # BUFFERS AND LEGALIZATION
 # The L1 pins stand over the banks, where no row is, so their buffers would land at
