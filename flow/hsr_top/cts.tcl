@@ -290,10 +290,48 @@ set gated_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $clock_gate_master} { lappend gated_nets [[[$inst findITerm GCLK] getNet] getName] }
 }
+
+# With any flop in the design that no clock reaches, such as a spare, the builder gave
+# the gated nets trees of 350 to 420 ps with 337 ps of slew at the registers, against
+# 140 to 150 ps and 37 ps without. The spare flops leave for the build and come back
+# to their places on their ties.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        lappend pins [list [[$iterm getMTerm] getName] $net [$net isDoNotTouch]]
+        $net setDoNotTouch 0
+    }
+    lappend spare_flops [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient] $pins]
+    odb::dbInst_destroy $inst
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew $clock_max_skew
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets {clk_spine_out axi_clk_spine_out} -buf_list $clock_buffers -max_skew $clock_max_skew
+
+foreach flop $spare_flops {
+    lassign $flop name master location orient pins
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus FIRM
+    foreach pin $pins {
+        lassign $pin term net
+        [$inst findITerm $term] connect $net
+    }
+}
+foreach flop $spare_flops {
+    foreach pin [lindex $flop 4] {
+        lassign $pin term net held
+        $net setDoNotTouch $held
+    }
+}
+puts "spares: [llength $spare_flops] spare flops put back after the trees"
 report_cts -out_file $build_dir/cts.tree.rpt
 set_propagated_clock [all_clocks]
 
@@ -325,17 +363,22 @@ set delay_cell BUFx4_ASAP7_75t_$vt_first
 set trim_cells [lmap size {2 3 4 5 6f 8 12f 16f} { string cat BUFx$size _ASAP7_75t_$vt_first }]
 set max_delay_cells 60
 
+# The H-tree's cells are don't-touch, which the insertion would refuse, so the cell
+# behind the new one is released for it.
 proc delay_before {pin name} {
     global delay_cell
-    set inst [[get_pins $pin] instance]
-    set location [[sta::sta_to_db_inst $inst] getLocation]
+    set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
+    set location [$inst getLocation]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     global_route -start_incremental
     set cell [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name $name -net_name $name \
         -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]]
     settle $cell
     global_route -end_incremental
     estimate_parasitics -global_routing
+    $inst setDoNotTouch $held
     return $cell
 }
 
@@ -361,9 +404,7 @@ proc resize {cell master} {
 # The gap is the late side's mean less the early side's, and each side is given by
 # its root pin and the time from there to its registers. Cells go in while the gap
 # is over half a cell's delay, some 30 ps at SS, and the last one is then sized to
-# the buffer that leaves the smallest gap either way. With the gated banks of release
-# 2.0 that left the spine 14.5 ps early, and one more cell, sized alike, brought it to
-# 8.5 ps late and the unit's skew at SS from 65 to 54 ps.
+# the buffer that leaves the smallest gap either way.
 proc close_gap {early late name} {
     global max_delay_cells trim_cells
     lassign $early early_pin early_offset
@@ -380,21 +421,6 @@ proc close_gap {early late name} {
     }
     if {$last eq ""} { return [list 0 $gap] }
     trim $last $gap_of
-    # A gap left at over a third of a step is tried once more with one more cell, which
-    # stays only if it leaves a smaller gap.
-    set gap [eval $gap_of]
-    if {abs($gap) > $step / 3} {
-        set extra [delay_before $early_pin ${name}_delay]
-        trim $extra $gap_of
-        if {abs([eval $gap_of]) < abs($gap)} {
-            incr count
-        } else {
-            global_route -start_incremental
-            remove_buffers [get_full_name $extra]
-            global_route -end_incremental
-            estimate_parasitics -global_routing
-        }
-    }
     return [list $count [eval $gap_of]]
 }
 
@@ -428,18 +454,19 @@ set axi_side [list axi_clk_spine/A [expr {[mean_arrival $axi_pins slow] - [arriv
 lassign [close_gap $axi_side $core_side axi_clk_spine] count gap
 puts [format "balance: %d delay cells ahead of the axi_clk root leave a gap of %+.1f ps to the core registers" $count $gap]
 
-foreach inst [$block getInsts] {
-    if {![regexp {_delay\d*$} [$inst getName]]} continue
-    $inst setDoNotTouch 1
-    foreach pin {A Y} { [[$inst findITerm $pin] getNet] setDoNotTouch 1 }
-}
-
 # PORT BUDGETS
 # The port delays count from the registers' mean arrival once the tree stands, so the
 # constraints are read again.
 set ::clock_tree_built 1
 read_sdc [dict get $sdc_files func]
 estimate_parasitics -global_routing
+
+foreach inst [$block getInsts] {
+    if {![regexp {_delay\d*$} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach pin {A Y} { [[$inst findITerm $pin] getNet] setDoNotTouch 1 }
+}
+
 report_clock_tree $build_dir/cts.tree.txt
 report_corner_slack $build_dir/cts.tree_slack.txt
 
