@@ -59,7 +59,7 @@ $(BANK)/pdn.odb: $(BANK)/pdn.stamp
 	$(call run,$(PNR_CMD) flow/hsr_bank/pdn.tcl,$(BANK)/pdn.log)
 
 $(BANK)/place.stamp: $(BANK)/pdn.odb FORCE
-	@$(call stamp,$< $(BANK_SETUP) $(BANK_SDC) flow/hsr_bank/place.tcl flow/common/scan.tcl flow/common/report.tcl,$(PNR_CMD) $(PNR_VERSION))
+	@$(call stamp,$< $(BANK_SETUP) $(BANK_SDC) flow/hsr_bank/place.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/report.tcl,$(PNR_CMD) $(PNR_VERSION))
 
 $(BANK)/place.odb: $(BANK)/place.stamp
 	$(call run,$(PNR_CMD) flow/hsr_bank/place.tcl,$(BANK)/place.log)
@@ -291,7 +291,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 	$(call run,$(PNR_CMD) flow/hsr_top/pdn.tcl,$(TOP)/pdn.log)
 
 $(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
-	@$(call stamp,$< $(TOP_SETUP) $(TOP_SDC) $(BANK_VIEW_FILES) flow/hsr_top/place.tcl flow/common/scan.tcl flow/common/report.tcl,$(PNR_CMD) $(PNR_VERSION))
+	@$(call stamp,$< $(TOP_SETUP) $(TOP_SDC) $(BANK_VIEW_FILES) flow/hsr_top/place.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/report.tcl,$(PNR_CMD) $(PNR_VERSION))
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run,$(PNR_CMD) flow/hsr_top/place.tcl,$(TOP)/place.log)
@@ -376,6 +376,76 @@ picture-top: $(TOP)/place.odb
 
 clean-top:
 	rm -rf $(TOP)
+
+# ECO 2
+# Release 2.1 turns timeouts off at a LIMIT of 0 by a metal-only ECO on its routed top,
+# which make still builds above. The RTL and bench change is a patch applied to a
+# copy, the patched RTL is synthesized for the sign-off's equivalence, and a script
+# rewires spare gates in the routed database. The bank is not touched.
+.PHONY: eco2 eco2-source synth-eco2 gds-eco2
+ECO2 := build/hsr_top-eco2
+ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/bench.patch
+ECO2_RTL = $(addprefix $(ECO2)/src/,$(RTL_FILES))
+
+$(ECO2)/source.stamp: FORCE
+	@$(call stamp,$(ECO2_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv) designs/hsr_top.json scripts/eco_source.py,)
+
+$(ECO2)/design.json: $(ECO2)/source.stamp
+	python3 scripts/eco_source.py designs/hsr_top.json $(ECO2) $(ECO2_PATCHES)
+
+$(ECO2)/synth.stamp: $(ECO2)/design.json $(BANK_VIEW_FILES) FORCE
+	@$(call stamp,$(ECO2)/design.json $(ECO2_RTL) tools/synth.tcl flow/common/kit.tcl constraints/hsr_top_func.sdc $(BANK_VIEW_FILES),$(SYNTH_CMD) $(SYNTH_VERSION))
+
+$(ECO2)/synth.v: $(ECO2)/synth.stamp
+	$(call run,env SYNTH_TOP=hsr_top SYNTH_OUT=$(ECO2) SYNTH_PARAMETERS= SYNTH_RTL="$(ECO2_RTL)" \
+	    SYNTH_SDC=constraints/hsr_top_func.sdc SYNTH_BLOCKS=hsr_bank SYNTH_BLOCK_LIBS=$(BANK_VIEWS)/hsr_bank_SS.lib \
+	    SYNTH_BLOCK_LEFS=$(BANK_VIEWS)/hsr_bank.lef $(SYNTH_CMD),$(ECO2)/synth.log)
+	@$(SYNTH_SUMMARY) $(ECO2)/synth.log
+
+# The ECO's folder keeps a copy of the bank's views, so that the scripts that read a
+# top's folder serve it as they serve the release's.
+$(ECO2)/eco.stamp: $(TOP)/final.odb FORCE
+	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/eco2.tcl,$(PNR_CMD) $(PNR_VERSION))
+
+$(ECO2)/final.odb: $(ECO2)/eco.stamp
+	@mkdir -p $(ECO2)/bank
+	cp $(BANK_VIEW_FILES) $(ECO2)/bank/
+	$(call run,env ECO_DIR=$(ECO2) $(PNR_CMD) flow/hsr_top/eco2.tcl,$(ECO2)/eco.log)
+	@cat $(ECO2)/eco2.summary.txt $(ECO2)/final.clock.txt $(ECO2)/final.corners.txt $(ECO2)/final.hold.txt \
+	    $(ECO2)/final.cells.txt
+	python3 scripts/eco_masks.py $(TOP)/final.def $(ECO2)/final.def > $(ECO2)/eco2.masks.txt
+	@cat $(ECO2)/eco2.masks.txt
+
+ECO2_STREAM = $(subst $(TOP)/final.,$(ECO2)/final.,$(TOP_STREAM))
+
+$(ECO2)/gds.stamp: $(ECO2)/final.odb $(BANK)/final.gds FORCE
+	@$(call stamp,$(ECO2)/final.def $(BANK)/final.gds $(BANK_VIEWS)/hsr_bank.lef scripts/merge_top_gds.py,$(ECO2_STREAM) $(KLAYOUT_VERSION))
+
+$(ECO2)/final.gds: $(ECO2)/gds.stamp
+	$(call run,env $(ECO2_STREAM) $(KLAYOUT_CMD) scripts/merge_top_gds.py,$(ECO2)/gds.log)
+	@grep -h "^cells:\|^pins:\|^labels:\|^note:" $(ECO2)/gds.log
+
+# The ECO's netlist is proved against the patched RTL from both resets, the banks as
+# boxes compared at their pins. The release's netlist, which times out at a LIMIT of 0,
+# must be refused.
+ECO2_EQUIV = EQUIV_DESIGN=$(ECO2)/design.json EQUIV_PARAMETERS= EQUIV_STAGES=$(ECO2)/stages \
+    EQUIV_HOLD="scan_en=0" EQUIV_DROP=scan_out EQUIV_BLOCK_LIBS=$(BANK_VIEWS)/hsr_bank_SS.lib \
+    EQUIV_RESET="rst_n=0 axi_rst_n=0"
+
+.PHONY: equivalence-eco2 equivalence-eco2-selftest
+equivalence-eco2: $(ECO2)/final.odb $(ECO2)/synth.v
+	$(call run,env $(ECO2_EQUIV) EQUIV_NETLIST=$(ECO2)/final.v EQUIV_DIR=$(ECO2)/equiv $(EQUIV_CMD),$(ECO2)/equiv.log)
+	@$(EQUIV_SUMMARY) $(ECO2)/equiv.log
+
+equivalence-eco2-selftest: $(ECO2)/synth.v $(TOP)/final.odb
+	$(call run,env $(ECO2_EQUIV) EQUIV_NETLIST=$(TOP)/final.v EQUIV_EXPECT=different EQUIV_DIR=$(ECO2)/equiv_release \
+	    $(EQUIV_CMD),$(ECO2)/equiv_release.log)
+	@$(EQUIV_SUMMARY) $(ECO2)/equiv_release.log
+
+eco2-source: $(ECO2)/design.json
+synth-eco2: $(ECO2)/synth.v
+gds-eco2: $(ECO2)/final.gds
+eco2: $(ECO2)/synth.v $(ECO2)/final.gds
 
 # SIMULATION CHECKS
 # The kit's cell models are read where they lie.
@@ -675,6 +745,10 @@ flat-excerpts:
 	    $$(git rev-parse --short HEAD) $(FLAT)/excerpt.txt
 	python3 scripts/flat_excerpt.py $(FLAT_SIGNOFF) "make flat-timing-signoff, the sign-off's extraction at each corner" \
 	    $$(git rev-parse --short HEAD) $(FLAT_SIGNOFF)/excerpt.txt
+	python3 scripts/flat_excerpt.py $(FLAT)/eco2 "make flat-timing-eco2, the ECO's top on the flow's extraction" \
+	    $$(git rev-parse --short HEAD) $(FLAT)/eco2/excerpt.txt
+	python3 scripts/flat_excerpt.py $(FLAT_SIGNOFF)/eco2 "make flat-timing-signoff-eco2, the ECO's top on the sign-off's extraction" \
+	    $$(git rev-parse --short HEAD) $(FLAT_SIGNOFF)/eco2/excerpt.txt
 
 # A bank SPEF cut after the first net that ends past its middle line must fail the
 # check on the nets it leaves without parasitics. The cut ends on a net's *END, since
@@ -690,22 +764,69 @@ flat-timing-selftest: $(TOP)/final.odb $(BANK)/final.odb
 	grep -E "^flat: .* [1-9][0-9]* nets without parasitics FAIL$$" $(FLAT)/selftest/cut.log
 	@echo "flat-timing-selftest: the cut parasitics were refused"
 
+# ECO 2 CHECKS
+# The project's own checks on the ECO's top: flat timing on both extractions, the cell
+# and clock measurements, the scan shift through every chain and the reset X check on
+# the routed netlists of both levels, with its self-test.
+.PHONY: flat-timing-eco2 flat-timing-signoff-eco2 measure-eco2 scan-shift-eco2-routed reset-xcheck-eco2 \
+    reset-xcheck-eco2-selftest eco2-checks
+flat-timing-eco2: $(ECO2)/final.odb $(BANK)/final.odb
+	$(call flat_run,$(FLAT)/eco2,$(ECO2)/final.spef,$(BANK)/final.spef,$(ECO2)/final.v)
+
+flat-timing-signoff-eco2: $(ECO2)/final.odb $(BANK)/final.odb
+	$(call flat_run,$(FLAT_SIGNOFF)/eco2,build/signoff/hsr_top-eco2/parasitics/CORNER.spef,build/signoff/hsr_bank/parasitics/CORNER.spef,$(ECO2)/final.v)
+
+measure-eco2: $(ECO2)/final.odb
+	@$(MAKE) --no-print-directory measure-top MEASURE=$(MEASURE)/eco2 TOP_MEASURE_DEF=$(ECO2)/final.def
+
+scan-shift-eco2-routed: $(ECO2)/final.odb
+	$(call scan_trace,$(ECO2)/final.v,$(SIM_DIR)/scan_eco2_routed,--block $(BANK)/final.v)
+	$(call run,$(call scan_shift,$(SIM_DIR)/scan_eco2_routed,$(SIM_DIR)/scan_eco2_routed/chains.txt),$(SIM_DIR)/scan_eco2_routed/shift.log)
+	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_eco2_routed/shift.log
+	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_eco2_routed/shift.log
+
+XCHECK_ECO2 := $(XCHECK)/eco2
+reset-xcheck-eco2: $(ECO2)/final.odb $(BANK)/final.odb
+	@mkdir -p $(XCHECK_ECO2)
+	$(call xcheck_netlist,$(ECO2)/final.v,$(XCHECK_ECO2)/hsr_top.v)
+	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ECO2)/hsr_bank.v)
+	$(call run,$(call xcheck_gates,$(XCHECK_ECO2)/hsr_top.v $(XCHECK_ECO2)/hsr_bank.v),$(XCHECK_ECO2)/run.log)
+	@grep "^reset-xcheck: PASS" $(XCHECK_ECO2)/run.log
+
+# A copy of the ECO's netlist whose core reset register takes X at its D pin must fail.
+reset-xcheck-eco2-selftest: $(ECO2)/final.odb $(BANK)/final.odb
+	@mkdir -p $(XCHECK_ECO2)/selftest
+	$(call xcheck_netlist,$(ECO2)/final.v,$(XCHECK_ECO2)/selftest/good.v)
+	awk '/u_spine\/u_reset\/core_rst_n\$$/ { cut = 1 } cut && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'bx)"); cut = 0; hits++ } \
+	    { print } END { exit hits != 1 }' $(XCHECK_ECO2)/selftest/good.v > $(XCHECK_ECO2)/selftest/hsr_top.v
+	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ECO2)/selftest/hsr_bank.v)
+	! $(call xcheck_gates,$(XCHECK_ECO2)/selftest/hsr_top.v $(XCHECK_ECO2)/selftest/hsr_bank.v) \
+	    > $(XCHECK_ECO2)/selftest/run.log 2>&1
+	grep "^reset-xcheck: FAIL" $(XCHECK_ECO2)/selftest/run.log
+	@echo "reset-xcheck-eco2-selftest: the damaged netlist was caught"
+
+eco2-checks: flat-timing-eco2 flat-timing-signoff-eco2 measure-eco2 scan-shift-eco2-routed reset-xcheck-eco2 \
+    reset-xcheck-eco2-selftest equivalence-eco2 equivalence-eco2-selftest
+
 # SIGN-OFF
-# Every level from the committed files to GDS, the sign-off command at each level, the
-# bank first, and the project's own checks. The top is made in a second call, once the
-# routed bank's views exist, since the choice of the bank's views is made when make
-# reads this file.
+# Every level from the committed files to GDS, ECO 2 included, the sign-off command at
+# each level and at the ECO, the bank first, and the project's own checks. The top is
+# made in a second call, once the routed bank's views exist, since the choice of the
+# bank's views is made when make reads this file. The hand-off views come from the
+# ECO's top.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-bank bank-views-routed
 	$(MAKE) gds-top
+	$(MAKE) eco2
 	@status=0; \
 	signoff run signoff/hsr_bank.toml || status=1; \
 	signoff run signoff/hsr_top.toml || status=1; \
+	signoff run signoff/hsr_top-eco2.toml || status=1; \
 	$(MAKE) -k flat-timing flat-timing-signoff flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
 	    reset-xcheck-selftest reset-xcheck-routed reset-xcheck-routed-selftest scan-shift-bank scan-shift-top scan-shift-selftest \
 	    scan-shift-bank-routed scan-shift-top-routed eco-selftest equivalence-bank equivalence-bank-selftest \
-	    macro-clock-check macro-clock-check-selftest port-duties flat-excerpts handoff handoff-selftest \
+	    macro-clock-check macro-clock-check-selftest port-duties eco2-checks flat-excerpts handoff handoff-selftest \
 	    || status=1; \
 	exit $$status
 
@@ -717,6 +838,7 @@ signoff:
 release:
 	signoff run --release signoff/hsr_bank.toml
 	signoff run --release signoff/hsr_top.toml
+	signoff run --release signoff/hsr_top-eco2.toml
 
 # LANDING CHECK
 # The checks that every landing must pass, from a clean checkout: the sign-off's lock,
@@ -729,5 +851,20 @@ ci:
 
 FORCE:
 
+# The top's hand-off views, its delivered parasitics and the flat timing in the
+# manifest are those of ECO 2.
+HANDOFF_TOP_BUILD := $(ECO2)
+HANDOFF_SIGNOFF_TOP := hsr_top-eco2
+HANDOFF_FLAT := $(FLAT)/eco2
+HANDOFF_FLAT_SIGNOFF := $(FLAT_SIGNOFF)/eco2
 include handoff.mk
+
+# The document pictures show the ECO's top, and the ECO's own picture its spare cells
+# and the nets routed again, as the stage listed them.
+PICTURE_TOP_BUILD := $(ECO2)
 include pictures.mk
+
+.PHONY: picture-eco2
+picture-eco2: $(ECO2)/final.odb
+	$(MAKE) --no-print-directory picture-eco PICTURE_ECO_DEF=$(ECO2)/final.def PICTURE_ECO_PNG=$(ECO2)/eco2.png PICTURE_AREA="80 30 110 95" \
+	    PICTURE_INSTANCES="$$(tr '\n' ' ' < $(ECO2)/eco2.cells.txt)" PICTURE_NETS="$$(tr '\n' ' ' < $(ECO2)/eco2.nets.txt)"

@@ -34,6 +34,9 @@ mkdir -p build/ci
 step lock signoff_step build/ci/lock.log lock
 step top-function signoff_step build/ci/top-function.log run signoff/hsr_top.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-function -j 8
+step eco2-source make eco2-source
+step eco2-function signoff_step build/ci/eco2-function.log run signoff/hsr_top-eco2.toml \
+    --only lock,design,bench --out build/signoff/ci-eco2-function -j 8
 step bank-function signoff_step build/ci/bank-function.log run signoff/hsr_bank.toml \
     --only lock,design,bench,mutants --out build/signoff/ci-bank-function -j 8
 step bank-placement make place-bank sdc-bank check-floorplan-bank

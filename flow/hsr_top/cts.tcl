@@ -294,10 +294,13 @@ foreach inst [$block getInsts] {
 # With any flop in the design that no clock reaches, such as a spare, the builder gave
 # the gated nets trees of 350 to 420 ps with 337 ps of slew at the registers, against
 # 140 to 150 ps and 37 ps without. The spare flops leave for the build and come back
-# to their places on their ties.
+# to their places on their ties. A blockage holds each place meanwhile.
 set spare_flops {}
+set spare_holds {}
 foreach inst [$block getInsts] {
     if {![string match spare_*_flop_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend spare_holds [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set pins {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -314,6 +317,7 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew $c
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets {clk_spine_out axi_clk_spine_out} -buf_list $clock_buffers -max_skew $clock_max_skew
 
+foreach hold $spare_holds { odb::dbBlockage_destroy $hold }
 foreach flop $spare_flops {
     lassign $flop name master location orient pins
     set inst [odb::dbInst_create $block $master $name]
