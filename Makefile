@@ -157,7 +157,8 @@ check-floorplan-bank: $(BANK)/place.odb
 
 # The check must fail on a layout with a flipped macro and a pin on the wrong edge, at
 # each level, on a bank rail without its cuts, and at the top also on a signal pin
-# above the signal layers.
+# above the signal layers. Its spare items must refuse a spare cell moved by a site and
+# a spare input on a signal net in the bank, and a spare flop put on a chain at the top.
 check-floorplan-selftest: $(BANK)/place.odb $(TOP)/place.odb
 	$(VIEW_CMD) tests/cases/hsr_bank_bad_floorplan.tcl
 	! env CHECK_LEVEL=hsr_bank CHECK_DEF=$(BANK)/tests/bad_floorplan.def $(VIEW_CMD) scripts/check_floorplan.tcl \
@@ -165,12 +166,16 @@ check-floorplan-selftest: $(BANK)/place.odb $(TOP)/place.odb
 	grep -q "FAIL macro orientation" $(BANK)/tests/bad_floorplan.log
 	grep -q "FAIL pin side" $(BANK)/tests/bad_floorplan.log
 	grep -q "FAIL rail vias" $(BANK)/tests/bad_floorplan.log
+	grep -q "FAIL spare placement: .* 1 otherwise (r2 c1)" $(BANK)/tests/bad_floorplan.log
+	grep -q "FAIL spare ties: .* (spare_r3_c0_nor2_0 has inputs on signal nets and drives nothing)" $(BANK)/tests/bad_floorplan.log
 	$(VIEW_CMD) tests/cases/hsr_top_bad_floorplan.tcl
 	! env CHECK_LEVEL=hsr_top CHECK_DEF=$(TOP)/tests/bad_floorplan.def $(VIEW_CMD) scripts/check_floorplan.tcl \
 	    > $(TOP)/tests/bad_floorplan.log 2>&1
 	grep -q "FAIL macro orientation" $(TOP)/tests/bad_floorplan.log
 	grep -q "FAIL pin side" $(TOP)/tests/bad_floorplan.log
 	grep -q "FAIL layers used" $(TOP)/tests/bad_floorplan.log
+	grep -q "FAIL spare scan: .*spare_r4_c1_flop_0/SI from flop " $(TOP)/tests/bad_floorplan.log
+	grep -q "FAIL scan chains: .* ends at the spare spare_r4_c1_flop_0$$" $(TOP)/tests/bad_floorplan.log
 	@echo "check-floorplan-selftest: the bad layouts were refused"
 
 picture-bank: $(BANK)/place.odb
@@ -541,7 +546,8 @@ scan-shift-top-routed: $(TOP)/final.odb
 # trace must refuse the copy, and the shift of the copy against the good netlist's
 # chains must fail on chain 3 alone. Another copy has one register file gate's ENA and
 # SE tied to X, whose shift must fail on that gate alone, and a shift without the
-# binds watches no latch and must fail.
+# binds watches no latch and must fail. A copy with a spare flop put on chain 5 must
+# be refused by the trace.
 SCAN_TEST := $(SIM_DIR)/scan_selftest
 
 scan-shift-selftest: $(BANK)/place.odb
@@ -562,7 +568,11 @@ scan-shift-selftest: $(BANK)/place.odb
 	    $(GATE_WATCH) tests/scan_shift_tb.sv +chains=$(SCAN_TEST)/gate_x/chains.txt +gates=$(SCAN_TEST)/gate_x/gates.txt) \
 	    > $(SCAN_TEST)/no_gates.log 2>&1
 	grep "^scan-shift: FAIL no clock gate latch is watched" $(SCAN_TEST)/no_gates.log
-	@echo "scan-shift-selftest: the broken chain was refused by the trace and by the shift, the unknown gate and the shift without gates by the shift"
+	python3 tests/cases/spare_on_chain.py $(BANK)/place.v $(SCAN_TEST)/spare.v --chain 5 --models $(SCAN_MODELS)
+	! $(call scan_trace,$(SCAN_TEST)/spare.v,$(SCAN_TEST)/spare,--no-copy) > $(SCAN_TEST)/spare.log 2>&1
+	grep "^scan-chains: FAIL spare flop spare_r[0-9]*_c[0-9]*_flop_0 is on chains \[5\]$$" $(SCAN_TEST)/spare.log
+	@echo "scan-shift-selftest: the broken chain was refused by the trace and by the shift, the unknown gate and the shift without gates by the shift," \
+	    "the spare on a chain by the trace"
 
 # LAYOUT MEASUREMENTS
 # The hold buffers, thresholds and utilization of a level's own cells, and its clock at

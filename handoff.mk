@@ -147,7 +147,20 @@ $(HANDOFF_SDCS): $(HANDOFF)/%.sdc: flow/common/handoff_sdc.tcl $(HANDOFF_TOP_BUI
 	    HANDOFF_SPEF=$(call signoff_parasitics,$(if $(filter hsr_top,$(handoff_level)),$(HANDOFF_SIGNOFF_TOP),hsr_bank))/$(word 4,$(handoff_parts)).spef \
 	    $(PNR_CMD) flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/$(notdir $*)_sdc.log)
 
+# SPARE LISTS
+# Each level's spare cells with their places, groups and state, free or used, from the
+# routed DEF, for a later metal fix.
+HANDOFF_SPARE_LISTS := $(HANDOFF_TOP)/hsr_top_spares.csv $(HANDOFF_BANK)/hsr_bank_spares.csv
+
+$(HANDOFF_SPARE_LISTS): $(HANDOFF)/%_spares.csv: $(HANDOFF_TOP_BUILD)/final.odb $(BANK)/final.odb scripts/spare_list.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(eval spare_level := $(notdir $*))
+	$(call run,env BUILD_DIR=$(call handoff_build,$(spare_level)) SPARE_LEVEL=$(spare_level) \
+	    SPARE_DEF=$(call handoff_build,$(spare_level))/final.def SPARE_OUT=$@ $(VIEW_CMD) scripts/spare_list.tcl,$(HANDOFF_WORK)/$(spare_level)_spares.log)
+	@grep -h "^spares:" $(HANDOFF_WORK)/$(spare_level)_spares.log
+
 HANDOFF_GENERATED := \
+    $(foreach level,hsr_top hsr_bank,$(level)/$(level)_spares.csv=$(call handoff_build,$(level))/final.def=$(HANDOFF_WORK)/$(level)_spares.log) \
     $(foreach level,hsr_top hsr_bank,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(level)/$(level)_$(mode)_$(corner).sdc=$(call handoff_sdc_source,$(level),$(mode))=$(HANDOFF_WORK)/$(level)_$(mode)_$(corner)_sdc.log))) \
     hsr_top/hsr_top.lef=$(HANDOFF_TOP_BUILD)/final.odb=$(HANDOFF_WORK)/hsr_top_abstract.log \
     $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_top_$(corner).lib=$(HANDOFF_TOP_BUILD)/final.odb+$(call signoff_spef,$(HANDOFF_SIGNOFF_TOP),$(corner))+$(HANDOFF_TOP_BANK)/hsr_bank_$(corner).lib+$(HANDOFF_SDC)=$(HANDOFF_WORK)/hsr_top_model_$(corner).log) \

@@ -32,3 +32,17 @@ picture-bank-gates: $(BANK)/final.odb
 	    PICTURE_AREA="0 0 78.786 137.7" \
 	    PICTURE_INSTANCES="$$(awk '$$1 == "-" && $$3 ~ /^ICGx8DC_/ { print $$2 }' $(BANK)/final.def | tr '\n' ' ')" \
 	    $(VIEW_CMD) scripts/picture_eco.tcl
+
+# Each routed level's spare groups highlighted over its whole die, which the wide
+# margin reaches, for a look at the grid before a metal fix.
+.PHONY: picture-bank-spares picture-top-spares
+spare_instances = $$(awk '/^COMPONENTS/,/^END COMPONENTS/ { if ($$1 == "-" && $$2 ~ /^spare_/) print $$2 }' $(1) | tr '\n' ' ')
+
+picture-bank-spares: $(BANK)/final.odb
+	env PICTURE_LEVEL=hsr_bank BUILD_DIR=$(BANK) PICTURE_DEF=$(BANK)/final.def PICTURE_PNG=$(BANK)/spares.png \
+	    PICTURE_MARGIN=1000 PICTURE_INSTANCES="$(call spare_instances,$(BANK)/final.def)" $(VIEW_CMD) scripts/picture_eco.tcl
+
+picture-top-spares: $(PICTURE_TOP_BUILD)/final.odb
+	env PICTURE_LEVEL=hsr_top BUILD_DIR=$(PICTURE_TOP_BUILD) PICTURE_DEF=$(PICTURE_TOP_BUILD)/final.def \
+	    PICTURE_PNG=$(PICTURE_TOP_BUILD)/spares.png PICTURE_MARGIN=1000 \
+	    PICTURE_INSTANCES="$(call spare_instances,$(PICTURE_TOP_BUILD)/final.def)" $(VIEW_CMD) scripts/picture_eco.tcl

@@ -260,6 +260,7 @@ chains        flops of                         clock
 39            the spine's AXI4-Lite slave      axi_clk
 ============  ===============================  =========
 
+The spare flops of both levels (see Spare cells) are on no chain.
 ``scan_en`` high shifts every chain by one bit on each rising edge of its clock.
 It also holds every clock gate open, so every chain shifts whatever the functional enables hold.
 In shift mode both clocks run at 10 ns (100 MHz) with their rising edges aligned, and ``scan_en``, ``scan_in`` and ``scan_out`` are timed with the 4,000 ps budget of the port table.
@@ -269,6 +270,81 @@ The functional ports keep their own budgets in shift mode.
 The scan flop has only an inverted output, so a chain with an odd count of flops gives out the complement of its input pattern, and one with an even count the pattern itself.
 The trace of the scan shift check gives each chain's length and polarity on the routed netlists, and ``make handoff`` writes it into ``build/handoff/work/scan_chains.txt``.
 The lengths are in the table of figures below.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a later metal-only fix.
+A group is 15 abutted cells in one row, named ``spare_rROW_cCOLUMN_KIND_N``, with its own tie cells and two tie nets, ``spare_rROW_cCOLUMN_low`` and ``spare_rROW_cCOLUMN_high``.
+Every input of a group's cells is on one of its own tie nets and every output is open, so a free spare switches nothing and draws only leakage.
+The cells are fixed in place, and all but the flop are don't-touch.
+
+=======  ============================================  ============================
+kind     cell                                          inputs on
+=======  ============================================  ============================
+tielo    ``TIELOx1_ASAP7_75t_R``                       drives ``_low``
+tiehi    ``TIEHIx1_ASAP7_75t_R``                       drives ``_high``
+nand2    ``NAND2x1_ASAP7_75t_R``                       ``_high``
+nor2     ``NOR2x1_ASAP7_75t_R``                        ``_low``
+and2     ``AND2x2_ASAP7_75t_R``                        ``_high``
+or2      ``OR2x2_ASAP7_75t_R``                         ``_low``
+inv (2)  ``INVx2_ASAP7_75t_R``                         ``_low``
+buf (2)  ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``  ``_low``
+aoi22    ``AOI22x1_ASAP7_75t_R``                       ``_low``
+oai22    ``OAI22x1_ASAP7_75t_R``                       ``_low``
+xor2     ``XOR2x1_ASAP7_75t_R``                        ``_low``
+nand4    ``NAND4xp75_ASAP7_75t_R``                     ``_high``
+flop     ``SDFHx1_ASAP7_75t_R``                        ``_low`` (CLK, D, SI and SE)
+=======  ============================================  ============================
+
+The groups stand on a regular grid at each level.
+
+=======  ======  ==========================================================================
+level    groups  grid
+=======  ======  ==========================================================================
+bank     18      six rows 25 um apart, one column in the spine-side band (x 0 to 13.0 um)
+                 and two columns 25 um apart in the second band (x 31.9 to 69.3 um)
+top      32      two columns 15 um apart up the spine (x 78.8 to 108.8 um), 12 rows
+                 25 um apart, and 8 groups 25 um apart along the channel row at y 141.5 um
+=======  ======  ==========================================================================
+
+The middle macro column of the bank has no rows, so it has no spares.
+The bank's spares serve a fix inside the bank, which is a change of the bank's own layout and so of all four instances.
+
+Spare lists
+~~~~~~~~~~~
+
+``make handoff`` writes a list of each level's spares from its routed layout, ``hsr_top/hsr_top_spares.csv`` and ``hsr_bank/hsr_bank_spares.csv``, with one line a cell.
+
+===============  =========================================================
+column           content
+===============  =========================================================
+``instance``     the cell's name
+``cell``         its master
+``x_um, y_um``   its lower left corner, in um from the level's origin
+``orientation``  as DEF names it (``N`` or ``FS``)
+``group``        ``spare_rROW_cCOLUMN``
+``state``        ``free`` or ``used``
+===============  =========================================================
+
+A cell is used once any of its inputs has left its group's tie nets or any output reaches a pin.
+A tie cell is used once its net reaches a pin outside its group.
+
+Metal fixes
+~~~~~~~~~~~
+
+A fix takes the free spares nearest the logic that it changes, from the places in the list.
+The chosen cells' inputs come off the tie nets onto the signal nets, and their outputs are wired into the logic.
+An input that the new function does not need stays on its tie, so a NAND2 with one input left on ``_high`` is an inverter.
+The tie cells and every other cell's tie connections stay.
+Only the nets that the fix touches are routed again, and no cell moves.
+
+A spare flop's CLK must come off ``_low`` onto a leaf of the clock tree near its group, and its timing must then be checked at that leaf's arrival.
+Its SI and SE stay on ``_low``, because the spares are on no scan chain, so a used spare flop is a functional register outside every chain and has no reset.
+A free spare flop's output stays unknown in simulation, which is expected, since it drives nothing.
+
+After a fix the project's checks report the used spares as used.
+They refuse a spare whose inputs were moved while its outputs stay open, an input left open or on another group's tie, and a spare on a scan chain.
 
 Views delivered
 ---------------
@@ -319,6 +395,9 @@ The views of the bank are the very files that the top's sign-off read.
    * - bank constraints
      - ``hsr_bank/hsr_bank_func.sdc``, ``hsr_bank_shift.sdc``
      - both modes of the bank
+   * - spare lists
+     - ``hsr_top/hsr_top_spares.csv``, ``hsr_bank/hsr_bank_spares.csv``
+     - every spare cell of each level, with its place and state (see Spare cells)
 
 The views of both levels come from their own routed databases, since ECO 1's rule now stands in the RTL and the top has no ECO stage.
 The views delivered with release 1.2 came from the routed top of ECO 1.

@@ -129,6 +129,47 @@ proc terminal_loads {net} {
     return $found
 }
 
+# What drives a net through repeaters: an input port, a scan flop, or nothing of either.
+proc chain_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getInst] getMaster]
+        if {[$master findMTerm SI] ne "NULL"} { return "flop [[$driver getInst] getName]" }
+        if {![is_repeater $master]} { return "" }
+        set net [[input_of [$driver getInst]] getNet]
+    }
+    return ""
+}
+
+# An output is open when its net reaches no other pin or port.
+proc is_open {iterm} {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])}
+}
+
+proc count_up {count} {
+    set numbers {}
+    for {set k 0} {$k < $count} {incr k} { lappend numbers $k }
+    return $numbers
+}
+
+# The row whose sites hold the point, in database units.
+proc row_at {x y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return $row }
+    }
+    return NULL
+}
+
 if {[catch {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -448,12 +489,13 @@ if {[catch {
         }
         verdict $ordered "pin groups" [join $ranges ", "]
 
+        # The spare flops take no clock, so they are left out of the centroid.
         set sinks {}
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master isBlock]} {
                 foreach pin {rclk wclk} { lappend sinks [pin_center [$inst findITerm $pin]] }
-            } elseif {[$master findMTerm SI] ne "NULL"} {
+            } elseif {[$master findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
                 lappend sinks [pin_center [$inst findITerm CLK]]
             }
         }
@@ -560,11 +602,301 @@ if {[catch {
     set supply_layers [lsort -unique $supply_layers]
     verdict [expr {$supply_layers eq [list $supply_layer]}] "supply pins" "on [join $supply_layers {, }]"
 
+    # SPARES
+    # A group is named spare_rROW_cCOLUMN_KIND_N and holds the mix of the flow's
+    # spares.tcl in its order. DEF has no FIRM status and writes it as FIXED, and it
+    # does not keep don't-touch at all.
+    source flow/common/spares.tcl
+    set mix [dict create]
+    set kind_counts [dict create]
+    foreach {kind cell} $spare_kinds {
+        set number [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]
+        dict set kind_counts $kind [expr {$number + 1}]
+        dict set mix ${kind}_$number ${cell}_ASAP7_75t_$vt_first
+    }
+    set group_width [spare_width]
+    set spare_groups [dict create]
+    set stray_spares {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        if {[regexp {^spare_r(\d+)_c(\d+)_([a-z0-9]+_\d+)$} [$inst getName] -> group_row group_column member]} {
+            dict set spare_groups [list $group_row $group_column] $member $inst
+        } else {
+            lappend stray_spares [$inst getName]
+        }
+    }
+    set wrong_mix {}
+    dict for {key members} $spare_groups {
+        set faults {}
+        dict for {member master} $mix {
+            if {![dict exists $members $member]} {
+                lappend faults "no $member"
+            } elseif {[[[dict get $members $member] getMaster] getName] ne $master} {
+                lappend faults "$member is [[[dict get $members $member] getMaster] getName]"
+            }
+        }
+        foreach member [dict keys $members] {
+            if {![dict exists $mix $member]} { lappend faults "extra $member" }
+        }
+        if {[llength $faults]} { lappend wrong_mix "r[lindex $key 0] c[lindex $key 1] [join $faults {, }]" }
+    }
+    set group_count [dict size $spare_groups]
+    verdict [expr {$group_count > 0 && ![llength $wrong_mix] && ![llength $stray_spares]}] "spare groups" \
+        [format "%d groups of %d cells, %d with another mix%s, %d spare names outside a group%s" $group_count \
+            [dict size $mix] [llength $wrong_mix] [expr {[llength $wrong_mix] ? " ([join [lrange $wrong_mix 0 2] {; }])" : ""}] \
+            [llength $stray_spares] [expr {[llength $stray_spares] ? " ([join [lrange $stray_spares 0 3] {, }])" : ""}]]
+
+    # Each group runs from its TIELO in one row, its cells abutted in the mix's order,
+    # fixed and in the row's orientation, and no other cell overlaps it.
+    set group_spans [dict create]
+    set moved {}
+    set loose {}
+    dict for {key members} $spare_groups {
+        if {[dict size $members] != [dict size $mix]} continue
+        set cells [lmap member [dict keys $mix] { dict get $members $member }]
+        set start [[lindex $cells 0] getBBox]
+        set group_row_object [row_at [$start xMin] [$start yMin]]
+        set next [$start xMin]
+        set in_order [expr {$group_row_object ne "NULL"}]
+        foreach inst $cells {
+            set box [$inst getBBox]
+            if {[$box xMin] != $next || [$box yMin] != [$start yMin]} { set in_order 0 }
+            if {$group_row_object ne "NULL" && [$inst getOrient] ne [$group_row_object getOrient]} { set in_order 0 }
+            if {[$inst getPlacementStatus] ni {FIRM FIXED}} { lappend loose [$inst getName] }
+            set next [$box xMax]
+        }
+        if {$group_row_object ne "NULL" && $next > [[$group_row_object getBBox] xMax]} { set in_order 0 }
+        if {!$in_order} { lappend moved "r[lindex $key 0] c[lindex $key 1]"; continue }
+        dict set group_spans $key [list [$start xMin] [$start yMin] $next $group_row_object]
+    }
+    set spans_by_y [dict create]
+    dict for {key span} $group_spans { dict lappend spans_by_y [lindex $span 1] [list [lindex $span 0] [lindex $span 2] $key] }
+    set overlapped {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {![dict exists $spans_by_y [$box yMin]]} continue
+        foreach span [dict get $spans_by_y [$box yMin]] {
+            lassign $span x0 x1 key
+            if {[$box xMin] < $x1 && [$box xMax] > $x0} { lappend overlapped "[$inst getName] on r[lindex $key 0] c[lindex $key 1]" }
+        }
+    }
+    verdict [expr {$group_count > 0 && ![llength $moved] && ![llength $loose] && ![llength $overlapped]}] "spare placement" \
+        [format "%d groups abutted in one row in the mix's order, %d otherwise%s, %d cells not fixed%s, %d cells overlapping a group%s" \
+            [dict size $group_spans] [llength $moved] [expr {[llength $moved] ? " ([join [lrange $moved 0 3] {, }])" : ""}] \
+            [llength $loose] [expr {[llength $loose] ? " ([join [lrange $loose 0 3] {, }])" : ""}] \
+            [llength $overlapped] [expr {[llength $overlapped] ? " ([join [lrange $overlapped 0 3] {, }])" : ""}]]
+
+    # GRID
+    # Rows of groups that hold the same columns make one grid, and its pitches are
+    # taken from its first and last rows and columns. The rows of a grid stand at equal
+    # steps within a cell row, centred on the die's height, as many as fit. A column's
+    # stretch is where every row of its grid has sites under it, and the columns of one
+    # stretch are centred on it at equal steps, as many as fit. Each group covers its
+    # point. A stretch of one column is measured at the pitch of its grid's other
+    # stretches, or else at its row pitch.
+    set row_columns [dict create]
+    foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $spare_groups]]] {
+        dict lappend row_columns [lindex $key 0] [lindex $key 1]
+    }
+    set grid_faults {}
+    set name_rows [lsort -integer [dict keys $row_columns]]
+    if {$name_rows ne [count_up [llength $name_rows]]} { lappend grid_faults "rows named [join $name_rows { }]" }
+    set sections [dict create]
+    dict for {name_row columns} $row_columns {
+        set columns [lsort -integer $columns]
+        if {$columns ne [count_up [llength $columns]]} { lappend grid_faults "row $name_row has columns [join $columns { }]" }
+        dict lappend sections $columns $name_row
+    }
+    set width_um [um $group_width]
+    set row_height [um [$site getHeight]]
+    set worst_offset 0.0
+    set grid_names {}
+    dict for {columns section_rows} $sections {
+        # rows
+        set centres {}
+        foreach name_row $section_rows {
+            set ys [lsort -unique [lmap column $columns {
+                expr {[dict exists $group_spans [list $name_row $column]] ? [lindex [dict get $group_spans [list $name_row $column]] 1] : [continue]}
+            }]]
+            if {[llength $ys] > 1} { lappend grid_faults "row $name_row stands in [llength $ys] cell rows" }
+            lappend centres [expr {[llength $ys] ? [um [lindex $ys 0]] + $row_height / 2 : ""}]
+        }
+        set row_count [llength $section_rows]
+        set pitch_y ""
+        if {$row_count > 1 && "" ni $centres} {
+            set pitch_y [expr {([lindex $centres end] - [lindex $centres 0]) / ($row_count - 1)}]
+            set fit [expr {$pitch_y > 0 ? max(1, int(floor(($height - $width_um) / $pitch_y)) + 1) : 0}]
+            if {$fit != $row_count} {
+                lappend grid_faults [format "%d rows of columns %s at %.3f um, %d fit in the height" $row_count [join $columns { }] $pitch_y $fit]
+            }
+            set index 0
+            foreach name_row $section_rows centre $centres {
+                set ideal_y [expr {$height / 2 + ($index - ($row_count - 1) / 2.0) * $pitch_y}]
+                incr index
+                if {abs($centre - $ideal_y) > $row_height} {
+                    lappend grid_faults [format "row %d at y %.3f, its point at %.3f" $name_row $centre $ideal_y]
+                }
+            }
+        }
+
+        # columns
+        set stretches [dict create]
+        foreach column $columns {
+            set low ""
+            set high ""
+            foreach name_row $section_rows {
+                set key [list $name_row $column]
+                if {![dict exists $group_spans $key]} continue
+                set row_box [[lindex [dict get $group_spans $key] 3] getBBox]
+                set low [expr {$low eq "" ? [um [$row_box xMin]] : max($low, [um [$row_box xMin]])}]
+                set high [expr {$high eq "" ? [um [$row_box xMax]] : min($high, [um [$row_box xMax]])}]
+            }
+            if {$low ne ""} { dict lappend stretches [list $low $high] $column }
+        }
+        set column_pitches [dict create]
+        dict for {stretch stretch_columns} $stretches {
+            if {[llength $stretch_columns] < 2} continue
+            set ends {}
+            foreach column [list [lindex $stretch_columns 0] [lindex $stretch_columns end]] {
+                set sum 0.0
+                set count 0
+                foreach name_row $section_rows {
+                    if {![dict exists $group_spans [list $name_row $column]]} continue
+                    lassign [dict get $group_spans [list $name_row $column]] x0 y0 x1
+                    set sum [expr {$sum + ([um $x0] + [um $x1]) / 2}]
+                    incr count
+                }
+                lappend ends [expr {$sum / $count}]
+            }
+            dict set column_pitches $stretch [expr {([lindex $ends 1] - [lindex $ends 0]) / ([llength $stretch_columns] - 1)}]
+        }
+        set pitch_x [expr {[dict size $column_pitches] ? [lindex [dict values $column_pitches] 0] : $pitch_y}]
+        dict for {stretch stretch_columns} $stretches {
+            lassign $stretch low high
+            set pitch [expr {[dict exists $column_pitches $stretch] ? [dict get $column_pitches $stretch] : $pitch_x}]
+            set fit [expr {$pitch ne "" && $pitch > 0 ? max(1, int(floor(($high - $low - $width_um) / $pitch)) + 1) : [llength $stretch_columns]}]
+            if {$fit != [llength $stretch_columns] || $stretch_columns ne [lsort -integer $stretch_columns]} {
+                lappend grid_faults [format "columns %s at x %.3f to %.3f, %d fit" [join $stretch_columns { }] $low $high $fit]
+            }
+            set position 0
+            foreach column $stretch_columns {
+                set ideal_x [expr {($low + $high) / 2 + ([llength $stretch_columns] > 1 ? ($position - ([llength $stretch_columns] - 1) / 2.0) * $pitch : 0)}]
+                incr position
+                foreach name_row $section_rows {
+                    set key [list $name_row $column]
+                    if {![dict exists $group_spans $key]} continue
+                    lassign [dict get $group_spans $key] x0 y0 x1
+                    set worst_offset [expr {max($worst_offset, abs(([um $x0] + [um $x1]) / 2 - $ideal_x))}]
+                    if {$ideal_x < [um $x0] - 1e-6 || $ideal_x > [um $x1] + 1e-6} {
+                        lappend grid_faults [format "r%d c%d at x %.3f to %.3f, its point at %.3f" {*}$key [um $x0] [um $x1] $ideal_x]
+                    }
+                }
+            }
+        }
+        set pitches [lmap pitch [dict values $column_pitches] { format "%.2f across" $pitch }]
+        if {$pitch_y ne ""} { set pitches [linsert $pitches 0 [format "%.2f up" $pitch_y]] }
+        lappend grid_names [format "%d by %d at %s um" $row_count [llength $columns] [join $pitches { and }]]
+    }
+    verdict [expr {$group_count > 0 && ![llength $grid_faults]}] "spare grid" \
+        [format "%s, centres within %.2f um of their points%s" [join $grid_names {, }] $worst_offset \
+            [expr {[llength $grid_faults] ? "; [llength $grid_faults] off: [join [lrange $grid_faults 0 3] {; }]" : ""}]]
+
+    # TIES
+    # A free spare has every input on a tie of its own group, the NAND2, AND2 and NAND4
+    # on the high one, and every output open. An ECO may take a cell's inputs off the
+    # ties and its outputs into the logic, which makes the cell used. A cell whose
+    # inputs were moved while its outputs stay open, or with an input left open or on
+    # another group's tie, is a fault.
+    set used {}
+    set pin_faults {}
+    set spare_flops {}
+    dict for {key members} $spare_groups {
+        set prefix spare_r[lindex $key 0]_c[lindex $key 1]
+        set low [$block findNet ${prefix}_low]
+        set high [$block findNet ${prefix}_high]
+        if {$low eq "NULL" || $high eq "NULL"} { lappend pin_faults "$prefix without its tie nets"; continue }
+        dict for {member inst} $members {
+            set kind [regsub {_\d+$} $member {}]
+            set name [$inst getName]
+            if {[[$inst getMaster] findMTerm SI] ne "NULL"} { lappend spare_flops $inst }
+            if {$kind in {tielo tiehi}} {
+                set own [expr {$kind eq "tielo" ? $low : $high}]
+                set iterm [output_of $inst]
+                if {$iterm eq "" || [$iterm getNet] ne $own} { lappend pin_faults "$name off [$own getName]"; continue }
+                set outside [llength [$own getBTerms]]
+                foreach other [$own getITerms] {
+                    if {![string match ${prefix}_* [[$other getInst] getName]]} { incr outside }
+                }
+                if {$outside} { lappend used $name }
+                continue
+            }
+            set tie [expr {$kind in $spare_high_kinds ? $high : $low}]
+            set on_signal 0
+            set wrong_tie 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                set pin "$name/[[$iterm getMTerm] getName]"
+                if {$net eq "NULL"} {
+                    lappend pin_faults "$pin open"
+                } elseif {$net eq $low || $net eq $high} {
+                    if {$net ne $tie} { set wrong_tie 1 }
+                } elseif {[regexp {^spare_r\d+_c\d+_(low|high)$} [$net getName]]} {
+                    lappend pin_faults "$pin on [$net getName]"
+                } else {
+                    set on_signal 1
+                }
+            }
+            set driving 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && ![is_open $iterm]} { set driving 1 }
+            }
+            if {$on_signal && !$driving} { lappend pin_faults "$name has inputs on signal nets and drives nothing" }
+            if {$wrong_tie && !$on_signal && !$driving} { lappend pin_faults "$name on the other tie" }
+            if {$on_signal || $driving} { lappend used $name }
+        }
+    }
+    verdict [expr {$group_count > 0 && ![llength $pin_faults]}] "spare ties" \
+        [format "%d cells, %d used%s, %d faults%s" [expr {$group_count * [dict size $mix]}] [llength $used] \
+            [expr {[llength $used] ? " ([join [lrange $used 0 3] {, }])" : ""}] [llength $pin_faults] \
+            [expr {[llength $pin_faults] ? " ([join [lrange $pin_faults 0 3] {; }])" : ""}]]
+
+    # Scan never reaches a spare. No spare SI is driven by a port or a scan flop, and no
+    # spare output, a tie's own group flop aside, reaches a scan input or a scan port.
+    set scan_faults {}
+    foreach inst $spare_flops {
+        set source [chain_source [[$inst findITerm SI] getNet]]
+        if {$source ne ""} { lappend scan_faults "[$inst getName]/SI from $source" }
+    }
+    dict for {key members} $spare_groups {
+        set prefix spare_r[lindex $key 0]_c[lindex $key 1]
+        dict for {member inst} $members {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                foreach load [chain_loads [$iterm getNet]] {
+                    lassign $load kind target
+                    if {$kind eq "flop" && $member eq "tielo_0" && [$target getName] eq "${prefix}_flop_0"} continue
+                    lappend scan_faults "[$inst getName] reaches [expr {$kind eq "port" ? $target : "[$target getName]/SI"}]"
+                }
+            }
+        }
+    }
+    verdict [expr {$group_count > 0 && ![llength $scan_faults]}] "spare scan" \
+        [expr {[llength $scan_faults] ? "[llength $scan_faults] faults: [join [lrange $scan_faults 0 3] {; }]" : \
+            "[llength $spare_flops] spare flops, none on a chain, no spare output reaching a scan input or port"}]
+
     # SCAN CHAINS
     set scan_flops [dict create]
     set plain 0
+    # Spare flops are left out by name, as the spares item judges them.
+    set left_out 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[string match spare_* [$inst getName]]} {
+            if {[$master findMTerm SI] ne "NULL"} { incr left_out }
+            continue
+        }
         if {[dict exists $scan_twins [$master getName]]} { incr plain }
         if {[$master findMTerm SI] ne "NULL"} { dict set scan_flops $inst 0 }
     }
@@ -585,6 +917,7 @@ if {[catch {
             if {[llength $loads] != 1} { set end "[llength $loads] loads after $length flops"; break }
             lassign [lindex $loads 0] kind target
             if {$kind eq "port"} { set end $target; break }
+            if {![dict exists $scan_flops $target]} { set end "the spare [$target getName]"; break }
             if {[dict get $scan_flops $target]} { set end "a loop at [$target getName]"; break }
             dict set scan_flops $target 1
             incr length
@@ -614,8 +947,8 @@ if {[catch {
         if {$group_longest - [tcl::mathfunc::min {*}$group] > 0.1 * $group_longest} { set balanced 0 }
     }
     verdict [expr {![llength $chain_faults] && $missed == 0 && $plain == 0 && $no_enable == 0 && $balanced}] \
-        "scan chains" [format "%d chains of %d to %d flops, %d flops off every chain, %d plain flops, %d without %s%s" \
-            $scan_chain_count $shortest $longest $missed $plain $no_enable $scan_enable_port \
+        "scan chains" [format "%d chains of %d to %d flops, %d flops off every chain, %d plain flops, %d without %s, %d spare flops left out%s" \
+            $scan_chain_count $shortest $longest $missed $plain $no_enable $scan_enable_port $left_out \
             [expr {[llength $chain_faults] ? "; [join $chain_faults {; }]" : ""}]]
 
     # The chains of each bank pass through the top, bank k on port bits 8k to 8k+7.

@@ -44,7 +44,11 @@ if {[catch {
 
     # INSTANCES BY KIND
     # The hold repair names its buffers hold and a number. A plain prefix match would
-    # also take flops of the RTL such as u_walker/hold_page_q.
+    # also take flops of the RTL such as u_walker/hold_page_q. The spare groups are
+    # counted apart, out of the hold and threshold shares.
+    set spare_cells 0
+    set spare_area 0.0
+    set spare_groups {}
     set cells 0
     set cell_area 0.0
     set tap_area 0.0
@@ -69,6 +73,12 @@ if {[catch {
             CORE - CORE_TIEHIGH - CORE_TIELOW {}
             default { error "[$inst getName] is a [$master getName] of class [$master getType]" }
         }
+        if {[regexp {^(spare_r\d+_c\d+)_} [$inst getName] -> group]} {
+            incr spare_cells
+            set spare_area [expr {$spare_area + $area}]
+            lappend spare_groups $group
+            continue
+        }
         incr cells
         set cell_area [expr {$cell_area + $area}]
         if {[string match *_SL [$master getName]]} { incr slvt_cells }
@@ -88,15 +98,18 @@ if {[catch {
 
     puts [format "cells: %s at %s, %d cells of %.1f um2, %d hold buffers of %.1f um2, %d SLVT, taps %.1f um2, free core %.1f um2" \
         $level [file tail $def_file] $cells $cell_area $hold_buffers $hold_area $slvt_cells $tap_area $free_area]
+    puts [format "measure spares of %s: %d cells of %.1f um2 in %d groups, %.1f%% of the free core" $level $spare_cells \
+        $spare_area [llength [lsort -unique $spare_groups]] [expr {100 * $spare_area / $free_area}]]
 
     # FIGURES
-    # The cell area is held to what the free core takes at the utilization limit, less
-    # the taps.
-    figure cell_area_um2 $cell_area [expr {$utilization_limit / 100 * $free_area - $tap_area}]
+    # The cells with the spares are held to what the free core takes at the
+    # utilization limit, less the taps. The shares count the level's own cells alone.
+    figure cell_area_um2 [expr {$cell_area + $spare_area}] [expr {$utilization_limit / 100 * $free_area - $tap_area}]
     figure hold_area_um2 $hold_area [expr {$hold_share_limit / 100 * $cell_area}]
     figure hold_area_pct [expr {100 * $hold_area / $cell_area}] $hold_share_limit
     figure slvt_cells_pct [expr {100.0 * $slvt_cells / $cells}] $slvt_share_limit
-    figure utilization_pct [expr {100 * ($cell_area + $tap_area) / $free_area}] $utilization_limit
+    figure utilization_pct [expr {100 * ($cell_area + $spare_area + $tap_area) / $free_area}] $utilization_limit
+    figure utilization_without_spares_pct [expr {100 * ($cell_area + $tap_area) / $free_area}] $utilization_limit
 } message]} {
     puts "measure: FAIL the cells of $level could not be measured: $message"
     exit 2

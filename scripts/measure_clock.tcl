@@ -241,9 +241,11 @@ if {[catch {
 
     # SINKS
     # Every Liberty clock pin of a cell is a sink, except where the cell passes the clock
-    # on, as a clock gate does.
+    # on, as a clock gate does. A spare flop whose clock pin is still on its tie is left
+    # out, and one that an ECO put on the tree is a sink like any other.
     set sinks [dict create]
     set unclocked {}
+    set idle_spares 0
     foreach pin [get_pins -hierarchical * -filter "is_clock == 1"] {
         if {[get_property $pin direction] ne "input"} continue
         set cell [get_cells -of_objects $pin]
@@ -253,6 +255,10 @@ if {[catch {
         }
         if {$passes} continue
         set clocks [get_property $pin clocks]
+        if {![llength $clocks] && [regexp {(^|/)spare_r\d+_c\d+_[a-z0-9]+_\d+$} [get_full_name $cell]]} {
+            incr idle_spares
+            continue
+        }
         if {[llength $clocks] != 1} {
             lappend unclocked "[get_full_name $pin] ([llength $clocks] clocks)"
             continue
@@ -264,6 +270,7 @@ if {[catch {
         error "[llength $unclocked] sinks without exactly one clock: [join [lrange $unclocked 0 5] {, }]"
     }
     if {![dict size $sinks]} { error "no clock reaches a sink" }
+    puts "measure spares of $level at $corner: $idle_spares spare flops on their ties, left out of the sinks"
 
     # FIGURES
     set layout [join [concat [list [file tail $def_file]] [lmap entry $block_entries { lindex [split $entry =] 0 }]] " + "]

@@ -192,6 +192,12 @@ def trace(module, outputs, black_boxes, in_port, out_port):
     return chains, problems, driver
 
 
+def spare_used(name, pins):
+    group = re.match(r"spare_r\d+_c\d+", name)
+    ties = {f"{group[0]}_low", f"{group[0]}_high"} if group else set()
+    return any(net not in ties for nets in pins.values() for net in nets)
+
+
 # CLOCK ROOTS
 # A flop's clock is followed back through buffers and clock gates to a port.
 def clock_root(net, driver, ports):
@@ -303,7 +309,11 @@ def main():
     chains, problems, driver = trace(module, outputs, black_boxes, "scan_in", "scan_out")
 
     # COVERAGE
-    scan_flops = {name for cell, name, pins in module.instances if "SI" in pins}
+    # Spare flops are left out by name. A spare is used once a pin of it is on a net
+    # other than its group's two ties, and a chain must pass none, used or not.
+    spares = {name: pins for cell, name, pins in module.instances if "SI" in pins and name.startswith("spare_")}
+    used = sorted(name for name, pins in spares.items() if spare_used(name, pins))
+    scan_flops = {name for cell, name, pins in module.instances if "SI" in pins} - set(spares)
     placed = {}
     for chain in chains:
         for name, pins in chain.get("flops", []):
@@ -312,7 +322,9 @@ def main():
     if orphans:
         problems.append(f"scan-chains: FAIL {len(orphans)} flops are on no chain, {orphans[0]} first")
     for name, bits in sorted(placed.items()):
-        if len(bits) > 1:
+        if name in spares:
+            problems.append(f"scan-chains: FAIL spare flop {name} is on chains {bits}")
+        elif len(bits) > 1:
             problems.append(f"scan-chains: FAIL flop {name} is on chains {bits}")
 
     ports = {name for direction, name, msb, lsb in module.ports}
@@ -331,6 +343,8 @@ def main():
 
     # REPORT
     print(f"scan-chains: {module.name}, {len(scan_flops)} scan flops, {len(gates)} clock gates")
+    print(f"scan-chains: {len(spares)} spare flops left out by name, {len(used)} of them used"
+          + (f" ({', '.join(used[:4])})" if used else ""))
     blocks = {}
     for chain in chains:
         if "block" in chain:

@@ -45,5 +45,17 @@ foreach swire [$net getSWires] {
     }
 }
 
+# A spare XOR2 moved one site east, onto the NAND4 beside it
+set spare [$block findInst spare_r2_c1_xor2_0]
+set location [$spare getLocation]
+$spare setPlacementStatus PLACED
+$spare setLocation [expr {[lindex $location 0] + [[[lindex [$block getRows] 0] getSite] getWidth]}] [lindex $location 1]
+$spare setPlacementStatus FIRM
+
+# A spare NOR2's input taken off its tie onto the reset, its output still open
+set input [[$block findInst spare_r3_c0_nor2_0] findITerm A]
+$input disconnect
+$input connect [[$block findBTerm rst_n] getNet]
+
 file mkdir $build_dir/tests
 write_def $build_dir/tests/bad_floorplan.def
