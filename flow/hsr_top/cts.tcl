@@ -465,6 +465,47 @@ set ::clock_tree_built 1
 read_sdc [dict get $sdc_files func]
 estimate_parasitics -global_routing
 
+# LEAF TRIM
+# warp_ready comes from the north edge and crosses the whole spine, through the
+# output arbiter, to the south pair's registers at the channel, whose leaf stands
+# beside the spine's root and comes before the banks' mean, from which the input's
+# budget counts. Routed in release 2.0 that left favour_se 4.8 ps of setup at
+# sign-off, with 220 ps on the paths that it starts and 120 ps of hold at FF. A leaf
+# with a register that warp_ready reaches and that comes more than a third of a cell
+# before the banks' mean gets one delay cell ahead of it. The leaves beside the
+# warp_ready pin come at the mean and stay.
+set leaf_step 30.0
+set reached {}
+foreach path_end [find_timing_paths -from [get_ports warp_ready] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {![$pin is_top_level_port]} { lappend reached [get_full_name [$pin instance]] }
+}
+set leaves {}
+foreach pin [register_pins clk] {
+    if {[get_full_name [$pin instance]] ni $reached} continue
+    set driver [get_pins -of_objects [$pin net] -filter "direction==output"]
+    if {[llength $driver] != 1 || ![string match BUF* [get_property [$driver instance] ref_name]]} continue
+    set leaf [get_full_name [$driver instance]]
+    if {$leaf ni $leaves} { lappend leaves $leaf }
+}
+set target [bank_mean slow]
+set trimmed 0
+foreach leaf $leaves {
+    set pins [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction==input"]
+    set mean [mean_arrival $pins slow]
+    set trim [expr {$target - $mean > $leaf_step / 3}]
+    puts [format "leaf trim: %s, %d registers at %.1f ps against the banks' %.1f ps%s" $leaf [llength $pins] \
+        $mean $target [expr {$trim ? ", one delay cell" : ""}]]
+    if {$trim} {
+        delay_before $leaf/A ${leaf}_delay
+        incr trimmed
+    }
+}
+puts "leaf trim: $trimmed of [llength $leaves] leaves that warp_ready reaches take a delay cell"
+read_sdc [dict get $sdc_files func]
+estimate_parasitics -global_routing
+
 foreach inst [$block getInsts] {
     if {![regexp {_delay\d*$} [$inst getName]]} continue
     $inst setDoNotTouch 1
