@@ -876,5 +876,5 @@ include pictures.mk
 
 .PHONY: picture-eco2
 picture-eco2: $(ECO2)/final.odb
-	$(MAKE) --no-print-directory picture-eco PICTURE_ECO_DEF=$(ECO2)/final.def PICTURE_ECO_PNG=$(ECO2)/eco2.png PICTURE_AREA="80 30 110 95" \
+	$(MAKE) --no-print-directory picture-eco PICTURE_ECO_DEF=$(ECO2)/final.def PICTURE_ECO_PNG=$(ECO2)/eco2.png PICTURE_AREA="86 36 106 60" \
 	    PICTURE_INSTANCES="$$(tr '\n' ' ' < $(ECO2)/eco2.cells.txt)" PICTURE_NETS="$$(tr '\n' ' ' < $(ECO2)/eco2.nets.txt)"
