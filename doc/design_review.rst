@@ -166,3 +166,69 @@ The findings were closed so:
 - R-20. The specification gives the setup figure and says that the gate's hold is looser than the macro's.
 - R-21. The enables are known from the first edge after reset in the four-state run, and the check now requires every gate latch known.
 - R-22. The project's RTL runs use a model of the gate with the kit's function, and the netlist runs use the kit's own model, whose latch takes ENA or SE.
+
+Review of the spare cells and ECO 2
+-----------------------------------
+
+The spare cells and ECO 2 changed the architecture and got the same review, from the requirements and the changed specification alone.
+The table also carries four cases that the change called for (R-29 to R-32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-23
+     - **The ECO's frozen masks left out M6 and V5.** A net that the ECO reroutes on M2 to M5 can hold a jog on M6 reached through V5. Rerouting it deletes the jog, and a frozen set from V6 up never sees it, though M6 carries the H-tree in the channel, the L1 bus and the supply landings.
+     - high
+     - Freeze V5 and every mask from M6 up, and change the logic so that no net with wires on them is rerouted.
+     - ``hsr_top-eco2``'s frozen check over V5 to M9, and ``scripts/eco_masks.py`` in the ECO stage, which lists the masks that changed (V1 to M5).
+   * - R-24
+     - **Moving the bank branch off the enable net reroutes wires on M6 and M7.** The enable net runs north to the buffer of the north banks. Taking that buffer's input off the net removes the branch, or leaves it as a stub, and the new net needs the same run again through the spine's busiest cut.
+     - high
+     - Change the logic at the driver end. The enable's inverter takes an OR2 of the register's QN and the NOR of the limit bits, so the enable net keeps its driver, its branch and its wires, and only the read path leaves it, for a spare inverter of QN.
+     - The ECO stage (the enable net loses only its stub to the read pin, 19 nets routed again) and ``make equivalence-eco2``.
+   * - R-25
+     - **The QN polarity is assumed for every limit bit.** A bit that resets to 1 can be stored inverted, and then a NAND4 of QNs is not the OR of the bits; at the reset value 0x40 timeouts would be off.
+     - medium
+     - The ECO netlist is proved equal to the patched RTL from both resets before release.
+     - ``make equivalence-eco2`` (equivalent) and its self-test, which refuses release 2.1's netlist.
+   * - R-26
+     - **A spare flop put back after the tree build can overlap a clock or hold buffer** placed in its free sites meanwhile.
+     - medium
+     - A placement blockage holds each spare flop's place during the two tree builds.
+     - ``check_placement`` at the end of the clock stage, and the floorplan check's spare placement item on the routed DEF.
+   * - R-27
+     - **Nothing tests the new rule.** A bench case with LIMIT 0 expects a timeout at the first visit, which the ECO netlist no longer gives.
+     - medium
+     - A bench patch in ``eco/eco2`` changes the reference model and adds a directed run over the rule's edges; the documents give the rule and the ECO's own targets.
+     - The ECO configuration's bench (the directed run fails on release 2.1's RTL and passes on the patched RTL) and its mutants.
+   * - R-28
+     - **"An 8-input OR of register QN outputs" reads as 1 at a LIMIT of 0.**
+     - low
+     - Reworded: a NAND4 of four QNs is the OR of their bits.
+     - The specification, section "Spare cells".
+   * - R-29
+     - **A spare scan flop taken into a chain** never captures, with its clock tied low, so everything behind it shifts out stuck at X, and a chain-length count is off by one. A clock trace that stops on an unclocked flop would stop on every spare.
+     - high
+     - The stitch runs before the spares exist, and every check that counts or traces flops leaves out ``spare_*`` by name and reports how many it left out.
+     - The floorplan check's spare scan and scan chains items and their self-test (a spare flop on chain 32 is refused), the scan trace's self-test, and the scan shift on placed, routed and ECO netlists.
+   * - R-30
+     - **An allowance entry for spares that matches nothing** would fail the sign-off's configuration, or later hide a reused spare's floating input.
+     - low
+     - No entry is written: the structure check judges constant outputs and unread inputs only at ports.
+     - The bank's, the top's and the ECO's sign-off structure checks, which pass without one.
+   * - R-31
+     - **A spare group in the bank's rowless channels** stands on no row, fails placement and blocks the wires between the bands.
+     - medium
+     - The grid is computed from the two bands' boxes, which end at the middle macro column's halo.
+     - The floorplan check's spare placement and grid items, and ``check_placement`` in every stage.
+   * - R-32
+     - **The bank's share is thin for its own hazard.** 270 spares in 29,561 cells is 0.9%, and a six-bit set compare needs six XOR2-like cells, three groups 50 um apart in the spine-side band's single column.
+     - low
+     - None: the band is 13 um wide and holds one column at the 25 um pitch, and the share meets its plan of about 1%. A second column would need a narrower pitch.
+     - The spare list in the hand-off, which an integrator reads before a fix.

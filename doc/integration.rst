@@ -399,8 +399,8 @@ The views of the bank are the very files that the top's sign-off read.
      - ``hsr_top/hsr_top_spares.csv``, ``hsr_bank/hsr_bank_spares.csv``
      - every spare cell of each level, with its place and state (see Spare cells)
 
-The views of both levels come from their own routed databases, since ECO 1's rule now stands in the RTL and the top has no ECO stage.
-The views delivered with release 1.2 came from the routed top of ECO 1.
+The bank's views come from its own routed database, and the top's from the routed top of ECO 2 (``build/hsr_top-eco2``), which is release 2.1's top with five spare cells rewired in metal.
+Release 2.1's own top, without the ECO, times a bucket out at once when TIMEOUT.LIMIT is 0 and is not delivered.
 The unit's timing models were each written in a session with only that corner's libraries loaded, on the sign-off's extraction of the top, from the mode's constraints without their driving cell.
 The banks inside them are timed by the bank's own models of the same mode, which hold the bank's extracted wires.
 
@@ -502,6 +502,15 @@ Each row names the run that gave its figure, all in the closing ``make signoff``
    * - scan chain lengths
      - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 586 and 587 (32 to 38), 91 (39)
      - the scan chain trace of ``make handoff``, on the routed netlists that it read; every chain also shifts in simulation on the placed and the routed netlists (``make scan-shift-bank-routed scan-shift-top-routed``)
+
+Changes in release 2.1
+----------------------
+
+Both levels carry spare cell groups (see Spare cells), 18 a bank and 32 at the top, and were implemented again with release 2.0's outline, pins, macro places, supply grid and H-tree.
+The delivered top is ECO 2's: from it, timeouts act only while CONTROL.TIMEOUT_EN is 1 and TIMEOUT.LIMIT is not 0 (interface specification, section "Registers").
+The ECO used five spares in the spine's south band and changed the masks V1 to M5 only, so M6 to M9 and V5 to V8 are those of release 2.1's routed top.
+The ports, the pins, the register map, the counters, the pipeline and the latency are as in release 2.0.
+The top's clock stage gives the south pair's leaf one delay cell and drops release 2.0's extra balance cell, so the timing figures above changed with it.
 
 Changes in release 2.0
 ----------------------

@@ -287,6 +287,8 @@ Clocking
   Branch buffers stand in the channel, and the taps sit at mirrored positions.
 - Taps match within 20 ps at SS and FF; insertion delay to any flop or macro clock pin is at most 595 ps; skew across the unit is at most 100 ps.
 - Spine registers hang off the root and are balanced to the banks' latency; ``axi_clk`` follows the same trunk and is balanced to ``clk`` at the registers that cross between them.
+- The leaf of the registers that ``warp_ready`` reaches at the channel stands beside the spine's root and comes before the banks' mean, from which that input's budget counts, so it takes one delay cell when it comes more than a third of a cell early.
+  The rest of the spine keeps its own arrivals, since a later spine puts hold cells on the banks' warp bits into it.
 - The flops' clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``hsr_clock_gate``, with the test enable on ``scan_en``.
 - Both clock pins of every register file are gated, as below.
 
@@ -324,6 +326,73 @@ Full scan with SDFH flops, swapped in after the floorplan and stitched by locati
 A bank has 8 chains.
 The top gives each bank chain and each spine chain its own ``scan_in`` and ``scan_out`` bit: bank *k* (0 nw, 1 ne, 2 sw, 3 se) on bits 8k+7 to 8k, the spine on bits 39 to 32, with the ``axi_clk`` flops on a chain of their own.
 Mode ``shift`` runs both clocks at 10 ns with ``scan_en`` as a timed input.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only fixes after the base layers are made.
+A group is one run of abutted cells in a row, 6.534 um long and 1.764 um2 in area, of the first threshold voltage:
+
+=========  ===============  =====  =========================
+kind       cell             count  inputs tied to
+=========  ===============  =====  =========================
+tielo      TIELOx1          1
+tiehi      TIEHIx1          1
+nand2      NAND2x1          1      high
+nor2       NOR2x1           1      low
+and2       AND2x2           1      high
+or2        OR2x2            1      low
+inv        INVx2            2      low
+buf        BUFx2, BUFx4     2      low
+aoi22      AOI22x1          1      low
+oai22      OAI22x1          1      low
+xor2       XOR2x1           1      low
+nand4      NAND4xp75        1      high
+flop       SDFHx1           1      low (CLK, D, SI, SE)
+=========  ===============  =====  =========================
+
+- Every input is on its own group's ``_low`` or ``_high`` tie net, and every output is open.
+  Two neighbouring groups give two NAND4s, two OR2s and two AND2s, so an 8-input OR of eight register bits (a NAND4 of four QNs is the OR of their bits) and an AND2 behind it fit, and a buffer can pad a hold path.
+- The flop's clock is tied low, so it is on no clock tree, and it is on no scan chain.
+  The scan stitch, the chain counts and the scan shift leave out every ``spare_*`` cell.
+- Names give the group's row and column in its level's grid and the kind, for example ``spare_r3_c1_nand2_0``, with the tie nets ``spare_r3_c1_low`` and ``spare_r3_c1_high``.
+- The groups are created after global placement, before legalization, and are fixed.
+  All but the flops are don't-touch, since a don't-touch flop stops the clock tree builder.
+  At the top the builder gave the gated nets trees of 350 to 420 ps with 337 ps of slew whenever the design held a flop that no clock reaches, so the spare flops leave the database for the two tree builds and come back to their places and ties.
+- The sign-off's structure check judges constant outputs and unread inputs only at ports, so spares need no allowance there.
+
+=======  ============================================================  ======  =====  ==========
+level    grid                                                          groups  cells  area
+=======  ============================================================  ======  =====  ==========
+bank     spine-side band one column, second band two, 25 um apart;     18      270    31.8 um2
+         six rows 25 um apart
+top      two columns 15 um apart up the spine, rows 25 um apart;      32      480    56.5 um2
+         eight along the channel 25 um apart, three rows above its
+         middle
+=======  ============================================================  ======  =====  ==========
+
+The middle macro column of a bank has no rows, since its channels carry the wires between the bands, and gets no spares.
+The channel's row of groups stands clear of the rows where the H-tree's root and branch buffers are placed.
+The spares are about 1% of the bank's cells and 2% of the top's, and raise the bank's routed utilization from 49.7% to 50.2% of its free core (release 2.0 against release 2.1, where the top's own cells changed too).
+
+ECO 2
+-----
+
+Release 2.1 is built from its own RTL, in which a LIMIT of 0 times a bucket out as soon as the scanner reaches it.
+ECO 2 changes the rule by metal alone on release 2.1's routed top, so that timeouts act only while CONTROL.TIMEOUT_EN is 1 and LIMIT is not 0.
+The interface specification gives the rule at its edges.
+
+- In the RTL patch the spine drives the banks' ``cfg_timeout_en`` with TIMEOUT_EN AND (LIMIT != 0), and CONTROL still reads the TIMEOUT_EN register.
+  Each bank registers both ``cfg_timeout_en`` and ``cfg_timeout_limit``, so a change of LIMIT to or from 0 reaches the scanner and the drain check in the cycle after the write, as a TIMEOUT write does.
+- At gate level the register gives QN, and an inverter behind it drives the CONTROL read path and the two buffers that fan out to the banks' pins.
+  A NAND4 of four limit QNs is the OR of those four bits (not of the QNs), and a NOR2 of the two NAND4s is 1 exactly when LIMIT is 0.
+  The enable's inverter then takes an OR2 of the enable's QN and that NOR2, so its net carries TIMEOUT_EN AND (LIMIT != 0) to the banks over its own wires, which run on M6 on their way north.
+  The read path leaves that net for a spare inverter of the enable's QN, so CONTROL still reads the register.
+  The five cells (two NAND4s, NOR2, OR2, INV) come from the two free spare groups nearest the registers, in the spine's south band.
+- The ECO script finds the register, the limit bits, the bank branch and the spares by query, takes the spares' pins off their ties, and reroutes the nets whose pins changed on M2 to M5.
+  The enable net loses only its stub to the read pin, beside its driver, and keeps the rest of its wires.
+  No cell is added, removed, moved or resized, and no fill changes.
+- Its sign-off configuration ``hsr_top-eco2`` holds ports, pins, outline, the clock tree, the placement and the base layers, and the masks from V5 up, against release 2.1's routed top.
 
 Timing budgets
 --------------
