@@ -67,7 +67,7 @@ A bucket is the set of records with one key and hint, collected in one bank.
 It leaves as one warp:
 
 - full, when its 32nd record is appended;
-- on timeout, when CONTROL.TIMEOUT_EN is set and its age reaches TIMEOUT.LIMIT ticks, counted from its first record;
+- on timeout, when CONTROL.TIMEOUT_EN is set and its age reaches TIMEOUT.LIMIT ticks, counted from its first record (see Timeouts and LIMIT 0 for a LIMIT of 0);
 - evicted, when a record of a new bucket finds all ways of its set in use (the bucket with the highest age leaves), or when fewer than 72 of the bank's 512 pages are free (buckets leave in set order);
 - on a flush.
 
@@ -130,7 +130,7 @@ addr     name           acc   reset     fields
 - Counters are 32 bits and wrap. A warp counts once, in the cycle its bucket closes.
 - STATUS.IDLE is 1 when no record and no warp is held anywhere in the unit.
 - HASH_SEED and TIMEOUT act on records and buckets from the next cycle. Change HASH_SEED only while STATUS.IDLE is 1, or one key can have buckets under two hashes (both are still delivered).
-- A bucket's age advances on every tick and stops at 255. With LIMIT 0, a bucket times out as soon as the scanner reaches it.
+- A bucket's age advances on every tick and stops at 255, whether timeouts are on or off.
 
 Stall cycles
   STALL_CYCLES counts back-pressure from the unit.
@@ -164,6 +164,21 @@ Flush
   Then FLUSH_BUSY clears and ``hit_ready`` rises.
   So every record accepted before the write's response leaves before FLUSH_BUSY reads 0.
   A flush needs ``warp_ready``; while it is held low, FLUSH_BUSY stays 1.
+
+Timeouts and LIMIT 0
+  The ECO 2 top of release 2.1 differs from release 2.1's own top only in what a LIMIT of 0 means.
+  In release 2.1's own top, as in earlier releases, timeouts act while CONTROL.TIMEOUT_EN is 1, and with LIMIT 0 a bucket times out as soon as the scanner reaches it.
+  In the ECO 2 top, timeouts act only while CONTROL.TIMEOUT_EN is 1 and LIMIT is not 0, so software can write 0 to mean no timeout.
+  Ports, register map, counters, pipeline and latency are the same in both tops.
+
+  In the ECO 2 top:
+
+  - CONTROL.TIMEOUT_EN reads back as written, also while LIMIT is 0.
+  - While timeouts are off, a bucket leaves only when it fills to 32 records, for a full set, below the page low mark or on a flush, and TIMEOUT_WARPS does not change.
+  - Ages keep counting while timeouts are off. When LIMIT is written away from 0, every bucket whose age has reached the new LIMIT times out at the first scanner visit of its set from the next cycle on.
+  - When LIMIT is written to 0, timeouts stop from the next cycle, both for the scanner's visits and for drains that the scanner requested before the write. A bucket that closed on timeout before then still leaves as a timeout warp. Every other bucket stays until one of the other causes sends it out.
+  - A change of LIMIT to or from 0 acts on the same cycle as a CONTROL write that clears or sets TIMEOUT_EN, which is the timing of any TIMEOUT write.
+  - A core reset returns CONTROL to 0x7 and TIMEOUT to 0x440, so timeouts are on again after it whatever LIMIT held before. A write that the reset overlaps completes against the reset values, as given under Resets.
 
 AXI4-Lite
 ---------

@@ -131,7 +131,7 @@ P1, look up and decide
   A drain carries its set, its way and its kind: timeout, low mark or flush.
   It is checked against the valid bits and ages after the bypass and is dropped if the check fails:
 
-  - a timeout drain needs the way valid, CONTROL.TIMEOUT_EN set and the age at least TIMEOUT.LIMIT;
+  - a timeout drain needs the way valid, ``cfg_timeout_en`` high and the age at least TIMEOUT.LIMIT;
   - a low-mark or flush drain needs the way valid.
 
   The key is not compared: the scanner does not know it, and a way whose bucket was restarted by an older operation in flight has age 0 and fails the timeout check.
@@ -161,7 +161,7 @@ Scanner, timeout, low mark and flush
 
   - flush, while ``cfg_flush`` is high;
   - low mark, while the free-page count is below 72;
-  - timeout, while CONTROL.TIMEOUT_EN is set and the age is at least TIMEOUT.LIMIT.
+  - timeout, while ``cfg_timeout_en`` is high and the age is at least TIMEOUT.LIMIT.
 
   The drain takes the kind of the first rule that holds in that order.
   The scanner judges a set one cycle before P0 sees its drain request, and moves to the next set when the request is registered or when no way of the set qualifies.
@@ -177,6 +177,18 @@ Scanner, timeout, low mark and flush
   A drain judged in cycle *c* reaches P1 on edge *c* + 2 and P2 on edge *c* + 3.
   With the walker idle, a bucket of *p* pages is in the warp register on edge *c* + 4 + *p*, and with nothing else on the warp path its warp is taken on edge *c* + 6 + *p* from a north bank or *c* + 7 + *p* from a south bank.
   The low mark forces buckets out in scan order even with timeouts disabled, so the bank can't deadlock on pages.
+
+Timeout enable
+  The bank registers ``cfg_timeout_en`` and ``cfg_timeout_limit`` together on every edge, and the scanner and the P1 check both use the registered pair.
+  In release 2.1's own top the spine drives ``cfg_timeout_en`` from CONTROL.TIMEOUT_EN.
+  In the ECO 2 top it drives TIMEOUT_EN AND (LIMIT != 0), a gate term behind the two registers, and the CONTROL read path still takes TIMEOUT_EN from its register.
+  The interface specification (Zvolen-HSR interface, section Registers) gives the rule as software sees it.
+  With a write that takes effect on edge *w*, the banks of the ECO 2 top work it out as follows:
+
+  - A visit or a P1 check in a cycle that starts on edge *w* + 1 or later uses the new setting. A LIMIT change to or from 0 thus lands on the same cycle as a TIMEOUT_EN change.
+  - When LIMIT is written to 0, the last bucket to close on timeout passes its P1 check no later than the cycle that starts on edge *w*. A drain judged in the cycle that starts on *w* - 1 or *w* reaches P1 on *w* + 1 or later and is dropped there, so its way stays valid.
+  - Ages count on while timeouts are off. After a long time at LIMIT 0 every bucket's age is 255, so after a write of LIMIT 1 each visit drains the lowest valid way of its set, as far as room in P0 allows.
+  - A core reset clears the bank's copies to 0 while the bank is in reset, and the spine's registers return to TIMEOUT_EN 1 and LIMIT 64, so ``cfg_timeout_en`` is high again when the bank leaves reset.
 
 Walker
   The walker turns descriptors into warps.
