@@ -152,6 +152,19 @@ sdc-bank: $(BANK)/synth.v $(BANK)/place.odb
 	    echo "$$netlist: `grep '^sdc' $$log`"; \
 	done; done
 
+# A copy of the placed bank whose flush register takes its clock from a tie, beside
+# the spare flops, must fail the constraint check.
+.PHONY: sdc-selftest
+sdc-selftest: $(BANK)/place.odb
+	@mkdir -p $(BANK)/tests
+	awk '/\\flush_q\$$_SDFF_PP0_ / { cut = 1 } cut && /\.CLK\(clk\)/ { sub(/\.CLK\(clk\)/, ".CLK(1'"'"'b0)"); cut = 0; hits++ } \
+	    { print } END { exit hits != 1 }' $(BANK)/place.v > $(BANK)/tests/unclocked.v
+	! env SDC_LEVEL=hsr_bank SDC_MODE=func SDC_NETLIST=$(BANK)/tests/unclocked.v $(PNR_CMD) scripts/check_sdc.tcl \
+	    > $(BANK)/tests/unclocked.log 2>&1
+	grep -A3 "^sdc func: FAIL" $(BANK)/tests/unclocked.log
+	grep -q "unclocked register/latch pins.* flush_q" $(BANK)/tests/unclocked.log
+	@echo "sdc-selftest: the unclocked register was refused"
+
 check-floorplan-bank: $(BANK)/place.odb
 	env CHECK_LEVEL=hsr_bank CHECK_DEF=$(BANK)/place.def $(VIEW_CMD) scripts/check_floorplan.tcl
 

@@ -40,6 +40,7 @@ step eco2-function signoff_step build/ci/eco2-function.log run signoff/hsr_top-e
 step bank-function signoff_step build/ci/bank-function.log run signoff/hsr_bank.toml \
     --only lock,design,bench,mutants --out build/signoff/ci-bank-function -j 8
 step bank-placement make place-bank sdc-bank check-floorplan-bank
+step constraint-check-refuses-unclocked-register make sdc-selftest
 step floorplan-check-refuses-bad-layout make check-floorplan-selftest
 step bank-equivalence make equivalence-bank
 step equivalence-refuses-bad-netlist make equivalence-bank-selftest
