@@ -316,3 +316,47 @@ A record of each run that decided something is beside this file.
      - 0
      - 3,932.4 um2 bank, 3,242.3 um2 (spine)
      - 018-closing-signoff-2.0, flat-timing-2.0.txt, flat-timing-signoff-2.0.txt
+   * - spare groups at both levels, dev build
+     - 42a3a3f
+     - both
+     - GDS; top clock stage failed insertion (708 ps) and skew (158 ps): a flop that no clock reaches spoils the gated trees
+     - +23.5 ps top (flow)
+     - 0
+     - +15.0 ps top (flow)
+     - 0
+     - 0
+     - 4,035.4 um2 bank, 3,306.8 um2 top (flow)
+     - 019-spare-cells
+   * - spare flops out of the tree build, no extra balance cell, warp_ready leaf trim
+     - 38437ef, e35a006
+     - top
+     - GDS; sign-off timing and flat timing on the flow's extraction
+     - +27.0 ps top (sign-off), +22.2 ps flat
+     - 0
+     - +21.5 ps SS, +11.1 ps FF
+     - 0
+     - 0
+     - 3,249.3 um2 top (sign-off)
+     - 020-top-timing-2.1
+   * - ECO 2 on the routed top, first version (AND2 behind the enable net)
+     - before 536319a, not committed
+     - ECO
+     - GDS; the enable net lost an M6 jog and two V5 cuts
+     - +23.4 ps (flow)
+     - 0
+     - +15.0 ps FF (flow)
+     - 0
+     - 0
+     - no cell added
+     - 021-eco2-timeout-limit-zero
+   * - ECO 2, change at the enable's driver
+     - 8efa038
+     - ECO
+     - GDS; sign-off of the ECO configuration passed but DRC and LVS (no GDS yet) and record (no row yet); masks changed V1 to M5
+     - +27.4 ps
+     - 0
+     - +22.0 ps SS, +11.1 ps FF
+     - 0
+     - 0
+     - no cell added, 19 nets routed again
+     - 021-eco2-timeout-limit-zero
