@@ -62,16 +62,16 @@ The clock tree builder and a flop without a clock
 With the spares in place the top's clock stage gave the five gated nets trees of 349 to 420 ps with 337 ps of slew at the registers, against 140 to 150 ps and 37 ps before, and the clock report failed insertion (708 ps) and skew (158 ps).
 Trials on the same placement narrowed the cause to the spare flops alone:
 
-==========================================================  ===============================
-top placement given to the clock stage                      gated trees
-==========================================================  ===============================
-spares as placed                                            349-420 ps, 337 ps slew
-spares PLACED instead of fixed; or not don't-touch          349-420 ps, 337 ps slew
-spare flops' clock on the high tie, or open; or no pin tied 349-420 ps, 337 ps slew
-spare flops as plain DFFHQNx1                               349-420 ps, 337 ps slew
-spare flops removed, the rest of the groups kept            146-152 ps, 37.5 ps slew
-all spares removed                                          146-152 ps, 37.5 ps slew
-==========================================================  ===============================
+=============================================================  ===============================
+top placement given to the clock stage                         gated trees
+=============================================================  ===============================
+spares as placed                                               349-420 ps, 337 ps slew
+spares PLACED instead of fixed; or not don't-touch             349-420 ps, 337 ps slew
+spare flops' clock on the high tie, or open; or no pin tied    349-420 ps, 337 ps slew
+spare flops as plain DFFHQNx1                                  349-420 ps, 337 ps slew
+spare flops removed, the rest of the groups kept               146-152 ps, 37.5 ps slew
+all spares removed                                             146-152 ps, 37.5 ps slew
+=============================================================  ===============================
 
 Any flop that no clock reaches gives the builder these trees, whatever its pins hold.
 The clock stage therefore takes the spare flops out for the two tree builds, holds their places with blockages, and puts them back on their ties (38437ef).
