@@ -109,7 +109,7 @@ bank      22.0 mW        40.0 mW
 unit      95 mW          167 mW
 ========  =============  ============
 
-They are expected values. The closing runs of release 2.0 gave 20.73 mW and 38.73 mW a bank and 161.85 mW of total power for the unit (see Figures that follow the layout).
+They are expected values. The closing runs of release 2.1 gave 20.67 mW and 38.67 mW a bank and 161.80 mW of total power for the unit (see Figures that follow the layout).
 The SM's supply planning can take the total power, and its energy estimate the Liberty power.
 
 Clocks
@@ -458,7 +458,7 @@ The TT views and the layout views do not depend on it.
 Figures that follow the layout
 ------------------------------
 
-Each row names the run that gave its figure, all in the closing ``make signoff`` of release 2.0, on a clean checkout of commit 56b93d0.
+Each row names the run that gave its figure, all in the closing ``make signoff`` of release 2.1, on a clean checkout of commit 1391cc2; the top's figures are those of ECO 2's top.
 
 .. list-table::
    :header-rows: 1
@@ -467,37 +467,37 @@ Each row names the run that gave its figure, all in the closing ``make signoff``
      - value
      - from
    * - insertion delay, any flop or macro clock pin
-     - 573.9 ps SS, 336.2 ps FF (limit 595 ps)
-     - ``make measure-top``
+     - 559.5 ps SS, 326.8 ps FF (limit 595 ps)
+     - ``make measure-eco2``
    * - skew across the unit
-     - 67.6 ps SS, 59.8 ps FF (limit 100 ps)
-     - ``make measure-top``
+     - 63.1 ps SS, 59.9 ps FF (limit 100 ps)
+     - ``make measure-eco2``
    * - H-tree taps matched within
-     - 3.6 ps SS, 3.4 ps FF (limit 20 ps)
-     - ``make measure-top``
+     - 1.5 ps SS, 1.4 ps FF (limit 20 ps)
+     - ``make measure-eco2``
    * - top setup and hold, banks by their views
-     - +4.8 ps setup at SS, +20.2 ps hold at SS, +9.2 ps at FF
-     - top sign-off (SIGNOFF PASS)
+     - +27.4 ps setup at SS, +22.0 ps hold at SS, +11.1 ps at FF
+     - ECO top sign-off (SIGNOFF PASS)
    * - bank setup and hold
-     - +60.2 ps setup at SS, +8.8 ps hold at FF
+     - +68.5 ps setup at SS, +7.1 ps hold at FF
      - bank sign-off (SIGNOFF PASS)
    * - register file gates, inside the bank
-     - enable setup at least +84.3 ps at SS, hold at least +73.1 ps at FF, slew at the macro pins at most 40.3 ps at SS
-     - the bank's ECO stage and sign-off
+     - enable setup and hold met at SS and FF in both modes (release 2.0: at least +84.3 ps and +73.1 ps)
+     - the bank's sign-off
    * - flat timing, both levels extracted
-     - func +10.3 ps setup at SS, +8.6 ps hold at SS, +9.5 ps at FF, shift met
-     - ``make flat-timing``
+     - func +22.3 ps setup at SS, +26.7 ps hold at SS, +7.5 ps at FF, shift met
+     - ``make flat-timing-eco2``
    * - flat timing on the sign-off's own extraction of both levels
-     - func +4.4 ps setup at SS, +6.9 ps hold at SS, +7.7 ps at FF, shift met
-     - ``make flat-timing-signoff``
+     - func +23.4 ps setup at SS, +24.0 ps hold at SS, +7.1 ps at FF, shift met
+     - ``make flat-timing-signoff-eco2``
    * - static IR drop, bank, from its M5 pins (estimate)
      - 0.399% VDD (2.79 mV), 0.376% VSS (2.63 mV), limit 0.5%
      - bank sign-off
    * - static IR drop, top, from the bumps to the banks' pins (estimate)
-     - 0.676% VDD (4.73 mV), 0.745% VSS (5.21 mV), limit 2.5%
+     - 0.632% VDD (4.42 mV), 0.702% VSS (4.91 mV), limit 2.5%
      - top sign-off, each bank at its own run's total power
    * - power at the workload (estimate)
-     - each bank 20.73 mW Liberty power (15.43 mW of it in the twelve register files) and 38.73 mW total; the unit 161.85 mW total, about 89.9 mW Liberty
+     - each bank 20.67 mW Liberty power and 38.67 mW total; the unit 161.80 mW total
      - bank and top sign-off
    * - scan chain lengths
      - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 586 and 587 (32 to 38), 91 (39)

@@ -4,59 +4,63 @@ Zvolen-HSR is the hit shader reordering unit of a GPU ray-tracing core, one in e
 It takes up to four hit records per cycle, collects records with the same shader key and coherence hint into buckets, and sends each full or timed-out bucket to the shader scheduler as a 32-lane warp descriptor.
 It is built in ASAP7 for 850 MHz at the slow corner: four mirrored bucket-bank partitions (`hsr_bank`, each with 12 register-file macros) around a flat spine (`hsr_spine`) in the top level `hsr_top`, on a die of 187.596 x 281.61 um.
 
-![The routed top level of release 2.0 with the layers above M7 hidden: four banks, the spine column, the channel, the pins on each edge, the H-tree (green) and the L1 bus (cyan)](doc/pictures/hsr_top_floorplan.png)
+![The routed top level of release 2.1 (ECO 2's top) with the layers above M7 hidden: four banks, the spine column, the channel, the pins on each edge, the H-tree (green) and the L1 bus (cyan)](doc/pictures/hsr_top_floorplan.png)
 
-The picture is the routed top level of release 2.0 (commit 56b93d0), drawn by `make picture-top-floorplan` with M8, M9, the supply nets and the plain signal wires hidden; the banks show as their abstracts. The supply grid is drawn alone in `doc/pictures/hsr_top_supply.png`, and the bank's register file clock gates in `doc/pictures/hsr_bank_gates.png`.
+The picture is the routed top level of release 2.1 with ECO 2 (commit 1391cc2), drawn by `make picture-top-floorplan` with M8, M9, the supply nets and the plain signal wires hidden; the banks show as their abstracts. The supply grid is drawn alone in `doc/pictures/hsr_top_supply.png`, the spare groups in `doc/pictures/hsr_bank_spares.png` and `doc/pictures/hsr_top_spares.png`, ECO 2's cells in `doc/pictures/hsr_top_eco2.png`, and the bank's register file clock gates in `doc/pictures/hsr_bank_gates.png`.
 
-**Status: signed off, release 2.0.** Release 2.0 gates the register files' clocks: each of a bank's 24 register file ports gets its clock through a strong clock gate (`ICGx8DC_ASAP7_75t_R`) enabled by the port's enable, so a bank's Liberty power at the workload fell from 62.16 mW to 20.73 mW (estimates on the register file's typical view; run record "Register file clock gating (release 2.0)"). Function, ports, pins, registers and latency are those of release 1.2, whose STALL_CYCLES rule now stands in the RTL. Both levels were implemented again from the RTL on release 1.2's outline, pins, macro places, supply grid and H-tree. One `make signoff` from a clean checkout of commit 56b93d0, with `build/` empty, gave SIGNOFF PASS at `hsr_bank` and `hsr_top` and every own check of the project passed, in 38 min 12 s; `make release` then gave SIGNOFF PASS under the release bars at both (run record "Closing sign-off and release 2.0", release note in `doc/release-2.0.rst`). The open items below stay listed; none of them fails a check.
+**Status: signed off, release 2.1.** Both levels carry spare cells for metal fixes (18 groups of 15 cells in each bank, 32 at the top), and the delivered top is release 2.1's routed top with ECO 2, a metal-only change of five spares after which timeouts act only while CONTROL.TIMEOUT_EN is 1 and TIMEOUT.LIMIT is not 0. ECO 2 changed the masks V1 to M5 only, with no cell added, removed, resized or moved. The top's setup at sign-off is back from +4.8 ps to +27.4 ps and its hold cells from 8.2% to 5.4% of its cell area. Ports, pins, registers, counters and latency are those of release 2.0. One `make signoff` from a clean checkout of commit 1391cc2, with `build/` empty, gave SIGNOFF PASS at `hsr_bank`, `hsr_top` and `hsr_top-eco2` and every own check of the project passed, in 55 min 44 s; `make release` then gave SIGNOFF PASS under the release bars at all three (run record "Closing sign-off and release 2.1", release note in `doc/release-2.1.rst`). The open items below stay listed; none of them fails a check.
 
 ## Targets and results
 
 Timing figures are at SS (0.63 V, 100 C) and FF with 5% derates and 35 ps setup, 8 ps hold uncertainty.
 The register-file macro has a typical view only, so every figure that times it, and the power and IR drop that rest on its Liberty power, are estimates.
-All figures are from the runs named in the last column, on the layouts that one `make signoff` built from a clean checkout of 56b93d0 (release 2.0); clock figures are the project's own measurement on the routed layouts.
+All figures are from the runs named in the last column, on the layouts that one `make signoff` built from a clean checkout of 1391cc2 (release 2.1); the top's are those of ECO 2's top, and clock figures are the project's own measurement on the routed layouts.
 
 | item | limit | measured | from |
 |---|---|---|---|
-| sustained records per cycle | at least 4.0 | 4.000 | bench `workload`, the sign-offs of `make signoff` on 56b93d0 |
+| sustained records per cycle | at least 4.0 | 4.000 | bench `workload`, the sign-offs of `make signoff` on 1391cc2 |
 | record filling a bucket to warp out, no contention | 18 cycles | 16 (15 north, 16 south) | bench `latency`, same runs |
-| H-tree taps matched, SS and FF | 20 ps | 3.6 ps SS, 3.4 ps FF | `make measure-top` in `make signoff`, 56b93d0 |
-| insertion delay, any flop or macro clock pin | 595 ps | 573.9 ps SS, 336.2 ps FF | same |
-| skew across the unit | 100 ps | 67.6 ps SS, 59.8 ps FF | same |
-| hold buffers | 10% of cell area | bank 2.3%, top level 8.2% | `make measure-bank measure-top` in `make signoff`, 56b93d0 |
-| SLVT share | 25% of cells | bank 2.5%, top level 2.2% | same |
-| starting utilization | 52% | 51.98% of the die at RTL freeze; the 96 macro gates add 67 um2 | run record "RTL freeze: the outline from the scan-inserted area" |
-| bank setup and hold, sign-off | 0 | +60.2 ps SS setup, +8.8 ps FF hold | bank sign-off in `make signoff` and `make release`, 56b93d0 |
-| top setup and hold, sign-off (bank by its views) | 0 | +4.8 ps SS setup, +20.2 ps SS and +9.2 ps FF hold | top sign-off in `make signoff` and `make release`, 56b93d0 |
-| register file gates' enables, clock-gating checks | 0 | setup +84.3 ps SS, hold +73.1 ps FF, both modes | the bank's ECO stage (`final.gates.txt`) and sign-off `slack`, 56b93d0 |
-| slew at the register files' clock pins | 60 ps | 40.3 ps SS, 18.2 ps FF | same |
-| flat timing, both levels extracted | 0 | func SS setup +10.3 ps, hold +8.6 ps SS and +9.5 ps FF, shift met | `make flat-timing` in `make signoff`, 56b93d0 |
-| flat timing on the sign-off's own extraction | 0 | func SS setup +4.4 ps, hold +6.9 ps SS and +7.7 ps FF, shift met | `make flat-timing-signoff` in `make signoff`, 56b93d0 |
+| H-tree taps matched, SS and FF | 20 ps | 1.5 ps SS, 1.4 ps FF | `make measure-eco2` in `make signoff`, 1391cc2 |
+| insertion delay, any flop or macro clock pin | 595 ps | 559.5 ps SS, 326.8 ps FF | same |
+| skew across the unit | 100 ps | 63.1 ps SS, 59.9 ps FF | same |
+| hold buffers | 10% of cell area | bank 2.3%, top level 5.4% | `make measure-bank measure-eco2` in `make signoff`, 1391cc2 |
+| SLVT share | 25% of cells | bank 2.2%, top level 2.4% | same |
+| starting utilization | 52% | 51.98% of the die at RTL freeze; routed 50.2% of the bank's free core and 35.3% of the top's with spares (49.8% and 34.7% without) | run record "RTL freeze: the outline from the scan-inserted area"; `make measure-bank measure-eco2` |
+| spare cells | about 1% of the bank, 2% to 3% of the top | bank 270 cells (0.9%), top 480 cells (2.1%) | floorplan check and `make measure-bank measure-eco2` |
+| bank setup and hold, sign-off | 0 | +68.5 ps SS setup, +7.1 ps FF hold | bank sign-off in `make signoff` and `make release`, 1391cc2 |
+| top setup and hold, sign-off (bank by its views) | 0 | +27.4 ps SS setup, +22.0 ps SS and +11.1 ps FF hold (release 2.1's top before ECO 2: +27.0, +21.5, +11.1 ps) | ECO and top sign-offs, same runs |
+| register file gates' enables, clock-gating checks | 0 | met at SS and FF in both modes | bank sign-off `slack` |
+| flat timing, both levels extracted | 0 | func SS setup +22.3 ps, hold +26.7 ps SS and +7.5 ps FF, shift met | `make flat-timing-eco2` in `make signoff`, 1391cc2 |
+| flat timing on the sign-off's own extraction | 0 | func SS setup +23.4 ps, hold +24.0 ps SS and +7.1 ps FF, shift met | `make flat-timing-signoff-eco2`, same run |
 | hit-record, warp, L1 and AXI4-Lite budgets | 470, 640, 590 / 470, 1,060 ps | constrained and met at sign-off | constraints/ |
-| bank Liberty power at the workload (goal) | 30 mW | 20.73 mW (62.16 mW in release 1.2) | bank sign-off's `liberty_power_mw`, 56b93d0 |
-| bank total power, with 1.5 mW a register file for the grid | none | 38.73 mW | bank sign-off's `power_mw` |
-| unit total power, each bank at its total | none | 161.85 mW, of which 89.85 mW Liberty power (255.7 mW in release 1.2) | top sign-off's `power_mw` |
-| static IR drop, bank (from its M5 pins) | 0.5% | 0.399% VDD, 0.376% VSS at 38.73 mW | bank sign-off in `make signoff` and `make release`, 56b93d0 |
-| static IR drop, top (from the bumps to the banks' pins) | 2.5% | 0.676% VDD, 0.745% VSS, each bank at its own 38.73 mW | top sign-off, same runs |
-| mutation bars, all and control | 85% and 70% | bank 27 of 30, 19 of 20; top 26 of 30, 17 of 20 | sign-offs in `make signoff`, 56b93d0 |
+| bank Liberty power at the workload (goal) | 30 mW | 20.67 mW | bank sign-off's `liberty_power_mw`, 1391cc2 |
+| bank total power, with 1.5 mW a register file for the grid | none | 38.67 mW | bank sign-off's `power_mw` |
+| unit total power, each bank at its total | none | 161.80 mW | ECO top sign-off's `power_mw` |
+| static IR drop, bank (from its M5 pins) | 0.5% | 0.399% VDD, 0.376% VSS | bank sign-off in `make signoff` and `make release`, 1391cc2 |
+| static IR drop, top (from the bumps to the banks' pins) | 2.5% | 0.632% VDD, 0.702% VSS, each bank at its own 38.67 mW | top and ECO sign-offs, same runs |
+| ECO 2: cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 19 | 0, 0, 0, 0; 19, masks V1 to M5 changed, V5 to M9 frozen | ECO sign-off's `frozen` and `goals`, 1391cc2 |
+| mutation bars, all and control | 85% and 70% | bank 27 of 30, 19 of 20; top and ECO top 26 of 30, 17 of 20 | sign-offs in `make signoff`, 1391cc2 |
 | DIR_WAYS | 2 to 8, nearest 24,000 bank cells | 4 (22,502 cells) | run record "Directory ways from the first synthesis" |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface specification, design review table (with the review of the clock gating) and integration notes (`doc/`).
-- RTL of both levels, with ECO 1's stall rule and the register file clock gates; the reference model and the self-checking bench, whose twelve runs pass; coverage of 100% of lines and 99% of branches; mutation bars met at both levels.
-- The supply grid as one structure across both levels (run record "Supply grid across both levels"), unchanged since release 1.2.
-- Both levels synthesized, scan-inserted and stitched, placed, clock-tree built (each register file gate in place of its macro pin's leaf buffer, the H-tree at the top), routed with no violation, judged by an ECO stage, filled and streamed to GDS.
-- The project's own checks, each seen to fail on a bad input: floorplan and scan targets (with every M1 and M2 rail's cuts), equivalence of the placed bank netlist, the reset X check on the RTL and on the routed netlists with every clock gate latch known after reset, the scan shift through every chain with every gate latch known, the macro clock check (no register file clock edge in a cycle whose port is idle), the cell and clock measurements, flat timing, the ECO stage and the hand-off views.
-- `make handoff`: GDS, LEF, functional and shift-mode Liberty at SS, TT and FF, netlists, the sign-off's SPEF at each corner and SDC of both levels, with a manifest that correlates the flow's extraction to the sign-off's.
-- The closing `make signoff` from a clean checkout of 56b93d0 and `make release` at both levels: release 2.0 (`doc/release-2.0.rst`); releases 1.2, 1.1 and 1.0 before it.
+- Specification, interface specification, design review table (with the reviews of the clock gating and of the spares and ECO 2) and integration notes (`doc/`).
+- RTL of both levels, with ECO 1's stall rule and the register file clock gates; the reference model and the self-checking bench, whose twelve runs pass; coverage of 100% of lines and 99% of branches; mutation bars met at all three configurations.
+- Spare cell groups at both levels, on grids found from each level's bands, fixed, tied and off every chain; the floorplan check counts and places them, and the hand-off lists them with their state.
+- ECO 2 as a metal-only stage on release 2.1's routed top (`flow/hsr_top/eco2.tcl`), with its RTL and bench patches in `eco/eco2`, proved equal to the patched RTL from both resets, and its own sign-off configuration with a frozen table and goals.
+- The top's setup margin on `warp_ready` and its hold cells (run record "Top timing of release 2.1").
+- The supply grid as one structure across both levels, unchanged since release 1.2.
+- Both levels synthesized, scan-inserted and stitched, placed, clock-tree built, routed with no violation, judged by an ECO stage, filled and streamed to GDS; ECO 2 on the top.
+- The project's own checks, each seen to fail on a bad input: floorplan, spare and scan targets, the constraint check, equivalence of the placed bank and of the ECO's top, the reset X check on the RTL and on the routed netlists, the scan shift through every chain, the macro clock check, the cell and clock measurements, flat timing, the ECO stage and the hand-off views.
+- `make handoff` from ECO 2's top: GDS, LEF, functional and shift-mode Liberty at SS, TT and FF, netlists, the sign-off's SPEF, SDC and spare lists of both levels, with a manifest.
+- The closing `make signoff` from a clean checkout of 1391cc2 and `make release` at the three configurations: release 2.1 (`doc/release-2.1.rst`); releases 2.0, 1.2, 1.1 and 1.0 before it.
 
 Open:
-- Top setup at sign-off is +4.8 ps at SS, on `warp_ready` into the south pair's `favour_se` register, an input whose budget counts from the registers' mean arrival while that register's clock comes 81 ps earlier; in flat timing the same path has +10.3 ps on the flow's extraction and +4.4 ps on the sign-off's. Release 1.2 had +21.5 ps at sign-off.
-- The smallest hold is +6.9 ps at SS in flat timing on the sign-off's extraction (`l1_in_data[51]` into the first L1 register) and +8.8 ps at FF inside the bank at sign-off; the top's balance, which keeps one more delay cell ahead of the spine so that flat setup is met, took the top's hold cells from 5.2% to 8.0% of its cell area.
-- At the top, the sign-off's mutant of a macro gate's SE stuck at 1 survives, since an open gate leaves the function unchanged; the project's macro clock check catches it (`make macro-clock-check` and its self-test), but the sign-off's bench may not bind a checker inside the design. The mutation bars are met.
-- Three bank mutants survive (page-bank ranking, one free-vector bit, one ranking mask bit); each needs one page bank far fuller than the other seven, which the ranking rules keep out of reach at the ports, by a counting argument rather than a proof.
+- The bench's reference model fails `reset_both` at seeds 21 and 84, outside the bench's own runs, on this RTL and release 2.0's alike: after both resets it expects two same-key records to merge while one of their lanes still holds an older record for another bank at its head, which the specification's S1 rule keeps from merging. The RTL follows the specification. A model fix passed every run and seeds 1 to 200 of the reset runs in a scratch copy and is not in this release.
+- The spine's registers as a whole come 16 ps before the banks' mean at SS, and only the leaf that `warp_ready` reaches is delayed, a choice made by the port's reach rather than by slack. The smallest hold is +7.1 ps at FF, in flat timing on the sign-off's extraction and inside the bank.
+- The bank's spares are 0.9% of its cells in one column of the spine-side band, so a six-bit compare fix there would need three groups 50 um apart. The floorplan check can't see don't-touch in DEF, nor judge the height of the top's channel row of spares.
+- At the top and the ECO top, the sign-off's mutant of a macro gate's SE stuck at 1 survives, since an open gate leaves the function unchanged; the project's macro clock check catches it. Three bank mutants survive by a counting argument. The mutation bars are met.
 - The bench checks a CLEAR alone, with ENABLE staying set, only within an interval, since no port shows the edge on which it takes effect.
 - The locked limits plan the bank at 48,000 cells and the top level at 28,000, twice the specification's 24,000 and 14,000; the size check passes either way.
 - Current density in the grid is not judged, since the kit states no limit.
@@ -68,14 +72,16 @@ Open:
 |---|---|
 | `make` | both levels from RTL through placement, with their checks and pictures |
 | `make ci` | the landing check that CI runs (`.ci/run`), ending with a pass and fail count |
-| `make signoff` | both levels to GDS, the sign-off command at the bank and the top, and the project's own checks |
+| `make signoff` | both levels to GDS, ECO 2 on the top, the sign-off command at the bank, the top and the ECO, and the project's own checks |
 | `make route-bank gds-bank`, `make route-top gds-top` | one level to GDS |
-| `make release` | after `make signoff`: the sign-off command under its release bars at the bank and the top |
+| `make release` | after `make signoff`: the sign-off command under its release bars at the bank, the top and the ECO |
+| `make eco2`, `make equivalence-eco2`, `make eco2-checks` | ECO 2's patched copy, synthesis and stage on the routed top, its proof and its own checks |
 | `make flat-timing` | both levels' routed netlists and parasitics timed flat at SS and FF in both modes |
 | `make flat-timing-signoff` | the same on the sign-off's own extraction, after its whole runs |
 | `make port-reference` | where the top's input budgets start, read before or after the wires, with one corner or both |
 | `make handoff` | the views that chip integration receives, into `build/handoff/` |
 | `make picture-top-floorplan`, `make picture-top-supply`, `make picture-bank-gates` | the document pictures |
+| `make picture-bank-spares`, `make picture-top-spares`, `make picture-eco2` | each routed level's spare groups over its die and ECO 2's cells, into `build/` |
 | `make equivalence-bank`, `make reset-xcheck`, `make reset-xcheck-routed`, `make macro-clock-check`, `make scan-shift-bank`, `make scan-shift-bank-routed`, `make measure-bank`, `make port-duties` | the project's own checks and figures |
 
 The test command is `make ci`.
@@ -93,7 +99,8 @@ It needs the sign-off command `signoff` (the project's sign-off: only SIGNOFF PA
 | `tools/` | the make include and scripts that hold the team tools' command lines |
 | `scripts/` | the floorplan, constraint, measurement, flat timing and landing checks, GDS merge and pictures |
 | `tests/` | the project's own check benches; `tests/cases/` their bad inputs |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `signoff/` | sign-off configurations (the bank, the top and ECO 2), the locked limits and the open items |
+| `eco/` | ECO 2's RTL and bench patches, which make applies to a copy |
 | `designs/` | the design descriptions that the sign-off reads |
 | `doc/` | specification, interface, design review, integration notes, release note |
 | `runs/` | the run table and run records |
