@@ -58,7 +58,7 @@
       "+test=axi +seed=9",
       "+test=reset_core +seed=10",
       "+test=reset_axi +seed=11",
-      "+test=reset_both +seed=12"
+      "+test=reset_both +seed=12 +seeds=21,84"
     ],
     "instance": "dut.u_bank_ne"
   },

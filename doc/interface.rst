@@ -80,6 +80,7 @@ Append order follows these rules:
 
 - records of one lane keep their acceptance order;
 - records of different lanes that join one append (same key and hint, same cycle at S1, CONTROL.MERGE set) are in ascending lane order;
+- a lane offers only its oldest record for grouping, so a record whose bank can't yet take an append holds back the later records of its lane, which then join no append until it has left;
 - otherwise the order between lanes for one bucket follows the rotating lane priority and is free as far as the interface is concerned.
 
 The edge on which a timed-out bucket leaves is fixed by the scanner's pace after a core reset, as the specification gives it for a bucket alone in its bank.

@@ -50,6 +50,7 @@ S1, hash and group
   S1 issues the append only if the spine holds a credit for the bank.
   On issue, the records in the append leave their skid buffers and the bank's pointer moves to the lane after the winner.
   A lane only offers its oldest record, so it never overtakes its own older record.
+  A head that waits for its bank's credit therefore holds back every later record of its lane, whatever their bank, and those records join no append until it has issued.
   Every bank can take one append in each cycle, so four appends can issue in one cycle.
 
 S2, bank request register

@@ -149,6 +149,7 @@ package hsr_ref_pkg;
     // BANK STATE
     bit        exact [BANKS];
     bit [3:0]  lane_set [BANKS];
+    bit [3:0]  lane_banks [LANES];    // banks each lane has fed since the last sync
     bit        may_partial [BANKS];
     bit        may_evict [BANKS];
     int        full_fifo [BANKS][$];
@@ -210,6 +211,8 @@ package hsr_ref_pkg;
       end
       live_count = 0;
       pre_flush_count = 0;
+      foreach (lane_banks[l])
+        lane_banks[l] = 4'b0;
       lane_order.delete();
       bucket_order.delete();
       open_count.delete();
@@ -297,6 +300,8 @@ package hsr_ref_pkg;
       merge_steady = 1'b1;
       if (live_count == 0)
         restart_floor(timeout_value);
+      foreach (lane_banks[l])
+        lane_banks[l] = 4'b0;
       for (int b = 0; b < BANKS; b++) begin
         lane_set[b] = 4'b0;
         if (bank_live[b] == 0) begin
@@ -616,6 +621,13 @@ package hsr_ref_pkg;
         bank_mixed[i] = 1'b0;
         lanes_elsewhere[i] = 4'b0;
       end
+
+      // A record that an earlier cycle sent to another bank can still wait at its lane's head in S1
+      // and hold back the lane's next record, so such a lane cannot be counted on to join a merge.
+      for (int l = 0; l < LANES; l++)
+        for (int o = 0; o < BANKS; o++)
+          if ((lane_banks[l] & ~(4'b1 << o)) != 4'b0)
+            lanes_elsewhere[o][l] = 1'b1;
       foreach (cycle_tids[i]) begin
         t = cycle_tids[i];
         b = record_bank[t];
@@ -625,6 +637,7 @@ package hsr_ref_pkg;
         bank_stream[b] = s;
         bank_records[b]++;
         bank_lanes[b][record_lane[t]] = 1'b1;
+        lane_banks[record_lane[t]][b] = 1'b1;
         for (int o = 0; o < BANKS; o++)
           if (o != b)
             lanes_elsewhere[o][record_lane[t]] = 1'b1;

@@ -2951,6 +2951,49 @@ module hsr_tb;
     drain_and_check("both resets");
   endtask
 
+  // FURTHER SEEDS
+  // A pass at another seed starts as a run of that seed does at time 0: the random stream is seeded,
+  // the thread IDs are shuffled, the model is new, the clocks are in their phase of time 0 and both
+  // resets are applied for the same cycles. The pass then draws the same stimulus as that run.
+  // The agents are started again, since each process draws from a stream seeded when it starts.
+  task automatic restart(input int next_seed);
+    @(negedge clk);
+    while (axi_clk !== 1'b0)
+      @(negedge clk);
+    #(period_ns / 4.0);
+    disable fork;
+    seed = next_seed;
+    void'($urandom(seed));
+    model = new();
+    free_tids.delete();
+    for (int t = 0; t < TIDS; t++)
+      free_tids.push_back(t);
+    free_tids.shuffle();
+    armed = 1'b0;
+    warp_ready_mode = 1;
+    warp_ready_percent = 100;
+    traffic_on = 1'b0;
+    traffic_percent = 80;
+    traffic_streams.delete();
+    start_agents();
+    power_up();
+  endtask
+
+  function automatic void run_summary();
+    $display("seed %0d: records %0d, warps %0d (partial %0d, checked exactly %0d, full ones in closing order %0d), cycles %0d",
+             seed, model.records_total, model.warps_total, model.warps_partial, model.warps_exact, model.warps_in_order, cycle);
+  endfunction
+
+  task automatic start_agents();
+    fork
+      drive_inputs();
+      drive_traffic();
+      write_agent();
+      read_agent();
+      service_agent();
+    join_none
+  endtask
+
   // MAIN
   task automatic run_test(input string name);
     case (name)
@@ -2973,10 +3016,12 @@ module hsr_tb;
     endcase
   endtask
 
-  // A run can name a second test with +then=NAME. The sign-off takes twelve runs at most, so the
-  // directed cases that start from their own core reset follow a related test in its run.
+  // A run can name a second test with +then=NAME, and further seeds of its test with +seeds=A,B.
+  // The sign-off takes twelve runs at most, so the directed cases that start from their own core
+  // reset follow a related test in its run, and seeds that once found a fault repeat in its run.
   initial begin
     string then_name;
+    string seed_list;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2986,23 +3031,30 @@ module hsr_tb;
     free_tids.shuffle();
     l1_history[0] = '0;
     l1_history[1] = '0;
-    fork
-      drive_inputs();
-      drive_traffic();
-      write_agent();
-      read_agent();
-      service_agent();
-    join_none
-
+    start_agents();
     power_up();
     run_test(test_name);
     if ($value$plusargs("then=%s", then_name)) begin
       drain_and_check(test_name);
       run_test(then_name);
     end
+    if ($value$plusargs("seeds=%s", seed_list)) begin
+      int next_seed;
+      next_seed = 0;
+      for (int i = 0; i <= seed_list.len(); i++) begin
+        if (i < seed_list.len() && seed_list[i] != ",") begin
+          next_seed = 10 * next_seed + (seed_list[i] - "0");
+          continue;
+        end
+        drain_and_check($sformatf("%s seed %0d", test_name, seed));
+        run_summary();
+        restart(next_seed);
+        run_test(test_name);
+        next_seed = 0;
+      end
+    end
     drain_and_check("end of run");
-    $display("records %0d, warps %0d (partial %0d, checked exactly %0d, full ones in closing order %0d), cycles %0d",
-             model.records_total, model.warps_total, model.warps_partial, model.warps_exact, model.warps_in_order, cycle);
+    run_summary();
     end_bench("");
   end
 

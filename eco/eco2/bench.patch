@@ -21,7 +21,7 @@
      int        timeout_floor;
      int        floor_limit;
      int        floor_tick;
-@@ -253,15 +254,20 @@
+@@ -256,15 +257,20 @@
        evict_reason = 1'b0;
      endfunction
  
@@ -45,7 +45,7 @@
      endfunction
  
      function void restart_floor(bit [31:0] value);
-@@ -272,8 +278,12 @@
+@@ -275,8 +281,12 @@
          timeout_floor = 32'h7fff_ffff;
      endfunction
  
@@ -59,7 +59,7 @@
        timeout_value = value;
        update_floor(enable, value);
      endfunction
-@@ -281,8 +291,10 @@
+@@ -284,8 +294,10 @@
      // While a register write is in flight the looser of the two settings applies.
      function void relax_timeout(bit enable, bit [31:0] value);
        update_floor(enable, value);
@@ -71,7 +71,7 @@
      endfunction
  
      function void set_merge(bit value);
-@@ -706,13 +718,19 @@
+@@ -719,13 +731,19 @@
          if ((bank_live[i] + 3 * bank_open[i]) / 4 > PAGES - LOW_MARK - 12)
            allow_partial(i, 1'b1);
  
@@ -95,7 +95,7 @@
      endfunction
  
      // WARPS
-@@ -841,6 +859,8 @@
+@@ -854,6 +872,8 @@
            bench_error($sformatf("bank %0d sent a partial warp of %0d records (key %08h) with no timeout, eviction, low mark or flush due", b, n, key));
          else if (!may_evict[b] && !flush_active && cycle - record_cycle[tids[0]] <= timeout_floor)
            bench_error($sformatf("bank %0d timed out a bucket of key %08h %0d cycles after its first record, limit allows %0d", b, key, cycle - record_cycle[tids[0]], timeout_floor + 1));
@@ -333,7 +333,7 @@
    // RANDOM TRAFFIC WITH REGISTER ACCESS
    // The first eight streams take half the records, so they fill buckets.
    task automatic random_streams();
-@@ -2964,6 +3174,7 @@
+@@ -3007,6 +3217,7 @@
        "stall_edges":  test_stall_edges();
        "flush":        test_flush();
        "scan_timing":  test_scan_timing();
