@@ -25,6 +25,19 @@ SIM_RTL = $(SIM_CMD) --top $(1) $(2)
 SIM_GATES = $(SIM_CMD) -nospecify --top $(1) $(2)
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
+# SEED REGRESSION
+# The seed regression builds the bench in Verilator, as the sign-off does, because the
+# simulator's own build draws another random stream from the same seed, and a seed
+# that failed in the sign-off's bench then tests something else. The C++ is built
+# without optimization: at -O1 one generated file took over ten minutes alone, more
+# than the slower runs cost.
+SEEDS_BUILD = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+    --output-split-cfuncs 1000 --cc --main --exe --prefix Vbench -o bench --top-module hsr_tb \
+    --Mdir $(1)/obj $(2) > $(1)/build.log 2>&1 && \
+    $(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(SEEDS_JOBS) OPT_FAST=-O0 OPT_GLOBAL=-O0 >> $(1)/build.log 2>&1
+SEEDS_VERSION := $(shell verilator --version 2>/dev/null)
+
 # OPEN TOOLS
 # Pictures and the floorplan check read DEF in OpenROAD.
 VIEW_CMD = env THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
