@@ -853,6 +853,75 @@ signoff:
 	    || status=1; \
 	exit $$status
 
+# SEED REGRESSION
+# Every run of the top's bench over a range of seeds, on the release's RTL and on ECO 2's
+# patched RTL and bench, each built once. The self-test builds the bench with the
+# reference model of release 2.1, whose merge window after both resets was too narrow,
+# and expects reset_both to fail at seed 21.
+.PHONY: bench-seeds bench-seeds-selftest
+SEEDS := build/bench-seeds
+SEEDS_JOBS := 14
+SEEDS_MODELS := $(CLOCK_GATE_MODEL) $(MACRO_MODELS)
+seeds_files = $(SEEDS_MODELS) $(shell python3 -c "import json; d = json.load(open('$(1)')); \
+    print(' '.join(d['files'] + d['bench']['files']))")
+
+$(SEEDS)/release/build.stamp: FORCE
+	@$(call stamp,$(call seeds_files,designs/hsr_top.json),$(SEEDS_BUILD) $(SEEDS_VERSION))
+
+$(SEEDS)/release/obj/bench: $(SEEDS)/release/build.stamp
+	rm -rf $(SEEDS)/release/obj
+	$(call SEEDS_BUILD,$(SEEDS)/release,$(call seeds_files,designs/hsr_top.json)) || { tail -30 $(SEEDS)/release/build.log; false; }
+
+$(SEEDS)/eco2/build.stamp: $(ECO2)/design.json FORCE
+	@$(call stamp,$(call seeds_files,$(ECO2)/design.json),$(SEEDS_BUILD) $(SEEDS_VERSION))
+
+$(SEEDS)/eco2/obj/bench: $(SEEDS)/eco2/build.stamp
+	rm -rf $(SEEDS)/eco2/obj
+	$(call SEEDS_BUILD,$(SEEDS)/eco2,$(call seeds_files,$(ECO2)/design.json)) || { tail -30 $(SEEDS)/eco2/build.log; false; }
+
+bench-seeds: $(SEEDS)/release/obj/bench $(SEEDS)/eco2/obj/bench
+	python3 scripts/bench_seeds.py designs/hsr_top.json $(SEEDS)/release/obj/bench "release RTL" $(SEEDS)/release/runs $(SEEDS_JOBS); \
+	    release=$$?; \
+	    python3 scripts/bench_seeds.py $(ECO2)/design.json $(SEEDS)/eco2/obj/bench "ECO 2 RTL" $(SEEDS)/eco2/runs $(SEEDS_JOBS); \
+	    eco2=$$?; test $$release = 0 -a $$eco2 = 0
+
+SEEDS_OLD := $(SEEDS)/old_model
+$(SEEDS_OLD)/design.json: FORCE
+	rm -rf $(SEEDS_OLD) && mkdir -p $(SEEDS_OLD)/src
+	cp -r tb designs $(SEEDS_OLD)/src/
+	patch -p1 --no-backup-if-mismatch -d $(SEEDS_OLD)/src < tests/cases/merge_window_narrow.patch
+	python3 -c "import json; d = json.load(open('designs/hsr_top.json')); \
+	    d['bench']['files'] = ['$(SEEDS_OLD)/src/' + f for f in d['bench']['files']]; \
+	    d['bench']['plusargs'] = ['+test=reset_both +seed=21']; json.dump(d, open('$(SEEDS_OLD)/design.json', 'w'))"
+
+bench-seeds-selftest: $(SEEDS_OLD)/design.json
+	$(call SEEDS_BUILD,$(SEEDS_OLD),$(call seeds_files,$(SEEDS_OLD)/design.json)) || { tail -30 $(SEEDS_OLD)/build.log; false; }
+	! python3 scripts/bench_seeds.py $(SEEDS_OLD)/design.json $(SEEDS_OLD)/obj/bench "release 2.1 model" $(SEEDS_OLD)/runs 1 \
+	    --seeds 21
+	grep -q "reset_both,seed=N: seeds 21 to 21: 0 passed, 1 failed (21)" $(SEEDS_OLD)/runs/summary.txt
+
+# LAYOUT IDENTITY
+# The routed DEFs and GDS of both levels and of ECO 2's top against those of release
+# 2.1's clean build. A GDS may differ only in the write dates of its headers. The
+# self-test moves one point of the bank's GDS and one word of the top's DEF in copies.
+.PHONY: layout-identity layout-identity-selftest
+IDENTITY_TEST := build/checks/layout_identity
+layout-identity:
+	python3 scripts/layout_identity.py check runs/layouts-2.1.sha256
+
+layout-identity-selftest:
+	rm -rf $(IDENTITY_TEST)
+	for level in $(BANK) $(TOP) $(ECO2); do \
+	    mkdir -p $(IDENTITY_TEST)/$$level && cp $$level/final.def $$level/final.gds $(IDENTITY_TEST)/$$level/ || exit 1; done
+	python3 -c "import struct; p = '$(IDENTITY_TEST)/build/hsr_bank/final.gds'; d = bytearray(open(p, 'rb').read()); \
+	    i = 0; exec('while struct.unpack(\'>H\', d[i + 2:i + 4])[0] != 0x1003: i += struct.unpack(\'>H\', d[i:i + 2])[0]'); \
+	    d[i + 7] ^= 1; open(p, 'wb').write(d)"
+	sed -i '0,/^COMPONENTS/s/^COMPONENTS/COMPONENTS /' $(IDENTITY_TEST)/build/hsr_top/final.def
+	! python3 scripts/layout_identity.py check runs/layouts-2.1.sha256 $(IDENTITY_TEST) > $(IDENTITY_TEST)/check.log
+	cat $(IDENTITY_TEST)/check.log
+	grep -q "hsr_bank/final.gds: DIFFERENT" $(IDENTITY_TEST)/check.log
+	grep -q "hsr_top/final.def: DIFFERENT" $(IDENTITY_TEST)/check.log
+
 # RELEASE
 # The sign-off's release bars at each level, the bank first, on the layouts that make
 # signoff built; an open item fails them. Each run replaces that level's report of the

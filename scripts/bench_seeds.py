@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+import json
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+RESET_SEEDS = range(1, 501)
+OTHER_SEEDS = range(1, 201)
+SECONDS = 300
+CHOSEN_SEEDS = None
+
+
+def seed_range(plusargs):
+    if CHOSEN_SEEDS:
+        return CHOSEN_SEEDS
+    return RESET_SEEDS if re.search(r"\+test=reset_", plusargs) else OTHER_SEEDS
+
+
+# A run's fixed seed list is left out, since each of its seeds lies in the range.
+def with_seed(plusargs, seed):
+    words = [word for word in plusargs.split() if not word.startswith("+seeds=")]
+    words = [f"+seed={seed}" if word.startswith("+seed=") else word for word in words]
+    return words
+
+
+# A seed passes on BENCH PASS with no failure, error or assertion, within the time limit.
+def run_one(bench, words, period_ns):
+    command = [bench, "+verilator+seed+1", *words, f"+period_ns={period_ns}"]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS)
+    except subprocess.TimeoutExpired as stopped:
+        return False, f"time-out after {SECONDS} s\n{stopped.stdout or ''}"
+    log = result.stdout + result.stderr
+    lines = log.splitlines()
+    failed = (result.returncode != 0 or "BENCH PASS" not in lines or "BENCH FAIL" in log
+              or "%Error" in log or "Assertion failed" in log)
+    return not failed, log
+
+
+def main():
+    global CHOSEN_SEEDS
+    if len(sys.argv) not in (6, 8):
+        sys.exit("usage: bench_seeds.py DESIGN_JSON BENCH LABEL OUT_DIR JOBS [--seeds FIRST[-LAST]]")
+    design_file, bench, label, out_dir, jobs = sys.argv[1:6]
+    if sys.argv[6:7] == ["--seeds"]:
+        first, _, last = sys.argv[7].partition("-")
+        CHOSEN_SEEDS = range(int(first), int(last or first) + 1)
+    with open(design_file) as text:
+        design = json.load(text)
+    runs = design["bench"]["plusargs"]
+    period_ns = design["clocks"][0]["period_ns"]
+    bench = os.path.abspath(bench)
+    if not os.access(bench, os.X_OK):
+        sys.exit(f"bench-seeds: no bench at {bench}")
+    os.makedirs(out_dir, exist_ok=True)
+
+    tasks = [(plusargs, seed) for plusargs in runs for seed in seed_range(plusargs)]
+    with ThreadPoolExecutor(max_workers=int(jobs)) as pool:
+        results = list(pool.map(lambda task: run_one(bench, with_seed(*task), period_ns), tasks))
+
+    lines = []
+    misses = 0
+    for plusargs in runs:
+        seeds = list(seed_range(plusargs))
+        name = ",".join(word.lstrip("+") for word in with_seed(plusargs, "N"))
+        failed = []
+        for (task, (passed, log)) in zip(tasks, results):
+            if task[0] != plusargs:
+                continue
+            if not passed:
+                failed.append(task[1])
+                log_name = ",".join(word.lstrip("+") for word in with_seed(plusargs, task[1]))
+                with open(os.path.join(out_dir, f"{log_name}.log"), "w") as text:
+                    text.write(log)
+        misses += len(failed)
+        lines.append(f"{label}: {name}: seeds {seeds[0]} to {seeds[-1]}: {len(seeds) - len(failed)} passed, "
+                     f"{len(failed)} failed" + (f" ({', '.join(map(str, failed))})" if failed else ""))
+    lines.append(f"bench-seeds: {label}: {len(tasks) - misses} of {len(tasks)} runs passed: "
+                 + ("PASS" if misses == 0 else "FAIL"))
+    with open(os.path.join(out_dir, "summary.txt"), "w") as text:
+        text.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
