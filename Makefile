@@ -737,6 +737,46 @@ macro-clock-check-selftest:
 	grep "macro clock: .*: wclk rose with wen_in low" $(MACRO_CLOCK)/selftest/run.log
 	@echo "macro-clock-check-selftest: the open write gate was caught"
 
+# POOL CHECK
+# Every run of the top's bench with a checker bound to each bank's free-page pool, which
+# fails when a prefetch register is empty after the first cycle out of reset, when P1
+# takes a page while the bank ranked second has fewer than three free pages, when a bank
+# is drawn as the alternative with fewer than four, or when a bank other than 0 is drawn
+# before the first append. Each of the four checkers must report the cycles it checked.
+# A copy of the RTL whose P0 and low mark let the pool run down to eight free pages must
+# fail the first three rules, and one that ranks the highest bank first among equal counts
+# the last.
+.PHONY: pool-check pool-check-selftest
+POOL_CHECK := $(SIM_DIR)/pool_check
+POOL_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", "@") for r in json.load(open("designs/hsr_top.json"))["bench"]["plusargs"]))')
+pool_check_run = $(call SIM_RTL,hsr_tb,$(addprefix $(1)/,$(shell cat tb/hsr_tb.f) tb/hsr_pool_check.sv) $(2))
+
+pool-check:
+	@rm -rf $(POOL_CHECK) && mkdir -p $(POOL_CHECK)
+	@test $(words $(POOL_RUNS)) -gt 0
+	@for run in $(POOL_RUNS); do \
+	    log=$(POOL_CHECK)/$$run.log; \
+	    $(call pool_check_run,.,$$(echo $$run | tr @ ' ')) > $$log 2>&1 && grep -q "^BENCH PASS" $$log \
+	        && test `grep -c "^pool check: .*: [1-9][0-9]* cycles checked" $$log` -eq 4 \
+	        || { tail -20 $$log; echo "pool-check: FAIL $$run"; exit 1; }; \
+	    echo "pool-check: $$run passed"; \
+	done
+
+POOL_SELFTEST := $(POOL_CHECK)/selftest
+pool-check-selftest:
+	rm -rf $(POOL_SELFTEST) && mkdir -p $(POOL_SELFTEST)/draws $(POOL_SELFTEST)/ties
+	cp -r rtl tb $(POOL_SELFTEST)/draws/
+	patch -s -p1 -d $(POOL_SELFTEST)/draws < tests/cases/pool_deep_draws.patch
+	! $(call pool_check_run,$(POOL_SELFTEST)/draws,+test=pages +seed=5) > $(POOL_SELFTEST)/draws/run.log 2>&1
+	grep "pool check: .*: prefetch registers .*, not all full" $(POOL_SELFTEST)/draws/run.log
+	grep "pool check: .*: page bank . ranked second with . free pages at a take" $(POOL_SELFTEST)/draws/run.log
+	grep "pool check: .*: page bank . drawn as the alternative with . free pages ranked" $(POOL_SELFTEST)/draws/run.log
+	cp -r rtl tb $(POOL_SELFTEST)/ties/
+	patch -s -p1 -d $(POOL_SELFTEST)/ties < tests/cases/pool_high_ties.patch
+	! $(call pool_check_run,$(POOL_SELFTEST)/ties,+test=latency +seed=2) > $(POOL_SELFTEST)/ties/run.log 2>&1
+	grep "pool check: .*: page banks .* drawn before the first append after reset" $(POOL_SELFTEST)/ties/run.log
+	@echo "pool-check-selftest: the deep draws, the empty page bank and the first draw from bank 7 were caught"
+
 # REGISTER FILE PORT DUTIES
 # Each register file port's enable duty at the workload, from the activity that the
 # bank's sign-off run annotated for its power, and the clock pin power that it predicts.
@@ -849,19 +889,22 @@ signoff:
 	$(MAKE) -k flat-timing flat-timing-signoff flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
 	    reset-xcheck-selftest reset-xcheck-routed reset-xcheck-routed-selftest scan-shift-bank scan-shift-top scan-shift-selftest \
 	    scan-shift-bank-routed scan-shift-top-routed eco-selftest equivalence-bank equivalence-bank-selftest \
-	    macro-clock-check macro-clock-check-selftest port-duties eco2-checks flat-excerpts handoff handoff-selftest \
+	    macro-clock-check macro-clock-check-selftest pool-check pool-check-selftest port-duties eco2-checks flat-excerpts \
+	    handoff handoff-selftest \
 	    || status=1; \
 	exit $$status
 
 # SEED REGRESSION
 # Every run of the top's bench over a range of seeds, on the release's RTL and on ECO 2's
-# patched RTL and bench, each built once. The self-test builds the bench with the
-# reference model of release 2.1, whose merge window after both resets was too narrow,
-# and expects reset_both to fail at seed 21.
+# patched RTL and bench, each built once, with the pool checker bound to every bank, whose
+# four reports each run must print. The self-test builds the bench with the reference
+# model of release 2.1, whose merge window after both resets was too narrow, and expects
+# reset_both to fail at seed 21.
 .PHONY: bench-seeds bench-seeds-selftest
 SEEDS := build/bench-seeds
 SEEDS_JOBS := 14
-SEEDS_MODELS := $(CLOCK_GATE_MODEL) $(MACRO_MODELS)
+SEEDS_MODELS := $(CLOCK_GATE_MODEL) $(MACRO_MODELS) tb/hsr_pool_check.sv
+SEEDS_EXPECT := --expect "^pool check: .*: [1-9][0-9]* cycles checked" 4
 seeds_files = $(SEEDS_MODELS) $(shell python3 -c "import json; d = json.load(open('$(1)')); \
     print(' '.join(d['files'] + d['bench']['files']))")
 
@@ -880,9 +923,11 @@ $(SEEDS)/eco2/obj/bench: $(SEEDS)/eco2/build.stamp
 	$(call SEEDS_BUILD,$(SEEDS)/eco2,$(call seeds_files,$(ECO2)/design.json)) || { tail -30 $(SEEDS)/eco2/build.log; false; }
 
 bench-seeds: $(SEEDS)/release/obj/bench $(SEEDS)/eco2/obj/bench
-	python3 scripts/bench_seeds.py designs/hsr_top.json $(SEEDS)/release/obj/bench "release RTL" $(SEEDS)/release/runs $(SEEDS_JOBS); \
+	python3 scripts/bench_seeds.py designs/hsr_top.json $(SEEDS)/release/obj/bench "release RTL" $(SEEDS)/release/runs \
+	    $(SEEDS_JOBS) $(SEEDS_EXPECT); \
 	    release=$$?; \
-	    python3 scripts/bench_seeds.py $(ECO2)/design.json $(SEEDS)/eco2/obj/bench "ECO 2 RTL" $(SEEDS)/eco2/runs $(SEEDS_JOBS); \
+	    python3 scripts/bench_seeds.py $(ECO2)/design.json $(SEEDS)/eco2/obj/bench "ECO 2 RTL" $(SEEDS)/eco2/runs \
+	    $(SEEDS_JOBS) $(SEEDS_EXPECT); \
 	    eco2=$$?; test $$release = 0 -a $$eco2 = 0
 
 SEEDS_OLD := $(SEEDS)/old_model
@@ -897,7 +942,7 @@ $(SEEDS_OLD)/design.json: FORCE
 bench-seeds-selftest: $(SEEDS_OLD)/design.json
 	$(call SEEDS_BUILD,$(SEEDS_OLD),$(call seeds_files,$(SEEDS_OLD)/design.json)) || { tail -30 $(SEEDS_OLD)/build.log; false; }
 	! python3 scripts/bench_seeds.py $(SEEDS_OLD)/design.json $(SEEDS_OLD)/obj/bench "release 2.1 model" $(SEEDS_OLD)/runs 1 \
-	    --seeds 21
+	    --seeds 21 $(SEEDS_EXPECT)
 	grep -q "reset_both,seed=N: seeds 21 to 21: 0 passed, 1 failed (21)" $(SEEDS_OLD)/runs/summary.txt
 
 # LAYOUT IDENTITY

@@ -232,3 +232,50 @@ The table also carries four cases that the change called for (R-29 to R-32).
      - low
      - None: the band is 13 um wide and holds one column at the 25 um pitch, and the share meets its plan of about 1%. A second column would need a narrower pitch.
      - The spare list in the hand-off, which an integrator reads before a fix.
+
+Review of the bench for release 2.2
+-----------------------------------
+
+Release 2.2 changes the bench alone, and the bench was reviewed as the next layout release's reference: its oracle against the specification, its seeds beyond its own runs, and the mutants that no run had killed.
+The RTL, constraints and layouts are those of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-33
+     - **The reference model counts on a merge that S1 rules out.** In ``reset_both`` at seeds 21 and 84, two records of one key and hint reach the heads of two lanes in one cycle after both resets while one of the lanes still holds, ahead of them, a record for another bank that waits for a credit. The model looked only at the records of that cycle, predicted one merged append, and read APPENDS 6 where 3 to 5 were possible.
+     - medium
+     - The model keeps, for each lane, the banks that it has fed since every accepted record last passed S1, and predicts no exact merge in a bank for a lane that has fed another. S1 and the interface's append order rules now say that a waiting head holds back the later records of its lane.
+     - ``reset_both``, whose fixed seed list repeats seeds 21 and 84 from power-up in its own run (fails with release 2.1's model, passes with the new one), and ``make bench-seeds``.
+   * - R-34
+     - **No seed beyond the bench's own had ever run**, so a fault of the oracle or the RTL that needs another draw stays hidden, as R-33 did for two releases.
+     - medium
+     - ``make bench-seeds`` runs every bench run over seeds 1 to 500 (reset runs) and 1 to 200 (the rest) on the release RTL and on ECO 2's patched RTL. It builds the bench as the sign-off does, because the simulator's own build draws another stream from a seed.
+     - ``make bench-seeds`` and its self-test, which fails on release 2.1's model at seed 21.
+
+   * - R-35
+     - **The counting argument for the bank's surviving mutants was wrong as stated.** "One page bank can't get far fuller than the others" fails: a search of the page choice reaches one bank at 37 free pages with the other seven at 4 or 5.
+     - low
+     - The bound that holds is on one bank's lead over the other seven together, at most 34 pages, from which the bank ranked second keeps at least three free pages at every take (specification, section "Page bank balance").
+     - ``make pool-check`` (every bench run, rules FULL REGISTERS and SECOND BANK in each bank) and ``make bench-seeds``, which binds the same checker; the self-test's copy of the RTL with P0 and the low mark at 8 and 9 pages fails both rules.
+   * - R-36
+     - **Mutant 30 (bit 4 of the mask in ``other_banks`` inverted)** changes only P1's spare choice, which it uses when the bank ranked second has lost its last page.
+     - low
+     - None in the design: by the balance bound the bank ranked second never runs empty, so no port can show the spare choice. The mutant survives, hidden by that invariant.
+     - Rule SECOND BANK of the pool checker in every run and seed; a scratch copy with the mutant passed the pages and reset_core runs with no rule firing.
+   * - R-37
+     - **Mutant 105 (the empty-register term of page bank 7's gate enable inverted)** leaves bank 7's register empty until the first append after a reset.
+     - low
+     - None in the design: no page is drawn from banks 1 to 7 up to the first append, whose P1 cycle opens every bank's gate, so the register loads before it can be drawn (specification, section "Page bank balance"). The mutant survives, hidden by that invariant.
+     - Rule FIRST DRAW of the pool checker in every run and seed; its self-test's copy that ranks the higher bank first among equals draws bank 7 first and fails it. On a scratch copy with the mutant the bench passed and FULL REGISTERS fired, so the effect is inside the pool.
+   * - R-38
+     - **Mutants 18 (``beaten_by[3][2]`` stuck at 0) and 20 (bank 1's free bit 61 inverted) are not settled.** Mutant 20 shows only if bank 1 reloads with pages 0 to 60 in use and is then drawn as the alternative at a ranked count of 3, on the bound itself. Mutant 18 shows only if bank 3 ranks first while empty, which needs bank 2 at 61 or more free pages and the rest at 1 or fewer, and its own ranking lets bank 2's lead pass 34.
+     - low
+     - Open. Searches of the page choice reach alternative draws at 4 but not at 3, and a lead of 29 under mutant 18's ranking where about 56 are needed; neither is a proof, and no directed case was found that reaches either state.
+     - Rule DEEP DRAWS of the pool checker (alternative draws at 4 or more), argued but not proved, watches the edge that mutant 20 needs in every run and seed; the deepest draw that the bench makes is at 10.

@@ -123,7 +123,7 @@ P1, look up and decide
 
   The new page comes from the prefetch register of a page bank other than the tail page's, choosing the bank with the most free pages and the lowest number among equals.
   To keep this off P1's path, the pool ranks the best and the second-best page bank one cycle ahead, and P1 only picks one of the two.
-  If the append ahead has just emptied the second-best bank, P1 takes the lowest-numbered bank that holds a page other than the best; with 65 free pages one always exists.
+  If the append ahead has just emptied the second-best bank, P1 takes the lowest-numbered bank that holds a page other than the best; with 65 free pages one always exists. The page bank balance below keeps this case from arising, and the logic stays as a guard.
   The ranking that P1 uses is made from the free counts of the cycle before, which include every take up to two cycles back but not the take of the append just ahead.
   Two new buckets on consecutive edges therefore take their pages from the same page bank.
   A new bucket with no tail takes the page bank with the most free pages.
@@ -153,6 +153,26 @@ Free pages
   So the register holds a page whenever its bank has one, and no page is handed out twice.
   A per-bank free count (0 to 64) and a total (0 to 512) count the free pages, those in prefetch registers included.
   With 65 or more free pages, at least two page banks hold one, so a bank other than the tail page's always has a page for an append that P0 issued.
+
+Page bank balance
+  The page choice bounds how far one page bank can lead the others, and the bound keeps every bank from being drawn empty.
+  Let bank X rank first at a take, and go back to the last earlier take at which another bank ranked first.
+  Just after that take the other seven banks held at least 32 free pages, because X ranked below one of them with at least 65 free in all.
+  X's open buckets whose last page lies in X were then at most its pages in use, so X's free pages, less the other banks' free pages, plus those buckets came to at most 64 - 32 = 32.
+  From then on a page leaves the other banks only for an append whose tail page lies in X, and that tail page stays in use until its bucket leaves.
+  A free can't raise the sum either, since no bucket holds two consecutive pages in one bank.
+  The sum therefore never exceeds 34: one more for that earlier take, and one for a bucket that the walker has freed in part.
+  So X leads the other seven banks together by at most 34 free pages, and with at least 65 free at a take they hold at least 16, of which the bank ranked second holds at least 3.
+  Two appends on consecutive edges can use one ranking and both draw that bank, which still leaves it a page.
+  No page bank is drawn empty while appends issue, and P1's choice of the lowest non-empty bank other than the best is never needed.
+
+  After a reset every page bank has 64 free pages and an empty prefetch register, and the ranking starts with bank 0 first and bank 1 second.
+  No page is taken or freed before the first append reaches P1, and that append takes its page from bank 0.
+  Every bank's gate opens for each append in P1, so every register has loaded by the end of that cycle, and by the bound above none is empty again.
+  The gate's term for an empty register is needed only between a reset and the first append, and a register of banks 1 to 7 that loaded one append later would give the same pages.
+
+  The pool checker of the bench asserts these rules in every run, in each bank: every prefetch register holds a page from the second cycle after a reset, the bank ranked second holds at least three free pages at every take, and no bank but bank 0 is drawn up to the first append's cycle in P1.
+  It also holds a bank drawn as the alternative to at least four free pages by its ranking, a rule that is argued from searches of the page choice but not proved.
 
 Scanner, timeout, low mark and flush
   The age counters advance together on ``cfg_tick``, a pulse from the spine every 2\ :sup:`TIMEOUT.TICK` cycles, and stop at 255.

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import os
 import re
@@ -10,6 +11,7 @@ RESET_SEEDS = range(1, 501)
 OTHER_SEEDS = range(1, 201)
 SECONDS = 300
 CHOSEN_SEEDS = None
+EXPECT = None
 
 
 def seed_range(plusargs):
@@ -36,17 +38,28 @@ def run_one(bench, words, period_ns):
     lines = log.splitlines()
     failed = (result.returncode != 0 or "BENCH PASS" not in lines or "BENCH FAIL" in log
               or "%Error" in log or "Assertion failed" in log)
+    if EXPECT and sum(1 for line in lines if re.search(EXPECT[0], line)) != EXPECT[1]:
+        failed = True
+        log += f"\nbench-seeds: expected {EXPECT[1]} lines matching '{EXPECT[0]}'\n"
     return not failed, log
 
 
 def main():
-    global CHOSEN_SEEDS
-    if len(sys.argv) not in (6, 8):
-        sys.exit("usage: bench_seeds.py DESIGN_JSON BENCH LABEL OUT_DIR JOBS [--seeds FIRST[-LAST]]")
-    design_file, bench, label, out_dir, jobs = sys.argv[1:6]
-    if sys.argv[6:7] == ["--seeds"]:
-        first, _, last = sys.argv[7].partition("-")
+    global CHOSEN_SEEDS, EXPECT
+    parser = argparse.ArgumentParser()
+    for name in ("design_file", "bench", "label", "out_dir"):
+        parser.add_argument(name)
+    parser.add_argument("jobs", type=int)
+    parser.add_argument("--seeds", help="FIRST[-LAST] for every run")
+    parser.add_argument("--expect", nargs=2, metavar=("PATTERN", "COUNT"),
+                        help="every run must print COUNT lines matching PATTERN")
+    args = parser.parse_args()
+    design_file, bench, label, out_dir, jobs = args.design_file, args.bench, args.label, args.out_dir, args.jobs
+    if args.seeds:
+        first, _, last = args.seeds.partition("-")
         CHOSEN_SEEDS = range(int(first), int(last or first) + 1)
+    if args.expect:
+        EXPECT = (args.expect[0], int(args.expect[1]))
     with open(design_file) as text:
         design = json.load(text)
     runs = design["bench"]["plusargs"]
@@ -57,7 +70,7 @@ def main():
     os.makedirs(out_dir, exist_ok=True)
 
     tasks = [(plusargs, seed) for plusargs in runs for seed in seed_range(plusargs)]
-    with ThreadPoolExecutor(max_workers=int(jobs)) as pool:
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
         results = list(pool.map(lambda task: run_one(bench, with_seed(*task), period_ns), tasks))
 
     lines = []

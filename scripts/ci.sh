@@ -46,6 +46,8 @@ step bank-equivalence make equivalence-bank
 step equivalence-refuses-bad-netlist make equivalence-bank-selftest
 step macro-clock-check make macro-clock-check
 step macro-clock-check-refuses-open-gate make macro-clock-check-selftest
+step pool-check make pool-check
+step pool-check-refuses-deep-draws make pool-check-selftest
 step reset-x-check make reset-xcheck
 step reset-x-check-refuses-bad-rtl make reset-xcheck-selftest
 step scan-shift-bank make scan-shift-bank
