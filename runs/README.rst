@@ -360,3 +360,36 @@ A record of each run that decided something is beside this file.
      - 0
      - no cell added, 19 nets routed again
      - 021-eco2-timeout-limit-zero
+   * - make signoff and make release, clean checkout (release 2.1)
+     - 1391cc2
+     - all three
+     - SIGNOFF PASS at the bank, the top and ECO 2's top in both runs, every own check passed (55 min 44 s and 30 min 25 s)
+     - +68.5 ps bank, +27.4 ps ECO top
+     - 0
+     - +7.1 ps bank FF, +11.1 ps ECO top FF
+     - 0
+     - 0
+     - no cell added by ECO 2, 19 nets routed again
+     - 022-closing-signoff-2.1, flat-timing-2.1.txt, flat-timing-signoff-2.1.txt, flat-timing-eco2.txt, flat-timing-signoff-eco2.txt
+   * - bench of release 2.2 (reference model, seed regression, pool checker), dev build
+     - 2536447, 2bb2f6e
+     - bench
+     - sign-off design and bench passed at all three; make bench-seeds 3,300 of 3,300 seeds on each RTL; bank mutants 27 of 30, 19 of 20
+     - no layout run
+     -
+     -
+     -
+     -
+     -
+     - 023-bench-2.2
+   * - make signoff, make release, make bench-seeds and make layout-identity, clean checkout (release 2.2)
+     - 2bb2f6e
+     - all three
+     - SIGNOFF PASS at the bank, the top and ECO 2's top in both runs, every own check passed (67 min 56 s and 36 min 34 s); 3,300 of 3,300 seeds on each RTL; layouts equal to release 2.1's
+     - +68.5 ps bank, +27.4 ps ECO top
+     - 0
+     - +7.1 ps bank FF, +11.1 ps ECO top FF
+     - 0
+     - 0
+     - as release 2.1
+     - 024-closing-signoff-2.2, signoff-hsr_bank-2.2.txt, signoff-hsr_top-2.2.txt, signoff-hsr_top-eco2-2.2.txt
