@@ -531,6 +531,6 @@ The change is a functional ECO of five gates on the routed top of release 1.1; t
 Open items
 ----------
 
-- The thinnest margins at the boundary are on inputs: in flat timing on the sign-off's extraction, ``warp_ready`` into the south pair's ``favour_se`` register has +4.4 ps of setup at SS, and ``l1_in_data[51]`` into the first L1 register +6.9 ps of hold at SS. The SM should deliver no input later than its budget nor earlier than its minimum of 0 ps.
+- The thinnest margins are small: in flat timing of ECO 2's top on the sign-off's extraction, setup is +23.4 ps at SS and hold +24.0 ps at SS and +7.1 ps at FF (release 2.0's top had +4.4 ps of setup on ``warp_ready``). The SM should deliver no input later than its budget nor earlier than its minimum of 0 ps.
 - The delivered constraints are written out as plain SDC at SS and FF, since the repository's own files take the port budgets from a procedure of the sign-off.
-- Three of the bank's mutants survive, each needing one page bank far fuller than the others; the mutation bars are met.
+- Four of the bank's mutants survive, all in the free-page pool. Two are hidden by the page bank balance that the specification derives and the bench's pool checker asserts; the other two (``beaten_by[3][2]`` stuck at 0, and bank 1's free bit 61 inverted) are neither killed nor proved unreachable. The mutation bars are met.
