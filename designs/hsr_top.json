@@ -62,7 +62,7 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2",
       "+test=merge +seed=3",
-      "+test=evict +seed=4",
+      "+test=evict +seed=4 +then=limit_zero",
       "+test=pages +seed=5 +then=page_draws",
       "+test=backpressure +seed=6 +then=stall_edges",
       "+test=flush +seed=7 +then=scan_timing",

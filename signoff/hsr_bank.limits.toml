@@ -1,11 +1,13 @@
 kind = "block"
 kit = "asap7"
-# A ceiling at twice the planned 24,000 cells, since synthesis settings alone move the count by half.
+# The synthesized bank may have at most 48,000 cells, twice the planned 24,000, since
+# synthesis settings alone move the count by half.
 cells = 48000
 
 # The unit's 3% per rail is shared between the levels, since their drops add: the bank keeps
 # 0.5% from its M5 supply pins to its cells, and the top 2.5% from the bumps to those pins.
 [limits]
+size_ratio = 1.0
 ir_drop_pct = 0.5
 
 [routing]

@@ -1,11 +1,13 @@
 kind = "block"
 kit = "asap7"
-# A ceiling at twice the planned 14,000 cells of the spine, since synthesis settings alone move the count by half.
+# The synthesized top level may have at most 28,000 cells, twice the spine's planned 14,000,
+# since synthesis settings alone move the count by half.
 cells = 28000
 
 # The unit's 3% per rail is shared between the levels, since their drops add: the top keeps
 # 2.5% from the bumps to the banks' M5 supply pins, and each bank 0.5% inside.
 [limits]
+size_ratio = 1.0
 ir_drop_pct = 2.5
 
 [routing]

@@ -112,7 +112,8 @@ package hsr_ref_pkg;
     bit [31:0] hash_seed;
     bit        merge;
     bit        merge_steady;
-    bit        timeout_en;
+    bit        timeout_en;            // TIMEOUT_EN set and LIMIT not 0
+    longint    timeout_off;           // when timeouts last went off
     int        timeout_floor;
     int        floor_limit;
     int        floor_tick;
@@ -256,15 +257,20 @@ package hsr_ref_pkg;
       evict_reason = 1'b0;
     endfunction
 
+    // A LIMIT of 0 turns timeouts off, whatever TIMEOUT_EN says.
+    function bit timeouts_on(bit enable, bit [31:0] value);
+      return enable && value[7:0] != 8'h0;
+    endfunction
+
     // The floor is the number of cycles after a record's acceptance during which its bucket cannot time
     // out. Ages tick whether or not timeouts are enabled, so it takes the fastest tick seen and the
-    // smallest limit seen while enabled.
+    // smallest limit seen while timeouts were on.
     function void update_floor(bit enable, bit [31:0] value);
       if (int'(value[11:8]) < floor_tick)
         floor_tick = int'(value[11:8]);
-      if (enable && int'(value[7:0]) < floor_limit)
+      if (timeouts_on(enable, value) && int'(value[7:0]) < floor_limit)
         floor_limit = int'(value[7:0]);
-      timeout_floor = (floor_limit == 0) ? 0 : (floor_limit - 1) * (1 << floor_tick);
+      timeout_floor = (floor_limit - 1) * (1 << floor_tick);
     endfunction
 
     function void restart_floor(bit [31:0] value);
@@ -275,8 +281,12 @@ package hsr_ref_pkg;
         timeout_floor = 32'h7fff_ffff;
     endfunction
 
+    // The write has landed by its response, so a bucket opened from then on can't time out until
+    // timeouts are on again.
     function void set_timeout(bit enable, bit [31:0] value);
-      timeout_en = enable;
+      if (timeout_en && !timeouts_on(enable, value))
+        timeout_off = cycle;
+      timeout_en = timeouts_on(enable, value);
       timeout_value = value;
       update_floor(enable, value);
     endfunction
@@ -284,8 +294,10 @@ package hsr_ref_pkg;
     // While a register write is in flight the looser of the two settings applies.
     function void relax_timeout(bit enable, bit [31:0] value);
       update_floor(enable, value);
-      if (enable)
+      if (timeouts_on(enable, value)) begin
         timeout_en = 1'b1;
+        reach_timeouts();
+      end
     endfunction
 
     function void set_merge(bit value);
@@ -719,13 +731,19 @@ package hsr_ref_pkg;
         if ((bank_live[i] + 3 * bank_open[i]) / 4 > PAGES - LOW_MARK - 12)
           allow_partial(i, 1'b1);
 
-      // timeouts within reach
-      if (timeout_en && cycle % 8 == 0)
+      if (cycle % 8 == 0)
+        reach_timeouts();
+
+      cycle_tids.delete();
+    endfunction
+
+    // Timeouts within reach of the next eight cycles. A write that turns timeouts on calls it at
+    // once, since its buckets may already be old enough.
+    function void reach_timeouts();
+      if (timeout_en)
         foreach (open_count[k])
           if (open_count[k] > 0 && cycle - open_since[k] + 8 >= timeout_floor)
             allow_partial(open_bank[k], 1'b0);
-
-      cycle_tids.delete();
     endfunction
 
     // WARPS
@@ -854,6 +872,8 @@ package hsr_ref_pkg;
           bench_error($sformatf("bank %0d sent a partial warp of %0d records (key %08h) with no timeout, eviction, low mark or flush due", b, n, key));
         else if (!may_evict[b] && !flush_active && cycle - record_cycle[tids[0]] <= timeout_floor)
           bench_error($sformatf("bank %0d timed out a bucket of key %08h %0d cycles after its first record, limit allows %0d", b, key, cycle - record_cycle[tids[0]], timeout_floor + 1));
+        else if (!may_evict[b] && !flush_active && !timeout_en && record_cycle[tids[0]] >= timeout_off)
+          bench_error($sformatf("bank %0d timed out a bucket of key %08h opened %0d cycles after timeouts went off", b, key, record_cycle[tids[0]] - timeout_off));
         else if (usable && closes_exact(b)) begin
           if (full_fifo[b].size() > 0)
             bench_error($sformatf("bank %0d sent a partial warp before the full warp of an earlier bucket", b));

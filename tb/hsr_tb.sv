@@ -2047,8 +2047,23 @@ module hsr_tb;
       send_many(i % BANKS, s[i], 1 + i % 5);
     end
     wait_lanes_idle();
+
+    // LIMIT 0 turns timeouts off, so the buckets stay until the flush
+    if (limit == 0) begin
+      wait_cycles(400);
+      if (model.warp_log.size() != mark)
+        bench_error($sformatf("%s: %0d buckets left with timeouts off", where, model.warp_log.size() - mark));
+      drain_and_check(where);
+      for (int i = 0; i < streams; i++) begin
+        int_queue_t expected;
+        expected = '{1 + i % 5};
+        expect_counts(s[i], mark, expected, where);
+      end
+      return;
+    end
+
     wait_warps(mark + streams, limit * (1 << tick) + 400, where);
-    low = (limit == 0) ? 0 : (limit - 1) * (1 << tick);
+    low = (limit - 1) * (1 << tick);
     high = limit * (1 << tick) + 64 + 48;
     for (int i = mark; i < model.warp_log.size(); i++) begin
       longint age;
@@ -2339,6 +2354,201 @@ module hsr_tb;
       bench_error($sformatf("scan timing: %0d buckets reached LIMIT one cycle after a visit, expected %0d", late_seen, BANKS * SETS));
     drain_and_check("scan timing");
     set_timeout(4, 64);
+  endtask
+
+  // LIMIT 0
+  typedef struct {
+    longint    offset;
+    bit [31:0] key;
+    int        count;
+  } sweep_warp_t;
+
+  // Buckets in every set of every bank age with timeouts off, then a write turns timeouts on and a
+  // second one turns them off again while the scanners are still draining and records still arrive.
+  // Every step is on a fixed edge after a core reset released on an even edge, so the scanners, the
+  // tick and axi_clk start in the same phase in every sweep. Timeouts are turned off by LIMIT or by
+  // TIMEOUT_EN, which gives the same warps on the same edges if both act from the same cycle.
+  task automatic limit_sweep(input bit by_limit, ref stream_t held [BANKS][SETS], ref stream_t full [BANKS],
+                             ref stream_t late [BANKS][16], output sweep_warp_t taken [$], output int on_mark);
+    longint    start;
+    int        mark;
+    bit [31:0] value [4];
+    string     where;
+    where = by_limit ? "LIMIT sweep" : "TIMEOUT_EN sweep";
+    taken.delete();
+
+    // core reset
+    rst_n = 1'b0;
+    wait_cycles(4);
+    if (cycle % 2 != 0)
+      wait_cycles(1);
+    rst_n = 1'b1;
+    start = cycle;
+    mark = model.warp_log.size();
+
+    // timeouts off
+    wait_before_edge(start + 4);
+    set_timeout(0, by_limit ? 0 : 1);
+    set_control(1'b1, by_limit, 1'b1);
+
+    // partial buckets in every set, and one full warp a bank
+    wait_before_edge(start + 60);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int set = 0; set < SETS; set++)
+        send_many(b, held[b][set], 1 + (set + b) % 3);
+      send_many(b, full[b], WARP_SIZE + 4);
+    end
+
+    // ages at 255, and only the full warps gone
+    wait_before_edge(start + 500);
+    reg_read(REG_CONTROL, value[0]);
+    reg_read(REG_TIMEOUT, value[1]);
+    reg_read(REG_TIMEOUT_WARPS, value[2]);
+    reg_read(REG_EVICT_WARPS, value[3]);
+    if (value[0] !== (by_limit ? 32'h7 : 32'h5) || value[1] !== (by_limit ? 32'h0 : 32'h1))
+      bench_error($sformatf("%s: CONTROL %08h and TIMEOUT %08h, written %08h and %08h", where, value[0], value[1],
+                            by_limit ? 32'h7 : 32'h5, by_limit ? 32'h0 : 32'h1));
+    if (value[2] != 0 || value[3] != 0)
+      bench_error($sformatf("%s: TIMEOUT_WARPS %0d and EVICT_WARPS %0d with timeouts off", where, value[2], value[3]));
+    for (int i = mark; i < model.warp_log.size(); i++)
+      if (model.warp_log[i].count != WARP_SIZE)
+        bench_error($sformatf("%s: bank %0d sent a warp of %0d records with timeouts off", where, model.warp_log[i].bank, model.warp_log[i].count));
+    if (model.warp_log.size() != mark + BANKS)
+      bench_error($sformatf("%s: %0d warps left with timeouts off, expected the %0d full ones", where, model.warp_log.size() - mark, BANKS));
+
+    // timeouts on, new records, and timeouts off again in mid-sweep
+    on_mark = model.warp_log.size();
+    wait_before_edge(start + 600);
+    for (int k = 0; k < 16; k++)
+      for (int b = 0; b < BANKS; b++)
+        send(b, late[b][k]);
+    if (by_limit)
+      set_timeout(0, 1);
+    else
+      set_control(1'b1, 1'b1, 1'b1);
+    wait_before_edge(start + 660);
+    if (by_limit)
+      set_timeout(0, 0);
+    else
+      set_control(1'b1, 1'b0, 1'b1);
+
+    wait_before_edge(start + 1100);
+    for (int i = on_mark; i < model.warp_log.size(); i++) begin
+      sweep_warp_t w;
+      w.offset = model.warp_log[i].cycle - start;
+      w.key = model.warp_log[i].key;
+      w.count = model.warp_log[i].count;
+      taken.push_back(w);
+    end
+    if (taken.size() == 0 || taken[0].offset > 640)
+      bench_error($sformatf("%s: no bucket timed out within 40 cycles of the write that turned timeouts on", where));
+  endtask
+
+  task automatic test_limit_zero();
+    stream_t     held [BANKS][SETS];
+    stream_t     full [BANKS];
+    stream_t     late [BANKS][16];
+    sweep_warp_t reference [$];
+    sweep_warp_t taken [$];
+    int          on_mark;
+    int          mark;
+    int          buckets;
+    bit [31:0]   value;
+    cycle_limit = cycle + 20000;
+    traffic_on = 1'b0;
+    warp_ready_mode = 1;
+
+    // The streams are made for the reset HASH_SEED, since each sweep starts from a core reset.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int set = 0; set < SETS; set++) begin
+        held[b][set].key = $urandom;
+        held[b][set].hint = hint_for(held[b][set].key, b, set, 32'h0);
+      end
+      full[b].key = $urandom;
+      full[b].hint = hint_for(full[b].key, b, 8 * b + 5, 32'h0);
+      for (int k = 0; k < 16; k++) begin
+        late[b][k].key = $urandom;
+        late[b][k].hint = hint_for(late[b][k].key, b, 4 * k + b, 32'h0);
+      end
+    end
+
+    // the same sweep, turned on and off by TIMEOUT_EN and then by LIMIT
+    limit_sweep(1'b0, held, full, late, reference, on_mark);
+    drain_and_check("TIMEOUT_EN sweep");
+    limit_sweep(1'b1, held, full, late, taken, on_mark);
+    if (taken.size() != reference.size())
+      bench_error($sformatf("LIMIT sweep: %0d warps left, %0d in the same sweep by TIMEOUT_EN", taken.size(), reference.size()));
+    foreach (taken[i])
+      if (i < reference.size() && (taken[i].offset != reference[i].offset || taken[i].key != reference[i].key || taken[i].count != reference[i].count)) begin
+        bench_error($sformatf("LIMIT sweep: warp %0d key %08h of %0d records on edge %0d, by TIMEOUT_EN key %08h of %0d on edge %0d",
+                              i, taken[i].key, taken[i].count, taken[i].offset, reference[i].key, reference[i].count, reference[i].offset));
+        break;
+      end
+
+    // the sweep stopped part way, and nothing leaves while LIMIT stays 0
+    buckets = BANKS * (SETS + 1) + BANKS * 16;
+    foreach (taken[i])
+      if (taken[i].count == WARP_SIZE)
+        bench_error($sformatf("LIMIT sweep: a full warp of key %08h in a sweep of partial buckets", taken[i].key));
+    if (taken.size() == 0 || taken.size() >= buckets)
+      bench_error($sformatf("LIMIT sweep: %0d of %0d buckets timed out, expected LIMIT 0 to stop the sweep part way", taken.size(), buckets));
+    else
+      $display("LIMIT sweep: %0d of %0d buckets timed out, the first on edge %0d and the last on edge %0d after the reset",
+               taken.size(), buckets, taken[0].offset, taken[$].offset);
+    reg_read(REG_TIMEOUT_WARPS, value);
+    if (value != taken.size())
+      bench_error($sformatf("LIMIT sweep: TIMEOUT_WARPS %0d, %0d buckets timed out", value, taken.size()));
+    mark = model.warp_log.size();
+    wait_cycles(300);
+    set_control(1'b1, 1'b0, 1'b1);
+    wait_cycles(20);
+    set_control(1'b1, 1'b1, 1'b1);
+    reg_expect(REG_CONTROL, 32'h7, "TIMEOUT_EN set again with LIMIT 0");
+    wait_cycles(300);
+    if (model.warp_log.size() != mark)
+      bench_error($sformatf("LIMIT sweep: %0d buckets left after LIMIT 0 was written", model.warp_log.size() - mark));
+    reg_expect(REG_TIMEOUT_WARPS, taken.size(), "LIMIT 0 after the sweep");
+    reg_expect(REG_EVICT_WARPS, 32'h0, "LIMIT 0 after the sweep");
+
+    // the flush sends the rest, and every bucket leaves once with all its records
+    drain_and_check("LIMIT sweep");
+    reg_expect(REG_TIMEOUT_WARPS, taken.size(), "LIMIT sweep flush");
+    reg_expect(REG_EVICT_WARPS, buckets - taken.size(), "LIMIT sweep flush");
+    for (int b = 0; b < BANKS; b++) begin
+      int_queue_t expected;
+      for (int set = 0; set < SETS; set++) begin
+        expected = '{1 + (set + b) % 3};
+        expect_counts(held[b][set], on_mark, expected, $sformatf("LIMIT sweep bank %0d set %0d", b, set));
+      end
+      expected = '{4};
+      expect_counts(full[b], on_mark, expected, $sformatf("LIMIT sweep bank %0d full stream", b));
+      expected = '{1};
+      for (int k = 0; k < 16; k++)
+        expect_counts(late[b][k], on_mark, expected, $sformatf("LIMIT sweep bank %0d late stream %0d", b, k));
+    end
+
+    // a core reset with LIMIT 0 brings back the reset LIMIT of 64 ticks
+    rst_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    reg_expect(REG_TIMEOUT, TIMEOUT_RESET, "LIMIT 0 across a core reset");
+    reg_expect(REG_CONTROL, CONTROL_RESET, "LIMIT 0 across a core reset");
+    reg_write(REG_TIMEOUT, 32'h0, 4'h2);
+    reg_expect(REG_TIMEOUT, 32'h40, "TICK alone after a core reset");
+    settle(4);
+    mark = model.warp_log.size();
+    for (int b = 0; b < BANKS; b++)
+      send_many(b, new_stream(b, 6 * b + 3), 2 + b);
+    wait_lanes_idle();
+    wait_drained(64 + SETS + 48, "LIMIT 0 across a core reset");
+    for (int i = mark; i < model.warp_log.size(); i++)
+      if (model.warp_log[i].cycle - model.warp_log[i].first_accept <= 63)
+        bench_error($sformatf("LIMIT 0 across a core reset: bank %0d bucket left %0d cycles after its first record, LIMIT is 64",
+                              model.warp_log[i].bank, model.warp_log[i].cycle - model.warp_log[i].first_accept));
+    reg_expect(REG_TIMEOUT_WARPS, BANKS, "LIMIT 0 across a core reset");
+    set_timeout(4, 64);
+    drain_and_check("LIMIT 0 across a core reset");
   endtask
 
   // RANDOM TRAFFIC WITH REGISTER ACCESS
@@ -3007,6 +3217,7 @@ module hsr_tb;
       "stall_edges":  test_stall_edges();
       "flush":        test_flush();
       "scan_timing":  test_scan_timing();
+      "limit_zero":   test_limit_zero();
       "random":       test_random();
       "axi":          test_axi();
       "reset_core":   test_reset_core();

@@ -1,0 +1,47 @@
+kind = "block"
+kit = "asap7"
+# The 950 MHz grade of the same layout.
+# The synthesized bank may have at most 48,000 cells, twice the planned 24,000, since
+# synthesis settings alone move the count by half.
+cells = 48000
+
+# The unit's 3% per rail is shared between the levels, since their drops add: the bank keeps
+# 0.5% from its M5 supply pins to its cells, and the top 2.5% from the bumps to those pins.
+[limits]
+size_ratio = 1.0
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.052
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# With gated clocks a register file draws its Liberty power only on enabled edges, so the
+# supply grid also counts each at its full-activity power, added to its Liberty power at the
+# workload: the specification's 1.5 mW at 850 MHz, scaled to 1.68 mW at 950 MHz.
+[power]
+macro_mw.fakeregfile_64x64 = 1.68
+
+# Power at the workload as Liberty gives it, without the full-activity figure added above:
+# at most 30 mW at either grade.
+[[goal]]
+figure = "liberty_power_mw"
+value = "internal_power_mw + switching_power_mw + leakage_power_mw"
+max = 30
+
+# The outline fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+min = 10848
+max = 10850
