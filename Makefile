@@ -4,6 +4,14 @@ include tools/tools.mk
 RTL_FILES ?= $(wildcard rtl/*.sv)
 DIR_WAYS ?= 4
 
+# GRADES
+# The layout is built and closed at the fast grade's period (950 MHz); the slow grade
+# (850 MHz) is a second timing of the same databases. The functional SDCs read the
+# period from CLK_PERIOD_PS and derive every budget from it.
+FAST_PERIOD_PS := 1052
+SLOW_PERIOD_PS := 1176
+export CLK_PERIOD_PS := $(FAST_PERIOD_PS)
+
 BANK := build/hsr_bank
 BANK_SETUP := flow/hsr_bank/setup.tcl flow/hsr_bank/bands.tcl flow/hsr_bank/timing.tcl flow/common/kit.tcl \
     flow/common/stage.tcl flow/common/pins.tcl flow/common/supply.tcl
@@ -26,7 +34,7 @@ bank: place-bank sdc-bank check-floorplan-bank picture-bank
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on
 # a change of content and never on a change of date alone.
-stamp = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
+stamp = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; echo 'period $(CLK_PERIOD_PS)'; } | sha256sum > $@.new; \
         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # run a stage and keep its log; on failure show the end of the log
@@ -208,6 +216,21 @@ equivalence-bank: $(BANK)/place.odb
 equivalence-bank-selftest: $(BANK)/place.odb
 	$(call run,env $(BANK_EQUIV) EQUIV_DIR=$(BANK)/equiv_fault EQUIV_FAULT=1 $(EQUIV_CMD),$(BANK)/equiv_fault.log)
 	@$(EQUIV_SUMMARY) $(BANK)/equiv_fault.log
+
+# The same proof on the routed netlists of both levels, the banks as boxes at the top
+# compared at their pins, from both resets at the top. With scan_en held low, no
+# register's next state may depend on a scan input, which the functional SDCs' setup
+# exception on the scan inputs rests on (design review, "Scan inputs in the functional
+# mode").
+.PHONY: equivalence-routed
+TOP_EQUIV = EQUIV_DESIGN=designs/hsr_top.json EQUIV_PARAMETERS= EQUIV_NETLIST=$(TOP)/final.v EQUIV_STAGES=$(TOP)/stages \
+    EQUIV_HOLD="scan_en=0" EQUIV_DROP=scan_out EQUIV_BLOCK_LIBS=$(BANK_VIEWS)/hsr_bank_SS.lib EQUIV_RESET="rst_n=0 axi_rst_n=0"
+
+equivalence-routed: $(BANK)/final.odb $(TOP)/final.odb
+	$(call run,env $(subst $(BANK)/place.v,$(BANK)/final.v,$(BANK_EQUIV)) EQUIV_DIR=$(BANK)/equiv_routed $(EQUIV_CMD),$(BANK)/equiv_routed.log)
+	@$(EQUIV_SUMMARY) $(BANK)/equiv_routed.log
+	$(call run,env $(TOP_EQUIV) EQUIV_DIR=$(TOP)/equiv_routed $(EQUIV_CMD),$(TOP)/equiv_routed.log)
+	@$(EQUIV_SUMMARY) $(TOP)/equiv_routed.log
 
 clean-bank:
 	rm -rf $(BANK)
@@ -395,76 +418,6 @@ picture-top: $(TOP)/place.odb
 clean-top:
 	rm -rf $(TOP)
 
-# ECO 2
-# Release 2.1 turns timeouts off at a LIMIT of 0 by a metal-only ECO on its routed top,
-# which make still builds above. The RTL and bench change is a patch applied to a
-# copy, the patched RTL is synthesized for the sign-off's equivalence, and a script
-# rewires spare gates in the routed database. The bank is not touched.
-.PHONY: eco2 eco2-source synth-eco2 gds-eco2
-ECO2 := build/hsr_top-eco2
-ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/bench.patch
-ECO2_RTL = $(addprefix $(ECO2)/src/,$(RTL_FILES))
-
-$(ECO2)/source.stamp: FORCE
-	@$(call stamp,$(ECO2_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv) designs/hsr_top.json scripts/eco_source.py,)
-
-$(ECO2)/design.json: $(ECO2)/source.stamp
-	python3 scripts/eco_source.py designs/hsr_top.json $(ECO2) $(ECO2_PATCHES)
-
-$(ECO2)/synth.stamp: $(ECO2)/design.json $(BANK_VIEW_FILES) FORCE
-	@$(call stamp,$(ECO2)/design.json $(ECO2_RTL) tools/synth.tcl flow/common/kit.tcl constraints/hsr_top_func.sdc $(BANK_VIEW_FILES),$(SYNTH_CMD) $(SYNTH_VERSION))
-
-$(ECO2)/synth.v: $(ECO2)/synth.stamp
-	$(call run,env SYNTH_TOP=hsr_top SYNTH_OUT=$(ECO2) SYNTH_PARAMETERS= SYNTH_RTL="$(ECO2_RTL)" \
-	    SYNTH_SDC=constraints/hsr_top_func.sdc SYNTH_BLOCKS=hsr_bank SYNTH_BLOCK_LIBS=$(BANK_VIEWS)/hsr_bank_SS.lib \
-	    SYNTH_BLOCK_LEFS=$(BANK_VIEWS)/hsr_bank.lef $(SYNTH_CMD),$(ECO2)/synth.log)
-	@$(SYNTH_SUMMARY) $(ECO2)/synth.log
-
-# The ECO's folder keeps a copy of the bank's views, so that the scripts that read a
-# top's folder serve it as they serve the release's.
-$(ECO2)/eco.stamp: $(TOP)/final.odb FORCE
-	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/eco2.tcl,$(PNR_CMD) $(PNR_VERSION))
-
-$(ECO2)/final.odb: $(ECO2)/eco.stamp
-	@mkdir -p $(ECO2)/bank
-	cp $(BANK_VIEW_FILES) $(ECO2)/bank/
-	$(call run,env ECO_DIR=$(ECO2) $(PNR_CMD) flow/hsr_top/eco2.tcl,$(ECO2)/eco.log)
-	@cat $(ECO2)/eco2.summary.txt $(ECO2)/final.clock.txt $(ECO2)/final.corners.txt $(ECO2)/final.hold.txt \
-	    $(ECO2)/final.cells.txt
-	python3 scripts/eco_masks.py $(TOP)/final.def $(ECO2)/final.def > $(ECO2)/eco2.masks.txt
-	@cat $(ECO2)/eco2.masks.txt
-
-ECO2_STREAM = $(subst $(TOP)/final.,$(ECO2)/final.,$(TOP_STREAM))
-
-$(ECO2)/gds.stamp: $(ECO2)/final.odb $(BANK)/final.gds FORCE
-	@$(call stamp,$(ECO2)/final.def $(BANK)/final.gds $(BANK_VIEWS)/hsr_bank.lef scripts/merge_top_gds.py,$(ECO2_STREAM) $(KLAYOUT_VERSION))
-
-$(ECO2)/final.gds: $(ECO2)/gds.stamp
-	$(call run,env $(ECO2_STREAM) $(KLAYOUT_CMD) scripts/merge_top_gds.py,$(ECO2)/gds.log)
-	@grep -h "^cells:\|^pins:\|^labels:\|^note:" $(ECO2)/gds.log
-
-# The ECO's netlist is proved against the patched RTL from both resets, the banks as
-# boxes compared at their pins. The release's netlist, which times out at a LIMIT of 0,
-# must be refused.
-ECO2_EQUIV = EQUIV_DESIGN=$(ECO2)/design.json EQUIV_PARAMETERS= EQUIV_STAGES=$(ECO2)/stages \
-    EQUIV_HOLD="scan_en=0" EQUIV_DROP=scan_out EQUIV_BLOCK_LIBS=$(BANK_VIEWS)/hsr_bank_SS.lib \
-    EQUIV_RESET="rst_n=0 axi_rst_n=0"
-
-.PHONY: equivalence-eco2 equivalence-eco2-selftest
-equivalence-eco2: $(ECO2)/final.odb $(ECO2)/synth.v
-	$(call run,env $(ECO2_EQUIV) EQUIV_NETLIST=$(ECO2)/final.v EQUIV_DIR=$(ECO2)/equiv $(EQUIV_CMD),$(ECO2)/equiv.log)
-	@$(EQUIV_SUMMARY) $(ECO2)/equiv.log
-
-equivalence-eco2-selftest: $(ECO2)/synth.v $(TOP)/final.odb
-	$(call run,env $(ECO2_EQUIV) EQUIV_NETLIST=$(TOP)/final.v EQUIV_EXPECT=different EQUIV_DIR=$(ECO2)/equiv_release \
-	    $(EQUIV_CMD),$(ECO2)/equiv_release.log)
-	@$(EQUIV_SUMMARY) $(ECO2)/equiv_release.log
-
-eco2-source: $(ECO2)/design.json
-synth-eco2: $(ECO2)/synth.v
-gds-eco2: $(ECO2)/final.gds
-eco2: $(ECO2)/synth.v $(ECO2)/final.gds
-
 # SIMULATION CHECKS
 # The kit's cell models are read where they lie.
 SIM_DIR := build/checks
@@ -607,13 +560,19 @@ TOP_TAPS ?= u_bank_nw/clk u_bank_ne/clk u_bank_sw/clk u_bank_se/clk
 # Each run keeps its log and shows its figures. A run that prints none fails.
 measure_run = { $(1) > $(2) 2>&1 && grep -h "^measure" $(2); } || { grep -h "^measure" $(2) || tail -30 $(2); false; }
 
-# level, DEF, settings of the clock runs; every run goes ahead after a failure
+# level, DEF, settings of the clock runs; every run goes ahead after a failure. Each
+# grade has a folder of its own, and its clock runs read the functional SDC at its
+# period; the cells are the same at both grades and are counted once.
 measure_level = status=0; \
 	$(call measure_run,env MEASURE_LEVEL=$(1) MEASURE_DEF=$(2) $(VIEW_CMD) scripts/measure_cells.tcl,$(MEASURE)/$(1)_cells.log) \
 	    || status=1; \
-	for corner in $(MEASURE_CORNERS); do \
-	    $(call measure_run,env MEASURE_LEVEL=$(1) MEASURE_CORNER=$$corner MEASURE_DEF=$(2) $(3) \
-	        $(VIEW_CMD) scripts/measure_clock.tcl,$(MEASURE)/$(1)_clock_$$corner.log) || status=1; \
+	for grade in 950 850; do \
+	    period=$$(test $$grade = 950 && echo $(FAST_PERIOD_PS) || echo $(SLOW_PERIOD_PS)); \
+	    mkdir -p $(MEASURE)/$$grade; echo "measure: grade $$grade MHz, clk period $$period ps"; \
+	    for corner in $(MEASURE_CORNERS); do \
+	        $(call measure_run,env CLK_PERIOD_PS=$$period MEASURE_LEVEL=$(1) MEASURE_CORNER=$$corner MEASURE_DEF=$(2) $(3) \
+	            $(VIEW_CMD) scripts/measure_clock.tcl,$(MEASURE)/$$grade/$(1)_clock_$$corner.log) || status=1; \
+	    done; \
 	done; \
 	exit $$status
 
@@ -658,7 +617,7 @@ FLAT_MODES := func shift
 define flat_run
 @mkdir -p $(1)
 @status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-    env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(or $(4),$(TOP)/final.v) FLAT_BANK_NETLIST=$(BANK)/final.v \
+    env CLK_PERIOD_PS=$(5) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(or $(4),$(TOP)/final.v) FLAT_BANK_NETLIST=$(BANK)/final.v \
         FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(2)) FLAT_BANK_SPEF=$(subst CORNER,$$corner,$(3)) \
         FLAT_OUT=$(1)/$${mode}_$$corner \
         $(PNR_CMD) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || status=1; \
@@ -666,14 +625,24 @@ define flat_run
 done; done; exit $$status
 endef
 
-# On the flow's extraction, which the route stage writes.
-flat-timing: $(TOP)/final.odb $(BANK)/final.odb
-	$(call flat_run,$(FLAT),$(TOP)/final.spef,$(BANK)/final.spef)
+# Each grade in a folder of its own: 950 at the fast grade's period, 850 at the slow one's.
+.PHONY: flat-timing-950 flat-timing-850 flat-timing-signoff-950 flat-timing-signoff-850
 
-# On the sign-off's own extraction of each level at each corner, as its whole runs of
-# both levels wrote it; without those runs the SPEF files are missing and this fails.
-flat-timing-signoff: $(TOP)/final.odb $(BANK)/final.odb
-	$(call flat_run,$(FLAT_SIGNOFF),build/signoff/hsr_top/parasitics/CORNER.spef,build/signoff/hsr_bank/parasitics/CORNER.spef)
+# On the flow's extraction, which the route stage writes.
+flat-timing: flat-timing-950 flat-timing-850
+flat-timing-950: $(TOP)/final.odb $(BANK)/final.odb
+	$(call flat_run,$(FLAT)/950,$(TOP)/final.spef,$(BANK)/final.spef,,$(FAST_PERIOD_PS))
+flat-timing-850: $(TOP)/final.odb $(BANK)/final.odb
+	$(call flat_run,$(FLAT)/850,$(TOP)/final.spef,$(BANK)/final.spef,,$(SLOW_PERIOD_PS))
+
+# On the sign-off's own extraction of each level at each corner, as the whole runs of
+# both levels at that grade wrote it; without those runs the SPEF files are missing and
+# this fails.
+flat-timing-signoff: flat-timing-signoff-950 flat-timing-signoff-850
+flat-timing-signoff-950: $(TOP)/final.odb $(BANK)/final.odb
+	$(call flat_run,$(FLAT_SIGNOFF)/950,build/signoff/hsr_top-950/parasitics/CORNER.spef,build/signoff/hsr_bank-950/parasitics/CORNER.spef,,$(FAST_PERIOD_PS))
+flat-timing-signoff-850: $(TOP)/final.odb $(BANK)/final.odb
+	$(call flat_run,$(FLAT_SIGNOFF)/850,build/signoff/hsr_top/parasitics/CORNER.spef,build/signoff/hsr_bank/parasitics/CORNER.spef,,$(SLOW_PERIOD_PS))
 
 # RESET X CHECK ON THE ROUTED NETLISTS
 # The same reset on the routed netlists of both levels with the kit's cell models, the
@@ -804,14 +773,13 @@ port-reference: $(TOP)/final.odb
 # The short excerpts of both flat runs that runs/ keeps.
 .PHONY: flat-excerpts
 flat-excerpts:
-	python3 scripts/flat_excerpt.py $(FLAT) "make flat-timing, the flow's extraction" \
-	    $$(git rev-parse --short HEAD) $(FLAT)/excerpt.txt
-	python3 scripts/flat_excerpt.py $(FLAT_SIGNOFF) "make flat-timing-signoff, the sign-off's extraction at each corner" \
-	    $$(git rev-parse --short HEAD) $(FLAT_SIGNOFF)/excerpt.txt
-	python3 scripts/flat_excerpt.py $(FLAT)/eco2 "make flat-timing-eco2, the ECO's top on the flow's extraction" \
-	    $$(git rev-parse --short HEAD) $(FLAT)/eco2/excerpt.txt
-	python3 scripts/flat_excerpt.py $(FLAT_SIGNOFF)/eco2 "make flat-timing-signoff-eco2, the ECO's top on the sign-off's extraction" \
-	    $$(git rev-parse --short HEAD) $(FLAT_SIGNOFF)/eco2/excerpt.txt
+	@for grade in 950 850; do \
+	    python3 scripts/flat_excerpt.py $(FLAT)/$$grade "make flat-timing-$$grade, the flow's extraction, $$grade MHz" \
+	        $$(git rev-parse --short HEAD) $(FLAT)/$$grade/excerpt.txt || exit 1; \
+	    python3 scripts/flat_excerpt.py $(FLAT_SIGNOFF)/$$grade \
+	        "make flat-timing-signoff-$$grade, the sign-off's extraction at each corner, $$grade MHz" \
+	        $$(git rev-parse --short HEAD) $(FLAT_SIGNOFF)/$$grade/excerpt.txt || exit 1; \
+	done
 
 # A bank SPEF cut after the first net that ends past its middle line must fail the
 # check on the nets it leaves without parasitics. The cut ends on a net's *END, since
@@ -827,79 +795,33 @@ flat-timing-selftest: $(TOP)/final.odb $(BANK)/final.odb
 	grep -E "^flat: .* [1-9][0-9]* nets without parasitics FAIL$$" $(FLAT)/selftest/cut.log
 	@echo "flat-timing-selftest: the cut parasitics were refused"
 
-# ECO 2 CHECKS
-# The project's own checks on the ECO's top: flat timing on both extractions, the cell
-# and clock measurements, the scan shift through every chain and the reset X check on
-# the routed netlists of both levels, with its self-test.
-.PHONY: flat-timing-eco2 flat-timing-signoff-eco2 measure-eco2 scan-shift-eco2-routed reset-xcheck-eco2 \
-    reset-xcheck-eco2-selftest eco2-checks
-flat-timing-eco2: $(ECO2)/final.odb $(BANK)/final.odb
-	$(call flat_run,$(FLAT)/eco2,$(ECO2)/final.spef,$(BANK)/final.spef,$(ECO2)/final.v)
-
-flat-timing-signoff-eco2: $(ECO2)/final.odb $(BANK)/final.odb
-	$(call flat_run,$(FLAT_SIGNOFF)/eco2,build/signoff/hsr_top-eco2/parasitics/CORNER.spef,build/signoff/hsr_bank/parasitics/CORNER.spef,$(ECO2)/final.v)
-
-measure-eco2: $(ECO2)/final.odb
-	@$(MAKE) --no-print-directory measure-top MEASURE=$(MEASURE)/eco2 TOP_MEASURE_DEF=$(ECO2)/final.def
-
-scan-shift-eco2-routed: $(ECO2)/final.odb
-	$(call scan_trace,$(ECO2)/final.v,$(SIM_DIR)/scan_eco2_routed,--block $(BANK)/final.v)
-	$(call run,$(call scan_shift,$(SIM_DIR)/scan_eco2_routed,$(SIM_DIR)/scan_eco2_routed/chains.txt),$(SIM_DIR)/scan_eco2_routed/shift.log)
-	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_eco2_routed/shift.log
-	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_eco2_routed/shift.log
-
-XCHECK_ECO2 := $(XCHECK)/eco2
-reset-xcheck-eco2: $(ECO2)/final.odb $(BANK)/final.odb
-	@mkdir -p $(XCHECK_ECO2)
-	$(call xcheck_netlist,$(ECO2)/final.v,$(XCHECK_ECO2)/hsr_top.v)
-	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ECO2)/hsr_bank.v)
-	$(call run,$(call xcheck_gates,$(XCHECK_ECO2)/hsr_top.v $(XCHECK_ECO2)/hsr_bank.v),$(XCHECK_ECO2)/run.log)
-	@grep "^reset-xcheck: PASS" $(XCHECK_ECO2)/run.log
-
-# A copy of the ECO's netlist whose core reset register takes X at its D pin must fail.
-reset-xcheck-eco2-selftest: $(ECO2)/final.odb $(BANK)/final.odb
-	@mkdir -p $(XCHECK_ECO2)/selftest
-	$(call xcheck_netlist,$(ECO2)/final.v,$(XCHECK_ECO2)/selftest/good.v)
-	awk '/u_spine\/u_reset\/core_rst_n\$$/ { cut = 1 } cut && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'bx)"); cut = 0; hits++ } \
-	    { print } END { exit hits != 1 }' $(XCHECK_ECO2)/selftest/good.v > $(XCHECK_ECO2)/selftest/hsr_top.v
-	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ECO2)/selftest/hsr_bank.v)
-	! $(call xcheck_gates,$(XCHECK_ECO2)/selftest/hsr_top.v $(XCHECK_ECO2)/selftest/hsr_bank.v) \
-	    > $(XCHECK_ECO2)/selftest/run.log 2>&1
-	grep "^reset-xcheck: FAIL" $(XCHECK_ECO2)/selftest/run.log
-	@echo "reset-xcheck-eco2-selftest: the damaged netlist was caught"
-
-eco2-checks: flat-timing-eco2 flat-timing-signoff-eco2 measure-eco2 scan-shift-eco2-routed reset-xcheck-eco2 \
-    reset-xcheck-eco2-selftest equivalence-eco2 equivalence-eco2-selftest
-
 # SIGN-OFF
-# Every level from the committed files to GDS, ECO 2 included, the sign-off command at
-# each level and at the ECO, the bank first, and the project's own checks. The top is
-# made in a second call, once the routed bank's views exist, since the choice of the
-# bank's views is made when make reads this file. The hand-off views come from the
-# ECO's top.
+# Both levels from the committed files to GDS, built at the fast grade's period, the
+# sign-off command at each level and grade, the banks first, and the project's own
+# checks at both grades. The top is made in a second call, once the routed bank's views
+# exist, since the choice of the bank's views is made when make reads this file. Each
+# top names its own grade's bank report, so the 850 MHz top is run after the 950 MHz
+# bank and must still read the 850 MHz bank's report.
+SIGNOFF_CONFIGS := hsr_bank hsr_bank-950 hsr_top hsr_top-950
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-bank bank-views-routed
 	$(MAKE) gds-top
-	$(MAKE) eco2
 	@status=0; \
-	signoff run signoff/hsr_bank.toml || status=1; \
-	signoff run signoff/hsr_top.toml || status=1; \
-	signoff run signoff/hsr_top-eco2.toml || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	$(MAKE) -k flat-timing flat-timing-signoff flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
 	    reset-xcheck-selftest reset-xcheck-routed reset-xcheck-routed-selftest scan-shift-bank scan-shift-top scan-shift-selftest \
-	    scan-shift-bank-routed scan-shift-top-routed eco-selftest equivalence-bank equivalence-bank-selftest \
-	    macro-clock-check macro-clock-check-selftest pool-check pool-check-selftest port-duties eco2-checks flat-excerpts \
+	    scan-shift-bank-routed scan-shift-top-routed eco-selftest equivalence-bank equivalence-bank-selftest equivalence-routed \
+	    macro-clock-check macro-clock-check-selftest pool-check pool-check-selftest port-duties flat-excerpts \
 	    handoff handoff-selftest \
 	    || status=1; \
 	exit $$status
 
 # SEED REGRESSION
-# Every run of the top's bench over a range of seeds, on the release's RTL and on ECO 2's
-# patched RTL and bench, each built once, with the pool checker bound to every bank, whose
-# four reports each run must print. The self-test builds the bench with the reference
-# model of release 2.1, whose merge window after both resets was too narrow, and expects
-# reset_both to fail at seed 21.
+# Every run of the top's bench over a range of seeds on the release's RTL, built once,
+# with the pool checker bound to every bank, whose four reports each run must print.
+# The self-test builds the bench with the reference model of release 2.1, whose merge
+# window after both resets was too narrow, and expects reset_both to fail at seed 21.
 .PHONY: bench-seeds bench-seeds-selftest
 SEEDS := build/bench-seeds
 SEEDS_JOBS := 14
@@ -915,20 +837,9 @@ $(SEEDS)/release/obj/bench: $(SEEDS)/release/build.stamp
 	rm -rf $(SEEDS)/release/obj
 	$(call SEEDS_BUILD,$(SEEDS)/release,$(call seeds_files,designs/hsr_top.json)) || { tail -30 $(SEEDS)/release/build.log; false; }
 
-$(SEEDS)/eco2/build.stamp: $(ECO2)/design.json FORCE
-	@$(call stamp,$(call seeds_files,$(ECO2)/design.json),$(SEEDS_BUILD) $(SEEDS_VERSION))
-
-$(SEEDS)/eco2/obj/bench: $(SEEDS)/eco2/build.stamp
-	rm -rf $(SEEDS)/eco2/obj
-	$(call SEEDS_BUILD,$(SEEDS)/eco2,$(call seeds_files,$(ECO2)/design.json)) || { tail -30 $(SEEDS)/eco2/build.log; false; }
-
-bench-seeds: $(SEEDS)/release/obj/bench $(SEEDS)/eco2/obj/bench
+bench-seeds: $(SEEDS)/release/obj/bench
 	python3 scripts/bench_seeds.py designs/hsr_top.json $(SEEDS)/release/obj/bench "release RTL" $(SEEDS)/release/runs \
-	    $(SEEDS_JOBS) $(SEEDS_EXPECT); \
-	    release=$$?; \
-	    python3 scripts/bench_seeds.py $(ECO2)/design.json $(SEEDS)/eco2/obj/bench "ECO 2 RTL" $(SEEDS)/eco2/runs \
-	    $(SEEDS_JOBS) $(SEEDS_EXPECT); \
-	    eco2=$$?; test $$release = 0 -a $$eco2 = 0
+	    $(SEEDS_JOBS) $(SEEDS_EXPECT)
 
 SEEDS_OLD := $(SEEDS)/old_model
 $(SEEDS_OLD)/design.json: FORCE
@@ -946,23 +857,24 @@ bench-seeds-selftest: $(SEEDS_OLD)/design.json
 	grep -q "reset_both,seed=N: seeds 21 to 21: 0 passed, 1 failed (21)" $(SEEDS_OLD)/runs/summary.txt
 
 # LAYOUT IDENTITY
-# The routed DEFs and GDS of both levels and of ECO 2's top against those of release
-# 2.1's clean build. A GDS may differ only in the write dates of its headers. The
-# self-test moves one point of the bank's GDS and one word of the top's DEF in copies.
+# The routed DEFs and GDS of both levels against those of release 3.0's clean build,
+# for the next metal-only change. A GDS may differ only in the write dates of its
+# headers. The self-test moves one point of the bank's GDS and one word of the top's
+# DEF in copies.
 .PHONY: layout-identity layout-identity-selftest
 IDENTITY_TEST := build/checks/layout_identity
 layout-identity:
-	python3 scripts/layout_identity.py check runs/layouts-2.1.sha256
+	python3 scripts/layout_identity.py check runs/layouts-3.0.sha256
 
 layout-identity-selftest:
 	rm -rf $(IDENTITY_TEST)
-	for level in $(BANK) $(TOP) $(ECO2); do \
+	for level in $(BANK) $(TOP); do \
 	    mkdir -p $(IDENTITY_TEST)/$$level && cp $$level/final.def $$level/final.gds $(IDENTITY_TEST)/$$level/ || exit 1; done
 	python3 -c "import struct; p = '$(IDENTITY_TEST)/build/hsr_bank/final.gds'; d = bytearray(open(p, 'rb').read()); \
 	    i = 0; exec('while struct.unpack(\'>H\', d[i + 2:i + 4])[0] != 0x1003: i += struct.unpack(\'>H\', d[i:i + 2])[0]'); \
 	    d[i + 7] ^= 1; open(p, 'wb').write(d)"
 	sed -i '0,/^COMPONENTS/s/^COMPONENTS/COMPONENTS /' $(IDENTITY_TEST)/build/hsr_top/final.def
-	! python3 scripts/layout_identity.py check runs/layouts-2.1.sha256 $(IDENTITY_TEST) > $(IDENTITY_TEST)/check.log
+	! python3 scripts/layout_identity.py check runs/layouts-3.0.sha256 $(IDENTITY_TEST) > $(IDENTITY_TEST)/check.log
 	cat $(IDENTITY_TEST)/check.log
 	grep -q "hsr_bank/final.gds: DIFFERENT" $(IDENTITY_TEST)/check.log
 	grep -q "hsr_top/final.def: DIFFERENT" $(IDENTITY_TEST)/check.log
@@ -973,9 +885,7 @@ layout-identity-selftest:
 # plain run.
 .PHONY: release
 release:
-	signoff run --release signoff/hsr_bank.toml
-	signoff run --release signoff/hsr_top.toml
-	signoff run --release signoff/hsr_top-eco2.toml
+	@for config in $(SIGNOFF_CONFIGS); do signoff run --release signoff/$$config.toml || exit 1; done
 
 # LANDING CHECK
 # The checks that every landing must pass, from a clean checkout: the sign-off's lock,
@@ -989,19 +899,10 @@ ci:
 FORCE:
 
 # The top's hand-off views, its delivered parasitics and the flat timing in the
-# manifest are those of ECO 2.
-HANDOFF_TOP_BUILD := $(ECO2)
-HANDOFF_SIGNOFF_TOP := hsr_top-eco2
-HANDOFF_FLAT := $(FLAT)/eco2
-HANDOFF_FLAT_SIGNOFF := $(FLAT_SIGNOFF)/eco2
+# manifest are those of the released top, at each grade.
+HANDOFF_TOP_BUILD := $(TOP)
 include handoff.mk
 
-# The document pictures show the ECO's top, and the ECO's own picture its spare cells
-# and the nets routed again, as the stage listed them.
-PICTURE_TOP_BUILD := $(ECO2)
+# The document pictures show the released top.
+PICTURE_TOP_BUILD := $(TOP)
 include pictures.mk
-
-.PHONY: picture-eco2
-picture-eco2: $(ECO2)/final.odb
-	$(MAKE) --no-print-directory picture-eco PICTURE_ECO_DEF=$(ECO2)/final.def PICTURE_ECO_PNG=$(ECO2)/eco2.png PICTURE_AREA="86 36 106 60" \
-	    PICTURE_INSTANCES="$$(tr '\n' ' ' < $(ECO2)/eco2.cells.txt)" PICTURE_NETS="$$(tr '\n' ' ' < $(ECO2)/eco2.nets.txt)"

@@ -34,9 +34,8 @@ mkdir -p build/ci
 step lock signoff_step build/ci/lock.log lock
 step top-function signoff_step build/ci/top-function.log run signoff/hsr_top.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-function -j 8
-step eco2-source make eco2-source
-step eco2-function signoff_step build/ci/eco2-function.log run signoff/hsr_top-eco2.toml \
-    --only lock,design,bench --out build/signoff/ci-eco2-function -j 8
+step top-function-950 signoff_step build/ci/top-function-950.log run signoff/hsr_top-950.toml \
+    --only lock,design,bench --out build/signoff/ci-top-function-950 -j 8
 step bank-function signoff_step build/ci/bank-function.log run signoff/hsr_bank.toml \
     --only lock,design,bench,mutants --out build/signoff/ci-bank-function -j 8
 step bank-placement make place-bank sdc-bank check-floorplan-bank
@@ -55,12 +54,16 @@ step scan-shift-refuses-broken-chain make scan-shift-selftest
 step bank-clock-tree make cts-bank
 step bank-measurements make measure-bank
 step measurement-refuses-bad-layout make measure-selftest
-step bank-early signoff_step build/ci/bank-early.log run signoff/hsr_bank.toml \
-    --early build/hsr_bank/place.def --out build/signoff/ci-bank-early -j 8
+step bank-early-950 signoff_step build/ci/bank-early-950.log run signoff/hsr_bank-950.toml \
+    --early build/hsr_bank/place.def --out build/signoff/ci-bank-early-950 -j 8
+step bank-early-850 signoff_step build/ci/bank-early-850.log run signoff/hsr_bank.toml \
+    --early build/hsr_bank/place.def --out build/signoff/ci-bank-early-850 -j 8
 step top-placement make place-top sdc-top check-floorplan-top
 step scan-shift-top make scan-shift-top
-step top-early signoff_step build/ci/top-early.log run signoff/hsr_top.toml \
-    --early build/hsr_top/place.def --out build/signoff/ci-top-early -j 8
+step top-early-950 signoff_step build/ci/top-early-950.log run signoff/hsr_top-950.toml \
+    --early build/hsr_top/place.def --out build/signoff/ci-top-early-950 -j 8
+step top-early-850 signoff_step build/ci/top-early-850.log run signoff/hsr_top.toml \
+    --early build/hsr_top/place.def --out build/signoff/ci-top-early-850 -j 8
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
