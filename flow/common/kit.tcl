@@ -3,9 +3,14 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
-# The first threshold gives the flops, clock gates and clock buffers.
+# The first threshold gives the clock gates, clock buffers, taps and ties. The scan flops
+# are the LVT twins (seq_vt): at 950 MHz the SS clock-to-output and setup of the RVT
+# flops took a sixth of the period, and LVT flops cut the bank's failing endpoints at
+# global route from 621 to 167 (run record "Cause classes at 1.052 ns"). The sequential
+# library of every threshold is read, so that repair may size a flop at any of them.
 set vt_list {R L SL}
 set vt_first [lindex $vt_list 0]
+set seq_vt L
 
 # LIBERTY BY CORNER
 proc kit_libs {corner} {
@@ -17,7 +22,9 @@ proc kit_libs {corner} {
         lappend files $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
         lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
     }
-    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt_first}VT_${corner}_nldm_220123.lib
+    foreach vt $vt_list {
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    }
     return $files
 }
 
@@ -41,14 +48,13 @@ set macro_gate_master ICGx8DC_ASAP7_75t_$vt_first   ;# register file clock pins 
 set port_driver BUFx4_ASAP7_75t_$vt_first
 set port_buffer BUFx2_ASAP7_75t_$vt_first
 
-# Plain flops and their scan twins. DFFHQx4 has Q only and no twin.
-set scan_twins [dict create \
-    DFFHQNx1_ASAP7_75t_$vt_first SDFHx1_ASAP7_75t_$vt_first \
-    DFFHQNx2_ASAP7_75t_$vt_first SDFHx2_ASAP7_75t_$vt_first \
-    DFFHQNx3_ASAP7_75t_$vt_first SDFHx3_ASAP7_75t_$vt_first \
-    DFFLQNx1_ASAP7_75t_$vt_first SDFLx1_ASAP7_75t_$vt_first \
-    DFFLQNx2_ASAP7_75t_$vt_first SDFLx2_ASAP7_75t_$vt_first \
-    DFFLQNx3_ASAP7_75t_$vt_first SDFLx3_ASAP7_75t_$vt_first]
+# Plain flops and their scan twins at seq_vt. DFFHQx4 has Q only and no twin.
+set scan_twins [dict create]
+foreach vt $vt_list {
+    foreach {plain scan} {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3} {
+        dict set scan_twins ${plain}_ASAP7_75t_$vt ${scan}_ASAP7_75t_$seq_vt
+    }
+}
 set flops_without_twin {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
 # Thin and fractional cells crowd the pins, as in the platform's own list.
