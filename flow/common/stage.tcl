@@ -42,3 +42,42 @@ proc macro_instances {pattern} {
 
 proc snap {value step} { expr {round($value / $step) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
+
+# ROUTER VIOLATIONS
+# A detailed route that ends with a few violations is given up to ROUNDS more rounds:
+# every signal net that the router's report names loses its wires and is routed again
+# on its global route, with the other nets as they stand. Returns the violations left.
+proc drc_count {file} {
+    if {![file exists $file]} { return 0 }
+    set input [open $file]
+    set count [llength [regexp -all -inline -line {^violation type} [read $input]]]
+    close $input
+    return $count
+}
+
+proc reroute_violations {drc_file rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set count [drc_count $drc_file]
+        if {!$count} { return 0 }
+        set input [open $drc_file]
+        set text [read $input]
+        close $input
+        set block [ord::get_db_block]
+        set nets {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend nets $net
+        }
+        set nets [lsort -unique $nets]
+        if {![llength $nets]} { return $count }
+        puts "route: round $round after $count violations: [llength $nets] nets lose their wires and are routed again"
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -start_incremental
+        global_route -end_incremental
+        detailed_route -output_drc $drc_file
+    }
+    return [drc_count $drc_file]
+}

@@ -9,10 +9,43 @@ stage_constraints func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $layout_dont_use
 
+# CHANNEL MOUTHS
+# At 950 MHz the repair on global routes filled the rows at the east mouth of the
+# middle column's channels, where the wires through a channel turn north and south past
+# the macros' corners, and the router's last violations all stood there. Beside each
+# channel's east mouth the cells are held to half density.
+set mouth_width 3.0
+set mouth_reach 2.0
+set mouth_density 50
+set column_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    if {$x0 > 10 && $x0 < 40} { lappend column_macros [list [$box yMin] [$box yMax] [$box xMax]] }
+}
+set column_macros [lsort -integer -index 0 $column_macros]
+set column_east [tcl::mathfunc::max {*}[lmap macro $column_macros { lindex $macro 2 }]]
+set mouths 0
+foreach below [lrange $column_macros 0 end-1] above [lrange $column_macros 1 end] {
+    set low [lindex $below 1]
+    set high [lindex $above 0]
+    if {$high - $low < [ord::microns_to_dbu 1.0]} continue
+    set x0 [expr {$column_east + [ord::microns_to_dbu $macro_halo_x]}]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 [expr {$low - [ord::microns_to_dbu $mouth_reach]}] \
+        [expr {$x0 + [ord::microns_to_dbu $mouth_width]}] [expr {$high + [ord::microns_to_dbu $mouth_reach]}]]
+    $blockage setMaxDensity $mouth_density
+    incr mouths
+}
+puts "channel mouths: $mouths held to $mouth_density% density"
+
 # GLOBAL PLACEMENT
 # The timing passes leave the netlist alone, since a new cell would join no band and
 # be pushed out of both.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+# The legalizer takes partial blockages as full ones, so they guide the global
+# placement alone.
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
 
 # The bands have placed every cell. They are taken off, so that the buffers and trees
 # still to come go beside the cells that they serve and the legalizer holds all near.

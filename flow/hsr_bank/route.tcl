@@ -67,8 +67,11 @@ if {$setup_wns < -$setup_allowance} { error "global route: setup WNS $setup_wns 
 set antennas_global [check_antennas -report_file $build_dir/global_route.antenna.rpt]
 
 # DETAILED ROUTE
+# At 950 MHz the repair on global routes leaves the bank's west band so full that
+# the router has ended with up to 16 violations after its own iterations, at pins
+# beside the register files; those nets are routed again.
 detailed_route -output_drc $build_dir/route.drc.rpt
-set violations [report_count $build_dir/route.drc.rpt {^violation type}]
+set violations [reroute_violations $build_dir/route.drc.rpt 3]
 set antennas [check_antennas -report_file $build_dir/route.antenna.rpt]
 
 # FILL
