@@ -3,14 +3,11 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
-# The first threshold gives the clock gates, clock buffers, taps and ties. The scan flops
-# are the LVT twins (seq_vt): at 950 MHz the SS clock-to-output and setup of the RVT
-# flops took a sixth of the period, and LVT flops cut the bank's failing endpoints at
-# global route from 621 to 167 (run record "Cause classes at 1.052 ns"). The sequential
-# library of every threshold is read, so that repair may size a flop at any of them.
+# The first threshold gives the flops, clock gates, clock buffers, taps and ties. A
+# level may take the scan flops of another threshold (scan_twin_map). The sequential
+# library of every threshold is read, so that the timer knows them all.
 set vt_list {R L SL}
 set vt_first [lindex $vt_list 0]
-set seq_vt L
 
 # LIBERTY BY CORNER
 proc kit_libs {corner} {
@@ -48,12 +45,17 @@ set macro_gate_master ICGx8DC_ASAP7_75t_$vt_first   ;# register file clock pins 
 set port_driver BUFx4_ASAP7_75t_$vt_first
 set port_buffer BUFx2_ASAP7_75t_$vt_first
 
-# Plain flops and their scan twins at seq_vt. DFFHQx4 has Q only and no twin.
-set scan_twins [dict create]
-foreach vt $vt_list {
-    foreach {plain scan} {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3} {
-        dict set scan_twins ${plain}_ASAP7_75t_$vt ${scan}_ASAP7_75t_$seq_vt
+# Plain flops of every threshold and their scan twins at threshold VT. DFFHQx4 has Q
+# only and no twin.
+proc scan_twin_map {vt} {
+    global vt_list
+    set twins [dict create]
+    foreach from $vt_list {
+        foreach {plain scan} {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3} {
+            dict set twins ${plain}_ASAP7_75t_$from ${scan}_ASAP7_75t_$vt
+        }
     }
+    return $twins
 }
 set flops_without_twin {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 

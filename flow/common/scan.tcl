@@ -1,7 +1,10 @@
 # SCAN SWAP
 # Each plain flop becomes its scan twin under the same name. The twin has the same
 # D, CLK and QN, so the logic is unchanged while scan_en is low.
-proc scan_swap {twins enable_port} {
+# OVERRIDES is a list of instance name patterns, each with a map of its own, which takes
+# the place of TWINS for the flops that it matches (the first pattern that matches). The
+# patterns see the names without the database's escapes.
+proc scan_swap {twins enable_port {overrides {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set enable [[$block findBTerm $enable_port] getNet]
@@ -10,12 +13,17 @@ proc scan_swap {twins enable_port} {
         set master_name [[$inst getMaster] getName]
         if {![dict exists $twins $master_name]} continue
         set name [$inst getName]
+        foreach {pattern map} $overrides {
+            if {[string match $pattern [string map {\\ {}} $name]]} { set twins_here $map; break }
+        }
+        if {![info exists twins_here]} { set twins_here $twins }
         set nets {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
         }
         odb::dbInst_destroy $inst
-        set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master_name]] $name]
+        set twin [odb::dbInst_create $block [$db findMaster [dict get $twins_here $master_name]] $name]
+        unset twins_here
         dict for {pin net} $nets { [$twin findITerm $pin] connect $net }
         [$twin findITerm SE] connect $enable
         incr swapped

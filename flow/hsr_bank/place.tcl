@@ -77,7 +77,10 @@ foreach inst [$block getInsts] {
         lappend sinks [pin_center [$inst findITerm CLK]]
     }
 }
-puts "clock pin: [place_clock_pin clk [centroid $sinks]] for [llength $sinks] sinks"
+# The pin keeps the place that release 2.2's placement gave it (clock_pin_point), so
+# that the H-tree's taps at the top keep theirs; the centroid of this placement's sinks
+# is printed beside it.
+puts "clock pin: [place_clock_pin clk $clock_pin_point] for [llength $sinks] sinks, whose centroid is [centroid $sinks]"
 
 # SPARE GROUPS
 # Each band gets a grid of groups 25 um apart over the bank's height. The middle macro

@@ -7,6 +7,13 @@ set design hsr_bank
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set sdc_files [dict create func constraints/hsr_bank_func.sdc shift constraints/hsr_bank_shift.sdc]
 
+# SCAN FLOPS
+# The bank's scan flops are LVT. At 950 MHz the SS clock-to-output and setup of its RVT
+# flops took a sixth of the period, and LVT flops cut its failing endpoints on global
+# routes before repair from 621 to 254 (run record "Cause classes at 1.052 ns and the
+# attempts that closed them").
+set scan_twins [scan_twin_map L]
+
 # FLOORPLAN
 # Outline fixed at RTL freeze from the scan-inserted area, on the 0.054 um site and
 # 0.27 um row, with the core filling the die.
@@ -39,6 +46,7 @@ set pin_layer M4
 set clock_pin_layer M5
 set pin_pitch_tracks 4
 set pin_margin 1.08                     ;# from the die corners and between groups
+set clock_pin_point {35.58 63.696}     ;# release 2.2's, at its placement's clock-load centroid
 set clock_pin_tolerance 15             ;# the pin leaves a macro for the nearest channel
 set pin_groups {
     requests {req_*}

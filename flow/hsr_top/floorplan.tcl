@@ -207,7 +207,7 @@ set l1_top [lindex $l1_slots end 0]
 
 # SCAN FLOPS
 # Swapped before the regions are drawn, since a swap makes new instances.
-puts "scan swap: [scan_swap $scan_twins $scan_enable_port] flops"
+puts "scan swap: [scan_swap $scan_twins $scan_enable_port $scan_twin_overrides] flops"
 
 # SPINE REGIONS
 # The bands tile the spine column from south to north. The south pair's band reaches

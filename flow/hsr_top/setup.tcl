@@ -6,6 +6,19 @@ set design hsr_top
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set sdc_files [dict create func constraints/hsr_top_func.sdc shift constraints/hsr_top_shift.sdc]
 
+# SCAN FLOPS
+# The spine's scan flops stay RVT: its paths met 1.052 ns on global routes with them,
+# and with LVT flops every short hop of its chains took a hold buffer, 12.3% of the
+# top's cell area against the 10% limit (run record "Cause classes at 1.052 ns and the
+# attempts that closed them").
+# The egress's receive registers are the exception: each drives its warp bits across
+# the spine to the output register, and with RVT flops (x1, which the flow does not
+# resize) 24 of those nets stayed over the 320 ps slew limit after the route's repair,
+# whose fix by buffers in the ECO stage then broke the route. Their LVT twins drive
+# harder on the same footprint.
+set scan_twins [scan_twin_map $vt_first]
+set scan_twin_overrides [list {u_spine/u_egress/*u_receive_*} [scan_twin_map L]]
+
 # BANK
 # The hardened bank is read like a macro, as its abstract and its SS timing view.
 set block_master hsr_bank
