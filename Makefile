@@ -232,6 +232,13 @@ equivalence-routed: $(BANK)/final.odb $(TOP)/final.odb
 	$(call run,env $(TOP_EQUIV) EQUIV_DIR=$(TOP)/equiv_routed $(EQUIV_CMD),$(TOP)/equiv_routed.log)
 	@$(EQUIV_SUMMARY) $(TOP)/equiv_routed.log
 
+# The top's proof with one inverter of a copy of its routed netlist turned into a buffer
+# must fail.
+.PHONY: equivalence-routed-selftest
+equivalence-routed-selftest: $(BANK)/final.odb $(TOP)/final.odb
+	$(call run,env $(TOP_EQUIV) EQUIV_DIR=$(TOP)/equiv_routed_fault EQUIV_FAULT=1 $(EQUIV_CMD),$(TOP)/equiv_routed_fault.log)
+	@$(EQUIV_SUMMARY) $(TOP)/equiv_routed_fault.log
+
 clean-bank:
 	rm -rf $(BANK)
 
@@ -811,7 +818,7 @@ signoff:
 	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	$(MAKE) -k flat-timing flat-timing-signoff flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
 	    reset-xcheck-selftest reset-xcheck-routed reset-xcheck-routed-selftest scan-shift-bank scan-shift-top scan-shift-selftest \
-	    scan-shift-bank-routed scan-shift-top-routed eco-selftest equivalence-bank equivalence-bank-selftest equivalence-routed \
+	    scan-shift-bank-routed scan-shift-top-routed eco-selftest equivalence-bank equivalence-bank-selftest equivalence-routed equivalence-routed-selftest \
 	    macro-clock-check macro-clock-check-selftest pool-check pool-check-selftest port-duties flat-excerpts \
 	    handoff handoff-selftest \
 	    || status=1; \
@@ -898,9 +905,14 @@ ci:
 
 FORCE:
 
-# The top's hand-off views, its delivered parasitics and the flat timing in the
-# manifest are those of the released top, at each grade.
+# The top's hand-off views are those of the released top. The delivered parasitics come
+# from the fast grade's sign-off runs, whose extraction is that of the slow grade's (one
+# layout), and the manifest's flat timing is the fast grade's, on both extractions.
 HANDOFF_TOP_BUILD := $(TOP)
+HANDOFF_SIGNOFF_TOP := hsr_top-950
+HANDOFF_SIGNOFF_BANK := hsr_bank-950
+HANDOFF_FLAT := $(FLAT)/950
+HANDOFF_FLAT_SIGNOFF := $(FLAT_SIGNOFF)/950
 include handoff.mk
 
 # The document pictures show the released top.

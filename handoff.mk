@@ -13,6 +13,7 @@ HANDOFF_WORK := $(HANDOFF)/work
 # of the bank. The ECO's folder holds a copy of the bank's views, which its flow read.
 HANDOFF_TOP_BUILD ?= $(TOP)
 HANDOFF_SIGNOFF_TOP ?= hsr_top
+HANDOFF_SIGNOFF_BANK ?= hsr_bank
 HANDOFF_FLAT ?= $(FLAT)
 HANDOFF_FLAT_SIGNOFF ?= $(FLAT_SIGNOFF)
 HANDOFF_TOP_BANK := $(HANDOFF_TOP_BUILD)/bank
@@ -33,7 +34,7 @@ signoff_parasitics = build/signoff/$(1)/parasitics
 signoff_spef = $(call signoff_parasitics,$(1))/$(2).spef
 signoff_spef_log = $(call signoff_parasitics,$(1))/$(2).log,$(call signoff_parasitics,$(1))/SS.log
 HANDOFF_TOP_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call signoff_spef,$(HANDOFF_SIGNOFF_TOP),$(corner)))
-HANDOFF_BANK_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call signoff_spef,hsr_bank,$(corner)))
+HANDOFF_BANK_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call signoff_spef,$(HANDOFF_SIGNOFF_BANK),$(corner)))
 
 $(sort $(HANDOFF_TOP_SPEFS) $(HANDOFF_BANK_SPEFS)):
 	@echo "handoff: no $@; the sign-off's whole run of signoff/$(word 3,$(subst /, ,$@)).toml writes its parasitics there"
@@ -44,12 +45,12 @@ HANDOFF_COPIES := \
     hsr_top/hsr_top.v=$(HANDOFF_TOP_BUILD)/final.v=$(call final_log,$(HANDOFF_TOP_BUILD)) \
     hsr_top/hsr_bank.v=$(BANK)/final.v=$(call final_log,$(BANK)) \
     $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_top_$(corner).spef=$(call signoff_spef,$(HANDOFF_SIGNOFF_TOP),$(corner))=$(call signoff_spef_log,$(HANDOFF_SIGNOFF_TOP),$(corner))) \
-    $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_bank_$(corner).spef=$(call signoff_spef,hsr_bank,$(corner))=$(call signoff_spef_log,hsr_bank,$(corner))) \
+    $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_bank_$(corner).spef=$(call signoff_spef,$(HANDOFF_SIGNOFF_BANK),$(corner))=$(call signoff_spef_log,$(HANDOFF_SIGNOFF_BANK),$(corner))) \
     hsr_bank/hsr_bank.lef=$(BANK_VIEWS)/hsr_bank.lef=$(call bank_view_log,SS) \
     $(foreach corner,$(VIEW_CORNERS),hsr_bank/hsr_bank_$(corner).lib=$(BANK_VIEWS)/hsr_bank_$(corner).lib=$(call bank_view_log,$(corner))) \
     hsr_bank/hsr_bank.gds=$(BANK)/final.gds=$(BANK)/gds.log \
     hsr_bank/hsr_bank.v=$(BANK)/final.v=$(call final_log,$(BANK)) \
-    $(foreach corner,$(VIEW_CORNERS),hsr_bank/hsr_bank_$(corner).spef=$(call signoff_spef,hsr_bank,$(corner))=$(call signoff_spef_log,hsr_bank,$(corner)))
+    $(foreach corner,$(VIEW_CORNERS),hsr_bank/hsr_bank_$(corner).spef=$(call signoff_spef,$(HANDOFF_SIGNOFF_BANK),$(corner))=$(call signoff_spef_log,$(HANDOFF_SIGNOFF_BANK),$(corner)))
 
 define handoff_copy
 $(HANDOFF)/$(call handoff_field,$(1),1): $(call handoff_field,$(1),2)
@@ -134,18 +135,27 @@ $(HANDOFF_TOP_SHIFT_MODELS) &: $(HANDOFF_WORK)/hsr_top_shift.stamp
 # CONSTRAINTS
 # Each mode's SDC is written out again at SS and at FF on the routed design, as plain
 # SDC, since the project's files take the port budgets from a procedure of the sign-off.
+# The functional SDC is written for each grade, in a folder named by its frequency in
+# MHz, with that grade's period; the shift SDC is the same at both grades.
 HANDOFF_SDC_CORNERS := SS FF
-HANDOFF_SDCS := $(foreach level,hsr_top hsr_bank,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+HANDOFF_GRADES := 950 850
+grade_period = $(if $(filter 950,$(1)),$(FAST_PERIOD_PS),$(SLOW_PERIOD_PS))
+HANDOFF_SDC_NAMES := $(foreach level,hsr_top hsr_bank,$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+    $(foreach grade,$(HANDOFF_GRADES),$(level)/$(grade)/$(level)_func_$(corner)) $(level)/$(level)_shift_$(corner)))
+HANDOFF_SDCS := $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF)/$(name).sdc)
 handoff_sdc_source = $(call handoff_build,$(1))/final.odb+constraints/$(1)_$(2).sdc
 
 $(HANDOFF_SDCS): $(HANDOFF)/%.sdc: flow/common/handoff_sdc.tcl $(HANDOFF_TOP_BUILD)/final.odb $(BANK)/final.odb $(HANDOFF_TOP_BANK_VIEWS)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(eval handoff_parts := $(subst _, ,$(notdir $*)))
 	$(eval handoff_level := $(word 1,$(handoff_parts))_$(word 2,$(handoff_parts)))
+	$(eval handoff_grade := $(filter $(HANDOFF_GRADES),$(subst /, ,$*)))
+	$(eval handoff_log := $(HANDOFF_WORK)/$(notdir $*)$(if $(handoff_grade),_$(handoff_grade))_sdc.log)
 	$(call run,env BUILD_DIR=$(call handoff_build,$(handoff_level)) HANDOFF_LEVEL=$(handoff_level) \
 	    HANDOFF_MODE=$(word 3,$(handoff_parts)) HANDOFF_CORNER=$(word 4,$(handoff_parts)) HANDOFF_OUT=$@ \
-	    HANDOFF_SPEF=$(call signoff_parasitics,$(if $(filter hsr_top,$(handoff_level)),$(HANDOFF_SIGNOFF_TOP),hsr_bank))/$(word 4,$(handoff_parts)).spef \
-	    $(PNR_CMD) flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/$(notdir $*)_sdc.log)
+	    CLK_PERIOD_PS=$(call grade_period,$(or $(handoff_grade),950)) \
+	    HANDOFF_SPEF=$(call signoff_parasitics,$(if $(filter hsr_top,$(handoff_level)),$(HANDOFF_SIGNOFF_TOP),$(HANDOFF_SIGNOFF_BANK)))/$(word 4,$(handoff_parts)).spef \
+	    $(PNR_CMD) flow/common/handoff_sdc.tcl,$(handoff_log))
 
 # SPARE LISTS
 # Each level's spare cells with their places, groups and state, free or used, from the
@@ -161,7 +171,7 @@ $(HANDOFF_SPARE_LISTS): $(HANDOFF)/%_spares.csv: $(HANDOFF_TOP_BUILD)/final.odb 
 
 HANDOFF_GENERATED := \
     $(foreach level,hsr_top hsr_bank,$(level)/$(level)_spares.csv=$(call handoff_build,$(level))/final.def=$(HANDOFF_WORK)/$(level)_spares.log) \
-    $(foreach level,hsr_top hsr_bank,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(level)/$(level)_$(mode)_$(corner).sdc=$(call handoff_sdc_source,$(level),$(mode))=$(HANDOFF_WORK)/$(level)_$(mode)_$(corner)_sdc.log))) \
+    $(foreach level,hsr_top hsr_bank,$(foreach corner,$(HANDOFF_SDC_CORNERS),$(foreach grade,$(HANDOFF_GRADES),$(level)/$(grade)/$(level)_func_$(corner).sdc=$(call handoff_sdc_source,$(level),func)=$(HANDOFF_WORK)/$(level)_func_$(corner)_$(grade)_sdc.log) $(level)/$(level)_shift_$(corner).sdc=$(call handoff_sdc_source,$(level),shift)=$(HANDOFF_WORK)/$(level)_shift_$(corner)_sdc.log)) \
     hsr_top/hsr_top.lef=$(HANDOFF_TOP_BUILD)/final.odb=$(HANDOFF_WORK)/hsr_top_abstract.log \
     $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_top_$(corner).lib=$(HANDOFF_TOP_BUILD)/final.odb+$(call signoff_spef,$(HANDOFF_SIGNOFF_TOP),$(corner))+$(HANDOFF_TOP_BANK)/hsr_bank_$(corner).lib+$(HANDOFF_SDC)=$(HANDOFF_WORK)/hsr_top_model_$(corner).log) \
     $(foreach corner,$(VIEW_CORNERS),hsr_top/hsr_top_shift_$(corner).lib=$(HANDOFF_TOP_BUILD)/final.odb+$(call signoff_spef,$(HANDOFF_SIGNOFF_TOP),$(corner))+$(HANDOFF_BANK)/hsr_bank_shift_$(corner).lib+$(HANDOFF_WORK)/hsr_top_shift_model.sdc=$(HANDOFF_WORK)/hsr_top_shift_model_$(corner).log) \
@@ -200,6 +210,27 @@ $(HANDOFF_WORK)/hsr_bank_check.txt: $(HANDOFF_BANK_VIEWS) $(HANDOFF_BANK_SHIFT_M
 handoff_same_bank = for view in $(notdir $(BANK_VIEW_FILES)); do \
     cmp -s $(1)/$$view $(2)/$$view || { echo "handoff: $(1)/$$view differs from $(2)/$$view"; exit 1; }; done
 
+# GRADES
+# The timing views are written at the fast grade's period and serve both grades. The
+# bank's SS view and the top's SS functional model are written again at the slow grade's
+# period, each in a session of its own, and must be the same files.
+HANDOFF_GRADE_CHECK := $(HANDOFF_WORK)/grade_check
+handoff_same_grades = set -o pipefail; for view in hsr_bank/hsr_bank_SS.lib hsr_top/hsr_top_SS.lib; do \
+    cmp -s $(1)/$$view $(2)/$$(basename $$view) \
+        || { echo "handoff: $$view written at $(SLOW_PERIOD_PS) ps differs from the one written at $(FAST_PERIOD_PS) ps"; exit 1; }; \
+    echo "handoff-check: PASS $$view is the same file at $(FAST_PERIOD_PS) and $(SLOW_PERIOD_PS) ps"; \
+done
+
+$(HANDOFF_WORK)/grades_check.txt: $(HANDOFF_BANK)/hsr_bank_SS.lib $(HANDOFF_TOP)/hsr_top_SS.lib $(BANK)/final.odb \
+        $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_SDC) $(HANDOFF_TOP_SPEFS)
+	@rm -rf $(HANDOFF_GRADE_CHECK) && mkdir -p $(HANDOFF_GRADE_CHECK)
+	$(call run,env CLK_PERIOD_PS=$(SLOW_PERIOD_PS) VIEW_CORNER=SS VIEW_STAGE=final VIEW_DIR=$(HANDOFF_GRADE_CHECK) \
+	    $(PNR_CMD) flow/hsr_bank/views.tcl,$(HANDOFF_GRADE_CHECK)/bank_SS.log)
+	$(call run,env CLK_PERIOD_PS=$(SLOW_PERIOD_PS) BUILD_DIR=$(HANDOFF_TOP_BUILD) HANDOFF_CORNER=SS HANDOFF_SDC=$(HANDOFF_SDC) \
+	    HANDOFF_SPEF=$(call signoff_parasitics,$(HANDOFF_SIGNOFF_TOP))/SS.spef HANDOFF_DIR=$(HANDOFF_GRADE_CHECK) \
+	    $(PNR_CMD) flow/hsr_top/handoff.tcl,$(HANDOFF_GRADE_CHECK)/top_SS.log)
+	@$(call handoff_same_grades,$(HANDOFF),$(HANDOFF_GRADE_CHECK)) | tee $@.new && mv $@.new $@
+
 # TABLES FOR THE INTEGRATION NOTES
 # The top's pins by edge and layer, the bank's port budgets, and the scan chains of
 # both routed netlists.
@@ -207,18 +238,19 @@ $(HANDOFF_WORK)/hsr_top_pins.rst: $(HANDOFF_TOP_BUILD)/final.odb scripts/pin_tab
 	@mkdir -p $(@D)
 	python3 scripts/pin_table.py $(HANDOFF_TOP_BUILD)/final.def > $@
 
-$(HANDOFF_WORK)/hsr_bank_budgets.rst: $(BANK)/final.odb $(BANK_SDC) signoff/hsr_bank.toml scripts/port_groups.py \
-        scripts/pin_table.py
+$(HANDOFF_WORK)/hsr_bank_budgets_%.rst: $(BANK)/final.odb $(BANK_SDC) signoff/hsr_bank.toml signoff/levels/hsr_bank.toml \
+        scripts/port_groups.py scripts/pin_table.py
 	@mkdir -p $(@D)
 	python3 scripts/port_groups.py --sdc constraints/hsr_bank_func.sdc --shift-sdc constraints/hsr_bank_shift.sdc \
-	    --signoff signoff/hsr_bank.toml --def $(BANK)/final.def > $@
+	    --signoff signoff/hsr_bank.toml --def $(BANK)/final.def --period $(call grade_period,$*) > $@
 
 $(HANDOFF_WORK)/scan_chains.txt: $(HANDOFF_TOP_BUILD)/final.odb $(BANK)/final.odb tests/scan_chains.py
 	@mkdir -p $(@D)
 	{ $(call scan_trace,$(BANK)/final.v,$(HANDOFF_WORK)/scan_bank,--no-copy) && \
 	  $(call scan_trace,$(HANDOFF_TOP_BUILD)/final.v,$(HANDOFF_WORK)/scan_top,--block $(BANK)/final.v --no-copy); } > $@
 
-HANDOFF_TABLES := $(HANDOFF_WORK)/hsr_top_pins.rst $(HANDOFF_WORK)/hsr_bank_budgets.rst $(HANDOFF_WORK)/scan_chains.txt
+HANDOFF_TABLES := $(HANDOFF_WORK)/hsr_top_pins.rst $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_WORK)/hsr_bank_budgets_$(grade).rst) \
+    $(HANDOFF_WORK)/scan_chains.txt
 
 # MANIFEST
 # The manifest is written again on every call, since the commit and the state of the
@@ -228,13 +260,15 @@ HANDOFF_TABLES := $(HANDOFF_WORK)/hsr_top_pins.rst $(HANDOFF_WORK)/hsr_bank_budg
 # is no view now is removed, so that the folders hold the views alone.
 handoff_manifest = python3 scripts/handoff_manifest.py --root $(HANDOFF) --signoff signoff/$(HANDOFF_SIGNOFF_TOP).toml \
     --macro hsr_bank --flat $(HANDOFF_FLAT) --flat-signoff $(HANDOFF_FLAT_SIGNOFF) --extraction $(1)=$(HANDOFF_TOP_BUILD)/final.def \
-    --extraction build/signoff/hsr_bank=$(BANK)/final.def $(foreach entry,$(HANDOFF_GENERATED) $(HANDOFF_COPIES),--view $(entry))
+    --extraction build/signoff/$(HANDOFF_SIGNOFF_BANK)=$(BANK)/final.def $(foreach entry,$(HANDOFF_GENERATED) $(HANDOFF_COPIES),--view $(entry))
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/hsr_top_check.txt $(HANDOFF_WORK)/hsr_bank_check.txt \
+        $(HANDOFF_WORK)/grades_check.txt \
         scripts/handoff_manifest.py FORCE
 	@test "$(BANK_VIEW_SOURCE)" = routed || { echo "handoff: the top reads the $(BANK_VIEW_SOURCE) bank's views"; false; }
 	@$(call handoff_same_bank,$(HANDOFF_TOP_BANK),$(BANK_VIEWS))
-	@for file in $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF_TOP)/* $(HANDOFF_BANK)/*)); do \
+	@for file in $(filter-out $(HANDOFF_VIEWS) $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_TOP)/$(grade) $(HANDOFF_BANK)/$(grade)),\
+	        $(wildcard $(HANDOFF_TOP)/* $(HANDOFF_BANK)/* $(HANDOFF_TOP)/*/* $(HANDOFF_BANK)/*/*)); do \
 	    echo "handoff: $$file is no view of this handoff, removed"; rm -f $$file; \
 	done
 	@$(call handoff_manifest,build/signoff/$(HANDOFF_SIGNOFF_TOP)) --out $@
@@ -249,7 +283,7 @@ handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF_TABLES)
 # hash of the top's DEF is not that of the DEF.
 HANDOFF_TEST := $(HANDOFF_WORK)/selftest
 
-handoff-selftest: $(HANDOFF_TOP)/hsr_top.lef $(HANDOFF_MODELS) $(HANDOFF_BANK_VIEWS) $(BANK_VIEW_FILES) \
+handoff-selftest: $(HANDOFF_TOP)/hsr_top.lef $(HANDOFF_MODELS) $(HANDOFF_BANK_VIEWS) $(BANK_VIEW_FILES) $(HANDOFF_WORK)/grades_check.txt \
         $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_CHECKS)
 	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
 	sed -e '/^  PIN warp_valid$$/,/^  END warp_valid$$/d' \
@@ -278,5 +312,11 @@ handoff-selftest: $(HANDOFF_TOP)/hsr_top.lef $(HANDOFF_MODELS) $(HANDOFF_BANK_VI
 	! $(call handoff_manifest,$(HANDOFF_TEST)/signoff) --out $(HANDOFF_TEST)/MANIFEST.txt > $(HANDOFF_TEST)/manifest.log 2>&1
 	grep "^error: $(HANDOFF_TOP_BUILD)/final.def changed since the sign-off run in $(HANDOFF_TEST)/signoff, " \
 	    $(HANDOFF_TEST)/manifest.log
-	@echo "handoff-selftest: the damaged abstract, the mixed models, the functional shift models, the other bank view" \
-	    "and the stale sign-off report were refused"
+	mkdir -p $(HANDOFF_TEST)/grades/hsr_bank $(HANDOFF_TEST)/grades/hsr_top
+	sed 's/^library (hsr_bank_SS)/library (hsr_bank_SS) \/\* changed \*\//' $(HANDOFF_BANK)/hsr_bank_SS.lib \
+	    > $(HANDOFF_TEST)/grades/hsr_bank/hsr_bank_SS.lib
+	cp $(HANDOFF_TOP)/hsr_top_SS.lib $(HANDOFF_TEST)/grades/hsr_top/
+	! ( $(call handoff_same_grades,$(HANDOFF_TEST)/grades,$(HANDOFF_GRADE_CHECK)) ) > $(HANDOFF_TEST)/grades.log 2>&1
+	grep "^handoff: hsr_bank/hsr_bank_SS.lib written at $(SLOW_PERIOD_PS) ps differs" $(HANDOFF_TEST)/grades.log
+	@echo "handoff-selftest: the damaged abstract, the mixed models, the functional shift models, the other bank view," \
+	    "the stale sign-off report and a view that differs between the grades were refused"

@@ -1,33 +1,62 @@
 name,figure,value
 hsr_bank,bench_fill_to_warp_cycles,16
 hsr_bank,bench_sustained_records_per_cycle,4
-hsr_bank,cell_area_um2,3968.31
+hsr_bank,cell_area_um2,4093.73
 hsr_bank,core_area_um2,10848.8
 hsr_bank,die_area_um2,10848.8
-hsr_bank,excepted_endpoints,0
-hsr_bank,exceptions,1
-hsr_bank,hold_slack_ns,0.007052
-hsr_bank,liberty_power_mw,20.673
+hsr_bank,excepted_endpoints,8
+hsr_bank,exceptions,2
+hsr_bank,hold_slack_ns,0.009491
+hsr_bank,liberty_power_mw,21.0271
 hsr_bank,period_ns,1.176
-hsr_bank,power_mw,38.673
-hsr_bank,setup_slack_ns,0.068512
-hsr_bank,synth_cells,22680
-hsr_bank,timed_endpoints,27069
-hsr_bank,wire_length_um,274767
+hsr_bank,power_mw,39.0271
+hsr_bank,setup_slack_ns,0.120639
+hsr_bank,synth_cells,22657
+hsr_bank,timed_endpoints,27061
+hsr_bank,wire_length_um,287106
+hsr_bank-950,bench_fill_to_warp_cycles,16
+hsr_bank-950,bench_sustained_records_per_cycle,4
+hsr_bank-950,cell_area_um2,4093.73
+hsr_bank-950,core_area_um2,10848.8
+hsr_bank-950,die_area_um2,10848.8
+hsr_bank-950,excepted_endpoints,8
+hsr_bank-950,exceptions,2
+hsr_bank-950,hold_slack_ns,0.009491
+hsr_bank-950,liberty_power_mw,23.32
+hsr_bank-950,period_ns,1.052
+hsr_bank-950,power_mw,43.48
+hsr_bank-950,setup_slack_ns,0.057829
+hsr_bank-950,synth_cells,22657
+hsr_bank-950,timed_endpoints,27061
+hsr_bank-950,wire_length_um,287106
 hsr_top,bench_fill_to_warp_cycles,16
 hsr_top,bench_sustained_records_per_cycle,4
-hsr_top,cell_area_um2,3249.34
+hsr_top,cell_area_um2,3419.46
 hsr_top,core_area_um2,52828.9
 hsr_top,die_area_um2,52828.9
-hsr_top,excepted_endpoints,0
-hsr_top,exceptions,1
-hsr_top,hold_slack_ns,0.011098
+hsr_top,excepted_endpoints,40
+hsr_top,exceptions,2
+hsr_top,hold_slack_ns,0.013837
 hsr_top,period_ns,1.176
-hsr_top,power_mw,161.803
-hsr_top,setup_slack_ns,0.026995
-hsr_top,synth_cells,12605
-hsr_top,timed_endpoints,23588
-hsr_top,wire_length_um,357533
+hsr_top,power_mw,163.701
+hsr_top,setup_slack_ns,0.08889
+hsr_top,synth_cells,12569
+hsr_top,timed_endpoints,23516
+hsr_top,wire_length_um,437633
+hsr_top-950,bench_fill_to_warp_cycles,16
+hsr_top-950,bench_sustained_records_per_cycle,4
+hsr_top-950,cell_area_um2,3419.46
+hsr_top-950,core_area_um2,52828.9
+hsr_top-950,die_area_um2,52828.9
+hsr_top-950,excepted_endpoints,40
+hsr_top-950,exceptions,2
+hsr_top-950,hold_slack_ns,0.013837
+hsr_top-950,period_ns,1.052
+hsr_top-950,power_mw,182.404
+hsr_top-950,setup_slack_ns,0.015413
+hsr_top-950,synth_cells,12569
+hsr_top-950,timed_endpoints,23516
+hsr_top-950,wire_length_um,437633
 hsr_top-eco1,bench_fill_to_warp_cycles,16
 hsr_top-eco1,bench_sustained_records_per_cycle,4
 hsr_top-eco1,cell_area_um2,3195.63
@@ -42,17 +71,3 @@ hsr_top-eco1,setup_slack_ns,0.021524
 hsr_top-eco1,synth_cells,12340
 hsr_top-eco1,timed_endpoints,23588
 hsr_top-eco1,wire_length_um,358231
-hsr_top-eco2,bench_fill_to_warp_cycles,16
-hsr_top-eco2,bench_sustained_records_per_cycle,4
-hsr_top-eco2,cell_area_um2,3249.34
-hsr_top-eco2,core_area_um2,52828.9
-hsr_top-eco2,die_area_um2,52828.9
-hsr_top-eco2,excepted_endpoints,0
-hsr_top-eco2,exceptions,1
-hsr_top-eco2,hold_slack_ns,0.011098
-hsr_top-eco2,period_ns,1.176
-hsr_top-eco2,power_mw,161.803
-hsr_top-eco2,setup_slack_ns,0.02742
-hsr_top-eco2,synth_cells,12592
-hsr_top-eco2,timed_endpoints,23588
-hsr_top-eco2,wire_length_um,357672

@@ -23,6 +23,14 @@ the functional constraints hold scan_en at 0 and leave it without any check. The
 models of both modes were written on the flow's extraction of the bank, as were the
 functional ones that the top's sign-off read.
 
+Grades. One layout serves both speed grades, 950 MHz (clk 1.052 ns) and 850 MHz (clk
+1.176 ns), with axi_clk at twice the period. The functional SDCs are delivered for each
+grade, in the folders 950/ and 850/ of each level; the shift SDCs are the same at both.
+The timing models and Liberty views were written at the fast grade's period and serve
+both: written again at the slow grade's, the bank's SS view and the top's SS functional
+model are the same files (handoff-check in grades_check.txt). The delivered parasitics
+and the flat timing below are those of the fast grade's sign-off runs.
+
 Estimates. The register file has a typical Liberty view only, which stands in at every
 corner with twice the cells' derate. Every timing view at SS and FF therefore rests on
 it and is an estimate, and so is every power and IR drop figure of either level. Such

@@ -10,17 +10,32 @@ from pin_table import read_pins
 # SDC
 # The budgets are read from the mode's SDC as written: a group is the comment line
 # above its delays, and a port set is a literal get_ports or a variable set from one.
-def read_budgets(path):
+# The period is a number or the variable that holds CLK_PERIOD_PS, and a budget is a
+# number or a variable set to a share of the period.
+def read_budgets(path, clk_period=None):
     lines = open(path).read().splitlines()
     period = None
     variables = {}
+    numbers = {}
     groups = []
     label = None
     for line in lines:
         line = line.strip()
+        if re.match(r"set (\w+) \$::env\(CLK_PERIOD_PS\)$", line):
+            if clk_period is None:
+                sys.exit(f"error: {path} takes its period from CLK_PERIOD_PS; give --period")
+            numbers[line.split()[1]] = clk_period
+            continue
+        share = re.match(r"set (\w+) \[expr \{([\d.]+) \* \$(\w+)\}\]$", line)
+        if share:
+            if share.group(3) not in numbers:
+                sys.exit(f"error: {path}: {share.group(3)} is not set before: {line}")
+            numbers[share.group(1)] = float(share.group(2)) * numbers[share.group(3)]
+            continue
         clock = re.match(r"create_clock .*-period (\S+)", line)
         if clock and period is None:
-            period = float(clock.group(1))
+            value = clock.group(1)
+            period = numbers[value[1:]] if value.startswith("$") else float(value)
         if line.startswith("#"):
             text = line.lstrip("# ").strip()
             if text and not text.isupper():
@@ -43,7 +58,12 @@ def read_budgets(path):
             patterns = literal.group(1).split()
         if not groups or groups[-1]["label"] != label:
             groups.append({"label": label, "input": [], "output": []})
-        groups[-1][delay.group(1)].append((patterns, float(delay.group(2))))
+        value = delay.group(2)
+        if value.startswith("$"):
+            if value[1:] not in numbers:
+                sys.exit(f"error: {path}: budget {value} is not set: {line}")
+            value = numbers[value[1:]]
+        groups[-1][delay.group(1)].append((patterns, float(value)))
     return period, groups
 
 
@@ -52,13 +72,27 @@ def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(port, pattern) for pattern in patterns)
 
 
-def signoff_budget(entries, name, mode, side):
+def signoff_budget(entries, name, mode, side, period):
     for entry in entries:
         if "modes" in entry and mode not in entry["modes"]:
             continue
-        if fnmatch.fnmatchcase(name, entry["name"]) and f"{side}_ns" in entry:
+        if not fnmatch.fnmatchcase(name, entry["name"]):
+            continue
+        if f"{side}_ns" in entry:
             return entry[f"{side}_ns"][1] * 1000
+        if f"{side}_pct" in entry:
+            return entry[f"{side}_pct"][1] / 100 * period
     return None
+
+
+def port_entries(path):
+    """The [[timing.port]] entries of a configuration and of the files it includes, in order."""
+    config = tomllib.load(open(path, "rb"))
+    included = config.get("include", [])
+    entries = []
+    for name in [included] if isinstance(included, str) else included:
+        entries += port_entries(name)
+    return entries + config.get("timing", {}).get("port", [])
 
 
 def main():
@@ -67,11 +101,12 @@ def main():
     parser.add_argument("--shift-sdc", required=True)
     parser.add_argument("--signoff", required=True, help="the block's sign-off configuration")
     parser.add_argument("--def", dest="def_file", required=True, help="the block's layout, for its ports")
+    parser.add_argument("--period", type=float, help="the period of clk in ps, where the SDC takes it from CLK_PERIOD_PS")
     args = parser.parse_args()
 
-    period, groups = read_budgets(args.sdc)
-    shift_period, shift_groups = read_budgets(args.shift_sdc)
-    entries = tomllib.load(open(args.signoff, "rb"))["timing"]["port"]
+    period, groups = read_budgets(args.sdc, args.period)
+    shift_period, shift_groups = read_budgets(args.shift_sdc, args.period)
+    entries = port_entries(args.signoff)
     _, _, pins = read_pins(args.def_file)
     ports = {name: direction.lower() for name, direction, _, _ in pins if name not in ("VDD", "VSS")}
 
@@ -92,7 +127,8 @@ def main():
                 if not names:
                     sys.exit(f"error: {' '.join(patterns)} match no {side} of the block")
                 counted.update(names)
-                signoff = {(signoff_budget(entries, name, "func", side), signoff_budget(entries, name, "shift", side))
+                signoff = {(signoff_budget(entries, name, "func", side, period),
+                            signoff_budget(entries, name, "shift", side, shift_period))
                            for name in names}
                 shift = {shift_budget.get((name, side)) for name in names}
                 buses = sorted({re.sub(r"\[\d+\]$", "", name) for name in names})
