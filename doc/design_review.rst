@@ -279,3 +279,40 @@ The RTL, constraints and layouts are those of release 2.1.
      - low
      - Open. Searches of the page choice reach alternative draws at 4 but not at 3, and a lead of 29 under mutant 18's ranking where about 56 are needed; neither is a proof, and no directed case was found that reaches either state.
      - Rule DEEP DRAWS of the pool checker (alternative draws at 4 or more), argued but not proved, watches the edge that mutant 20 needs in every run and seed; the deepest draw that the bench makes is at 10.
+
+Review of the 950 MHz grade (release 3.0)
+-----------------------------------------
+
+Release 3.0 closes one layout at 950 MHz and signs the same databases off at 850 MHz as well, with ECO 2's rule folded into the RTL.
+The plan's section on the fast grade and its proposed limits were reviewed against the released configurations, constraints, bench and the sign-off command's rules before the first change (DR-19 to DR-22).
+The rows from R-39 on are the cases that the closing itself called for: each failing class of paths at 1.052 ns, its fix and the run that covers it (run record "Cause classes at 1.052 ns and the attempts that closed them").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - **Each top would take the newest bank run, not its own grade's.** Without a report named on the bank's macro entry, a top's level check and its per-bank power come from the newest bank run on the same GDS. With ``hsr_bank``, ``hsr_bank-950``, ``hsr_top``, ``hsr_top-950`` run in that order, ``hsr_top`` would read the fast grade's bank run, open with it if that run were open, and count each bank at about 43.2 mW instead of 38.67 mW.
+     - serious
+     - Each top configuration names its own grade's bank report on the bank's macro entry: ``hsr_top`` reads ``build/signoff/hsr_bank/report.json`` and ``hsr_top-950`` reads ``build/signoff/hsr_bank-950/report.json``.
+     - Both top sign-offs in ``make signoff``, which runs the four configurations in the order above, so ``hsr_top`` runs after ``hsr_bank-950``; its power figure equals four times ``hsr_bank``'s total plus its own cells (run record "Closing sign-off and release 3.0").
+   * - DR-20
+     - **A pipeline stage would break the 850 MHz grade.** Both grades share one RTL, and the locked bench checks exact cycles (latency 15, 15, 16, 16; the scan timing run's acceptance edges), so an added stage fails the bench at 1.176 ns too, and the fallback could not pass.
+     - serious
+     - No pipeline stage is added. The closing uses the flops' threshold, the flow's repair and the scan input exception (R-39 to R-41), and keeps the one pending list, ``signoff/pending``.
+     - The locked bench at both grades' sign-offs and ``make bench-seeds`` on the new RTL.
+   * - DR-21
+     - **The budgets that the project sets were absolute.** The bank's port budgets (588 ps), ``rst_n`` (590), ``axi_rst_n`` (1,060) and the scan ports in the functional mode (470) would fail against the fast grade's period if copied, and written as shares of the 10 ns shift clock they would demand 4.0 ns and more.
+     - moderate
+     - The functional SDCs derive every budget from a share of the period (specification, section "Timing budgets"): bank ports 50%, ``rst_n`` 50.2%, ``axi_rst_n`` 45.1% of ``axi_clk``, scan ports 40% (chain 39 45.1% of ``axi_clk``); the configurations' functional entries give the same shares. The shift SDCs keep their absolute budgets at both grades.
+     - The sign-off's ``sdc`` and ``constrained`` checks at all four configurations, and CI's early runs of both levels at both grades.
+   * - DR-22
+     - **The cell ceilings were three times the plan.** The size check allows 1.5 times ``cells``, so ``cells = 48000`` let the bank reach 72,000 cells.
+     - minor
+     - ``size_ratio = 1.0`` in all four locked limits files, so the ceilings are 48,000 and 28,000 cells.
+     - The sign-off's ``size`` check at all four configurations.

@@ -14,7 +14,7 @@ Every transfer happens on a rising edge of its clock with valid and ready both h
 ================  =====  =====  =========  ==================================================
 port              dir    bits   clock      meaning
 ================  =====  =====  =========  ==================================================
-clk               in     1                 core clock, 1,176 ps
+clk               in     1                 core clock, 1,052 ps (950 MHz) or 1,176 ps (850 MHz)
 axi_clk           in     1                 ``clk`` divided by two, rising edges aligned
 rst_n             in     1      clk        core reset, synchronous, active low
 axi_rst_n         in     1      axi_clk    AXI4-Lite reset, synchronous, active low
@@ -167,12 +167,9 @@ Flush
   A flush needs ``warp_ready``; while it is held low, FLUSH_BUSY stays 1.
 
 Timeouts and LIMIT 0
-  The ECO 2 top of release 2.1 differs from release 2.1's own top only in what a LIMIT of 0 means.
-  In release 2.1's own top, as in earlier releases, timeouts act while CONTROL.TIMEOUT_EN is 1, and with LIMIT 0 a bucket times out as soon as the scanner reaches it.
-  In the ECO 2 top, timeouts act only while CONTROL.TIMEOUT_EN is 1 and LIMIT is not 0, so software can write 0 to mean no timeout.
-  Ports, register map, counters, pipeline and latency are the same in both tops.
-
-  In the ECO 2 top:
+  Timeouts act only while CONTROL.TIMEOUT_EN is 1 and LIMIT is not 0, so software can write 0 to mean no timeout.
+  This is the rule that release 2.1 delivered by its ECO 2 top; from release 3.0 the RTL has it.
+  Before release 2.1's ECO, timeouts acted while CONTROL.TIMEOUT_EN was 1, and with LIMIT 0 a bucket timed out as soon as the scanner reached it.
 
   - CONTROL.TIMEOUT_EN reads back as written, also while LIMIT is 0.
   - While timeouts are off, a bucket leaves only when it fills to 32 records, for a full set, below the page low mark or on a flush, and TIMEOUT_WARPS does not change.

@@ -5,7 +5,7 @@ The hit shader reordering unit (HSR) sits in the ray-tracing core of each stream
 It takes up to four hit records per cycle from the intersection units, collects records that share a shader key and a coherence hint into buckets, and sends each full or timed-out bucket to the shader scheduler as a warp descriptor.
 It also carries the SM's L1 fill bus from its west edge to its east edge.
 
-The unit is built in ASAP7 for 850 MHz at the slow corner (1,176 ps at SS, 0.63 V, 100 C).
+The unit is built in ASAP7 for two speed grades at the slow corner (SS, 0.63 V, 100 C): 950 MHz (1,052 ps) and 850 MHz (1,176 ps), one layout for both (section "Speed grades").
 It is four bucket-bank partitions (``hsr_bank``, hardened once and placed four times) around a spine (``hsr_spine``, flat in the top level ``hsr_top``).
 The ports and registers as seen from outside are given in the interface specification (Zvolen-HSR interface), which is the reference for verification.
 This document gives the pipeline, the rules inside the unit and the physical plan.
@@ -201,10 +201,10 @@ Scanner, timeout, low mark and flush
 
 Timeout enable
   The bank registers ``cfg_timeout_en`` and ``cfg_timeout_limit`` together on every edge, and the scanner and the P1 check both use the registered pair.
-  In release 2.1's own top the spine drives ``cfg_timeout_en`` from CONTROL.TIMEOUT_EN.
-  In the ECO 2 top it drives TIMEOUT_EN AND (LIMIT != 0), a gate term behind the two registers, and the CONTROL read path still takes TIMEOUT_EN from its register.
+  The spine drives ``cfg_timeout_en`` with TIMEOUT_EN AND (LIMIT != 0), a gate term behind the two registers, and the CONTROL read path still takes TIMEOUT_EN from its register, so timeouts act only while CONTROL.TIMEOUT_EN is 1 and LIMIT is not 0.
+  This is the rule that release 2.1 took on by its metal-only ECO 2; from release 3.0 it is in the RTL.
   The interface specification (Zvolen-HSR interface, section Registers) gives the rule as software sees it.
-  With a write that takes effect on edge *w*, the banks of the ECO 2 top work it out as follows:
+  With a write that takes effect on edge *w*, the banks work it out as follows:
 
   - A visit or a P1 check in a cycle that starts on edge *w* + 1 or later uses the new setting. A LIMIT change to or from 0 thus lands on the same cycle as a TIMEOUT_EN change.
   - When LIMIT is written to 0, the last bucket to close on timeout passes its P1 check no later than the cycle that starts on edge *w*. A drain judged in the cycle that starts on *w* - 1 or *w* reaches P1 on *w* + 1 or later and is dropped there, so its way stays valid.
@@ -327,7 +327,7 @@ Clocking
 
 Register file clocks
   The macro's Liberty charges 1.345 pJ on every rising and falling edge of ``rclk`` and of ``wclk``, whatever ``ren_in`` and ``wen_in`` say.
-  A clock pin that toggles in every cycle therefore costs 2 x 1.345 pJ x 850 MHz = 2.29 mW, used or not.
+  A clock pin that toggles in every cycle therefore costs 2 x 1.345 pJ x 850 MHz = 2.29 mW, used or not (2.56 mW at 950 MHz).
   ``hsr_sram_64x64`` drives ``rclk`` from ``clk`` through a clock gate enabled by ``ren``, and ``wclk`` through one enabled by ``wen``, so each pin toggles only in the cycles that use its port.
   A bank has 24 macro gates, one for each port of its twelve register files (four directory ways and eight page banks).
   The macro holds ``rdata_out`` until the next enabled read and writes only with ``wen_in`` high, so the gates leave the function unchanged.
@@ -355,7 +355,7 @@ Register file clocks
 Test
 ----
 
-Full scan with SDFH flops, swapped in after the floorplan and stitched by location after global placement, one clock per chain.
+Full scan with SDFH flops at LVT, swapped in after the floorplan and stitched by location after global placement, one clock per chain.
 A bank has 8 chains.
 The top gives each bank chain and each spine chain its own ``scan_in`` and ``scan_out`` bit: bank *k* (0 nw, 1 ne, 2 sw, 3 se) on bits 8k+7 to 8k, the spine on bits 39 to 32, with the ``axi_clk`` flops on a chain of their own.
 Mode ``shift`` runs both clocks at 10 ns with ``scan_en`` as a timed input.
@@ -408,44 +408,56 @@ The middle macro column of a bank has no rows, since its channels carry the wire
 The channel's row of groups stands clear of the rows where the H-tree's root and branch buffers are placed.
 The spares are about 1% of the bank's cells and 2% of the top's, and raise the bank's routed utilization from 49.7% to 50.2% of its free core (release 2.0 against release 2.1, where the top's own cells changed too).
 
-ECO 2
------
+Speed grades
+------------
 
-Release 2.1 is built from its own RTL, in which a LIMIT of 0 times a bucket out as soon as the scanner reaches it.
-ECO 2 changes the rule by metal alone on release 2.1's routed top, so that timeouts act only while CONTROL.TIMEOUT_EN is 1 and LIMIT is not 0.
-The interface specification gives the rule at its edges.
+One layout serves two speed grades: 950 MHz (``clk`` 1.052 ns) and 850 MHz (``clk`` 1.176 ns), with ``axi_clk`` at twice the period in both, a synchronous divide-by-two.
+Both grades are timed at the same corners (SS, 0.63 V, 100 C for setup; FF for hold), with 35 ps of setup and 8 ps of hold uncertainty, 5% derates and 10% on the register file's typical-only view.
+The layout is built and closed with the fast grade's constraints, and the slow grade is a second timing of the same databases.
+The function, ports, pins, register map and cycle behaviour are the same at both grades, and no pipeline stage was added for the fast one, since the bench checks exact cycles.
 
-- In the RTL patch the spine drives the banks' ``cfg_timeout_en`` with TIMEOUT_EN AND (LIMIT != 0), and CONTROL still reads the TIMEOUT_EN register.
-  Each bank registers both ``cfg_timeout_en`` and ``cfg_timeout_limit``, so a change of LIMIT to or from 0 reaches the scanner and the drain check in the cycle after the write, as a TIMEOUT write does.
-- At gate level the register gives QN, and an inverter behind it drives the CONTROL read path and the two buffers that fan out to the banks' pins.
-  A NAND4 of four limit QNs is the OR of those four bits (not of the QNs), and a NOR2 of the two NAND4s is 1 exactly when LIMIT is 0.
-  The enable's inverter then takes an OR2 of the enable's QN and that NOR2, so its net carries TIMEOUT_EN AND (LIMIT != 0) to the banks over its own wires, which run on M6 on their way north.
-  The read path leaves that net for a spare inverter of the enable's QN, so CONTROL still reads the register.
-  The five cells (two NAND4s, NOR2, OR2, INV) come from the two free spare groups nearest the registers, in the spine's south band.
-- The ECO script finds the register, the limit bits, the bank branch and the spares by query, takes the spares' pins off their ties, and reroutes the nets whose pins changed on M2 to M5.
-  The enable net loses only its stub to the read pin, beside its driver, and keeps the rest of its wires.
-  No cell is added, removed, moved or resized, and no fill changes.
-- Its sign-off configuration ``hsr_top-eco2`` holds ports, pins, outline, the clock tree, the placement and the base layers, and the masks from V5 up, against release 2.1's routed top.
+- The functional SDC of each level takes the period of ``clk`` in ps from the variable ``CLK_PERIOD_PS`` and derives every budget from it as a share of its clock's period (section "Timing budgets").
+  The sign-off's configurations of each grade pass the period through the mode's variables, and the flow builds the layout at the fast grade's.
+- The shift SDCs keep their absolute budgets at both grades, since the shift clock is 10 ns at both and a share of it would be far looser.
+- The scan flops are the LVT twins of the synthesized flops (``SDFHx1_ASAP7_75t_L`` and its sizes).
+  With RVT flops their SS clock-to-output and setup took a sixth of the fast grade's period, and the bank failed its global route at 950 MHz.
+  The clock gates, clock buffers, taps, ties and spare cells stay RVT.
+- A register file at full activity draws 1.5 mW at 850 MHz and 1.68 mW at 950 MHz, which the fast grade's supply grid check counts.
+  The bank's Liberty power at the workload stays at most 30 mW at either clock.
+- Outline, utilization, layers, IR split, cell ceilings, tap matching, insertion delay, skew, hold cells and SLVT share have the same targets at both grades.
 
 Timing budgets
 --------------
 
-External budgets are delays in ps from the mean clock arrival at the unit's registers.
+External budgets are delays from the mean clock arrival at the unit's registers, each a share of its clock's period, so that one SDC serves both grades.
+The shares of the interfaces are the requirements'; those of the resets, the scan ports and the bank's ports are the project's own.
 
-========================  =========  ============  ==========
-interface                 clock      input         output
-========================  =========  ============  ==========
-hit records               clk        470           470
-warps                     clk        640           640
-L1 fill bus               clk        590           470
-AXI4-Lite                 axi_clk    1,060         1,060
-``rst_n``                 clk        590
-``axi_rst_n``             axi_clk    1,060
-scan (shift)              both       4,000         4,000
-========================  =========  ============  ==========
+========================  =========  ==============  ==============  ==============
+interface                 clock      share           850 MHz (ps)    950 MHz (ps)
+========================  =========  ==============  ==============  ==============
+hit records (in, out)     clk        40%             470.4           420.8
+warps (in, out)           clk        54.5%           640.9           573.3
+L1 fill bus in            clk        50.2%           590.4           528.1
+L1 fill bus out           clk        40%             470.4           420.8
+AXI4-Lite (in, out)       axi_clk    45.1%           1,060.8         948.9
+``rst_n``                 clk        50.2%           590.4           528.1
+``axi_rst_n``             axi_clk    45.1%           1,060.8         948.9
+scan ports, functional    clk        40%             470.4           420.8
+scan chain 39, funct.     axi_clk    45.1%           1,060.8         948.9
+bank ports (in, out)      clk        50%             588.0           526.0
+scan (shift)              both       absolute        4,000           4,000
+========================  =========  ==============  ==============  ==============
 
-Every bank port is registered on both sides, so each bank port gets half the period: 588 ps of external delay in and out, against ``clk``.
-The spine side of each boundary then has 588 ps less its register's clock-to-output and the wire, which the placement of S2 beside the request pins and of the receive registers beside the warp pins keeps short.
+At 850 MHz every share gives at least the absolute budget of release 2.2 (470, 640, 590, 470, 1,060 and 588 ps).
+Every bank port is registered on both sides, so each bank port gets half the period against ``clk``.
+The spine side of each boundary then has that half less its register's clock-to-output and the wire, which the placement of S2 beside the request pins and of the receive registers beside the warp pins keeps short.
+In the shift mode the functional ports keep release 2.2's absolute budgets (the bank's 588 ps, the top's 470, 640, 590 and 1,060 ps) at both grades.
+
+Scan inputs in the functional mode
+  A scan input reaches only the SI pin of its chain's first scan flop, and a scan flop takes SI only while ``scan_en`` is 1.
+  The functional mode holds ``scan_en`` at 0 by case analysis, but the scan flop's Liberty has an unconditioned SI setup arc beside its conditioned ones, so the path would still be timed, across the top and into a bank's chain.
+  Both functional SDCs therefore leave the setup of paths from ``scan_in`` untimed (``set_false_path -setup -from``); their hold stays timed, and the shift mode times both.
+  The proof is the equivalence of each level's routed netlist with the RTL with ``scan_en`` held at 0 (``make equivalence-routed``): the RTL reads no scan input, so no register's next state depends on one (design review, R-39).
 
 Sizes and floorplan
 -------------------
