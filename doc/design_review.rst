@@ -316,3 +316,23 @@ The rows from R-39 on are the cases that the closing itself called for: each fai
      - minor
      - ``size_ratio = 1.0`` in all four locked limits files, so the ceilings are 48,000 and 28,000 cells.
      - The sign-off's ``size`` check at all four configurations.
+   * - R-39
+     - **A scan input's path into its chain's first SI pin limited the functional clock.** At 1.052 ns the release 2.2 layouts timed flat missed by 52.6 ps from ``scan_in[24]`` into a walker slot's SI pin in a bank: 421 ps of budget and ten buffers across the top and into the bank. The scan flop's Liberty has an unconditioned SI setup arc, so the case analysis on ``scan_en`` did not remove the path, although the functional mode never uses it.
+     - serious
+     - Both functional SDCs leave the setup of paths from ``scan_in`` untimed (``set_false_path -setup``); hold stays timed, and the shift mode times both. Proof: with ``scan_en`` held at 0 the routed netlist of each level is equivalent to the RTL, which reads no scan input. The top's configuration lists the scan inputs into the banks' chains as a crossing of scheme ``other`` in the functional mode, since the sign-off takes an input with a false path as asynchronous.
+     - ``make equivalence-routed`` (both levels EQUIVALENT, scan_en=0, the top from both resets) and its self-test; the sign-off's ``exceptions``, ``constrained`` and ``crossings`` checks at all four configurations.
+   * - R-40
+     - **The RVT scan flops' clock-to-output and setup took a sixth of the period.** On the bank's global routes before repair, 82 to 152 ps of clock-to-output stood on every class's worst path, and the bank failed at -121.7 ps with 621 endpoints; the repair then filled the west band and the route left 357 violations.
+     - serious
+     - The bank's scan flops are LVT (-66.8 ps and 254 endpoints on the same global routes). The spine's stay RVT, since with LVT flops everywhere the top's hold buffers took 12.3% of its cell area; only the egress's 1,800 receive registers are LVT, whose nets across the spine stayed over the slew limit with RVT x1 flops.
+     - ``make measure-bank measure-top`` (hold cells 3.8% and 5.9%, SLVT 2.7% and 4.6%), the sign-off's ``slack`` and ``electrical`` checks at all four configurations, and flat timing at both grades.
+   * - R-41
+     - **The channel mouths of the bank's middle column crowded at 950 MHz.** The repair on global routes put cells at the east mouth of the top channel, where every wire through the channel turns past a macro corner, and the detailed router ended each of its calls with 3 to 16 violations there.
+     - medium
+     - During global placement the cells beside each channel's east mouth are held to half density (a partial blockage 3 um wide, 2 um past the channel on each side); the legalizer and the repair then place freely. A route that still ends with violations routes their nets again, up to three rounds.
+     - The bank's route stage (0 violations in 78 s) in ``make signoff``, and the sign-off's ``drc`` and ``routing`` checks.
+   * - R-42
+     - **The bank's clock pin followed its placement's clock-load centroid**, so it moved 2 um north with the new placement and the H-tree's taps would have moved with it.
+     - low
+     - The pin keeps release 2.2's place (35.58, 63.696 um); the placement's centroid is printed beside it.
+     - The top's clock stage (taps matched within 0.9 ps at SS) and ``make measure-top``.

@@ -5,7 +5,8 @@ Zvolen-HSR is the hit shader reordering unit of the ray-tracing core, and each s
 It takes up to four hit records per cycle from the intersection units, collects the records that share a shader key and a coherence hint into buckets, and hands every full or timed-out bucket to the shader scheduler as a 32-lane warp descriptor.
 It also carries the SM's L1 fill bus across its die, in at the west edge and out at the east edge.
 
-The unit is one hard macro of 187.596 x 281.61 um in ASAP7, built for 850 MHz at the slow corner (1,176 ps at SS, 0.63 V, 100 C).
+The unit is one hard macro of 187.596 x 281.61 um in ASAP7, signed off at the slow corner (SS, 0.63 V, 100 C) for two speed grades on one layout: 950 MHz (``clk`` 1,052 ps) and 850 MHz (``clk`` 1,176 ps).
+The layout was built with the fast grade's constraints; the slow grade is a second timing of the same databases, with more margin.
 Inside it, four placements of one hardened bank (``u_bank_nw``, ``u_bank_ne``, ``u_bank_sw``, ``u_bank_se``, each 78.786 x 137.7 um) stand in the corners around a flat spine, which is a 30.024 um column between the banks and a 6.21 um channel between the north and south pairs.
 The ports and registers are defined in the interface specification (Zvolen-HSR interface), which stays the reference for verification.
 These notes give what the chip needs to place, supply, clock, time and test the unit.
@@ -109,7 +110,7 @@ bank      22.0 mW        40.0 mW
 unit      95 mW          167 mW
 ========  =============  ============
 
-They are expected values. The closing runs of release 2.1 gave 20.67 mW and 38.67 mW a bank and 161.80 mW of total power for the unit (see Figures that follow the layout).
+They are expected values at 850 MHz. The development runs of release 3.0 gave 21.03 mW and 39.03 mW a bank and 163.70 mW for the unit at 850 MHz, and 23.32 mW, 43.48 mW and 182.40 mW at 950 MHz, where each register file counts at 1.68 mW for the grid (see Figures that follow the layout).
 The SM's supply planning can take the total power, and its energy estimate the Liberty power.
 
 Clocks
@@ -118,8 +119,8 @@ Clocks
 ================  =============  ===================================================
 clock             period         source
 ================  =============  ===================================================
-``clk``           1,176 ps       the SM's core clock
-``axi_clk``       2,352 ps       ``clk`` divided by two in the SM, rising edges aligned
+``clk``           1,052 ps       the SM's core clock, 950 MHz grade (1,176 ps at 850 MHz)
+``axi_clk``       2,104 ps       ``clk`` divided by two in the SM, rising edges aligned (2,352 ps)
 ================  =============  ===================================================
 
 Both clock pins are on the south edge at the spine, on M7.
@@ -186,21 +187,27 @@ A budget is the delay outside the unit, counted from the mean clock arrival at t
 On an input, the SM's path from its launching register to the unit's pin may take up to the budget, and the unit takes the rest of the period.
 On an output, the path from the unit's pin to the SM's capturing register, its setup included, may take up to the budget.
 Every minimum delay is 0, so an input must not change at the pin before the mean clock arrival at the unit's registers.
+Each functional budget is a share of its clock's period, so it differs between the grades:
 
-========================================  ==========  ============  =============
-interface                                 clock       input (ps)    output (ps)
-========================================  ==========  ============  =============
-hit records (``hit_*``)                   clk         470           470
-warps (``warp_*``)                        clk         640           640
-L1 fill bus (``l1_in_*``, ``l1_out_*``)   clk         590           470
-AXI4-Lite (``s_axi_*``)                   axi_clk     1,060         1,060
-``rst_n``                                 clk         590
-``axi_rst_n``                             axi_clk     1,060
-scan, shift mode                          both        4,000         4,000
-========================================  ==========  ============  =============
+========================================  ==========  ========  ==================  ==================
+interface                                 clock       share     950 MHz in / out    850 MHz in / out
+========================================  ==========  ========  ==================  ==================
+hit records (``hit_*``)                   clk         40%       420.8 / 420.8       470.4 / 470.4
+warps (``warp_*``)                        clk         54.5%     573.3 / 573.3       640.9 / 640.9
+L1 fill bus (``l1_in_*``, ``l1_out_*``)   clk         50.2/40%  528.1 / 420.8       590.4 / 470.4
+AXI4-Lite (``s_axi_*``)                   axi_clk     45.1%     948.9 / 948.9       1,060.8 / 1,060.8
+``rst_n``                                 clk         50.2%     528.1               590.4
+``axi_rst_n``                             axi_clk     45.1%     948.9               1,060.8
+scan, functional mode                     clk         40%       420.8 / 420.8       470.4 / 470.4
+scan, shift mode                          both        absolute  4,000 / 4,000       4,000 / 4,000
+========================================  ==========  ========  ==================  ==================
 
-The requirements set the first four rows, and the top's functional constraints (mode ``func``) hold every row but the last, which the shift constraints hold.
-The timing models give the same boundary as setup and hold checks and clock-to-output arcs against the clock pins.
+The requirements set the first four rows' shares.
+The top's functional constraints (mode ``func``) hold every row but the last, which the shift constraints hold; chain 39, on ``axi_clk``, has 45.1% of ``axi_clk`` in the functional mode.
+In the functional mode the setup of paths from ``scan_in`` is not timed, since a scan input reaches only the SI pin of a chain's first scan flop, which ``scan_en`` held at 0 never selects; their hold is timed.
+In the shift mode the functional ports keep release 2.2's budgets at both grades (470, 640, 590 / 470, 1,060 ps).
+The hand-off's functional SDC of each grade, in ``950/`` and ``850/``, carries that grade's numbers.
+The timing models give the same boundary as setup and hold checks and clock-to-output arcs against the clock pins, and serve both grades.
 They were written without a driving cell on the inputs, so the SM's own drivers set the input slews.
 
 L1 fill bus
@@ -218,30 +225,30 @@ While ``scan_en`` is high they shift chain data, and ``l1_out_*`` then does not 
 Partition budgets
 -----------------
 
-Every bank port is registered on both sides of the boundary, so each bank port gets half the period outside the bank and half inside it.
+Every bank port is registered on both sides of the boundary, so each bank port gets half the period outside the bank and half inside it: 526 ps at 950 MHz and 588 ps at 850 MHz.
 The bank's constraints give the outside half as the external delay of each port, which is what the spine's side of the boundary must meet.
 For a bank input, the spine's register, its clock-to-output and the wire to the bank's pin must fit in the spine side.
 For a bank output, the wire from the bank's pin and the setup of the spine's register must fit in it.
-The sign-off of the bank holds the same budgets, and in shift mode the scan ports get 4,000 ps of the 10 ns period.
+The sign-off of the bank holds the same budgets, and in shift mode the scan ports get 4,000 ps of the 10 ns period and the other ports 588 ps.
 
-The table was written by ``scripts/port_groups.py`` from the bank's constraints of both modes, the bank's sign-off configuration and the bank's routed DEF, and ``make handoff`` writes it again into ``build/handoff/work/hsr_bank_budgets.rst``.
+The table was written by ``scripts/port_groups.py`` from the bank's constraints of both modes at 950 MHz, the bank's sign-off configuration and the bank's routed DEF, and ``make handoff`` writes it again for each grade into ``build/handoff/work/hsr_bank_budgets_950.rst`` and ``_850.rst``.
 The groups are those of the bank's functional constraints.
 
 ================================  ====================================================  ===========  ====  ===============  ==============  ==========  ==========================
 group                             bank ports                                            at the bank  bits  spine side (ps)  bank side (ps)  shift (ps)  sign-off func / shift (ps)
 ================================  ====================================================  ===========  ====  ===============  ==============  ==========  ==========================
-append requests                   req_count req_hint req_key req_set req_tid req_valid  input        98    588              588             588         588 / 588
-append requests                   req_credit                                            output       1     588              588             588         588 / 588
-warps                             wrp_ready                                             input        1     588              588             588         588 / 588
-warps                             wrp_count wrp_key wrp_tid wrp_valid                   output       423   588              588             588         588 / 588
-configuration, events and status  cfg_flush cfg_tick cfg_timeout_en cfg_timeout_limit   input        11    588              588             588         588 / 588
-configuration, events and status  evt_evict evt_full evt_timeout sts_idle               output       4     588              588             588         588 / 588
-reset                             rst_n                                                 input        1     588              588             588         588 / 588
-scan ports                        scan_en scan_in                                       input        9     588              588             4000        588 / 4000
-scan ports                        scan_out                                              output       8     588              588             4000        588 / 4000
+append requests                   req_count req_hint req_key req_set req_tid req_valid  input        98    526              526             588         526 / 588
+append requests                   req_credit                                            output       1     526              526             588         526 / 588
+warps                             wrp_ready                                             input        1     526              526             588         526 / 588
+warps                             wrp_count wrp_key wrp_tid wrp_valid                   output       423   526              526             588         526 / 588
+configuration, events and status  cfg_flush cfg_tick cfg_timeout_en cfg_timeout_limit   input        11    526              526             588         526 / 588
+configuration, events and status  evt_evict evt_full evt_timeout sts_idle               output       4     526              526             588         526 / 588
+reset                             rst_n                                                 input        1     526              526             588         526 / 588
+scan ports                        scan_en scan_in                                       input        9     526              526             4000        526 / 4000
+scan ports                        scan_out                                              output       8     526              526             4000        526 / 4000
 ================================  ====================================================  ===========  ====  ===============  ==============  ==========  ==========================
 
-The bank side is the period less the spine side, before the 35 ps setup uncertainty.
+The bank side is the period less the spine side, before the 35 ps setup uncertainty; at 850 MHz both sides are 588 ps.
 The bank's sign-off drives every input with a ``BUFx4_ASAP7_75t_R`` and loads every output with 10 fF.
 
 Scan
@@ -378,8 +385,8 @@ The views of the bank are the very files that the top's sign-off read.
      - ``hsr_top/hsr_top_SS.spef``, ``_TT``, ``_FF``, ``hsr_top/hsr_bank_SS.spef``, ``_TT``, ``_FF``
      - the sign-off's own extraction of each level, one file a corner
    * - constraints
-     - ``hsr_top/hsr_top_func.sdc``, ``hsr_top_shift.sdc``
-     - both modes of the top
+     - ``hsr_top/950/hsr_top_func_SS.sdc``, ``_FF``; ``hsr_top/850/`` the same; ``hsr_top/hsr_top_shift_SS.sdc``, ``_FF``
+     - the functional mode at each grade, the shift mode for both
    * - bank abstract
      - ``hsr_bank/hsr_bank.lef``
      - with a window in the obstruction around ``clk``, its one signal pin inside the outline
@@ -393,14 +400,15 @@ The views of the bank are the very files that the top's sign-off read.
      - ``hsr_bank/hsr_bank.gds``, ``hsr_bank.v``, ``hsr_bank_SS.spef``, ``_TT``, ``_FF``
      - the routed bank, the same netlist and SPEF as in ``hsr_top/``
    * - bank constraints
-     - ``hsr_bank/hsr_bank_func.sdc``, ``hsr_bank_shift.sdc``
-     - both modes of the bank
+     - ``hsr_bank/950/hsr_bank_func_SS.sdc``, ``_FF``; ``hsr_bank/850/`` the same; ``hsr_bank/hsr_bank_shift_SS.sdc``, ``_FF``
+     - the functional mode at each grade, the shift mode for both
    * - spare lists
      - ``hsr_top/hsr_top_spares.csv``, ``hsr_bank/hsr_bank_spares.csv``
      - every spare cell of each level, with its place and state (see Spare cells)
 
-The bank's views come from its own routed database, and the top's from the routed top of ECO 2 (``build/hsr_top-eco2``), which is release 2.1's top with five spare cells rewired in metal.
-Release 2.1's own top, without the ECO, times a bucket out at once when TIMEOUT.LIMIT is 0 and is not delivered.
+The bank's views come from its own routed database, and the top's from the routed top.
+The timing models and Liberty views were written at the fast grade's period and serve both grades: written again at the slow grade's, the bank's SS view and the top's SS functional model are the same files, which ``make handoff`` checks.
+The delivered parasitics are the fast grade's sign-off runs' extraction, which is the slow grade's too (one layout).
 The unit's timing models were each written in a session with only that corner's libraries loaded, on the sign-off's extraction of the top, from the mode's constraints without their driving cell.
 The banks inside them are timed by the bank's own models of the same mode, which hold the bank's extracted wires.
 
@@ -458,50 +466,74 @@ The TT views and the layout views do not depend on it.
 Figures that follow the layout
 ------------------------------
 
-Each row names the run that gave its figure, all in the closing ``make signoff`` of release 2.1, on a clean checkout of commit 1391cc2; the top's figures are those of ECO 2's top.
+Each row names the run that gave its figure, on the development build of release 3.0's flow (commit aac822d), which the closing ``make signoff`` on a clean checkout rebuilds (run record "Closing sign-off and release 3.0").
+Where the grades differ the row gives both; clock, cell and layout figures belong to the one layout.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - 950 MHz
+     - 850 MHz
      - from
-   * - insertion delay, any flop or macro clock pin
-     - 559.5 ps SS, 326.8 ps FF (limit 595 ps)
-     - ``make measure-eco2``
-   * - skew across the unit
-     - 63.1 ps SS, 59.9 ps FF (limit 100 ps)
-     - ``make measure-eco2``
-   * - H-tree taps matched within
-     - 1.5 ps SS, 1.4 ps FF (limit 20 ps)
-     - ``make measure-eco2``
+   * - insertion delay, any flop or macro clock pin (limit 595 ps)
+     - 579.9 ps SS, 342.8 ps FF
+     - the same layout
+     - ``make measure-top`` (both grades)
+   * - skew across the unit (limit 100 ps)
+     - 63.6 ps SS, 55.7 ps FF
+     - the same
+     - ``make measure-top``
+   * - H-tree taps matched within (limit 20 ps)
+     - 0.8 ps SS, 0.7 ps FF
+     - the same
+     - ``make measure-top``
    * - top setup and hold, banks by their views
-     - +27.4 ps setup at SS, +22.0 ps hold at SS, +11.1 ps at FF
-     - ECO top sign-off (SIGNOFF PASS)
+     - +15.4 ps setup at SS, +30.5 ps hold at SS, +13.8 ps at FF
+     - +88.9 ps setup at SS, hold as at 950 MHz
+     - top sign-offs
    * - bank setup and hold
-     - +68.5 ps setup at SS, +7.1 ps hold at FF
-     - bank sign-off (SIGNOFF PASS)
-   * - register file gates, inside the bank
-     - enable setup and hold met at SS and FF in both modes (release 2.0: at least +84.3 ps and +73.1 ps)
-     - the bank's sign-off
-   * - flat timing, both levels extracted
-     - func +22.3 ps setup at SS, +26.7 ps hold at SS, +7.5 ps at FF, shift met
-     - ``make flat-timing-eco2``
-   * - flat timing on the sign-off's own extraction of both levels
-     - func +23.4 ps setup at SS, +24.0 ps hold at SS, +7.1 ps at FF, shift met
-     - ``make flat-timing-signoff-eco2``
-   * - static IR drop, bank, from its M5 pins (estimate)
-     - 0.399% VDD (2.79 mV), 0.376% VSS (2.63 mV), limit 0.5%
-     - bank sign-off
-   * - static IR drop, top, from the bumps to the banks' pins (estimate)
-     - 0.632% VDD (4.42 mV), 0.702% VSS (4.91 mV), limit 2.5%
-     - top sign-off, each bank at its own run's total power
+     - +57.8 ps setup at SS, +25.6 ps hold at SS, +9.5 ps at FF
+     - +120.6 ps setup at SS, hold as at 950 MHz
+     - bank sign-offs
+   * - flat timing, both levels extracted by the flow
+     - func +4.2 ps setup at SS, +26.1 ps hold at SS, +8.9 ps at FF, shift met
+     - func +78.6 ps setup at SS, hold as at 950 MHz, shift met
+     - ``make flat-timing``
+   * - flat timing on the sign-off's own extraction
+     - func +11.5 ps setup at SS, +25.6 ps hold at SS, +9.5 ps at FF, shift met
+     - the closing runs
+     - ``make flat-timing-signoff``
+   * - static IR drop, bank, from its M5 pins (estimate, limit 0.5%)
+     - 0.447%
+     - 0.401%
+     - bank sign-offs
+   * - static IR drop, top, from the bumps to the banks' pins (estimate, limit 2.5%)
+     - 0.817%
+     - 0.731%
+     - top sign-offs, each bank at its own grade's total power
    * - power at the workload (estimate)
-     - each bank 20.67 mW Liberty power and 38.67 mW total; the unit 161.80 mW total
-     - bank and top sign-off
+     - each bank 23.32 mW Liberty power and 43.48 mW total; the unit 182.40 mW total
+     - each bank 21.03 mW and 39.03 mW; the unit 163.70 mW
+     - bank and top sign-offs
+   * - hold buffers, SLVT share
+     - bank 3.8% and 2.7%, top level 5.9% and 4.6%
+     - the same layout
+     - ``make measure-bank measure-top``
    * - scan chain lengths
      - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 586 and 587 (32 to 38), 91 (39)
-     - the scan chain trace of ``make handoff``, on the routed netlists that it read; every chain also shifts in simulation on the placed and the routed netlists (``make scan-shift-bank-routed scan-shift-top-routed``)
+     - the same
+     - the scan chain trace of ``make handoff``; every chain also shifts in simulation on the placed and the routed netlists
+
+Changes in release 3.0
+----------------------
+
+The unit is signed off at a second speed grade, 950 MHz, on the same layout as the 850 MHz grade.
+Its port budgets are shares of the period (see Port budgets), so at 950 MHz every functional budget is 10.5% shorter; the SM's timing of each grade uses that grade's SDC.
+ECO 2's rule is in the RTL: timeouts act only while CONTROL.TIMEOUT_EN is 1 and TIMEOUT.LIMIT is not 0, as in release 2.1's delivered top.
+The outline, the pins, the bank places, the supply grid and the H-tree are those of release 2.2; the function, the register map, the counters, the pipeline and the latency are unchanged.
+Both levels were implemented again: the bank's scan flops and the spine's receive registers are LVT, and the bank's placement keeps the mouths of its middle column's channels at half density.
+Inside each bank the middle macro column stands 0.096 um further east and the bank's own pins along its west edge were placed again, which the unit's boundary does not show.
 
 Changes in release 2.1
 ----------------------
@@ -531,6 +563,7 @@ The change is a functional ECO of five gates on the routed top of release 1.1; t
 Open items
 ----------
 
-- The thinnest margins are small: in flat timing of ECO 2's top on the sign-off's extraction, setup is +23.4 ps at SS and hold +24.0 ps at SS and +7.1 ps at FF (release 2.0's top had +4.4 ps of setup on ``warp_ready``). The SM should deliver no input later than its budget nor earlier than its minimum of 0 ps.
-- The delivered constraints are written out as plain SDC at SS and FF, since the repository's own files take the port budgets from a procedure of the sign-off.
+- The fast grade's margins are thin: in flat timing on the sign-off's extraction setup is +11.5 ps at SS, and on the flow's +4.2 ps; hold is +9.5 ps at FF. The SM should deliver no input later than its budget of the grade nor earlier than its minimum of 0 ps.
+- The insertion delay is 579.9 ps at SS against the 595 ps limit.
+- The delivered constraints are written out as plain SDC at SS and FF, for each grade, since the repository's own files take the port budgets from a procedure of the sign-off.
 - Four of the bank's mutants survive, all in the free-page pool. Two are hidden by the page bank balance that the specification derives and the bench's pool checker asserts; the other two (``beaten_by[3][2]`` stuck at 0, and bank 1's free bit 61 inverted) are neither killed nor proved unreachable. The mutation bars are met.

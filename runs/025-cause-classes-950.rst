@@ -64,3 +64,35 @@ Causes
   - Wire: the bank-to-spine warp bits (23 buffers) and the spine's lane fan-out (16 buffers), on the paths across the levels.
   - The scan inputs: a path from ``scan_in`` into a chain's first SI pin, which the functional mode never uses.
   - Routing: the repair on global routes filled the west band and the channel mouths of the bank.
+
+Attempts
+--------
+
+Each attempt was judged at global route or on the routed level, in the order of the plan: restructuring first, then placement, threshold and sizing.
+
+No restructuring
+  The two deepest classes, the P1 lookup (``p1_high_q``, ``p1_low_q`` and ``p1_near_q`` to ``page_write_*`` and the pool counts) and the drain choice, read live state (ages, valid bits, the bypass of P2's write) that changes on the edge before the read, so a choice precomputed from registered state would have to bypass those changes too; and the skid read pointer's fan-out at the spine met once the flow repaired it at 1.052 ns (the top stood at -0.5 ps on global routes before repair).
+  No RTL was changed: the RTL is release 2.2's with ECO 2's patch applied, byte for byte (``diff -r`` of ``rtl/`` against release 2.2's ``rtl/`` patched with ``eco/eco2/rtl.patch`` at 2bb2f6e is empty), so no equivalence proof between the two RTLs was needed.
+
+1. LVT scan flops (taken, for the bank)
+   The scan twins map every plain flop to its LVT scan flop. On the same placement, swapping the flops alone took the bank on global routes from -121.7 ps and 621 endpoints (TNS -13,584 ps) to -85.7 ps and 167 endpoints (-2,675 ps); SLVT flops gave -68.3 ps and 94. Built so, the bank stood at -66.8 ps and 254 endpoints before the route stage's repair and routed with +40.4 ps at SS and +6.9 ps of hold at FF.
+   With every spine flop at LVT too, the top routed with +39.4 ps on the bank's views and +39.4 ps flat at 950 MHz, but its hold buffers took 12.3% of its cell area (5,132 cells, limit 10%): each short hop of the spine's chains took a hold buffer. The spine therefore stays RVT (attempt 4).
+
+2. LVT clock buffers in the bank (not taken)
+   Building the bank's tree from LVT buffers shortened its SS insertion from 264.4 to 224.3 ps mean (hold cells 2.3% to 2.0%), but on global routes the same placement stood at -77.8 ps with 662 endpoints against -79.1 ps and 594 with RVT buffers, since the common path credit is only 7 to 15 ps inside the bank either way. Its route stage then stopped at -77.8 ps after the repair's incremental global route. Not taken; the tree stays RVT at both levels.
+
+3. Channel mouths (taken)
+   With LVT flops and the final constraints, the bank's detailed router ended its first call with 3 violations after 15 minutes and kept 4 to 16 through three rounds of rerouting their nets, all at the east mouth of the middle column's top channel (about 32, 109 um), where the global router found vertical capacity of 2 to 3 tracks a gcell. Holding the cells beside each channel's east mouth to half density during global placement, the route closed with no violation in 78 s, and the routed bank met +46.9 ps at SS and +8.9 ps of hold at FF.
+
+4. The spine's flops (taken)
+   With RVT spine flops the routed top met +10.6 ps on the bank's views, but 24 nets of the egress's receive registers (``held_tid`` QN of RVT SDFHx1, which the flow does not resize) stayed over the 320 ps slew limit, and the ECO stage's repair by 1,644 buffers broke the route (23,195 violations, extraction refused). The receive registers' 1,800 flops are LVT, the rest RVT: the routed top met +11.3 ps at SS and +14.7 ps of hold at FF on the bank's views, with no slew fault and hold cells 5.7% (4.0% after the tree).
+
+The scan inputs
+  Both functional SDCs leave the setup of paths from ``scan_in`` untimed (design review R-39). At the top's placement the paths into the banks went from +176.2 ps to +327.2 ps, the worst now a functional one.
+
+The bank's clock pin
+  The floorplan puts the bank's clock pin at its placement's clock-load centroid, 2 um north of release 2.2's; it is held at release 2.2's place so that the H-tree's taps keep theirs.
+
+Result on the development build
+  Bank routed: +46.9 ps SS setup, +8.9 ps FF hold (flow's extraction). Top routed: +11.3 ps, +14.7 ps. Flat on the flow's extraction: 950 MHz +4.2 ps setup at SS, hold +26.1 ps at SS and +8.9 ps at FF; 850 MHz +78.6 ps setup. Flat on the sign-off's extraction at 950 MHz: +11.5 ps setup, +25.6 ps and +9.5 ps hold. The sign-off: ``hsr_bank-950`` PASS (+57.8 ps, +9.5 ps), ``hsr_bank`` PASS (+120.6 ps), ``hsr_top`` PASS, ``hsr_top-950`` all but ``crossings`` (+15.4 ps, +13.8 ps), which the top's crossing entry for the scan inputs then passed. The closing runs are in the run record "Closing sign-off and release 3.0".
+  The top's outline, pins and bank places are release 2.2's (compared in the routed DEFs). Inside the bank the floorplan placed the middle macro column 0.096 um further east (14.208 against 14.112 um) and 266 of its 559 pins again along the west edge, since it derives both from the synthesized netlist.

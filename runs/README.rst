@@ -393,3 +393,91 @@ A record of each run that decided something is beside this file.
      - 0
      - as release 2.1
      - 024-closing-signoff-2.2, signoff-hsr_bank-2.2.txt, signoff-hsr_top-2.2.txt, signoff-hsr_top-eco2-2.2.txt
+   * - release 2.2's layouts timed flat at 1.052 ns
+     - 2bb2f6e
+     - both, flat
+     - routed (release 2.2)
+     - -91.7 ps
+     - -19,993 ps
+     - +7.5 ps FF
+     - 0
+     - 0
+     - as release 2.2
+     - 025-cause-classes-950
+   * - bank at 1.052 ns, release 2.2's flow (RVT flops)
+     - cb164bc
+     - hsr_bank
+     - route failed (357 violations left)
+     - -121.7 ps at global route before repair, -5.7 ps after
+     - -13,584 ps before repair
+     - +9.9 ps FF after the tree
+     - 0
+     - 357
+     - 4,001.9 um2 after the tree
+     - 025-cause-classes-950
+   * - bank with LVT scan flops
+     - 5633aea
+     - hsr_bank
+     - routed
+     - +40.4 ps (-66.8 ps at global route before repair)
+     - 0
+     - +6.9 ps FF
+     - 0
+     - 0
+     - 4,094.6 um2
+     - 025-cause-classes-950
+   * - bank with LVT clock buffers (not taken)
+     - study
+     - hsr_bank
+     - route stage stopped after global route
+     - -77.8 ps at global route
+     - -15,722 ps
+     - +10.5 ps FF
+     - 0
+     - not routed
+     - 4,002.5 um2 after the tree
+     - 025-cause-classes-950
+   * - bank with the channel mouths at half density
+     - a553833
+     - hsr_bank
+     - routed in 78 s
+     - +46.9 ps
+     - 0
+     - +8.9 ps FF
+     - 0
+     - 0
+     - 4,141.9 um2
+     - 025-cause-classes-950
+   * - top with every spine flop LVT (not taken)
+     - study
+     - hsr_top
+     - routed; flat at 950 MHz +39.4 ps, hold +6.9 ps FF
+     - +39.4 ps
+     - 0
+     - +11.0 ps FF
+     - 0
+     - 0
+     - 3,522.5 um2, hold cells 12.3%
+     - 025-cause-classes-950
+   * - top with RVT spine flops (not taken)
+     - 1c1c690 less the receive registers' exception
+     - hsr_top
+     - ECO stage broke the route (24 slew faults, 1,644 buffers)
+     - +10.6 ps before the ECO stage
+     - 0
+     - +37.4 ps SS
+     - 0
+     - 23,195 after the ECO stage
+     - 3,234.0 um2 after the tree
+     - 025-cause-classes-950
+   * - release 3.0 development build (receive registers LVT)
+     - 1c1c690
+     - both
+     - routed; flat 950 MHz +4.2 ps (flow), +11.5 ps (sign-off's extraction); 850 MHz +78.6 ps
+     - +46.9 ps bank, +11.3 ps top
+     - 0
+     - +8.9 ps bank FF, +14.7 ps top FF
+     - 0
+     - 0
+     - bank 4,093.7 um2, top 3,419.5 um2, hold cells 3.8% and 5.9%
+     - 025-cause-classes-950
