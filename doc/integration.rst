@@ -502,7 +502,7 @@ Where the grades differ the row gives both; clock, cell and layout figures belon
      - ``make flat-timing``
    * - flat timing on the sign-off's own extraction
      - func +11.5 ps setup at SS, +25.6 ps hold at SS, +9.5 ps at FF, shift met
-     - the closing runs
+     - func +79.4 ps setup at SS, hold as at 950 MHz, shift met
      - ``make flat-timing-signoff``
    * - static IR drop, bank, from its M5 pins (estimate, limit 0.5%)
      - 0.447%

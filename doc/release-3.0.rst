@@ -29,7 +29,7 @@ figure                                     950 MHz                 850 MHz      
 =========================================  ======================  ======================  ==================
 bank setup / hold, sign-off                +57.8 / +9.5 ps         +120.6 / +9.5 ps        +68.5 / +7.1 ps
 top setup / hold, sign-off                 +15.4 / +13.8 ps        +88.9 / +13.8 ps        +27.4 / +11.1 ps
-flat setup, sign-off's extraction, SS      +11.5 ps                closing runs            +23.4 ps
+flat setup, sign-off's extraction, SS      +11.5 ps                +79.4 ps                +23.4 ps
 flat hold, sign-off's extraction, FF       +9.5 ps                 +9.5 ps                 +7.1 ps
 insertion delay, SS                        579.9 ps                same                    559.5 ps
 skew across the unit, SS                   63.6 ps                 same                    63.1 ps
