@@ -21,6 +21,22 @@ What changed
 
 Not changed: the RTL beyond ECO 2's patch (``rtl/`` equals release 2.2's with ``eco/eco2/rtl.patch`` applied), the unit's outline, pins and bank places, the supply grid, the H-tree's structure, and the bench beyond the locked ECO 2 change.
 
+Verdicts
+--------
+
+=================  ===========================================  ===========================================
+configuration      ``signoff run`` in ``make signoff``          ``signoff run --release`` in ``make release``
+=================  ===========================================  ===========================================
+``hsr_bank``       SIGNOFF PASS, 29 checks passed               SIGNOFF PASS, release run
+``hsr_bank-950``   SIGNOFF PASS, 29 checks passed               SIGNOFF PASS, release run
+``hsr_top``        SIGNOFF PASS, 30 checks passed               SIGNOFF PASS, release run
+``hsr_top-950``    SIGNOFF PASS, 30 checks passed               SIGNOFF PASS, release run
+=================  ===========================================  ===========================================
+
+``make signoff`` took 71 min 45 s at four threads a tool, and every own check passed; ``make release`` took 43 min 52 s.
+``make bench-seeds`` passed 3,300 of 3,300 seeds on the new RTL in 20 min 42 s, and the landing check passed 26 steps of 26 in 25 min 30 s, both beside ``make signoff``.
+No row stands in ``signoff/pending``.
+
 Figures
 -------
 

@@ -8,12 +8,12 @@ Verdicts
 --------
 
 =========================  ===================================================  ===================================================
-configuration              ``make signoff`` (exit 0, 71 min 45 s)               ``make release`` (RELEASE_TIME)
+configuration              ``make signoff`` (exit 0, 71 min 45 s)               ``make release`` (exit 0, 43 min 52 s)
 =========================  ===================================================  ===================================================
-``hsr_bank``               SIGNOFF PASS, 29 checks                              RELEASE_BANK
-``hsr_bank-950``           SIGNOFF PASS, 29 checks                              RELEASE_BANK950
-``hsr_top``                SIGNOFF PASS, 30 checks                              RELEASE_TOP
-``hsr_top-950``            SIGNOFF PASS, 30 checks                              RELEASE_TOP950
+``hsr_bank``               SIGNOFF PASS, 29 checks                              SIGNOFF PASS, release run, 29 checks
+``hsr_bank-950``           SIGNOFF PASS, 29 checks                              SIGNOFF PASS, release run, 29 checks
+``hsr_top``                SIGNOFF PASS, 30 checks                              SIGNOFF PASS, release run, 30 checks
+``hsr_top-950``            SIGNOFF PASS, 30 checks                              SIGNOFF PASS, release run, 30 checks
 =========================  ===================================================  ===================================================
 
 Every own check passed: flat timing at both grades on both extractions and its self-test, the cell and clock measurements at both grades and their self-test, the reset X check on the RTL and on the routed netlists, the scan shift on the placed and routed netlists of both levels, the bank's equivalence (placed) and both levels' equivalence on the routed netlists with their self-tests, the ECO stage's self-test, the macro clock check, the pool checker in all twelve runs, the port duties, the hand-off with its read-back checks and the check that its views are the same at both periods, and each self-test.

@@ -8,7 +8,7 @@ It is built in ASAP7 at the slow corner for two speed grades on one layout, 950 
 
 The picture is the routed top level of release 3.0 (commit aac822d), drawn by `make picture-top-floorplan` with M8, M9, the supply nets and the plain signal wires hidden; the banks show as their abstracts. The supply grid is drawn alone in `doc/pictures/hsr_top_supply.png`, the spare groups in `doc/pictures/hsr_bank_spares.png` and `doc/pictures/hsr_top_spares.png`, and the bank's register file clock gates in `doc/pictures/hsr_bank_gates.png`.
 
-**Status: signed off, release 3.0, at 950 MHz and 850 MHz on one set of databases.** Release 3.0 adds a 950 MHz grade (`clk` 1.052 ns, `axi_clk` 2.104 ns) to the released 850 MHz block and folds ECO 2's rule (timeouts act only while CONTROL.TIMEOUT_EN is 1 and TIMEOUT.LIMIT is not 0) into the RTL. The function, ports, pins, register map and cycle behaviour are unchanged, and no pipeline stage was added. The layout is built with the fast grade's constraints: the bank's scan flops and the spine's egress receive registers are LVT, the bank's placement keeps its channel mouths at half density, and both functional SDCs leave the setup of the scan inputs untimed, with a proof; every functional budget is a share of the period. One `make signoff` from a clean checkout of commit aac822d, with `build/` empty, gave SIGNOFF PASS at `hsr_bank`, `hsr_bank-950`, `hsr_top` and `hsr_top-950` with every own check of the project passed, in 71 min 45 s; `make release` then gave RELEASE_SUMMARY, and `make bench-seeds` passed 3,300 of 3,300 seeds (run record "Closing sign-off and release 3.0", release note in `doc/release-3.0.rst`). The open items below stay listed; none of them fails a check.
+**Status: signed off, release 3.0, at 950 MHz and 850 MHz on one set of databases.** Release 3.0 adds a 950 MHz grade (`clk` 1.052 ns, `axi_clk` 2.104 ns) to the released 850 MHz block and folds ECO 2's rule (timeouts act only while CONTROL.TIMEOUT_EN is 1 and TIMEOUT.LIMIT is not 0) into the RTL. The function, ports, pins, register map and cycle behaviour are unchanged, and no pipeline stage was added. The layout is built with the fast grade's constraints: the bank's scan flops and the spine's egress receive registers are LVT, the bank's placement keeps its channel mouths at half density, and both functional SDCs leave the setup of the scan inputs untimed, with a proof; every functional budget is a share of the period. One `make signoff` from a clean checkout of commit aac822d, with `build/` empty, gave SIGNOFF PASS at `hsr_bank`, `hsr_bank-950`, `hsr_top` and `hsr_top-950` with every own check of the project passed, in 71 min 45 s; `make release` then gave SIGNOFF PASS under the release bars at all four in 43 min 52 s, and `make bench-seeds` passed 3,300 of 3,300 seeds (run record "Closing sign-off and release 3.0", release note in `doc/release-3.0.rst`). The open items below stay listed; none of them fails a check.
 
 ## Targets and results
 
