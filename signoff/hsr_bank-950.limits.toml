@@ -45,3 +45,9 @@ max = 30
 figure = "die_area_um2"
 min = 10848
 max = 10850
+
+# The testbench's way count, so that no run of this product falls back to another.
+[[goal]]
+figure = "bench_directory_ways"
+min = 4
+max = 4

@@ -92,3 +92,9 @@ max = 18
 figure = "die_area_um2"
 min = 52828
 max = 52830
+
+# The testbench's way count, so that no run of this product falls back to another.
+[[goal]]
+figure = "bench_directory_ways"
+min = 4
+max = 4
