@@ -1,6 +1,10 @@
 // Bucket bank that collects appended records into buckets and sends closed buckets out as warps.
+`ifndef HSR_DIR_WAYS
+`define HSR_DIR_WAYS 4
+`endif
+
 module hsr_bank #(
-  parameter int DIR_WAYS = 4
+  parameter int DIR_WAYS = `HSR_DIR_WAYS
 ) (
   input  logic         clk,
   input  logic         rst_n,
