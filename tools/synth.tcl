@@ -29,6 +29,9 @@ set_design_rules -same_polarity
 set_flatten_separator /
 set rtl_options {}
 foreach word $::env(SYNTH_PARAMETERS) { lappend rtl_options -parameter $word }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach word $::env(SYNTH_DEFINES) { lappend rtl_options -define $word }
+}
 foreach block $blocks { lappend rtl_options -blackbox $block }
 read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
