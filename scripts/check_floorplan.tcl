@@ -215,10 +215,14 @@ if {[catch {
         }
     }
     if {$level eq "hsr_bank"} {
+        # The way count is the one that the product's design description sets.
+        set input [open designs/hsr_bank$build_suffix.json]
+        set bank_ways [expr {[regexp {"HSR_DIR_WAYS": "(\d+)"} [read $input] -> count] ? $count : 4}]
+        close $input
         set ways [macro_instances *u_dir/*]
         set pages [macro_instances *u_pages/*]
-        verdict [expr {[llength $ways] >= 2 && [llength $ways] <= 8 && [llength $pages] == 8 && [llength $macros] == [llength $ways] + 8}] \
-            "macro count" "[llength $ways] directory ways, [llength $pages] page banks, [llength $macros] macros"
+        verdict [expr {[llength $ways] == $bank_ways && [llength $pages] == 8 && [llength $macros] == [llength $ways] + 8}] \
+            "macro count" "[llength $ways] directory ways (product $product: $bank_ways), [llength $pages] page banks, [llength $macros] macros"
     } else {
         set banks [dict create]
         foreach inst $macros {

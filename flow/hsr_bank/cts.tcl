@@ -32,7 +32,7 @@ set macro_gates [lift_macro_gates]
 # every register file, so the macros are balanced with the flops. The gated branches
 # are balanced within the same tree. Skew is bounded, since the builder would
 # otherwise spend it on setup and leave hold to repair.
-set clock_buffers [lmap size {4 8 12f 16f} { string cat BUFx$size _ASAP7_75t_$vt_first }]
+set clock_buffers [lmap size {4 8 12f 16f} { string cat BUFx$size _ASAP7_75t_$clock_vt }]
 set clock_max_skew 25
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew
@@ -58,7 +58,7 @@ report_corner_slack $build_dir/cts.tree_slack.txt
 # the margin stays at 10 ps.
 set hold_margin 10
 repair_design
-repair_timing -setup -setup_margin 0 -max_passes 200
+repair_timing -setup -setup_margin $bank_setup_margin -max_passes 200
 set before [cell_areas]
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$vt_first]
 repair_hold $hold_margin

@@ -232,7 +232,9 @@ if {![llength $findings]} {
     global_route -end_incremental
 
     route_eco
-    set violations [violation_count $build_dir/eco.drc.rpt]
+    # Violations that the router leaves are routed again net by net, as in the route
+    # stage.
+    set violations [reroute_violations $build_dir/eco.drc.rpt 3]
 
     # FILL
     filler_placement $fill_cells

@@ -88,30 +88,42 @@ proc pins_under_track {x orientation} {
 }
 
 # MACROS
-# The directory ways sit in front of the spine-side band with their pins facing west.
-# Four page banks stand back to back behind them (MY), facing the second band, and the
-# other four face that band from the east edge. The spine-side band is as wide as its
-# cells need at its planned density, past the halo, and the second band takes the rest.
-# Stacked macros reach the die's north and south edges and leave equal channels between
-# them, the widest that the outline allows.
+# The directory ways sit in columns in front of the spine-side band with their pins
+# facing west. Four page banks stand back to back behind the last column (MY), facing
+# the second band, and the other four face that band from the east edge. The spine-side
+# band is as wide as its cells need at its planned density, past the halo, shared
+# between the strips in front of the directory columns by the product's shares, and the
+# second band takes the rest. Stacked macros reach the die's north and south edges and
+# leave equal channels between them, the widest that the outline allows. A product may
+# stack the middle columns lower (bank_stack_height) and leave rows across them at the
+# south edge for the second band.
 set way_columns [expr {($way_count + $macros_per_column - 1) / $macros_per_column}]
-set west_strip [expr {$macro_halo_x + [lindex $band_area 0] / ($spine_band_density * $die_height)}]
+if {[llength $bank_strip_shares] != $way_columns} {
+    error "[llength $bank_strip_shares] strip shares for $way_columns directory columns"
+}
 
 set top_slot [onto_tracks [expr {$die_height - $macro_height}] $pin_y $track_y0 $track_y_pitch floor]
 set slot_pitch [expr {$top_slot / ($macros_per_column - 1)}]
-proc slot_y {slot} {
+set stack_base [expr {[llength $bank_stack_height] ? $die_height - $bank_stack_height : 0.0}]
+set middle_pitch [expr {($top_slot - $stack_base) / ($macros_per_column - 1)}]
+proc slot_y {slot {base 0.0} {pitch ""}} {
     global slot_pitch pin_y track_y0 track_y_pitch
-    onto_tracks [expr {$slot * $slot_pitch}] $pin_y $track_y0 $track_y_pitch nearest
+    if {$pitch eq ""} { set pitch $slot_pitch }
+    onto_tracks [expr {$base + $slot * $pitch}] $pin_y $track_y0 $track_y_pitch nearest
 }
 
 set placements {}
+set strip_end 0.0
 for {set column 0} {$column < $way_columns} {incr column} {
-    set x [macro_x [expr {($column + 1) * $west_strip + $column * $macro_width}]]
+    set strip [expr {$macro_halo_x + [lindex $bank_strip_shares $column] * [lindex $band_area 0] \
+        / ($spine_band_density * $die_height)}]
+    set x [macro_x [expr {$strip_end + $strip}]]
+    set strip_end [expr {$x + $macro_width + $macro_halo_x}]
     set members [lrange $ways [expr {$column * $macros_per_column}] [expr {($column + 1) * $macros_per_column - 1}]]
     set count [llength $members]
     for {set k 0} {$k < $count} {incr k} {
         set slot [expr {$count == 1 ? 0 : round(double($k) * ($macros_per_column - 1) / ($count - 1))}]
-        lappend placements [list [lindex $members $k] $x [slot_y $slot] R0]
+        lappend placements [list [lindex $members $k] $x [slot_y $slot $stack_base $middle_pitch] R0]
     }
 }
 # The page banks abut the ways, since a gap narrower than the spacing rule between their
@@ -121,7 +133,7 @@ set back_x [expr {$x + $macro_width}]
 if {![pins_under_track $back_x MY]} { error "no M5 track over the pins of the page banks at x $back_x um" }
 set east_x [macro_x [expr {$die_width - $macro_width}]]
 for {set k 0} {$k < 4} {incr k} {
-    lappend placements [list [lindex $pages $k] $back_x [slot_y $k] MY]
+    lappend placements [list [lindex $pages $k] $back_x [slot_y $k $stack_base $middle_pitch] MY]
     lappend placements [list [lindex $pages [expr {$k + 4}]] $east_x [slot_y $k] R0]
 }
 foreach placement $placements {
@@ -129,36 +141,55 @@ foreach placement $placements {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
-set slots [lmap slot [lsort -real -unique [lmap placement $placements { lindex $placement 2 }]] { format %.3f $slot }]
-set channels [lmap low [lrange $slots 0 end-1] high [lrange $slots 1 end] { format %.3f [expr {$high - $low - $macro_height}] }]
-puts "macros: column at [format %.3f [lindex $placements 0 1]] to [format %.3f [expr {$back_x + $macro_width}]] um,\
-    east at [format %.3f $east_x] um, rows of macros at $slots um, channels $channels um"
+proc stack_text {placements x} {
+    set slots [lsort -real [lmap placement $placements { expr {[lindex $placement 1] == $x ? [lindex $placement 2] : [continue]} }]]
+    set channels [lmap low [lrange $slots 0 end-1] high [lrange $slots 1 end] { format %.3f [expr {$high - $low - $::macro_height}] }]
+    return "at [join [lmap slot $slots { format %.3f $slot }] { }] um, channels [join $channels { }] um"
+}
+puts "macros: middle columns at [format %.3f [lindex $placements 0 1]] to [format %.3f [expr {$back_x + $macro_width}]] um\
+    [stack_text $placements $back_x], east at [format %.3f $east_x] um [stack_text $placements $east_x]"
 
 # CHANNELS
-# The middle column keeps no rows, so the channels between its macros are left to the
+# The middle columns keep no rows, so the channels between their macros are left to the
 # wires that cross from band to band, with no cells, rails or strap vias on their
-# tracks.
-set column_left [expr {floor(([lindex $placements 0 1] - $macro_halo_x) / $site_width + 1e-6) * $site_width}]
-set column_right [expr {ceil(($back_x + $macro_width + $macro_halo_x) / $site_width - 1e-6) * $site_width}]
-set cut 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set x0 [expr {[$box xMin] / double($dbu)}]
-    set x1 [expr {[$box xMax] / double($dbu)}]
-    if {$x1 <= $column_left || $x0 >= $column_right} continue
-    set name [$row getName]
-    set orientation [$row getOrient]
-    set y [$box yMin]
-    odb::dbRow_destroy $row
-    foreach {from to suffix} [list $x0 [expr {min($x1, $column_left)}] west [expr {max($x0, $column_right)}] $x1 east] {
-        set count [expr {round(($to - $from) / $site_width)}]
-        if {$count <= 0} continue
-        odb::dbRow_create $block ${name}_$suffix $site [expr {round($from * $dbu)}] $y $orientation HORIZONTAL \
-            $count [$site getWidth]
-    }
-    incr cut
+# tracks. A column span is a directory column with its halos, the last one with the
+# page banks behind it.
+set spans {}
+foreach placement $placements {
+    if {[lindex $placement 3] ne "R0" || [lindex $placement 1] >= $east_x} continue
+    set left [expr {[lindex $placement 1] - $macro_halo_x}]
+    set right [expr {[lindex $placement 1] + $macro_width + $macro_halo_x}]
+    if {[lindex $placement 1] + $macro_width == $back_x} { set right [expr {$back_x + $macro_width + $macro_halo_x}] }
+    lappend spans [list [expr {floor($left / $site_width + 1e-6) * $site_width}] \
+        [expr {ceil($right / $site_width - 1e-6) * $site_width}]]
 }
-puts "channels: $cut rows cut at [format %.3f $column_left] to [format %.3f $column_right] um"
+set spans [lsort -unique -real -index 0 $spans]
+set column_left [lindex $spans 0 0]
+set column_right [lindex $spans end 1]
+set free_top [expr {floor(($stack_base - $macro_halo_y) / $row_height + 1e-6) * $row_height}]
+set cut 0
+foreach span $spans {
+    lassign $span span_left span_right
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set x1 [expr {[$box xMax] / double($dbu)}]
+        if {$x1 <= $span_left || $x0 >= $span_right} continue
+        if {[$box yMax] / double($dbu) <= $free_top + 1e-6} continue
+        set name [$row getName]
+        set orientation [$row getOrient]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        foreach {from to suffix} [list $x0 [expr {min($x1, $span_left)}] west [expr {max($x0, $span_right)}] $x1 east] {
+            set count [expr {round(($to - $from) / $site_width)}]
+            if {$count <= 0} continue
+            odb::dbRow_create $block ${name}_$suffix $site [expr {round($from * $dbu)}] $y $orientation HORIZONTAL \
+                $count [$site getWidth]
+        }
+        incr cut
+    }
+}
+puts "channels: $cut rows cut at [join [lmap span $spans { format "%.3f to %.3f" {*}$span }] {, }] um"
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -168,14 +199,28 @@ if {[llength $untapped]} { error "rows without a tap: $untapped" }
 
 # BAND REGIONS
 # Each band spans the rows between its macro halos over the full height, and holds
-# every cell of its side through global placement.
+# every cell of its side through global placement. The spine-side band is the strip in
+# front of each directory column.
 set east_edge [expr {floor(($east_x - $macro_halo_x) / $site_width + 1e-6) * $site_width}]
-set band_boxes [list [list 0 $column_left] [list $column_right $east_edge]]
+set spine_boxes {}
+set strip_left 0
+foreach span $spans {
+    lappend spine_boxes [list $strip_left 0 [lindex $span 0] $die_height]
+    set strip_left [lindex $span 1]
+}
+set second_boxes [list [list $column_right 0 $east_edge $die_height]]
+if {$free_top > 0} {
+    foreach span $spans { lappend second_boxes [list [lindex $span 0] 0 [lindex $span 1] $free_top] }
+}
+set band_boxes [list $spine_boxes $second_boxes]
 set groups {}
-foreach band [dict keys $band_patterns] span $band_boxes {
-    lassign $span x0 x1
+foreach band [dict keys $band_patterns] boxes $band_boxes {
     set region [odb::dbRegion_create $block $band]
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] 0 [expr {round($x1 * $dbu)}] [expr {round($die_height * $dbu)}]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+            [expr {round($y1 * $dbu)}]
+    }
     lappend groups [odb::dbGroup_create $region $band]
 }
 set members {0 0}
@@ -183,9 +228,10 @@ dict for {inst side} $sides {
     [lindex $groups $side] addInst $inst
     lset members $side [expr {[lindex $members $side] + 1}]
 }
-foreach band [dict keys $band_patterns] span $band_boxes count $members area $band_area {
-    puts [format "region %s: %d instances, %.1f um2 at x %.3f to %.3f um, %.1f%% of its rows" $band $count $area {*}$span \
-        [expr {100 * $area / (([lindex $span 1] - [lindex $span 0]) * $die_height)}]]
+foreach band [dict keys $band_patterns] boxes $band_boxes count $members area $band_area {
+    set room [::tcl::mathop::+ 0.0 {*}[lmap box $boxes { expr {([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])} }]]
+    puts [format "region %s: %d instances, %.1f um2 at x %s um, %.1f%% of its rows" $band $count $area \
+        [join [lmap box $boxes { format "%.3f to %.3f" [lindex $box 0] [lindex $box 2] }] {, }] [expr {100 * $area / $room}]]
 }
 
 # CLOCK PIN
@@ -196,7 +242,9 @@ set sinks {}
 foreach placement $placements {
     foreach pin {rclk wclk} { lappend sinks [pin_center [[lindex $placement 0] findITerm $pin]] }
 }
-set middles [lmap span $band_boxes { list [expr {([lindex $span 0] + [lindex $span 1]) / 2}] [expr {$die_height / 2}] }]
+set middles [lmap boxes $band_boxes {
+    list [expr {([lindex $boxes 0 0] + [lindex $boxes 0 2]) / 2}] [expr {$die_height / 2}]
+}]
 dict for {inst side} $sides {
     if {[[$inst getMaster] findMTerm SI] ne "NULL"} { lappend sinks [lindex $middles $side] }
 }

@@ -17,12 +17,14 @@ set_dont_use $layout_dont_use
 set mouth_width 3.0
 set mouth_reach 2.0
 set mouth_density 50
-set column_macros {}
+set macro_boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x0 [ord::dbu_to_microns [$box xMin]]
-    if {$x0 > 10 && $x0 < 40} { lappend column_macros [list [$box yMin] [$box yMax] [$box xMax]] }
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set east_column [tcl::mathfunc::max {*}[lmap box $macro_boxes { $box xMin }]]
+set column_macros {}
+foreach box $macro_boxes {
+    if {[$box xMin] < $east_column} { lappend column_macros [list [$box yMin] [$box yMax] [$box xMax]] }
 }
 set column_macros [lsort -integer -index 0 $column_macros]
 set column_east [tcl::mathfunc::max {*}[lmap macro $column_macros { lindex $macro 2 }]]
@@ -52,10 +54,11 @@ foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $b
 set block [ord::get_db_block]
 set band_boxes [dict create]
 foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    dict set band_boxes [$region getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-        ord::dbu_to_microns $value
-    }]
+    foreach box [$region getBoundaries] {
+        dict lappend band_boxes [$region getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            ord::dbu_to_microns $value
+        }]
+    }
 }
 foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -77,10 +80,21 @@ foreach inst [$block getInsts] {
         lappend sinks [pin_center [$inst findITerm CLK]]
     }
 }
-# The pin keeps the place that release 2.2's placement gave it (clock_pin_point), so
-# that the H-tree's taps at the top keep theirs; the centroid of this placement's sinks
-# is printed beside it.
-puts "clock pin: [place_clock_pin clk $clock_pin_point] for [llength $sinks] sinks, whose centroid is [centroid $sinks]"
+# The released product's pin keeps the place that release 2.2's placement gave it
+# (clock_pin_point), so that the H-tree's taps at the top keep theirs; the centroid of
+# this placement's sinks is printed beside it. A product without a kept place takes the
+# centroid.
+# That centroid is moved to the middle between two of the top's landing rows, which
+# the top's clock wire must pass to reach the pin.
+if {[llength $clock_pin_point]} {
+    set clock_point $clock_pin_point
+} else {
+    lassign [centroid $sinks] x y
+    set pair_middle [expr {($landing_width + $landing_spacing) / 2}]
+    set gap [expr {round(($y - $landing_offset - $pair_middle) / $landing_pitch - 0.5)}]
+    set clock_point [list $x [expr {$landing_offset + $pair_middle + ($gap + 0.5) * $landing_pitch}]]
+}
+puts "clock pin: [place_clock_pin clk $clock_point] for [llength $sinks] sinks, whose centroid is [centroid $sinks]"
 
 # SPARE GROUPS
 # Each band gets a grid of groups 25 um apart over the bank's height. The middle macro
@@ -88,10 +102,14 @@ puts "clock pin: [place_clock_pin clk $clock_pin_point] for [llength $sinks] sin
 # none. The groups come after the stitch and the clock pin, so that neither sees them.
 set spare_pitch 25
 set points {}
+# A strip narrower than two groups gets none.
+set spare_room [expr {2 * [ord::dbu_to_microns [spare_width]]}]
 foreach band {spine_side second} {
-    set grid [spare_grid [dict get $band_boxes $band] $spare_pitch $spare_pitch 0 \
-        [expr {[llength $points] ? [lindex $points end 1] + 1 : 0}]]
-    lappend points {*}$grid
+    foreach box [dict get $band_boxes $band] {
+        if {[lindex $box 2] - [lindex $box 0] < $spare_room} continue
+        set grid [spare_grid $box $spare_pitch $spare_pitch 0 [expr {[llength $points] ? [lindex $points end 1] + 1 : 0}]]
+        lappend points {*}$grid
+    }
 }
 puts "spares: [place_spare_groups $points] cells in [llength $points] groups"
 
@@ -102,7 +120,7 @@ insert_buffer -net $scan_enable_port -buffer_cell $port_buffer -buffer_name ${sc
     -net_name ${scan_enable_port}_buffered
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_passes 200
+repair_timing -setup -setup_margin $bank_setup_margin -max_passes 200
 detailed_placement
 check_placement
 

@@ -50,6 +50,9 @@ repair_design
 repair_timing -setup -setup_margin 0 -max_passes 200
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$vt_first]
 repair_hold $hold_margin
+# A product may repair slew and load once more after the hold cells, which can drive
+# long nets to several register files.
+if {$bank_repair_after_hold} { repair_design }
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -4,7 +4,7 @@ source flow/common/pins.tcl
 source flow/common/supply.tcl
 
 set design hsr_bank
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design$build_suffix"}]
 set sdc_files [dict create func constraints/hsr_bank_func.sdc shift constraints/hsr_bank_shift.sdc]
 
 # SCAN FLOPS
@@ -15,10 +15,9 @@ set sdc_files [dict create func constraints/hsr_bank_func.sdc shift constraints/
 set scan_twins [scan_twin_map L]
 
 # FLOORPLAN
-# Outline fixed at RTL freeze from the scan-inserted area, on the 0.054 um site and
-# 0.27 um row, with the core filling the die.
-set die_width 78.786
-set die_height 137.7
+# The outline is the product's.
+set die_width $bank_die_width
+set die_height $bank_die_height
 set macro_halo_x 1.08                   ;# room for the pin escapes on M3
 set macro_halo_y 0.54
 set macros_per_column 4
@@ -28,14 +27,16 @@ set tap_distance 25
 # Registers and clock gates join a band by name, the first pattern that matches. The
 # warp register and its handshake stay beside the warp pins, the rest of the walker
 # beside the page banks.
-set band_patterns {
-    spine_side {u_queue/* u_pipe/* u_walker/wrp_* u_walker/g_group*.slots_q* u_walker/g_group*.u_gate/*
+# A product with a second directory column holds the logic in front of it on the spine
+# side too (bank_middle_patterns).
+set band_patterns [list \
+    spine_side [concat $bank_middle_patterns {
+                u_queue/* u_pipe/* u_walker/wrp_* u_walker/g_group*.slots_q* u_walker/g_group*.u_gate/*
                 u_walker/u_head_gate/* u_walker/ready_q* u_walker/offer_q*
-                bank_rst_n* timeout_en_q* timeout_limit_q* tick_q* flush_q* sts_idle*}
-    second      {u_ages/* u_pool/* u_walker/*}
-}
+                bank_rst_n* timeout_en_q* timeout_limit_q* tick_q* flush_q* sts_idle*}] \
+    second      {u_ages/* u_pool/* u_walker/*}]
 set band_fanout 64                      ;# wider nets are buffered and cross once anyway
-set band_share_range {0.1 0.5}          ;# of the cell area on the spine side
+set band_share_range $bank_band_share_range ;# of the cell area on the spine side
 # The spine-side band also carries the wires of the west pins and of the crossings on
 # their way to the channels, so its cells are planned sparser than the second band's,
 # which comes out near 54%. At equal density the detailed route there did not close.
@@ -46,7 +47,7 @@ set pin_layer M4
 set clock_pin_layer M5
 set pin_pitch_tracks 4
 set pin_margin 1.08                     ;# from the die corners and between groups
-set clock_pin_point {35.58 63.696}     ;# release 2.2's, at its placement's clock-load centroid
+set clock_pin_point $bank_clock_pin_point ;# empty: the placement's clock-load centroid
 set clock_pin_tolerance 15             ;# the pin leaves a macro for the nearest channel
 set pin_groups {
     requests {req_*}

@@ -132,7 +132,8 @@ proc lift_macro_gates {} {
         $clock disconnect
         lappend gates [list $inst $load $output]
     }
-    if {[llength $gates] != 24} { error "[llength $gates] macro clock gates, 24 expected" }
+    set macros [llength [lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
+    if {[llength $gates] != 2 * $macros} { error "[llength $gates] macro clock gates, [expr {2 * $macros}] expected" }
     return $gates
 }
 

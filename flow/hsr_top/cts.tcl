@@ -191,7 +191,7 @@ puts "l1: $l1_count input buffers at the spine's west edge"
 # channel at the die centre, with a buffer at the pin and repeaters between. Both
 # trunks have the same cells at the same heights, so that the two clocks see the same
 # delay up the spine.
-set clock_cell BUFx16f_ASAP7_75t_$vt_first
+set clock_cell BUFx16f_ASAP7_75t_$clock_vt
 set trunk_spacing 70.0
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set root_y [expr {$centre_y - $row_height}]
@@ -284,7 +284,7 @@ detailed_placement
 # The builder works only on the nets that it is given, so the H-tree stays as built.
 # The gated nets get their trees first. Built in the same call, the roots' tree took
 # the clock gates for registers and clocked the 2,245 gated registers 160 ps late.
-set clock_buffers [lmap size {4 8 12f 16f} { string cat BUFx$size _ASAP7_75t_$vt_first }]
+set clock_buffers [lmap size {4 8 12f 16f} { string cat BUFx$size _ASAP7_75t_$clock_vt }]
 set clock_max_skew 25
 set gated_nets {}
 foreach inst [$block getInsts] {

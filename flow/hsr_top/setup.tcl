@@ -3,7 +3,7 @@ source flow/common/stage.tcl
 source flow/common/supply.tcl
 
 set design hsr_top
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design$build_suffix"}]
 set sdc_files [dict create func constraints/hsr_top_func.sdc shift constraints/hsr_top_shift.sdc]
 
 # SCAN FLOPS
