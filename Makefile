@@ -2,23 +2,61 @@ include tools/tools.mk
 
 # DESIGN
 RTL_FILES ?= $(wildcard rtl/*.sv)
-DIR_WAYS ?= 4
 
 # GRADES
-# The layout is built and closed at the fast grade's period (950 MHz); the slow grade
-# (850 MHz) is a second timing of the same databases. The functional SDCs read the
-# period from CLK_PERIOD_PS and derive every budget from it.
+# The released layout is built and closed at the fast grade's period (950 MHz); the
+# slow grade (850 MHz) is a second timing of the same databases. The functional SDCs
+# read the period from CLK_PERIOD_PS and derive every budget from it.
 FAST_PERIOD_PS := 1052
 SLOW_PERIOD_PS := 1176
-export CLK_PERIOD_PS := $(FAST_PERIOD_PS)
 
-BANK := build/hsr_bank
+# PRODUCTS
+# PRODUCT=w4 is the released unit, four directory ways a bank at both grades, and
+# PRODUCT=w8 the eight-way derivative at 850 MHz alone, built in folders of its own
+# from the same scripts with its own settings (flow/products). The released bank is
+# synthesized with its way count as a parameter, as release 3.0 was, and the
+# derivative's with the define that its design descriptions set.
+PRODUCT ?= w4
+export HSR_PRODUCT := $(PRODUCT)
+ifeq ($(PRODUCT),w8)
+SUFFIX := -w8
+DIR_WAYS := 8
+BANK_SYNTH_OPTIONS := SYNTH_PARAMETERS= SYNTH_DEFINES="HSR_DIR_WAYS=8"
+SIM_DEFINES := +define+HSR_DIR_WAYS=8
+SEEDS_DEFINES := -DHSR_DIR_WAYS=8
+GRADES := 850
+export CLK_PERIOD_PS := $(SLOW_PERIOD_PS)
+else ifeq ($(PRODUCT),w4)
+SUFFIX :=
+DIR_WAYS := 4
+BANK_SYNTH_OPTIONS := SYNTH_PARAMETERS="DIR_WAYS=4"
+SIM_DEFINES :=
+SEEDS_DEFINES :=
+GRADES := 950 850
+export CLK_PERIOD_PS := $(FAST_PERIOD_PS)
+else
+$(error PRODUCT is w4 or w8, not $(PRODUCT))
+endif
+grade_period = $(if $(filter 950,$(1)),$(FAST_PERIOD_PS),$(SLOW_PERIOD_PS))
+
+# WAY COUNT
+# Each own check shows the way count of what it ran on and fails on another than the
+# product's: a netlist by its directory macros, a bench run by its FIGURE line, the
+# RTL by the define that it was read with.
+netlist_ways = n=$$(grep -c -E '^\s*fakeregfile_64x64 .*u_dir/' $(1)); \
+    echo "$@: product $(PRODUCT), $$n directory ways in $(1)"; test "$$n" -eq $(DIR_WAYS)
+bench_ways = n=$$(grep -h "^FIGURE directory_ways" $(1) | sort -u | awk '{ print $$3 }'); \
+    echo "$@: product $(PRODUCT), bench runs at $$n directory ways"; test "$$n" = $(DIR_WAYS)
+rtl_ways = echo "$@: product $(PRODUCT), RTL read with $(or $(SIM_DEFINES),no define), $(DIR_WAYS) directory ways"
+PRODUCT_SETUP := flow/common/product.tcl flow/products/$(PRODUCT).tcl
+
+BANK := build/hsr_bank$(SUFFIX)
 BANK_SETUP := flow/hsr_bank/setup.tcl flow/hsr_bank/bands.tcl flow/hsr_bank/timing.tcl flow/common/kit.tcl \
-    flow/common/stage.tcl flow/common/pins.tcl flow/common/supply.tcl
+    flow/common/stage.tcl flow/common/pins.tcl flow/common/supply.tcl $(PRODUCT_SETUP)
 BANK_SDC := constraints/hsr_bank_func.sdc constraints/hsr_bank_shift.sdc
 
-TOP := build/hsr_top
-TOP_SETUP := flow/hsr_top/setup.tcl flow/common/kit.tcl flow/common/stage.tcl flow/common/supply.tcl
+TOP := build/hsr_top$(SUFFIX)
+TOP_SETUP := flow/hsr_top/setup.tcl flow/common/kit.tcl flow/common/stage.tcl flow/common/supply.tcl $(PRODUCT_SETUP)
 TOP_SDC := constraints/hsr_top_func.sdc constraints/hsr_top_shift.sdc
 
 .PHONY: all bank synth-bank floorplan-bank pdn-bank place-bank sdc-bank check-floorplan-bank \
@@ -45,7 +83,7 @@ $(BANK)/synth.stamp: FORCE
 	@$(call stamp,$(RTL_FILES) tools/synth.tcl flow/common/kit.tcl constraints/hsr_bank_func.sdc,$(SYNTH_CMD) DIR_WAYS=$(DIR_WAYS) $(SYNTH_VERSION))
 
 $(BANK)/synth.v: $(BANK)/synth.stamp
-	$(call run,env SYNTH_TOP=hsr_bank SYNTH_OUT=$(BANK) SYNTH_PARAMETERS="DIR_WAYS=$(DIR_WAYS)" \
+	$(call run,env SYNTH_TOP=hsr_bank SYNTH_OUT=$(BANK) $(BANK_SYNTH_OPTIONS) \
 	    SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/hsr_bank_func.sdc $(SYNTH_CMD),$(BANK)/synth.log)
 	@$(SYNTH_SUMMARY) $(BANK)/synth.log
 
@@ -206,11 +244,12 @@ picture-bank: $(BANK)/place.odb
 # The placed netlist is proved against the RTL with scan_en held low and the scan
 # outputs left out, because the chains are stitched after synthesis. The self-test
 # turns one inverter of a copy into a buffer and passes only if the proof fails.
-BANK_EQUIV = EQUIV_DESIGN=designs/hsr_bank.json EQUIV_PARAMETERS="DIR_WAYS=$(DIR_WAYS)" \
+BANK_EQUIV = EQUIV_DESIGN=designs/hsr_bank$(SUFFIX).json EQUIV_PARAMETERS="DIR_WAYS=$(DIR_WAYS)" \
     EQUIV_NETLIST=$(BANK)/place.v EQUIV_STAGES=$(BANK)/stages EQUIV_HOLD="scan_en=0" EQUIV_DROP=scan_out
 
 equivalence-bank: $(BANK)/place.odb
 	$(call run,env $(BANK_EQUIV) EQUIV_DIR=$(BANK)/equiv $(EQUIV_CMD),$(BANK)/equiv.log)
+	@$(call netlist_ways,$(BANK)/place.v)
 	@$(EQUIV_SUMMARY) $(BANK)/equiv.log
 
 equivalence-bank-selftest: $(BANK)/place.odb
@@ -223,7 +262,7 @@ equivalence-bank-selftest: $(BANK)/place.odb
 # exception on the scan inputs rests on (design review, "Scan inputs in the functional
 # mode").
 .PHONY: equivalence-routed
-TOP_EQUIV = EQUIV_DESIGN=designs/hsr_top.json EQUIV_PARAMETERS= EQUIV_NETLIST=$(TOP)/final.v EQUIV_STAGES=$(TOP)/stages \
+TOP_EQUIV = EQUIV_DESIGN=designs/hsr_top$(SUFFIX).json EQUIV_PARAMETERS= EQUIV_NETLIST=$(TOP)/final.v EQUIV_STAGES=$(TOP)/stages \
     EQUIV_HOLD="scan_en=0" EQUIV_DROP=scan_out EQUIV_BLOCK_LIBS=$(BANK_VIEWS)/hsr_bank_SS.lib EQUIV_RESET="rst_n=0 axi_rst_n=0"
 
 equivalence-routed: $(BANK)/final.odb $(TOP)/final.odb
@@ -231,6 +270,7 @@ equivalence-routed: $(BANK)/final.odb $(TOP)/final.odb
 	@$(EQUIV_SUMMARY) $(BANK)/equiv_routed.log
 	$(call run,env $(TOP_EQUIV) EQUIV_DIR=$(TOP)/equiv_routed $(EQUIV_CMD),$(TOP)/equiv_routed.log)
 	@$(EQUIV_SUMMARY) $(TOP)/equiv_routed.log
+	@$(call netlist_ways,$(BANK)/final.v)
 
 # The top's proof with one inverter of a copy of its routed netlist turned into a buffer
 # must fail.
@@ -427,7 +467,7 @@ clean-top:
 
 # SIMULATION CHECKS
 # The kit's cell models are read where they lie.
-SIM_DIR := build/checks
+SIM_DIR := build/checks$(SUFFIX)
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.sv
@@ -448,12 +488,13 @@ KIT_GATE_BINDS := tests/gate_latch_kit.sv
 # idle cycles after the reset. Every clock gate's latch must be known in each high
 # phase of clk from the end of the reset on, and a run that watches no latch fails.
 XCHECK := $(SIM_DIR)/reset_xcheck
-xcheck_run = $(call SIM_RTL,reset_xcheck_tb,$(1) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(GATE_WATCH) $(RTL_GATE_BINDS) \
+xcheck_run = $(call SIM_RTL,reset_xcheck_tb,$(SIM_DEFINES) $(1) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(GATE_WATCH) $(RTL_GATE_BINDS) \
     tests/reset_xcheck_tb.sv)
 
 reset-xcheck:
 	@mkdir -p $(XCHECK)
 	$(call run,$(call xcheck_run,$(RTL_FILES)),$(XCHECK)/run.log)
+	@$(rtl_ways)
 	@grep "^reset-xcheck: PASS" $(XCHECK)/run.log
 
 # A copy of the RTL in which warp_valid has lost its reset must fail the check, and
@@ -493,12 +534,14 @@ scan-shift-bank: $(BANK)/place.odb
 	$(call scan_trace,$(BANK)/place.v,$(SIM_DIR)/scan_bank)
 	$(call run,$(call scan_shift,$(SIM_DIR)/scan_bank,$(SIM_DIR)/scan_bank/chains.txt),$(SIM_DIR)/scan_bank/shift.log)
 	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_bank/shift.log
+	@$(call netlist_ways,$(BANK)/place.v)
 	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_bank/shift.log
 
 scan-shift-top: $(TOP)/place.odb
 	$(call scan_trace,$(TOP)/place.v,$(SIM_DIR)/scan_top,--block $(BANK)/place.v)
 	$(call run,$(call scan_shift,$(SIM_DIR)/scan_top,$(SIM_DIR)/scan_top/chains.txt),$(SIM_DIR)/scan_top/shift.log)
 	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_top/shift.log
+	@$(call netlist_ways,$(BANK)/place.v)
 	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_top/shift.log
 
 # The same shift on the routed netlists of both levels, with the clock tree, the hold
@@ -507,12 +550,14 @@ scan-shift-bank-routed: $(BANK)/final.odb
 	$(call scan_trace,$(BANK)/final.v,$(SIM_DIR)/scan_bank_routed)
 	$(call run,$(call scan_shift,$(SIM_DIR)/scan_bank_routed,$(SIM_DIR)/scan_bank_routed/chains.txt),$(SIM_DIR)/scan_bank_routed/shift.log)
 	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_bank_routed/shift.log
+	@$(call netlist_ways,$(BANK)/final.v)
 	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_bank_routed/shift.log
 
 scan-shift-top-routed: $(TOP)/final.odb
 	$(call scan_trace,$(TOP)/final.v,$(SIM_DIR)/scan_top_routed,--block $(BANK)/final.v)
 	$(call run,$(call scan_shift,$(SIM_DIR)/scan_top_routed,$(SIM_DIR)/scan_top_routed/chains.txt),$(SIM_DIR)/scan_top_routed/shift.log)
 	@sed -n '/^chain/,$$p' $(SIM_DIR)/scan_top_routed/shift.log
+	@$(call netlist_ways,$(BANK)/final.v)
 	@grep -q "^scan-shift: PASS" $(SIM_DIR)/scan_top_routed/shift.log
 
 # A copy of the bank netlist has one SI of chain 3 moved onto its flop's D net. The
@@ -554,7 +599,7 @@ scan-shift-selftest: $(BANK)/place.odb
 # The top's clock is measured flat, each bank instance replaced by the bank's own
 # layout, with the H-tree taps at the banks' clock pins.
 .PHONY: measure-bank measure-top measure-selftest
-MEASURE := build/meas
+MEASURE := build/meas$(SUFFIX)
 MEASURE_CORNERS := SS FF
 BANK_MEASURE_STAGE ?= cts
 BANK_MEASURE_DEF ?= $(if $(wildcard $(BANK)/final.def),$(BANK)/final.def,$(BANK)/$(BANK_MEASURE_STAGE).def)
@@ -573,7 +618,7 @@ measure_run = { $(1) > $(2) 2>&1 && grep -h "^measure" $(2); } || { grep -h "^me
 measure_level = status=0; \
 	$(call measure_run,env MEASURE_LEVEL=$(1) MEASURE_DEF=$(2) $(VIEW_CMD) scripts/measure_cells.tcl,$(MEASURE)/$(1)_cells.log) \
 	    || status=1; \
-	for grade in 950 850; do \
+	for grade in $(GRADES); do \
 	    period=$$(test $$grade = 950 && echo $(FAST_PERIOD_PS) || echo $(SLOW_PERIOD_PS)); \
 	    mkdir -p $(MEASURE)/$$grade; echo "measure: grade $$grade MHz, clk period $$period ps"; \
 	    for corner in $(MEASURE_CORNERS); do \
@@ -616,8 +661,8 @@ measure-selftest:
 # the bank's SPEF, in which CORNER stands for the corner, and the top's netlist if it
 # is not the release's.
 .PHONY: flat-timing flat-timing-signoff
-FLAT := build/flat
-FLAT_SIGNOFF := build/flat-signoff
+FLAT := build/flat$(SUFFIX)
+FLAT_SIGNOFF := build/flat-signoff$(SUFFIX)
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 
@@ -629,14 +674,14 @@ define flat_run
         FLAT_OUT=$(1)/$${mode}_$$corner \
         $(PNR_CMD) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || status=1; \
     grep -h "^flat:" $(1)/$${mode}_$$corner.log || { tail -20 $(1)/$${mode}_$$corner.log; status=1; }; \
-done; done; exit $$status
+done; done; $(call netlist_ways,$(BANK)/final.v) || status=1; exit $$status
 endef
 
 # Each grade in a folder of its own: 950 at the fast grade's period, 850 at the slow one's.
 .PHONY: flat-timing-950 flat-timing-850 flat-timing-signoff-950 flat-timing-signoff-850
 
 # On the flow's extraction, which the route stage writes.
-flat-timing: flat-timing-950 flat-timing-850
+flat-timing: $(addprefix flat-timing-,$(GRADES))
 flat-timing-950: $(TOP)/final.odb $(BANK)/final.odb
 	$(call flat_run,$(FLAT)/950,$(TOP)/final.spef,$(BANK)/final.spef,,$(FAST_PERIOD_PS))
 flat-timing-850: $(TOP)/final.odb $(BANK)/final.odb
@@ -645,11 +690,11 @@ flat-timing-850: $(TOP)/final.odb $(BANK)/final.odb
 # On the sign-off's own extraction of each level at each corner, as the whole runs of
 # both levels at that grade wrote it; without those runs the SPEF files are missing and
 # this fails.
-flat-timing-signoff: flat-timing-signoff-950 flat-timing-signoff-850
+flat-timing-signoff: $(addprefix flat-timing-signoff-,$(GRADES))
 flat-timing-signoff-950: $(TOP)/final.odb $(BANK)/final.odb
 	$(call flat_run,$(FLAT_SIGNOFF)/950,build/signoff/hsr_top-950/parasitics/CORNER.spef,build/signoff/hsr_bank-950/parasitics/CORNER.spef,,$(FAST_PERIOD_PS))
 flat-timing-signoff-850: $(TOP)/final.odb $(BANK)/final.odb
-	$(call flat_run,$(FLAT_SIGNOFF)/850,build/signoff/hsr_top/parasitics/CORNER.spef,build/signoff/hsr_bank/parasitics/CORNER.spef,,$(SLOW_PERIOD_PS))
+	$(call flat_run,$(FLAT_SIGNOFF)/850,build/signoff/hsr_top$(SUFFIX)/parasitics/CORNER.spef,build/signoff/hsr_bank$(SUFFIX)/parasitics/CORNER.spef,,$(SLOW_PERIOD_PS))
 
 # RESET X CHECK ON THE ROUTED NETLISTS
 # The same reset on the routed netlists of both levels with the kit's cell models, the
@@ -670,6 +715,7 @@ reset-xcheck-routed: $(TOP)/final.odb $(BANK)/final.odb
 	$(call xcheck_netlist,$(BANK)/final.v,$(XCHECK_ROUTED)/hsr_bank.v)
 	$(call xcheck_gate_list,$(XCHECK_ROUTED)/hsr_top.v $(XCHECK_ROUTED)/hsr_bank.v,$(XCHECK_ROUTED)/gates.txt)
 	$(call run,$(call xcheck_gates,$(XCHECK_ROUTED)/hsr_top.v $(XCHECK_ROUTED)/hsr_bank.v,$(XCHECK_ROUTED)/gates.txt),$(XCHECK_ROUTED)/run.log)
+	@$(call netlist_ways,$(BANK)/final.v)
 	@grep "^reset-xcheck: PASS" $(XCHECK_ROUTED)/run.log
 
 # A copy of the routed top whose core reset register takes X at its D pin must fail,
@@ -698,11 +744,12 @@ reset-xcheck-routed-selftest: $(TOP)/final.odb $(BANK)/final.odb
 # are held open must fail it.
 .PHONY: macro-clock-check macro-clock-check-selftest
 MACRO_CLOCK := $(SIM_DIR)/macro_clock
-macro_clock_run = $(call SIM_RTL,hsr_tb,$(addprefix $(1)/,$(shell cat tb/hsr_tb.f)) +test=latency +seed=2)
+macro_clock_run = $(call SIM_RTL,hsr_tb,$(SIM_DEFINES) $(addprefix $(1)/,$(shell cat tb/hsr_tb.f)) +test=latency +seed=2)
 
 macro-clock-check:
 	@mkdir -p $(MACRO_CLOCK)
 	$(call run,$(call macro_clock_run,.),$(MACRO_CLOCK)/run.log)
+	@$(call bench_ways,$(MACRO_CLOCK)/run.log)
 	@grep "^BENCH PASS" $(MACRO_CLOCK)/run.log
 
 macro-clock-check-selftest:
@@ -724,8 +771,8 @@ macro-clock-check-selftest:
 # the last.
 .PHONY: pool-check pool-check-selftest
 POOL_CHECK := $(SIM_DIR)/pool_check
-POOL_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", "@") for r in json.load(open("designs/hsr_top.json"))["bench"]["plusargs"]))')
-pool_check_run = $(call SIM_RTL,hsr_tb,$(addprefix $(1)/,$(shell cat tb/hsr_tb.f) tb/hsr_pool_check.sv) $(2))
+POOL_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", "@") for r in json.load(open("designs/hsr_top$(SUFFIX).json"))["bench"]["plusargs"]))')
+pool_check_run = $(call SIM_RTL,hsr_tb,$(SIM_DEFINES) $(addprefix $(1)/,$(shell cat tb/hsr_tb.f) tb/hsr_pool_check.sv) $(2))
 
 pool-check:
 	@rm -rf $(POOL_CHECK) && mkdir -p $(POOL_CHECK)
@@ -737,6 +784,7 @@ pool-check:
 	        || { tail -20 $$log; echo "pool-check: FAIL $$run"; exit 1; }; \
 	    echo "pool-check: $$run passed"; \
 	done
+	@$(call bench_ways,$(POOL_CHECK)/*.log)
 
 POOL_SELFTEST := $(POOL_CHECK)/selftest
 pool-check-selftest:
@@ -780,7 +828,7 @@ port-reference: $(TOP)/final.odb
 # The short excerpts of both flat runs that runs/ keeps.
 .PHONY: flat-excerpts
 flat-excerpts:
-	@for grade in 950 850; do \
+	@for grade in $(GRADES); do \
 	    python3 scripts/flat_excerpt.py $(FLAT)/$$grade "make flat-timing-$$grade, the flow's extraction, $$grade MHz" \
 	        $$(git rev-parse --short HEAD) $(FLAT)/$$grade/excerpt.txt || exit 1; \
 	    python3 scripts/flat_excerpt.py $(FLAT_SIGNOFF)/$$grade \
@@ -809,19 +857,25 @@ flat-timing-selftest: $(TOP)/final.odb $(BANK)/final.odb
 # exist, since the choice of the bank's views is made when make reads this file. Each
 # top names its own grade's bank report, so the 850 MHz top is run after the 950 MHz
 # bank and must still read the 850 MHz bank's report.
-SIGNOFF_CONFIGS := hsr_bank hsr_bank-950 hsr_top hsr_top-950
+# The derivative follows the released product, built and judged by the same targets
+# with PRODUCT=w8; the self-tests run once, on the released product.
+SIGNOFF_CONFIGS := hsr_bank hsr_bank-950 hsr_top hsr_top-950 hsr_bank-w8 hsr_top-w8
+PRODUCT_CHECKS := flat-timing flat-timing-signoff measure-bank measure-top reset-xcheck reset-xcheck-routed \
+    scan-shift-bank scan-shift-top scan-shift-bank-routed scan-shift-top-routed equivalence-bank equivalence-routed \
+    macro-clock-check pool-check flat-excerpts handoff
+SELF_TESTS := flat-timing-selftest measure-selftest reset-xcheck-selftest reset-xcheck-routed-selftest scan-shift-selftest \
+    eco-selftest equivalence-bank-selftest equivalence-routed-selftest macro-clock-check-selftest pool-check-selftest \
+    handoff-selftest
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-bank bank-views-routed
-	$(MAKE) gds-top
+	$(MAKE) PRODUCT=w4 gds-bank bank-views-routed
+	$(MAKE) PRODUCT=w4 gds-top
+	$(MAKE) PRODUCT=w8 gds-bank bank-views-routed
+	$(MAKE) PRODUCT=w8 gds-top
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
-	$(MAKE) -k flat-timing flat-timing-signoff flat-timing-selftest measure-bank measure-top measure-selftest reset-xcheck \
-	    reset-xcheck-selftest reset-xcheck-routed reset-xcheck-routed-selftest scan-shift-bank scan-shift-top scan-shift-selftest \
-	    scan-shift-bank-routed scan-shift-top-routed eco-selftest equivalence-bank equivalence-bank-selftest equivalence-routed equivalence-routed-selftest \
-	    macro-clock-check macro-clock-check-selftest pool-check pool-check-selftest port-duties flat-excerpts \
-	    handoff handoff-selftest \
-	    || status=1; \
+	$(MAKE) PRODUCT=w4 -k $(PRODUCT_CHECKS) $(SELF_TESTS) port-duties || status=1; \
+	$(MAKE) PRODUCT=w8 -k $(PRODUCT_CHECKS) || status=1; \
 	exit $$status
 
 # SEED REGRESSION
@@ -830,7 +884,7 @@ signoff:
 # The self-test builds the bench with the reference model of release 2.1, whose merge
 # window after both resets was too narrow, and expects reset_both to fail at seed 21.
 .PHONY: bench-seeds bench-seeds-selftest
-SEEDS := build/bench-seeds
+SEEDS := build/bench-seeds$(SUFFIX)
 SEEDS_JOBS := 14
 SEEDS_MODELS := $(CLOCK_GATE_MODEL) $(MACRO_MODELS) tb/hsr_pool_check.sv
 SEEDS_EXPECT := --expect "^pool check: .*: [1-9][0-9]* cycles checked" 4
@@ -838,14 +892,14 @@ seeds_files = $(SEEDS_MODELS) $(shell python3 -c "import json; d = json.load(ope
     print(' '.join(d['files'] + d['bench']['files']))")
 
 $(SEEDS)/release/build.stamp: FORCE
-	@$(call stamp,$(call seeds_files,designs/hsr_top.json),$(SEEDS_BUILD) $(SEEDS_VERSION))
+	@$(call stamp,$(call seeds_files,designs/hsr_top$(SUFFIX).json),$(SEEDS_BUILD) $(SEEDS_DEFINES) $(SEEDS_VERSION))
 
 $(SEEDS)/release/obj/bench: $(SEEDS)/release/build.stamp
 	rm -rf $(SEEDS)/release/obj
-	$(call SEEDS_BUILD,$(SEEDS)/release,$(call seeds_files,designs/hsr_top.json)) || { tail -30 $(SEEDS)/release/build.log; false; }
+	$(call SEEDS_BUILD,$(SEEDS)/release,$(SEEDS_DEFINES) $(call seeds_files,designs/hsr_top$(SUFFIX).json)) || { tail -30 $(SEEDS)/release/build.log; false; }
 
 bench-seeds: $(SEEDS)/release/obj/bench
-	python3 scripts/bench_seeds.py designs/hsr_top.json $(SEEDS)/release/obj/bench "release RTL" $(SEEDS)/release/runs \
+	python3 scripts/bench_seeds.py designs/hsr_top$(SUFFIX).json $(SEEDS)/release/obj/bench "release RTL, product $(PRODUCT)" $(SEEDS)/release/runs \
 	    $(SEEDS_JOBS) $(SEEDS_EXPECT)
 
 SEEDS_OLD := $(SEEDS)/old_model
@@ -905,14 +959,15 @@ ci:
 
 FORCE:
 
-# The top's hand-off views are those of the released top. The delivered parasitics come
-# from the fast grade's sign-off runs, whose extraction is that of the slow grade's (one
-# layout), and the manifest's flat timing is the fast grade's, on both extractions.
+# Each product's hand-off is built apart, in its own folder. The released product's
+# parasitics come from the fast grade's sign-off runs, whose extraction is that of the
+# slow grade's (one layout), and its manifest's flat timing is the fast grade's, on both
+# extractions. The derivative's come from its one grade.
 HANDOFF_TOP_BUILD := $(TOP)
-HANDOFF_SIGNOFF_TOP := hsr_top-950
-HANDOFF_SIGNOFF_BANK := hsr_bank-950
-HANDOFF_FLAT := $(FLAT)/950
-HANDOFF_FLAT_SIGNOFF := $(FLAT_SIGNOFF)/950
+HANDOFF_SIGNOFF_TOP := $(if $(SUFFIX),hsr_top$(SUFFIX),hsr_top-950)
+HANDOFF_SIGNOFF_BANK := $(if $(SUFFIX),hsr_bank$(SUFFIX),hsr_bank-950)
+HANDOFF_FLAT := $(FLAT)/$(firstword $(GRADES))
+HANDOFF_FLAT_SIGNOFF := $(FLAT_SIGNOFF)/$(firstword $(GRADES))
 include handoff.mk
 
 # The document pictures show the released top.

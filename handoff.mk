@@ -2,7 +2,7 @@
 # The views that chip integration receives, from the routed databases of both levels.
 # The bank's views are the top's own copies, the ones that its sign-off read.
 .PHONY: handoff handoff-selftest
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(SUFFIX)
 HANDOFF_TOP := $(HANDOFF)/hsr_top
 HANDOFF_BANK := $(HANDOFF)/hsr_bank
 HANDOFF_WORK := $(HANDOFF)/work
@@ -135,11 +135,11 @@ $(HANDOFF_TOP_SHIFT_MODELS) &: $(HANDOFF_WORK)/hsr_top_shift.stamp
 # CONSTRAINTS
 # Each mode's SDC is written out again at SS and at FF on the routed design, as plain
 # SDC, since the project's files take the port budgets from a procedure of the sign-off.
-# The functional SDC is written for each grade, in a folder named by its frequency in
-# MHz, with that grade's period; the shift SDC is the same at both grades.
+# The functional SDC is written for each of the product's grades, in a folder named by
+# its frequency in MHz, with that grade's period; the shift SDC is the same at every
+# grade.
 HANDOFF_SDC_CORNERS := SS FF
-HANDOFF_GRADES := 950 850
-grade_period = $(if $(filter 950,$(1)),$(FAST_PERIOD_PS),$(SLOW_PERIOD_PS))
+HANDOFF_GRADES := $(GRADES)
 HANDOFF_SDC_NAMES := $(foreach level,hsr_top hsr_bank,$(foreach corner,$(HANDOFF_SDC_CORNERS), \
     $(foreach grade,$(HANDOFF_GRADES),$(level)/$(grade)/$(level)_func_$(corner)) $(level)/$(level)_shift_$(corner)))
 HANDOFF_SDCS := $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF)/$(name).sdc)
@@ -153,7 +153,7 @@ $(HANDOFF_SDCS): $(HANDOFF)/%.sdc: flow/common/handoff_sdc.tcl $(HANDOFF_TOP_BUI
 	$(eval handoff_log := $(HANDOFF_WORK)/$(notdir $*)$(if $(handoff_grade),_$(handoff_grade))_sdc.log)
 	$(call run,env BUILD_DIR=$(call handoff_build,$(handoff_level)) HANDOFF_LEVEL=$(handoff_level) \
 	    HANDOFF_MODE=$(word 3,$(handoff_parts)) HANDOFF_CORNER=$(word 4,$(handoff_parts)) HANDOFF_OUT=$@ \
-	    CLK_PERIOD_PS=$(call grade_period,$(or $(handoff_grade),950)) \
+	    CLK_PERIOD_PS=$(call grade_period,$(or $(handoff_grade),$(firstword $(GRADES)))) \
 	    HANDOFF_SPEF=$(call signoff_parasitics,$(if $(filter hsr_top,$(handoff_level)),$(HANDOFF_SIGNOFF_TOP),$(HANDOFF_SIGNOFF_BANK)))/$(word 4,$(handoff_parts)).spef \
 	    $(PNR_CMD) flow/common/handoff_sdc.tcl,$(handoff_log))
 
@@ -211,7 +211,8 @@ handoff_same_bank = for view in $(notdir $(BANK_VIEW_FILES)); do \
     cmp -s $(1)/$$view $(2)/$$view || { echo "handoff: $(1)/$$view differs from $(2)/$$view"; exit 1; }; done
 
 # GRADES
-# The timing views are written at the fast grade's period and serve both grades. The
+# A product of two grades has its timing views written at the fast grade's period, to
+# serve both. The
 # bank's SS view and the top's SS functional model are written again at the slow grade's
 # period, each in a session of its own, and must be the same files.
 HANDOFF_GRADE_CHECK := $(HANDOFF_WORK)/grade_check
@@ -238,11 +239,11 @@ $(HANDOFF_WORK)/hsr_top_pins.rst: $(HANDOFF_TOP_BUILD)/final.odb scripts/pin_tab
 	@mkdir -p $(@D)
 	python3 scripts/pin_table.py $(HANDOFF_TOP_BUILD)/final.def > $@
 
-$(HANDOFF_WORK)/hsr_bank_budgets_%.rst: $(BANK)/final.odb $(BANK_SDC) signoff/hsr_bank.toml signoff/levels/hsr_bank.toml \
+$(HANDOFF_WORK)/hsr_bank_budgets_%.rst: $(BANK)/final.odb $(BANK_SDC) signoff/hsr_bank$(SUFFIX).toml signoff/levels/hsr_bank.toml \
         scripts/port_groups.py scripts/pin_table.py
 	@mkdir -p $(@D)
 	python3 scripts/port_groups.py --sdc constraints/hsr_bank_func.sdc --shift-sdc constraints/hsr_bank_shift.sdc \
-	    --signoff signoff/hsr_bank.toml --def $(BANK)/final.def --period $(call grade_period,$*) > $@
+	    --signoff signoff/hsr_bank$(SUFFIX).toml --def $(BANK)/final.def --period $(call grade_period,$*) > $@
 
 $(HANDOFF_WORK)/scan_chains.txt: $(HANDOFF_TOP_BUILD)/final.odb $(BANK)/final.odb tests/scan_chains.py
 	@mkdir -p $(@D)
@@ -262,8 +263,10 @@ handoff_manifest = python3 scripts/handoff_manifest.py --root $(HANDOFF) --signo
     --macro hsr_bank --flat $(HANDOFF_FLAT) --flat-signoff $(HANDOFF_FLAT_SIGNOFF) --extraction $(1)=$(HANDOFF_TOP_BUILD)/final.def \
     --extraction build/signoff/$(HANDOFF_SIGNOFF_BANK)=$(BANK)/final.def $(foreach entry,$(HANDOFF_GENERATED) $(HANDOFF_COPIES),--view $(entry))
 
+HANDOFF_GRADES_CHECK := $(if $(word 2,$(GRADES)),$(HANDOFF_WORK)/grades_check.txt)
+
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/hsr_top_check.txt $(HANDOFF_WORK)/hsr_bank_check.txt \
-        $(HANDOFF_WORK)/grades_check.txt \
+        $(HANDOFF_GRADES_CHECK) \
         scripts/handoff_manifest.py FORCE
 	@test "$(BANK_VIEW_SOURCE)" = routed || { echo "handoff: the top reads the $(BANK_VIEW_SOURCE) bank's views"; false; }
 	@$(call handoff_same_bank,$(HANDOFF_TOP_BANK),$(BANK_VIEWS))

@@ -133,7 +133,13 @@ def main():
     if unread:
         sys.exit(f"error: the handoff lacks {', '.join(unread)}, which the sign-off of the top read")
 
+    # The product is told by the way count of the design description that the top's
+    # sign-off elaborated.
+    design = json.load(open(config["design"]))
+    ways = design.get("defines", {}).get("HSR_DIR_WAYS", "4")
+
     lines = ["Zvolen-HSR handoff", "=" * 18, ""]
+    lines.append(f"product {ways} directory ways a bank ({config['design']})")
     lines.append(f"commit  {commit}")
     if changes:
         lines.append(f"tree    dirty, {len(changes)} paths changed or new:")
