@@ -1,4 +1,4 @@
-# Writes the [power] table of signoff/hsr_top.toml: one feed point every 2 um along
+# Writes the [power] table of a product's bump file (signoff/levels/hsr_top*-bumps.toml): one feed point every 2 um along
 # each M9 strap that a bump's pad covers, on the strap of the bump's own net.
 # Usage: tclsh scripts/bump_sources.tcl TOP.def > section
 

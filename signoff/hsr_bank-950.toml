@@ -3,6 +3,11 @@
 include = ["signoff/hsr_bank-950.limits.toml", "signoff/levels/hsr_bank.toml"]
 design = "designs/hsr_bank-950.json"
 
+[files]
+synth = "build/hsr_bank/synth.v"
+def = "build/hsr_bank/final.def"
+gds = "build/hsr_bank/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hsr_bank_func.sdc"]

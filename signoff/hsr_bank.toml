@@ -3,6 +3,11 @@
 include = ["signoff/hsr_bank.limits.toml", "signoff/levels/hsr_bank.toml"]
 design = "designs/hsr_bank.json"
 
+[files]
+synth = "build/hsr_bank/synth.v"
+def = "build/hsr_bank/final.def"
+gds = "build/hsr_bank/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hsr_bank_func.sdc"]

@@ -1,11 +1,6 @@
 # The bank's configuration, shared by both speed grades (hsr_bank at 850 MHz and
 # hsr_bank-950 at 950 MHz): one layout, timed at each grade's period.
 
-[files]
-synth = "build/hsr_bank/synth.v"
-def = "build/hsr_bank/final.def"
-gds = "build/hsr_bank/final.gds"
-
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
