@@ -1,12 +1,16 @@
 `timescale 1ns/1ps
 
+`ifndef HSR_DIR_WAYS
+`define HSR_DIR_WAYS 4
+`endif
+
 package hsr_ref_pkg;
 
   // UNIT SIZES
   localparam int LANES     = 4;
   localparam int BANKS     = 4;
   localparam int SETS      = 64;
-  localparam int WAYS      = 4;
+  localparam int WAYS      = `HSR_DIR_WAYS;
   localparam int WARP_SIZE = 32;
   localparam int TIDS      = 4096;
   localparam int PAGES     = 512;

@@ -1291,7 +1291,7 @@ module hsr_tb;
 
   // EVICTION
   task automatic evict_equal_ages();
-    stream_t w [4];
+    stream_t w [WAYS];
     stream_t m [2];
     int      mark;
     bit [31:0] value;
@@ -1300,7 +1300,7 @@ module hsr_tb;
     settle(4);
     clear_counters();
     mark = model.warp_log.size();
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < WAYS; i++) begin
       w[i] = new_stream(3, 17);
       send(0, w[i]);
     end
@@ -1321,8 +1321,8 @@ module hsr_tb;
   endtask
 
   task automatic evict_consecutive_misses();
-    stream_t   w [4];
-    stream_t   m [5];
+    stream_t   w [WAYS];
+    stream_t   m [WAYS + 1];
     int        mark;
     int        seen [$];
     bit [31:0] value;
@@ -1331,30 +1331,32 @@ module hsr_tb;
     settle(4);
     clear_counters();
     mark = model.warp_log.size();
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < WAYS; i++) begin
       w[i] = new_stream(1, 5);
       send_many(0, w[i], 2);
       wait_lanes_idle();
       wait_cycles(10);
     end
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < WAYS + 1; i++) begin
       m[i] = new_stream(1, 5);
       send(0, m[i]);
     end
     wait_lanes_idle();
     wait_cycles(80);
-    if (model.warp_log.size() != mark + 5)
-      bench_error($sformatf("consecutive misses: %0d warps left, expected 5", model.warp_log.size() - mark));
+    if (model.warp_log.size() != mark + WAYS + 1)
+      bench_error($sformatf("consecutive misses: %0d warps left, expected %0d", model.warp_log.size() - mark, WAYS + 1));
     else begin
-      bit [31:0] order [5];
-      order = '{w[0].key, w[1].key, w[2].key, w[3].key, m[0].key};
-      for (int i = 0; i < 5; i++)
+      bit [31:0] order [WAYS + 1];
+      foreach (w[i])
+        order[i] = w[i].key;
+      order[WAYS] = m[0].key;
+      for (int i = 0; i < WAYS + 1; i++)
         if (model.warp_log[mark + i].bank != 1 || model.warp_log[mark + i].key != order[i])
           bench_error($sformatf("consecutive misses: eviction %0d took key %08h, expected the oldest %08h", i, model.warp_log[mark + i].key, order[i]));
     end
     reg_read(REG_EVICT_WARPS, value);
-    if (value != 5)
-      bench_error($sformatf("consecutive misses: EVICT_WARPS %0d, expected 5", value));
+    if (value != WAYS + 1)
+      bench_error($sformatf("consecutive misses: EVICT_WARPS %0d, expected %0d", value, WAYS + 1));
     reg_read(REG_TIMEOUT_WARPS, value);
     if (value != 0)
       bench_error($sformatf("consecutive misses: TIMEOUT_WARPS %0d, expected 0", value));
@@ -1388,9 +1390,10 @@ module hsr_tb;
         x[b] = new_stream(b, 9);
         send_many(b, x[b], 2);
       end
-      while (cycle < start + 120)
+      // The other ways of the set start early enough that the last is taken before the first miss.
+      while (cycle < start + 124 - WAYS)
         @(negedge clk);
-      for (int k = 0; k < 3; k++)
+      for (int k = 0; k < WAYS - 1; k++)
         for (int b = 0; b < BANKS; b++)
           send(b, new_stream(b, 9));
       for (int b = 0; b < BANKS; b++)
@@ -1405,8 +1408,8 @@ module hsr_tb;
       flush_unit("timeout race");
       reg_read(REG_TIMEOUT_WARPS, value_timeout);
       reg_read(REG_EVICT_WARPS, value_evict);
-      if ((value_timeout - last_timeout) + (value_evict - last_evict) != 20)
-        bench_error($sformatf("timeout race round %0d: %0d timeout and %0d evicted warps, expected 20 together", r, value_timeout - last_timeout, value_evict - last_evict));
+      if ((value_timeout - last_timeout) + (value_evict - last_evict) != BANKS * (WAYS + 1))
+        bench_error($sformatf("timeout race round %0d: %0d timeout and %0d evicted warps, expected %0d together", r, value_timeout - last_timeout, value_evict - last_evict, BANKS * (WAYS + 1)));
       timeouts += value_timeout - last_timeout;
       last_timeout = value_timeout;
       last_evict = value_evict;
@@ -1493,7 +1496,7 @@ module hsr_tb;
     drain_and_check("restart race");
   endtask
 
-  // Sixteen sets of every bank fill their four ways in one tick interval, so the way 0 buckets fall
+  // Sixteen sets of every bank fill all their ways in one tick interval, so the way 0 buckets fall
   // due together and the scanner drains them one set after another. A miss reaches set j at offset
   // 3j from a start that moves with each pass, so in some set it evicts way 0 just as the drain for
   // that way reaches P1. The step of three cycles keeps the offsets apart whether a drain holds the
@@ -1587,7 +1590,7 @@ module hsr_tb;
     set_control(1'b1, 1'b1, 1'b1);
   endtask
 
-  // Every append of four records takes a new page. The buckets sit in the four ways of a quarter of
+  // Every append of four records takes a new page. The buckets sit in every way of a quarter of
   // the sets, so the low mark drains leave most cycles to appends, and warp_ready is taken rarely,
   // so pages come back slowly. The free count then falls to where P0 holds appends back, which
   // draws the pages of every page bank deep, and they are handed out again many times over.
@@ -2108,7 +2111,7 @@ module hsr_tb;
 
   // Every way of every set in every bank holds a bucket. The sets start a few cycles apart, so the
   // warps that fall due in one scanner pass stay within what the output can take, and LIMIT is long
-  // enough that the four buckets of a set are open together.
+  // enough that the buckets of a set are open together.
   task automatic timeout_every_set(input int tick, input int limit, input string where);
     int mark;
     set_timeout(tick, limit);
@@ -2552,13 +2555,14 @@ module hsr_tb;
   endtask
 
   // RANDOM TRAFFIC WITH REGISTER ACCESS
-  // The first eight streams take half the records, so they fill buckets.
+  // The first eight streams take half the records, so they fill buckets. Set 33 of bank 2 gets
+  // twice as many streams as it has ways, so it keeps evicting.
   task automatic random_streams();
     stream_t s;
     traffic_streams.delete();
     for (int i = 0; i < 16; i++)
       traffic_streams.push_back(new_stream(i % BANKS, $urandom_range(SETS - 1)));
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 2 * WAYS; i++)
       traffic_streams.push_back(new_stream(2, 33));
     s = random_stream();
     for (int i = 0; i < 8; i++) begin
