@@ -3246,6 +3246,7 @@ module hsr_tb;
     free_tids.shuffle();
     l1_history[0] = '0;
     l1_history[1] = '0;
+    $display("FIGURE directory_ways %0d", WAYS);
     start_agents();
     power_up();
     run_test(test_name);
