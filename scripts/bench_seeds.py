@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 
 RESET_SEEDS = range(1, 501)
@@ -12,6 +13,7 @@ OTHER_SEEDS = range(1, 201)
 SECONDS = 300
 CHOSEN_SEEDS = None
 EXPECT = None
+WAYS_LINE = re.compile(r"^FIGURE directory_ways (\d+)$")
 
 
 def seed_range(plusargs):
@@ -27,13 +29,14 @@ def with_seed(plusargs, seed):
     return words
 
 
-# A seed passes on BENCH PASS with no failure, error or assertion, within the time limit.
-def run_one(bench, words, period_ns):
+# A seed passes on BENCH PASS with no failure, error or assertion, within the time limit, and
+# with the way count that the bench was built for printed exactly once.
+def run_one(bench, words, period_ns, ways):
     command = [bench, "+verilator+seed+1", *words, f"+period_ns={period_ns}"]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS)
     except subprocess.TimeoutExpired as stopped:
-        return False, f"time-out after {SECONDS} s\n{stopped.stdout or ''}"
+        return False, None, f"time-out after {SECONDS} s\n{stopped.stdout or ''}"
     log = result.stdout + result.stderr
     lines = log.splitlines()
     failed = (result.returncode != 0 or "BENCH PASS" not in lines or "BENCH FAIL" in log
@@ -41,7 +44,11 @@ def run_one(bench, words, period_ns):
     if EXPECT and sum(1 for line in lines if re.search(EXPECT[0], line)) != EXPECT[1]:
         failed = True
         log += f"\nbench-seeds: expected {EXPECT[1]} lines matching '{EXPECT[0]}'\n"
-    return not failed, log
+    found = [int(match.group(1)) for match in map(WAYS_LINE.match, lines) if match]
+    if len(found) != 1 or found[0] != ways:
+        failed = True
+        log += f"\nbench-seeds: expected one line 'FIGURE directory_ways {ways}', found {len(found)}: {found}\n"
+    return not failed, (found[0] if len(found) == 1 else None), log
 
 
 def main():
@@ -64,6 +71,7 @@ def main():
         design = json.load(text)
     runs = design["bench"]["plusargs"]
     period_ns = design["clocks"][0]["period_ns"]
+    ways = int(design["bench"].get("defines", {}).get("HSR_DIR_WAYS", 4))
     bench = os.path.abspath(bench)
     if not os.access(bench, os.X_OK):
         sys.exit(f"bench-seeds: no bench at {bench}")
@@ -71,15 +79,18 @@ def main():
 
     tasks = [(plusargs, seed) for plusargs in runs for seed in seed_range(plusargs)]
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(lambda task: run_one(bench, with_seed(*task), period_ns), tasks))
+        results = list(pool.map(lambda task: run_one(bench, with_seed(*task), period_ns, ways), tasks))
 
-    lines = []
+    printed = Counter("none" if result[1] is None else result[1] for result in results)
+    lines = [f"{label}: FIGURE directory_ways " + ", ".join(f"{value} in {count} runs" for value, count in
+                                                              sorted(printed.items(), key=str))
+             + f"; {os.path.basename(design_file)} gives {ways}"]
     misses = 0
     for plusargs in runs:
         seeds = list(seed_range(plusargs))
         name = ",".join(word.lstrip("+") for word in with_seed(plusargs, "N"))
         failed = []
-        for (task, (passed, log)) in zip(tasks, results):
+        for (task, (passed, _, log)) in zip(tasks, results):
             if task[0] != plusargs:
                 continue
             if not passed:
@@ -90,7 +101,7 @@ def main():
         misses += len(failed)
         lines.append(f"{label}: {name}: seeds {seeds[0]} to {seeds[-1]}: {len(seeds) - len(failed)} passed, "
                      f"{len(failed)} failed" + (f" ({', '.join(map(str, failed))})" if failed else ""))
-    lines.append(f"bench-seeds: {label}: {len(tasks) - misses} of {len(tasks)} runs passed: "
+    lines.append(f"bench-seeds: {label} at {ways} directory ways: {len(tasks) - misses} of {len(tasks)} runs passed: "
                  + ("PASS" if misses == 0 else "FAIL"))
     with open(os.path.join(out_dir, "summary.txt"), "w") as text:
         text.write("\n".join(lines) + "\n")
