@@ -1661,7 +1661,9 @@ module hsr_tb;
     stream_t   fresh [$];
     stream_t   many [$];
     int        mark;
-    cycle_limit = 60000;
+
+    // The page churn keeps a bucket in every way of its sets, so the run grows with the way count.
+    cycle_limit = 15000 * WAYS;
 
     // One page bank gains a page over all others, then two new buckets take it back to back.
     d = new_stream(0, 1);
