@@ -1496,11 +1496,12 @@ module hsr_tb;
     drain_and_check("restart race");
   endtask
 
-  // Sixteen sets of every bank fill all their ways in one tick interval, so the way 0 buckets fall
-  // due together and the scanner drains them one set after another. A miss reaches set j at offset
-  // 3j from a start that moves with each pass, so in some set it evicts way 0 just as the drain for
-  // that way reaches P1. The step of three cycles keeps the offsets apart whether a drain holds the
-  // scanner for one cycle or two. The new bucket must stay until its own LIMIT ticks have passed.
+  // Sixteen sets of every bank fill all their ways in about one tick interval, so the way 0 buckets
+  // fall due together and the scanner drains them one set after another. A miss reaches set j at
+  // offset 3j from a start that moves with each pass, so in some set it evicts way 0 just as the
+  // drain for that way reaches P1. The step of three cycles keeps the offsets apart whether a drain
+  // holds the scanner for one cycle or two. The new bucket must stay until its own LIMIT ticks have
+  // passed.
   task automatic evict_drain_race(input int tick, input int limit, input int passes, input string where);
     stream_t   miss [BANKS][16];
     longint    start;
