@@ -48,7 +48,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=latency +seed=2 +then=warp_turns",
       "+test=merge +seed=3",
       "+test=evict +seed=4 +then=limit_zero",
       "+test=pages +seed=5 +then=page_draws",

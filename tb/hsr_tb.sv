@@ -1169,6 +1169,94 @@ module hsr_tb;
     drain_and_check("latency");
   endtask
 
+  // WARP TURNS
+  // warp_ready high for one edge
+  task automatic pulse_warp_ready();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    warp_ready_mode = 1;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    warp_ready_mode = 0;
+  endtask
+
+  // With warp_ready low, three full buckets in every bank fill the output register, the four
+  // receive registers and the banks' warp registers. Single warp_ready pulses far apart then find
+  // every source with warps left offering at each load, so each load takes the next such source
+  // after the last one in the order nw, ne, south pair, and the south pair the other south bank
+  // when both offer.
+  task automatic test_warp_turns();
+    stream_t s [BANKS][3];
+    int      left [BANKS];
+    int      mark;
+    int      last_source;
+    int      last_south;
+    int      bank;
+    int      source;
+    int      expected;
+    bit      pending [3];
+    string   names [BANKS];
+    string   sources [3];
+    string   order;
+    cycle_limit = cycle + 8000;
+    names = '{"nw", "ne", "sw", "se"};
+    sources = '{"nw", "ne", "the south pair"};
+    traffic_on = 1'b0;
+    warp_ready_mode = 0;
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < 3; k++) begin
+        s[b][k] = new_stream(b, 16 * k + $urandom_range(15));
+        for (int g = 0; g < WARP_SIZE / LANES; g++)
+          send_group(4'hF, s[b][k]);
+      end
+      left[b] = 3;
+      settle();
+    end
+    wait_cycles(40);
+    mark = model.warp_log.size();
+
+    for (int n = 0; n < 3 * BANKS; n++) begin
+      pulse_warp_ready();
+      wait_cycles(24);
+    end
+    if (model.warp_log.size() != mark + 3 * BANKS)
+      bench_error($sformatf("warp turns: %0d warps left for %0d warp_ready pulses", model.warp_log.size() - mark, 3 * BANKS));
+
+    // The first warp was loaded before the pulses, each later one at a pulse.
+    last_source = -1;
+    last_south = -1;
+    order = "";
+    for (int i = mark; i < model.warp_log.size(); i++) begin
+      bank = model.warp_log[i].bank;
+      source = (bank < 2) ? bank : 2;
+      order = {order, " ", names[bank]};
+      if (last_source >= 0) begin
+        pending[0] = left[0] > 0;
+        pending[1] = left[1] > 0;
+        pending[2] = left[2] > 0 || left[3] > 0;
+        expected = -1;
+        for (int step = 1; step <= 3 && expected < 0; step++)
+          if (pending[(last_source + step) % 3])
+            expected = (last_source + step) % 3;
+        if (source != expected)
+          bench_error($sformatf("warp turns: warp %0d came from bank %s after a warp from %s, the round robin gives %s (order%s)",
+                                i - mark, names[bank], sources[last_source], sources[expected], order));
+        else if (source == 2 && last_south >= 0 && left[5 - last_south] > 0 && bank == last_south)
+          bench_error($sformatf("warp turns: warp %0d came from bank %s again while bank %s offered (order%s)",
+                                i - mark, names[bank], names[5 - last_south], order));
+      end
+      left[bank]--;
+      last_source = source;
+      if (source == 2)
+        last_south = bank;
+    end
+    $display("warp turns: order%s", order);
+
+    warp_ready_mode = 1;
+    drain_and_check("warp turns");
+  endtask
+
   // MERGES
   task automatic merge_case(input int bank, input int start, input bit [3:0] lanes, input int groups, input string where);
     stream_t s;
@@ -3216,6 +3304,7 @@ module hsr_tb;
     case (name)
       "workload":     test_workload();
       "latency":      test_latency();
+      "warp_turns":   test_warp_turns();
       "merge":        test_merge();
       "evict":        test_evict();
       "pages":        test_pages();
