@@ -781,8 +781,9 @@ pool-check:
 	    log=$(POOL_CHECK)/$$run.log; \
 	    $(call pool_check_run,.,$$(echo $$run | tr @ ' ')) > $$log 2>&1 && grep -q "^BENCH PASS" $$log \
 	        && test `grep -c "^pool check: .*: [1-9][0-9]* cycles checked" $$log` -eq 4 \
+	        && test `grep -c "^FIGURE directory_ways $(DIR_WAYS)$$" $$log` -eq 1 \
 	        || { tail -20 $$log; echo "pool-check: FAIL $$run"; exit 1; }; \
-	    echo "pool-check: $$run passed"; \
+	    echo "pool-check: $$run passed at `sed -n 's/^FIGURE directory_ways //p' $$log` directory ways"; \
 	done
 	@$(call bench_ways,$(POOL_CHECK)/*.log)
 
