@@ -53,6 +53,9 @@ foreach input [list $::env(EQUIV_NETLIST) $::env(EQUIV_STAGES)/hints.lec] {
 set ref_options [list --top $top --threads $threads --findings $work/in/ref.findings -o $work/in/ref.v]
 foreach lib $libs { lappend ref_options --lib $lib }
 foreach word $::env(EQUIV_PARAMETERS) { lappend ref_options -G $word }
+if {[dict exists $design defines]} {
+    dict for {name value} [dict get $design defines] { lappend ref_options -D $name=$value }
+}
 foreach port $dropped_outputs { lappend ref_options --remove-port $port }
 if {[catch {exec gatesyn ref {*}$ref_options {*}$rtl_files >@ stdout 2>@ stderr}]} {
     fail "no reference was written"
