@@ -106,7 +106,9 @@ proc first_sides {fixed} {
 # A pass moves the free cells one at a time, always the move that saves most crossing
 # nets within the area bounds of side 0, and locks each cell that moved (Fiduccia and
 # Mattheyses). It gives up 5,000 moves past its best, where 1,000 and 20,000 ended at
-# the same cut, and takes back the moves after the best.
+# the same cut, and takes back the moves after the best. A split that starts outside
+# the bounds takes the best moves towards them, and only a split within them counts
+# as a best.
 proc split_pass {sides_name counts_name area_name low high} {
     global split_cells split_nets_of
     upvar $sides_name sides $counts_name counts $area_name area
@@ -126,15 +128,16 @@ proc split_pass {sides_name counts_name area_name low high} {
     set locked [dict create]
     set moves {}
     set total 0
-    set best 0
+    set best [expr {$area >= $low && $area <= $high ? 0 : -1e9}]
     set best_length 0
-    while {[llength $moves] - $best_length < 5000} {
+    while {[llength $moves] - $best_length < 5000 || $best == -1e9} {
         set chosen ""
         foreach gain [lsort -integer -decreasing [dict keys $buckets]] {
             dict for {inst _} [dict get $buckets $gain] {
                 set size [cell_area $inst]
                 set moved [expr {[dict get $sides $inst] ? $area + $size : $area - $size}]
                 if {$moved >= $low && $moved <= $high} { set chosen $inst; break }
+                if {($area < $low && $moved > $area) || ($area > $high && $moved < $area)} { set chosen $inst; break }
             }
             if {$chosen ne ""} break
         }
@@ -171,7 +174,7 @@ proc split_pass {sides_name counts_name area_name low high} {
         dict set sides $chosen $to
         set area [expr {$to ? $area - [cell_area $chosen] : $area + [cell_area $chosen]}]
         lappend moves $chosen
-        if {$total > $best} {
+        if {$total > $best && $area >= $low && $area <= $high} {
             set best $total
             set best_length [llength $moves]
         }

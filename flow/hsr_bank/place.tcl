@@ -14,7 +14,7 @@ set_dont_use $layout_dont_use
 # middle column's channels, where the wires through a channel turn north and south past
 # the macros' corners, and the router's last violations all stood there. Beside each
 # channel's east mouth the cells are held to half density.
-set mouth_width 3.0
+set mouth_width $bank_mouth_width
 set mouth_reach 2.0
 set mouth_density 50
 set macro_boxes {}
@@ -38,6 +38,31 @@ foreach below [lrange $column_macros 0 end-1] above [lrange $column_macros 1 end
         [expr {$x0 + [ord::microns_to_dbu $mouth_width]}] [expr {$high + [ord::microns_to_dbu $mouth_reach]}]]
     $blockage setMaxDensity $mouth_density
     incr mouths
+}
+# A product with a strip between directory columns may hold that strip to half density
+# as well where the channels cross it.
+if {$bank_inner_mouths} {
+    set edges [lsort -integer -unique [concat [lmap box $macro_boxes { expr {[$box xMin] < $east_column ? [$box xMin] : [continue]} }]]]
+    set gaps {}
+    foreach box $macro_boxes {
+        if {[$box xMin] >= $east_column} continue
+        foreach left $edges {
+            if {$left - [$box xMax] > [ord::microns_to_dbu 1.0]} { lappend gaps [list [$box xMax] $left]; break }
+        }
+    }
+    foreach gap [lsort -unique $gaps] {
+        lassign $gap gap_left gap_right
+        foreach below [lrange $column_macros 0 end-1] above [lrange $column_macros 1 end] {
+            set low [lindex $below 1]
+            set high [lindex $above 0]
+            if {$high - $low < [ord::microns_to_dbu 1.0]} continue
+            set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {$gap_left + [ord::microns_to_dbu $macro_halo_x]}] \
+                [expr {$low - [ord::microns_to_dbu $mouth_reach]}] [expr {$gap_right - [ord::microns_to_dbu $macro_halo_x]}] \
+                [expr {$high + [ord::microns_to_dbu $mouth_reach]}]]
+            $blockage setMaxDensity $mouth_density
+            incr mouths
+        }
+    }
 }
 puts "channel mouths: $mouths held to $mouth_density% density"
 

@@ -47,6 +47,12 @@ stage_constraints func
 estimate_parasitics -global_routing
 report_corner_slack $build_dir/global_route.corners.txt
 repair_design
+# A product may repair hold first, since the setup repair is taken back whole when it
+# costs hold slack on ends that already miss.
+if {$bank_hold_first} {
+    unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$vt_first]
+    repair_hold $hold_margin
+}
 repair_timing -setup -setup_margin 0 -max_passes 200
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$vt_first]
 repair_hold $hold_margin

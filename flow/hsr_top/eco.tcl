@@ -177,7 +177,13 @@ if {![llength $findings]} {
     set cells_before [cell_record]
     set nets_before [net_record]
     global_route -start_incremental
-    if {[lsearch -regexp $findings {slew|capacitance}] >= 0} { repair_design }
+    # Slew and load are mended by cells of the same footprint first. Left free, the
+    # repair read 399 slew violations where the extraction had 5 of up to 7 ps, put
+    # in 801 buffers and cost 357 ps of setup.
+    if {[lsearch -regexp $findings {slew|capacitance}] >= 0} {
+        repair_design -match_cell_footprint
+        if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} { repair_design }
+    }
     if {[lsearch -glob $findings {* setup}] >= 0} { repair_timing -setup -setup_margin $setup_margin -max_passes 200 }
     if {[lsearch -glob $findings {* hold}] >= 0} {
         # Only the ends under the margin are padded. Without -hold_missed_only the

@@ -13,6 +13,8 @@ set bank_die_height 137.7
 set bank_strip_shares {1.0}
 set bank_middle_patterns {}
 set bank_band_share_range {0.1 0.5}
+set bank_inner_mouths 0
+set bank_mouth_width 3.0
 
 # The middle columns' macros are stacked over the full height.
 set bank_stack_height {}
@@ -31,6 +33,7 @@ set clock_vt R
 # its repair on global routes checks slew and load again after the hold cells.
 set bank_setup_margin 0
 set bank_repair_after_hold 0
+set bank_hold_first 0
 
 # SUPPLY LANDING
 # The north banks stand 143.91 um (a bank and the channel) above the south banks,

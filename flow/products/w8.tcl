@@ -4,21 +4,28 @@ set build_suffix -w8
 
 # BANK OUTLINE
 # From the scan-inserted area of the first synthesis at eight ways, at 52% and 2:3,
-# with the height snapped to 604 rows so that a bank and the channel are 33 landing
-# pitches (run record "Eight-way derivative: first synthesis and outline").
-set bank_die_width 97.038
-set bank_die_height 163.08
+# with the height snapped to 623 rows so that a bank and the channel are 34 landing
+# pitches, and the width to 1,837 sites to keep 2:3. The nearer snap, 604 rows at
+# 53.2%, did not route (run record "Eight-way derivative: first synthesis and
+# outline").
+set bank_die_width 99.198
+set bank_die_height 168.21
 
 # BANK MACRO COLUMNS
 # Two directory columns of four ways. The first faces the spine-side strip and the
-# second the strip between the columns, where the ages and the hit compare of all
-# eight ways stand.
-set bank_strip_shares {0.7 0.75}
+# second the strip between the columns, where the compare of ways 4 to 7 stands. The
+# strips are about 11 and 8 um wide: at 8.4 um the west strip left the router's
+# violations beside the control pins.
+set bank_strip_shares {0.85 0.6}
 set bank_middle_patterns {}
+# With the split at a quarter of the cells or more on the spine side, 3,610 nets
+# crossed the middle columns and the global route overflowed.
 set bank_band_share_range {0.1 0.5}
+set bank_inner_mouths 0
+set bank_mouth_width 3.0
 
 # The middle columns' macros are stacked over the top 139.32 um with channels of
-# about 9 um, as in the four-way bank, and the 23.8 um below them hold rows of the
+# about 9 um, as in the four-way bank, and the 28.9 um below them hold rows of the
 # second band, which at a full-height stack had 70% of its rows filled and a global
 # route over capacity on 21% of the bank.
 set bank_stack_height 139.32
@@ -41,10 +48,14 @@ set clock_vt L
 # global routes checks slew and load again after them.
 set bank_setup_margin 0
 set bank_repair_after_hold 1
+# On global routes the clock-tree database missed hold at FF by up to 10 ps, and the
+# setup repair, which reached +31.7 ps, was taken back because it cost hold slack
+# (-106.7 ps left); with hold repaired first it kept +1.9 ps.
+set bank_hold_first 1
 
 # SUPPLY LANDING
-# A pitch of 19 rows (5.13 um): the north banks stand 163.08 + 6.21 = 169.29 um above
-# the south banks, which is 33 pitches, so one regular M6 grid lands on all four.
+# A pitch of 19 rows (5.13 um): the north banks stand 168.21 + 6.21 = 174.42 um above
+# the south banks, which is 34 pitches, so one regular M6 grid lands on all four.
 set landing_width 0.288
 set landing_spacing 0.096
 set landing_pitch 5.13
