@@ -868,11 +868,13 @@ SELF_TESTS := flat-timing-selftest measure-selftest reset-xcheck-selftest reset-
     eco-selftest equivalence-bank-selftest equivalence-routed-selftest macro-clock-check-selftest pool-check-selftest \
     handoff-selftest
 .PHONY: signoff
+# The two products' layouts are built side by side, each at its own thread count, and
+# the sign-off runs one configuration at a time.
 signoff:
-	$(MAKE) PRODUCT=w4 gds-bank bank-views-routed
-	$(MAKE) PRODUCT=w4 gds-top
-	$(MAKE) PRODUCT=w8 gds-bank bank-views-routed
-	$(MAKE) PRODUCT=w8 gds-top
+	mkdir -p build; { $(MAKE) PRODUCT=w4 gds-bank bank-views-routed && $(MAKE) PRODUCT=w4 gds-top; } > build/signoff-build-w4.log 2>&1 & w4=$$!; \
+	{ $(MAKE) PRODUCT=w8 gds-bank bank-views-routed && $(MAKE) PRODUCT=w8 gds-top; } > build/signoff-build-w8.log 2>&1 & w8=$$!; \
+	status=0; wait $$w4 || status=1; wait $$w8 || status=1; \
+	tail -5 build/signoff-build-w4.log build/signoff-build-w8.log; exit $$status
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	$(MAKE) PRODUCT=w4 -k $(PRODUCT_CHECKS) $(SELF_TESTS) port-duties || status=1; \

@@ -31,6 +31,27 @@ signoff_step() {
 }
 
 mkdir -p build/ci
+
+# DERIVATIVE
+# The eight-way derivative's bench, placement and early checks run beside the released
+# product's steps, in folders of their own, and report at the end.
+derivative_steps() {
+    step top-function-w8 signoff_step build/ci/top-function-w8.log run signoff/hsr_top-w8.toml \
+        --only lock,design,bench --out build/signoff/ci-top-function-w8 -j 4
+    step bank-function-w8 signoff_step build/ci/bank-function-w8.log run signoff/hsr_bank-w8.toml \
+        --only lock,design,bench --out build/signoff/ci-bank-function-w8 -j 4
+    step bank-placement-w8 make PRODUCT=w8 place-bank sdc-bank check-floorplan-bank
+    step bank-early-w8 signoff_step build/ci/bank-early-w8.log run signoff/hsr_bank-w8.toml \
+        --early build/hsr_bank-w8/place.def --out build/signoff/ci-bank-early-w8 -j 4
+    step top-placement-w8 make PRODUCT=w8 place-top sdc-top check-floorplan-top
+    step top-early-w8 signoff_step build/ci/top-early-w8.log run signoff/hsr_top-w8.toml \
+        --early build/hsr_top-w8/place.def --out build/signoff/ci-top-early-w8 -j 4
+    step pool-check-w8 make PRODUCT=w8 pool-check
+    echo "$passed $failed ${failures[*]}" > build/ci/derivative.counts
+}
+derivative_steps > build/ci/derivative.log 2>&1 &
+derivative=$!
+
 step lock signoff_step build/ci/lock.log lock
 step top-function signoff_step build/ci/top-function.log run signoff/hsr_top.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-function -j 8
@@ -64,6 +85,18 @@ step top-early-950 signoff_step build/ci/top-early-950.log run signoff/hsr_top-9
     --early build/hsr_top/place.def --out build/signoff/ci-top-early-950 -j 8
 step top-early-850 signoff_step build/ci/top-early-850.log run signoff/hsr_top.toml \
     --early build/hsr_top/place.def --out build/signoff/ci-top-early-850 -j 8
+
+wait $derivative
+cat build/ci/derivative.log
+if [ -f build/ci/derivative.counts ]; then
+    read -r more_passed more_failed more_failures < build/ci/derivative.counts
+    passed=$((passed + more_passed))
+    failed=$((failed + more_failed))
+    for name in $more_failures; do failures+=("$name"); done
+else
+    failed=$((failed + 1))
+    failures+=("derivative steps (no counts written)")
+fi
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
