@@ -1635,6 +1635,105 @@ module hsr_tb;
     drain_and_check(where);
   endtask
 
+  // With a tick in every cycle a way's age is the cycles since its bucket opened. For each way s below
+  // the highest, every bank builds one set in which a chain of misses evicts way s first and the
+  // highest way last, when its bucket is one cycle older than the one that took way s. Buckets filled
+  // to 32 records clear the ways below s beforehand, so that way s holds the oldest bucket.
+  task automatic evict_highest_way();
+    stream_t   first [BANKS][WAYS];
+    stream_t   refill [BANKS][WAYS];
+    stream_t   upper [BANKS][WAYS];
+    bit [31:0] expected [BANKS][$];
+    bit [31:0] seen [BANKS][$];
+    int        mark;
+    int        set;
+    longint    start;
+    bit [31:0] last;
+    bit [31:0] value;
+    set_timeout(0, 255);
+    set_control(1'b1, 1'b0, 1'b1);
+    settle(4);
+    clear_counters();
+    last = 0;
+    for (int s = 0; s < WAYS - 1; s++) begin
+      set = 40 + s;
+
+      // ways 0 to s, then the ways below s filled and opened again
+      mark = model.warp_log.size();
+      for (int b = 0; b < BANKS; b++) begin
+        for (int w = 0; w <= s; w++) begin
+          first[b][w] = new_stream(b, set);
+          send(b, first[b][w]);
+        end
+        for (int w = 0; w < s; w++) begin
+          send_many(b, first[b][w], WARP_SIZE - 1);
+          refill[b][w] = new_stream(b, set);
+          send(b, refill[b][w]);
+        end
+      end
+      wait_lanes_idle();
+      wait_warps(mark + BANKS * s, 400, "highest way");
+      settle();
+
+      // the ways above s, the highest last and one edge before the first miss
+      mark = model.warp_log.size();
+      for (int b = 0; b < BANKS; b++) begin
+        expected[b].delete();
+        expected[b].push_back(first[b][s].key);
+        for (int w = 0; w < s; w++)
+          expected[b].push_back(refill[b][w].key);
+        for (int w = s + 1; w < WAYS; w++) begin
+          upper[b][w] = new_stream(b, set);
+          expected[b].push_back(upper[b][w].key);
+        end
+        for (int w = s + 1; w < WAYS - 1; w++)
+          send(b, upper[b][w]);
+      end
+      wait_lanes_idle();
+      wait_cycles(8);
+      start = cycle + 2;
+      wait_before_edge(start);
+      for (int b = 0; b < BANKS; b++)
+        send(b, upper[b][WAYS - 1]);
+      wait_before_edge(start + 1);
+      for (int b = 0; b < BANKS; b++)
+        for (int w = 0; w < WAYS - 1; w++)
+          send(b, new_stream(b, set));
+
+      // The last miss reaches P1 when the highest way's age is 39 and way s's is 38.
+      wait_before_edge(start + 41);
+      for (int b = 0; b < BANKS; b++)
+        send(b, new_stream(b, set));
+      wait_lanes_idle();
+      wait_warps(mark + BANKS * WAYS, 200, "highest way");
+      wait_cycles(20);
+
+      for (int b = 0; b < BANKS; b++)
+        seen[b].delete();
+      for (int i = mark; i < model.warp_log.size(); i++) begin
+        seen[model.warp_log[i].bank].push_back(model.warp_log[i].key);
+        if (model.warp_log[i].count != 1)
+          bench_error($sformatf("highest way: bank %0d set %0d evicted a warp of %0d records, expected 1", model.warp_log[i].bank, set, model.warp_log[i].count));
+      end
+      for (int b = 0; b < BANKS; b++)
+        if (seen[b] != expected[b]) begin
+          int i;
+          i = 0;
+          while (i < seen[b].size() && i < WAYS && seen[b][i] == expected[b][i])
+            i++;
+          if (i < seen[b].size() && i < WAYS)
+            bench_error($sformatf("highest way: bank %0d set %0d, eviction %0d took key %08h, expected the oldest %08h", b, set, i, seen[b][i], expected[b][i]));
+          else
+            bench_error($sformatf("highest way: bank %0d set %0d, %0d warps left, expected %0d", b, set, seen[b].size(), WAYS));
+        end
+      reg_read(REG_EVICT_WARPS, value);
+      if (value - last != BANKS * WAYS)
+        bench_error($sformatf("highest way: set %0d, EVICT_WARPS rose by %0d, expected %0d", set, value - last, BANKS * WAYS));
+      last = value;
+    end
+    drain_and_check("highest way");
+  endtask
+
   task automatic test_evict();
     cycle_limit = 60000;
     evict_equal_ages();
@@ -1642,6 +1741,7 @@ module hsr_tb;
     evict_timeout_race();
     evict_restart_race();
     evict_drain_race(7, 2, 16, "drain race");
+    evict_highest_way();
     set_timeout(4, 64);
     set_control(1'b1, 1'b1, 1'b1);
   endtask
