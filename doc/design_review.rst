@@ -336,3 +336,97 @@ The rows from R-39 on are the cases that the closing itself called for: each fai
      - low
      - The pin keeps release 2.2's place (35.58, 63.696 um); the placement's centroid is printed beside it.
      - The top's clock stage (taps matched within 0.9 ps at SS) and ``make measure-top``.
+
+Review of the eight-way derivative (release 3.1)
+------------------------------------------------
+
+Release 3.1 adds an eight-way derivative of the released unit, built from the same RTL with ``HSR_DIR_WAYS=8`` beside the released product, which stays as it is.
+The plan's section on the derivative and its proposed limits were reviewed against the released flow, bench and configurations before the first change (DR-23 to DR-26).
+The rows from R-43 on answer the top's mutants that had survived since release 2.0, and the cases that the derivative's closing called for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - **The top's landing rows would miss the north banks' supply pins.** The M6 rows feed a bank only where they cross its M5 supply pins. A pitch of 5.33 um is no whole number of 0.27 um rows, so a row-snapped bank height fits it only at multiples of 143.91 um, and a derivative bank of 163.08 um plus the 6.21 um channel is 31.76 pitches: every north-bank pin would be missed by about 1.27 um and the north banks left unfed.
+     - serious
+     - The landing pitch and offset are a setting of each product. The derivative takes 19 rows (5.13 um) and a bank of 623 rows, so a bank and the channel are 34 pitches; the released product keeps 5.33 and 2.6 um.
+     - The sign-off's ``grid`` and ``ir`` checks at ``hsr_top-w8``, and ``make layout-identity`` for the released product.
+   * - DR-24
+     - **A way count that defaults to 4 could fall back unseen.** The bench may not override a parameter, so the count comes from a define; a derivative description or own script that forgets it would run and pass at four ways.
+     - serious
+     - The testbench prints ``FIGURE directory_ways N``, which all six limits files hold (4 in the released four, 8 in the derivative's). Every own check of a product shows the way count of what it ran on and fails on another (its netlist's directory macros, its bench runs' figure, or the define of its RTL), the floorplan check holds the count that the product's design description sets, and the derivative bank's limits hold a floor of 29,000 synthesized cells.
+     - The sign-off's ``goals`` and ``size`` checks at all six configurations; the own checks' logs in ``make signoff``.
+   * - DR-25
+     - **The released bank's power goal can't hold at eight ways.** Every operation reads every way, so four more ways add about 9 mW of reads and leakage to the released bank's 21 mW, and the larger logic about 3 mW more.
+     - moderate
+     - The specification derives the derivative bank's Liberty power from the duty table (section "Eight-way derivative"), and its limits hold it to at most 40 mW; the released bank keeps 30 mW.
+     - The sign-off's ``goals`` and ``power`` checks at ``hsr_bank-w8``.
+   * - DR-26
+     - **Insertion delay has no room on the larger die.** Release 3.0 reached 579.9 ps of 595 ps at SS, about 309 ps of it in the bank. The trunk, arm and drop to a tap are about 18% longer and the bank tree serves about 50% more flops, so the same drive would give about 625 to 655 ps.
+     - moderate
+     - The specification splits the 595 ps between the levels before the first clock tree (300 ps in the bank), the bank's clock stage is judged against its share before the top is built, and both levels' trees are built of LVT buffers with the bank's clock pin at its clock-load centroid.
+     - ``make measure-top`` at ``hsr_top-w8`` at SS and FF, and the sign-off's ``clocks`` check.
+   * - R-43
+     - **Mutant 14 (the south pair's ``favour_se`` stuck at 0)** gives sw the south pair on every tie, so a south pair load that follows an sw warp takes sw again while se offers. No run had both south receive registers full at two south pair loads in a row.
+     - low
+     - None in the design. The bench checks the output arbiter's turns: a load takes the next source with warps left in the order nw, ne, south pair, and the south pair takes the other south bank when both offer (specification, section "Spine egress").
+     - ``warp_turns``, which follows ``latency`` in its run: with ``warp_ready`` low, three full buckets in every bank fill the warp path, and single ``warp_ready`` pulses 25 cycles apart take the twelve warps. A copy with the mutant fails it (warp 5 from sw again while se offered); the released RTL passes it at seeds 1 to 100.
+   * - R-44
+     - **Mutant 23 (bit 2 of the inside index inverted for group 7 of bank nw's page bank 7)** acts only when pages 0 to 55 of that page bank have all left its free vector. The register then loads page 60 in place of 56 (61 for 57, 62 for 58, 63 for 59, 56 for 60 and 57 for 61) while the vector clears the right bit, so the pages go out in another order. A port shows it only when the register later reloads a page that a bucket still holds.
+     - low
+     - Open. A search over one page bank's takes and frees, in any order with takes at a floor of free pages, finds no page handed out twice while every draw is at 9 or more free pages. Every case it finds needs at least four draws at 8 or fewer (five when none is below 8), with frees of chosen pages between. As the bank ranked first, page bank 7 is never drawn below 9, because P0 issues an append only with 65 free pages (66 with an append in P1) and bank 7 loses every tie. The mutant therefore needs four alternative draws of that page bank at 8 or fewer. No directed case was built, and the search is not a proof that the state is out of reach.
+     - None. The draws that this case needs are within every rule of the pool checker, so no rule watches for it.
+   * - R-45
+     - **Mutant 24 (``!have`` stuck at 0 in ``keep_free`` of bank nw's page bank 0)** also sets a freed page's bit in the vector when the register takes that page because its vector is empty, so the page would be both in the register and free.
+     - low
+     - None in the design. The term acts only when a register reloads from an empty vector, that is when a page bank's last free page is drawn or an empty register meets a bank with no free page. By the page bank balance a bank is drawn at 3 or more free pages, and every register holds a page from the second cycle after a reset, so the reload always finds a page (specification, section "Page bank balance"). The mutant survives, hidden by that invariant, as mutants 30 and 105 of the bank are (R-36, R-37).
+     - Rules FULL REGISTERS and SECOND BANK of the pool checker in every run and seed.
+   * - R-46
+     - **Mutant 104 (``free_bank[1]`` inverted in the reload of bank sw's page bank 1's ``prefetch_valid_q``)** marks the register full on a reload from an empty vector with no page freed, and empty when one is freed.
+     - low
+     - None in the design. The reload reads ``free_bank`` only when the vector has no free page, which the page bank balance rules out as for R-45. The mutant survives, hidden by that invariant.
+     - Rules FULL REGISTERS and SECOND BANK of the pool checker in every run and seed.
+   * - R-47
+     - **Mutant 107 (bit 5 of the reset value of one age of bank se's set 41)** resets that way's age to 32 instead of 0.
+     - low
+     - None: no port can show it. The valid bit of the way resets to 0, and a way becomes valid only through the update of the append that allocates it, which writes age 0 on the same edge (the P1 bypass reads such a way as age 0). Every reader of an age is qualified by the way's valid bit: the scanner's drain rules, the eviction choice, which is used only when every way of the set is valid, and the P1 drain check. The reset value therefore never leaves the age counter, and it only counts on, up to 255, while the way is invalid.
+     - By the argument; the sign-off's proof did not finish within its time.
+   * - R-48
+     - **Mutant 110 (bit 10 of the upper half of TIMEOUT_WARPS stuck at 0)** holds counter bit 26 at 0.
+     - low
+     - None: the bit first rises after 2\ :sup:`26` timeout warps since the last reset or CLEAR. A timeout warp is counted when its bucket closes and then leaves the unit, at most one warp a cycle, and only a few dozen closed buckets can wait on the warp path, so that takes about 67 million cycles. At the bench's pace of about 30,000 cycles a second that is over half an hour for one run, against 40 seconds for all twelve. The counters are read-only, and CLEAR only sets them to zero.
+     - None; a long counter, as the mutation bars allow for.
+   * - R-49
+     - **Mutant 29 of the eight-way top (bit 0 of way 5's age stuck at 1 in way 7's age compare of bank ne)** makes way 7 lose to way 5 when its age is exactly one more and way 5's age is even. If way 7 then holds the oldest bucket of a full set, no way is chosen, so the miss writes no way, the walker gets an empty descriptor, a warp with count 0 leaves and the new record is lost. No run had the highest way as the only oldest, one tick ahead of another way.
+     - low
+     - None in the design. The ``evict`` run now ends with a case in which, for each way s below the highest, every bank builds one set where a chain of misses evicts way s first and the highest way last. Ticks come every cycle, and the last miss finds the highest way at age 39 and way s at 38 (specification, section "P1, look up and decide": the way with the highest age leaves, the lowest-numbered among equals).
+     - ``evict``, case "highest way", at both way counts. A copy with the mutant fails it at 8 ways (a warp with mask 0, and "bank 1 set 45, 7 warps left, expected 8"). The same compare broken for ways 3 and 1 fails it at 4 ways. The RTL passes all twelve runs at both way counts, and ``evict`` at seeds 1 to 20.
+   * - R-50
+     - **Mutant 5 of the eight-way top (the read gate enable of bank ne's directory way 4 stuck at 1)** gives that register file a read clock edge in every cycle.
+     - low
+     - None in the design, and no port can show it. The macro takes a read only on an edge with ``ren_in`` high, and ``ren_in`` is the gate's own enable, so the read data and every output stay the same. Only the idle clock pin toggles, which costs power. The sign-off's check of a RAM's idle pins did not set it aside, because the clock pin itself changes from the first cycle.
+     - ``make macro-clock-check PRODUCT=w8``: it passes on the RTL and fails on a copy with the mutant ("rclk rose with ren_in low" at ``u_bank_ne.u_dir.g_way[4]``), whose sign-off bench run still passed.
+   * - R-51
+     - **Mutant 7 of the eight-way top (bit 0 of the reset value of one age of bank ne's set 18)** resets that way's age to 1 instead of 0.
+     - low
+     - None, because no port can show it. R-47's argument for release 3.0's mutant 107 holds as it stands, since nothing in it depends on the way count. The way's valid bit resets to 0, and the way becomes valid only through the update of the append that allocates it, which writes age 0 on the same edge. Every reader of an age is qualified by the way's valid bit: the scanner's drain rules, the eviction choice, which is used only when every way is valid, and the P1 drain check.
+     - By the argument. The sign-off's proof did not finish within its time.
+
+The derivative's mutation runs (``hsr_bank-w8`` and ``hsr_top-w8``) left, besides R-49 to R-51, survivors that the released runs also drew, under new numbers in the bank's run; each is answered by its released row.
+The pool's logic and rules do not depend on the way count.
+Every pool checker rule holds in all twelve runs at eight ways (``make pool-check PRODUCT=w8``).
+
+- Bank mutant 20 (``beaten_by[3][2]`` stuck at 0, released bank mutant 18): R-38, still open. The argument holds at eight ways. In the simulator's runs of the bench, the deepest alternative draw is at 8 free pages at eight ways (``pages`` run) and at 9 at four ways.
+- Bank mutant 21 (bank 1's free bit 61 inverted, released bank mutant 20): R-38, still open, for the same reason. No alternative draw comes near the ranked count of 3 that the mutant needs.
+- Bank mutant 104 (the empty-register term of page bank 7's gate enable inverted, released bank mutant 105): R-37 holds. Rule FIRST DRAW passes in every run at eight ways.
+- Top mutant 23 (bit 2 of the inside index of group 7 of bank nw's page bank 7): R-44, still open. At eight ways the alternative draws at 8 free pages are all of page banks 0 to 2, and page bank 7 is never drawn at 8 or fewer.
+- Top mutant 24 (``!have`` stuck at 0 in ``keep_free`` of bank nw's page bank 0): R-45 holds.
+- Top mutant 104 (``free_bank[1]`` inverted in the reload of bank sw's page bank 1): R-46 holds.
+- Top mutant 110 (bit 10 of the upper half of TIMEOUT_WARPS stuck at 0): R-48 holds. It is a long counter, and its bit 26 first rises after 2\ :sup:`26` timeout warps at either way count.

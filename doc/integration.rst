@@ -525,6 +525,19 @@ Where the grades differ the row gives both; clock, cell and layout figures belon
      - the same
      - the scan chain trace of ``make handoff``; every chain also shifts in simulation on the placed and the routed netlists
 
+Eight-way derivative
+--------------------
+
+Release 3.1 delivers a second part beside the released unit: the same design with eight directory ways a bank (16 register files a bank, 64 in the unit), for the SM's larger part, signed off at 850 MHz alone.
+Its function, ports, pin order and edges, clocks, modes, register map and cycle behaviour are the released unit's, and throughput stays four records a cycle, so it drops into the same SM interface; only the outline grows.
+
+- Outline 228.42 x 342.63 um (banks of 99.198 x 168.21 um, the same 30.024 um spine and 6.21 um channel), against 187.596 x 281.61 um.
+  The pins keep their edges and order along the longer edges: hit records, AXI4-Lite, clocks and scan at the south edge within the spine, warps at the north edge within the spine, the L1 bus west to east over the north banks, registered exactly twice across the die.
+- The supply pins are the M9 straps over the whole die, as in the released unit, and the bump sites keep their 40 um pitch; the M6 landing rows are 5.13 um apart inside the unit.
+- The port budgets are the released unit's shares of the 850 MHz period, and the shift budgets are the same.
+- Its views are built apart by ``make PRODUCT=w8 handoff`` into ``build/handoff-w8/``, and its manifest names the way count.
+  Module and instance names are the released ones (``hsr_top``, ``hsr_bank``, ``u_bank_nw`` to ``u_bank_se``), so the two parts' views must be kept in their own libraries.
+
 Changes in release 3.0
 ----------------------
 

@@ -426,6 +426,74 @@ The function, ports, pins, register map and cycle behaviour are the same at both
   The bank's Liberty power at the workload stays at most 30 mW at either clock.
 - Outline, utilization, layers, IR split, cell ceilings, tap matching, insertion delay, skew, hold cells and SLVT share have the same targets at both grades.
 
+Eight-way derivative
+--------------------
+
+The derivative is the same unit with eight directory ways a bank, 16 register files a bank and 64 in the unit, for the SM's larger part.
+The way count comes from the define ``HSR_DIR_WAYS``, which the derivative's design descriptions set for the RTL and the bench (``designs/hsr_bank-w8.json``, ``designs/hsr_top-w8.json``); without it the RTL and the bench take four ways, so the released product needs no define.
+Nothing else in the RTL changes: module and instance names, ports, pin order and edges, clocks, modes, the register map and the cycle behaviour are the released ones, and throughput stays four records a cycle.
+The derivative has one grade, 850 MHz, with the released shares of the period for every functional budget and the absolute shift budgets, the same corners, derates and uncertainties, and the same 1.5 mW a register file for the grid.
+
+- Each directed run of the bench that fills a set fills it to the way count, and every run passes at four and at eight ways.
+  The bench prints ``FIGURE directory_ways N``, which each configuration's limits hold.
+- The flow builds both products from the same scripts.
+  Each product's outline, directory columns, clock pin, clock-tree threshold, repair settings and supply landing are in its own settings file (``flow/products/w4.tcl`` and ``w8.tcl``), and ``make PRODUCT=w8`` builds the derivative in folders of its own.
+
+Sizes
+  The first synthesis at eight ways gave 35,601 cells, 6,957 registers, 5,477.7 um2 of scan-inserted cells and 3,745.3 um2 of register files a bank; the spine is the released one, 12,569 cells and 2,297.2 um2.
+  The unit holds 39,189.0 um2, which at 52% and 2:3 gives 224.15 x 336.22 um.
+
+=====================  ==========================  ===================
+part                   size                        grid
+=====================  ==========================  ===================
+die                    228.42 x 342.63 um          4,230 sites, 1,269 rows
+bank                   99.198 x 168.21 um          1,837 sites, 623 rows
+spine column           30.024 um wide              556 sites
+channel                6.21 um high                23 rows
+=====================  ==========================  ===================
+
+  The bank's height is snapped to 623 rows, so that a bank and the channel are 34 landing pitches of 19 rows (5.13 um), and the width to 1,837 sites to keep 2:3; the die starts at 50.1% utilization.
+  The nearer snap, 604 rows at 53.2%, did not route (run record "Eight-way derivative: first synthesis and outline").
+
+Bank floorplan
+  - Two directory columns of four ways (R0): the first faces the spine-side strip along the spine edge, the second stands behind it and faces a second strip between the columns, where the compare and bypass of ways 4 to 7 are placed.
+    The spine-side band's cells are shared between the two strips (65% and 55% of its width at the planned density, past the halo), and every macro faces logic with its pin edge.
+  - Four page banks stand back to back behind the second column (MY), and the other four face the second band from the outer edge (R0).
+  - The middle columns' macros are stacked over the top 139.32 um with channels of 9.1 um, as in the four-way bank, and the 28.9 um below them hold rows of the second band.
+    Stacked over the full height, with channels of 17 um, the second band filled 70% of its rows and the global route overflowed.
+  - The channels' east mouths are held to half density over 8 um during global placement.
+  - The clock pin stands at the placement's clock-load centroid, moved to the middle between two landing rows.
+
+Clock
+  The insertion delay of 595 ps is split as at most 300 ps inside the bank, from its clock pin to any flop or register file clock pin at SS, and the rest from the unit's ``clk`` pin to the banks' pins.
+  Both levels' trees are built of LVT buffers (the H-tree's ``BUFx16f`` cells included); with RVT buffers the first bank tree alone reached 360 ps.
+  The tap, skew and insertion limits are the released ones, at SS and FF.
+
+Supply
+  The landing rows are 5.13 um apart from an offset of 2.6 um, and the north banks stand 174.42 um (34 pitches) above the south banks, so the rows cross the north banks' M5 strap pieces exactly as the south banks'.
+  The straps keep the released layers, widths and pitches at both levels.
+
+Power at the workload
+  Every operation reads all eight ways, so the derivative's bank follows from the duty table of section "Supply grid" with eight directory reads an operation and 16 register files:
+
+  =========================  ======  ===============================================  =======
+  item                       duty    assumption                                       mW
+  =========================  ======  ===============================================  =======
+  directory reads            8.0     every operation reads all eight ways             18.32
+  directory writes           1.0     every operation writes one way                   2.29
+  page writes                1.22    as in the four-way bank                          2.79
+  page reads                 0.25    as in the four-way bank                          0.57
+  register file leakage              16 x 0.129 mW                                    2.06
+  logic and clock tree               the four-way bank's 5.7 mW, times 35,601 over    8.96
+                                     22,657 cells
+  bank, Liberty power                                                                 35.0
+  supply grid addition               16 x 1.5 mW                                      24.0
+  bank, total power                                                                   59.0
+  =========================  ======  ===============================================  =======
+
+  The derivative's limits hold the bank's Liberty power to at most 40 mW; the released bank keeps its 30 mW.
+  Both figures are estimates, because the register file has a typical Liberty view only.
+
 Timing budgets
 --------------
 
