@@ -85,7 +85,7 @@ strips 9.7 and 7.7 um, mouths 3 um                  57.2%          +22.5 ps     
 strips 11.0 and 7.7 um, mouths 3 um (kept)          58.8%          +0.2 ps            0 after 704 s
 ==================================================  =============  =================  ====================
 
-The first two left their violations in the west strip beside the control pins, halfway up the spine edge, and beside the clock pin in the second band.
+The first left its violations in the west strip beside the control pins, halfway up the spine edge, and beside the clock pin in the second band; the second was stopped while its count still fell slowly, when the third, started beside it, had closed.
 The kept floorplan's ECO stage repaired one slew violation and the hold at FF (-4.3 ps before it), with one cell added, nine resized and 19 nets routed again:
 
 ==================  ==================  ==================
