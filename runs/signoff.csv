@@ -29,6 +29,22 @@ hsr_bank-950,setup_slack_ns,0.057829
 hsr_bank-950,synth_cells,22657
 hsr_bank-950,timed_endpoints,27061
 hsr_bank-950,wire_length_um,287106
+hsr_bank-w8,bench_directory_ways,8
+hsr_bank-w8,bench_fill_to_warp_cycles,16
+hsr_bank-w8,bench_sustained_records_per_cycle,4
+hsr_bank-w8,cell_area_um2,6273.48
+hsr_bank-w8,core_area_um2,16686.1
+hsr_bank-w8,die_area_um2,16686.1
+hsr_bank-w8,excepted_endpoints,8
+hsr_bank-w8,exceptions,2
+hsr_bank-w8,hold_slack_ns,0.002611
+hsr_bank-w8,liberty_power_mw,31.5804
+hsr_bank-w8,period_ns,1.176
+hsr_bank-w8,power_mw,55.5804
+hsr_bank-w8,setup_slack_ns,0.043815
+hsr_bank-w8,synth_cells,35601
+hsr_bank-w8,timed_endpoints,39329
+hsr_bank-w8,wire_length_um,449931
 hsr_top,bench_fill_to_warp_cycles,16
 hsr_top,bench_sustained_records_per_cycle,4
 hsr_top,cell_area_um2,3419.46
