@@ -6,7 +6,13 @@ PICTURE_TOP_BUILD ?= $(TOP)
 
 picture-top-floorplan: $(PICTURE_TOP_BUILD)/final.odb
 	env PICTURE_LEVEL=hsr_top BUILD_DIR=$(PICTURE_TOP_BUILD) PICTURE_VIEW=floorplan PICTURE_DEF=$(PICTURE_TOP_BUILD)/final.def \
-	    PICTURE_PNG=doc/pictures/hsr_top_floorplan.png $(VIEW_CMD) scripts/picture_floorplan.tcl
+	    PICTURE_PNG=doc/pictures/hsr_top$(SUFFIX)_floorplan.png $(VIEW_CMD) scripts/picture_floorplan.tcl
+
+# The placed bank's macros and cells, for the derivative's floorplan.
+.PHONY: picture-bank-macros
+picture-bank-macros: $(BANK)/place.odb
+	env PICTURE_LEVEL=hsr_bank PICTURE_DEF=$(BANK)/place.def PICTURE_PNG=doc/pictures/hsr_bank$(SUFFIX)_macros.png PICTURE_RESOLUTION=0.2 \
+	    $(VIEW_CMD) scripts/picture.tcl
 
 picture-top-supply: $(PICTURE_TOP_BUILD)/final.odb
 	env PICTURE_LEVEL=hsr_top BUILD_DIR=$(PICTURE_TOP_BUILD) PICTURE_VIEW=supply PICTURE_DEF=$(PICTURE_TOP_BUILD)/final.def \
