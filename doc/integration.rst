@@ -538,6 +538,26 @@ Its function, ports, pin order and edges, clocks, modes, register map and cycle 
 - Its views are built apart by ``make PRODUCT=w8 handoff`` into ``build/handoff-w8/``, and its manifest names the way count.
   Module and instance names are the released ones (``hsr_top``, ``hsr_bank``, ``u_bank_nw`` to ``u_bank_se``), so the two parts' views must be kept in their own libraries.
 
+The derivative's figures, from its development build, which the closing ``make signoff`` rebuilt (run record "Closing sign-off and release 3.1"):
+
+======================================================  ============================================
+figure                                                  derivative, 850 MHz
+======================================================  ============================================
+insertion delay, any flop or macro clock pin (595 ps)   570.0 ps SS, 364.5 ps FF
+skew across the unit (100 ps), taps matched (20 ps)     70.9 ps SS, 64.0 ps FF; 5.9 ps SS, 5.6 ps FF
+top setup and hold, banks by their views                +18.5 ps SS, +12.0 ps FF
+bank setup and hold                                     +43.8 ps SS, +2.6 ps FF
+flat timing on the flow's extraction, func              setup +9.8 ps SS, hold +5.4 ps FF
+power at the workload (estimate)                        each bank 31.58 mW Liberty, 55.58 mW total;
+                                                        the unit 229.45 mW total
+static IR drop, top (2.5%)                              met
+static IR drop, bank (0.5%)                             0.885% VDD, 0.663% VSS: open
+scan chains                                             eight a bank of 869 and 870 flops, at the
+                                                        released ports
+======================================================  ============================================
+
+The derivative is not signed off: its bank's static IR drop stands over its limit (see Open items).
+
 Changes in release 3.0
 ----------------------
 
@@ -576,6 +596,7 @@ The change is a functional ECO of five gates on the routed top of release 1.1; t
 Open items
 ----------
 
+- The eight-way derivative's bank misses its static IR drop, 0.885% on VDD at the first directory column's register files against 0.5%, so neither derivative configuration is signed off; its views are delivered for floorplanning and timing only.
 - The fast grade's margins are thin: in flat timing on the sign-off's extraction setup is +11.5 ps at SS, and on the flow's +4.2 ps; hold is +9.5 ps at FF. The SM should deliver no input later than its budget of the grade nor earlier than its minimum of 0 ps.
 - The insertion delay is 579.9 ps at SS against the 595 ps limit.
 - The delivered constraints are written out as plain SDC at SS and FF, for each grade, since the repository's own files take the port budgets from a procedure of the sign-off.

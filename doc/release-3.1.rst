@@ -1,0 +1,46 @@
+Zvolen-HSR release 3.1
+======================
+
+Release 3.1 adds an eight-way derivative of the hit shader reordering unit beside the released product, for the SM's larger part.
+The derivative is the same RTL with eight directory ways a bank (16 register files a bank, 64 in the unit), set by the define ``HSR_DIR_WAYS`` in its design descriptions, at 850 MHz.
+The released product (four ways, 950 and 850 MHz) is unchanged: its RTL elaborates as before without the define, and its routed layouts are byte-identical to release 3.0's.
+
+The verdicts of this note come from one ``make signoff`` on a clean clone of commit 7a5f567 with an empty ``build/``, which was fast-forwarded to cf675d3 after its layouts were built and while its first sign-off run ran; the commits between add run records, the pending row, pictures and picture targets only, none of which a layout reads (run record "Closing sign-off and release 3.1").
+
+What changed
+------------
+
+- The way count comes from ``HSR_DIR_WAYS`` (default 4) in ``rtl/hsr_bank.sv``, the reference model and the testbench; the released bank's synthesized netlist is byte-identical to release 3.0's.
+- Configurations ``hsr_bank-w8`` and ``hsr_top-w8`` with the locked limits of the same names and the design descriptions ``designs/hsr_bank-w8.json`` and ``designs/hsr_top-w8.json``. All six limits files hold ``bench_directory_ways``, which the testbench prints.
+- One set of layout scripts serves both products, with each product's outline, directory columns, strips, middle-column stack, clock pin, clock-tree threshold, repair settings and supply landing in ``flow/products/w4.tcl`` and ``w8.tcl``; ``make PRODUCT=w8`` builds the derivative in folders of its own, and its own checks show the way count they ran at.
+- The derivative's outline is 228.42 x 342.63 um (banks of 99.198 x 168.21 um, 623 rows, so that a bank and the channel are 34 landing pitches of 5.13 um); the nearer snap of 604 rows did not route.
+- Both of the derivative's clock trees are built of LVT buffers.
+- The bench gained the ``warp_turns`` follow-up of the latency run and an eviction order case at the end of the evict run, which kill the top's mutant 14 and the derivative's mutant 29; the twelve runs are unchanged otherwise, and every run passes at four and at eight ways.
+- The design review gains DR-23 to DR-26 and R-43 to R-51; the specification, integration notes and run records describe the derivative.
+
+Not changed: the released unit's RTL function, ports, pins, register map, outline, floorplan, supply grid, H-tree and layouts.
+
+Verdicts
+--------
+
+The closing run's verdicts are in the run record "Closing sign-off and release 3.1"; in short:
+
+=================  =====================================================================
+configuration      ``signoff run`` in ``make signoff``
+=================  =====================================================================
+``hsr_bank``       SIGNOFF PASS
+``hsr_bank-950``   SIGNOFF PASS
+``hsr_top``        SIGNOFF PASS
+``hsr_top-950``    SIGNOFF PASS
+``hsr_bank-w8``    open: every check passed but ``ir``, which ``signoff/pending`` lists
+``hsr_top-w8``     open: every check passed but ``levels``, which reads the bank's open run
+=================  =====================================================================
+
+``make release`` and ``make bench-seeds`` were not run for this release: the closing ``make signoff`` of six configurations left no time for them within the session, and the derivative is not signed off.
+
+What stays open
+---------------
+
+- The derivative's bank IR drop: 0.885% on VDD at the first directory column's macros and 0.663% on VSS beside the clock tree's west buffers, against 0.5%. Where the first column's centre strap pair would overlap a regular M5 strap, the power grid generator left out its VDD strap. The fix is not yet tried.
+- The derivative's bank clock tree takes up to 306.8 ps in the flow's report, over the 300 ps that the specification gives the bank; the unit's insertion delay is 570.0 ps against 595 ps, and the bank's hold at sign-off is +2.6 ps at FF.
+- The released product's open items of release 3.0 stand (release note of release 3.0, section "What stays open"), with the top's survivors now answered except mutant 23.

@@ -2,70 +2,61 @@
 
 Zvolen-HSR is the hit shader reordering unit of a GPU ray-tracing core, one in each streaming multiprocessor.
 It takes up to four hit records per cycle, collects records with the same shader key and coherence hint into buckets, and sends each full or timed-out bucket to the shader scheduler as a 32-lane warp descriptor.
-It is built in ASAP7 at the slow corner for two speed grades on one layout, 950 MHz and 850 MHz: four mirrored bucket-bank partitions (`hsr_bank`, each with 12 register-file macros) around a flat spine (`hsr_spine`) in the top level `hsr_top`, on a die of 187.596 x 281.61 um.
+It is built in ASAP7 at the slow corner as two products from one RTL: four mirrored bucket-bank partitions (`hsr_bank`) around a flat spine (`hsr_spine`) in the top level `hsr_top`.
+The released unit has four directory ways a bank (12 register-file macros, 48 in the unit) on a die of 187.596 x 281.61 um, signed off at 950 MHz and 850 MHz on one layout.
+The eight-way derivative has eight ways a bank (16 macros, 64 in the unit) on a die of 228.42 x 342.63 um, at 850 MHz.
 
 ![The routed top level of release 3.0 with the layers above M7 hidden: four banks, the spine column, the channel, the pins on each edge, the H-tree (green) and the L1 bus (cyan)](doc/pictures/hsr_top_floorplan.png)
 
-The picture is the routed top level of release 3.0 (commit aac822d), drawn by `make picture-top-floorplan` with M8, M9, the supply nets and the plain signal wires hidden; the banks show as their abstracts. The supply grid is drawn alone in `doc/pictures/hsr_top_supply.png`, the spare groups in `doc/pictures/hsr_bank_spares.png` and `doc/pictures/hsr_top_spares.png`, and the bank's register file clock gates in `doc/pictures/hsr_bank_gates.png`.
+The picture is the released unit's routed top level (release 3.0, commit aac822d, whose layouts release 3.1 rebuilds byte for byte), drawn by `make picture-top-floorplan` with M8, M9, the supply nets and the plain signal wires hidden; the banks show as their abstracts. The derivative's routed top is `doc/pictures/hsr_top-w8_floorplan.png` and its placed bank `doc/pictures/hsr_bank-w8_macros.png`; the released supply grid, spare groups and register file clock gates are drawn in `doc/pictures/`.
 
-**Status: signed off, release 3.0, at 950 MHz and 850 MHz on one set of databases.** Release 3.0 adds a 950 MHz grade (`clk` 1.052 ns, `axi_clk` 2.104 ns) to the released 850 MHz block and folds ECO 2's rule (timeouts act only while CONTROL.TIMEOUT_EN is 1 and TIMEOUT.LIMIT is not 0) into the RTL. The function, ports, pins, register map and cycle behaviour are unchanged, and no pipeline stage was added. The layout is built with the fast grade's constraints: the bank's scan flops and the spine's egress receive registers are LVT, the bank's placement keeps its channel mouths at half density, and both functional SDCs leave the setup of the scan inputs untimed, with a proof; every functional budget is a share of the period. One `make signoff` from a clean checkout of commit aac822d, with `build/` empty, gave SIGNOFF PASS at `hsr_bank`, `hsr_bank-950`, `hsr_top` and `hsr_top-950` with every own check of the project passed, in 71 min 45 s; `make release` then gave SIGNOFF PASS under the release bars at all four in 43 min 52 s, and `make bench-seeds` passed 3,300 of 3,300 seeds (run record "Closing sign-off and release 3.0", release note in `doc/release-3.0.rst`). The open items below stay listed; none of them fails a check.
+**Status: release 3.1.** The released unit stays as release 3.0 signed it off, and is signed off again (SIGNOFF PASS at `hsr_bank`, `hsr_bank-950`, `hsr_top`, `hsr_top-950`; its routed layouts match release 3.0's layout identity list). The eight-way derivative is built, routed and checked beside it from the same scripts, and is **not signed off**: its bank's static IR drop is 0.885% against 0.5%, listed in `signoff/pending` under `hsr_bank-w8` alone, so `hsr_bank-w8` and `hsr_top-w8`, which reads the bank's run, stand open. Every other check of both derivative configurations passed. The figures come from the closing `make signoff` on a clean checkout (run record "Closing sign-off and release 3.1", release note `doc/release-3.1.rst`).
 
 ## Targets and results
 
 Timing figures are at SS (0.63 V, 100 C) and FF with 5% derates and 35 ps setup, 8 ps hold uncertainty.
 The register-file macro has a typical view only, so every figure that times it, and the power and IR drop that rest on its Liberty power, are estimates.
-Where the grades differ, the table gives both; clock, cell and layout figures belong to the one layout and hold at both.
-All figures are from the runs named in the last column, in the closing `make signoff` on a clean checkout of aac822d, whose layouts equal those of the development build on which `runs/signoff.csv` was recorded.
+The released unit's clock, cell and layout figures belong to its one layout and hold at both grades.
 
-| item | limit | 950 MHz | 850 MHz | from |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | `hsr_bank-950` PASS, `hsr_top-950` PASS | `hsr_bank` PASS, `hsr_top` PASS | `make signoff` and `make release`, aac822d |
-| bench seed regression: every run, seeds 1 to 500 (reset runs) and 1 to 200 (the rest) | every seed passes | 3,300 of 3,300 | the same RTL | `make bench-seeds`, aac822d |
-| sustained records per cycle | at least 4.0 | 4.000 | 4.000 | bench `workload` |
-| record filling a bucket to warp out | 18 cycles | 16 | 16 | bench `latency` |
-| bank setup, hold (sign-off) | 0 | +57.8 ps SS, +9.5 ps FF | +120.6 ps SS, +9.5 ps FF | bank sign-offs |
-| top setup, hold, banks by their views (sign-off) | 0 | +15.4 ps SS, +13.8 ps FF | +88.9 ps SS, +13.8 ps FF | top sign-offs |
-| flat timing, both levels, flow's extraction, func | 0 | setup +4.2 ps SS; hold +26.1 ps SS, +8.9 ps FF | setup +78.6 ps SS; hold as at 950 | `make flat-timing` |
-| flat timing, sign-off's extraction, func | 0 | setup +11.5 ps SS; hold +25.6 ps SS, +9.5 ps FF | setup +79.4 ps SS; hold as at 950 | `make flat-timing-signoff` |
-| flat timing, shift mode | 0 | met (setup +3,269 ps, hold +8.9 ps FF) | met | `make flat-timing` |
-| H-tree taps matched, SS and FF | 20 ps | 0.8 ps SS, 0.7 ps FF | same layout | `make measure-top` (both grades) |
-| insertion delay, any flop or macro clock pin | 595 ps | 579.9 ps SS, 342.8 ps FF | same | same |
-| skew across the unit | 100 ps | 63.6 ps SS, 55.7 ps FF | same | same |
-| hold buffers | 10% of cell area | bank 3.8%, top level 5.9% | same | `make measure-bank measure-top` |
-| SLVT share | 25% of cells | bank 2.7%, top level 4.6% | same | same |
-| utilization, routed, of the free core | stated | bank 51.8% (51.4% without spares), top 37.1% (36.5%) | same | same |
-| bank Liberty power at the workload (goal) | 30 mW | 23.32 mW | 21.03 mW | bank sign-offs' `liberty_power_mw` |
-| bank total power, with the register files' full-activity power for the grid | none | 43.48 mW (1.68 mW a register file) | 39.03 mW (1.5 mW) | bank sign-offs' `power_mw` |
-| unit total power, each bank at its own grade's run | none | 182.40 mW | 163.70 mW | top sign-offs' `power_mw` |
-| static IR drop, bank (from its M5 pins) | 0.5% | 0.447% | 0.401% | bank sign-offs |
-| static IR drop, top (from the bumps to the banks' pins) | 2.5% | 0.817% | 0.731% | top sign-offs |
-| hit, warp, L1 in / out, AXI4-Lite budgets | 40%, 54.5%, 50.2% / 40%, 45.1% of the period | 421, 573, 528 / 421, 949 ps | 470, 641, 590 / 470, 1,061 ps | constraints/, the sign-off's `sdc` check |
-| mutation bars, all and control | 85% and 70% | bank 27 of 30, 19 of 20; top 26 of 30, 17 of 20 | same | sign-offs |
-| layout identity for the next metal-only change | the clean build | 4 of 4 files match `runs/layouts-3.0.sha256` | same layout | `make layout-identity` |
-| outline, top pins, bank places, supply grid, H-tree | release 2.2's | unchanged (compared in the routed DEFs) | same layout | run record "Cause classes at 1.052 ns and the attempts that closed them" |
+| item | limit | released, 950 MHz | released, 850 MHz | derivative, 850 MHz | from |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | `hsr_bank-950`, `hsr_top-950` PASS | `hsr_bank`, `hsr_top` PASS | `hsr_bank-w8`, `hsr_top-w8` open (bank IR drop) | `make signoff` |
+| directory ways (`bench_directory_ways`) | 4 / 8 | 4 | 4 | 8 | bench |
+| sustained records per cycle | at least 4.0 | 4.000 | 4.000 | 4.000 | bench `workload` |
+| record filling a bucket to warp out | 18 cycles | 16 | 16 | 16 | bench `latency` |
+| synthesized bank cells | 48,000 / 29,000 to 72,000 | 22,657 | same | 35,601 | sign-off `size`, `goals` |
+| bank setup, hold (sign-off) | 0 | +57.8 ps SS, +9.5 ps FF | +120.6 ps SS, +9.5 ps FF | +43.8 ps SS, +2.6 ps FF | bank sign-offs |
+| top setup, hold, banks by their views (sign-off) | 0 | +15.4 ps SS, +13.8 ps FF | +88.9 ps SS, +13.8 ps FF | +18.5 ps SS, +12.0 ps FF | top sign-offs |
+| flat timing, both levels, flow's extraction, func | 0 | setup +4.2 ps SS; hold +8.9 ps FF | setup +78.6 ps SS | setup +9.8 ps SS; hold +27.6 ps SS, +5.4 ps FF | `make flat-timing` |
+| H-tree taps matched, SS and FF | 20 ps | 0.8 ps, 0.7 ps | same layout | 5.9 ps, 5.6 ps | `make measure-top` |
+| insertion delay, any flop or macro clock pin | 595 ps | 579.9 ps SS, 342.8 ps FF | same | 570.0 ps SS, 364.5 ps FF | `make measure-top` |
+| skew across the unit | 100 ps | 63.6 ps SS, 55.7 ps FF | same | 70.9 ps SS, 64.0 ps FF | `make measure-top` |
+| hold buffers | 10% of cell area | bank 3.8%, top 5.9% | same | bank 4.5%, top 7.9% | `make measure-bank measure-top` |
+| SLVT share | 25% of cells | bank 2.7%, top 4.6% | same | bank 2.0%, top 1.9% | same |
+| utilization, routed, of the free core | stated | bank 51.8%, top 37.1% | same | bank 49.3%, top 28.7% | same |
+| bank Liberty power at the workload (goal) | 30 mW / 40 mW | 23.32 mW | 21.03 mW | 31.58 mW | bank sign-offs |
+| bank total power, with 1.5 mW a register file for the grid | none | 43.48 mW | 39.03 mW | 55.58 mW | bank sign-offs |
+| unit total power | none | 182.40 mW | 163.70 mW | 229.45 mW | top sign-offs |
+| static IR drop, bank (from its M5 pins) | 0.5% | 0.447% | 0.401% | **0.885%** VDD, 0.663% VSS (open) | bank sign-offs |
+| static IR drop, top (from the bumps to the banks' pins) | 2.5% | 0.817% | 0.731% | met | top sign-offs |
+| mutation bars, all and control | 85% and 70% | bank 27 of 30, 19 of 20; top 27 of 30, 17 of 20 | same | bank 28 of 30, 19 of 20; top 26 of 30, 18 of 20 | sign-offs |
+| layout identity of the released unit | release 3.0's clean build | 4 of 4 files match `runs/layouts-3.0.sha256` | same layout | | `make layout-identity` |
 
 ## What is closed and what is open
 
 Closed:
-- Two grades on one layout: configurations `hsr_bank`, `hsr_bank-950`, `hsr_top`, `hsr_top-950` with the locked limits of the same names; each grade's design description carries its clock, and each top names its own grade's bank report.
-- The functional SDCs derive every budget from a share of the period (`CLK_PERIOD_PS`); the shift SDCs keep their absolute budgets.
-- ECO 2's rule in the RTL (the RTL is release 2.2's with ECO 2's patch, byte for byte) and in the specification, interface specification and integration notes; the ECO's stage, patches and configuration have left main (release 2.2's commit keeps them buildable).
-- The cause classes of every failing endpoint at 1.052 ns and four attempts, recorded with their worst paths (`runs/025-cause-classes-950.rst`).
-- The scan inputs' setup exception in the functional mode, proved by the routed levels' equivalence with scan_en at 0 (`make equivalence-routed`, with a self-test).
-- The project's own measurements at both grades: flat timing, clock, cells, and the hand-off's views, SDCs of each grade and a check that the timing views are the same files at both periods.
-- Specification, interface specification, design review (DR-19 to DR-22, R-39 to R-42), integration notes and release note `doc/release-3.0.rst`.
-- The closing `make signoff` from a clean checkout of aac822d (all four configurations SIGNOFF PASS, every own check passed), `make release` at the four configurations, `make bench-seeds` (3,300 of 3,300) and the layout identity list of release 3.0; releases 2.2, 2.1, 2.0, 1.2, 1.1 and 1.0 before it.
+- The eight-way derivative from the same RTL, with the way count from the define `HSR_DIR_WAYS` that its design descriptions set (`designs/hsr_bank-w8.json`, `designs/hsr_top-w8.json`) and the configurations `hsr_bank-w8` and `hsr_top-w8` with their locked limits; the released product needs no define and keeps release 3.0's layouts byte for byte.
+- One set of layout scripts for both products, with each product's settings in `flow/products/` and `make PRODUCT=w8` building the derivative in folders of its own; the derivative's outline from its first synthesis (run record "Eight-way derivative: first synthesis and outline") and its floorplan and closing attempts ("Eight-way derivative: floorplan and closing attempts").
+- The bench and reference model take the way count from the define, every run passes at four and at eight ways and prints `FIGURE directory_ways N`, and every own check of a product shows the way count it ran at.
+- The top's survivors of release 3.0 (mutant 14 killed by the `warp_turns` follow-up; 24, 104, 107 and 110 answered in the design review) and the derivative's (mutant 29 killed by the eviction order case; 5 and 7 answered).
+- Specification, design review (DR-23 to DR-26, R-43 to R-51), integration notes and release note `doc/release-3.1.rst`.
 
 Open:
-- Inside the bank, the floorplan placed the middle macro column 0.096 um further east than release 2.2 and put 266 of its 559 pins at other places along its west edge, since it derives both from the synthesized netlist; the unit's outline, pins, bank places, grid and H-tree taps are release 2.2's.
-- The fast grade's margins are thin: flat setup +4.2 ps at SS on the flow's extraction and +11.5 ps on the sign-off's, the top's own +15.4 ps; hold +8.9 ps at FF. The insertion delay is 579.9 ps against the 595 ps limit.
-- No logic was restructured: the P1 lookup and the drain choice read state that changes on the edge before the read, so they kept their depth, and the faster flops and the flow's repair closed them.
-- The landing check ran 25 min 30 s beside the closing `make signoff`, above the 20 minutes it aims at (about 20 minutes alone in release 2.2).
-- At the top, the sign-off's mutant of a macro gate's SE stuck at 1 survives (the project's macro clock check catches it), and six more survive (mutants 14, 23, 24, 104, 107 and 110; release 2.2's list had 22 where this one has 24), not analysed. Of the bank's four survivors, mutants 30 and 105 are hidden by the page bank balance, while mutants 18 and 20 stay open with neither a run that shows them nor a proof that none can. The mutation bars are met.
-- The pool checker runs in the project's simulator and in the seed regression, not in the sign-off's bench, which may not reach inside the design; its rule on alternative draws is argued, not proved.
-- The bank's spares are about 1% of its cells in one column of the spine-side band. The floorplan check can't see don't-touch in DEF, nor judge the height of the top's channel row of spares.
-- The bench checks a CLEAR alone, with ENABLE staying set, only within an interval.
-- Current density in the grid is not judged, since the kit states no limit. A drain reads all four directory ways and uses one (about 0.01 mW a bank).
+- The derivative's bank misses its static IR drop (0.885% VDD, 0.663% VSS against 0.5%). The worst points are the first directory column's four macros: where that column's centre strap pair would overlap a regular strap, the power grid generator left out its VDD strap. The VSS point stands beside the clock tree's west buffers. The fix (the centre pair moved clear of the regular straps, wider straps over the directory columns) was found after the closing build and is not yet tried, so the three attempts that a pending row needs were not made. Both derivative configurations stand open on it.
+- The derivative's bank clock tree takes up to 306.8 ps in the flow's report, over the 300 ps that the specification gives the bank, while the unit's insertion is 570.0 ps at SS against 595 ps; its bank hold margin at sign-off is +2.6 ps at FF.
+- `make release` and `make bench-seeds` were not run for release 3.1 (see the release note); the derivative's seed regression target exists (`make PRODUCT=w8 bench-seeds`) but has not been run at full length.
+- The released product's open items of release 3.0 stand: thin fast-grade margins, insertion 579.9 ps of 595, no logic restructured, bank mutants 18 and 20 and top mutant 23 with neither a test nor a proof, the pool checker outside the sign-off's bench, one column of spares, the CLEAR-alone interval, current density not judged, power and IR on the typical-only register file view.
+- The landing check aims at 20 minutes and runs the derivative's steps beside the released ones.
 
 ## Using the repository
 
