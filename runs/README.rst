@@ -481,3 +481,47 @@ A record of each run that decided something is beside this file.
      - 0
      - bank 4,093.7 um2, top 3,419.5 um2, hold cells 3.8% and 5.9%
      - 025-cause-classes-950
+   * - eight-way bank, full-height stack, LVT clock buffers
+     - b62a681 (settings of its time)
+     - hsr_bank-w8
+     - global route before repair
+     - -144.1 ps
+     - -31,179 ps
+     - -3.2 ps FF
+     - 0, 21% of the die over 115%
+     - not routed
+     - 6,150.8 um2 after the tree
+     - 028-derivative-attempts
+   * - eight-way bank, middle columns stacked over 139.32 um, 97.038 um wide
+     - b62a681 (settings of its time)
+     - hsr_bank-w8
+     - routed; the ECO stage's slew repair did not route
+     - +12.3 ps on global routes
+     - 0
+     - +10.1 ps FF
+     - 0
+     - 0 routed, 10 after the ECO stage
+     - 6,219.8 um2 after the tree
+     - 028-derivative-attempts
+   * - eight-way bank at 604 rows, best of five floorplans
+     - b326864 less its outline
+     - hsr_bank-w8
+     - detailed route, 45 violations left
+     - +26.6 ps on global routes
+     - 0
+     - +1.7 ps FF
+     - 0
+     - 45
+     - 6,226.7 um2 after the tree
+     - 028-derivative-attempts
+   * - eight-way development build (623 rows)
+     - b326864
+     - both, eight ways
+     - routed; flat +9.8 ps setup SS, +5.4 ps hold FF (flow's extraction)
+     - +35.1 ps bank, +11.2 ps top
+     - 0
+     - +5.4 ps bank FF, +15.1 ps top FF
+     - 0
+     - 0
+     - bank 6,385.5 um2, top 3,305.2 um2, hold cells 4.5% and 7.9%
+     - 028-derivative-attempts
