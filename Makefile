@@ -237,6 +237,17 @@ check-floorplan-selftest: $(BANK)/place.odb $(TOP)/place.odb
 	grep -q "FAIL scan chains: .* ends at the spare spare_r4_c1_flop_0$$" $(TOP)/tests/bad_floorplan.log
 	@echo "check-floorplan-selftest: the bad layouts were refused"
 
+# A copy of the placed derivative bank with one spare group moved 20 um east must fail
+# the floorplan check's spare grid, which the derivative measures box by box.
+.PHONY: check-floorplan-grid-selftest
+check-floorplan-grid-selftest: $(BANK)/place.odb
+	@mkdir -p $(BANK)/tests
+	python3 tests/cases/spare_group_moved.py $(BANK)/place.def $(BANK)/tests/moved_spare.def
+	! env CHECK_LEVEL=hsr_bank CHECK_DEF=$(BANK)/tests/moved_spare.def $(VIEW_CMD) scripts/check_floorplan.tcl \
+	    > $(BANK)/tests/moved_spare.log 2>&1
+	grep -q "FAIL spare grid: .* covers no point" $(BANK)/tests/moved_spare.log
+	@echo "check-floorplan-grid-selftest: the moved spare group was refused"
+
 picture-bank: $(BANK)/place.odb
 	env PICTURE_LEVEL=hsr_bank PICTURE_DEF=$(BANK)/place.def PICTURE_PNG=$(BANK)/place.png $(VIEW_CMD) scripts/picture.tcl
 

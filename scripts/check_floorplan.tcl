@@ -692,119 +692,196 @@ if {[catch {
             [llength $overlapped] [expr {[llength $overlapped] ? " ([join [lrange $overlapped 0 3] {, }])" : ""}]]
 
     # GRID
-    # Rows of groups that hold the same columns make one grid, and its pitches are
-    # taken from its first and last rows and columns. The rows of a grid stand at equal
-    # steps within a cell row, centred on the die's height, as many as fit. A column's
-    # stretch is where every row of its grid has sites under it, and the columns of one
-    # stretch are centred on it at equal steps, as many as fit. Each group covers its
-    # point. A stretch of one column is measured at the pitch of its grid's other
-    # stretches, or else at its row pitch.
-    set row_columns [dict create]
-    foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $spare_groups]]] {
-        dict lappend row_columns [lindex $key 0] [lindex $key 1]
-    }
-    set grid_faults {}
-    set name_rows [lsort -integer [dict keys $row_columns]]
-    if {$name_rows ne [count_up [llength $name_rows]]} { lappend grid_faults "rows named [join $name_rows { }]" }
-    set sections [dict create]
-    dict for {name_row columns} $row_columns {
-        set columns [lsort -integer $columns]
-        if {$columns ne [count_up [llength $columns]]} { lappend grid_faults "row $name_row has columns [join $columns { }]" }
-        dict lappend sections $columns $name_row
-    }
-    set width_um [um $group_width]
-    set row_height [um [$site getHeight]]
-    set worst_offset 0.0
-    set grid_names {}
-    dict for {columns section_rows} $sections {
-        # rows
-        set centres {}
-        foreach name_row $section_rows {
-            set ys [lsort -unique [lmap column $columns {
-                expr {[dict exists $group_spans [list $name_row $column]] ? [lindex [dict get $group_spans [list $name_row $column]] 1] : [continue]}
-            }]]
-            if {[llength $ys] > 1} { lappend grid_faults "row $name_row stands in [llength $ys] cell rows" }
-            lappend centres [expr {[llength $ys] ? [um [lindex $ys 0]] + $row_height / 2 : ""}]
-        }
-        set row_count [llength $section_rows]
-        set pitch_y ""
-        if {$row_count > 1 && "" ni $centres} {
-            set pitch_y [expr {([lindex $centres end] - [lindex $centres 0]) / ($row_count - 1)}]
-            set fit [expr {$pitch_y > 0 ? max(1, int(floor(($height - $width_um) / $pitch_y)) + 1) : 0}]
-            if {$fit != $row_count} {
-                lappend grid_faults [format "%d rows of columns %s at %.3f um, %d fit in the height" $row_count [join $columns { }] $pitch_y $fit]
+    # A bank whose middle columns stand above rows of the second band has a grid in
+    # each box of its bands: the strip before each directory column that holds two
+    # groups side by side, the second band, and the rows under each middle column. The
+    # box's points are centred on it 25 um apart (the specification's pitch), and each
+    # point is covered by one group, in the row that holds the point.
+    if {$level eq "hsr_bank" && [llength $bank_stack_height]} {
+        set spare_pitch 25.0
+        set width_um [um $group_width]
+        set row_height [um [$site getHeight]]
+        set site_width [um [$site getWidth]]
+        set macro_boxes [lmap inst $macros { box_um [$inst getBBox] }]
+        set east_column [tcl::mathfunc::max {*}[lmap box $macro_boxes { lindex $box 0 }]]
+        set middle [lsort -real -index 0 [lmap box $macro_boxes { expr {[lindex $box 0] < $east_column - 1e-6 ? $box : [continue]} }]]
+        set spans {}
+        foreach box $middle {
+            lassign $box x0 y0 x1
+            if {[llength $spans] && $x0 <= [lindex $spans end 1] + 1e-6} {
+                lset spans end 1 [expr {max([lindex $spans end 1], $x1)}]
+            } else {
+                lappend spans [list $x0 $x1]
             }
-            set index 0
-            foreach name_row $section_rows centre $centres {
-                set ideal_y [expr {$height / 2 + ($index - ($row_count - 1) / 2.0) * $pitch_y}]
-                incr index
-                if {abs($centre - $ideal_y) > $row_height} {
-                    lappend grid_faults [format "row %d at y %.3f, its point at %.3f" $name_row $centre $ideal_y]
+        }
+        set spans [lmap span $spans { list [expr {floor(([lindex $span 0] - $macro_halo_x) / $site_width + 1e-6) * $site_width}] \
+            [expr {ceil(([lindex $span 1] + $macro_halo_x) / $site_width - 1e-6) * $site_width}] }]
+        set stack_bottom [tcl::mathfunc::min {*}[lmap box $middle { lindex $box 1 }]]
+        set free_top [expr {floor(($stack_bottom - $macro_halo_y) / $row_height + 1e-6) * $row_height}]
+        set east_edge [expr {floor(($east_column - $macro_halo_x) / $site_width + 1e-6) * $site_width}]
+        set boxes {}
+        set strip_left 0.0
+        foreach span $spans {
+            lappend boxes [list $strip_left 0.0 [lindex $span 0] $height]
+            set strip_left [lindex $span 1]
+        }
+        lappend boxes [list $strip_left 0.0 $east_edge $height]
+        if {$free_top > 0} {
+            foreach span $spans { lappend boxes [list {*}[lrange $span 0 0] 0.0 [lindex $span 1] $free_top] }
+        }
+        set points {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x1 - $x0 < 2 * $width_um} continue
+            set columns [expr {max(1, int(floor(($x1 - $x0 - $width_um) / $spare_pitch)) + 1)}]
+            set rows [expr {max(1, int(floor(($y1 - $y0 - $width_um) / $spare_pitch)) + 1)}]
+            for {set row 0} {$row < $rows} {incr row} {
+                for {set column 0} {$column < $columns} {incr column} {
+                    lappend points [list [expr {($x0 + $x1) / 2.0 + ($column - ($columns - 1) / 2.0) * $spare_pitch}] \
+                        [expr {($y0 + $y1) / 2.0 + ($row - ($rows - 1) / 2.0) * $spare_pitch}]]
                 }
             }
         }
-
-        # columns
-        set stretches [dict create]
-        foreach column $columns {
-            set low ""
-            set high ""
+        set grid_faults {}
+        set covered [dict create]
+        foreach point $points {
+            lassign $point px py
+            set found ""
+            dict for {key span} $group_spans {
+                lassign $span x0 y0 x1
+                if {$px >= [um $x0] - 1e-6 && $px <= [um $x1] + 1e-6 && $py >= [um $y0] - 1e-6 && $py < [um $y0] + $row_height} {
+                    set found $key
+                    break
+                }
+            }
+            if {$found eq ""} {
+                lappend grid_faults [format "no group at %.3f %.3f" $px $py]
+            } else {
+                dict set covered $found 1
+            }
+        }
+        dict for {key span} $group_spans {
+            if {![dict exists $covered $key]} { lappend grid_faults "r[lindex $key 0] c[lindex $key 1] covers no point" }
+        }
+        verdict [expr {$group_count > 0 && $group_count == [llength $points] && ![llength $grid_faults]}] "spare grid" \
+            [format "%d points in %d boxes of the bands at %.0f um, %d groups%s" [llength $points] [llength $boxes] $spare_pitch \
+                $group_count [expr {[llength $grid_faults] ? "; [llength $grid_faults] off: [join [lrange $grid_faults 0 3] {; }]" : ""}]]
+    } else {
+        # GRID
+        # Rows of groups that hold the same columns make one grid, and its pitches are
+        # taken from its first and last rows and columns. The rows of a grid stand at equal
+        # steps within a cell row, centred on the die's height, as many as fit. A column's
+        # stretch is where every row of its grid has sites under it, and the columns of one
+        # stretch are centred on it at equal steps, as many as fit. Each group covers its
+        # point. A stretch of one column is measured at the pitch of its grid's other
+        # stretches, or else at its row pitch.
+        set row_columns [dict create]
+        foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $spare_groups]]] {
+            dict lappend row_columns [lindex $key 0] [lindex $key 1]
+        }
+        set grid_faults {}
+        set name_rows [lsort -integer [dict keys $row_columns]]
+        if {$name_rows ne [count_up [llength $name_rows]]} { lappend grid_faults "rows named [join $name_rows { }]" }
+        set sections [dict create]
+        dict for {name_row columns} $row_columns {
+            set columns [lsort -integer $columns]
+            if {$columns ne [count_up [llength $columns]]} { lappend grid_faults "row $name_row has columns [join $columns { }]" }
+            dict lappend sections $columns $name_row
+        }
+        set width_um [um $group_width]
+        set row_height [um [$site getHeight]]
+        set worst_offset 0.0
+        set grid_names {}
+        dict for {columns section_rows} $sections {
+            # rows
+            set centres {}
             foreach name_row $section_rows {
-                set key [list $name_row $column]
-                if {![dict exists $group_spans $key]} continue
-                set row_box [[lindex [dict get $group_spans $key] 3] getBBox]
-                set low [expr {$low eq "" ? [um [$row_box xMin]] : max($low, [um [$row_box xMin]])}]
-                set high [expr {$high eq "" ? [um [$row_box xMax]] : min($high, [um [$row_box xMax]])}]
+                set ys [lsort -unique [lmap column $columns {
+                    expr {[dict exists $group_spans [list $name_row $column]] ? [lindex [dict get $group_spans [list $name_row $column]] 1] : [continue]}
+                }]]
+                if {[llength $ys] > 1} { lappend grid_faults "row $name_row stands in [llength $ys] cell rows" }
+                lappend centres [expr {[llength $ys] ? [um [lindex $ys 0]] + $row_height / 2 : ""}]
             }
-            if {$low ne ""} { dict lappend stretches [list $low $high] $column }
-        }
-        set column_pitches [dict create]
-        dict for {stretch stretch_columns} $stretches {
-            if {[llength $stretch_columns] < 2} continue
-            set ends {}
-            foreach column [list [lindex $stretch_columns 0] [lindex $stretch_columns end]] {
-                set sum 0.0
-                set count 0
-                foreach name_row $section_rows {
-                    if {![dict exists $group_spans [list $name_row $column]]} continue
-                    lassign [dict get $group_spans [list $name_row $column]] x0 y0 x1
-                    set sum [expr {$sum + ([um $x0] + [um $x1]) / 2}]
-                    incr count
+            set row_count [llength $section_rows]
+            set pitch_y ""
+            if {$row_count > 1 && "" ni $centres} {
+                set pitch_y [expr {([lindex $centres end] - [lindex $centres 0]) / ($row_count - 1)}]
+                set fit [expr {$pitch_y > 0 ? max(1, int(floor(($height - $width_um) / $pitch_y)) + 1) : 0}]
+                if {$fit != $row_count} {
+                    lappend grid_faults [format "%d rows of columns %s at %.3f um, %d fit in the height" $row_count [join $columns { }] $pitch_y $fit]
                 }
-                lappend ends [expr {$sum / $count}]
-            }
-            dict set column_pitches $stretch [expr {([lindex $ends 1] - [lindex $ends 0]) / ([llength $stretch_columns] - 1)}]
-        }
-        set pitch_x [expr {[dict size $column_pitches] ? [lindex [dict values $column_pitches] 0] : $pitch_y}]
-        dict for {stretch stretch_columns} $stretches {
-            lassign $stretch low high
-            set pitch [expr {[dict exists $column_pitches $stretch] ? [dict get $column_pitches $stretch] : $pitch_x}]
-            set fit [expr {$pitch ne "" && $pitch > 0 ? max(1, int(floor(($high - $low - $width_um) / $pitch)) + 1) : [llength $stretch_columns]}]
-            if {$fit != [llength $stretch_columns] || $stretch_columns ne [lsort -integer $stretch_columns]} {
-                lappend grid_faults [format "columns %s at x %.3f to %.3f, %d fit" [join $stretch_columns { }] $low $high $fit]
-            }
-            set position 0
-            foreach column $stretch_columns {
-                set ideal_x [expr {($low + $high) / 2 + ([llength $stretch_columns] > 1 ? ($position - ([llength $stretch_columns] - 1) / 2.0) * $pitch : 0)}]
-                incr position
-                foreach name_row $section_rows {
-                    set key [list $name_row $column]
-                    if {![dict exists $group_spans $key]} continue
-                    lassign [dict get $group_spans $key] x0 y0 x1
-                    set worst_offset [expr {max($worst_offset, abs(([um $x0] + [um $x1]) / 2 - $ideal_x))}]
-                    if {$ideal_x < [um $x0] - 1e-6 || $ideal_x > [um $x1] + 1e-6} {
-                        lappend grid_faults [format "r%d c%d at x %.3f to %.3f, its point at %.3f" {*}$key [um $x0] [um $x1] $ideal_x]
+                set index 0
+                foreach name_row $section_rows centre $centres {
+                    set ideal_y [expr {$height / 2 + ($index - ($row_count - 1) / 2.0) * $pitch_y}]
+                    incr index
+                    if {abs($centre - $ideal_y) > $row_height} {
+                        lappend grid_faults [format "row %d at y %.3f, its point at %.3f" $name_row $centre $ideal_y]
                     }
                 }
             }
+
+            # columns
+            set stretches [dict create]
+            foreach column $columns {
+                set low ""
+                set high ""
+                foreach name_row $section_rows {
+                    set key [list $name_row $column]
+                    if {![dict exists $group_spans $key]} continue
+                    set row_box [[lindex [dict get $group_spans $key] 3] getBBox]
+                    set low [expr {$low eq "" ? [um [$row_box xMin]] : max($low, [um [$row_box xMin]])}]
+                    set high [expr {$high eq "" ? [um [$row_box xMax]] : min($high, [um [$row_box xMax]])}]
+                }
+                if {$low ne ""} { dict lappend stretches [list $low $high] $column }
+            }
+            set column_pitches [dict create]
+            dict for {stretch stretch_columns} $stretches {
+                if {[llength $stretch_columns] < 2} continue
+                set ends {}
+                foreach column [list [lindex $stretch_columns 0] [lindex $stretch_columns end]] {
+                    set sum 0.0
+                    set count 0
+                    foreach name_row $section_rows {
+                        if {![dict exists $group_spans [list $name_row $column]]} continue
+                        lassign [dict get $group_spans [list $name_row $column]] x0 y0 x1
+                        set sum [expr {$sum + ([um $x0] + [um $x1]) / 2}]
+                        incr count
+                    }
+                    lappend ends [expr {$sum / $count}]
+                }
+                dict set column_pitches $stretch [expr {([lindex $ends 1] - [lindex $ends 0]) / ([llength $stretch_columns] - 1)}]
+            }
+            set pitch_x [expr {[dict size $column_pitches] ? [lindex [dict values $column_pitches] 0] : $pitch_y}]
+            dict for {stretch stretch_columns} $stretches {
+                lassign $stretch low high
+                set pitch [expr {[dict exists $column_pitches $stretch] ? [dict get $column_pitches $stretch] : $pitch_x}]
+                set fit [expr {$pitch ne "" && $pitch > 0 ? max(1, int(floor(($high - $low - $width_um) / $pitch)) + 1) : [llength $stretch_columns]}]
+                if {$fit != [llength $stretch_columns] || $stretch_columns ne [lsort -integer $stretch_columns]} {
+                    lappend grid_faults [format "columns %s at x %.3f to %.3f, %d fit" [join $stretch_columns { }] $low $high $fit]
+                }
+                set position 0
+                foreach column $stretch_columns {
+                    set ideal_x [expr {($low + $high) / 2 + ([llength $stretch_columns] > 1 ? ($position - ([llength $stretch_columns] - 1) / 2.0) * $pitch : 0)}]
+                    incr position
+                    foreach name_row $section_rows {
+                        set key [list $name_row $column]
+                        if {![dict exists $group_spans $key]} continue
+                        lassign [dict get $group_spans $key] x0 y0 x1
+                        set worst_offset [expr {max($worst_offset, abs(([um $x0] + [um $x1]) / 2 - $ideal_x))}]
+                        if {$ideal_x < [um $x0] - 1e-6 || $ideal_x > [um $x1] + 1e-6} {
+                            lappend grid_faults [format "r%d c%d at x %.3f to %.3f, its point at %.3f" {*}$key [um $x0] [um $x1] $ideal_x]
+                        }
+                    }
+                }
+            }
+            set pitches [lmap pitch [dict values $column_pitches] { format "%.2f across" $pitch }]
+            if {$pitch_y ne ""} { set pitches [linsert $pitches 0 [format "%.2f up" $pitch_y]] }
+            lappend grid_names [format "%d by %d at %s um" $row_count [llength $columns] [join $pitches { and }]]
         }
-        set pitches [lmap pitch [dict values $column_pitches] { format "%.2f across" $pitch }]
-        if {$pitch_y ne ""} { set pitches [linsert $pitches 0 [format "%.2f up" $pitch_y]] }
-        lappend grid_names [format "%d by %d at %s um" $row_count [llength $columns] [join $pitches { and }]]
+        verdict [expr {$group_count > 0 && ![llength $grid_faults]}] "spare grid" \
+            [format "%s, centres within %.2f um of their points%s" [join $grid_names {, }] $worst_offset \
+                [expr {[llength $grid_faults] ? "; [llength $grid_faults] off: [join [lrange $grid_faults 0 3] {; }]" : ""}]]
     }
-    verdict [expr {$group_count > 0 && ![llength $grid_faults]}] "spare grid" \
-        [format "%s, centres within %.2f um of their points%s" [join $grid_names {, }] $worst_offset \
-            [expr {[llength $grid_faults] ? "; [llength $grid_faults] off: [join [lrange $grid_faults 0 3] {; }]" : ""}]]
 
     # TIES
     # A free spare has every input on a tie of its own group, the NAND2, AND2 and NAND4

@@ -41,6 +41,7 @@ derivative_steps() {
     step bank-function-w8 signoff_step build/ci/bank-function-w8.log run signoff/hsr_bank-w8.toml \
         --only lock,design,bench --out build/signoff/ci-bank-function-w8 -j 4
     step bank-placement-w8 make PRODUCT=w8 place-bank sdc-bank check-floorplan-bank
+    step floorplan-check-refuses-moved-spare-w8 make PRODUCT=w8 check-floorplan-grid-selftest
     step bank-early-w8 signoff_step build/ci/bank-early-w8.log run signoff/hsr_bank-w8.toml \
         --early build/hsr_bank-w8/place.def --out build/signoff/ci-bank-early-w8 -j 4
     step top-placement-w8 make PRODUCT=w8 place-top sdc-top check-floorplan-top
