@@ -1,4 +1,5 @@
 name,figure,value
+hsr_bank,bench_directory_ways,4
 hsr_bank,bench_fill_to_warp_cycles,16
 hsr_bank,bench_sustained_records_per_cycle,4
 hsr_bank,cell_area_um2,4093.73
@@ -14,6 +15,7 @@ hsr_bank,setup_slack_ns,0.120639
 hsr_bank,synth_cells,22657
 hsr_bank,timed_endpoints,27061
 hsr_bank,wire_length_um,287106
+hsr_bank-950,bench_directory_ways,4
 hsr_bank-950,bench_fill_to_warp_cycles,16
 hsr_bank-950,bench_sustained_records_per_cycle,4
 hsr_bank-950,cell_area_um2,4093.73
