@@ -47,6 +47,7 @@ hsr_bank-w8,setup_slack_ns,0.043815
 hsr_bank-w8,synth_cells,35601
 hsr_bank-w8,timed_endpoints,39329
 hsr_bank-w8,wire_length_um,449931
+hsr_top,bench_directory_ways,4
 hsr_top,bench_fill_to_warp_cycles,16
 hsr_top,bench_sustained_records_per_cycle,4
 hsr_top,cell_area_um2,3419.46
@@ -61,6 +62,7 @@ hsr_top,setup_slack_ns,0.08889
 hsr_top,synth_cells,12569
 hsr_top,timed_endpoints,23516
 hsr_top,wire_length_um,437633
+hsr_top-950,bench_directory_ways,4
 hsr_top-950,bench_fill_to_warp_cycles,16
 hsr_top-950,bench_sustained_records_per_cycle,4
 hsr_top-950,cell_area_um2,3419.46
