@@ -468,6 +468,7 @@ Clock
   The insertion delay of 595 ps is split as at most 300 ps inside the bank, from its clock pin to any flop or register file clock pin at SS, and the rest from the unit's ``clk`` pin to the banks' pins.
   Both levels' trees are built of LVT buffers (the H-tree's ``BUFx16f`` cells included); with RVT buffers the first bank tree alone reached 360 ps.
   The tap, skew and insertion limits are the released ones, at SS and FF.
+  The kept bank's clock stage reached 304.7 ps at SS on the placement's estimate, 4.7 ps over its share; the top was built on it, since its own part, about 190 ps to the taps, left the unit room (570.0 ps at SS in ``make measure-top``).
 
 Supply
   The landing rows are 5.13 um apart from an offset of 2.6 um, and the north banks stand 174.42 um (34 pitches) above the south banks, so the rows cross the north banks' M5 strap pieces exactly as the south banks'.
