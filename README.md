@@ -10,7 +10,7 @@ The eight-way derivative has eight ways a bank (16 macros, 64 in the unit) on a 
 
 The picture is the released unit's routed top level (release 3.0, commit aac822d, whose layouts release 3.1 rebuilds byte for byte), drawn by `make picture-top-floorplan` with M8, M9, the supply nets and the plain signal wires hidden; the banks show as their abstracts. The derivative's routed top is `doc/pictures/hsr_top-w8_floorplan.png` and its placed bank `doc/pictures/hsr_bank-w8_macros.png`; the released supply grid, spare groups and register file clock gates are drawn in `doc/pictures/`.
 
-**Status: release 3.1.** The released unit stays as release 3.0 signed it off, and is signed off again (SIGNOFF PASS at `hsr_bank`, `hsr_bank-950`, `hsr_top`, `hsr_top-950`; its routed layouts match release 3.0's layout identity list). The eight-way derivative is built, routed and checked beside it from the same scripts, and is **not signed off**: its bank's static IR drop is 0.885% against 0.5%, listed in `signoff/pending` under `hsr_bank-w8` alone, so `hsr_bank-w8` and `hsr_top-w8`, which reads the bank's run, stand open. Every other check of both derivative configurations passed. The figures come from the closing `make signoff` on a clean checkout (run record "Closing sign-off and release 3.1", release note `doc/release-3.1.rst`).
+**Status: release 3.1.** The released unit stays as release 3.0 signed it off and is signed off again: SIGNOFF PASS at `hsr_bank`, `hsr_bank-950`, `hsr_top` and `hsr_top-950` in the closing runs on a clean clone of commit 7a5f567 (fast-forwarded to 3b5d305 for run records and documents), with its routed layouts byte-identical to release 3.0's. The eight-way derivative is built, routed and checked beside it from the same scripts, and is **not signed off**: its bank's static IR drop is 0.885% against 0.5%, listed in `signoff/pending` under `hsr_bank-w8` alone, so `hsr_bank-w8` and `hsr_top-w8`, which reads the bank's run, stand open; every other check of both derivative configurations passed. `make release` and `make bench-seeds` were not run for this release. The verdicts, times and the course of the closing runs are in the run record "Closing sign-off and release 3.1" and the release note `doc/release-3.1.rst`; the landing check passed 34 of 34 steps in 32 min 39 s beside the closing runs.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ The released unit's clock, cell and layout figures belong to its one layout and 
 
 | item | limit | released, 950 MHz | released, 850 MHz | derivative, 850 MHz | from |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | `hsr_bank-950`, `hsr_top-950` PASS | `hsr_bank`, `hsr_top` PASS | `hsr_bank-w8`, `hsr_top-w8` open (bank IR drop) | `make signoff` |
+| sign-off | SIGNOFF PASS | `hsr_bank-950`, `hsr_top-950` PASS | `hsr_bank`, `hsr_top` PASS | `hsr_bank-w8`, `hsr_top-w8` open (bank IR drop) | closing runs, clean clone of 7a5f567 |
 | directory ways (`bench_directory_ways`) | 4 / 8 | 4 | 4 | 8 | bench |
 | sustained records per cycle | at least 4.0 | 4.000 | 4.000 | 4.000 | bench `workload` |
 | record filling a bucket to warp out | 18 cycles | 16 | 16 | 16 | bench `latency` |
@@ -54,19 +54,20 @@ Closed:
 Open:
 - The derivative's bank misses its static IR drop (0.885% VDD, 0.663% VSS against 0.5%). The worst points are the first directory column's four macros: where that column's centre strap pair would overlap a regular strap, the power grid generator left out its VDD strap. The VSS point stands beside the clock tree's west buffers. The fix (the centre pair moved clear of the regular straps, wider straps over the directory columns) was found after the closing build and is not yet tried, so the three attempts that a pending row needs were not made. Both derivative configurations stand open on it.
 - The derivative's bank clock tree takes up to 306.8 ps in the flow's report, over the 300 ps that the specification gives the bank, while the unit's insertion is 570.0 ps at SS against 595 ps; its bank hold margin at sign-off is +2.6 ps at FF.
-- `make release` and `make bench-seeds` were not run for release 3.1 (see the release note); the derivative's seed regression target exists (`make PRODUCT=w8 bench-seeds`) but has not been run at full length.
+- `make release` and `make bench-seeds` were not run for release 3.1: the closing runs of six configurations, with one configuration run again, took the session's time. The seed regression runs at either way count (`make bench-seeds`, `make PRODUCT=w8 bench-seeds`); seeds 1 to 20 of every run passed at four and at eight ways on the bench before its two newest cases were added, and not since.
 - The released product's open items of release 3.0 stand: thin fast-grade margins, insertion 579.9 ps of 595, no logic restructured, bank mutants 18 and 20 and top mutant 23 with neither a test nor a proof, the pool checker outside the sign-off's bench, one column of spares, the CLEAR-alone interval, current density not judged, power and IR on the typical-only register file view.
-- The landing check aims at 20 minutes and runs the derivative's steps beside the released ones.
+- The landing check took 32 min 39 s beside the closing runs, against its aim of 20 minutes; it runs the derivative's steps beside the released ones.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make` | both levels from RTL through placement, with their checks and pictures |
+| `make PRODUCT=w8 ...` | any target below for the eight-way derivative, in folders of its own (`build/hsr_bank-w8`, `build/hsr_top-w8`, `build/handoff-w8`, ...) |
 | `make ci` | the landing check that CI runs (`.ci/run`), ending with a pass and fail count |
-| `make signoff` | both levels to GDS at the fast grade's period, the sign-off command at `hsr_bank`, `hsr_bank-950`, `hsr_top` and `hsr_top-950`, and the project's own checks at both grades |
+| `make signoff` | both products' layouts to GDS side by side, the sign-off command at `hsr_bank`, `hsr_bank-950`, `hsr_top`, `hsr_top-950`, `hsr_bank-w8` and `hsr_top-w8`, one at a time, and the project's own checks of each product |
 | `make route-bank gds-bank`, `make route-top gds-top` | one level to GDS |
-| `make release` | after `make signoff`: the sign-off command under its release bars at the four configurations |
+| `make release` | after `make signoff`: the sign-off command under its release bars at the six configurations |
 | `make flat-timing`, `make flat-timing-950`, `make flat-timing-850` | both levels' routed netlists and parasitics timed flat at SS and FF in both modes, at each grade |
 | `make flat-timing-signoff` | the same on the sign-off's own extraction, after its whole runs |
 | `make equivalence-routed`, `make equivalence-routed-selftest` | the routed netlists of both levels proved against the RTL with scan_en at 0, and a netlist with one inverter turned into a buffer refused |
@@ -89,7 +90,7 @@ It needs the sign-off command `signoff` (the project's sign-off: only SIGNOFF PA
 | `rtl/` | the RTL, one module per file; `rtl/macros/` the project's model of the register-file macro |
 | `tb/` | the reference model and the top-level testbench; `tb/models/` simulation models of the two clock-gate cells |
 | `constraints/` | SDC by level and mode; the functional ones take the period from `CLK_PERIOD_PS` |
-| `flow/` | the layout scripts, common and per level |
+| `flow/` | the layout scripts, common and per level, and each product's settings in `flow/products/` |
 | `tools/` | the make include and scripts that hold the team tools' command lines |
 | `scripts/` | the floorplan, constraint, measurement, flat timing, cause class and landing checks, GDS merge and pictures |
 | `tests/` | the project's own check benches; `tests/cases/` their bad inputs |
