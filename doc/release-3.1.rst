@@ -5,7 +5,7 @@ Release 3.1 adds an eight-way derivative of the hit shader reordering unit besid
 The derivative is the same RTL with eight directory ways a bank (16 register files a bank, 64 in the unit), set by the define ``HSR_DIR_WAYS`` in its design descriptions, at 850 MHz.
 The released product (four ways, 950 and 850 MHz) is unchanged: its RTL elaborates as before without the define, and its routed layouts are byte-identical to release 3.0's.
 
-The verdicts of this note come from one ``make signoff`` on a clean clone of commit 7a5f567 with an empty ``build/``, which was fast-forwarded to cf675d3 after its layouts were built and while its first sign-off run ran; the commits between add run records, the pending row, pictures and picture targets only, none of which a layout reads (run record "Closing sign-off and release 3.1").
+The verdicts of this note come from the closing runs on a clean clone of commit 7a5f567 with an empty ``build/``: ``make signoff`` built both products' layouts and signed off ``hsr_bank-950``, and, after its first ``hsr_bank`` run had failed the ``record`` check on a missing row of the new figure ``bench_directory_ways``, its remaining sign-off runs and own checks were run by hand in the same clone, fast-forwarded to 3b5d305 with the renewed rows; the commits between add run records, the pending row, documents, pictures and the floorplan and landing checks, none of which a layout reads (run record "Closing sign-off and release 3.1").
 
 What changed
 ------------
@@ -23,20 +23,21 @@ Not changed: the released unit's RTL function, ports, pins, register map, outlin
 Verdicts
 --------
 
-The closing run's verdicts are in the run record "Closing sign-off and release 3.1"; in short:
+================  ================================================================================================
+configuration     closing ``signoff run``
+================  ================================================================================================
+``hsr_bank``      SIGNOFF PASS, 29 checks (run again after the record rows; the first run failed ``record`` alone)
+``hsr_bank-950``  SIGNOFF PASS, 29 checks
+``hsr_top``       SIGNOFF PASS, 30 checks
+``hsr_top-950``   SIGNOFF PASS, 30 checks
+``hsr_bank-w8``   SIGNOFF OPEN: 28 checks passed, ``ir`` open (listed)
+``hsr_top-w8``    SIGNOFF OPEN: 29 checks passed, ``levels`` open (the bank's open run)
+================  ================================================================================================
 
-=================  =====================================================================
-configuration      ``signoff run`` in ``make signoff``
-=================  =====================================================================
-``hsr_bank``       SIGNOFF PASS
-``hsr_bank-950``   SIGNOFF PASS
-``hsr_top``        SIGNOFF PASS
-``hsr_top-950``    SIGNOFF PASS
-``hsr_bank-w8``    open: every check passed but ``ir``, which ``signoff/pending`` lists
-``hsr_top-w8``     open: every check passed but ``levels``, which reads the bank's open run
-=================  =====================================================================
-
-``make release`` and ``make bench-seeds`` were not run for this release: the closing ``make signoff`` of six configurations left no time for them within the session, and the derivative is not signed off.
+The released product's figures equal release 3.0's, and its routed DEFs and GDS match release 3.0's layout identity list (4 of 4).
+The derivative's routed DEFs of the clean build are byte-identical to those of its development build.
+``make release`` and ``make bench-seeds`` were not run for this release: the closing runs of six configurations, with one run again, took the session's time.
+The landing check passed 34 of 34 steps in 32 min 39 s beside the closing runs.
 
 What stays open
 ---------------
