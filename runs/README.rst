@@ -525,3 +525,14 @@ A record of each run that decided something is beside this file.
      - 0
      - bank 6,385.5 um2, top 3,305.2 um2, hold cells 4.5% and 7.9%
      - 028-derivative-attempts
+   * - release 3.1 closing runs, clean clone
+     - 7a5f567, fast-forwarded to 3b5d305
+     - both products
+     - routed; released four SIGNOFF PASS, derivative two SIGNOFF OPEN (bank IR drop)
+     - released as release 3.0; derivative +43.8 ps bank, +18.5 ps top
+     - 0
+     - derivative +2.6 ps bank FF, +12.0 ps top FF; flat +3.2 ps FF
+     - 0
+     - 0
+     - derivative bank 6,273.5 um2, top 3,210.0 um2 (sign-off)
+     - 029-closing-signoff-3.1, signoff-*-3.1.txt, flat-timing-*3.1-w8.txt

@@ -28,6 +28,7 @@ The released unit's clock, cell and layout figures belong to its one layout and 
 | bank setup, hold (sign-off) | 0 | +57.8 ps SS, +9.5 ps FF | +120.6 ps SS, +9.5 ps FF | +43.8 ps SS, +2.6 ps FF | bank sign-offs |
 | top setup, hold, banks by their views (sign-off) | 0 | +15.4 ps SS, +13.8 ps FF | +88.9 ps SS, +13.8 ps FF | +18.5 ps SS, +12.0 ps FF | top sign-offs |
 | flat timing, both levels, flow's extraction, func | 0 | setup +4.2 ps SS; hold +8.9 ps FF | setup +78.6 ps SS | setup +9.8 ps SS; hold +27.6 ps SS, +5.4 ps FF | `make flat-timing` |
+| flat timing, both levels, sign-off's extraction, func | 0 | setup +11.5 ps SS; hold +9.5 ps FF | setup +79.4 ps SS | setup +12.1 ps SS; hold +23.6 ps SS, +3.2 ps FF | `make flat-timing-signoff` |
 | H-tree taps matched, SS and FF | 20 ps | 0.8 ps, 0.7 ps | same layout | 5.9 ps, 5.6 ps | `make measure-top` |
 | insertion delay, any flop or macro clock pin | 595 ps | 579.9 ps SS, 342.8 ps FF | same | 570.0 ps SS, 364.5 ps FF | `make measure-top` |
 | skew across the unit | 100 ps | 63.6 ps SS, 55.7 ps FF | same | 70.9 ps SS, 64.0 ps FF | `make measure-top` |
