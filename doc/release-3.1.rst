@@ -5,7 +5,7 @@ Release 3.1 adds an eight-way derivative of the hit shader reordering unit besid
 The derivative is the same RTL with eight directory ways a bank (16 register files a bank, 64 in the unit), set by the define ``HSR_DIR_WAYS`` in its design descriptions, at 850 MHz.
 The released product (four ways, 950 and 850 MHz) is unchanged: its RTL elaborates as before without the define, and its routed layouts are byte-identical to release 3.0's.
 
-The verdicts of this note come from the closing runs on a clean clone of commit 7a5f567 with an empty ``build/``: ``make signoff`` built both products' layouts and signed off ``hsr_bank-950``, and, after its first ``hsr_bank`` run had failed the ``record`` check on a missing row of the new figure ``bench_directory_ways``, its remaining sign-off runs and own checks were run by hand in the same clone, fast-forwarded to 3b5d305 with the renewed rows; the commits between add run records, the pending row, documents, pictures and the floorplan and landing checks, none of which a layout reads (run record "Closing sign-off and release 3.1").
+The verdicts of this note come from the closing runs on a clean clone of commit 7a5f567 with an empty ``build/``: ``make signoff`` built both products' layouts and signed off ``hsr_bank-950``, and, after its first ``hsr_bank`` run had failed the ``record`` check on a missing row of the new figure ``bench_directory_ways``, its remaining sign-off runs and own checks were run outside make in the same clone, fast-forwarded to 3b5d305 with the renewed rows; the commits between add run records, the pending row, documents, pictures and the floorplan and landing checks, none of which a layout reads (run record "Closing sign-off and release 3.1").
 
 What changed
 ------------

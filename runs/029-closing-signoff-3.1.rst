@@ -5,23 +5,23 @@ The closing runs were made on a clean clone of commit 7a5f567 with an empty ``bu
 ``make signoff`` built both products' layouts to GDS side by side (the released product in 15 min, the derivative in about 45 min) and began its sign-off runs.
 Its first run, ``hsr_bank``, failed the ``record`` check alone: ``runs/signoff.csv`` had no row of the new figure ``bench_directory_ways`` for the four released configurations.
 The rows were renewed on the development build with ``signoff run --only bench --record`` at each of the four, and committed; ``hsr_bank-950`` then passed, and ``hsr_top``, which reads ``hsr_bank``'s report for its level check, would have failed on that report.
-``make signoff`` was therefore stopped during ``hsr_top``, the clone fast-forwarded to 3b5d305 (run records, the pending row, documents, pictures, the floorplan check's spare grid item and the landing check, none of which a layout or a sign-off step of ``make signoff`` reads), and its remaining steps were run by hand in the same clone, one sign-off at a time: ``hsr_bank`` again, ``hsr_top``, ``hsr_top-950``, ``hsr_bank-w8`` and ``hsr_top-w8``, then the project's own checks of each product, the released product's beside the derivative's sign-off runs.
+``make signoff`` was therefore stopped during ``hsr_top``, the clone fast-forwarded to 3b5d305 (run records, the pending row, documents, pictures, the floorplan check's spare grid item and the landing check, none of which a layout or a sign-off step of ``make signoff`` reads), and its remaining steps were run outside make in the same clone, one sign-off at a time: ``hsr_bank`` again, ``hsr_top``, ``hsr_top-950``, ``hsr_bank-w8`` and ``hsr_top-w8``, then the project's own checks of each product, the released product's beside the derivative's sign-off runs.
 The layouts are those that ``make signoff`` built; ``hsr_bank-950``'s verdict is from ``make signoff`` itself.
 ``make release`` and ``make bench-seeds`` were not run.
 
 Verdicts
 --------
 
-================  =====================================================================  ==============================
+================  =====================================================================  ===================================
 configuration     verdict                                                                run
-================  =====================================================================  ==============================
-``hsr_bank``      SIGNOFF PASS, 29 checks; its first run failed ``record`` alone         by hand, after the record rows
+================  =====================================================================  ===================================
+``hsr_bank``      SIGNOFF PASS, 29 checks; its first run failed ``record`` alone         outside make, after the record rows
 ``hsr_bank-950``  SIGNOFF PASS, 29 checks                                                ``make signoff``
-``hsr_top``       SIGNOFF PASS, 30 checks                                                by hand
-``hsr_top-950``   SIGNOFF PASS, 30 checks                                                by hand
-``hsr_bank-w8``   SIGNOFF OPEN: 28 checks passed, ``ir`` open (listed)                   by hand
-``hsr_top-w8``    SIGNOFF OPEN: 29 checks passed, ``levels`` open (the bank's open run)  by hand
-================  =====================================================================  ==============================
+``hsr_top``       SIGNOFF PASS, 30 checks                                                outside make
+``hsr_top-950``   SIGNOFF PASS, 30 checks                                                outside make
+``hsr_bank-w8``   SIGNOFF OPEN: 28 checks passed, ``ir`` open (listed)                   outside make
+``hsr_top-w8``    SIGNOFF OPEN: 29 checks passed, ``levels`` open (the bank's open run)  outside make
+================  =====================================================================  ===================================
 
 The released configurations' figures equal release 3.0's (setup +120.6 / +57.8 ps at the bank, +88.9 / +15.4 ps at the top, hold +9.5 and +13.8 ps at FF, power 39.03 / 43.48 mW a bank and 163.70 / 182.40 mW the unit), and the ``record`` check passed at all four.
 The summaries are in ``signoff-hsr_bank-3.1.txt``, ``signoff-hsr_bank-950-3.1.txt``, ``signoff-hsr_top-3.1.txt``, ``signoff-hsr_top-950-3.1.txt``, ``signoff-hsr_bank-w8-3.1.txt`` and ``signoff-hsr_top-w8-3.1.txt`` beside this record.

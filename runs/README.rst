@@ -535,4 +535,4 @@ A record of each run that decided something is beside this file.
      - 0
      - 0
      - derivative bank 6,273.5 um2, top 3,210.0 um2 (sign-off)
-     - 029-closing-signoff-3.1, signoff-*-3.1.txt, flat-timing-*3.1-w8.txt
+     - 029-closing-signoff-3.1, the six signoff summaries of 3.1, flat-timing-3.1-w8.txt, flat-timing-signoff-3.1-w8.txt
