@@ -1,5 +1,6 @@
 // AXI4-Lite slave on axi_clk with a four-phase handshake to the core registers.
 module hsr_axi_slave (
+  input  logic        clk,
   input  logic        axi_clk,
   input  logic        axi_rst_n,
 
@@ -25,7 +26,7 @@ module hsr_axi_slave (
   output logic [31:0] s_axi_rdata,
   output logic [1:0]  s_axi_rresp,
 
-  input  logic        core_ready,   // clk side, out of reset
+  input  logic        core_ready,   // out of reset, from a clk flop and the rst_n pin
   output logic        wr_req,
   output logic [5:0]  wr_addr,
   output logic [31:0] wr_data,
@@ -40,9 +41,31 @@ module hsr_axi_slave (
   // Word 10 (STALL_CYCLES at 0x28) is the last register.
   localparam logic [5:0] LAST_WORD = 6'd10;
 
-  // The acknowledges, the read data and core_ready come from clk flops and are
-  // sampled without a synchronizer, because axi_clk is clk divided by two with
-  // aligned rising edges.
+  // The acknowledges and the read data come from clk flops and are sampled without a
+  // synchronizer, because axi_clk is clk divided by two with aligned rising edges.
+
+  // READIES
+  // Each ready port is a clk flop that copies its axi_clk flop gated by core_ready, so
+  // it falls on the first clk edge that samples rst_n low, in either axi_clk phase.
+  // A fall between two axi_clk edges leaves the output path one clk period less the
+  // AXI budget, so the flop holds the ready inverted and its inverted output drives
+  // the port.
+  logic aw_open;
+  logic w_open;
+  logic ar_open;
+  logic aw_shut;
+  logic w_shut;
+  logic ar_shut;
+
+  always_ff @(posedge clk) begin
+    aw_shut <= ~(aw_open & core_ready);
+    w_shut  <= ~(w_open & core_ready);
+    ar_shut <= ~(ar_open & core_ready);
+  end
+
+  assign s_axi_awready = ~aw_shut;
+  assign s_axi_wready  = ~w_shut;
+  assign s_axi_arready = ~ar_shut;
 
   // WRITE CHANNEL
   logic aw_take;
@@ -69,15 +92,15 @@ module hsr_axi_slave (
       wr_req        <= 1'b0;
       s_axi_bvalid  <= 1'b0;
       write_error   <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
+      aw_open       <= 1'b0;
+      w_open        <= 1'b0;
     end else begin
       aw_full       <= aw_full_next;
       w_full        <= w_full_next;
       wr_req        <= aw_full_next & w_full_next;
       s_axi_bvalid  <= bvalid_next;
-      s_axi_awready <= ~aw_full_next & ~bvalid_next & ~wr_ack & core_ready;
-      s_axi_wready  <= ~w_full_next & ~bvalid_next & ~wr_ack & core_ready;
+      aw_open       <= ~aw_full_next & ~bvalid_next & ~wr_ack & core_ready;
+      w_open        <= ~w_full_next & ~bvalid_next & ~wr_ack & core_ready;
       if (write_done) begin
         write_error <= wr_addr > LAST_WORD;
       end
@@ -113,11 +136,11 @@ module hsr_axi_slave (
       rd_req        <= 1'b0;
       s_axi_rvalid  <= 1'b0;
       read_error    <= 1'b0;
-      s_axi_arready <= 1'b0;
+      ar_open       <= 1'b0;
     end else begin
       rd_req        <= rd_req_next;
       s_axi_rvalid  <= rvalid_next;
-      s_axi_arready <= ~rd_req_next & ~rvalid_next & ~rd_ack & core_ready;
+      ar_open       <= ~rd_req_next & ~rvalid_next & ~rd_ack & core_ready;
       if (read_done) begin
         read_error <= rd_addr > LAST_WORD;
       end
