@@ -46,10 +46,11 @@ Hit records
 
 Each lane is an independent valid/ready channel.
 ``hit_ready[i]`` is driven from a flop and never depends on ``hit_valid`` in the same cycle.
-A lane's records are taken in the order offered.
+An offer may change or be withdrawn before it is taken.
+The record on the lane at the accepting edge is taken, and a lane's records keep the order in which they are taken.
 The unit can take a record on every lane in every cycle, four records per cycle, as long as the keys spread across the four banks (see the hash below) and warps are taken.
 
-``hit_ready`` is low while CONTROL.ENABLE is clear, while a flush is in progress and while the core is in reset.
+``hit_ready[i]`` is high in a cycle exactly when lane i's two-entry input buffer holds at most one record in that cycle, CONTROL.ENABLE is set, no flush is in progress and the core is out of reset.
 
 The bank and set of a record are
 
@@ -93,6 +94,7 @@ Records beyond 32 in one append start a new bucket of the same key and hint.
 Latency: with no other traffic and ``warp_ready`` high, the warp of the record that fills a bucket is taken on the 15th edge after the edge that accepted that record (banks nw and ne) or on the 16th (banks sw and se), within the limit of 18.
 
 When bank pages or the walker's queue run short, the unit holds ``hit_ready`` low rather than lose a record.
+The cycles in which ``hit_ready`` is low for that reason are free.
 While ``warp_ready`` is low, records are still accepted until the buckets, pages and queues are full.
 
 L1 fill bus
@@ -128,8 +130,9 @@ addr     name           acc   reset     fields
 - CONTROL.FLUSH: writing 1 starts a flush unless one is running; it reads as STATUS.FLUSH_BUSY.
 - CONTROL.CLEAR: writing 1 sets every counter to zero; it reads as 0. Events in the cycle before the clear takes effect are lost.
 - Unused bits read as zero.
-- Counters are 32 bits and wrap. A warp counts once, in the cycle its bucket closes.
-- STATUS.IDLE is 1 when no record and no warp is held anywhere in the unit.
+- Counters are 32 bits and wrap. Every counter changes on the second edge after the cycle of its event. For a record accepted on edge 0 that fills a bucket with no contention, RECORDS changes on edge 1, APPENDS and MERGES on edge 3 and FULL_WARPS on edge 7.
+- A warp counts once, on the third edge after the operation that closes its bucket enters P2.
+- STATUS.IDLE is registered. It is 1 while no record and no warp is held anywhere in the unit, falls on the edge after a record is accepted and rises on the first or second edge after the last warp is taken.
 - HASH_SEED and TIMEOUT act on records and buckets from the next cycle. Change HASH_SEED only while STATUS.IDLE is 1, or one key can have buckets under two hashes (both are still delivered).
 - A bucket's age advances on every tick and stops at 255, whether timeouts are on or off.
 
@@ -183,7 +186,9 @@ AXI4-Lite
 
 The slave takes one write and one read at a time.
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` come from flops; AW and W can come in either order or together.
-The response follows when the register access is done in the core clock, a few ``axi_clk`` cycles later.
+The core performs a write on the ``clk`` edge after the ``axi_clk`` edge that takes the later of AW and W, and ``s_axi_bvalid`` rises on the next ``axi_clk`` edge.
+A read takes its value on the ``clk`` edge after the ``axi_clk`` edge that takes AR, or later while a write on that edge or a pending counter carry holds it, and ``s_axi_rvalid`` rises on the first ``axi_clk`` edge after that.
+During a core reset both wait for its end.
 A read and a write that reach the core in the same cycle are done write first, so such a read returns the written value.
 There is one outstanding transfer per direction; ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until taken.
 
@@ -200,9 +205,10 @@ reset                   effect                                                  
                         handed to the core completes after it, against reset values.
                         The L1 bus keeps moving.
 ``axi_rst_n`` alone     AXI channel ready, valid and pending responses clear.             2 ``axi_clk``
-                        A write already seen by the core takes effect; its response is    cycles
-                        lost. Registers and traffic are unaffected. The slave takes a
-                        new transfer once the core side has finished the old one.
+                        A write whose AW and W were both taken before the reset takes     cycles
+                        effect, and its response is lost. Registers and traffic are
+                        unaffected. The slave takes a new transfer once the core side
+                        has finished the old one.
 both                    As power-up. Both minimum lengths apply.
 ======================  ================================================================  ================
 

@@ -28,7 +28,7 @@ The spine runs on ``clk``.
 S0, lane skid buffers
   Each of the four lanes has a two-entry skid buffer.
   ``hit_ready[i]`` is a flop.
-  It is high in a cycle only if the buffer can take a record in that cycle, CONTROL.ENABLE is set, no flush is in progress and the core is out of reset.
+  It is high in a cycle exactly when the lane's buffer holds at most one record in that cycle, CONTROL.ENABLE is set, no flush is in progress and the core is out of reset.
   A record is accepted on a rising edge of ``clk`` with ``hit_valid[i]`` and ``hit_ready[i]`` high.
 
 S1, hash and group
@@ -97,7 +97,8 @@ P0, choose
   P0 issues at most one operation per cycle.
   A drain requested by the scanner goes first.
   Otherwise the head of the input queue issues as an append, which pops the entry and sets the ``req_credit`` flop for one cycle.
-  P0 issues any operation only while the descriptors in the walker queue and the operations in P1 and P2 together number at most 7, so that every operation in flight finds room for its descriptor.
+  P0 issues any operation only while the descriptors held in the walker queue in P0's own cycle, plus the valid operations in P1 and P2 (drains included), number at most 7, so that every operation in flight finds room for its descriptor.
+  The descriptor that the walker is reading and one that bypasses the queue are not counted.
   P0 issues an append only while the free-page count, less one for an append in P1, is at least 65.
   The set of the operation addresses the read port of every directory way on the edge that moves the operation into P1.
 
@@ -152,6 +153,8 @@ Free pages
   A page freed into a bank whose prefetch register is empty goes straight into the register.
   So the register holds a page whenever its bank has one, and no page is handed out twice.
   A per-bank free count (0 to 64) and a total (0 to 512) count the free pages, those in prefetch registers included.
+  A freed page counts from the cycle after the edge that writes it into the warp register (two pages on one edge, as under Walker), and a taken page leaves the count on the edge that moves its append from P1 to P2.
+  P0 and the scanner use the count of their own cycle.
   With 65 or more free pages, at least two page banks hold one, so a bank other than the tail page's always has a page for an append that P0 issued.
 
 Page bank balance
@@ -176,6 +179,8 @@ Page bank balance
 
 Scanner, timeout, low mark and flush
   The age counters advance together on ``cfg_tick``, a pulse from the spine every 2\ :sup:`TIMEOUT.TICK` cycles, and stop at 255.
+  The spine keeps a 15-bit cycle count, which is 0 in the cycle that starts on the first edge with ``rst_n`` high; a TICK write does not restart it.
+  Each cycle in which the count's low TICK bits are all ones is a tick decision, and the second cycle after it is a tick cycle, on whose ending edge the ages advance.
   A bucket's age is cleared when its way is allocated, so the timeout counts from the bucket's first record.
   The scanner visits one set per cycle, in order 0 to 63, and wraps.
   In the visited set it picks the lowest-numbered way that is valid and qualifies for a drain:
@@ -219,7 +224,9 @@ Walker
   Each page's slots are written into the warp register (slots 4k to 4k+3 from the k-th page), and the page is freed in the same cycle.
   Slots at or beyond the count are zero.
   When the last page is written, the warp register shows ``wrp_valid`` with the key and the count.
-  A page read whose data can't yet be written (the warp register still holds a warp that is not taken) is held at the macro's output, which keeps its last read word until the next read, and is written on the first edge at which the register is empty or being taken.
+  A page read whose data can't yet be written (the warp register still holds a warp that is not taken) is held at the macro's output, which keeps its last read word until the next read.
+  The bank registers ``wrp_ready``, so it sees a take on the edge after it, and the held page is written on that edge.
+  For a warp of more than four records the walker meanwhile reads the second page beside the held first page, and writes and frees both on that edge.
   So a full warp takes 8 reads, the next descriptor starts behind it, and a bank can send one warp every 8 cycles.
 
 Bank status
@@ -273,7 +280,8 @@ The AXI side accepts a new transfer only while the acknowledge is low and the co
 The register map is in the interface specification.
 
 Counters are 32 bits and wrap.
-Events are registered before they are counted, and each counter is two 16-bit halves whose carry reaches the upper half one cycle later; a read waits one cycle while a carry is pending, so it always returns a consistent value.
+Events are registered before they are counted, so every counter changes on the second edge after the cycle of its event (the interface specification gives the edges of a record's counts).
+Each counter is two 16-bit halves whose carry reaches the upper half one cycle later; a read waits one cycle while a carry is pending, so it always returns a consistent value.
 Read data is copied into an ``axi_clk`` register before it drives ``s_axi_rdata``, since a ``clk`` flop would leave the output path only half an AXI cycle.
 They count records accepted, appends issued, appends of more than one record, full warps, timeout warps, evicted warps (full set, low mark and flush) and stall cycles (a cycle in which CONTROL.ENABLE is set, no flush runs and some lane has ``hit_valid`` high while its skid buffer is full).
 The stall condition is registered with the other events, so a stall in cycle *c* reaches STALL_CYCLES two edges later, and the interface specification gives the cycles around ENABLE, a flush, a reset and CLEAR.
@@ -283,8 +291,9 @@ Flush
 
   1. ``hit_ready`` falls on every lane, so no record is accepted.
   2. The records already accepted move on: S0 and S2 empty, and every credit returns, which shows that every bank's input queue is empty.
-  3. ``cfg_flush`` rises to every bank, and each bank's scanner drains every valid bucket.
+  3. ``cfg_flush`` rises to every bank on the edge that ends the first cycle of the flush in which S0 and S2 are empty and every credit is back, and each bank's scanner drains every valid bucket.
   4. When every bank reports ``sts_idle`` and the receive registers and the output register are empty, so the last warp has been taken, ``cfg_flush`` falls, FLUSH_BUSY clears and ``hit_ready`` rises again.
+     FLUSH_BUSY clears, and ``hit_ready`` rises, on the second edge after the last warp is taken, or on the third when that warp went from a north bank straight into the output register.
 
   A record accepted before the write that starts the flush leaves in a warp before FLUSH_BUSY clears.
 
