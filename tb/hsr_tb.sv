@@ -396,6 +396,7 @@ module hsr_tb;
   function automatic void sample_axi();
     bit channel_reset;
     bit core_reset;
+    string late;
     if (!axi_rst_n) begin
       if (axi_low == 0) begin
         axi_generation++;
@@ -420,6 +421,21 @@ module hsr_tb;
     core_reset = (core_low >= 3) || ((core_high == 1 || core_high == 2) && core_last_low >= 2);
     if (core_reset && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
       bench_error("AXI4-Lite slave ready while the core is in reset");
+
+    // The core registers are reset on every edge after one that sampled rst_n low, whatever the
+    // axi_clk phase, so no AW, W or AR may be taken on such an edge.
+    late = "";
+    if (!rst_history[1]) begin
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        late = {late, " AW"};
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        late = {late, " W"};
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        late = {late, " AR"};
+    end
+    if (late != "")
+      bench_error({"AXI4-Lite", late, " taken on the edge after one that sampled rst_n low"});
+
     if (axi_low > 0) begin
       b_hold = 1'b0;
       r_hold = 1'b0;
@@ -3169,6 +3185,77 @@ module hsr_tb;
       page_fill(b, $sformatf("page fill of bank %0d after core resets", b));
   endtask
 
+  // RESET PHASES
+  // A core reset of the minimum length starts while the slave is idle, with a transfer offered. The
+  // master moves its outputs only after axi_clk edges, so after a clk-only edge the offer follows
+  // rst_n by one clk cycle. Either way the first edge that sees the offer lies in the reset, and the
+  // transfer must wait for the reset to end.
+  task automatic reset_phase_case(input bit after_axi_edge, input bit read);
+    string     where;
+    longint    fall;
+    longint    taken;
+    bit [31:0] value;
+    bit [1:0]  resp;
+    bit        done;
+    where = "reset phase, rst_n after a clk-only edge";
+    if (after_axi_edge)
+      where = "reset phase, rst_n after an axi_clk edge";
+    if (read)
+      where = {where, ", AR"};
+    else
+      where = {where, ", AW and W"};
+    wait_cycles(4);
+    while (axi_clk !== !after_axi_edge)
+      @(negedge clk);
+
+    fork
+      begin
+        if (!after_axi_edge)
+          @(negedge clk);
+        if (read)
+          axi_read(REG_HASH_SEED, value, resp, done);
+        else
+          axi_write(REG_HASH_SEED, 32'h1234_5678, 4'hF, resp, done);
+      end
+      begin
+        @(negedge clk);
+        if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+          bench_error($sformatf("%s: slave readies %b as rst_n falls", where, {s_axi_awready, s_axi_wready, s_axi_arready}));
+        rst_n = 1'b0;
+        fall = cycle;
+        wait_cycles(4);
+        rst_n = 1'b1;
+      end
+    join
+
+    // rst_n is sampled low on edges fall + 1 to fall + 4
+    taken = read ? ar_cycle : ((aw_cycle < w_cycle) ? aw_cycle : w_cycle);
+    if (taken <= fall + 5)
+      bench_error($sformatf("%s: taken on edge %0d, rst_n sampled low on edges %0d to %0d", where, taken, fall + 1, fall + 4));
+    if (!done || resp !== RESP_OKAY)
+      bench_error($sformatf("%s: transfer answered %b, done %b", where, resp, done));
+    if (read) begin
+      if (value !== 32'h0)
+        bench_error($sformatf("%s: HASH_SEED read %08h after the reset, expected 0", where, value));
+    end
+    else begin
+      after_write(REG_HASH_SEED, 32'h1234_5678, 4'hF);
+      reg_read(REG_HASH_SEED, value);
+      if (value !== 32'h1234_5678)
+        bench_error($sformatf("%s: HASH_SEED %08h after the write, expected 12345678", where, value));
+    end
+    $display("%s: rst_n low on edges %0d to %0d, taken on edge %0d, HASH_SEED %08h", where, fall + 1, fall + 4, taken, value);
+  endtask
+
+  // Follows reset_core: a write, then a read, across a reset in each clock phase. The read finds
+  // the seed that the write left, cleared by its own reset.
+  task automatic test_reset_phase();
+    for (int phase = 1; phase >= 0; phase--) begin
+      reset_phase_case(phase[0], 1'b0);
+      reset_phase_case(phase[0], 1'b1);
+    end
+  endtask
+
   // Offers a write, then holds axi_rst_n low for two axi_clk cycles from offset clk cycles after the handshake.
   task automatic axi_reset_during_write(input int offset, input bit aw, input bit w, inout bit [31:0] current, inout bit landed);
     bit [31:0] written;
@@ -3417,6 +3504,7 @@ module hsr_tb;
       "random":       test_random();
       "axi":          test_axi();
       "reset_core":   test_reset_core();
+      "reset_phase":  test_reset_phase();
       "reset_axi":    test_reset_axi();
       "reset_both":   test_reset_both();
       default:        end_bench($sformatf("unknown test %s", name));
