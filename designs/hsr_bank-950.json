@@ -56,7 +56,7 @@
       "+test=flush +seed=7 +then=scan_timing",
       "+test=random +seed=8",
       "+test=axi +seed=9",
-      "+test=reset_core +seed=10",
+      "+test=reset_core +seed=10 +then=reset_phase",
       "+test=reset_axi +seed=11",
       "+test=reset_both +seed=12 +seeds=21,84"
     ],
