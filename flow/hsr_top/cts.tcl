@@ -389,12 +389,18 @@ proc delay_before {pin name} {
 # A delay cell takes a gap of its own at once, so that its wires are routed where
 # they will stay. Legalized later among the others, the cells of the axi_clk chain
 # moved apart and came 28 ps later than measured.
+# Where its row is full, as near the south edge, it goes to the nearest row above
+# that has room.
 proc settle {cell} {
-    global dbu
+    global dbu row_height
     set inst [sta::sta_to_db_inst $cell]
     lassign [$inst getLocation] x y
     set x [expr {($x + [[$inst getMaster] getWidth] / 2.0) / $dbu}]
-    place_by_hand [$inst getName] [[$inst getMaster] getName] $x [expr {$y / double($dbu)}] all
+    for {set row 0} {$row < 10} {incr row} {
+        set y_row [expr {$y / double($dbu) + $row * $row_height}]
+        if {![catch { place_by_hand [$inst getName] [[$inst getMaster] getName] $x $y_row all }]} { return }
+    }
+    error "no room for [$inst getName] within ten rows of $x [expr {$y / double($dbu)}]"
 }
 
 proc resize {cell master} {
@@ -457,6 +463,58 @@ set core_side [list clk_spine/A [expr {[mean_arrival $crossing_pins slow] - [arr
 set axi_side [list axi_clk_spine/A [expr {[mean_arrival $axi_pins slow] - [arrival axi_clk_spine/A slow]}]]
 lassign [close_gap $axi_side $core_side axi_clk_spine] count gap
 puts [format "balance: %d delay cells ahead of the axi_clk root leave a gap of %+.1f ps to the core registers" $count $gap]
+
+# READY LEAF
+# An AXI ready that falls between two axi_clk edges must show at its port by the next
+# edge less the AXI output budget, which the core registers' mean arrival anchors, and
+# leaves its flop some 68 ps at 950 MHz. The three ready flops get a leaf of their own,
+# fed from the latest node of their tree that comes at least ready_leaf_room before
+# the target, and delay cells bring them to ready_lead before that mean (product
+# settings). A register at a port may stand 30 ps from the mean.
+set ready_pins [register_pins clk $ready_flops]
+if {[llength $ready_pins] != 3} { error "ready leaf: [llength $ready_pins] ready flops, expected 3" }
+set core_pins [register_pins clk]
+set ready_target [expr {[mean_arrival $core_pins slow] - $ready_lead}]
+set source [get_pins -of_objects [[lindex $ready_pins 0] net] -filter "direction==output"]
+while {[arrival $source slow] > $ready_target - $ready_leaf_room} {
+    set input [get_pins [get_full_name [$source instance]]/A]
+    set source [get_pins -of_objects [$input net] -filter "direction==output"]
+    if {[llength $source] != 1} { error "ready leaf: no tree node comes before [format %.1f $ready_target] ps" }
+}
+set ready_x 0.0
+set ready_y 0.0
+foreach pin $ready_pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    set ready_x [expr {$ready_x + $x / 3.0 / $dbu}]
+    set ready_y [expr {$ready_y + $y / 3.0 / $dbu}]
+}
+global_route -start_incremental
+set leaf ""
+for {set row 0} {$leaf eq "" && $row < 10} {incr row} {
+    catch { set leaf [place_by_hand axi_ready_leaf BUFx8_ASAP7_75t_$clock_vt $ready_x [expr {$ready_y + $row * $row_height}] all] }
+}
+if {$leaf eq ""} { error "ready leaf: no room within ten rows of the ready flops" }
+[$leaf findITerm A] connect [[[sta::sta_to_db_inst [$source instance]] findITerm [$source port_name]] getNet]
+set leaf_net [new_net axi_ready_leaf]
+[$leaf findITerm Y] connect $leaf_net
+move_loads [lmap pin $ready_pins { [sta::sta_to_db_inst [$pin instance]] findITerm CLK }] $leaf_net
+global_route -end_incremental
+estimate_parasitics -global_routing
+$leaf setDoNotTouch 1
+$leaf_net setDoNotTouch 1
+set ready_side [list axi_ready_leaf/A [expr {[mean_arrival $ready_pins slow] - [arrival axi_ready_leaf/A slow]}]]
+set target_side [list clk_spine/A [expr {$ready_target - [arrival clk_spine/A slow]}]]
+# Its delay cells are of the tree's own threshold, so that the lead scales with the
+# corners as the tree does.
+set tree_delay_cell $delay_cell
+set tree_trim_cells $trim_cells
+set delay_cell BUFx4_ASAP7_75t_$clock_vt
+set trim_cells [lmap size {2 3 4 5 6f 8 12f 16f} { string cat BUFx$size _ASAP7_75t_$clock_vt }]
+lassign [close_gap $ready_side $target_side axi_ready_leaf] count gap
+set delay_cell $tree_delay_cell
+set trim_cells $tree_trim_cells
+puts [format "ready leaf: fed from %s at %.1f ps, %d delay cells, ready flops at %.1f ps against the core registers' %.1f ps" \
+    [get_full_name $source] [arrival $source slow] $count [mean_arrival $ready_pins slow] [mean_arrival $core_pins slow]]
 
 # PORT BUDGETS
 # The port delays count from the registers' mean arrival once the tree stands, so the

@@ -88,14 +88,20 @@ puts "spares: [place_spare_groups [concat $spine_grid $channel_grid]] cells in\
 
 # BUFFERS AND LEGALIZATION
 # The L1 pins stand over the banks, where no row is, so their buffers would land at
-# the ends of the channel. The bus keeps its plain wires from the pins to the spine.
+# the ends of the channel. The bus keeps its plain wires from the pins to the spine,
+# also through timing repair, whose buffers on them crowded the channel's ends until
+# global routing overflowed there.
 set l1_nets [get_nets -of_objects [get_ports [concat $west_pins $east_pins]]]
 set_dont_touch $l1_nets
 buffer_ports -buffer_cell $port_buffer
 repair_design
-unset_dont_touch $l1_nets
 estimate_parasitics -placement
+
+# The AXI ready flops' clock will come ahead of the other registers by the lead that
+# the clock tree gives them, and repair counts on it from here.
+set_clock_latency -$ready_lead [get_pins -of_objects [get_cells $ready_flops] -filter "is_clock"]
 repair_timing -setup -setup_margin 0 -max_passes 200
+unset_dont_touch $l1_nets
 
 # Repair puts new buffers beside a driver, and in the driver's band, also where the
 # wire is long. Every movable cell is held to the band that it stands in (a port

@@ -19,6 +19,14 @@ set sdc_files [dict create func constraints/hsr_top_func.sdc shift constraints/h
 set scan_twins [scan_twin_map $vt_first]
 set scan_twin_overrides [list {u_spine/u_egress/*u_receive_*} [scan_twin_map L]]
 
+# The AXI ready flops launch a fall between two axi_clk edges, which must reach its
+# port within one clk period less the AXI output budget, so each becomes the fastest
+# and strongest scan flop, whatever its plain flop was.
+set ready_twins [dict create]
+dict for {plain scan} $scan_twins { dict set ready_twins $plain SDFHx4_ASAP7_75t_SL }
+set scan_twin_overrides [linsert $scan_twin_overrides 0 {u_spine/u_axi/*_shut*} $ready_twins]
+set ready_flops u_spine/u_axi/*_shut*
+
 # BANK
 # The hardened bank is read like a macro, as its abstract and its SS timing view.
 set block_master hsr_bank
