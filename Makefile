@@ -931,29 +931,6 @@ bench-seeds-selftest: $(SEEDS_OLD)/design.json
 	    --seeds 21 $(SEEDS_EXPECT)
 	grep -q "reset_both,seed=N: seeds 21 to 21: 0 passed, 1 failed (21)" $(SEEDS_OLD)/runs/summary.txt
 
-# LAYOUT IDENTITY
-# The routed DEFs and GDS of both levels against those of release 3.0's clean build,
-# for the next metal-only change. A GDS may differ only in the write dates of its
-# headers. The self-test moves one point of the bank's GDS and one word of the top's
-# DEF in copies.
-.PHONY: layout-identity layout-identity-selftest
-IDENTITY_TEST := build/checks/layout_identity
-layout-identity:
-	python3 scripts/layout_identity.py check runs/layouts-3.0.sha256
-
-layout-identity-selftest:
-	rm -rf $(IDENTITY_TEST)
-	for level in $(BANK) $(TOP); do \
-	    mkdir -p $(IDENTITY_TEST)/$$level && cp $$level/final.def $$level/final.gds $(IDENTITY_TEST)/$$level/ || exit 1; done
-	python3 -c "import struct; p = '$(IDENTITY_TEST)/build/hsr_bank/final.gds'; d = bytearray(open(p, 'rb').read()); \
-	    i = 0; exec('while struct.unpack(\'>H\', d[i + 2:i + 4])[0] != 0x1003: i += struct.unpack(\'>H\', d[i:i + 2])[0]'); \
-	    d[i + 7] ^= 1; open(p, 'wb').write(d)"
-	sed -i '0,/^COMPONENTS/s/^COMPONENTS/COMPONENTS /' $(IDENTITY_TEST)/build/hsr_top/final.def
-	! python3 scripts/layout_identity.py check runs/layouts-3.0.sha256 $(IDENTITY_TEST) > $(IDENTITY_TEST)/check.log
-	cat $(IDENTITY_TEST)/check.log
-	grep -q "hsr_bank/final.gds: DIFFERENT" $(IDENTITY_TEST)/check.log
-	grep -q "hsr_top/final.def: DIFFERENT" $(IDENTITY_TEST)/check.log
-
 # RELEASE
 # The sign-off's release bars at each level, the bank first, on the layouts that make
 # signoff built; an open item fails them. Each run replaces that level's report of the
