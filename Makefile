@@ -424,7 +424,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	@cat $(TOP)/route.cut.txt $(TOP)/route.summary.txt
 
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/eco.tcl,$(PNR_CMD) $(PNR_VERSION))
+	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/eco.tcl signoff/pending,$(PNR_CMD) $(PNR_VERSION))
 
 $(TOP)/final.odb: $(TOP)/eco.stamp
 	$(call run,$(PNR_CMD) flow/hsr_top/eco.tcl,$(TOP)/eco.log)
@@ -880,13 +880,15 @@ SELF_TESTS := flat-timing-selftest measure-selftest reset-xcheck-selftest reset-
     handoff-selftest
 .PHONY: signoff
 # The two products' layouts are built side by side, each at its own thread count, and
-# the sign-off runs one configuration at a time.
+# the sign-off runs one configuration at a time. A product whose build fails still has
+# its configurations run, which then fail on what is missing, and the other product is
+# judged as usual.
 signoff:
 	mkdir -p build; { $(MAKE) PRODUCT=w4 gds-bank bank-views-routed && $(MAKE) PRODUCT=w4 gds-top; } > build/signoff-build-w4.log 2>&1 & w4=$$!; \
 	{ $(MAKE) PRODUCT=w8 gds-bank bank-views-routed && $(MAKE) PRODUCT=w8 gds-top; } > build/signoff-build-w8.log 2>&1 & w8=$$!; \
-	status=0; wait $$w4 || status=1; wait $$w8 || status=1; \
-	tail -5 build/signoff-build-w4.log build/signoff-build-w8.log; exit $$status
-	@status=0; \
+	status=0; wait $$w4 || { status=1; echo "signoff: the released product's build failed"; }; \
+	wait $$w8 || { status=1; echo "signoff: the derivative's build failed"; }; \
+	tail -5 build/signoff-build-w4.log build/signoff-build-w8.log; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	$(MAKE) PRODUCT=w4 -k $(PRODUCT_CHECKS) $(SELF_TESTS) port-duties || status=1; \
 	$(MAKE) PRODUCT=w8 -k $(PRODUCT_CHECKS) || status=1; \

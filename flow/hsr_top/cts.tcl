@@ -504,15 +504,7 @@ $leaf setDoNotTouch 1
 $leaf_net setDoNotTouch 1
 set ready_side [list axi_ready_leaf/A [expr {[mean_arrival $ready_pins slow] - [arrival axi_ready_leaf/A slow]}]]
 set target_side [list clk_spine/A [expr {$ready_target - [arrival clk_spine/A slow]}]]
-# Its delay cells are of the tree's own threshold, so that the lead scales with the
-# corners as the tree does.
-set tree_delay_cell $delay_cell
-set tree_trim_cells $trim_cells
-set delay_cell BUFx4_ASAP7_75t_$clock_vt
-set trim_cells [lmap size {2 3 4 5 6f 8 12f 16f} { string cat BUFx$size _ASAP7_75t_$clock_vt }]
 lassign [close_gap $ready_side $target_side axi_ready_leaf] count gap
-set delay_cell $tree_delay_cell
-set trim_cells $tree_trim_cells
 puts [format "ready leaf: fed from %s at %.1f ps, %d delay cells, ready flops at %.1f ps against the core registers' %.1f ps" \
     [get_full_name $source] [arrival $source slow] $count [mean_arrival $ready_pins slow] [mean_arrival $core_pins slow]]
 

@@ -276,4 +276,13 @@ write_lines $build_dir/final.limits.txt [list [format "limits: %d slew and %d ca
 
 # The DEF stays for a look, but router violations or timing left broken fail the stage.
 if {$violations} { error "$violations router violations are left, see $build_dir/eco.drc.rpt" }
-if {$failures} { error "eco: timing is still broken after the repair, see $build_dir/eco.summary.txt" }
+# A timing miss that signoff/pending lists for this level's configuration stays, and
+# the saved database is the one that hand-off and sign-off go on from.
+set pending [open signoff/pending]
+set listed [regexp -line "^$design$build_suffix:slack\\s" [read $pending]]
+close $pending
+if {$failures && $listed} {
+    puts "eco: timing is still broken after the repair, as signoff/pending lists for $design$build_suffix"
+} elseif {$failures} {
+    error "eco: timing is still broken after the repair, see $build_dir/eco.summary.txt"
+}

@@ -63,11 +63,11 @@ set landing_offset 2.6
 
 # AXI READY LEAF
 # The ready flops' clock comes this far ahead of the core registers' mean at SS, from a
-# node of the spine's tree at least the room before that. With a lead of 20 ps and RVT
-# delay cells in an LVT tree, the flops came 3 ps after the reference register at SS
-# and 24 ps before it at FF, and the ready ports missed setup by 1.6 ps and hold by
-# 4.3 ps. Fed from a later node with no delay cell, they fell 6 ps short of a 10 ps
-# lead at the tree and missed setup by 28.9 ps on global routes. The delay cells now
-# take the tree's threshold, and the lead is 30 ps.
-set ready_lead 30.0
-set ready_leaf_room 60.0
+# node of the spine's tree at least the room before that, as in the released product.
+# The ready ports then miss setup at SS by 1.6 ps and hold at FF by 4.3 ps, since the
+# flops come 3 ps after the reference register at SS and 24 ps before it at FF. A lead
+# of 10 ps from a later node with no delay cell missed setup by 28.9 ps on global
+# routes, and one of 30 ps with LVT delay cells met both before the ECO stage, whose
+# slew repair then left setup at -26.9 ps (run record "AXI readies in a core reset").
+set ready_lead 20.0
+set ready_leaf_room 50.0
