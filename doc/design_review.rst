@@ -430,3 +430,33 @@ Every pool checker rule holds in all twelve runs at eight ways (``make pool-chec
 - Top mutant 24 (``!have`` stuck at 0 in ``keep_free`` of bank nw's page bank 0): R-45 holds.
 - Top mutant 104 (``free_bank[1]`` inverted in the reload of bank sw's page bank 1): R-46 holds.
 - Top mutant 110 (bit 10 of the upper half of TIMEOUT_WARPS stuck at 0): R-48 holds. It is a long counter, and its bit 26 first rises after 2\ :sup:`26` timeout warps at either way count.
+
+Review of the AXI ready fix (release 3.2)
+-----------------------------------------
+
+Release 3.2 changes the AXI slave's ready ports, so the change was worked through the clocking and the port budgets before the layout (DR-27, DR-28), and its layouts added R-52.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - **A core reset reached the AXI readies one ``axi_clk`` edge late.** The readies were ``axi_clk`` flops that loaded ``core_ready`` only on ``axi_clk`` edges. With AW and W offered after edge 56 and ``rst_n`` low from edge 57, a ``clk``-only edge, ``s_axi_awready`` and ``s_axi_wready`` were still high on edge 58, so the write was taken on the edge on which the core registers were reset. An AR was taken the same way.
+     - moderate
+     - Each ready port is a ``clk`` flop that takes its ``axi_clk`` flop gated by ``core_ready`` on every ``clk`` edge, so a ready falls on the first edge that samples ``rst_n`` low in either phase (specification, section "Registers and counters"). Seen at the ``axi_clk`` edges nothing else changes.
+     - The bench's check in every run that no AW, W or AR is taken on an edge after one that sampled ``rst_n`` low, and the ``reset_phase`` case after ``reset_core``, with ``rst_n`` asserted after an ``axi_clk`` edge and after a ``clk``-only edge. Both fail on release 3.1's RTL at four and eight ways, in the simulator and in Verilator.
+   * - DR-28
+     - **A ready that falls between two ``axi_clk`` edges has one ``clk`` period less the AXI budget**, 68 ps at 950 MHz after the setup uncertainty. Counted from ``axi_clk``'s mean arrival, as the other AXI outputs are, the 5% derates on the ``clk`` and ``axi_clk`` trees, which share no cell, cost some 50 ps of setup and as much of hold, and no delay of the path meets both. The first routed top missed setup by 135 ps with an RVT x1 flop and by 53 ps with the fast flop below.
+     - serious
+     - The readies keep the AXI budget, counted from ``clk``'s mean arrival before every ``clk`` edge, so the timer credits the trunk that the flop shares with the reference register. The flops are SDFHx4 at SLVT, driving their port buffers alone, and have a leaf of their own ahead of the mean (specification, sections "Clocking" and "Timing budgets").
+     - The sign-off's ``slack``, ``clocks`` and ``sdc`` checks at ``hsr_top``, ``hsr_top-950`` and ``hsr_top-w8``, and ``make flat-timing``. The derivative's top misses its ready ports by 1.6 ps of setup and 4.3 ps of hold in the flow's timing, after three leads of the leaf, and stands open on it.
+   * - R-52
+     - **Placement's timing repair buffered the L1 nets at the channel's ends.** In the first two placements after the ready change it put buffers on the L1 nets in the rows nearest their pins over the banks (3,790 rebuffering cells in all, against 2,447 with those nets held), and the clock stage's global route overflowed there (up to 147% of the tracks, GRT-0116).
+     - medium
+     - The L1 nets stay untouched through placement's repair, as they already were through its design repair, and keep their plain wires to the spine.
+     - The top's route stage (no overflow) and the flat timing of the L1 paths.
