@@ -424,7 +424,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	@cat $(TOP)/route.cut.txt $(TOP)/route.summary.txt
 
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/eco.tcl signoff/pending,$(PNR_CMD) $(PNR_VERSION))
+	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/eco.tcl,$(PNR_CMD) $(PNR_VERSION))
 
 $(TOP)/final.odb: $(TOP)/eco.stamp
 	$(call run,$(PNR_CMD) flow/hsr_top/eco.tcl,$(TOP)/eco.log)
