@@ -203,6 +203,9 @@ scan, shift mode                          both        absolute  4,000 / 4,000   
 ========================================  ==========  ========  ==================  ==================
 
 The requirements set the first four rows' shares.
+The AXI readies (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are launched by ``clk`` flops, since each falls on the first ``clk`` edge of a core reset, which may lie between two ``axi_clk`` edges.
+Their budget is the AXI budget counted from the mean arrival of ``clk`` and held before every ``clk`` edge, so a ready is valid at the pin that long before each ``axi_clk`` edge, and also before the ``clk`` edges between them.
+The timing models carry their arcs from the ``clk`` pin.
 The top's functional constraints (mode ``func``) hold every row but the last, which the shift constraints hold; chain 39, on ``axi_clk``, has 45.1% of ``axi_clk`` in the functional mode.
 In the functional mode the setup of paths from ``scan_in`` is not timed, since a scan input reaches only the SI pin of a chain's first scan flop, which ``scan_en`` held at 0 never selects; their hold is timed.
 In the shift mode the functional ports keep release 2.2's budgets at both grades (470, 640, 590 / 470, 1,060 ps).
