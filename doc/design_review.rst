@@ -460,3 +460,8 @@ Release 3.2 changes the AXI slave's ready ports, so the change was worked throug
      - medium
      - The L1 nets stay untouched through placement's repair, as they already were through its design repair, and keep their plain wires to the spine.
      - The top's route stage (no overflow) and the flat timing of the L1 paths.
+   * - R-53
+     - **Mutant 11 of the top (the test enable of bank se's directory way 2 write gate stuck at 1)** gives that register file a write clock edge in every cycle. Its number is new with the RTL of release 3.2; the top's other survivors are release 3.1's mutants 23, 24, 104 and 107 (R-44 to R-47).
+     - low
+     - None in the design, and no port can show it, as for R-50: the macro takes a write only on an edge with ``wen_in`` high, and ``wen_in`` is the gate's own enable, so only the idle clock pin toggles.
+     - ``make macro-clock-check``: it passes on the RTL and fails on a copy with the mutant ("wclk rose with wen_in low" at ``u_bank_se.u_dir.g_way[2]``), whose sign-off bench run still passed.
