@@ -536,3 +536,69 @@ A record of each run that decided something is beside this file.
      - 0
      - derivative bank 6,273.5 um2, top 3,210.0 um2 (sign-off)
      - 029-closing-signoff-3.1, the six signoff summaries of 3.1, flat-timing-3.1-w8.txt, flat-timing-signoff-3.1-w8.txt
+   * - AXI readies as clk flops, counted from axi_clk
+     - 3ca82c5 with 3.1's flow
+     - hsr_top
+     - global route, stopped
+     - -140.0 ps
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 030-axi-ready-reset
+   * - SDFHx4 SLVT ready flops and their leaf, counted from axi_clk
+     - uncommitted, see record
+     - hsr_top
+     - clock tree
+     - -53.1 ps
+     - -156.1 ps
+     - -34.8 ps SS
+     - 
+     - 
+     - 
+     - 030-axi-ready-reset
+   * - readies counted from clk, L1 rebuffered at placement (two runs)
+     - uncommitted, see record
+     - hsr_top
+     - clock tree, global route overflow
+     - 
+     - 
+     - 
+     - 146% and 147% at the channel's ends
+     - 
+     - 
+     - 030-axi-ready-reset
+   * - L1 nets held through placement's repair, shift SDC from clk
+     - 4ef11a1, bd1ec1a
+     - hsr_top
+     - routed
+     - +1.1 ps (flow)
+     - 0
+     - +5.4 ps FF
+     - 0
+     - 0
+     - 3,485.4 um2, hold cells 12.4%
+     - 030-axi-ready-reset
+   * - derivative top, three leads of the ready leaf
+     - bd1ec1a to e6adb26
+     - hsr_top-w8
+     - routed (20 ps kept)
+     - -1.6 ps (flow), +9.3 ps (sign-off)
+     - 
+     - -4.3 ps FF (flow), +7.6 ps (sign-off)
+     - 0
+     - 0
+     - 3,186.9 um2, hold cells 7.2%
+     - 030-axi-ready-reset
+   * - release 3.2 closing runs, clean clone
+     - e68ee90, fast-forwarded to e52fa64
+     - both products
+     - routed; released four SIGNOFF PASS, derivative two OPEN; flat timing misses at the ready ports
+     - +19.0 ps top 950 MHz, +31.1 ps 850 MHz
+     - 0
+     - +12.6 ps top FF; flat -32.9 ps SS
+     - 0
+     - 0
+     - top 3,485.4 um2, hold cells 12.4%
+     - 031-closing-signoff-3.2, the six signoff summaries of 3.2, the flat excerpts of 3.2
