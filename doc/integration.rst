@@ -5,7 +5,7 @@ Zvolen-HSR is the hit shader reordering unit of the ray-tracing core, and each s
 It takes up to four hit records per cycle from the intersection units, collects the records that share a shader key and a coherence hint into buckets, and hands every full or timed-out bucket to the shader scheduler as a 32-lane warp descriptor.
 It also carries the SM's L1 fill bus across its die, in at the west edge and out at the east edge.
 
-The unit is one hard macro of 187.596 x 281.61 um in ASAP7, signed off at the slow corner (SS, 0.63 V, 100 C) for two speed grades on one layout: 950 MHz (``clk`` 1,052 ps) and 850 MHz (``clk`` 1,176 ps).
+The unit is one hard macro of 187.596 x 281.61 um in ASAP7, timed at the slow corner (SS, 0.63 V, 100 C) for two speed grades on one layout (release 3.2 is not signed off: its flat timing misses at the AXI ready ports, see Figures that follow the layout): 950 MHz (``clk`` 1,052 ps) and 850 MHz (``clk`` 1,176 ps).
 The layout was built with the fast grade's constraints; the slow grade is a second timing of the same databases, with more margin.
 Inside it, four placements of one hardened bank (``u_bank_nw``, ``u_bank_ne``, ``u_bank_sw``, ``u_bank_se``, each 78.786 x 137.7 um) stand in the corners around a flat spine, which is a 30.024 um column between the banks and a 6.21 um channel between the north and south pairs.
 The ports and registers are defined in the interface specification (Zvolen-HSR interface), which stays the reference for verification.
@@ -469,7 +469,7 @@ The TT views and the layout views do not depend on it.
 Figures that follow the layout
 ------------------------------
 
-Each row names the run that gave its figure, on the development build of release 3.0's flow (commit aac822d), which the closing ``make signoff`` on a clean checkout rebuilds (run record "Closing sign-off and release 3.0").
+Each row names the run that gave its figure, in the closing ``make signoff`` of release 3.2 on a clean clone of e68ee90 (run record "Closing sign-off of release 3.2").
 Where the grades differ the row gives both; clock, cell and layout figures belong to the one layout.
 
 .. list-table::
@@ -480,11 +480,11 @@ Where the grades differ the row gives both; clock, cell and layout figures belon
      - 850 MHz
      - from
    * - insertion delay, any flop or macro clock pin (limit 595 ps)
-     - 579.9 ps SS, 342.8 ps FF
+     - 579.9 ps SS, 342.7 ps FF
      - the same layout
      - ``make measure-top`` (both grades)
    * - skew across the unit (limit 100 ps)
-     - 63.6 ps SS, 55.7 ps FF
+     - 90.5 ps SS, 69.4 ps FF
      - the same
      - ``make measure-top``
    * - H-tree taps matched within (limit 20 ps)
@@ -492,39 +492,39 @@ Where the grades differ the row gives both; clock, cell and layout figures belon
      - the same
      - ``make measure-top``
    * - top setup and hold, banks by their views
-     - +15.4 ps setup at SS, +30.5 ps hold at SS, +13.8 ps at FF
-     - +88.9 ps setup at SS, hold as at 950 MHz
+     - +19.0 ps setup at SS, +12.6 ps hold at FF
+     - +31.1 ps setup at SS, hold as at 950 MHz
      - top sign-offs
    * - bank setup and hold
-     - +57.8 ps setup at SS, +25.6 ps hold at SS, +9.5 ps at FF
+     - +57.8 ps setup at SS, +9.5 ps hold at FF
      - +120.6 ps setup at SS, hold as at 950 MHz
      - bank sign-offs
    * - flat timing, both levels extracted by the flow
-     - func +4.2 ps setup at SS, +26.1 ps hold at SS, +8.9 ps at FF, shift met
-     - func +78.6 ps setup at SS, hold as at 950 MHz, shift met
+     - func -19.7 ps setup and -32.9 ps hold at SS, -23.4 ps hold at FF, at the three AXI ready ports alone (open)
+     - func -7.6 ps setup at SS at the same ports, hold as at 950 MHz
      - ``make flat-timing``
    * - flat timing on the sign-off's own extraction
-     - func +11.5 ps setup at SS, +25.6 ps hold at SS, +9.5 ps at FF, shift met
-     - func +79.4 ps setup at SS, hold as at 950 MHz, shift met
+     - func -24.9 ps setup and -28.0 ps hold at SS, -20.6 ps hold at FF, at the same ports (open)
+     - func -12.7 ps setup at SS, hold as at 950 MHz
      - ``make flat-timing-signoff``
    * - static IR drop, bank, from its M5 pins (estimate, limit 0.5%)
      - 0.447%
      - 0.401%
      - bank sign-offs
    * - static IR drop, top, from the bumps to the banks' pins (estimate, limit 2.5%)
-     - 0.817%
-     - 0.731%
+     - 0.784%
+     - 0.702%
      - top sign-offs, each bank at its own grade's total power
    * - power at the workload (estimate)
-     - each bank 23.32 mW Liberty power and 43.48 mW total; the unit 182.40 mW total
-     - each bank 21.03 mW and 39.03 mW; the unit 163.70 mW
+     - each bank 23.32 mW Liberty power and 43.48 mW total; the unit 181.99 mW total
+     - each bank 21.03 mW and 39.03 mW; the unit 163.33 mW
      - bank and top sign-offs
    * - hold buffers, SLVT share
-     - bank 3.8% and 2.7%, top level 5.9% and 4.6%
+     - bank 3.8% and 2.7%, top level 12.4% (over the 10% limit, open) and 2.9%
      - the same layout
      - ``make measure-bank measure-top``
    * - scan chain lengths
-     - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 586 and 587 (32 to 38), 91 (39)
+     - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 587 (32 to 38), 91 (39)
      - the same
      - the scan chain trace of ``make handoff``; every chain also shifts in simulation on the placed and the routed netlists
 
@@ -560,6 +560,13 @@ scan chains                                             eight a bank of 869 and 
 ======================================================  ============================================
 
 The derivative is not signed off: its bank's static IR drop stands over its limit (see Open items).
+
+Changes in release 3.2
+----------------------
+
+The AXI readies fall on the first ``clk`` edge of a core reset in either ``axi_clk`` phase, so they are launched by ``clk`` flops, and their budget counts from ``clk`` (see the budgets above).
+Both top levels are new layouts; the banks, pins, outlines, supply grids and register map are as in release 3.1.
+The flat timing of the ready ports and the top's hold buffer share are open (release note of release 3.2).
 
 Changes in release 3.0
 ----------------------
