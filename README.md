@@ -10,7 +10,7 @@ The eight-way derivative has eight ways a bank (16 macros, 64 in the unit) on a 
 
 The picture is the released unit's routed top level of release 3.2, drawn by `make picture-top-floorplan` from the closing build with M8, M9, the supply nets and the plain signal wires hidden; the banks show as their abstracts. The derivative's routed top is `doc/pictures/hsr_top-w8_floorplan.png` and its placed bank `doc/pictures/hsr_bank-w8_macros.png`; the released supply grid, spare groups and register file clock gates are drawn in `doc/pictures/`.
 
-**Status: release 3.2, not signed off.** The AXI4-Lite readies now fall on the first `clk` edge of a core reset in either `axi_clk` phase, which makes each ready a `clk` flop, and both products' top levels are new layouts; the banks are unchanged (the released bank's routed DEF is release 3.0's file). In the closing runs on a clean clone of commit e68ee90 (fast-forwarded to e52fa64 during the run, before the derivative's configurations, for the derivative top's record rows and the top ECO stage's failure rule; run record "Closing sign-off of release 3.2"), the sign-off command passed at `hsr_bank`, `hsr_bank-950`, `hsr_top` and `hsr_top-950`, and the derivative stands open as in release 3.1 (`hsr_bank-w8` on its bank IR drop, `hsr_top-w8` on that run). The project's own checks did not all pass, so neither product is signed off: flat timing across both levels misses at the three ready ports at both grades and in the derivative, the released top's hold buffers take 12.4% of its cell area, and the derivative's skew is 100.8 ps. The three are listed in `signoff/pending` with their causes. Every other own check passed, `make bench-seeds` passed 3,300 of 3,300 runs at each way count, and the landing check passed 34 of 34 steps in 26 min 5 s beside the closing runs.
+**Status: release 3.2, not signed off.** The AXI4-Lite readies now fall on the first `clk` edge of a core reset in either `axi_clk` phase, which makes each ready a `clk` flop, and both products' top levels are new layouts; the banks are unchanged (the released bank's routed DEF is release 3.0's file). In the closing runs on a clean clone of commit e68ee90 (fast-forwarded to e52fa64 during the run, before the derivative's configurations, for the derivative top's record rows and the top ECO stage's failure rule; run record "Closing sign-off of release 3.2"; the commits after e52fa64 change comments, documents, run records and pending rows only), the sign-off command passed at `hsr_bank`, `hsr_bank-950`, `hsr_top` and `hsr_top-950`, and the derivative stands open as in release 3.1 (`hsr_bank-w8` on its bank IR drop, `hsr_top-w8` on that run). The project's own checks did not all pass, so neither product is signed off: flat timing across both levels misses at the three ready ports at both grades and in the derivative, the released top's hold buffers take 12.4% of its cell area, and the derivative's skew is 100.8 ps. The three are listed in `signoff/pending` with their causes. Every other own check passed, `make bench-seeds` passed 3,300 of 3,300 runs at each way count, and the landing check passed 34 of 34 steps in 26 min 5 s beside the closing runs.
 
 ## Targets and results
 
