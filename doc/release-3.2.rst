@@ -35,8 +35,9 @@ configuration     closing ``make signoff``
 
 The project's own checks failed on three items, listed in ``signoff/pending``: flat timing at the ready ports (released, worst -24.9 ps setup and -28.0 ps hold at SS on sign-off's extraction at 950 MHz; derivative -15.3 and -25.7 ps), the released top's hold buffers (12.4% of its cell area, limit 10%) and the derivative's skew (100.8 ps, limit 100 ps).
 Every other own check of both products passed.
-``make bench-seeds`` passed 3,300 of 3,300 runs at four and at eight ways; ``make release`` was not run.
-The landing check passed 34 of 34 steps in 26 min 5 s beside the closing runs.
+``make bench-seeds`` passed 3,300 of 3,300 runs at four and at eight ways.
+``make release`` in the same clone gave SIGNOFF PASS under the release bars at ``hsr_bank``, ``hsr_bank-950``, ``hsr_top`` and ``hsr_top-950``, and stopped at ``hsr_bank-w8`` (SIGNOFF FAIL on its open drop, which the release bars refuse), in 63 min.
+The landing check passed 34 of 34 steps on commit 6a02592 in 29 min 33 s beside ``make release``.
 
 What stays open
 ---------------

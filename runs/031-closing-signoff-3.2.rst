@@ -63,4 +63,5 @@ Other runs
 
 - ``make bench-seeds`` on the development tree at e68ee90's RTL and bench: 3,300 of 3,300 runs at four ways (11 min 32 s) and 3,300 of 3,300 at eight ways (32 min 42 s).
 - The landing check (``.ci/run`` with an emptied environment on a clean clone of e68ee90): 34 passed, 0 failed, 26 min 5 s beside the closing runs.
-- ``make release`` was not run.
+- ``make release`` in the same clone after ``make signoff``: SIGNOFF PASS under the release bars at ``hsr_bank``, ``hsr_bank-950``, ``hsr_top`` and ``hsr_top-950``; ``hsr_bank-w8`` SIGNOFF FAIL on ``ir`` (the release bars refuse an open item), where the target stops, so ``hsr_top-w8`` was not run under them (63 min, exit 2).
+- The landing check again on commit 6a02592, beside ``make release``: 34 passed, 0 failed, 29 min 33 s.

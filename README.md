@@ -10,7 +10,7 @@ The eight-way derivative has eight ways a bank (16 macros, 64 in the unit) on a 
 
 The picture is the released unit's routed top level of release 3.2, drawn by `make picture-top-floorplan` from the closing build with M8, M9, the supply nets and the plain signal wires hidden; the banks show as their abstracts. The derivative's routed top is `doc/pictures/hsr_top-w8_floorplan.png` and its placed bank `doc/pictures/hsr_bank-w8_macros.png`; the released supply grid, spare groups and register file clock gates are drawn in `doc/pictures/`.
 
-**Status: release 3.2, not signed off.** The AXI4-Lite readies now fall on the first `clk` edge of a core reset in either `axi_clk` phase, which makes each ready a `clk` flop, and both products' top levels are new layouts; the banks are unchanged (the released bank's routed DEF is release 3.0's file). In the closing runs on a clean clone of commit e68ee90 (fast-forwarded to e52fa64 during the run, before the derivative's configurations, for the derivative top's record rows and the top ECO stage's failure rule; run record "Closing sign-off of release 3.2"; the commits after e52fa64 change comments, documents, run records and pending rows only), the sign-off command passed at `hsr_bank`, `hsr_bank-950`, `hsr_top` and `hsr_top-950`, and the derivative stands open as in release 3.1 (`hsr_bank-w8` on its bank IR drop, `hsr_top-w8` on that run). The project's own checks did not all pass, so neither product is signed off: flat timing across both levels misses at the three ready ports at both grades and in the derivative, the released top's hold buffers take 12.4% of its cell area, and the derivative's skew is 100.8 ps. The three are listed in `signoff/pending` with their causes. Every other own check passed, `make bench-seeds` passed 3,300 of 3,300 runs at each way count, and the landing check passed 34 of 34 steps in 26 min 5 s beside the closing runs.
+**Status: release 3.2, not signed off.** The AXI4-Lite readies now fall on the first `clk` edge of a core reset in either `axi_clk` phase, which makes each ready a `clk` flop, and both products' top levels are new layouts; the banks are unchanged (the released bank's routed DEF is release 3.0's file). In the closing runs on a clean clone of commit e68ee90 (fast-forwarded to e52fa64 during the run, before the derivative's configurations, for the derivative top's record rows and the top ECO stage's failure rule; run record "Closing sign-off of release 3.2"; the commits after e52fa64 change comments, documents, run records and pending rows only), the sign-off command passed at `hsr_bank`, `hsr_bank-950`, `hsr_top` and `hsr_top-950`, and the derivative stands open as in release 3.1 (`hsr_bank-w8` on its bank IR drop, `hsr_top-w8` on that run). The project's own checks did not all pass, so neither product is signed off: flat timing across both levels misses at the three ready ports at both grades and in the derivative, the released top's hold buffers take 12.4% of its cell area, and the derivative's skew is 100.8 ps. The three are listed in `signoff/pending` with their causes. Every other own check passed, `make bench-seeds` passed 3,300 of 3,300 runs at each way count, `make release` gave SIGNOFF PASS under the release bars at the released four and stopped at `hsr_bank-w8`'s open drop (63 min), and the landing check passed 34 of 34 steps on commit 6a02592 in 29 min 33 s beside `make release`.
 
 ## Targets and results
 
@@ -56,9 +56,8 @@ Open:
 - Flat timing across both levels misses at the three AXI ready ports alone, at both grades and in the derivative (table above). A ready that falls between two `axi_clk` edges has one `clk` period less the AXI output budget, and flat timing counts that budget from a bank register, whose clock shares only the trunk with the ready flops, so the derates leave setup and hold together about 52 ps short whatever the flops' lead. The sign-off of each level, which counts from the top's own registers, passes. The specification's AXI output budget of 1,060 ps and the rule that a ready falls on the first edge of a core reset can't both hold in flat timing with 5% derates; the readies' budget is for the specification's owner to settle.
 - The released top's hold buffers take 12.4% of its cell area (limit 10%): the clock stage's hold repair on global routes padded ends that the routed extraction shows did not need it (1,033 buffers on bank ne's warp bits). Removing them on the routed database is not yet tried.
 - The derivative's skew across the unit is 100.8 ps at SS (limit 100 ps), set by the ready flops' early leaf; its bank still misses its static IR drop (0.885% VDD, 0.663% VSS against 0.5%), whose fix, the first directory column's centre strap pair moved clear of the regular straps, is not yet tried; its bank clock tree takes up to 306.8 ps, over the bank's 300 ps share, and its bank hold at sign-off is +2.6 ps at FF.
-- `make release` was not run for this release.
 - The released product's open items of release 3.0 stand: thin fast-grade margins, no logic restructured, bank mutants 18 and 20 and top mutant 23 with neither a test nor a proof, the pool checker outside the sign-off's bench, one column of spares, the CLEAR-alone interval, current density not judged, power and IR on the typical-only register file view.
-- The landing check took 26 min 5 s beside the closing runs, against its aim of 20 minutes.
+- The landing check took 29 min 33 s beside `make release`, against its aim of 20 minutes.
 
 ## Using the repository
 
