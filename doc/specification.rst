@@ -190,7 +190,7 @@ Scanner, timeout, low mark and flush
   - timeout, while ``cfg_timeout_en`` is high and the age is at least TIMEOUT.LIMIT.
 
   The drain takes the kind of the first rule that holds in that order.
-  The scanner judges a set one cycle before P0 sees its drain request, and moves to the next set when the request is registered or when no way of the set qualifies.
+  The scanner judges a set one cycle before P0 sees its drain request, and moves to the next set on each edge on which its request register is empty or its request is taken, whether or not a way of the set qualifies; while a request waits for room in P0 the scanner stays on its set and judges it again in every cycle, and it visits the next set in the cycle after the edge that takes the request.
   A request whose way has changed in the meantime is dropped by the check in P1.
   Further ways of the same set are taken on the next pass.
   The scanner leaves reset on set 0.
