@@ -60,13 +60,9 @@ set_output_delay {*}$core -min 0 [get_ports l1_out_*]
 # functional ports on axi_clk
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready
                            s_axi_arvalid s_axi_araddr* s_axi_rready axi_rst_n}]
-set axi_outputs [get_ports {s_axi_bvalid s_axi_bresp* s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid
+                            s_axi_rdata* s_axi_rresp*}]
 set_input_delay {*}$axi -max 1060 $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 1060 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
-
-# the readies, clk flops, counted from clk as in the functional mode
-set axi_readies [get_ports {s_axi_awready s_axi_wready s_axi_arready}]
-set_output_delay {*}$core -max 1060 $axi_readies
-set_output_delay {*}$core -min 0 $axi_readies

@@ -1,6 +1,5 @@
 // AXI4-Lite slave on axi_clk with a four-phase handshake to the core registers.
 module hsr_axi_slave (
-  input  logic        clk,
   input  logic        axi_clk,
   input  logic        axi_rst_n,
 
@@ -45,11 +44,13 @@ module hsr_axi_slave (
   // synchronizer, because axi_clk is clk divided by two with aligned rising edges.
 
   // READIES
-  // Each ready port is a clk flop that copies its axi_clk flop gated by core_ready, so
-  // it falls on the first clk edge that samples rst_n low, in either axi_clk phase.
-  // A fall between two axi_clk edges leaves the output path one clk period less the
-  // AXI budget, so the flop holds the ready inverted and its inverted output drives
-  // the port.
+  // Each ready port is a flop on the falling edge of axi_clk, which is the clk edge
+  // between two axi_clk edges. It takes its axi_clk flop gated by core_ready, so a
+  // clk edge that samples rst_n low, whichever axi_clk phase it falls in, drops the
+  // ready before the next axi_clk edge. At each axi_clk edge the port shows what the
+  // flop took on the clk edge just before it, as a flop on every clk edge would, but
+  // nothing changes at the port right after an axi_clk edge. The flop holds the ready
+  // inverted and its inverted output drives the port.
   logic aw_open;
   logic w_open;
   logic ar_open;
@@ -57,7 +58,7 @@ module hsr_axi_slave (
   logic w_shut;
   logic ar_shut;
 
-  always_ff @(posedge clk) begin
+  always_ff @(negedge axi_clk) begin
     aw_shut <= ~(aw_open & core_ready);
     w_shut  <= ~(w_open & core_ready);
     ar_shut <= ~(ar_open & core_ready);

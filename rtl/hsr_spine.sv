@@ -161,7 +161,6 @@ module hsr_spine (
 
   // REGISTER ACCESS
   hsr_axi_slave u_axi (
-    .clk           (clk),
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
     .s_axi_awvalid (s_axi_awvalid),
