@@ -71,19 +71,15 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 # AXI4-Lite and its reset
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready
                            s_axi_arvalid s_axi_araddr* s_axi_rready axi_rst_n}]
-set axi_outputs [get_ports {s_axi_bvalid s_axi_bresp* s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+# The readies come from flops on the falling edge of axi_clk, so a ready that falls
+# between two axi_clk edges has half the axi_clk period less the budget to reach its
+# port, and half a period of hold against the rising edge before it.
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid
+                            s_axi_rdata* s_axi_rresp*}]
 set_input_delay {*}$axi -max $axi_budget $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max $axi_budget $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
-
-# The readies are clk flops, so that a ready falls on the first clk edge of a core
-# reset. They keep the AXI budget, counted from clk's mean arrival before every clk
-# edge, of which every second is an axi_clk edge. Against axi_clk, whose tree shares
-# nothing with theirs, the derates on both trees took more than the period leaves.
-set axi_readies [get_ports {s_axi_awready s_axi_wready s_axi_arready}]
-set_output_delay {*}$core -max $axi_budget $axi_readies
-set_output_delay {*}$core -min 0 $axi_readies
 
 # scan ports, which carry the budget of the interface beside them here, that of the
 # hit records for the chains on clk and that of AXI for chain 39 on axi_clk
