@@ -415,11 +415,11 @@ proc resize {cell master} {
 # its root pin and the time from there to its registers. Cells go in while the gap
 # is over half a cell's delay, some 30 ps at SS, and the last one is then sized to
 # the buffer that leaves the smallest gap either way.
-proc close_gap {early late name} {
+proc close_gap {early late name {early_arrival arrival}} {
     global max_delay_cells trim_cells
     lassign $early early_pin early_offset
     lassign $late late_pin late_offset
-    set gap_of { expr {[arrival $late_pin slow] + $late_offset - [arrival $early_pin slow] - $early_offset} }
+    set gap_of { expr {[arrival $late_pin slow] + $late_offset - [$early_arrival $early_pin slow] - $early_offset} }
     set count 0
     set last ""
     set step ""
@@ -464,49 +464,139 @@ set axi_side [list axi_clk_spine/A [expr {[mean_arrival $axi_pins slow] - [arriv
 lassign [close_gap $axi_side $core_side axi_clk_spine] count gap
 puts [format "balance: %d delay cells ahead of the axi_clk root leave a gap of %+.1f ps to the core registers" $count $gap]
 
+# EARLY LEAVES
+# A leaf of its own for registers or a gate that must come early: a buffer beside the
+# tree node SOURCE, so that the node sees one short load and the buffer drives the
+# wire to the loads, which move onto its net. With NEAR, a second buffer of that master
+# stands at the loads' centre, so that they see a sharp edge.
+proc early_leaf {name master source loads {near ""}} {
+    global dbu row_height
+    set source_inst [sta::sta_to_db_inst [$source instance]]
+    lassign [$source_inst getLocation] x y
+    global_route -start_incremental
+    set leaf ""
+    for {set row 0} {$leaf eq "" && $row < 10} {incr row} {
+        catch { set leaf [place_by_hand $name $master [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $row * $row_height}] all] }
+    }
+    if {$leaf eq ""} { error "$name: no room within ten rows of [$source_inst getName]" }
+    [$leaf findITerm A] connect [[$source_inst findITerm [$source port_name]] getNet]
+    set net [new_net $name]
+    [$leaf findITerm Y] connect $net
+    set held [list $leaf $net]
+    if {$near ne ""} {
+        set load_x 0.0
+        set load_y 0.0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] lx ly
+            set load_x [expr {$load_x + $lx / double($dbu) / [llength $loads]}]
+            set load_y [expr {$load_y + $ly / double($dbu) / [llength $loads]}]
+        }
+        set second ""
+        for {set row 0} {$second eq "" && $row < 10} {incr row} {
+            catch { set second [place_by_hand ${name}_near $near $load_x [expr {$load_y + $row * $row_height}] all] }
+        }
+        if {$second eq ""} { error "${name}_near: no room within ten rows of the loads" }
+        [$second findITerm A] connect $net
+        set net [new_net ${name}_near]
+        [$second findITerm Y] connect $net
+        lappend held $second $net
+    }
+    move_loads $loads $net
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    foreach object $held { $object setDoNotTouch 1 }
+    return $leaf
+}
+
 # READY LEAF
-# An AXI ready that falls between two axi_clk edges must show at its port by the next
-# edge less the AXI output budget, which the core registers' mean arrival anchors, and
-# leaves its flop some 68 ps at 950 MHz. The three ready flops get a leaf of their own,
-# fed from the latest node of their tree that comes at least ready_leaf_room before
-# the target, and delay cells bring them to ready_lead before that mean (product
-# settings). A register at a port may stand 30 ps from the mean.
-set ready_pins [register_pins clk $ready_flops]
+# An AXI ready that falls between two axi_clk edges is launched on the falling edge
+# and must show at its port by the next rising edge less the AXI output budget, which
+# the axi_clk registers' mean arrival anchors: some 68 ps from its flop at 950 MHz.
+# The tree's buffers pass a falling edge more slowly than a rising one, so at SS the
+# falling edge reached the ready flops 61 ps after the rising edge, and the 5% derates
+# on the parts of the tree that the flops don't share with the reference register take
+# some 20 ps more. The three ready flops therefore get a leaf of their own, fed from the
+# latest node of the axi_clk tree whose falling edge comes at least ready_leaf_room
+# before the target, with a second buffer beside them for a sharp edge, and delay cells
+# bring their falling edge to ready_lead before the other registers' mean (setup.tcl).
+# Their hold has half a period.
+proc fall_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\((\S+) v\) r \S+ f (\S+):(\S+)} $text -> clock early late]} { error "no falling clock edge at $pin" }
+    set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]
+    expr {($early + $late) / 2 - $edge}
+}
+
+proc mean_fall_arrival {pins scene} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [fall_arrival $pin $scene]}] }
+    expr {$total / [llength $pins]}
+}
+
+set ready_pins [register_pins axi_clk $ready_flops]
 if {[llength $ready_pins] != 3} { error "ready leaf: [llength $ready_pins] ready flops, expected 3" }
-set core_pins [register_pins clk]
-set ready_target [expr {[mean_arrival $core_pins slow] - $ready_lead}]
+set ready_names [lmap pin $ready_pins { get_full_name $pin }]
+set axi_pins [lmap pin [register_pins axi_clk] { expr {[get_full_name $pin] in $ready_names ? [continue] : $pin} }]
+set ready_target [expr {[mean_arrival $axi_pins slow] - $ready_lead}]
 set source [get_pins -of_objects [[lindex $ready_pins 0] net] -filter "direction==output"]
-while {[arrival $source slow] > $ready_target - $ready_leaf_room} {
+while {[fall_arrival $source slow] > $ready_target - $ready_leaf_room} {
     set input [get_pins [get_full_name [$source instance]]/A]
     set source [get_pins -of_objects [$input net] -filter "direction==output"]
     if {[llength $source] != 1} { error "ready leaf: no tree node comes before [format %.1f $ready_target] ps" }
 }
-set ready_x 0.0
-set ready_y 0.0
-foreach pin $ready_pins {
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-    set ready_x [expr {$ready_x + $x / 3.0 / $dbu}]
-    set ready_y [expr {$ready_y + $y / 3.0 / $dbu}]
+set leaf [early_leaf axi_ready_leaf BUFx8_ASAP7_75t_$clock_vt $source \
+    [lmap pin $ready_pins { [sta::sta_to_db_inst [$pin instance]] findITerm CLK }] BUFx8_ASAP7_75t_$clock_vt]
+set ready_side [list axi_ready_leaf/A [expr {[mean_fall_arrival $ready_pins slow] - [fall_arrival axi_ready_leaf/A slow]}]]
+set target_side [list axi_clk_spine/A [expr {$ready_target - [arrival axi_clk_spine/A slow]}]]
+lassign [close_gap $ready_side $target_side axi_ready_leaf fall_arrival] count gap
+puts [format "ready leaf: fed from %s, falling edge at %.1f ps, %d delay cells, ready flops' falling edge at %.1f ps against the other axi_clk registers' %.1f ps" \
+    [get_full_name $source] [fall_arrival $source slow] $count [mean_fall_arrival $ready_pins slow] [mean_arrival $axi_pins slow]]
+
+# RECEIVE GATES
+# The receive registers take the banks' warp bits, whose paths have over 600 ps of
+# setup at SS at both ends of the registers, while at FF the banks' late clock left
+# their hold within the margin at most of 1,536 ends: repaired on the routed wires,
+# they took 2,100 hold buffers. Each receive group's clock gate therefore takes its
+# clock receive_lead earlier, from a leaf of its own fed from the latest node of the
+# root tree that comes at least receive_leaf_room before that, with delay cells
+# between. The gates hang on the root tree alone, so no other register
+# moves.
+set receive_lead 20.0
+set receive_leaf_room 50.0
+set receive_leaf_step 20.0                ;# a delay cell at SS
+set receive_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match u_spine/u_egress/*u_receive_*/u_gate/u_cell $name]} { lappend receive_gates [list $name $inst] }
 }
-global_route -start_incremental
-set leaf ""
-for {set row 0} {$leaf eq "" && $row < 10} {incr row} {
-    catch { set leaf [place_by_hand axi_ready_leaf BUFx8_ASAP7_75t_$clock_vt $ready_x [expr {$ready_y + $row * $row_height}] all] }
+if {[llength $receive_gates] != 4} { error "receive gates: [llength $receive_gates] found, expected 4" }
+foreach gate [lsort -index 0 $receive_gates] {
+    lassign $gate name inst
+    set side [lindex [regexp -inline {u_receive_(\w+)} $name] 1]
+    set leaf_name receive_${side}_leaf
+    set clk_pin ""
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} { set clk_pin $pin }
+    }
+    set before [arrival $clk_pin slow]
+    set target [expr {$before - $receive_lead}]
+    set source [get_pins -of_objects [get_nets -of_objects $clk_pin] -filter "direction==output"]
+    while {[arrival $source slow] > $target - $receive_leaf_room} {
+        set input [get_pins [get_full_name [$source instance]]/A]
+        set source [get_pins -of_objects [$input net] -filter "direction==output"]
+        if {[llength $source] != 1} { error "$leaf_name: no tree node comes before [format %.1f $target] ps" }
+    }
+    early_leaf $leaf_name BUFx12f_ASAP7_75t_$clock_vt $source [list [$inst findITerm CLK]]
+    set gate_side [list $leaf_name/A [expr {[arrival $clk_pin slow] - [arrival $leaf_name/A slow]}]]
+    set target_side [list clk_spine/A [expr {$target - [arrival clk_spine/A slow]}]]
+    set count 0
+    if {$target - [arrival $clk_pin slow] > $receive_leaf_step / 2} {
+        lassign [close_gap $gate_side $target_side $leaf_name] count gap
+    }
+    puts [format "receive gate %s: fed from %s at %.1f ps, %d delay cells, gate clock at %.1f ps, %.1f ps before its %.1f ps" \
+        $side [get_full_name $source] [arrival $source slow] $count [arrival $clk_pin slow] [expr {$before - [arrival $clk_pin slow]}] $before]
 }
-if {$leaf eq ""} { error "ready leaf: no room within ten rows of the ready flops" }
-[$leaf findITerm A] connect [[[sta::sta_to_db_inst [$source instance]] findITerm [$source port_name]] getNet]
-set leaf_net [new_net axi_ready_leaf]
-[$leaf findITerm Y] connect $leaf_net
-move_loads [lmap pin $ready_pins { [sta::sta_to_db_inst [$pin instance]] findITerm CLK }] $leaf_net
-global_route -end_incremental
-estimate_parasitics -global_routing
-$leaf setDoNotTouch 1
-$leaf_net setDoNotTouch 1
-set ready_side [list axi_ready_leaf/A [expr {[mean_arrival $ready_pins slow] - [arrival axi_ready_leaf/A slow]}]]
-set target_side [list clk_spine/A [expr {$ready_target - [arrival clk_spine/A slow]}]]
-lassign [close_gap $ready_side $target_side axi_ready_leaf] count gap
-puts [format "ready leaf: fed from %s at %.1f ps, %d delay cells, ready flops at %.1f ps against the core registers' %.1f ps" \
-    [get_full_name $source] [arrival $source slow] $count [mean_arrival $ready_pins slow] [mean_arrival $core_pins slow]]
 
 # PORT BUDGETS
 # The port delays count from the registers' mean arrival once the tree stands, so the
@@ -567,11 +657,15 @@ report_corner_slack $build_dir/cts.tree_slack.txt
 
 # REPAIR
 # Design repair is not run again. On global routes it added 21,000 buffers to nets
-# that broke no limit. Setup is repaired on global routes. Hold is
-# repaired on placement estimates, with a margin for what routing and the routed
-# bank's view take off it, and is then timed on global routes again: on global routes
-# the repair put nine buffers on each failing end (3,027 for 329 ends at no margin),
-# on placement estimates one.
+# that broke no limit. Setup is repaired on global routes. Hold is repaired on
+# placement estimates alone, with a margin for what routing and the routed bank's view
+# take off it, and what is still short is mended on the extracted wires after detailed
+# routing. On global routes the repair put nine buffers on each failing end (3,027 for
+# 329 ends at no margin), on placement estimates one; and global routes read the long
+# wires from the root tree's leaves to the receive registers' clock gates at twice
+# their extracted delay (52.2 ps against 26.7 ps at FF on the north-east gate), so a
+# second pass there padded 1,321 ends with 2,748 buffers that the extraction showed
+# were not needed (12.4% of the cell area in release 3.2).
 set hold_margin 15
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -max_passes 200
@@ -589,13 +683,6 @@ for {set k 0} {$k < $scan_enable_cells} {incr k} {
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 puts "bands: [join_bands] cells joined the band that they stand in"
-detailed_placement
-global_route -end_incremental
-
-# The few ends that still miss on global routes are mended there.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement
 global_route -end_incremental
 report_hold_cells $build_dir/cts.hold.txt

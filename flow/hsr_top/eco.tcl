@@ -63,18 +63,13 @@ proc extract {name} {
 
 # JUDGEMENT
 # An end under the margin counts as a finding and is repaired. Only negative slack
-# beyond the tolerance and broken limits fail the stage, since a hold end between 0
-# and the margin still passes sign-off. This extraction reads the AXI ready ports
-# worse than sign-off's: +1.1 ps of setup here against +19.0 ps there on the released
-# top at 950 MHz, and -1.6 ps of setup and -4.3 ps of hold here on the derivative's,
-# which sign-off's slack check passes. Slack down to the tolerance is therefore left
-# to sign-off to judge.
+# and broken limits fail the stage, since a hold end between 0 and the margin still
+# passes sign-off.
 set setup_margin 0
 set hold_margin 5
-set failure_tolerance 5.0
 
 proc judge {} {
-    global scenes setup_margin hold_margin failure_tolerance
+    global scenes setup_margin hold_margin
     set parts {}
     set findings {}
     set failures 0
@@ -85,7 +80,7 @@ proc judge {} {
         lappend parts [format "%s setup %.1f ps hold %.1f ps" $label $setup $hold]
         if {$setup < $setup_margin} { lappend findings "$label setup" }
         if {$hold < $hold_margin} { lappend findings "$label hold" }
-        if {$setup < -$failure_tolerance || $hold < -$failure_tolerance} { incr failures }
+        if {$setup < 0 || $hold < 0} { incr failures }
     }
     set slews [sta::max_slew_violation_count]
     set loads [sta::max_capacitance_violation_count]

@@ -45,12 +45,19 @@ proc clock_port {iterm} {
 # share the others. The spine is a tall column, so x and y trade places for the
 # stitch. The chains are then cut into stripes from west to east, and each runs north
 # and back, with both ends at the scan pins on the south edge.
+# The AXI ready flops take the falling edge of axi_clk. Behind a rising-edge flop such
+# a flop would take, half a period later, the bit that the other had just taken, and
+# the chain would lose one, so they open the axi_clk chain from its scan input.
 set core_flops {}
 set axi_flops {}
+set falling_flops {}
 foreach flop [scan_flops] {
     lassign $flop inst x y
     set port [clock_port [$inst findITerm CLK]]
-    if {$port eq $scan_core_clock} {
+    if {[string match SDFL* [[$inst getMaster] getName]]} {
+        if {$port ne $scan_axi_clock} { error "[$inst getName] takes the falling edge of '$port'" }
+        lappend falling_flops [list $inst $y $x]
+    } elseif {$port eq $scan_core_clock} {
         lappend core_flops [list $inst $y $x]
     } elseif {$port eq $scan_axi_clock} {
         lappend axi_flops [list $inst $y $x]
@@ -59,9 +66,19 @@ foreach flop [scan_flops] {
     }
 }
 if {![llength $axi_flops]} { error "no flop on $scan_axi_clock" }
+if {[llength $falling_flops] != 3} { error "[llength $falling_flops] flops on the falling edge, expected the 3 ready flops" }
+set lead [lmap flop [lsort -real -index 1 [lsort -real -index 2 $falling_flops]] { lindex $flop 0 }]
 set core_chains [expr {$scan_chain_count - 1}]
 set core_lengths [scan_stitch $core_chains $scan_in_port $scan_out_port $scan_first_chain $core_flops]
-set axi_lengths [scan_stitch 1 $scan_in_port $scan_out_port [expr {$scan_first_chain + $core_chains}] $axi_flops]
+set axi_bit [expr {$scan_first_chain + $core_chains}]
+set previous [scan_port_net $block "$scan_in_port\[$axi_bit\]"]
+set axi_chain [concat $lead [lindex [scan_order $axi_flops 1] 0]]
+foreach inst $axi_chain {
+    [$inst findITerm SI] connect $previous
+    set previous [scan_output_net $block $inst]
+}
+scan_drive_port $block "$scan_out_port\[$axi_bit\]" $previous
+set axi_lengths [llength $axi_chain]
 puts "scan chains: $core_lengths on $scan_core_clock, $axi_lengths on $scan_axi_clock"
 
 # SPARE GROUPS
@@ -97,8 +114,8 @@ buffer_ports -buffer_cell $port_buffer
 repair_design
 estimate_parasitics -placement
 
-# The AXI ready flops' clock will come ahead of the other registers by the lead that
-# the clock tree gives them, and repair counts on it from here.
+# The AXI ready flops' clock will come ahead of the other axi_clk registers by the
+# lead that the clock tree gives them, and repair counts on it from here.
 set_clock_latency -$ready_lead [get_pins -of_objects [get_cells $ready_flops] -filter "is_clock"]
 repair_timing -setup -setup_margin 0 -max_passes 200
 unset_dont_touch $l1_nets

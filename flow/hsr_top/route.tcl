@@ -165,9 +165,11 @@ write_lines $build_dir/route.cut.txt $cut_lines
 
 # Detailed routing starts only from a clean global route with timing nearly met. The
 # router rarely gains more setup than the allowance, and hold is mended on the
-# extracted wires after it.
+# extracted wires after it. Global routes read the receive registers' clocks up to
+# 36 ps late at FF, on the long wires from the root tree's leaves to their clock gates
+# (clock stage), so hold on them looks that much worse here than it is.
 set setup_allowance 20
-set hold_allowance 30
+set hold_allowance 45
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$overflow} { error "global route: $overflow gcell edges over capacity, see route.congestion.rpt" }

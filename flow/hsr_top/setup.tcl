@@ -19,13 +19,21 @@ set sdc_files [dict create func constraints/hsr_top_func.sdc shift constraints/h
 set scan_twins [scan_twin_map $vt_first]
 set scan_twin_overrides [list {u_spine/u_egress/*u_receive_*} [scan_twin_map L]]
 
-# The AXI ready flops launch a fall between two axi_clk edges, which must reach its
-# port within one clk period less the AXI output budget, so each becomes the fastest
-# and strongest scan flop, whatever its plain flop was.
+# The AXI ready flops, on the falling edge of axi_clk, launch a fall that must reach
+# its port within half the axi_clk period less the AXI output budget, so each becomes
+# the fastest and strongest scan flop of its edge, whatever its plain flop was.
 set ready_twins [dict create]
-dict for {plain scan} $scan_twins { dict set ready_twins $plain SDFHx4_ASAP7_75t_SL }
+dict for {plain scan} $scan_twins { dict set ready_twins $plain SDFLx4_ASAP7_75t_SL }
 set scan_twin_overrides [linsert $scan_twin_overrides 0 {u_spine/u_axi/*_shut*} $ready_twins]
 set ready_flops u_spine/u_axi/*_shut*
+
+# The ready flops' falling clock edge comes this far ahead of the other axi_clk
+# registers' mean at SS, from a node of the axi_clk tree at least the room before that,
+# with delay cells between. The room covers the leaf and its wire from the spine's
+# centre to the flops at the south edge, some 110 ps of the falling edge. A register at
+# a port may stand 5% of its clock's period from the mean, 105 ps on axi_clk at 950 MHz.
+set ready_lead 65.0
+set ready_leaf_room 130.0
 
 # BANK
 # The hardened bank is read like a macro, as its abstract and its SS timing view.

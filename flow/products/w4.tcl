@@ -46,8 +46,3 @@ set landing_spacing 0.096
 set landing_pitch 5.33
 set landing_offset 2.6
 
-# AXI READY LEAF
-# The ready flops' clock comes this far ahead of the core registers' mean at SS, from a
-# node of the spine's tree at least the room before that, with delay cells between.
-set ready_lead 20.0
-set ready_leaf_room 50.0

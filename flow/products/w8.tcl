@@ -61,14 +61,3 @@ set landing_spacing 0.096
 set landing_pitch 5.13
 set landing_offset 2.6
 
-# AXI READY LEAF
-# The ready flops' clock comes this far ahead of the core registers' mean at SS, from a
-# node of the spine's tree at least the room before that, as in the released product.
-# The flow's own extraction then reads the ready ports at -1.6 ps of setup at SS and
-# -4.3 ps of hold at FF, since the flops come 3 ps after the reference register at SS
-# and 24 ps before it at FF, and sign-off's passes them. A lead of 10 ps from a later
-# node with no delay cell missed setup by 28.9 ps on global routes, and one of 30 ps
-# with LVT delay cells met both before the ECO stage, whose slew repair then left
-# setup at -26.9 ps (run record "AXI readies in a core reset").
-set ready_lead 20.0
-set ready_leaf_room 50.0
