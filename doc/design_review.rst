@@ -448,13 +448,13 @@ Release 3.2 changes the AXI slave's ready ports, so the change was worked throug
    * - DR-27
      - **A core reset reached the AXI readies one ``axi_clk`` edge late.** The readies were ``axi_clk`` flops that loaded ``core_ready`` only on ``axi_clk`` edges. With AW and W offered after edge 56 and ``rst_n`` low from edge 57, a ``clk``-only edge, ``s_axi_awready`` and ``s_axi_wready`` were still high on edge 58, so the write was taken on the edge on which the core registers were reset. An AR was taken the same way.
      - moderate
-     - Each ready port is a ``clk`` flop that takes its ``axi_clk`` flop gated by ``core_ready`` on every ``clk`` edge, so a ready falls on the first edge that samples ``rst_n`` low in either phase (specification, section "Registers and counters"). Seen at the ``axi_clk`` edges nothing else changes.
+     - Each ready port is a flop on the falling edge of ``axi_clk``, the ``clk`` edge between two ``axi_clk`` edges, that takes its ``axi_clk`` flop gated by ``core_ready``, so a ready is low at the first ``axi_clk`` edge after an edge that samples ``rst_n`` low in either phase (specification, section "Registers and counters"). Seen at the ``axi_clk`` edges nothing else changes.
      - The bench's check in every run that no AW, W or AR is taken on an edge after one that sampled ``rst_n`` low, and the ``reset_phase`` case after ``reset_core``, with ``rst_n`` asserted after an ``axi_clk`` edge and after a ``clk``-only edge. Both fail on release 3.1's RTL at four and eight ways, in the simulator and in Verilator.
    * - DR-28
      - **A ready that falls between two ``axi_clk`` edges has one ``clk`` period less the AXI budget**, 68 ps at 950 MHz after the setup uncertainty. Counted from ``axi_clk``'s mean arrival, as the other AXI outputs are, the 5% derates on the ``clk`` and ``axi_clk`` trees, which share no cell, cost some 50 ps of setup and as much of hold, and no delay of the path meets both. The first routed top missed setup by 135 ps with an RVT x1 flop and by 53 ps with the fast flop below.
      - serious
-     - The readies keep the AXI budget, counted from ``clk``'s mean arrival before every ``clk`` edge, so the timer credits the trunk that the flop shares with the reference register. The flops are SDFHx4 at SLVT, driving their port buffers alone, and have a leaf of their own ahead of the mean (specification, sections "Clocking" and "Timing budgets").
-     - The sign-off's ``slack``, ``clocks`` and ``sdc`` checks at ``hsr_top``, ``hsr_top-950`` and ``hsr_top-w8``, and ``make flat-timing``. On the derivative's top the flow's own extraction reads the ready ports at -1.6 ps of setup and -4.3 ps of hold, after three leads of the leaf, and the sign-off's slack check passes them.
+     - The ready flops take the falling edge of ``axi_clk`` (DR-29), so their budget counts from ``axi_clk``'s mean with the other AXI outputs. They are SDFLx4 at SLVT, driving their port buffers alone, on a leaf of their own whose falling edge comes 65 ps ahead of the mean of the other ``axi_clk`` registers at SS (R-54; specification, sections "Clocking" and "Timing budgets").
+     - The sign-off's ``slack``, ``clocks`` and ``sdc`` checks at ``hsr_top``, ``hsr_top-950`` and ``hsr_top-w8``, and flat timing of both levels (``make flat-timing``, ``make flat-timing-signoff``) at both grades and in the derivative.
    * - R-52
      - **Placement's timing repair buffered the L1 nets at the channel's ends.** In the first two placements after the ready change it put buffers on the L1 nets in the rows nearest their pins over the banks (3,790 rebuffering cells in all, against 2,447 with those nets held), and the clock stage's global route overflowed there (up to 147% of the tracks, GRT-0116).
      - medium
@@ -465,3 +465,33 @@ Release 3.2 changes the AXI slave's ready ports, so the change was worked throug
      - low
      - None in the design, and no port can show it, as for R-50: the macro takes a write only on an edge with ``wen_in`` high, and ``wen_in`` is the gate's own enable, so only the idle clock pin toggles.
      - ``make macro-clock-check``: it passes on the RTL and fails on a copy with the mutant ("wclk rose with wen_in low" at ``u_bank_se.u_dir.g_way[2]``), whose sign-off bench run still passed.
+
+Review of the ready ports' timing (release 3.3)
+-----------------------------------------------
+
+Release 3.2's ready flops met the sign-off of each level but not flat timing across both, and its new top layouts missed the hold buffer share and, in the derivative, the skew limit. Release 3.3 moves the ready flops to the falling edge of ``axi_clk`` (DR-29) and lays out both products' top levels again (R-54, R-55).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - **A ready flop on every ``clk`` edge gave its port a second timed path.** Besides a fall between two ``axi_clk`` edges, which must reach the port one ``clk`` period less the budget later, the flop reloaded right after every ``axi_clk`` edge, and that change had to hold against the master's capture on the same edge. Flat timing, which takes the budget's mean at a bank register, left setup and hold together some 52 ps short whatever the flops' lead (release 3.2: -24.9 ps setup at SS and -28.0 / -20.6 ps hold at SS / FF at 950 MHz on the sign-off's extraction), and the lead set the derivative's earliest register clock (skew 100.8 ps).
+     - serious
+     - The ready flops take the falling edge of ``axi_clk``, the ``clk`` edge between two ``axi_clk`` edges. What they loaded on an ``axi_clk`` edge was loaded again before any handshake could see it, so the port shows the same value at every ``axi_clk`` edge, while the path keeps half the period less the budget for setup and gets half a period of hold. The AXI output budget and the reset rule are unchanged.
+     - The bench's ``reset_phase`` case and its check of every AXI handshake against ``rst_n`` at four and eight ways; ``make flat-timing`` and ``make flat-timing-signoff`` at both grades and in the derivative; ``make scan-shift-top`` (the falling-edge flops open chain 39).
+   * - R-54
+     - **The tree passes a falling edge more slowly than a rising one.** On the first layout with the falling-edge flops on an ordinary leaf of the ``axi_clk`` tree, their falling edge came 61 ps after the rising edge at SS and the ready ports missed setup by 90 ps. A leaf tapped from the tree's delay cells with a long wire to the flops then slowed every ``axi_clk`` register by some 50 ps, and a single buffer at the tap left the flops a 101 ps clock slew.
+     - serious
+     - The flops' leaf is chosen and set by the falling edge: a buffer beside the tap, one beside the flops, and delay cells bring their falling edge 65 ps ahead of the other ``axi_clk`` registers' mean, within the 5% of the period (105 ps) that a port register may stand from it.
+     - The top's clock stage report (``ready leaf``), the sign-off's ``clocks`` and ``slack`` checks at the three tops, and flat timing.
+   * - R-55
+     - **Hold repaired on global routes padded ends that did not need it.** Global routes read the long wires from the root tree's leaves to the receive registers' clock gates at twice their extracted delay (52.2 ps against 26.7 ps at FF on bank ne's gate), so the clock stage's second hold pass put 2,748 buffers on 1,321 ends, 1,033 of them on bank ne's warp bits (release 3.2: 12.4% of the top's cell area against 10%). Without that pass the routed repair still put 2,100 buffers on the four receive registers, whose hold at FF lay within the margin while their paths have over 600 ps of setup at SS on both sides.
+     - medium
+     - The clock stage repairs hold on placement estimates only, and the route stage on the extracted wires; each receive register's clock gate has a leaf of its own set 20 ps ahead, and the route stage allows 45 ps of hold on global routes for their late reading there.
+     - ``make measure-top`` (hold buffer share) and the sign-off's ``slack`` check at the three tops.

@@ -203,9 +203,8 @@ scan, shift mode                          both        absolute  4,000 / 4,000   
 ========================================  ==========  ========  ==================  ==================
 
 The requirements set the first four rows' shares.
-The AXI readies (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are launched by ``clk`` flops, since each falls on the first ``clk`` edge of a core reset, which may lie between two ``axi_clk`` edges.
-Their budget is the AXI budget counted from the mean arrival of ``clk`` and held before every ``clk`` edge, so a ready is valid at the pin that long before each ``axi_clk`` edge, and also before the ``clk`` edges between them.
-The timing models carry their arcs from the ``clk`` pin.
+The AXI readies (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are launched on the falling edge of ``axi_clk``, so that each is low at the first ``axi_clk`` edge after a ``clk`` edge that samples ``rst_n`` low, and they have the AXI budget like the other AXI outputs: a ready is valid at the pin that long before each rising edge of ``axi_clk`` and changes only after a falling edge.
+The timing models carry their arcs from the falling edge of the ``axi_clk`` pin.
 The top's functional constraints (mode ``func``) hold every row but the last, which the shift constraints hold; chain 39, on ``axi_clk``, has 45.1% of ``axi_clk`` in the functional mode.
 In the functional mode the setup of paths from ``scan_in`` is not timed, since a scan input reaches only the SI pin of a chain's first scan flop, which ``scan_en`` held at 0 never selects; their hold is timed.
 In the shift mode the functional ports keep release 2.2's budgets at both grades (470, 640, 590 / 470, 1,060 ps).
@@ -564,9 +563,8 @@ The derivative is not signed off: its bank's static IR drop stands over its limi
 Changes in release 3.2
 ----------------------
 
-The AXI readies fall on the first ``clk`` edge of a core reset in either ``axi_clk`` phase, so they are launched by ``clk`` flops, and their budget counts from ``clk`` (see the budgets above).
+The AXI readies fall on the first ``clk`` edge of a core reset in either ``axi_clk`` phase, so they were launched by ``clk`` flops, with their budget counted from ``clk``.
 Both top levels are new layouts; the banks, pins, outlines, supply grids and register map are as in release 3.1.
-The flat timing of the ready ports and the top's hold buffer share are open (release note of release 3.2).
 
 Changes in release 3.0
 ----------------------

@@ -273,20 +273,20 @@ Registers and counters
 ----------------------
 
 The registers are in the ``clk`` domain and are reset by ``rst_n``.
-The AXI4-Lite slave is in ``axi_clk`` and reset by ``axi_rst_n``, but for its three ready ports.
+The AXI4-Lite slave is in ``axi_clk`` and reset by ``axi_rst_n``; its three ready flops take the falling edge of ``axi_clk`` and have no reset of their own.
 A write or read crosses between the two clocks by a four-phase level handshake: the AXI side raises a request with the address, data and strobes held in its flops; the core side performs the access once and raises an acknowledge from a flop; the AXI side drops the request and answers on the B or R channel; the core side then drops the acknowledge.
 ``axi_clk`` is ``clk`` divided by two with rising edges aligned, so these paths are timed as ordinary paths between related clocks and need no synchronizer.
-Each ready port is a ``clk`` flop that takes its ``axi_clk`` ready flop gated by ``core_ready`` (the registered ``rst_n`` and the pin) on every ``clk`` edge.
-So the AXI side accepts a new transfer only while the acknowledge is low and the core is out of reset, and a ready falls on the first ``clk`` edge that samples ``rst_n`` low, whether or not that edge is an ``axi_clk`` edge.
-Seen at the ``axi_clk`` edges, the readies are those of the ``axi_clk`` flops but for that gating.
+Each ready port is a flop on the falling edge of ``axi_clk``, which is the ``clk`` edge between two ``axi_clk`` edges, and takes its ``axi_clk`` ready flop gated by ``core_ready`` (the registered ``rst_n`` and the pin).
+So the AXI side accepts a new transfer only while the acknowledge is low and the core is out of reset, and a ready is low at the first ``axi_clk`` edge after a ``clk`` edge that samples ``rst_n`` low, whether or not that edge is an ``axi_clk`` edge: it falls on that edge when it is a falling edge of ``axi_clk``, and on the next ``clk`` edge otherwise.
+Seen at the ``axi_clk`` edges, the readies are those of the ``axi_clk`` flops but for that gating, and a ready changes only on a falling edge of ``axi_clk``.
 The register map is in the interface specification.
 
 Counters are 32 bits and wrap.
 Events are registered before they are counted, so every counter changes on the second edge after the cycle of its event (the interface specification gives the edges of a record's counts).
 Each counter is two 16-bit halves whose carry reaches the upper half one cycle later; a read waits one cycle while a carry is pending, so it always returns a consistent value.
 Read data is copied into an ``axi_clk`` register before it drives ``s_axi_rdata``, since a ``clk`` flop would leave the output path only half an AXI cycle.
-The ready flops are in that case: a ready that falls on a ``clk`` edge between two ``axi_clk`` edges has one ``clk`` period less the AXI output budget to reach its port, 80 ps at 850 MHz and 68 ps at 950 MHz after the setup uncertainty.
-They are SDFHx4 flops at SLVT and hold the ready inverted, so that the flop's inverted output drives the port buffer with no gate between.
+The ready flops are in that case: a ready launched on a falling edge of ``axi_clk`` has half the ``axi_clk`` period less the AXI output budget to reach its port, 80 ps at 850 MHz and 68 ps at 950 MHz after the setup uncertainty, and half a period of hold against the rising edge before it.
+They are SDFLx4 flops at SLVT and hold the ready inverted, so that the flop's inverted output drives the port buffer with no gate between.
 They count records accepted, appends issued, appends of more than one record, full warps, timeout warps, evicted warps (full set, low mark and flush) and stall cycles (a cycle in which CONTROL.ENABLE is set, no flush runs and some lane has ``hit_valid`` high while its skid buffer is full).
 The stall condition is registered with the other events, so a stall in cycle *c* reaches STALL_CYCLES two edges later, and the interface specification gives the cycles around ENABLE, a flush, a reset and CLEAR.
 
@@ -310,7 +310,7 @@ Both resets are synchronous and active low.
   Resets the spine, the banks and the registers to their reset values.
   Buckets, queued records and warps in flight are lost; the directory and page macros keep stale words, which the cleared valid bits and the full free-page vector make unreachable.
   The spine registers ``rst_n`` once and uses that copy; each bank's ``rst_n`` comes from a second spine register and is registered again in the bank.
-  ``hit_ready``, ``warp_valid`` and the AXI readies also fall on the raw ``rst_n``, one edge before the registered copy, so no port takes a transfer in the first cycle of a reset, in either ``axi_clk`` phase.
+  ``hit_ready`` and ``warp_valid`` also fall on the raw ``rst_n``, one edge before the registered copy, and the AXI readies are low at the first ``axi_clk`` edge after the first edge of a reset, so no port takes a transfer after the first edge of a reset, in either ``axi_clk`` phase.
   The AXI side accepts no transfer while the core is in reset; a transfer already handed to the core completes after the reset ends, against the reset values.
   The L1 bus registers have no reset and keep moving.
   Minimum length: 4 cycles of ``clk``, which covers the two register stages to the banks, the bank's own register and one ``axi_clk`` edge.
@@ -333,7 +333,10 @@ Clocking
   Branch buffers stand in the channel, and the taps sit at mirrored positions.
 - Taps match within 20 ps at SS and FF; insertion delay to any flop or macro clock pin is at most 595 ps; skew across the unit is at most 100 ps.
 - Spine registers hang off the root and are balanced to the banks' latency; ``axi_clk`` follows the same trunk and is balanced to ``clk`` at the registers that cross between them.
-- The three AXI ready flops have a leaf of their own, set at the tree 20 ps ahead of the mean arrival of the spine's registers at SS, since a ready that falls between two ``axi_clk`` edges has only the period less the AXI budget to reach its port.
+- The three AXI ready flops take the falling edge of ``axi_clk`` from a leaf of their own, whose falling edge is set at the tree 65 ps ahead of the mean arrival of the other ``axi_clk`` registers at SS, since a ready launched there has only half the period less the AXI budget to reach its port, and the tree passes a falling edge about 60 ps more slowly than a rising one at SS.
+  Their clock may stand 5% of the ``axi_clk`` period (105 ps at 950 MHz) from that mean; their hold has half a period.
+- In the released product the four receive registers' clock gates have leaves of their own, set at the tree 20 ps ahead of the gates' places in the spine's tree, since the banks' warp bits reach those registers with little hold at FF and over 600 ps of setup at SS on both sides.
+  In the derivative they keep their places: there the receive registers would hold the earliest clock of the unit, against its deeper banks' latest.
 - The leaf of the registers that ``warp_ready`` reaches at the channel stands beside the spine's root and comes before the banks' mean, from which that input's budget counts, so it takes one delay cell when it comes more than a third of a cell early.
   The rest of the spine keeps its own arrivals, since a later spine puts hold cells on the banks' warp bits into it.
 - The flops' clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``hsr_clock_gate``, with the test enable on ``scan_en``.
@@ -523,7 +526,6 @@ warps (in, out)           clk        54.5%           640.9           573.3
 L1 fill bus in            clk        50.2%           590.4           528.1
 L1 fill bus out           clk        40%             470.4           420.8
 AXI4-Lite (in, out)       axi_clk    45.1%           1,060.8         948.9
-AXI4-Lite readies (out)   clk        45.1% of AXI    1,060.8         948.9
 ``rst_n``                 clk        50.2%           590.4           528.1
 ``axi_rst_n``             axi_clk    45.1%           1,060.8         948.9
 scan ports, functional    clk        40%             470.4           420.8
@@ -533,8 +535,7 @@ scan (shift)              both       absolute        4,000           4,000
 ========================  =========  ==============  ==============  ==============
 
 At 850 MHz every share gives at least the absolute budget of release 2.2 (470, 640, 590, 470, 1,060 and 588 ps).
-The three AXI readies are ``clk`` flops (section "Registers and counters") and keep the AXI budget, counted from the mean arrival of ``clk`` before every ``clk`` edge, of which every second is an ``axi_clk`` edge.
-Counted from ``axi_clk``, whose tree shares no cell with theirs, the 5% derates on both trees cost the path some 50 ps of setup and as much of hold, which the 68 ps that a fall between two ``axi_clk`` edges has at 950 MHz can't hold.
+The three AXI readies come from flops on the falling edge of ``axi_clk`` (section "Registers and counters") and have the AXI budget like the other AXI outputs, so a ready launched on a falling edge has half the period less the budget, and half a period of hold.
 Every bank port is registered on both sides, so each bank port gets half the period against ``clk``.
 The spine side of each boundary then has that half less its register's clock-to-output and the wire, which the placement of S2 beside the request pins and of the receive registers beside the warp pins keeps short.
 In the shift mode the functional ports keep release 2.2's absolute budgets (the bank's 588 ps, the top's 470, 640, 590 and 1,060 ps) at both grades.
