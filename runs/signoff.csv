@@ -50,33 +50,33 @@ hsr_bank-w8,wire_length_um,449931
 hsr_top,bench_directory_ways,4
 hsr_top,bench_fill_to_warp_cycles,16
 hsr_top,bench_sustained_records_per_cycle,4
-hsr_top,cell_area_um2,3485.38
+hsr_top,cell_area_um2,3336.78
 hsr_top,core_area_um2,52828.9
 hsr_top,die_area_um2,52828.9
 hsr_top,excepted_endpoints,40
 hsr_top,exceptions,2
-hsr_top,hold_slack_ns,0.012562
+hsr_top,hold_slack_ns,0.004963
 hsr_top,period_ns,1.176
-hsr_top,power_mw,163.33
-hsr_top,setup_slack_ns,0.031121
-hsr_top,synth_cells,12367
+hsr_top,power_mw,163.627
+hsr_top,setup_slack_ns,0.045587
+hsr_top,synth_cells,12559
 hsr_top,timed_endpoints,23531
-hsr_top,wire_length_um,361871
+hsr_top,wire_length_um,361883
 hsr_top-950,bench_directory_ways,4
 hsr_top-950,bench_fill_to_warp_cycles,16
 hsr_top-950,bench_sustained_records_per_cycle,4
-hsr_top-950,cell_area_um2,3485.38
+hsr_top-950,cell_area_um2,3336.78
 hsr_top-950,core_area_um2,52828.9
 hsr_top-950,die_area_um2,52828.9
 hsr_top-950,excepted_endpoints,40
 hsr_top-950,exceptions,2
-hsr_top-950,hold_slack_ns,0.012562
+hsr_top-950,hold_slack_ns,0.004963
 hsr_top-950,period_ns,1.052
-hsr_top-950,power_mw,182.404
-hsr_top-950,setup_slack_ns,0.018969
-hsr_top-950,synth_cells,12367
+hsr_top-950,power_mw,182.32
+hsr_top-950,setup_slack_ns,0.012872
+hsr_top-950,synth_cells,12559
 hsr_top-950,timed_endpoints,23531
-hsr_top-950,wire_length_um,361871
+hsr_top-950,wire_length_um,361883
 hsr_top-eco1,bench_fill_to_warp_cycles,16
 hsr_top-eco1,bench_sustained_records_per_cycle,4
 hsr_top-eco1,cell_area_um2,3195.63
