@@ -556,12 +556,11 @@ puts [format "ready leaf: fed from %s, falling edge at %.1f ps, %d delay cells, 
 # The receive registers take the banks' warp bits, whose paths have over 600 ps of
 # setup at SS at both ends of the registers, while at FF the banks' late clock left
 # their hold within the margin at most of 1,536 ends: repaired on the routed wires,
-# they took 2,100 hold buffers. Each receive group's clock gate therefore takes its
-# clock receive_lead earlier, from a leaf of its own fed from the latest node of the
-# root tree that comes at least receive_leaf_room before that, with delay cells
-# between. The gates hang on the root tree alone, so no other register
-# moves.
-set receive_lead 20.0
+# they took 2,100 hold buffers in the released product. Each receive group's clock gate
+# therefore takes its clock receive_lead earlier (product settings), from a leaf of its
+# own fed from the latest node of the root tree that comes at least receive_leaf_room
+# before that, with delay cells between. The gates hang on the root tree alone, so no
+# other register moves.
 set receive_leaf_room 50.0
 set receive_leaf_step 20.0                ;# a delay cell at SS
 set receive_gates {}
@@ -571,6 +570,10 @@ foreach inst [$block getInsts] {
     if {[string match u_spine/u_egress/*u_receive_*/u_gate/u_cell $name]} { lappend receive_gates [list $name $inst] }
 }
 if {[llength $receive_gates] != 4} { error "receive gates: [llength $receive_gates] found, expected 4" }
+if {$receive_lead <= 0} {
+    puts "receive gates: no lead, the gates keep their places in the root tree"
+    set receive_gates {}
+}
 foreach gate [lsort -index 0 $receive_gates] {
     lassign $gate name inst
     set side [lindex [regexp -inline {u_receive_(\w+)} $name] 1]

@@ -46,3 +46,7 @@ set landing_spacing 0.096
 set landing_pitch 5.33
 set landing_offset 2.6
 
+# RECEIVE GATES
+# Each receive register group's clock gate comes this far ahead of its place in the
+# spine's tree, for the hold of the banks' warp bits into it.
+set receive_lead 20.0

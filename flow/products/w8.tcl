@@ -61,3 +61,8 @@ set landing_spacing 0.096
 set landing_pitch 5.13
 set landing_offset 2.6
 
+# RECEIVE GATES
+# The receive gates keep their places in the spine's tree: 20 ps ahead, as in the
+# released product, the receive registers held the earliest clock, 461.5 ps at SS
+# against the bank registers' 570.0 ps, and the skew across the unit was 108.5 ps.
+set receive_lead 0.0
