@@ -94,15 +94,15 @@ hsr_top-eco1,wire_length_um,358231
 hsr_top-w8,bench_directory_ways,8
 hsr_top-w8,bench_fill_to_warp_cycles,16
 hsr_top-w8,bench_sustained_records_per_cycle,4
-hsr_top-w8,cell_area_um2,3186.88
+hsr_top-w8,cell_area_um2,3174.53
 hsr_top-w8,core_area_um2,78263.5
 hsr_top-w8,die_area_um2,78263.5
 hsr_top-w8,excepted_endpoints,40
 hsr_top-w8,exceptions,2
-hsr_top-w8,hold_slack_ns,0.007642
+hsr_top-w8,hold_slack_ns,0.013079
 hsr_top-w8,period_ns,1.176
-hsr_top-w8,power_mw,229.454
-hsr_top-w8,setup_slack_ns,0.009286
-hsr_top-w8,synth_cells,12327
+hsr_top-w8,power_mw,229.477
+hsr_top-w8,setup_slack_ns,0.018527
+hsr_top-w8,synth_cells,12305
 hsr_top-w8,timed_endpoints,23531
-hsr_top-w8,wire_length_um,420124
+hsr_top-w8,wire_length_um,412387
