@@ -496,7 +496,8 @@ KIT_GATE_BINDS := tests/gate_latch_kit.sv
 # RESET X CHECK
 # The RTL starts from X, and both resets are held low for exactly their minimum
 # lengths. No control output may be unknown from the first reset edge on, nor in the
-# idle cycles after the reset. Every clock gate's latch must be known in each high
+# idle cycles after the reset; the AXI readies, which take the falling edge of axi_clk,
+# from the next clk edge, before the first axi_clk edge that could take a transfer. Every clock gate's latch must be known in each high
 # phase of clk from the end of the reset on, and a run that watches no latch fails.
 XCHECK := $(SIM_DIR)/reset_xcheck
 xcheck_run = $(call SIM_RTL,reset_xcheck_tb,$(SIM_DEFINES) $(1) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(GATE_WATCH) $(RTL_GATE_BINDS) \

@@ -75,11 +75,14 @@ module reset_xcheck_tb;
     int    from_edge;   // first clk edge after which the output must be known
   } watch_t;
 
+  // The AXI readies come from flops on the falling edge of axi_clk, which the clock
+  // generation below makes clk edge 2, and must be known before the first rising edge
+  // of axi_clk after the first reset edge, clk edge 3, on which a transfer could be taken.
   watch_t watched[11] = '{
     '{"hit_ready[0]", 1}, '{"hit_ready[1]", 1}, '{"hit_ready[2]", 1}, '{"hit_ready[3]", 1},
     '{"warp_valid", 1},
-    '{"s_axi_awready", 1}, '{"s_axi_wready", 1}, '{"s_axi_bvalid", 1},
-    '{"s_axi_arready", 1}, '{"s_axi_rvalid", 1},
+    '{"s_axi_awready", 2}, '{"s_axi_wready", 2}, '{"s_axi_bvalid", 1},
+    '{"s_axi_arready", 2}, '{"s_axi_rvalid", 1},
     '{"l1_out_valid", 2}
   };
 
@@ -170,7 +173,7 @@ module reset_xcheck_tb;
 
     gate_problems = gate_latches::verdict(gate_list);
     if (failures == 0 && gate_problems == 0) begin
-      $write("reset-xcheck: PASS, %0d control outputs known from the first reset edge through %0d idle cycles",
+      $write("reset-xcheck: PASS, %0d control outputs known from the first reset edge (the AXI readies from the next) through %0d idle cycles",
              $size(watched), IDLE_CYCLES);
       $display(", %0d clock gate latches known after reset", gate_latches::watched());
     end else begin
