@@ -214,12 +214,15 @@ handoff_same_bank = for view in $(notdir $(BANK_VIEW_FILES)); do \
 # A product of two grades has its timing views written at the fast grade's period, to
 # serve both. The
 # bank's SS view and the top's SS functional model are written again at the slow grade's
-# period, each in a session of its own, and must be the same files.
+# period, each in a session of its own, and must be the same text, with each number
+# within 0.001 ps of its counterpart: the top's axi_clk minimum period, from the
+# falling-edge ready flops' half-cycle paths, passes through the period and comes out
+# 1092.22803 ps at one grade and 1092.22852 ps at the other.
 HANDOFF_GRADE_CHECK := $(HANDOFF_WORK)/grade_check
 handoff_same_grades = set -o pipefail; for view in hsr_bank/hsr_bank_SS.lib hsr_top/hsr_top_SS.lib; do \
-    cmp -s $(1)/$$view $(2)/$$(basename $$view) \
+    python3 scripts/same_view.py $(1)/$$view $(2)/$$(basename $$view) 0.001 \
         || { echo "handoff: $$view written at $(SLOW_PERIOD_PS) ps differs from the one written at $(FAST_PERIOD_PS) ps"; exit 1; }; \
-    echo "handoff-check: PASS $$view is the same file at $(FAST_PERIOD_PS) and $(SLOW_PERIOD_PS) ps"; \
+    echo "handoff-check: PASS $$view is the same view at $(FAST_PERIOD_PS) and $(SLOW_PERIOD_PS) ps, its numbers within 0.001 ps"; \
 done
 
 $(HANDOFF_WORK)/grades_check.txt: $(HANDOFF_BANK)/hsr_bank_SS.lib $(HANDOFF_TOP)/hsr_top_SS.lib $(BANK)/final.odb \
@@ -321,5 +324,10 @@ handoff-selftest: $(HANDOFF_TOP)/hsr_top.lef $(HANDOFF_MODELS) $(HANDOFF_BANK_VI
 	cp $(HANDOFF_TOP)/hsr_top_SS.lib $(HANDOFF_TEST)/grades/hsr_top/
 	! ( $(call handoff_same_grades,$(HANDOFF_TEST)/grades,$(HANDOFF_GRADE_CHECK)) ) > $(HANDOFF_TEST)/grades.log 2>&1
 	grep "^handoff: hsr_bank/hsr_bank_SS.lib written at $(SLOW_PERIOD_PS) ps differs" $(HANDOFF_TEST)/grades.log
+	cp $(HANDOFF_BANK)/hsr_bank_SS.lib $(HANDOFF_TEST)/grades/hsr_bank/
+	awk '!done && /values\("[0-9.]*"\)/ { sub(/values\("/, "values(\"1"); done = 1 } { print }' $(HANDOFF_TOP)/hsr_top_SS.lib \
+	    > $(HANDOFF_TEST)/grades/hsr_top/hsr_top_SS.lib
+	! ( $(call handoff_same_grades,$(HANDOFF_TEST)/grades,$(HANDOFF_GRADE_CHECK)) ) > $(HANDOFF_TEST)/grades_number.log 2>&1
+	grep "^handoff: hsr_top/hsr_top_SS.lib written at $(SLOW_PERIOD_PS) ps differs" $(HANDOFF_TEST)/grades_number.log
 	@echo "handoff-selftest: the damaged abstract, the mixed models, the functional shift models, the other bank view," \
 	    "the stale sign-off report and a view that differs between the grades were refused"
