@@ -468,7 +468,7 @@ The TT views and the layout views do not depend on it.
 Figures that follow the layout
 ------------------------------
 
-Each row names the run that gave its figure, in the closing ``make signoff`` of release 3.2 on a clean clone of e68ee90 (run record "Closing sign-off of release 3.2").
+Each row names the run that gave its figure, in the closing ``make signoff`` of release 3.3 on a clean clone of 03d22fb (run record "Closing sign-off of release 3.3").
 Where the grades differ the row gives both; clock, cell and layout figures belong to the one layout.
 
 .. list-table::
@@ -482,8 +482,8 @@ Where the grades differ the row gives both; clock, cell and layout figures belon
      - 579.9 ps SS, 342.7 ps FF
      - the same layout
      - ``make measure-top`` (both grades)
-   * - skew across the unit (limit 100 ps)
-     - 90.5 ps SS, 69.4 ps FF
+   * - skew across the unit, each clock (limit 100 ps)
+     - ``clk`` 71.4 ps SS, 56.9 ps FF; ``axi_clk`` 55.7 ps SS, 44.9 ps FF
      - the same
      - ``make measure-top``
    * - H-tree taps matched within (limit 20 ps)
@@ -491,39 +491,39 @@ Where the grades differ the row gives both; clock, cell and layout figures belon
      - the same
      - ``make measure-top``
    * - top setup and hold, banks by their views
-     - +19.0 ps setup at SS, +12.6 ps hold at FF
-     - +31.1 ps setup at SS, hold as at 950 MHz
+     - +12.9 ps setup at SS, +5.0 ps hold at FF
+     - +45.6 ps setup at SS, hold as at 950 MHz
      - top sign-offs
    * - bank setup and hold
      - +57.8 ps setup at SS, +9.5 ps hold at FF
      - +120.6 ps setup at SS, hold as at 950 MHz
      - bank sign-offs
    * - flat timing, both levels extracted by the flow
-     - func -19.7 ps setup and -32.9 ps hold at SS, -23.4 ps hold at FF, at the three AXI ready ports alone (open)
-     - func -7.6 ps setup at SS at the same ports, hold as at 950 MHz
+     - func +6.2 ps setup and +22.5 ps hold at SS, +8.9 ps hold at FF
+     - func +18.3 ps setup at SS, hold as at 950 MHz
      - ``make flat-timing``
    * - flat timing on the sign-off's own extraction
-     - func -24.9 ps setup and -28.0 ps hold at SS, -20.6 ps hold at FF, at the same ports (open)
-     - func -12.7 ps setup at SS, hold as at 950 MHz
+     - func -6.7 ps setup at SS at the three AXI ready ports (open), +2.9 ps hold at SS, +4.1 ps hold at FF
+     - func +5.5 ps setup at SS, hold as at 950 MHz
      - ``make flat-timing-signoff``
    * - static IR drop, bank, from its M5 pins (estimate, limit 0.5%)
      - 0.447%
      - 0.401%
      - bank sign-offs
    * - static IR drop, top, from the bumps to the banks' pins (estimate, limit 2.5%)
-     - 0.784%
-     - 0.702%
+     - 0.788%
+     - 0.706%
      - top sign-offs, each bank at its own grade's total power
    * - power at the workload (estimate)
-     - each bank 23.32 mW Liberty power and 43.48 mW total; the unit 181.99 mW total
-     - each bank 21.03 mW and 39.03 mW; the unit 163.33 mW
+     - each bank 23.32 mW Liberty power and 43.48 mW total; the unit 182.32 mW total
+     - each bank 21.03 mW and 39.03 mW; the unit 163.63 mW
      - bank and top sign-offs
    * - hold buffers, SLVT share
-     - bank 3.8% and 2.7%, top level 12.4% (over the 10% limit, open) and 2.9%
+     - bank 3.8% and 2.7%, top level 9.3% and 8.5%
      - the same layout
      - ``make measure-bank measure-top``
    * - scan chain lengths
-     - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 587 (32 to 38), 91 (39)
+     - 579 (chains 0 to 6 of each bank), 580 (chain 7 of each bank), 587 (32 to 38), 94 (39, opened by the three falling-edge ready flops)
      - the same
      - the scan chain trace of ``make handoff``; every chain also shifts in simulation on the placed and the routed netlists
 
@@ -540,19 +540,20 @@ Its function, ports, pin order and edges, clocks, modes, register map and cycle 
 - Its views are built apart by ``make PRODUCT=w8 handoff`` into ``build/handoff-w8/``, and its manifest names the way count.
   Module and instance names are the released ones (``hsr_top``, ``hsr_bank``, ``u_bank_nw`` to ``u_bank_se``), so the two parts' views must be kept in their own libraries.
 
-The derivative's figures, from its development build, which the closing ``make signoff`` rebuilt (run record "Closing sign-off and release 3.1"):
+The derivative's figures, from the closing runs of release 3.3 (run record "Closing sign-off of release 3.3"):
 
 ======================================================  ============================================
 figure                                                  derivative, 850 MHz
 ======================================================  ============================================
 insertion delay, any flop or macro clock pin (595 ps)   570.0 ps SS, 364.5 ps FF
-skew across the unit (100 ps), taps matched (20 ps)     70.9 ps SS, 64.0 ps FF; 5.9 ps SS, 5.6 ps FF
-top setup and hold, banks by their views                +18.5 ps SS, +12.0 ps FF
+skew, ``clk`` (100 ps), taps matched (20 ps)            86.1 ps SS, 77.6 ps FF; 5.9 ps SS, 5.6 ps FF
+top setup and hold, banks by their views                +18.5 ps SS, +13.1 ps FF
 bank setup and hold                                     +43.8 ps SS, +2.6 ps FF
-flat timing on the flow's extraction, func              setup +9.8 ps SS, hold +5.4 ps FF
+flat timing on the flow's extraction, func              setup +1.8 ps SS, hold +5.4 ps FF
+flat timing on the sign-off's extraction, func          setup -7.9 ps SS (open), hold +3.2 ps FF
 power at the workload (estimate)                        each bank 31.58 mW Liberty, 55.58 mW total;
-                                                        the unit 229.45 mW total
-static IR drop, top (2.5%)                              met
+                                                        the unit 229.48 mW total
+static IR drop, top (2.5%)                              0.833%
 static IR drop, bank (0.5%)                             0.885% VDD, 0.663% VSS: open
 scan chains                                             eight a bank of 869 and 870 flops, at the
                                                         released ports
@@ -560,10 +561,17 @@ scan chains                                             eight a bank of 869 and 
 
 The derivative is not signed off: its bank's static IR drop stands over its limit (see Open items).
 
+Changes in release 3.3
+----------------------
+
+The AXI readies are launched on the falling edge of ``axi_clk`` and keep the AXI budget counted from ``axi_clk``, like the other AXI outputs (see the budgets above); the top's timing models carry their arcs from that edge.
+Both top levels are new layouts; the banks, pins, outlines, supply grids and register map are as in release 3.2.
+Flat timing on the sign-off's extraction is open at the ready ports at 950 MHz and at one L1 output in the derivative (release note of release 3.3).
+
 Changes in release 3.2
 ----------------------
 
-The AXI readies fall on the first ``clk`` edge of a core reset in either ``axi_clk`` phase, so they were launched by ``clk`` flops, with their budget counted from ``clk``.
+The AXI readies fell on the first ``clk`` edge of a core reset in either ``axi_clk`` phase, so they were launched by ``clk`` flops, with their budget counted from ``clk``.
 Both top levels are new layouts; the banks, pins, outlines, supply grids and register map are as in release 3.1.
 
 Changes in release 3.0

@@ -602,3 +602,25 @@ A record of each run that decided something is beside this file.
      - 0
      - top 3,485.4 um2, hold cells 12.4%
      - 031-closing-signoff-3.2, the six signoff summaries of 3.2, the flat excerpts of 3.2
+   * - released top, ready flops on the falling edge of ``axi_clk``, seven runs
+     - 709f76d to 1cb99f1
+     - hsr_top at 950 MHz
+     - global route (runs 1, 4), clock stage (3, 5, 6), routed (2, 7)
+     - run 1 -89.6 ps, run 2 -13.7 ps, run 7 +6.2 ps (flow)
+     - 0 (run 7)
+     - +15.0 ps FF (flow, run 7)
+     - 0 (run 6: clock stage overflow)
+     - 0
+     - run 2 hold cells 10.7%, run 7 3,414.9 um2, hold cells 9.3%
+     - 032-falling-edge-readies
+   * - derivative top, receive gates 20 ps ahead and in place
+     - 1cb99f1, 9bd1dbc
+     - hsr_top-w8
+     - routed, both
+     - +22.1 ps, +11.1 ps (flow)
+     - 0
+     - +14.9 ps, +15.1 ps FF (flow)
+     - 0
+     - 0
+     - hold cells 7.2% (skew 108.5 ps), 5.9% (skew 86.1 ps)
+     - 032-falling-edge-readies
