@@ -8,7 +8,7 @@ The released top's routed DEF is the same file as the development build's (md5 5
 
 While ``hsr_bank-w8`` ran, a landing check ran beside it on the same machine, and the sign-off's process was ended by the kernel for memory (``Killed``) after its ``rtl`` check.
 ``hsr_top-w8`` then failed ``power``, ``ir`` and ``levels``, which read the bank's report, and ``record``, whose power was not measured; the hand-off of the derivative stopped on the same missing report.
-Both configurations were run again in the same clone after ``make signoff``, one at a time with nothing else running, and ``make PRODUCT=w8 handoff`` after them (below).
+Both configurations were run again in the same clone after ``make signoff``, one at a time with nothing else running (verdicts below), and ``make PRODUCT=w8 handoff`` then passed (38 views).
 
 The released product's hand-off stopped on its grade check: the top's model written at 850 MHz differed from the one written at 950 MHz in one number, the ``axi_clk`` minimum period of the falling-edge ready flops' half-cycle paths (1092.22852 ps against 1092.22803 ps).
 The check now allows 0.001 ps between numbers and still refuses any other difference, and a model with one number changed (commit ac04707); ``make handoff`` and ``make handoff-selftest`` passed on it in the clone.
