@@ -73,3 +73,5 @@ taps matched, SS                         0.8 ps                                 
 
 The reset X check on the RTL and on the routed netlists, scan shift on the placed and routed netlists of both levels (the three falling-edge flops open chain 39 of 94 flops), the equivalence proofs, the macro clock check, the pool checker, the hand-off and every self-test passed.
 ``make bench-seeds`` passed 3,300 of 3,300 runs at four ways and 3,300 of 3,300 at eight ways on the development build of the same RTL.
+
+The landing check (``.ci/run`` on a clean clone of ac04707 with an emptied environment) passed 34 of 34 steps in 27 min 21 s after the closing runs; ``make release`` was not run.

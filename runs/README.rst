@@ -624,3 +624,14 @@ A record of each run that decided something is beside this file.
      - 0
      - hold cells 7.2% (skew 108.5 ps), 5.9% (skew 86.1 ps)
      - 032-falling-edge-readies
+   * - release 3.3 closing runs, clean clone
+     - 03d22fb, fast-forwarded to 0a227cc
+     - both products
+     - routed; released four SIGNOFF PASS, derivative two OPEN; flat timing on the sign-off's extraction misses at the ready ports at 950 MHz and at one L1 output of the derivative
+     - +12.9 ps top 950 MHz, +45.6 ps 850 MHz; flat -6.7 ps SS (sign-off's extraction)
+     - 0
+     - +5.0 ps top FF
+     - 0
+     - 0
+     - top 3,336.8 um2, hold cells 9.3%
+     - 033-closing-signoff-3.3, the six signoff summaries of 3.3, the flat excerpts of 3.3
