@@ -43,6 +43,14 @@ SEEDS_VERSION := $(shell verilator --version 2>/dev/null)
 VIEW_CMD = env THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
 VIEW_VERSION := $(shell openroad -version 2>/dev/null)
 
+# The parasitics that routed stages judge, the bank's views and flat timing read are
+# extracted in OpenROAD, with the sign-off's extraction engine: laypnr's own extraction
+# read release 3.3's top up to 13 ps better on flat paths than the sign-off's did. The
+# layout scripts call this command; laypnr's extraction serves only its repair rounds.
+EXTRACT_CMD = env THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS)
+export EXTRACT_CMD
+EXTRACT_VERSION := $(VIEW_VERSION)
+
 # The GDS merge and the congestion picture run in KLayout.
 KLAYOUT_CMD = klayout -zz -r
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
