@@ -55,6 +55,9 @@ BANK_SETUP := flow/hsr_bank/setup.tcl flow/hsr_bank/bands.tcl flow/hsr_bank/timi
     flow/common/stage.tcl flow/common/pins.tcl flow/common/supply.tcl $(PRODUCT_SETUP)
 BANK_SDC := constraints/hsr_bank_func.sdc constraints/hsr_bank_shift.sdc
 
+# The routed stages' extraction (see tools/tools.mk).
+EXTRACTION := flow/common/extraction.tcl flow/common/extract.tcl
+
 TOP := build/hsr_top$(SUFFIX)
 TOP_SETUP := flow/hsr_top/setup.tcl flow/common/kit.tcl flow/common/stage.tcl flow/common/supply.tcl $(PRODUCT_SETUP)
 TOP_SDC := constraints/hsr_top_func.sdc constraints/hsr_top_shift.sdc
@@ -135,7 +138,7 @@ $(BANK)/route.odb: $(BANK)/route.stamp
 # The ECO stage times the routed bank in both modes at both corners and repairs what
 # falls under its margins. Its database is the final one.
 $(BANK)/eco.stamp: $(BANK)/route.odb FORCE
-	@$(call stamp,$< $(BANK_SETUP) $(BANK_SDC) flow/hsr_bank/eco.tcl flow/common/report.tcl,$(PNR_CMD) $(PNR_VERSION))
+	@$(call stamp,$< $(BANK_SETUP) $(BANK_SDC) flow/hsr_bank/eco.tcl flow/common/report.tcl $(EXTRACTION),$(PNR_CMD) $(PNR_VERSION) $(EXTRACT_VERSION))
 
 $(BANK)/final.odb: $(BANK)/eco.stamp
 	$(call run,$(PNR_CMD) flow/hsr_bank/eco.tcl,$(BANK)/eco.log)
@@ -320,7 +323,7 @@ BANK_ROUTED_VIEW_FILES := $(BANK_ROUTED_VIEWS)/hsr_bank.lef \
     $(foreach corner,$(VIEW_CORNERS),$(BANK_ROUTED_VIEWS)/hsr_bank_$(corner).lib)
 
 $(BANK_ROUTED_VIEWS)/views.stamp: $(BANK)/final.odb FORCE
-	@$(call stamp,$< $(BANK_SETUP) constraints/hsr_bank_func.sdc flow/hsr_bank/views.tcl,$(PNR_CMD) $(PNR_VERSION) $(VIEW_CORNERS))
+	@$(call stamp,$< $(BANK)/final.spef $(BANK_SETUP) constraints/hsr_bank_func.sdc flow/hsr_bank/views.tcl,$(PNR_CMD) $(PNR_VERSION) $(VIEW_CORNERS))
 
 $(BANK_ROUTED_VIEW_FILES) &: $(BANK_ROUTED_VIEWS)/views.stamp
 	@for corner in $(VIEW_CORNERS); do \
@@ -424,7 +427,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	@cat $(TOP)/route.cut.txt $(TOP)/route.summary.txt
 
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/eco.tcl,$(PNR_CMD) $(PNR_VERSION))
+	@$(call stamp,$< $(TOP_BACK_END) flow/hsr_top/eco.tcl $(EXTRACTION),$(PNR_CMD) $(PNR_VERSION) $(EXTRACT_VERSION))
 
 $(TOP)/final.odb: $(TOP)/eco.stamp
 	$(call run,$(PNR_CMD) flow/hsr_top/eco.tcl,$(TOP)/eco.log)

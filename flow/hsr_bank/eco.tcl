@@ -1,6 +1,7 @@
 source flow/hsr_bank/setup.tcl
 source flow/hsr_bank/timing.tcl
 source flow/common/report.tcl
+source flow/common/extraction.tcl
 
 # CORNERS AND MODES
 set_thread_count $::env(THREADS)
@@ -43,14 +44,12 @@ proc violation_count {file} {
 }
 
 # EXTRACTION
-set rcx_rules $platform_dir/rcx_patterns.rules
-# The port budgets count from a register that the constraints choose, when they are
-# read, at the mean clock arrival of the timing then at hand, so they are read again
-# on each extraction, as at the top.
+# The stage judges, repairs and saves parasitics extracted as the sign-off extracts
+# them (flow/common/extraction.tcl). The port budgets count from a register that the
+# constraints choose, when they are read, at the mean clock arrival of the timing then
+# at hand, so they are read again on each extraction, as at the top.
 proc extract {name} {
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $::build_dir/$name.spef
-    read_spef $::build_dir/$name.spef
+    extract_as_signoff $name
     read_sdc -mode func [dict get $::sdc_files func]
     read_sdc -mode shift [dict get $::sdc_files shift]
 }
