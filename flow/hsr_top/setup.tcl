@@ -32,7 +32,11 @@ set ready_flops u_spine/u_axi/*_shut*
 # with delay cells between. The room covers the leaf and its wire from the spine's
 # centre to the flops at the south edge, some 110 ps of the falling edge. A register at
 # a port may stand 5% of its clock's period from the mean, 105 ps on axi_clk at 950 MHz.
-set ready_lead 65.0
+# The lead is set on global routes, where the leaf's long wire reads lighter than on
+# the extracted layout: 65 ps there came to 33.6 ps on the extraction, short of the
+# 40 ps that the ports need at 950 MHz, so it is 95 ps, and the ECO stage judges the
+# ports on the extraction.
+set ready_lead 95.0
 set ready_leaf_room 130.0
 
 # BANK
