@@ -695,7 +695,7 @@ endef
 # Each grade in a folder of its own: 950 at the fast grade's period, 850 at the slow one's.
 .PHONY: flat-timing-950 flat-timing-850 flat-timing-signoff-950 flat-timing-signoff-850
 
-# On the flow's extraction, which the route stage writes.
+# On the flow's extraction, which the ECO stage writes with the sign-off's engine and rules.
 flat-timing: $(addprefix flat-timing-,$(GRADES))
 flat-timing-950: $(TOP)/final.odb $(BANK)/final.odb
 	$(call flat_run,$(FLAT)/950,$(TOP)/final.spef,$(BANK)/final.spef,,$(FAST_PERIOD_PS))
@@ -940,10 +940,13 @@ bench-seeds-selftest: $(SEEDS_OLD)/design.json
 # RELEASE
 # The sign-off's release bars at each level, the bank first, on the layouts that make
 # signoff built; an open item fails them. Each run replaces that level's report of the
-# plain run.
+# plain run. Every configuration is run, so that each one's verdict is known, and any
+# failure fails the target.
 .PHONY: release
 release:
-	@for config in $(SIGNOFF_CONFIGS); do signoff run --release signoff/$$config.toml || exit 1; done
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run --release signoff/$$config.toml || { status=1; echo "release: $$config failed"; }; \
+	done; exit $$status
 
 # LANDING CHECK
 # The checks that every landing must pass, from a clean checkout: the sign-off's lock,
