@@ -570,8 +570,10 @@ foreach inst [$block getInsts] {
     if {[string match u_spine/u_egress/*u_receive_*/u_gate/u_cell $name]} { lappend receive_gates [list $name $inst] }
 }
 if {[llength $receive_gates] != 4} { error "receive gates: [llength $receive_gates] found, expected 4" }
+set in_place_gates {}
 if {$receive_lead <= 0} {
     puts "receive gates: no lead, the gates keep their places in the root tree"
+    set in_place_gates $receive_gates
     set receive_gates {}
 }
 foreach gate [lsort -index 0 $receive_gates] {
@@ -599,6 +601,34 @@ foreach gate [lsort -index 0 $receive_gates] {
     }
     puts [format "receive gate %s: fed from %s at %.1f ps, %d delay cells, gate clock at %.1f ps, %.1f ps before its %.1f ps" \
         $side [get_full_name $source] [arrival $source slow] $count [arrival $clk_pin slow] [expr {$before - [arrival $clk_pin slow]}] $before]
+}
+
+# A gate kept in place whose registers come more than half a delay cell before the
+# mean of the spine's other registers gets delay cells ahead of its clock pin, up to
+# that mean. In the derivative the tree builder clocked bank se's receive registers
+# 15 to 20 ps before every other register of the spine, and the unit's skew from
+# them to the latest register file clock in the banks came to 107.2 ps at SS, over
+# the limit of 100 ps. Their hold at FF is then repaired on the routed wires.
+if {[llength $in_place_gates]} {
+    set other_pins [lmap pin [register_pins clk] {
+        expr {[string match *u_receive_*/held_* [get_full_name [$pin instance]]] ? [continue] : $pin}
+    }]
+    set target [mean_arrival $other_pins slow]
+    foreach gate [lsort -index 0 $in_place_gates] {
+        lassign $gate name inst
+        set side [lindex [regexp -inline {u_receive_(\w+)} $name] 1]
+        set gated_pins [register_pins clk *u_receive_$side/held_*]
+        if {![llength $gated_pins]} { error "receive gate $side: no held register on its tree" }
+        set mean [mean_arrival $gated_pins slow]
+        set count 0
+        if {$target - $mean > $receive_leaf_step / 2} {
+            set gate_side [list $name/CLK [expr {$mean - [arrival $name/CLK slow]}]]
+            set target_side [list clk_spine/A [expr {$target - [arrival clk_spine/A slow]}]]
+            lassign [close_gap $gate_side $target_side receive_${side}_gate] count gap
+        }
+        puts [format "receive gate %s: in place, registers at %.1f ps against the other spine registers' %.1f ps, %d delay cells, now at %.1f ps" \
+            $side $mean $target $count [mean_arrival $gated_pins slow]]
+    }
 }
 
 # PORT BUDGETS
