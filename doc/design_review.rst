@@ -453,7 +453,7 @@ Release 3.2 changes the AXI slave's ready ports, so the change was worked throug
    * - DR-28
      - **A ready that falls between two ``axi_clk`` edges has one ``clk`` period less the AXI budget**, 68 ps at 950 MHz after the setup uncertainty. Counted from ``axi_clk``'s mean arrival, as the other AXI outputs are, the 5% derates on the ``clk`` and ``axi_clk`` trees, which share no cell, cost some 50 ps of setup and as much of hold, and no delay of the path meets both. The first routed top missed setup by 135 ps with an RVT x1 flop and by 53 ps with the fast flop below.
      - serious
-     - The ready flops take the falling edge of ``axi_clk`` (DR-29), so their budget counts from ``axi_clk``'s mean with the other AXI outputs. They are SDFLx4 at SLVT, driving their port buffers alone, on a leaf of their own whose falling edge comes 65 ps ahead of the mean of the other ``axi_clk`` registers at SS (R-54; specification, sections "Clocking" and "Timing budgets").
+     - The ready flops take the falling edge of ``axi_clk`` (DR-29), so their budget counts from ``axi_clk``'s mean with the other AXI outputs. They are SDFLx4 at SLVT, driving their port buffers alone, on a leaf of their own whose falling edge comes 62 ps ahead of the mean of the other ``axi_clk`` registers at SS on the extracted layout (R-54, R-56; specification, sections "Clocking" and "Timing budgets").
      - The sign-off's ``slack``, ``clocks`` and ``sdc`` checks at ``hsr_top``, ``hsr_top-950`` and ``hsr_top-w8``, and flat timing of both levels (``make flat-timing``, ``make flat-timing-signoff``) at both grades and in the derivative.
    * - R-52
      - **Placement's timing repair buffered the L1 nets at the channel's ends.** In the first two placements after the ready change it put buffers on the L1 nets in the rows nearest their pins over the banks (3,790 rebuffering cells in all, against 2,447 with those nets held), and the clock stage's global route overflowed there (up to 147% of the tracks, GRT-0116).
@@ -488,10 +488,30 @@ Release 3.2's ready flops met the sign-off of each level but not flat timing acr
    * - R-54
      - **The tree passes a falling edge more slowly than a rising one.** On the first layout with the falling-edge flops on an ordinary leaf of the ``axi_clk`` tree, their falling edge came 61 ps after the rising edge at SS and the ready ports missed setup by 90 ps. A leaf tapped from the tree's delay cells with a long wire to the flops then slowed every ``axi_clk`` register by some 50 ps, and a single buffer at the tap left the flops a 101 ps clock slew.
      - serious
-     - The flops' leaf is chosen and set by the falling edge: a buffer beside the tap, one beside the flops, and delay cells bring their falling edge 65 ps ahead of the other ``axi_clk`` registers' mean, within the 5% of the period (105 ps) that a port register may stand from it.
+     - The flops' leaf is chosen and set by the falling edge: a buffer beside the tap, one beside the flops, and delay cells bring their falling edge 95 ps ahead of the other ``axi_clk`` registers' mean on global routes, 62 ps on the extracted layout, within the 5% of the period (105 ps) that a port register may stand from it (R-56).
      - The top's clock stage report (``ready leaf``), the sign-off's ``clocks`` and ``slack`` checks at the three tops, and flat timing.
    * - R-55
      - **Hold repaired on global routes padded ends that did not need it.** Global routes read the long wires from the root tree's leaves to the receive registers' clock gates at twice their extracted delay (52.2 ps against 26.7 ps at FF on bank ne's gate), so the clock stage's second hold pass put 2,748 buffers on 1,321 ends, 1,033 of them on bank ne's warp bits (release 3.2: 12.4% of the top's cell area against 10%). Without that pass the routed repair still put 2,100 buffers on the four receive registers, whose hold at FF lay within the margin while their paths have over 600 ps of setup at SS on both sides.
      - medium
      - The clock stage repairs hold on placement estimates only, and the route stage on the extracted wires; each receive register's clock gate has a leaf of its own set 20 ps ahead, and the route stage allows 45 ps of hold on global routes for their late reading there.
      - ``make measure-top`` (hold buffer share) and the sign-off's ``slack`` check at the three tops.
+
+Review of the flow's extraction (release 3.4)
+---------------------------------------------
+
+Release 3.3's top levels met flat timing on the flow's extraction and missed it on the sign-off's. Release 3.4 judges the routed layouts of both levels on an extraction equal to the sign-off's and lays out both products' top levels again (R-56).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-56
+     - **The flow read the routed layout better than the sign-off does.** The layout tool's own extraction, from the same rules file, read release 3.3's top with the longest clock leaves' capacitance up to 14% lower than the sign-off's extraction (the ready flops' leaf 10%), most other nets' 6 to 12% higher, and resistance 1 to 2% lower. The ECO stages judged on it and the bank's views were written on it, so the ready flops' lead, set at 65 ps on global routes, came to 33.6 ps on the sign-off's extraction, and flat timing there missed setup at SS by 6.7 ps at the ready ports at 950 MHz and by 7.9 ps at the derivative's ``l1_out_data[137]``, where the flow's reading had +6.2 ps and +1.8 ps.
+     - serious
+     - The ECO stages of both levels extract the routed layout with the sign-off's engine, rules and via resistances (the open layout tool on the stage's DEF; for release 3.3's top its SPEF equalled the sign-off's line for line), and judge, repair and save on it; the bank's views and flat timing read the same parasitics. The ready flops' lead is 95 ps on global routes, which the extraction reads as 62 ps. Only the route stages' repair rounds still read the layout tool's extraction, within their margins.
+     - ``make flat-timing`` and ``make flat-timing-signoff`` at both grades and in the derivative, the ECO stages' summaries, and the sign-off's ``slack`` and ``clocks`` checks at the three tops.

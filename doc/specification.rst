@@ -333,7 +333,7 @@ Clocking
   Branch buffers stand in the channel, and the taps sit at mirrored positions.
 - Taps match within 20 ps at SS and FF; insertion delay to any flop or macro clock pin is at most 595 ps; skew across the unit is at most 100 ps.
 - Spine registers hang off the root and are balanced to the banks' latency; ``axi_clk`` follows the same trunk and is balanced to ``clk`` at the registers that cross between them.
-- The three AXI ready flops take the falling edge of ``axi_clk`` from a leaf of their own, whose falling edge is set at the tree 65 ps ahead of the mean arrival of the other ``axi_clk`` registers at SS, since a ready launched there has only half the period less the AXI budget to reach its port, and the tree passes a falling edge about 60 ps more slowly than a rising one at SS.
+- The three AXI ready flops take the falling edge of ``axi_clk`` from a leaf of their own, whose falling edge is set at the tree 95 ps ahead of the mean arrival of the other ``axi_clk`` registers at SS on global routes (62 ps on the extracted layout), since a ready launched there has only half the period less the AXI budget to reach its port, and the tree passes a falling edge about 60 ps more slowly than a rising one at SS.
   Their clock may stand 5% of the ``axi_clk`` period (105 ps at 950 MHz) from that mean; their hold has half a period.
 - In the released product the four receive registers' clock gates have leaves of their own, set at the tree 20 ps ahead of the gates' places in the spine's tree, since the banks' warp bits reach those registers with little hold at FF and over 600 ps of setup at SS on both sides.
   In the derivative they keep their places: there the receive registers would hold the earliest clock of the unit, against its deeper banks' latest.

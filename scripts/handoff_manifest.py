@@ -10,9 +10,9 @@ import tomllib
 
 NOTES = """\
 Parasitics. Every SPEF is the sign-off's own extraction of its level, the one on which
-its timing was signed off. The flow's extraction, which the route and ECO stages wrote
-(final.spef), is not delivered. Its difference from the sign-off's, in flat timing of
-both levels, is given below.
+its timing was signed off. The flow's extraction, which the ECO stages wrote with the
+sign-off's engine, rules and via resistances (final.spef), is not delivered. Its
+difference from the sign-off's, in flat timing of both levels, is given below.
 
 Timing models. The unit's functional models (hsr_top_CORNER.lib) and shift models
 (hsr_top_shift_CORNER.lib) were each written in a session of its own with only that
@@ -21,7 +21,8 @@ sign-off's extraction of the top at that corner. The banks inside are timed by t
 bank's functional models in the first and by its shift models in the second, since
 the functional constraints hold scan_en at 0 and leave it without any check. The bank's
 models of both modes were written on the flow's extraction of the bank, as were the
-functional ones that the top's sign-off read.
+functional ones that the top's sign-off read (the sign-off's engine and rules, see
+Parasitics).
 
 Grades. One layout serves both speed grades, 950 MHz (clk 1.052 ns) and 850 MHz (clk
 1.176 ns), with axi_clk at twice the period. The functional SDCs are delivered for each
