@@ -635,3 +635,25 @@ A record of each run that decided something is beside this file.
      - 0
      - top 3,336.8 um2, hold cells 9.3%
      - 033-closing-signoff-3.3, the six signoff summaries of 3.3, the flat excerpts of 3.3
+   * - both products' tops and the derivative's bank on the sign-off's extraction, three runs
+     - 45c72f9 to 6e46a47
+     - hsr_top at 950 MHz, hsr_bank-w8, hsr_top-w8
+     - routed, all three
+     - released +17.0 ps, derivative run 2 -80.7 ps shift before repair, run 3 +33.6 ps (ECO stage, sign-off's extraction)
+     - 0
+     - +5.7 ps, +6.9 ps, +6.1 ps FF
+     - 0
+     - 0
+     - released top hold cells 6.6%; derivative skew 107.2 ps (run 2), 90.1 ps (run 3), hold cells 8.6%
+     - 034-signoff-extraction
+   * - release 3.4 closing runs, development build
+     - layouts from 6e46a47, make release at 8027876
+     - both products
+     - routed; released four SIGNOFF PASS and release bars passed, derivative two OPEN (bank IR drop); flat timing on the sign-off's extraction met everywhere
+     - +49.6 ps top 950 MHz, +74.6 ps 850 MHz; flat +17.1 ps SS (950 MHz), +33.2 ps (derivative)
+     - 0
+     - +5.7 ps top FF
+     - 0
+     - 0
+     - top 3,159.4 um2, hold cells 6.6%
+     - 035-closing-signoff-3.4, the six signoff summaries of 3.4, the flat excerpts of 3.4
