@@ -419,24 +419,24 @@ Parasitics
 
 Each level is delivered with the sign-off's own extraction, the one on which its timing was signed off.
 The sign-off extracts a level with the kit's one rule set and writes a file for each corner, so the three files of a level hold the same extraction.
-The flow's own extraction, on which the route and ECO stages time, is not delivered.
-It reads the flat design a little differently, as flat timing of both routed netlists on each extraction shows (``make flat-timing`` and ``make flat-timing-signoff`` in the closing ``make signoff`` of release 2.0):
+The flow's own extraction, on which the ECO stages judge and save each routed level, is not delivered.
+From release 3.4 it is made by the sign-off's extraction engine with the same rules and via resistances, on the stage's DEF, so it reads the layout as the sign-off does; until release 3.3 the layout tool's own extraction read the long clock leaves up to 14% lighter and most other nets 6 to 12% heavier, and flat timing on it passed paths by up to 13 ps that missed on the sign-off's.
+Flat timing of both routed netlists on each extraction (``make flat-timing`` and ``make flat-timing-signoff`` in the closing runs of release 3.4, 950 MHz):
 
 =====  ======  =====  ===========  ===============  ==========
 mode   corner  check  flow (ps)    sign-off (ps)    flow less
                                                     sign-off
 =====  ======  =====  ===========  ===============  ==========
-func   SS      setup  +10.3        +4.4             +5.9
-func   SS      hold   +8.6         +6.9             +1.7
-func   FF      setup  +227.8       +223.7           +4.1
-func   FF      hold   +9.5         +7.7             +1.8
-shift  SS      setup  +2,922.0     +2,977.5         -55.5
-shift  SS      hold   +8.6         +6.9             +1.7
-shift  FF      setup  +4,502.6     +4,523.1         -20.5
-shift  FF      hold   +9.5         +7.7             +1.8
+func   SS      setup  +17.1        +17.1            0.0
+func   SS      hold   +23.1        +23.1            0.0
+func   FF      setup  +45.6        +45.6            0.0
+func   FF      hold   +5.7         +5.7             0.0
+shift  SS      setup  +146.4       +146.4           0.0
+shift  SS      hold   +23.1        +23.1            0.0
+shift  FF      setup  +517.7       +517.7           0.0
+shift  FF      hold   +5.7         +5.7             0.0
 =====  ======  =====  ===========  ===============  ==========
 
-On the flow's extraction both setup and hold read better in functional mode, by up to 5.9 ps, so timing the chip on it would overstate the margins at the unit's boundary.
 TT is not timed flat.
 The manifest of ``make handoff`` gives the same table for the layouts that it delivers.
 
@@ -468,7 +468,7 @@ The TT views and the layout views do not depend on it.
 Figures that follow the layout
 ------------------------------
 
-Each row names the run that gave its figure, in the closing ``make signoff`` of release 3.3 on a clean clone of 03d22fb (run record "Closing sign-off of release 3.3").
+Each row names the run that gave its figure, in the closing runs of release 3.4 (run record "Closing sign-off of release 3.4").
 Where the grades differ the row gives both; clock, cell and layout figures belong to the one layout.
 
 .. list-table::
@@ -483,7 +483,7 @@ Where the grades differ the row gives both; clock, cell and layout figures belon
      - the same layout
      - ``make measure-top`` (both grades)
    * - skew across the unit, each clock (limit 100 ps)
-     - ``clk`` 71.4 ps SS, 56.9 ps FF; ``axi_clk`` 55.7 ps SS, 44.9 ps FF
+     - ``clk`` 69.7 ps SS, 55.3 ps FF; ``axi_clk`` 90.2 ps SS, 59.9 ps FF (the ready flops' lead)
      - the same
      - ``make measure-top``
    * - H-tree taps matched within (limit 20 ps)
@@ -491,35 +491,35 @@ Where the grades differ the row gives both; clock, cell and layout figures belon
      - the same
      - ``make measure-top``
    * - top setup and hold, banks by their views
-     - +12.9 ps setup at SS, +5.0 ps hold at FF
-     - +45.6 ps setup at SS, hold as at 950 MHz
+     - +49.6 ps setup at SS, +5.7 ps hold at FF
+     - +74.6 ps setup at SS, hold as at 950 MHz
      - top sign-offs
    * - bank setup and hold
      - +57.8 ps setup at SS, +9.5 ps hold at FF
      - +120.6 ps setup at SS, hold as at 950 MHz
      - bank sign-offs
-   * - flat timing, both levels extracted by the flow
-     - func +6.2 ps setup and +22.5 ps hold at SS, +8.9 ps hold at FF
-     - func +18.3 ps setup at SS, hold as at 950 MHz
-     - ``make flat-timing``
-   * - flat timing on the sign-off's own extraction
-     - func -6.7 ps setup at SS at the three AXI ready ports (open), +2.9 ps hold at SS, +4.1 ps hold at FF
-     - func +5.5 ps setup at SS, hold as at 950 MHz
-     - ``make flat-timing-signoff``
+   * - flat timing on the sign-off's own extraction, and on the flow's
+     - func +17.1 ps setup at SS at the three AXI ready ports, +23.1 ps hold at SS, +5.7 ps hold at FF
+     - func +29.2 ps setup at SS, hold as at 950 MHz
+     - ``make flat-timing-signoff``, ``make flat-timing``
+   * - the ready flops' clock ahead of the other ``axi_clk`` registers' mean, SS (5% of the ``axi_clk`` period)
+     - 62.0 ps (105.2 ps allowed)
+     - the same (117.6 ps allowed)
+     - the top sign-offs' ``clocks`` check
    * - static IR drop, bank, from its M5 pins (estimate, limit 0.5%)
      - 0.447%
      - 0.401%
      - bank sign-offs
    * - static IR drop, top, from the bumps to the banks' pins (estimate, limit 2.5%)
-     - 0.788%
-     - 0.706%
+     - 0.817%
+     - 0.732%
      - top sign-offs, each bank at its own grade's total power
    * - power at the workload (estimate)
-     - each bank 23.32 mW Liberty power and 43.48 mW total; the unit 182.32 mW total
-     - each bank 21.03 mW and 39.03 mW; the unit 163.63 mW
+     - each bank 23.32 mW Liberty power and 43.48 mW total; the unit 181.93 mW total
+     - each bank 21.03 mW and 39.03 mW; the unit 163.28 mW
      - bank and top sign-offs
    * - hold buffers, SLVT share
-     - bank 3.8% and 2.7%, top level 9.3% and 8.5%
+     - bank 3.8% and 2.7%, top level 6.6% and 3.6%
      - the same layout
      - ``make measure-bank measure-top``
    * - scan chain lengths
@@ -540,20 +540,20 @@ Its function, ports, pin order and edges, clocks, modes, register map and cycle 
 - Its views are built apart by ``make PRODUCT=w8 handoff`` into ``build/handoff-w8/``, and its manifest names the way count.
   Module and instance names are the released ones (``hsr_top``, ``hsr_bank``, ``u_bank_nw`` to ``u_bank_se``), so the two parts' views must be kept in their own libraries.
 
-The derivative's figures, from the closing runs of release 3.3 (run record "Closing sign-off of release 3.3"):
+The derivative's figures, from the closing runs of release 3.4 (run record "Closing sign-off of release 3.4"):
 
 ======================================================  ============================================
 figure                                                  derivative, 850 MHz
 ======================================================  ============================================
 insertion delay, any flop or macro clock pin (595 ps)   570.0 ps SS, 364.5 ps FF
-skew, ``clk`` (100 ps), taps matched (20 ps)            86.1 ps SS, 77.6 ps FF; 5.9 ps SS, 5.6 ps FF
-top setup and hold, banks by their views                +18.5 ps SS, +13.1 ps FF
-bank setup and hold                                     +43.8 ps SS, +2.6 ps FF
-flat timing on the flow's extraction, func              setup +1.8 ps SS, hold +5.4 ps FF
-flat timing on the sign-off's extraction, func          setup -7.9 ps SS (open), hold +3.2 ps FF
+skew, ``clk`` (100 ps), taps matched (20 ps)            90.1 ps SS, 76.9 ps FF; 5.9 ps SS, 5.6 ps FF
+top setup and hold, banks by their views                +25.4 ps SS, +6.1 ps FF
+bank setup and hold                                     +42.4 ps SS, +9.3 ps FF
+flat timing on the sign-off's extraction, func          setup +33.2 ps SS (ready ports), hold +17.5 ps
+                                                        SS, +6.2 ps FF; the same on the flow's
 power at the workload (estimate)                        each bank 31.58 mW Liberty, 55.58 mW total;
-                                                        the unit 229.48 mW total
-static IR drop, top (2.5%)                              0.833%
+                                                        the unit 229.33 mW total
+static IR drop, top (2.5%)                              0.852%
 static IR drop, bank (0.5%)                             0.885% VDD, 0.663% VSS: open
 scan chains                                             eight a bank of 869 and 870 flops, at the
                                                         released ports
@@ -561,12 +561,18 @@ scan chains                                             eight a bank of 869 and 
 
 The derivative is not signed off: its bank's static IR drop stands over its limit (see Open items).
 
+Changes in release 3.4
+----------------------
+
+The flow judges each routed level on an extraction made by the sign-off's engine (see Parasitics), and both products' top levels and the derivative's bank are new layouts; the released bank's layout, the pins, outlines, supply grids, constraints and register map are as in release 3.3.
+The ready flops' clock comes 62.0 ps ahead of the other ``axi_clk`` registers' mean at SS (33.6 ps in release 3.3), and flat timing on the sign-off's extraction passes at both grades and in the derivative.
+
 Changes in release 3.3
 ----------------------
 
 The AXI readies are launched on the falling edge of ``axi_clk`` and keep the AXI budget counted from ``axi_clk``, like the other AXI outputs (see the budgets above); the top's timing models carry their arcs from that edge.
 Both top levels are new layouts; the banks, pins, outlines, supply grids and register map are as in release 3.2.
-Flat timing on the sign-off's extraction is open at the ready ports at 950 MHz and at one L1 output in the derivative (release note of release 3.3).
+Release 3.3's flat timing on the sign-off's extraction missed at the ready ports at 950 MHz and at one L1 output in the derivative; release 3.4 closes it.
 
 Changes in release 3.2
 ----------------------
@@ -613,7 +619,7 @@ Open items
 ----------
 
 - The eight-way derivative's bank misses its static IR drop, 0.885% on VDD at the first directory column's register files against 0.5%, so neither derivative configuration is signed off; its views are delivered for floorplanning and timing only.
-- The fast grade's margins are thin: in flat timing on the sign-off's extraction setup is +11.5 ps at SS, and on the flow's +4.2 ps; hold is +9.5 ps at FF. The SM should deliver no input later than its budget of the grade nor earlier than its minimum of 0 ps.
+- The fast grade's margins are thin: in flat timing of release 3.4 on the sign-off's extraction (the flow's reads the same) setup is +17.1 ps at SS, at the three AXI ready ports, and hold is +5.7 ps at FF; no path misses. The SM should deliver no input later than its budget of the grade nor earlier than its minimum of 0 ps.
 - The insertion delay is 579.9 ps at SS against the 595 ps limit.
 - The delivered constraints are written out as plain SDC at SS and FF, for each grade, since the repository's own files take the port budgets from a procedure of the sign-off.
 - Four of the bank's mutants survive, all in the free-page pool. Two are hidden by the page bank balance that the specification derives and the bench's pool checker asserts; the other two (``beaten_by[3][2]`` stuck at 0, and bank 1's free bit 61 inverted) are neither killed nor proved unreachable. The mutation bars are met.
