@@ -6,59 +6,61 @@ It is built in ASAP7 at the slow corner as two products from one RTL: four mirro
 The released unit has four directory ways a bank (12 register-file macros, 48 in the unit) on a die of 187.596 x 281.61 um, timed at 950 MHz and 850 MHz on one layout.
 The eight-way derivative has eight ways a bank (16 macros, 64 in the unit) on a die of 228.42 x 342.63 um, at 850 MHz.
 
-![The routed top level of release 3.3 with the layers above M7 hidden: four banks, the spine column, the channel, the pins on each edge, the H-tree (green) and the L1 bus (cyan)](doc/pictures/hsr_top_floorplan.png)
+![The routed top level of release 3.4 with the layers above M7 hidden: four banks, the spine column, the channel, the pins on each edge, the H-tree (green) and the L1 bus (cyan)](doc/pictures/hsr_top_floorplan.png)
 
-The picture is the released unit's routed top level of release 3.3, drawn by `make picture-top-floorplan` from the closing build with M8, M9, the supply nets and the plain signal wires hidden; the banks show as their abstracts. The derivative's routed top is `doc/pictures/hsr_top-w8_floorplan.png` and its placed bank `doc/pictures/hsr_bank-w8_macros.png`; the released supply grid, spare groups and register file clock gates are drawn in `doc/pictures/`.
+The picture is the released unit's routed top level of release 3.4, drawn by `make picture-top-floorplan` from the closing build with M8, M9, the supply nets and the plain signal wires hidden; the banks show as their abstracts. The derivative's routed top is `doc/pictures/hsr_top-w8_floorplan.png` and its placed bank `doc/pictures/hsr_bank-w8_macros.png`; the released supply grid, spare groups and register file clock gates are drawn in `doc/pictures/`.
 
-**Status: release 3.3, not signed off.** The AXI4-Lite ready flops now take the falling edge of `axi_clk`, so each ready is low at the first `axi_clk` edge after a `clk` edge that samples `rst_n` low while the ready path keeps the unchanged AXI output budget, and both products' top levels are new layouts; the banks are unchanged (the released bank's routed DEF is the same file as release 3.2's). In the closing runs on a clean clone of commit 03d22fb (fast-forwarded to 0a227cc, a change of the reset X check's bench alone, before the project's own checks; run record "Closing sign-off of release 3.3"), the sign-off command passed at `hsr_bank`, `hsr_bank-950`, `hsr_top` and `hsr_top-950`; the derivative stands open as in release 3.2 (`hsr_bank-w8` on its bank IR drop, `hsr_top-w8` on that run), both run again in the same clone after the first run of `hsr_bank-w8` was ended for memory. Every own check passed (the hand-off's grade check after its change in commit ac04707, run again in the clone) but flat timing on the sign-off's extraction, which misses setup at SS by 6.7 ps at the three ready ports at 950 MHz and by 7.9 ps at one L1 output in the derivative (both pass on the flow's extraction, and the released unit passes at 850 MHz); the miss is listed in `signoff/pending` with its cause, so neither product is signed off. The released top's hold buffers are back to 9.3% of its cell area and the derivative's skew to 86.1 ps. `make bench-seeds` passed 3,300 of 3,300 runs at each way count, the landing check passed 34 of 34 steps on commit ac04707 in 27 min 21 s, after the closing runs (the later commits change documents, run records and pending rows only), and `make release` was not run for this release.
+**Status: release 3.4; the released unit is signed off at both grades, the derivative is not.** The routed stages of both levels now judge, repair and save on an extraction equal to the sign-off's (the layout tool's own extraction had read the long clock leaves lighter and most other nets heavier), the AXI ready flops' falling edge is set 95 ps ahead on global routes (62 ps on the extracted layout), and both products' top levels and the derivative's bank are new layouts; the released bank's routed DEF is the same file as release 3.3's. In the closing runs on the development build (layouts from the files of commit 6e46a47, `make release` at 8027876; run record "Closing sign-off of release 3.4"), the sign-off command passed at `hsr_bank`, `hsr_bank-950`, `hsr_top` and `hsr_top-950`, also under its release bars, and flat timing of both levels passed on the sign-off's extraction at both grades and in the derivative. The derivative stays open on its bank's static IR drop, as since release 3.1 (`hsr_bank-w8` open on `ir`, `hsr_top-w8` on that run), and fails the release bars on it. Every own check of both products passed; `make bench-seeds` was not run again, since the RTL is release 3.3's, on which it passed 3,300 of 3,300 runs at each way count. The landing check (`.ci/run` on a clean clone with an emptied environment) passed 34 of 34 steps on commit f88dd5a in 23 min 58 s; the later commits change documents and run records only.
 
 ## Targets and results
 
-Timing figures are at SS (0.63 V, 100 C) and FF with 5% derates and 35 ps setup, 8 ps hold uncertainty, from the closing runs of release 3.3.
+Timing figures are at SS (0.63 V, 100 C) and FF with 5% derates and 35 ps setup, 8 ps hold uncertainty, from the closing runs of release 3.4 (run record "Closing sign-off of release 3.4").
 The register-file macro has a typical view only, so every figure that times it, and the power and IR drop that rest on its Liberty power, are estimates.
 The released unit's clock, cell and layout figures belong to its one layout and hold at both grades.
+The flow's extraction and the sign-off's are made by the same engine with the same rules, so flat timing reads the same on both.
 
 | item | limit | released, 950 MHz | released, 850 MHz | derivative, 850 MHz | from |
 |---|---|---|---|---|---|
 | sign-off command | SIGNOFF PASS | `hsr_bank-950`, `hsr_top-950` PASS | `hsr_bank`, `hsr_top` PASS | `hsr_bank-w8`, `hsr_top-w8` open (bank IR drop) | closing runs |
+| release bars (`make release`) | pass | `hsr_bank-950`, `hsr_top-950` pass | `hsr_bank`, `hsr_top` pass | both fail (bank IR drop listed as open) | `make release` |
 | directory ways (`bench_directory_ways`) | 4 / 8 | 4 | 4 | 8 | bench |
 | sustained records per cycle | at least 4.0 | 4.000 | 4.000 | 4.000 | bench `workload` |
 | record filling a bucket to warp out | 18 cycles | 16 | 16 | 16 | bench `latency` |
 | synthesized bank cells | 48,000 / 29,000 to 72,000 | 22,657 | same | 35,601 | sign-off `size`, `goals` |
-| bank setup, hold (sign-off) | 0 | +57.8 ps SS, +9.5 ps FF | +120.6 ps SS, +9.5 ps FF | +43.8 ps SS, +2.6 ps FF | bank sign-offs |
-| top setup, hold, banks by their views (sign-off) | 0 | +12.9 ps SS, +5.0 ps FF | +45.6 ps SS, +5.0 ps FF | +18.5 ps SS, +13.1 ps FF | top sign-offs |
-| flat timing, both levels, flow's extraction, func | 0 | +6.2 ps setup SS; hold +22.5 ps SS, +8.9 ps FF | +18.3 ps setup SS | +1.8 ps setup SS; hold +27.6 ps SS, +5.4 ps FF | `make flat-timing` |
-| flat timing, both levels, sign-off's extraction, func | 0 | **-6.7 ps** setup SS (ready ports); hold +2.9 ps SS, +4.1 ps FF | +5.5 ps setup SS | **-7.9 ps** setup SS (`l1_out_data[137]`); hold +26.8 ps SS, +3.2 ps FF | `make flat-timing-signoff` |
+| bank setup, hold (sign-off) | 0 | +57.8 ps SS, +9.5 ps FF | +120.6 ps SS, +9.5 ps FF | +42.4 ps SS, +9.3 ps FF | bank sign-offs |
+| top setup, hold, banks by their views (sign-off) | 0 | +49.6 ps SS, +5.7 ps FF | +74.6 ps SS, +5.7 ps FF | +25.4 ps SS, +6.1 ps FF | top sign-offs |
+| flat timing, both levels, sign-off's extraction, func | 0 | +17.1 ps setup SS (ready ports); hold +23.1 ps SS, +5.7 ps FF | +29.2 ps setup SS | +33.2 ps setup SS (ready ports); hold +17.5 ps SS, +6.2 ps FF | `make flat-timing-signoff` |
+| flat timing, both levels, flow's extraction, func | 0 | the same | the same | the same | `make flat-timing` |
+| ready ports' clock ahead of the other `axi_clk` registers' mean, SS | 5% of the `axi_clk` period (105.2 ps, 117.6 ps) | 62.0 ps | same | 70.0 ps | sign-off `clocks` |
 | H-tree taps matched, SS and FF | 20 ps | 0.8 ps, 0.7 ps | same layout | 5.9 ps, 5.6 ps | `make measure-top` |
 | insertion delay, any flop or macro clock pin | 595 ps | 579.9 ps SS, 342.7 ps FF | same | 570.0 ps SS, 364.5 ps FF | `make measure-top` |
-| skew across the unit, each clock | 100 ps | `clk` 71.4 ps SS, 56.9 ps FF; `axi_clk` 55.7 ps, 44.9 ps | same | `clk` 86.1 ps SS, 77.6 ps FF; `axi_clk` 56.2 ps, 34.0 ps | `make measure-top` |
-| hold buffers | 10% of cell area | bank 3.8%, top 9.3% | same | bank 4.5%, top 5.9% | `make measure-bank measure-top` |
-| SLVT share | 25% of cells | bank 2.7%, top 8.5% | same | bank 2.0%, top 2.4% | same |
-| utilization, routed, of the free core | stated | bank 51.8%, top 36.2% | same | bank 49.3%, top 28.4% | same |
+| skew across the unit, each clock | 100 ps | `clk` 69.7 ps SS, 55.3 ps FF; `axi_clk` 90.2 ps, 59.9 ps | same | `clk` 90.1 ps SS, 76.9 ps FF; `axi_clk` 88.8 ps, 49.0 ps | `make measure-top` |
+| hold buffers | 10% of cell area | bank 3.8%, top 6.6% | same | bank 4.5%, top 8.6% | `make measure-bank measure-top` |
+| SLVT share | 25% of cells | bank 2.7%, top 3.6% | same | bank 2.0%, top 2.3% | same |
+| utilization, routed, of the free core | stated | bank 51.8%, top 34.3% | same | bank 49.3%, top 28.8% | same |
 | bank Liberty power at the workload (goal) | 30 mW / 40 mW | 23.32 mW | 21.03 mW | 31.58 mW | bank sign-offs |
 | bank total power, with 1.5 mW a register file for the grid | none | 43.48 mW | 39.03 mW | 55.58 mW | bank sign-offs |
-| unit total power | none | 182.32 mW | 163.63 mW | 229.48 mW | top sign-offs |
+| unit total power | none | 181.93 mW | 163.28 mW | 229.33 mW | top sign-offs |
 | static IR drop, bank (from its M5 pins) | 0.5% | 0.447% | 0.401% | **0.885%** VDD, 0.663% VSS (open) | bank sign-offs |
-| static IR drop, top (from the bumps to the banks' pins) | 2.5% | 0.788% | 0.706% | 0.833% | top sign-offs |
+| static IR drop, top (from the bumps to the banks' pins) | 2.5% | 0.817% | 0.732% | 0.852% | top sign-offs |
 | mutation bars, all and control | 85% and 70% | bank 27 of 30, 19 of 20; top 27 of 30, 18 of 20 | same | bank 28 of 30, 19 of 20; top 26 of 30, 19 of 20 | sign-offs |
-| seed regression, every run | all pass | 3,300 of 3,300 | same RTL | 3,300 of 3,300 | `make bench-seeds` |
+| seed regression, every run | all pass | 3,300 of 3,300 (release 3.3's RTL, unchanged) | same RTL | 3,300 of 3,300 (the same) | `make bench-seeds` |
 
 ## What is closed and what is open
 
 Closed:
-- The AXI4-Lite readies: each ready port is a flop on the falling edge of `axi_clk`, the `clk` edge between two `axi_clk` edges, that takes its `axi_clk` flop gated by `core_ready`, so a ready is low at the first `axi_clk` edge after a `clk` edge that samples `rst_n` low in either phase, and seen at the `axi_clk` edges nothing else changes (specification, sections "Registers and counters" and "Resets"). The port no longer changes right after an `axi_clk` edge, so the ready path has half the period less the AXI budget for setup and half a period of hold, counted from `axi_clk`'s mean like the other AXI outputs (section "Timing budgets"). The bench's `reset_phase` case and its check of every AXI handshake against `rst_n` pass at four and eight ways.
-- The ready flops are SDFLx4 at SLVT on a leaf of the `axi_clk` tree set by its falling edge, which the tree passes some 60 ps more slowly than the rising one; they open scan chain 39 (`make scan-shift-top`). The top sign-offs pass their port timing (+33.4 ps at 950 MHz at SS) and port skew (33.6 ps of the 105 ps allowed).
-- The released top's hold buffers: the clock stage no longer repairs hold on global routes, which read the long wires to the receive registers' clock gates at twice their extracted delay, and the released product's receive gates have leaves of their own 20 ps ahead; 9.3% of the cell area (12.4% in release 3.2). The derivative keeps its receive gates in place, and its skew is 86.1 ps (100.8 ps). The top's ECO stage fails on any negative slack again.
-- The specification states the scanner's step while a drain request waits for room in P0, and the four-state reset check expects the readies known from the first falling edge of `axi_clk`.
-- Design review DR-29 (the second timed path of a ready flop on every `clk` edge), R-54 (the tree's slow falling edge) and R-55 (hold repaired on global routes); DR-27 and DR-28 state the present fix; integration notes and release note `doc/release-3.3.rst`.
-- The earlier ECOs' patches, stage scripts and configurations are kept in `eco/`, outside the build and the landing check; `eco/README.rst` names the commits at which they run (ECO 1 at d981234, ECO 2 at fc1a1e4). The check of the layouts against release 3.0's clean build (`make layout-identity`) runs at 539e913.
+- Flat timing across both levels on the sign-off's extraction, at SS and FF, setup and hold, at both grades and in the derivative (figures above; `runs/flat-timing-signoff-3.4-*.txt`). The cause of release 3.3's misses was the flow's extraction: the ECO stages of both levels now extract the routed layout with the sign-off's engine, rules and via resistances (the open layout tool, `flow/common/extract.tcl`; on release 3.3's top its SPEF equalled the sign-off's line for line) and judge, repair and save on it, and the bank's views, flat timing and the hand-off's bank models read the same parasitics. Only the route stages' repair rounds still read the layout tool's extraction, within their margins.
+- The AXI ready flops' falling edge is set 95 ps ahead of the other `axi_clk` registers' mean on global routes, which the extraction reads as 62.0 ps of the 105.2 ps allowed at 950 MHz (70.0 ps of 117.6 ps in the derivative); the ready ports meet flat timing by 17.1 ps at 950 MHz. Each ready is still a flop on the falling edge of `axi_clk`, low at the first `axi_clk` edge after a `clk` edge that samples `rst_n` low in either phase; the bench's `reset_phase` case and its check of every AXI handshake against `rst_n` pass at four and eight ways (`make pool-check`), and the four-state reset check on the routed netlists passes at both.
+- The derivative's `l1_out_data[137]` and every other L1 output meet flat timing: its worst setup ends are the ready ports at +33.2 ps, and a diagnostic flat run read the worst L1 output at +165.7 ps (run record "The flow's extraction made equal to the sign-off's, and the top layouts of release 3.4").
+- The derivative's receive gate that keeps its place in the tree is brought to the spine's mean when its registers come early (bank se's did, which put the unit's skew at 107.2 ps on the first layout of this release; now 90.1 ps). The derivative's bank hold at sign-off is +9.3 ps (+2.6 ps in release 3.3), the released top's +5.7 ps, and the released top's hold buffers take 6.6% of its cell area (9.3%).
+- Design review R-56, the specification's ready lead, the integration notes' figures and parasitics, release note `doc/release-3.4.rst`, run records "The flow's extraction made equal to the sign-off's, and the top layouts of release 3.4" and "Closing sign-off of release 3.4".
+- The earlier ECOs' patches, stage scripts and configurations are kept in `eco/`, outside the build and the landing check; `eco/README.rst` names the commits at which they run (ECO 1 at d981234, ECO 2 at fc1a1e4). The check of the layouts against release 3.0's clean build (`make layout-identity`) runs at 539e913. This release needed no ECO or metal change script.
 
 Open:
-- Flat timing across both levels on the sign-off's extraction misses setup at SS by 6.7 ps at the three ready ports in the released unit at 950 MHz, and by 7.9 ps at `l1_out_data[137]` in the derivative; both pass on the flow's extraction and in each level's sign-off, and the released unit passes at 850 MHz. The ready flops' lead, set at 65 ps on global routes, came to 33.6 ps on the extraction; a 95 ps lead met flat timing at 950 MHz on a development build, but that layout's top then missed hold by 1.1 ps at FF on bank ne's warp bits, so it is not yet taken. The derivative's `l1_out_data[137]` runs through eleven buffers and an inverter from its register to the pin.
-- The derivative's bank still misses its static IR drop (0.885% VDD, 0.663% VSS against 0.5%), whose fix, the first directory column's centre strap pair moved clear of the regular straps, is not yet tried; its bank clock tree takes up to 306.8 ps, over the bank's 300 ps share, and its bank hold at sign-off is +2.6 ps at FF.
-- The released top's hold at sign-off is +5.0 ps at FF, on the flow's 15 ps routed margin.
+- The derivative's bank still misses its static IR drop (0.885% VDD, 0.663% VSS against 0.5%), whose fix, the first directory column's centre strap pair moved clear of the regular straps, is not yet tried; its bank clock tree takes up to 306.8 ps in the flow's report, over the bank's 300 ps share. Neither derivative configuration is signed off, and their release bars fail on it.
+- The released top's hold at sign-off and in flat timing is +5.7 ps at FF, and its `axi_clk` skew 90.2 ps of 100 ps, which the ready flops' lead takes up.
 - The released product's open items of release 3.0 stand: thin fast-grade margins, no logic restructured, bank mutants 18 and 20 and top mutant 23 with neither a test nor a proof, the pool checker outside the sign-off's bench, one column of spares, the CLEAR-alone interval, current density not judged, power and IR on the typical-only register file view.
-- The landing check took 27 min 21 s, against its aim of 20 minutes.
+- The landing check took 23 min 58 s, against its aim of 20 minutes.
 
 ## Using the repository
 
